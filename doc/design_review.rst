@@ -1,0 +1,219 @@
+===========================
+Solenodon-ZBS design review
+===========================
+
+The plan of the block was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Each row below is a case shown to fail, with the change made and the test or
+run that covers it. DR-1 to DR-7 were serious faults of the plan, and L-1 to
+L-10 lesser points settled in the specification. R-1 to R-3 come from the
+review of later changes to the specification, made in the same way.
+
+A row stays open until the test or run that covers it has passed. The
+testbench runs named here are workload, converge, saturate, fault, setpoints,
+backpressure, ahb, reset_compute, reset_fabric and reset_both.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - DR-1
+     - The checksum row was split by columns across the lanes and run in all
+       lanes at once. One broadcast current serves every lane, so two lanes
+       multiplied the wrong currents and the fault flag set on good data.
+     - high
+     - Each lane holds the column sums of its own 16 rows for all 48
+       columns, runs them as a 17th full row in broadcast order, and
+       compares the result with the sum of its own row accumulators.
+     - fault, workload
+     - open
+   * - DR-2
+     - An AHB write in the first ``hclk`` cycles after ``hresetn`` met a
+       front end still held by its reset synchronizer and was lost with an
+       OKAY response. A one-cycle ``step_start`` near ``rst_n`` was lost, and
+       the host waited for a ``step_done`` that never came.
+     - high
+     - The AHB front end takes ``hresetn`` directly, released synchronously
+       to ``hclk``. ``step_start`` is a level held until ``step_busy`` rises.
+     - ahb, reset_fabric, reset_compute
+     - open
+   * - DR-3
+     - After a compute reset alone, the S bank select returned to its reset
+       value while the newest S was in the other bank. A flat start compared
+       iteration 1 with the old contents of vmem and could report
+       convergence.
+     - high
+     - A fixed active bank, a staging bank and 48 pending bits, copied by the
+       next initial pass. Set points lost to a reset set ``FAULT.LOST``. The
+       flat start writes V0 into vmem first.
+     - setpoints, reset_compute
+     - open
+   * - DR-4
+     - A reset asserted within about 1 ns of a ``clk`` edge during a memory
+       write cleared the port registers inside the macro's setup and hold
+       window, and the macro could write another word.
+     - high
+     - The port registers take a reset whose assertion is synchronised to
+       ``clk``, so a write already presented completes.
+     - reset_compute (reset in each phase of a set-point and an AHB write,
+       memories checked), netlist check that every register driving a macro
+       input has that reset
+     - open
+   * - DR-5
+     - With the clock gates closed between steps, AHB reads of Z returned
+       stale data from the gated capture register, writes through gated port
+       registers were lost with OKAY, and set points through the gated load
+       unit were lost.
+     - high
+     - Memory port and capture registers are on ungated ``clk``. The gates
+       cover the MAC and load-update datapaths only.
+     - ahb, setpoints
+     - open
+   * - DR-6
+     - With 40 um halos the east column left about 287,000 um² for three
+       lanes of 65,000 to 80,000 um² each, 70 to 85% density in the hardest
+       routing of the block.
+     - medium
+     - Halos of 20 um on pin edges and 10 um on the others, ``u_zmem0`` on
+       the south edge, lanes free to extend into the spine, open channel
+       mouths and a corridor in the spine. ``u_zmem2`` moves west if the
+       lanes do not fit below about 65%.
+     - first placement run (density and congestion per region, layout
+       picture)
+     - open
+   * - DR-7
+     - A regular Metal5 strap pitch above about 17 um misses the 18.9 um
+       ``VDDARRAY!`` band of some 64x64 macros, which leaves the array
+       unpowered.
+     - high
+     - Straps over each macro are placed from its supply-pin geometry, with
+       a ``VDD`` and a ``VSS`` strap in each ``VDDARRAY!`` band. Straps over
+       logic are sized for IR drop separately.
+     - sign-off power grid check, via count per macro and supply
+     - open
+   * - L-1
+     - The initial pass is bound by two lmem reads per bus-phase (about 120
+       cycles, about 170 with the S copy), which the first step budget left
+       out.
+     - low
+     - Counted in the step budget.
+     - workload
+     - open
+   * - L-2
+     - Fetching V0, Y, S and V_old when a row finishes delays the third of
+       three rows that end together by 4 cycles instead of 2.
+     - medium
+     - These operands are fetched while the row runs.
+     - workload
+     - open
+   * - L-3
+     - A carry-save pair extended to 40 bits term by term can be wrong by
+       2^32.
+     - medium
+     - Pairs are formed at 40 bits or sign-corrected, as the specification
+       requires.
+     - saturate (extreme products)
+     - open
+   * - L-4
+     - Macro inputs need up to 0.92 ns (address) and 1.05 ns (data and bit
+       mask) of hold at the slow corner, on about 900 pins.
+     - medium
+     - Memories are clocked ahead of their registers, with delay cells where
+       that is not enough.
+     - sign-off hold timing at both corners
+     - open
+   * - L-5
+     - Voltages held at a saturation rail for two iterations give a change
+       of zero and report convergence.
+     - medium
+     - A saturation flag per row in the voltage beat and
+       ``STATUS.SATURATED``.
+     - saturate
+     - open
+   * - L-6
+     - A set point's bank chosen at acceptance can disagree with the step
+       state when its write is made.
+     - low
+     - Bank and pending bit are decided in the write cycle.
+     - setpoints
+     - open
+   * - L-7
+     - A host that holds ``vo_ready`` low keeps the step running, and the
+       behaviour of ``step_start``, AHB and status was not stated.
+     - low
+     - ``step_busy`` covers the output stream, ``step_start`` waits, memory
+       regions answer ERROR, and ``FAULT.OVERRUN`` records the overrun.
+     - backpressure
+     - open
+   * - L-8
+     - Scan shift changes the memory port registers and can write the
+       memories.
+     - low
+     - After shift both resets are applied and the memories reloaded, as
+       the integration notes state.
+     - scan shift simulation
+     - open
+   * - L-9
+     - A zero voltage divides by zero in the load model.
+     - low
+     - The reciprocal saturates, and I = 0 at V = 0.
+     - saturate
+     - open
+   * - L-10
+     - One tie cell for each BIST and ``A_DLY`` pin adds about 1,000 cells.
+     - low
+     - Counted in the size estimate.
+     - first synthesis (cell count)
+     - open
+
+Review of the specification changes
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R-1
+     - A set point accepted during the initial pass could be lost or used by
+       the wrong step, because its staging entry could be read and rewritten
+       in the same window.
+     - high
+     - ``sp_ready`` is held low through the initial pass. A beat accepted
+       before the start edge is written before the pass reads the pending
+       bits, and reaches the active bank in that step. A beat accepted at or
+       after the start edge waits until the pass has ended.
+     - setpoints
+     - open
+   * - R-2
+     - The logic feeding the memory port registers was reset asynchronously,
+       so a reset near a ``clk`` edge could present a mixed address with the
+       write enable still set.
+     - high
+     - The whole compute domain takes a reset whose assertion and release
+       are synchronised to ``clk``.
+     - reset_compute, reset_both
+     - open
+   * - R-3
+     - ``hresetn`` was described both as synchronised inside the block and
+       as used directly, with no arrival budget.
+     - medium
+     - ``hresetn`` must be released synchronously to ``hclk``, is used
+       directly by the AHB front end, and has the AHB input delay of 6.0 ns
+       in the constraints and the hand-off SDC.
+     - reset_fabric, sign-off recovery and removal timing
+     - open

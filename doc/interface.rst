@@ -1,0 +1,692 @@
+=======================
+Solenodon-ZBS interface
+=======================
+
+The block has three interfaces on the compute clock ``clk`` (a set-point
+stream in, a voltage stream out and the step control) and an AHB-Lite slave
+on the fabric clock ``hclk``. The host loads Z, the checksum shares, Y, V0
+and S over AHB-Lite, starts a step with ``step_start``, sends set points
+during or between steps, and receives the 48 voltages of each step on the
+voltage stream. This document specifies what is seen at these ports and in
+the registers. The arithmetic and the step sequence are given in the
+specification (``doc/spec.rst``).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 9 17 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 120 MHz
+     - compute clock
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - 75 MHz
+     - fabric clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - compute reset, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - in 6.0 ns (release)
+     - fabric reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - see Test ports
+     - shift mode
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - see Test ports
+     - shift mode
+     - scan chain outputs
+   * - ``sp_valid``
+     - in
+     - 1
+     - ``clk``
+     - in 3.3 ns
+     - set-point beat valid
+   * - ``sp_data``
+     - in
+     - 64
+     - ``clk``
+     - in 3.3 ns
+     - set-point beat
+   * - ``sp_ready``
+     - out
+     - 1
+     - ``clk``
+     - out 3.3 ns
+     - set-point beat accepted when high with ``sp_valid``
+   * - ``vo_valid``
+     - out
+     - 1
+     - ``clk``
+     - out 3.8 ns
+     - voltage beat valid
+   * - ``vo_data``
+     - out
+     - 64
+     - ``clk``
+     - out 3.8 ns
+     - voltage beat
+   * - ``vo_ready``
+     - in
+     - 1
+     - ``clk``
+     - in 3.8 ns
+     - host takes the voltage beat
+   * - ``step_start``
+     - in
+     - 1
+     - ``clk``
+     - in 4.2 ns
+     - step request, a level
+   * - ``step_busy``
+     - out
+     - 1
+     - ``clk``
+     - out 4.2 ns
+     - a step is running
+   * - ``step_done``
+     - out
+     - 1
+     - ``clk``
+     - out 4.2 ns
+     - one-cycle pulse at the end of a step
+   * - ``step_converged``
+     - out
+     - 1
+     - ``clk``
+     - out 4.2 ns
+     - the last step converged
+   * - ``step_fault``
+     - out
+     - 1
+     - ``clk``
+     - out 4.2 ns
+     - OR of the checksum fault bits
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - in 6.0 ns
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``hclk``
+     - in 6.0 ns
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - in 6.0 ns
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - in 6.0 ns
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - in 6.0 ns
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - in 6.0 ns
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - in 6.0 ns
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - out 6.7 ns
+     - slave ready, low for wait states
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - out 6.7 ns
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - out 6.7 ns
+     - 1 for ERROR
+
+An input budget is the latest time after a clock edge at which the outside
+logic presents a new value at the pin. An output budget is the time before
+the next clock edge that the outside logic needs for the value. Both are
+counted from the mean arrival of the clock at the block's registers, and the
+earliest time on either side is 0 ns. Every output comes straight from a
+flip-flop.
+
+Set-point stream
+================
+
+A beat is accepted at a ``clk`` edge at which ``sp_valid`` and ``sp_ready``
+are both high. ``sp_valid`` may fall without a transfer, and the block does
+not require ``sp_data`` to be held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [63:40]
+     - ignored
+   * - [39:32]
+     - bus-phase index k
+   * - [31:16]
+     - S real part, signed Q4.12
+   * - [15:0]
+     - S imaginary part, signed Q4.12
+
+A beat with k from 0 to 47 is written into lmem word 64 + k. The half it goes
+to is decided in the cycle in which the write is made.
+
+- A write made while no step runs goes into the active half, and clears the
+  pending bit of k.
+- A write made while a step runs goes into the staging half, and sets the
+  pending bit of k. The next step's initial pass copies the staging half into
+  the active half and clears the bit.
+
+``sp_ready`` is low while the compute domain is in reset or not yet ready,
+and while the input buffer is full. Around a step's initial pass it is low
+from the second cycle after the start edge up to and including the first
+cycle after the pass. Beats accepted before the start edge are written before
+the initial pass reads the pending bits. Beats accepted at the start edge or
+in the cycle after it wait in the input buffer until the pass has ended.
+During the rest of a step the buffer is written in the cycles that the
+sequencer leaves free on the lmem port.
+
+These rules give the following outcome, which is the one to verify.
+
+- A beat accepted at an edge before a step's start edge is used by that step.
+- A beat accepted at the start edge or later is used by the next step.
+- Of two beats for the same k, the one accepted later is used. A beat written
+  while no step runs replaces a staged value of the same k, because it clears
+  the pending bit.
+- A beat with k from 48 to 255 is accepted and dropped, and sets
+  ``FAULT.BADIDX``. The bit is set when the beat is taken from the input
+  buffer, in order with the other beats.
+
+The pending bits can be read in ``PENDING0`` and ``PENDING1``.
+
+Voltage stream
+==============
+
+A step sends 48 beats in the order k = 0 to 47, after its last iteration. A
+beat is accepted at a ``clk`` edge at which ``vo_valid`` and ``vo_ready`` are
+both high. Once ``vo_valid`` is high it stays high, with ``vo_data``
+unchanged, until the beat is accepted. ``vo_valid`` may be low between beats.
+It is low outside the output part of a step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [63:47]
+     - zero
+   * - [46:43]
+     - iterations of the step, 1 to 6
+   * - [42]
+     - fault, the value of ``step_fault`` at the end of the step's last
+       iteration
+   * - [41]
+     - converged, 1 when the step's last iteration converged
+   * - [40]
+     - saturated, 1 when row k saturated in the step's last iteration
+   * - [39:32]
+     - bus-phase index k
+   * - [31:16]
+     - V real part, signed Q2.14
+   * - [15:0]
+     - V imaginary part, signed Q2.14
+
+Step control
+============
+
+``step_start`` is a level request. The host holds it high until
+``step_busy`` rises. A step starts at the first ``clk`` edge (the start edge)
+at which ``step_start`` is high, ``step_busy`` is low and the compute domain
+is ready. ``step_start`` is not remembered, and a request withdrawn before
+that edge starts nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Seen at the ports
+   * - After the start edge
+     - ``step_busy`` high, ``step_converged`` low. ``sp_ready`` low from the
+       second cycle.
+   * - Initial pass, iterations
+     - ``step_busy`` high. ``sp_ready`` high again one cycle after the
+       initial pass.
+   * - Output
+     - 48 beats on the voltage stream.
+   * - After the edge at which the 48th beat is accepted
+     - ``step_busy`` low and ``step_done`` high for one cycle. The step's
+       results are in the registers and on ``step_converged``.
+   * - Next edge
+     - ``step_done`` low. If ``step_start`` is high at this edge, the next
+       step starts here, and ``step_busy`` is low for one cycle only.
+
+``step_converged`` is 0 after reset and from the start edge of a step, and
+gives the result of the step from the cycle of its ``step_done``.
+``step_fault`` is the OR of ``FAULT[2:0]``, one cycle after a bit changes.
+The number of cycles in each part is a budget of the specification, and the
+step counters in the register file report it for the last step.
+
+AHB-Lite slave
+==============
+
+Transfers
+---------
+
+The slave is a 32-bit AHB-Lite slave on ``hclk``. It takes an address phase
+when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. An IDLE or
+BUSY transfer gets a zero-wait OKAY. SEQ is handled like NONSEQ. An access
+that is not answered in the ``hclk`` domain (see ERROR responses) crosses to
+``clk`` through a four-phase handshake, one access at a time, and
+``ahb_hreadyout`` is low until it completes. The number of wait states
+depends on the phase of the two clocks, and the host must not rely on it.
+ERROR is the two-cycle AHB-Lite response. ``ahb_hrdata`` is defined only in
+the last cycle of an OKAY read.
+
+``ahb_hsize`` of 0, 1 and 2 selects a byte, a half-word and a word. An access
+must be aligned to its size. Byte lanes are little-endian. The byte at
+``ahb_haddr[1:0]`` = b is on bits [8b+7:8b] of ``ahb_hwdata`` and
+``ahb_hrdata``. A byte or half-word read returns the whole 32-bit word of
+its address. A byte or half-word write to a memory changes only the bytes
+written.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Base
+     - Size (bytes)
+     - Region
+   * - 0x0000
+     - 0x1000
+     - registers
+   * - 0x1000
+     - 0x1000
+     - ``u_zmem0``, Z of lane 0
+   * - 0x2000
+     - 0x1000
+     - ``u_zmem1``, Z of lane 1
+   * - 0x3000
+     - 0x1000
+     - ``u_zmem2``, Z of lane 2
+   * - 0x4000
+     - 0x0200
+     - ``u_imem0``, current buffer A
+   * - 0x4400
+     - 0x0200
+     - ``u_imem1``, current buffer B
+   * - 0x5000
+     - 0x0200
+     - ``u_vmem``, voltages
+   * - 0x6000
+     - 0x0800
+     - ``u_lmem``, loads and no-load voltages
+
+Every other address is unmapped.
+
+Registers
+---------
+
+Registers are 32 bits wide and take word accesses only. Bits not listed read
+0 and ignore writes. Writes to read-only registers are ignored and answered
+OKAY. Addresses in the register region that hold no register read 0, ignore
+writes and are answered OKAY. The registers are on ``clk`` and are reset by
+the compute reset, except ``FAULT.LOST``, which only the fabric reset clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 9 13 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A425331
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - [0] ``FLAT``. When it is 1 the next step starts flat. A write sets
+       or clears it, and a start edge clears it.
+   * - 0x008
+     - ``TOL``
+     - RW
+     - 0x00000010
+     - [15:0] tolerance of the largest voltage change, in units of 2^-14,
+       unsigned. Sampled at the start edge.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``BUSY`` (``step_busy``), [1] ``CONVERGED``
+       (``step_converged``), [2] ``SATURATED`` (a row saturated in the last
+       step's last iteration), [7:4] iterations of the last step
+   * - 0x010
+     - ``FAULT``
+     - W1C
+     - 0x00000000
+     - [0], [1], [2] checksum fault of lane 0, 1, 2, [4] ``BADIDX``, [5]
+       ``LOST``, [6] ``OVERRUN``
+   * - 0x014
+     - ``STEP_CYCLES``
+     - RO
+     - 0x00000000
+     - [15:0] cycles with ``step_busy`` high in the last step, held at
+       0xFFFF when longer
+   * - 0x018
+     - ``ITER_CYCLES``
+     - RO
+     - 0x00000000
+     - [15:0] cycles of the longest iteration of the last step
+   * - 0x01C
+     - ``ITERATIONS``
+     - RO
+     - 0x00000000
+     - [3:0] iterations of the last step
+   * - 0x020
+     - ``LOAD_CYCLES``
+     - RO
+     - 0x00000000
+     - [7:0] largest load-update latency of lane 0's rows in the last step
+   * - 0x024
+     - ``PENDING0``
+     - RO
+     - 0x00000000
+     - [31:0] pending bits of k = 0 to 31
+   * - 0x028
+     - ``PENDING1``
+     - RO
+     - 0x00000000
+     - [15:0] pending bits of k = 32 to 47
+
+The bits of ``FAULT`` are sticky and cleared by writing 1. They are set as
+follows.
+
+- A checksum fault bit is set when the lane's checksum compare fails in any
+  iteration.
+- ``BADIDX`` is set by a set-point beat with an index above 47.
+- ``LOST`` is set when the compute reset clears a set point that has been
+  accepted but is not yet in the active half of lmem (a pending bit, or a
+  beat in the input buffer).
+- ``OVERRUN`` is set at a ``clk`` edge at which ``step_start`` and
+  ``vo_valid`` are high and ``vo_ready`` is low.
+
+An iteration runs from the cycle after the previous iteration (or the initial
+pass) ends, up to and including the cycle of its convergence decision. The
+load-update latency is counted as the specification's cycle budget defines
+it. The results of a step (``STATUS[2]``, ``STATUS[7:4]``, ``STEP_CYCLES``,
+``ITER_CYCLES``, ``ITERATIONS``, ``LOAD_CYCLES`` and ``step_converged``) are
+written at the edge at which ``step_busy`` falls, and hold until the next
+step's results are written. ``PENDING0`` and ``PENDING1`` show the pending
+bits at the time of the read.
+
+Memory words over AHB
+---------------------
+
+Each memory word is 64 bits and appears as two 32-bit words. Word w of a
+memory is at base + 8w for bits [31:0] and base + 8w + 4 for bits [63:32].
+A complex entry has its real part in [31:16] and its imaginary part in
+[15:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Entry
+     - Address
+     - Notes
+   * - Z[k][c], row k = 3j + p of lane p, j = 0 to 15
+     - 0x1000 × (p + 1) + 8 × (24j + floor(c / 2)) + 4 × (c mod 2)
+     -
+   * - Checksum share c_p[c] of lane p
+     - 0x1000 × (p + 1) + 8 × (384 + floor(c / 2)) + 4 × (c mod 2)
+     - words 384 to 407
+   * - Current I of k, buffer A or B
+     - 0x4000 or 0x4400, + 8 × floor(k / 2) + 4 × (k mod 2)
+     - overwritten by every step
+   * - V of k
+     - 0x5000 + 8k
+     -
+   * - Saturation flag of k
+     - 0x5004 + 8k
+     - bit 0, with bits [31:1] written as zero by steps
+   * - Y of k
+     - 0x6000 + 8k
+     -
+   * - V0 of k
+     - 0x6004 + 8k
+     -
+   * - S of k, active half
+     - 0x6200 + 8k
+     -
+   * - S of k, staging half
+     - 0x6204 + 8k
+     - used only when the pending bit of k is set
+
+All other words of the memory regions are plain storage. Memory contents
+are undefined after power-up and are kept through both resets. Before the
+first step the host writes Z, the checksum shares (as the specification
+defines them), Y, V0 and S of all 48 bus-phases. A step that does not start
+flat takes its starting voltages from vmem. The host may write them there
+and clear ``CTRL.FLAT``. Current buffers are rewritten by every step before
+they are read.
+
+ERROR responses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Access
+     - Response
+     - Decided in
+   * - ``ahb_hsize`` above 2
+     - ERROR
+     - ``hclk`` domain
+   * - Address not aligned to the size
+     - ERROR
+     - ``hclk`` domain
+   * - Byte or half-word access to the register region
+     - ERROR
+     - ``hclk`` domain
+   * - Unmapped address
+     - ERROR
+     - ``hclk`` domain
+   * - Any access while the compute domain is in reset or not yet ready
+     - ERROR
+     - ``hclk`` domain
+   * - Memory region while a step runs
+     - ERROR, memory unchanged
+     - ``clk`` domain
+   * - Any other access
+     - OKAY
+     - ``clk`` domain
+
+An access that waits for the compute domain when the compute reset comes
+ends in ERROR.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the outcome depends on timing between the clocks, it says
+which outcomes can occur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - AHB access to a memory region and a running step
+     - ERROR, memory unchanged. Register accesses are served during a step.
+   * - AHB access to a memory region and a start edge
+     - Either the access completes before the step uses the memory, or it
+       ends in ERROR with no effect. Either can occur.
+   * - AHB write of ``CTRL`` or ``TOL`` and a start edge at the same
+       ``clk`` edge
+     - The step uses the value held before the edge. The written value
+       holds after the edge. A ``FLAT`` written there applies to the next
+       step.
+   * - Write of 1 to a ``FAULT`` bit and a setting event in the same cycle
+     - The bit is set.
+   * - Set point and a step
+     - Accepted before the start edge, used by that step. Accepted at the
+       start edge or later, used by the next step.
+   * - Two set points for one k
+     - The one accepted later is used.
+   * - Set-point write and AHB access to lmem while no step runs
+     - The set-point write is made first and the AHB access waits. When both
+       write the same half, the value written later stays. Which of the two
+       is later depends on the phase of the clocks unless the host orders
+       them.
+   * - AHB write of lmem word 64 + k and the pending bit of k
+     - AHB writes leave the pending bits unchanged. A pending staged value
+       replaces the active half at the next initial pass, whatever AHB wrote.
+   * - ``step_start`` while ``step_busy`` is high
+     - The request waits. If it is still high when ``step_busy`` falls, the
+       next step starts at the end of the ``step_done`` cycle.
+   * - ``vo_ready`` held low across the end of a step
+     - ``step_busy`` stays high until the 48th beat is accepted, a
+       ``step_start`` request waits, memory regions answer ERROR, and
+       ``FAULT.OVERRUN`` is set while ``step_start`` is high with the beat
+       waiting.
+   * - AHB read of a step result register and the end of the step
+     - The read returns the old or the new value. Either can occur.
+   * - A reset and a transfer
+     - See Resets.
+
+Resets
+======
+
+Both resets are active low and may be asserted at any time. ``rst_n`` may
+also be released at any time. ``hresetn`` must be released synchronously to
+``hclk``, within the AHB input budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Reset
+     - Minimum low time
+     - In its own domain
+     - In the other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles and 3 ``hclk`` cycles
+     - Every ``clk`` register except ``FAULT.LOST`` is reset. A running step
+       is abandoned. Pending bits, the input buffer and the output queue are
+       cleared, and ``LOST`` is set if a set point was lost. ``CTRL.FLAT``
+       is set. Memory contents are kept.
+     - AHB accesses end in ERROR while the compute domain is in reset or not
+       yet ready. An access waiting for the compute domain ends in ERROR, and
+       a write in it may or may not have taken effect.
+   * - ``hresetn``
+     - 2 ``hclk`` cycles and 4 ``clk`` cycles
+     - The AHB front end and its side of the handshake are reset. An access
+       in flight is abandoned, and a write in it may or may not take effect.
+     - ``FAULT.LOST`` is cleared. Steps, streams and all other registers go
+       on unchanged.
+
+When both resets are applied together, ``LOST`` is 0 afterwards.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- The compute reset takes effect at the second ``clk`` edge after ``rst_n``
+  falls and ends at the second ``clk`` edge after ``rst_n`` rises, or one
+  edge later when ``rst_n`` changes close to a ``clk`` edge. The compute
+  domain is ready two cycles after the reset ends. Until then ``sp_ready``,
+  ``vo_valid``, ``step_busy``, ``step_done``, ``step_converged`` and
+  ``step_fault`` are low, and no step starts. A ``step_start`` held high
+  through the reset starts a step at the first edge at which the domain is
+  ready.
+- The fabric side sees the compute domain ready at the second ``hclk`` edge
+  after it becomes ready, or one edge later. Every AHB access ends in ERROR
+  until then. The host can read ``ID`` until it is answered OKAY.
+- While ``hresetn`` is low the slave takes no transfer, and
+  ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. An address phase in the
+  first ``hclk`` cycle after ``hresetn`` rises is taken and answered like
+  any later one.
+
+Memory writes are never corrupted by a reset. A write already presented to a
+memory when the compute reset takes effect completes, and no other word
+changes.
+
+Test ports
+==========
+
+In ``func`` mode ``test_mode`` and ``scan_en`` must be held at 0, ``scan_in``
+is ignored and ``scan_out`` has no function. In ``shift`` mode ``test_mode``
+and ``scan_en`` are 1, ``rst_n`` and ``hresetn`` are 1, and both clocks run at
+25 MHz. Chains 0 to 6 (``scan_in[6:0]`` to ``scan_out[6:0]``) are clocked by
+``clk`` and chain 7 by ``hclk``. After scan shift, both resets are applied
+and the memories are loaded again before functional use.
