@@ -1,0 +1,91 @@
+SHELL = bash
+.SHELLFLAGS = -o pipefail -ec
+
+DESIGN = zbs
+export TOP = zbs_top
+export BUILD = build/$(DESIGN)
+export THREADS ?= 8
+
+export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FUNC = constraints/zbs_func.sdc
+export SDC_SHIFT = constraints/zbs_shift.sdc
+export PINS = flow/zbs.pins
+
+# kit views, the same as the sign-off reads
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_fast_1p32V_m55C.lib)
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# cells kept out of synthesis and repair: clock gates other than the instantiated ones, latches, bus
+# keepers and three-state drivers, and the 2x reset flip-flop that the kit's OpenROAD platform also bars
+export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* \
+                  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+
+include tools/tools.mk
+include mk/checks.mk
+
+.PHONY: synth floorplan place pictures check-floorplan FORCE
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# The memories' Liberty gives the read-data load limit as 6.4e-14 in picofarads, where its delay tables run to
+# 0.064 pF; the flow reads copies with the limit that the tables show.
+$(BUILD)/kit/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+# a stage's stamp is rewritten only when the content of its inputs or its settings change
+define stamp
+$(BUILD)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+include flow/back.mk
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_RUN) $(DONT_USE)))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+
+FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PINS) tools/tools.mk \
+                   $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_RUN)))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
+
+PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk \
+               $(SLOW_LIBS) $(RC_SCRIPT)
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR_RUN) $(DONT_USE)))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }
+
+# pictures of the placed layout, and the check of floorplan and scan against their targets
+pictures: $(BUILD)/place.odb
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pictures.tcl > $(BUILD)/logs/pictures.log 2>&1 || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	CHECK_STAGE=place openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_place.log
+
+FORCE:

@@ -1,0 +1,85 @@
+# clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup 0.40 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift: every flip-flop loads its scan input
+set_case_analysis 1 [get_ports scan_en]
+# scan shift: the reset synchronisers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan shift: the compute reset is held inactive
+set_case_analysis 1 [get_ports rst_n]
+# scan shift: the fabric reset is held inactive
+set_case_analysis 1 [get_ports hresetn]
+
+# electrical
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+# The memories' Liberty states the read-data load limit as 6.4e-14 in picofarads; their delay tables
+# run to 0.064 pF, which is the limit held here.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
+source /opt/signoff/sdc.tcl
+
+# compute clock ports
+set compute [at_mean_arrival clk]
+
+# scan chains 0 to 6
+set_input_delay {*}$compute -max 16.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$compute -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$compute -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# set-point stream
+set_input_delay {*}$compute -max 3.3 [get_ports {sp_valid sp_data[*]}]
+set_input_delay {*}$compute -min 0.0 [get_ports {sp_valid sp_data[*]}]
+set_output_delay {*}$compute -max 3.3 [get_ports sp_ready]
+set_output_delay {*}$compute -min 0.0 [get_ports sp_ready]
+
+# voltage stream
+set_input_delay {*}$compute -max 3.8 [get_ports vo_ready]
+set_input_delay {*}$compute -min 0.0 [get_ports vo_ready]
+set_output_delay {*}$compute -max 3.8 [get_ports {vo_valid vo_data[*]}]
+set_output_delay {*}$compute -min 0.0 [get_ports {vo_valid vo_data[*]}]
+
+# step control
+set_input_delay {*}$compute -max 4.2 [get_ports step_start]
+set_input_delay {*}$compute -min 0.0 [get_ports step_start]
+set_output_delay {*}$compute -max 4.2 [get_ports {step_busy step_done step_converged step_fault}]
+set_output_delay {*}$compute -min 0.0 [get_ports {step_busy step_done step_converged step_fault}]
+
+# fabric clock ports
+set fabric [at_mean_arrival hclk]
+
+# scan chain 7
+set_input_delay {*}$fabric -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
+
+# AHB-Lite slave
+set_input_delay {*}$fabric -max 6.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$fabric -max 6.7 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+
+# crossings
+# clk and hclk are asynchronous, and no chain crosses between them. The functional crossings (the handshake's
+# synchronised request, acknowledge and ready, and the hold registers that these qualify) keep the bound of one
+# clk period and no hold relation.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

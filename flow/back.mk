@@ -1,0 +1,87 @@
+# stages after placement: clock tree, routing, final layout and hand-off views, timing ECO
+
+export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+PYTHON_EXE ?= python3
+
+# the parasitics of sign-off's last run on the final layout, which the ECO starts from
+export SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+include tools/back.mk
+
+HANDOFF = $(BUILD)/handoff
+VIEWS = liberty_slow liberty_typ liberty_fast sdc_func sdc_shift
+
+.PHONY: cts route finish eco scan-sim
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+eco: $(BUILD)/eco.odb
+
+STAGE_COMMON = flow/open_stage.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+
+CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON)
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_RUN)))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+
+ROUTE_INPUTS = $(BUILD)/cts.odb flow/route.tcl scripts/clock_report.tcl $(STAGE_COMMON) $(RCX_RULES)
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR_RUN)))
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+
+# final layout from a routed database: DEF and views in the router's sessions, one timing view a
+# session, then the GDS streamed with the kit's cell and memory layouts
+define finish_from
+	mkdir -p $(BUILD)/logs $(HANDOFF)
+	FINISH_INPUT=$(1) $(PNR_RUN) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -20 $(BUILD)/logs/finish.log; exit 1; }
+	for view in $(VIEWS); do \
+	    VIEW=$$view $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/view_$$view.log 2>&1 || { tail -20 $(BUILD)/logs/view_$$view.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) flow/stream.py --def $(BUILD)/final.def --top $(TOP) --out $(BUILD)/final.gds \
+	    --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) $(MACRO_GDS) > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+endef
+
+FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES) \
+                $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
+                $(KLAYOUT_TECH) $(KLAYOUT_MAP)
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(VIEWS)))
+
+$(BUILD)/final.gds: $(BUILD)/finish.sum
+	$(call finish_from,$(BUILD)/route.odb)
+
+# The ECO starts from the final layout that sign-off judged, so its parasitics must be newer than that
+# layout; it then writes the final layout and views again.
+ECO_INPUTS = $(SIGNOFF_SPEF) flow/eco.tcl flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES)
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_RUN) $(VIEWS)))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	for spef in $(SIGNOFF_SPEF); do \
+	    test $$spef -nt $(BUILD)/final.def || { echo "eco: $$spef is older than $(BUILD)/final.def; run sign-off on the final layout first"; exit 1; }; \
+	done
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	$(call finish_from,$(BUILD)/eco.odb)
+
+# the final netlist in shift mode: every chain of the placement's chain list flushed and checked
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+scan-sim: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(HANDOFF)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
+	    --top $(TOP) --models $(KIT_MODELS) --set scan_en=1 test_mode=1 rst_n=1 hresetn=1 \
+	    --out $(BUILD)/scan_sim --run "$(SCAN_SIM_RUN)" 2>&1 | tee $(BUILD)/logs/scan_sim.log

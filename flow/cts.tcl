@@ -1,0 +1,268 @@
+set stage_input $::env(BUILD)/place.odb
+set ::clock_tree_built 0
+source flow/open_stage.tcl
+source scripts/clock_report.tcl
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc port_location {port} {
+    set box [lindex [[lindex [[$::block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+    list [microns [$box xCenter]] [microns [$box yCenter]]
+}
+
+proc pin_location {pin} {
+    set iterm [[$::block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    list [microns $x] [microns $y]
+}
+
+proc centre {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [mean $xs] [mean $ys]
+}
+
+proc input_pin {inst} {
+    get_pins -of_objects [get_cells $inst] -filter "direction == input"
+}
+
+proc loads {net} {
+    get_pins -of_objects $net -filter "direction == input"
+}
+
+# each clock buffer placed here is kept in hand_built, out of reach of later repairs
+set hand_built {}
+proc clock_buffer {cell name location args} {
+    set inst [get_full_name [insert_buffer -buffer_cell $cell -location $location -buffer_name $name -net_name $name {*}$args]]
+    lappend ::hand_built $inst
+    return $inst
+}
+
+# Repeaters on the way to a buffer that stands far from its driver. The way runs along x first (hv) or
+# along y first (vh): the macros block Metal1 to Metal4 and Metal5 runs along x, so a clock crosses no
+# macro column and runs north or south only in the spine or at the west edge.
+proc add_repeaters {inst order span} {
+    set net [get_nets -of_objects [input_pin $inst]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver]} {
+        lassign [pin_location $driver] x0 y0
+    } else {
+        lassign [port_location [get_ports -of_objects $net]] x0 y0
+    }
+    lassign [pin_location [input_pin $inst]] x1 y1
+    set corner [expr {$order eq "hv" ? [list $x1 $y0] : [list $x0 $y1]}]
+    set first [expr {abs($x1 - $x0) * ($order eq "hv") + abs($y1 - $y0) * ($order eq "vh")}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / $span))}]
+    set load [input_pin $inst]
+    for {set k [expr {$stages - 1}]} {$k > 0} {incr k -1} {
+        set along [expr {$length * $k / $stages}]
+        if {$along <= $first} {
+            set share [expr {$first > 0 ? $along / $first : 0}]
+            set location [list [expr {$x0 + ([lindex $corner 0] - $x0) * $share}] [expr {$y0 + ([lindex $corner 1] - $y0) * $share}]]
+        } else {
+            set share [expr {($along - $first) / ($length - $first)}]
+            set location [list [expr {[lindex $corner 0] + ($x1 - [lindex $corner 0]) * $share}] [expr {[lindex $corner 1] + ($y1 - [lindex $corner 1]) * $share}]]
+        }
+        set load [input_pin [clock_buffer sg13g2_buf_16 clk_repeater $location -load_pins $load]]
+    }
+}
+
+# bare clock nets: no buffer from earlier steps stays between a clock port and its sinks
+set stale {}
+foreach clock {clk hclk} {
+    set net [get_nets -of_objects [get_ports $clock]]
+    while {[llength [set pins [loads $net]]] == 1 && [get_property [get_lib_cells -of_objects [[lindex $pins 0] instance]] is_buffer]} {
+        set inst [[lindex $pins 0] instance]
+        lappend stale [get_full_name $inst]
+        set net [output_net $inst]
+    }
+}
+if {[llength $stale]} {
+    remove_buffers {*}$stale
+}
+
+# the spine lies between the macro columns, at mid height
+set core [$block getCoreArea]
+set middle [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set west_side [microns [$core xMin]]
+set east_side [microns [$core xMax]]
+set memories [get_cells -filter "is_memory" *]
+foreach macro $memories {
+    set box [[$block findInst [get_full_name $macro]] getBBox]
+    if {[microns [$box xMax]] < $middle} {
+        set west_side [expr {max($west_side, [microns [$box xMax]])}]
+    } elseif {[microns [$box xMin]] > $middle} {
+        set east_side [expr {min($east_side, [microns [$box xMin]])}]
+    }
+}
+set spine [list [expr {($west_side + $east_side) / 2}] [microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
+
+# each clock gate stands among the registers that it clocks
+set gates [get_cells -filter "is_clock_gate" *]
+foreach gate $gates {
+    place_inst -name [get_full_name $gate] -location [centre [loads [output_net $gate]]]
+}
+
+# root at the west edge
+set clock_port [get_ports clk]
+lassign [port_location $clock_port] x y
+set root [clock_buffer sg13g2_buf_16 clk_root [list [expr {$x + 10}] $y] -net [get_nets -of_objects $clock_port]]
+
+# memory clock pins: a buffer in the channel in front of each pin, one driver for each macro column at its side of the spine
+set west_memories {}
+set east_memories {}
+foreach macro $memories {
+    set pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
+    lassign [pin_location $pin] x y
+    set box [[$block findInst [get_full_name $macro]] getBBox]
+    set channel [expr {abs($y - [microns [$box yMax]]) < abs($y - [microns [$box yMin]]) ? 12 : -12}]
+    set buffer [clock_buffer sg13g2_buf_8 clk_memory [list $x [expr {$y + $channel}]] -load_pins $pin]
+    dict set memory_buffer [get_full_name $macro] $buffer
+    if {$x < [lindex $spine 0]} {
+        lappend west_memories [input_pin $buffer]
+    } else {
+        lappend east_memories [input_pin $buffer]
+    }
+}
+set memory_west [clock_buffer sg13g2_buf_16 clk_memory_west [list [expr {$west_side + 15}] [lindex [centre $west_memories] 1]] -load_pins $west_memories]
+set memory_east [clock_buffer sg13g2_buf_16 clk_memory_east [list [expr {$east_side - 15}] [lindex [centre $east_memories] 1]] -load_pins $east_memories]
+
+# trunk to the spine, where the memory columns branch off from the registers' trunk
+set trunk [clock_buffer sg13g2_buf_16 clk_spine $spine -net [output_net $root]]
+set registers {}
+foreach pin [loads [output_net $trunk]] {
+    if {[get_full_name [$pin instance]] ni [list $memory_west $memory_east]} {
+        lappend registers $pin
+    }
+}
+set register_trunk [clock_buffer sg13g2_buf_16 clk_registers [list [lindex $spine 0] [expr {[lindex $spine 1] + 5}]] -load_pins $registers]
+
+# register taps: one for the free registers, one buffer in front of each gate
+set gate_names [lmap gate $gates {get_full_name $gate}]
+set free {}
+foreach pin [loads [output_net $register_trunk]] {
+    if {[get_full_name [$pin instance]] ni $gate_names} {
+        lappend free $pin
+    }
+}
+set free_tap [clock_buffer sg13g2_buf_16 clk_free [list [expr {[lindex $spine 0] + 5}] [lindex $spine 1]] -load_pins $free]
+foreach gate $gates {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    lassign [pin_location $pin] x y
+    dict set gate_buffer [get_full_name $gate] [clock_buffer sg13g2_buf_8 clk_gate [list [expr {$x - 5}] $y] -load_pins $pin]
+}
+
+# fabric clock: root at the west edge, its tap among its registers in the north band
+set fabric_port [get_ports hclk]
+lassign [port_location $fabric_port] x y
+set fabric_root [clock_buffer sg13g2_buf_8 hclk_root [list [expr {$x + 10}] $y] -net [get_nets -of_objects $fabric_port]]
+set fabric [loads [output_net $fabric_root]]
+set fabric_tap [clock_buffer sg13g2_buf_16 hclk_tap [centre $fabric] -load_pins $fabric]
+
+# a repeater each 300 um along the hand-built branches; the trunk leaves the west edge along x
+foreach inst $hand_built {
+    add_repeaters $inst [expr {$inst eq $trunk ? "hv" : "vh"}] 300.0
+}
+detailed_placement
+
+# leaf trees under the taps and gates, at most 8 loads a driver
+set leaf_nets [list [get_full_name [output_net $free_tap]] [get_full_name [output_net $fabric_tap]]]
+foreach gate $gates {
+    lappend leaf_nets [get_full_name [output_net $gate]]
+}
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints
+
+# Balance at the slow corner: the register subtrees to one latency, the memories a fixed lead ahead of it.
+# A lead of 0.9 ns covers most of the memories' input hold (up to 1.05 ns) and adds to their read path.
+# Padding before the registers' trunk is shared by every register, so it adds no skew between them.
+set lead 0.9
+dict set pad_point trunk [input_pin $register_trunk]
+dict set pad_point ungated [input_pin $free_tap]
+dict for {gate buffer} $gate_buffer {
+    dict set pad_point [subtree_label [get_cells $gate]] [input_pin $buffer]
+}
+dict for {macro buffer} $memory_buffer {
+    dict set pad_point $macro [input_pin $buffer]
+}
+
+proc pad {name} {
+    set pin [dict get $::pad_point $name]
+    dict set ::pad_point $name [input_pin [clock_buffer sg13g2_buf_2 clk_pad [pin_location $pin] -load_pins $pin]]
+}
+
+proc subtree_latencies {} {
+    estimate_parasitics -placement
+    set latency {}
+    dict for {label pins} [clock_subtrees] {
+        if {$label eq "hclk"} continue
+        if {$label eq "memories"} {
+            foreach pin $pins {
+                dict set latency memory [get_full_name [$pin instance]] [mean [clock_arrival $pin slow]]
+            }
+        } else {
+            dict set latency registers $label [mean [lmap pin $pins { mean [clock_arrival $pin slow] }]]
+        }
+    }
+    return $latency
+}
+
+proc latest {latency kind} {
+    tcl::mathfunc::max {*}[dict values [dict get $latency $kind]]
+}
+
+# a pad buffer adds about 0.1 ns, so a subtree within half of that of its aim is left as it is
+set half_step 0.05
+set latency [subtree_latencies]
+set target [expr {max([latest $latency registers], [latest $latency memory] + $lead)}]
+for {set count 0} {$count < 40 && $target - [latest $latency registers] > $half_step} {incr count} {
+    pad trunk
+    set latency [subtree_latencies]
+}
+set target [expr {max($target, [latest $latency registers])}]
+for {set round 1} {$round <= 10} {incr round} {
+    set pads {}
+    dict for {name value} [dict get $latency registers] {
+        if {$target - $value > $half_step} {
+            lappend pads $name
+        }
+    }
+    dict for {name value} [dict get $latency memory] {
+        if {$target - $lead - $value > $half_step} {
+            lappend pads $name
+        }
+    }
+    if {![llength $pads]} break
+    foreach name $pads {
+        pad $name
+    }
+    set latency [subtree_latencies]
+}
+puts [format "clock tree: registers at %.3f ns, memories aimed at %.3f ns (slow corner)" $target [expr {$target - $lead}]]
+set_dont_touch $hand_built
+detailed_placement
+estimate_parasitics -placement
+set clock_report_file $reports/cts_clock.txt
+source scripts/clock_report.tcl
+
+# repair at both corners with the tree in place
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+write_db $::env(BUILD)/cts.odb

@@ -1,0 +1,227 @@
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(BUILD)/synth.v
+link_design $::env(TOP)
+
+source flow/scan.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area of cells and macros, each flip-flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set area [expr {double([[$db findMaster $twin] getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# each tied pin gets a tie cell of its own below, so those count too
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set tie_area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+            set cell_area [expr {$cell_area + ($loads - 1) * $tie_area}]
+        }
+    }
+}
+
+# outline: die 1.6 times as wide as high, core 54 % used by cells and macros
+# The margins leave the edge pins room and keep rows and tracks on the cells' grid.
+set row_height 3.78
+set site_width 0.48
+set margin_y [expr {2 * $row_height}]
+set margin_x [expr {16 * $site_width}]
+set core_target [expr {($cell_area + $macro_area) / 0.54}]
+set linear [expr {3.2 * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 6.4 * $core_target)) / 3.2}]
+set rows [expr {int(round($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set sites [expr {int(round((1.6 * $die_height - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
+    -core_area [list [format %.3f $core_left] [format %.3f $core_bottom] [format %.3f $core_right] [format %.3f $core_top]]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macros, each found by its master and the unit that holds it
+proc macro_instance {master_name unit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match "$unit.*" [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master_name in $unit"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_height {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc unit_area {units} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach unit $units {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match "$unit.*" [$inst getName]]} {
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                incr found
+            }
+        }
+        if {!$found} {
+            error "floorplan: no cells of $unit"
+        }
+    }
+    return $area
+}
+
+proc on_row {y} {
+    global core_bottom row_height
+    expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}
+}
+
+set zmem RM_IHPSG13_1P_512x64_c2_bm_bist
+set lmem RM_IHPSG13_1P_256x64_c2_bm_bist
+set small RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_width [expr {double([[$db findMaster $zmem] getWidth]) / $dbu}]
+set pin_halo 20.0
+set back_halo 10.0
+
+# Every macro has its pins along the south edge of its R0 view; MX turns them to the north.
+# east column: Z memories with pins north, each under the channel of its lane
+set east [expr {$core_left + floor(($core_width - $macro_width) / $site_width) * $site_width}]
+set lane_channel [expr {($core_height - 3 * [macro_height $zmem]) / 3}]
+set placements {}
+set y $core_bottom
+foreach lane {0 1 2} {
+    lappend placements [macro_instance $zmem u_zmem$lane] $east $y MX north
+    set y [on_row [expr {$y + [macro_height $zmem] + $lane_channel}]]
+}
+
+# west column, from the south edge: current buffers around their capture channel, then the voltages
+# and the loads around the load-update channel, and a band above the load memory for the ports
+# The load memory's pins face south, so every unit above it reaches them only round its east end; only
+# the west part of the north band's units, by area, stays above it.
+set current_channel 140.0
+set y $core_bottom
+lappend placements [macro_instance $small u_imem0] $core_left $y MX north
+set y [on_row [expr {$y + [macro_height $small] + $current_channel}]]
+lappend placements [macro_instance $small u_imem1] $core_left $y R0 south
+set y [on_row [expr {$y + [macro_height $small] + 2 * $back_halo}]]
+lappend placements [macro_instance $small u_vmem] $core_left $y MX north
+set free [expr {$core_height - ($y - $core_bottom) - [macro_height $small] - [macro_height $lmem]}]
+set below_area [unit_area {u_load u_rowfin0 u_rowfin1 u_rowfin2 u_seq}]
+set above_area [expr {[unit_area {u_ahb_fe u_cdc_hs u_regs u_sp_in u_vo_out u_rst_sync u_frst_sync}] * $macro_width / $core_width}]
+set load_channel [expr {$free * $below_area / ($below_area + $above_area)}]
+set y [on_row [expr {$y + [macro_height $small] + $load_channel}]]
+lappend placements [macro_instance $lmem u_lmem] $core_left $y R0 south
+
+# halos: placement blockages around each macro, wider on its pin edge, none past the core
+set report [open $::env(BUILD)/reports/floorplan.txt w]
+foreach {name x y orient pins} $placements {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    set below [expr {$pins eq "south" ? $pin_halo : $back_halo}]
+    set above [expr {$pins eq "north" ? $pin_halo : $back_halo}]
+    set region [list [expr {max($core_left, $x0 - $back_halo)}] [expr {max($core_bottom, $y0 - $below)}] \
+                     [expr {min($core_right, $x1 + $back_halo)}] [expr {min($core_top, $y1 + $above)}]]
+    create_blockage -region $region -inst $name
+    puts $report [format "%-24s %-4s pins %-5s at %9.3f %9.3f to %9.3f %9.3f" $name $orient $pins $x0 $y0 $x1 $y1]
+}
+# rows that touch a macro go, so that no rail lies on its edge
+cut_rows -halo_width_x 1 -halo_width_y 1
+
+# ports in the order of the pin-order file: north from west to east, west from north to south
+set north {}
+set west {}
+set pin_file [open $::env(PINS)]
+foreach line [split [read $pin_file] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line edge port
+    lappend $edge $port
+}
+close $pin_file
+
+set pitch [expr {($core_width - 80.0) / ([llength $north] - 1)}]
+set x [expr {$core_left + 40.0}]
+foreach port $north {
+    place_pin -pin_name $port -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+}
+
+# west pins above the load memory and its halo
+set lmem_top [expr {double([[[$block findInst [macro_instance $lmem u_lmem]] getBBox] yMax]) / $dbu}]
+set pitch [expr {min(10.0, ($core_top - $lmem_top - $back_halo - 8.0) / ([llength $west] - 1))}]
+set y [expr {$core_top - 4.0}]
+foreach port $west {
+    place_pin -pin_name $port -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
+
+# one tie cell for each tied pin, next to it
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
+
+scan_swap
+
+source flow/pdn.tcl
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um at %.3f %.3f" $die_width $die_height $core_width $core_height $core_left $core_bottom]
+puts $report [format "cells %.0f um2, macros %.0f um2, utilisation %.2f %%" [expr {$placed_area - $macro_area}] $macro_area \
+    [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+close $report
+
+write_db $::env(BUILD)/floorplan.odb
+write_def $::env(BUILD)/floorplan.def

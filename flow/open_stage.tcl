@@ -1,0 +1,90 @@
+set_thread_count $::env(THREADS)
+
+# both corners in one session; the caller names stage_input and sets ::clock_tree_built
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $stage_input
+
+# The test inputs stay free, as in placement, so that scan paths are repaired with the functional ones.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PNR_TIMING_HOOK)
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+read_constraints
+source $::env(RC_SCRIPT)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll*}
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# Extracted parasitics at both corners. The kit's rules are nominal; slow and fast take the capacitance
+# 12 % up and down, the spread of the kit's maximum and minimum rule sets.
+proc read_extraction {stem} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stem.spef
+    set channel [open $stem.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+            error "$stem.spef has no capacitance unit of 1 PF to scale"
+        }
+        set channel [open ${stem}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
+# worst slack of each path group at each corner, and the limits
+proc report_stage {name} {
+    set report [open $::reports/${name}_timing.txt w]
+    foreach corner {slow fast} {
+        puts $report "corner $corner"
+        puts $report [format "  setup %.3f ns, total %.3f ns" [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+        puts $report [format "  hold  %.3f ns, total %.3f ns" [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    close $report
+    report_checks -path_delay max -group_path_count 1 -format end >> $::reports/${name}_timing.txt
+    report_checks -path_delay min -group_path_count 1 -format end >> $::reports/${name}_timing.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::reports/${name}_timing.txt
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew capacitance fanout} > $::reports/${name}_setup_$corner.txt
+        report_checks -path_delay min -corner $corner -group_path_count 3 -fields {slew capacitance fanout} > $::reports/${name}_hold_$corner.txt
+    }
+}
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A routed database is written before each extraction, which drops the router's patches.
+proc write_routed {} {
+    write_db $::stage_output.odb
+    write_def $::stage_output.def
+}
+
+# One round of repair on a routed design with the parasitics read: the fill makes way for new and
+# resized cells, and the nets that they touch are routed again.
+proc repair_routed {setup_margin hold_margin} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    check_placement
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::reports/[file tail $::stage_output]_drc.rpt -verbose 1
+    write_routed
+}

@@ -1,0 +1,78 @@
+# supply nets: cells, and the macros' periphery and array supplies
+add_global_connection -net VDD -power -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: Metal1 rails under TopMetal1 straps, which are the block's supply pins
+# TopMetal1 at a 75.6 um pitch per net keeps each rail's run between via stacks under 38 um. A pair of
+# Metal5 straps every 30 rows, each over a rail of its own net, joins the TopMetal1 straps across the logic,
+# so a strap that the chip feeds at a few points still holds its voltage.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 113.4 -offset 55.7
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 18.0
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# macro grids: Metal5 straps over the Metal4 supply pins, placed from each master's pin bands
+# The array supply (VDDARRAY!) runs in a band over the bit cells and the periphery supply (VDD!) partly in a band
+# below it; each band gets its own pairs of VDD and VSS straps, so every pin column is crossed by both nets.
+proc supply_band {master pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set low {}
+    set high {}
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "Metal4" && [$box yMax] - [$box yMin] < [$master getHeight]} {
+                lappend low [expr {double([$box yMin]) / $dbu}]
+                lappend high [expr {double([$box yMax]) / $dbu}]
+            }
+        }
+    }
+    if {![llength $low]} {
+        error "pdn: [$master getName] has no $pin band on Metal4"
+    }
+    list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+}
+
+set strap_width 3.0
+set strap_spacing 2.0
+set pair_pitch 60.0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set height [expr {double([$master getHeight]) / [$block getDbUnitsPerMicron]}]
+    set bands [list [supply_band $master VDDARRAY!] [supply_band $master VDD!]]
+    define_pdn_grid -macro -name $name -instances "^[string map {. \\.} $name]\$" -grid_over_boundary -halo 0 \
+        -voltage_domains CORE -starts_with POWER
+    foreach band $bands {
+        lassign $band low high
+        switch [$inst getOrient] {
+            R0 {}
+            MX {
+                lassign [list [expr {$height - $high}] [expr {$height - $low}]] low high
+            }
+            default {
+                error "pdn: $name has orientation [$inst getOrient], which the straps do not follow"
+            }
+        }
+        set count [expr {max(1, int(($high - $low) / $pair_pitch))}]
+        set pitch [expr {($high - $low) / $count}]
+        set offset [expr {$low + ($pitch - 2 * $strap_width - $strap_spacing) / 2}]
+        add_pdn_stripe -grid $name -layer Metal5 -width $strap_width -spacing $strap_spacing \
+            -pitch [format %.2f $pitch] -offset [format %.2f $offset] -number_of_straps [expr {2 * $count}]
+    }
+    add_pdn_connect -grid $name -layers {Metal4 Metal5}
+    add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}
+
+pdngen

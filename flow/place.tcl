@@ -1,0 +1,151 @@
+set_thread_count $::env(THREADS)
+
+read_db $::env(BUILD)/floorplan.odb
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_sdc $::env(SDC_FUNC)
+source $::env(PNR_TIMING_HOOK)
+source $::env(RC_SCRIPT)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# The test inputs stay free here, so that the scan paths are timed and repaired with the functional ones;
+# the sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Channels guide the global placement: each lane stays between its Z memory and the next, and may reach
+# west into the spine as far as its middle. The channels go again before repair and legalisation, which
+# would push the buffers and ties that belong to no lane out of them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [lindex [split [$inst getName] .] 0] [$inst getBBox]
+    }
+}
+set spine [expr {([[dict get $macros u_lmem] xMax] + [[dict get $macros u_zmem0] xMin]) / 2}]
+set channels {}
+foreach lane {0 1 2} {
+    set top [expr {$lane < 2 ? [[dict get $macros u_zmem[expr {$lane + 1}]] yMin] : [$core yMax]}]
+    set region [odb::dbRegion_create $block u_lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $spine [[dict get $macros u_zmem$lane] yMax] [$core xMax] $top
+    set group [odb::dbGroup_create $region u_lane$lane]
+    foreach inst [$block getInsts] {
+        if {[string match "u_lane$lane.*" [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    lappend channels $group $region
+}
+
+# scan chains by location, from a first placement: seven on clk, one on hclk
+global_placement -skip_io -density 0.6
+source flow/scan.tcl
+scan_stitch {clk {0 1 2 3 4 5 6} hclk {7}} 40.0 $::env(BUILD)/scan_chains.txt
+
+# A macro's read data leave room for little more than a register at its pins, so each register that
+# captures an output pin, directly or through a few gates, goes next to that pin beyond the halo. It is held
+# there through the timed placement and then left to legalisation.
+proc captures {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[captures [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set offset [expr {round(24.0 * [$block getDbUnitsPerMicron])}]
+set held {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {[$pin yMin] > [$box yMin] + [$box dy] / 2 ? [$box yMax] + $offset : [$box yMin] - $offset}]
+        foreach register [lsort -unique [captures [$iterm getNet] 4]] {
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            lappend held $register
+        }
+    }
+}
+puts "place: [llength $held] capture registers held at their macro pins"
+
+# each synchroniser's second stage sits beside its first, both held through the timed placement, and the
+# wire between them gets no buffer
+foreach inst [$block getInsts] {
+    if {![string match *sync_meta* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    lassign [$inst getLocation] x y
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            [$iterm getInst] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            [$iterm getInst] setPlacementStatus FIRM
+            lappend held [$iterm getInst]
+        }
+    }
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    $net setDoNotTouch 1
+}
+
+
+global_placement -timing_driven -density 0.6
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
+foreach {group region} $channels {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_cell_moves
+detailed_placement
+check_placement
+
+# slow corner timing at placement, worst slack of each path group
+estimate_parasitics -placement
+set report $::env(BUILD)/reports/place_timing.txt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
+report_checks -path_delay max -path_group acc_loop -fields {slew capacitance fanout} >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def
+
+# congestion of a global route of the placed design, to judge it by; the saved database has no routes
+global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD)/reports/place_congestion.rpt

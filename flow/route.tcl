@@ -1,0 +1,62 @@
+set stage_input $::env(BUILD)/cts.odb
+set stage_output $::env(BUILD)/route
+set ::clock_tree_built 1
+source flow/open_stage.tcl
+source scripts/clock_report.tcl
+
+# Metal2 gives most of the pin access under the rows, so its capacity is cut hardest
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# detailed routing starts only from a global route without overflow
+proc route_globally {} {
+    if {[catch {global_route -congestion_report_file $::reports/route_congestion.rpt} message]} {
+        puts "global route ends with overflow, see $::reports/route_congestion.rpt: $message"
+        write_db $::env(BUILD)/route_overflow.odb
+        exit 1
+    }
+}
+route_globally
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on the global routes, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+check_placement
+route_globally
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+
+# fill the rows before detailed routing; fill cells only, since the decap cells break Metal1 spacing
+filler_placement $fill_cells
+check_placement
+
+# signals on Metal1 to Metal5 only
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/route_drc.rpt -verbose 1
+write_routed
+
+# repair on the extracted wires, at most two rounds
+read_extraction $stage_output
+report_stage route_first
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+    repair_routed 0.03 0.02
+    read_extraction $stage_output
+}
+set markers [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/route_antenna.rpt]
+set summary [open $reports/route_summary.txt w]
+puts $summary "router markers $markers"
+puts $summary "antenna violations $antennas"
+puts $summary "repair rounds on extracted wires [expr {$round - 1}]"
+close $summary
+
+report_stage route
+set clock_report_file $reports/route_clock.txt
+source scripts/clock_report.tcl
+

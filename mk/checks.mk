@@ -1,0 +1,24 @@
+include tools/fourstate.mk
+
+.PHONY: check-fourstate check-macro-reset
+
+# the design from reset with the kit's memory and clock-gate models, in four states
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOURSTATE_FILES = $(RTL_FILES) \
+                  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  tests/fourstate/zbs_fourstate_tb.sv
+
+check-fourstate:
+	mkdir -p $(BUILD)/logs
+	FOURSTATE_RUN='$(FOURSTATE_RUN)' scripts/check_fourstate.sh $(BUILD)/logs/check_fourstate.log $(FOURSTATE_FILES)
+
+# memory port registers on the compute reset and ungated clk, in the synthesised netlist unless CHECK_NETLIST names another
+CHECK_NETLIST ?= $(BUILD)/synth.v
+
+check-macro-reset: $(CHECK_NETLIST)
+	mkdir -p $(BUILD)/logs
+	CHECK_NETLIST=$(CHECK_NETLIST) sta -no_splash -exit scripts/check_macro_reset.tcl 2>&1 | tee $(BUILD)/logs/check_macro_reset.log
+	grep -q '^macro-reset: pass' $(BUILD)/logs/check_macro_reset.log
