@@ -1,0 +1,94 @@
+{
+ "top": "zbs_top",
+ "files": [
+  "rtl/zbs_sync2.v",
+  "rtl/zbs_rst_sync.v",
+  "rtl/zbs_icg.v",
+  "rtl/zbs_sram_512x64.v",
+  "rtl/zbs_sram_64x64.v",
+  "rtl/zbs_sram_256x64.v",
+  "rtl/zbs_mul_cs.v",
+  "rtl/zbs_cmul_cs.v",
+  "rtl/zbs_acc.v",
+  "rtl/zbs_lane.v",
+  "rtl/zbs_recip.v",
+  "rtl/zbs_load.v",
+  "rtl/zbs_rowfin.v",
+  "rtl/zbs_chk.v",
+  "rtl/zbs_conv.v",
+  "rtl/zbs_bcast.v",
+  "rtl/zbs_sp_in.v",
+  "rtl/zbs_vo_out.v",
+  "rtl/zbs_ahb_fe.v",
+  "rtl/zbs_cdc_hs.v",
+  "rtl/zbs_regs.v",
+  "rtl/zbs_seq.v",
+  "rtl/zbs_top.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  },
+  {
+   "port": "hclk",
+   "period_ns": 13.333,
+   "target_ns": 13.333
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "zbs_tb",
+  "files": [
+   "tb/zbs_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=smoke"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/zbs_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_1P_64x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/zbs_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_cycles_per_iteration",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Low Cost Concurrent Test Implementation for Linear Digital Systems, section 3"
+  ]
+ }
+}
