@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order, each in its own log, and prints one summary line.
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > build/ci/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -25 build/ci/$name.log
+    fi
+}
+
+step model python3 -m pytest model -q
+step function signoff run signoff/zbs.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step place make place
+step floorplan make check-floorplan
+step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/signoff/ci-early
+step equivalence make eqcheck
+step fourstate make check-fourstate
+step macro-reset make check-macro-reset
+
+[ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
