@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# each tied pin gets a tie cell of its own below, so those count too
+# each tie cell serves up to eight nearby pins after placement, the kit's fanout limit, so those count too
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
         continue
@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
-            set cell_area [expr {$cell_area + ($loads - 1) * $tie_area}]
+            set cell_area [expr {$cell_area + (($loads + 7) / 8 - 1) * $tie_area}]
         }
     }
 }
@@ -205,9 +205,10 @@ foreach port $west {
     set y [expr {$y - $pitch}]
 }
 
-# one tie cell for each tied pin, next to it
-repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
-repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
+# one tie cell for each tied pin, next to it; the repair after global placement merges those of nearby
+# pins up to the fanout limit
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 
 scan_swap
 

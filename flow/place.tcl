@@ -9,7 +9,11 @@ source $::env(PNR_TIMING_HOOK)
 source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# the route stage's capacities, so that placement and its congestion report see the same tracks
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # The test inputs stay free here, so that the scan paths are timed and repaired with the functional ones;
 # the sign-off modes hold them by case analysis.
@@ -43,10 +47,8 @@ foreach lane {0 1 2} {
     lappend channels $group $region
 }
 
-# scan chains by location, from a first placement: seven on clk, one on hclk
+# a first placement, from which the synchronisers' stages are paired below
 global_placement -skip_io -density 0.6
-source flow/scan.tcl
-scan_stitch {clk {0 1 2 3 4 5 6} hclk {7}} 40.0 $::env(BUILD)/scan_chains.txt
 
 # A macro's read data leave room for little more than a register at its pins, so each register that
 # captures an output pin, directly or through a few gates, goes next to that pin beyond the halo. It is held
@@ -96,8 +98,63 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $held] capture registers held at their macro pins"
 
+# The registers that drive a macro's inputs, directly or through buffers, go beside those pins too, so that
+# the write data and masks fan out at the macro and only the registers' inputs cross the die. A register
+# that drives pins of several macros (the write data of the Z memories) stays free.
+proc driving_register {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            return $inst
+        }
+        if {![string match sg13g2_buf* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set port_pins {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set register [driving_register [$iterm getNet]]
+        if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set y [expr {[$pin yMin] > [$box yMin] + [$box dy] / 2 ? [$box yMax] + $offset : [$box yMin] - $offset}]
+        dict lappend port_pins $register [list $macro [expr {([$pin xMin] + [$pin xMax]) / 2}] $y]
+    }
+}
+set port_count 0
+dict for {register pins} $port_pins {
+    if {[llength [lsort -unique [lmap pin $pins {lindex $pin 0}]]] != 1} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+    $register setLocation $x [lindex $pins 0 2]
+    $register setPlacementStatus FIRM
+    lappend held $register
+    incr port_count
+}
+puts "place: $port_count port registers held at their macro pins"
+
 # each synchroniser's second stage sits beside its first, both held through the timed placement, and the
 # wire between them gets no buffer
+set sync_nets {}
 foreach inst [$block getInsts] {
     if {![string match *sync_meta* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
@@ -113,7 +170,7 @@ foreach inst [$block getInsts] {
     }
     $inst setPlacementStatus FIRM
     lappend held $inst
-    $net setDoNotTouch 1
+    lappend sync_nets $net
 }
 
 
@@ -126,7 +183,22 @@ foreach {group region} $channels {
     odb::dbRegion_destroy $region
 }
 
+# Scan chains are stitched by the locations of the timed placement, which repair and legalisation
+# change little; stitched earlier, half the links ran several hundred microns.
+source flow/scan.tcl
+scan_stitch {clk {0 1 2 3 4 5 6} hclk {7}} 40.0 $::env(BUILD)/scan_chains.txt
+foreach net $sync_nets {
+    $net setDoNotTouch 1
+}
+
 buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_cell_moves
+detailed_placement
+
+# Legalisation moves a few of the repair's new cells far from their nets (up to 100 um), so their
+# nets are repaired once more and the changed cells legalised again.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_cell_moves

@@ -125,7 +125,7 @@ proc scan_stitch {clock_chains stripe_height chain_file} {
     set report [open $chain_file w]
     dict for {clock indexes} $clock_chains {
         set order {}
-        foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_clock $clock]]] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {
             lappend order [lindex $entry 2]
         }
         set total 0
