@@ -1,5 +1,5 @@
 module zbs_top #(
-  parameter LANE_MULTS = 4
+  parameter LANE_MULTS = 3
 ) (
   input  wire        clk,
   input  wire        rst_n,
