@@ -63,7 +63,17 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke"
+   "+test=workload",
+   "+test=converge",
+   "+test=saturate",
+   "+test=fault",
+   "+test=setpoints",
+   "+test=backpressure +seed=3",
+   "+test=ahb +seed=1",
+   "+test=reset_compute +seed=1",
+   "+test=reset_fabric +seed=2",
+   "+test=reset_sweep +seed=4",
+   "+test=reset_both +seed=5"
   ],
   "timescale": "1ns/1ps"
  },
