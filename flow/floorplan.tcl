@@ -142,21 +142,27 @@ foreach lane {0 1 2} {
 # and the loads around the load-update channel, and a band above the load memory for the ports
 # The load memory's pins face south, so every unit above it reaches them only round its east end; only
 # the west part of the north band's units, by area, stays above it.
+# The column stands a pin halo off the west edge: its macros block Metal2 to Metal4 over the whole
+# column, so this corridor is the only north-south way west of the spine, for the west pins' nets and for
+# links between the channels (half as wide, it overflowed beside the load and current memories).
+set west_column [expr {$core_left + ceil($pin_halo / $site_width) * $site_width}]
 set current_channel 140.0
 set y $core_bottom
-lappend placements [macro_instance $small u_imem0] $core_left $y MX north
+lappend placements [macro_instance $small u_imem0] $west_column $y MX north
 set y [on_row [expr {$y + [macro_height $small] + $current_channel}]]
-lappend placements [macro_instance $small u_imem1] $core_left $y R0 south
+lappend placements [macro_instance $small u_imem1] $west_column $y R0 south
 set y [on_row [expr {$y + [macro_height $small] + 2 * $back_halo}]]
-lappend placements [macro_instance $small u_vmem] $core_left $y MX north
+lappend placements [macro_instance $small u_vmem] $west_column $y MX north
 set free [expr {$core_height - ($y - $core_bottom) - [macro_height $small] - [macro_height $lmem]}]
 set below_area [unit_area {u_load u_rowfin0 u_rowfin1 u_rowfin2 u_seq}]
 set above_area [expr {[unit_area {u_ahb_fe u_cdc_hs u_regs u_sp_in u_vo_out u_rst_sync u_frst_sync}] * $macro_width / $core_width}]
 set load_channel [expr {$free * $below_area / ($below_area + $above_area)}]
 set y [on_row [expr {$y + [macro_height $small] + $load_channel}]]
-lappend placements [macro_instance $lmem u_lmem] $core_left $y R0 south
+lappend placements [macro_instance $lmem u_lmem] $west_column $y R0 south
 
-# halos: placement blockages around each macro, wider on its pin edge, none past the core
+# halos: placement blockages around each macro, wider on its pin edge and at its ends, none past the core
+# The wires into a channel turn round the macro's end in the spine; cells up to that end left them too
+# few vertical tracks there.
 set report [open $::env(BUILD)/reports/floorplan.txt w]
 foreach {name x y orient pins} $placements {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -168,13 +174,14 @@ foreach {name x y orient pins} $placements {
     set y1 [expr {double([$box yMax]) / $dbu}]
     set below [expr {$pins eq "south" ? $pin_halo : $back_halo}]
     set above [expr {$pins eq "north" ? $pin_halo : $back_halo}]
-    set region [list [expr {max($core_left, $x0 - $back_halo)}] [expr {max($core_bottom, $y0 - $below)}] \
-                     [expr {min($core_right, $x1 + $back_halo)}] [expr {min($core_top, $y1 + $above)}]]
+    set region [list [expr {max($core_left, $x0 - $pin_halo)}] [expr {max($core_bottom, $y0 - $below)}] \
+                     [expr {min($core_right, $x1 + $pin_halo)}] [expr {min($core_top, $y1 + $above)}]]
     create_blockage -region $region -inst $name
     puts $report [format "%-24s %-4s pins %-5s at %9.3f %9.3f to %9.3f %9.3f" $name $orient $pins $x0 $y0 $x1 $y1]
 }
-# rows that touch a macro go, so that no rail lies on its edge
-cut_rows -halo_width_x 1 -halo_width_y 1
+# rows that touch a macro go, so that no rail lies on its edge, and so do the rows in the west corridor,
+# whose rails no strap would feed
+cut_rows -halo_width_x [expr {$west_column - $core_left}] -halo_width_y 1
 
 # ports in the order of the pin-order file: north from west to east, west from north to south
 set north {}

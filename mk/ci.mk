@@ -3,3 +3,10 @@
 # the landing checks: model, bench and mutants, flow through placement, early sign-off, equivalence, own checks
 ci:
 	scripts/ci.sh
+
+.PHONY: signoff
+
+# the whole sign-off run on the final layout, then the project's own checks that it does not make
+signoff: finish
+	signoff run signoff/zbs.toml
+	$(MAKE) check-fourstate check-macro-reset scan-sim
