@@ -1,12 +1,18 @@
 # stages after placement: clock tree, routing, final layout and hand-off views, timing ECO
 
+# hand-off files are named after the design
+export DESIGN
+
 export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+                  $(foreach macro,$(MACROS),$(BUILD)/kit/$(macro)_typ_1p20V_25C.lib)
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 PYTHON_EXE ?= python3
+
+# 1 lets a trial route go on past global-route overflow; the result is not for sign-off
+export ROUTE_ALLOW_CONGESTION ?= 0
 
 # the parasitics of sign-off's last run on the final layout, which the ECO starts from
 export SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
@@ -27,14 +33,14 @@ eco: $(BUILD)/eco.odb
 STAGE_COMMON = flow/open_stage.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON)
-$(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_RUN)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_RUN) $(DONT_USE)))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
 
 ROUTE_INPUTS = $(BUILD)/cts.odb flow/route.tcl scripts/clock_report.tcl $(STAGE_COMMON) $(RCX_RULES)
-$(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR_RUN)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR_RUN) $(DONT_USE) $(ROUTE_ALLOW_CONGESTION)))
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -57,7 +63,7 @@ endef
 FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES) \
                 $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
                 $(KLAYOUT_TECH) $(KLAYOUT_MAP)
-$(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(VIEWS)))
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS)))
 
 $(BUILD)/final.gds: $(BUILD)/finish.sum
 	$(call finish_from,$(BUILD)/route.odb)
@@ -65,7 +71,7 @@ $(BUILD)/final.gds: $(BUILD)/finish.sum
 # The ECO starts from the final layout that sign-off judged, so its parasitics must be newer than that
 # layout; it then writes the final layout and views again.
 ECO_INPUTS = $(SIGNOFF_SPEF) flow/eco.tcl flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES)
-$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_RUN) $(VIEWS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS)))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	for spef in $(SIGNOFF_SPEF); do \

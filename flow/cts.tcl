@@ -116,16 +116,50 @@ set clock_port [get_ports clk]
 lassign [port_location $clock_port] x y
 set root [clock_buffer sg13g2_buf_16 clk_root [list [expr {$x + 10}] $y] -net [get_nets -of_objects $clock_port]]
 
-# memory clock pins: a buffer in the channel in front of each pin, one driver for each macro column at its side of the spine
+# Each macro's own registers (its capture registers and the registers that drive its pins alone) form a
+# group that hangs beside the macro's clock pin on a buffer in the channel in front of the pin: clock and
+# registers then share the path down to that buffer, and the lead of the clock stands on the group's side.
+proc own_registers {macro} {
+    set own {}
+    foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only] {
+        set inst [$pin instance]
+        if {![get_property $pin is_port] && ![get_property $inst is_memory]} {
+            dict set own [get_full_name $inst] [get_pins -of_objects $inst -filter "is_register_clock"]
+        }
+    }
+    foreach pin [get_fanin -to [get_pins -of_objects $macro -filter "direction == input"] -startpoints_only] {
+        if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} continue
+        set inst [$pin instance]
+        set alone 1
+        foreach end [get_fanout -from [get_pins -of_objects $inst -filter "direction == output"] -endpoints_only] {
+            if {[get_property $end is_port] || [get_full_name [$end instance]] ne [get_full_name $macro]} {
+                set alone 0
+            }
+        }
+        if {$alone} {
+            dict set own [get_full_name $inst] $pin
+        }
+    }
+    dict values $own
+}
+
 set west_memories {}
 set east_memories {}
 foreach macro $memories {
+    set name [get_full_name $macro]
+    set label [regsub {^u_} [lindex [split $name {/.}] 0] {}]
+    set own [own_registers $macro]
+    if {![llength $own]} {
+        error "cts: $name has no capture register or register of its own"
+    }
+    set group [clock_buffer sg13g2_buf_8 clk_group_${label}_ [centre $own] -load_pins $own]
     set pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
     lassign [pin_location $pin] x y
-    set box [[$block findInst [get_full_name $macro]] getBBox]
+    set box [[$block findInst $name] getBBox]
     set channel [expr {abs($y - [microns [$box yMax]]) < abs($y - [microns [$box yMin]]) ? 12 : -12}]
-    set buffer [clock_buffer sg13g2_buf_8 clk_memory [list $x [expr {$y + $channel}]] -load_pins $pin]
-    dict set memory_buffer [get_full_name $macro] $buffer
+    set buffer [clock_buffer sg13g2_buf_8 clk_memory [list $x [expr {$y + $channel}]] -load_pins [list $pin [input_pin $group]]]
+    dict set memory_buffer $name $buffer
+    dict set group_buffer $name $group
     if {$x < [lindex $spine 0]} {
         lappend west_memories [input_pin $buffer]
     } else {
@@ -178,16 +212,19 @@ set leaf_nets [list [get_full_name [output_net $free_tap]] [get_full_name [outpu
 foreach gate $gates {
     lappend leaf_nets [get_full_name [output_net $gate]]
 }
+dict for {macro group} $group_buffer {
+    lappend leaf_nets [get_full_name [output_net $group]]
+}
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints
 
-# Balance at the slow corner: the register subtrees to one latency, the memories a fixed lead ahead of it.
-# A lead of 0.9 ns covers most of the memories' input hold (up to 1.05 ns) and adds to their read path.
-# Padding before the registers' trunk is shared by every register, so it adds no skew between them.
-set lead 0.9
+# Balance at the slow corner: every register subtree to one latency, each macro's clock a fixed lead ahead
+# of its group. A lead of 0.95 ns covers most of the macros' input hold (up to 1.05 ns) and adds to their read
+# path. Padding before the registers' trunk is shared by the other registers, so it adds no skew among them.
+set lead 0.95
 dict set pad_point trunk [input_pin $register_trunk]
 dict set pad_point ungated [input_pin $free_tap]
 dict for {gate buffer} $gate_buffer {
@@ -195,6 +232,7 @@ dict for {gate buffer} $gate_buffer {
 }
 dict for {macro buffer} $memory_buffer {
     dict set pad_point $macro [input_pin $buffer]
+    dict set pad_point "lead $macro" [input_pin [dict get $group_buffer $macro]]
 }
 
 proc pad {name} {
@@ -202,45 +240,86 @@ proc pad {name} {
     dict set ::pad_point $name [input_pin [clock_buffer sg13g2_buf_2 clk_pad [pin_location $pin] -load_pins $pin]]
 }
 
+proc mean_latency {pins} {
+    mean [lmap pin $pins { mean [clock_arrival $pin slow] }]
+}
+
+# slow-corner latency of the other register subtrees, of each macro's group and of each macro's clock
 proc subtree_latencies {} {
     estimate_parasitics -placement
     set latency {}
     dict for {label pins} [clock_subtrees] {
-        if {$label eq "hclk"} continue
+        if {$label eq "hclk" || [string match *_registers $label]} continue
         if {$label eq "memories"} {
             foreach pin $pins {
                 dict set latency memory [get_full_name [$pin instance]] [mean [clock_arrival $pin slow]]
             }
         } else {
-            dict set latency registers $label [mean [lmap pin $pins { mean [clock_arrival $pin slow] }]]
+            dict set latency registers $label [mean_latency $pins]
         }
     }
+    dict for {macro group} $::group_buffer {
+        dict set latency group $macro [mean_latency [loads_below $group]]
+    }
     return $latency
+}
+
+# the register clock pins under a buffer, through the tree below it
+proc loads_below {inst} {
+    set found {}
+    set front [list [output_net $inst]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [loads $net] {
+                if {[get_property [get_lib_cells -of_objects [$pin instance]] is_buffer]} {
+                    lappend next [output_net [$pin instance]]
+                } else {
+                    lappend found $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
 }
 
 proc latest {latency kind} {
     tcl::mathfunc::max {*}[dict values [dict get $latency $kind]]
 }
 
-# a pad buffer adds about 0.1 ns, so a subtree within half of that of its aim is left as it is
+# A pad buffer adds about 0.1 ns, so a subtree within half of that of its aim is left as it is.
+# First each group gets its lead, then the latest subtree sets the aim of all the others.
 set half_step 0.05
 set latency [subtree_latencies]
-set target [expr {max([latest $latency registers], [latest $latency memory] + $lead)}]
-for {set count 0} {$count < 40 && $target - [latest $latency registers] > $half_step} {incr count} {
-    pad trunk
-    set latency [subtree_latencies]
-}
-set target [expr {max($target, [latest $latency registers])}]
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 20} {incr round} {
     set pads {}
-    dict for {name value} [dict get $latency registers] {
-        if {$target - $value > $half_step} {
-            lappend pads $name
+    dict for {macro value} [dict get $latency group] {
+        if {$lead - ($value - [dict get $latency memory $macro]) > $half_step} {
+            lappend pads "lead $macro"
         }
     }
-    dict for {name value} [dict get $latency memory] {
-        if {$target - $lead - $value > $half_step} {
-            lappend pads $name
+    if {![llength $pads]} break
+    foreach name $pads {
+        pad $name
+    }
+    set latency [subtree_latencies]
+}
+set target [expr {max([latest $latency registers], [latest $latency group])}]
+for {set round 1} {$round <= 20} {incr round} {
+    set pads {}
+    if {$target - [latest $latency registers] > $half_step} {
+        lappend pads trunk
+    } else {
+        dict for {name value} [dict get $latency registers] {
+            if {$target - $value > $half_step} {
+                lappend pads $name
+            }
+        }
+    }
+    dict for {macro value} [dict get $latency group] {
+        if {$target - $value > $half_step} {
+            lappend pads $macro
         }
     }
     if {![llength $pads]} break
@@ -255,6 +334,28 @@ detailed_placement
 estimate_parasitics -placement
 set clock_report_file $reports/cts_clock.txt
 source scripts/clock_report.tcl
+
+# each port that switches keeps a buffer of its own, which no repair takes away again
+set port_buffers {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[get_property $port direction] eq "input"} {
+        set pins [loads $net]
+        set buffered [expr {[llength $pins] == 1 && [get_property [get_lib_cells -of_objects [[lindex $pins 0] instance]] is_buffer]}]
+        set cell [expr {$buffered ? [[lindex $pins 0] instance] : ""}]
+    } else {
+        if {![llength $driver] || [string match sg13g2_tie* [get_property [$driver instance] ref_name]]} continue
+        set buffered [get_property [get_lib_cells -of_objects [$driver instance]] is_buffer]
+        set cell [expr {$buffered ? [$driver instance] : ""}]
+    }
+    if {!$buffered} {
+        set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [port_location $port] -buffer_name port_buffer -net_name port_buffer]
+    }
+    lappend port_buffers [get_full_name $cell]
+}
+set_dont_touch $port_buffers
 
 # repair at both corners with the tree in place
 repair_design

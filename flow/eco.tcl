@@ -20,12 +20,14 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_routed 0.02 0.02
     read_extraction $stage_output
 }
-set markers [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set summary [open $reports/eco_summary.txt w]
 puts $summary "repair rounds [expr {$round - 1}]"
-puts $summary "router markers $markers"
-puts $summary "antenna violations $antennas"
+if {$round > 1} {
+    puts $summary "router markers [detailed_route_num_drvs]"
+} else {
+    puts $summary "router markers: not counted, nothing was routed again"
+}
+puts $summary "antenna violations [check_antennas -report_file $reports/eco_antenna.rpt]"
 close $summary
 
 report_stage eco

@@ -3,7 +3,7 @@ set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) 
 set ::clock_tree_built 1
 source flow/open_stage.tcl
 set handoff $::env(BUILD)/handoff
-set name [file tail $::env(BUILD)]
+set name $::env(DESIGN)
 file mkdir $handoff
 
 # the layout that sign-off reads

@@ -10,16 +10,16 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $stage_input
 
-# The test inputs stay free, as in placement, so that scan paths are repaired with the functional ones.
+# The scan enable stays free, so that shift paths are repaired with the functional ones. The test mode
+# stays 0: with it at 1 the reset synchronisers are bypassed, and rst_n and hresetn then are constant.
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)
     source $::env(PNR_TIMING_HOOK)
     unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
 }
 read_constraints
 source $::env(RC_SCRIPT)
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll*}
+set_dont_use $::env(DONT_USE)
 set_routing_layers -signal Metal2-Metal5
 
 set block [ord::get_db_block]
@@ -29,8 +29,16 @@ file mkdir $reports
 
 # Extracted parasitics at both corners. The kit's rules are nominal; slow and fast take the capacitance
 # 12 % up and down, the spread of the kit's maximum and minimum rule sets.
+# A trial route past overflow can leave shorts, which extraction refuses; it is then timed on its global routes.
 proc read_extraction {stem} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+        if {![info exists ::allowance] || $::allowance eq ""} {
+            error $message
+        }
+        puts "extraction refused the trial layout ($message); timing goes by the global routes"
+        estimate_parasitics -global_routing
+        return
+    }
     write_spef $stem.spef
     set channel [open $stem.spef]
     set nominal [read $channel]

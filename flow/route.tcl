@@ -9,9 +9,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# detailed routing starts only from a global route without overflow
+# Detailed routing starts only from a global route without overflow. A trial run with
+# ROUTE_ALLOW_CONGESTION=1 goes on with overflow, to see whether the detailed router still converges.
+set allowance [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 proc route_globally {} {
-    if {[catch {global_route -congestion_report_file $::reports/route_congestion.rpt} message]} {
+    if {[catch {global_route {*}$::allowance -congestion_report_file $::reports/route_congestion.rpt} message]} {
         puts "global route ends with overflow, see $::reports/route_congestion.rpt: $message"
         write_db $::env(BUILD)/route_overflow.odb
         exit 1

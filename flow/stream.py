@@ -43,11 +43,14 @@ def main():
     if missing:
         sys.exit(f"stream: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
-    # only the design's own tree goes out, without the other cells of the kit's libraries
+    # only the design's own tree goes out, without the other cells of the kit's libraries, and without
+    # time stamps, so that the same layout streams to the same file
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(options.top).copy_tree(top)
-    result.write(options.out)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(options.out, save)
 
     pins = {}
     for index in result.layer_indexes():

@@ -3,7 +3,7 @@ set_thread_count $::env(THREADS)
 # one view a session: liberty_CORNER, the functional timing model at that corner, or sdc_MODE
 lassign [split $::env(VIEW) _] kind view
 set handoff $::env(BUILD)/handoff
-set name [file tail $::env(BUILD)]
+set name $::env(DESIGN)
 set libraries [dict create slow $::env(SLOW_LIBS) typ $::env(TYP_LIBS) fast $::env(FAST_LIBS)]
 set parasitics [dict create slow final_slow.spef typ final.spef fast final_fast.spef]
 

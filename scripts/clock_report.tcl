@@ -7,7 +7,8 @@ proc output_net {inst} {
     get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]
 }
 
-# Clock sinks grouped by subtree: one per clock gate, the memories, the free registers of clk and hclk.
+# Clock sinks grouped by subtree: one per clock gate, one per memory's own registers, the memories, the
+# free registers of clk and hclk.
 # The walk goes through buffers, inverters and gates; the largest fanout met goes to ::clock_fanout.
 proc clock_subtrees {} {
     set groups {}
@@ -25,7 +26,12 @@ proc clock_subtrees {} {
                     set inst [$pin instance]
                     set cell [get_lib_cells -of_objects $inst]
                     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                        lappend next [list [output_net $inst] $label]
+                        # a memory's own registers hang on a group buffer named after it
+                        set below $label
+                        if {[regexp {^clk_group_(.+)_\d+$} [get_full_name $inst] -> memory]} {
+                            set below ${memory}_registers
+                        }
+                        lappend next [list [output_net $inst] $below]
                     } elseif {[get_property $inst is_clock_gate]} {
                         lappend next [list [output_net $inst] [subtree_label $inst]]
                     } elseif {[get_property $inst is_memory] || [get_property $inst is_macro]} {
@@ -74,13 +80,13 @@ proc memory_registers {macro} {
 # each arrival taken midway between early and late.
 proc clock_report {corners} {
     set groups [clock_subtrees]
-    set lines [list [format "%-10s %-6s %6s %8s %8s %8s %8s" subtree corner sinks min_ns mean_ns max_ns skew_ns]]
+    set lines [list [format "%-16s %-6s %6s %8s %8s %8s %8s" subtree corner sinks min_ns mean_ns max_ns skew_ns]]
     foreach corner $corners {
         dict for {label pins} $groups {
             set arrivals [lmap pin $pins { mean [clock_arrival $pin $corner] }]
             set low [tcl::mathfunc::min {*}$arrivals]
             set high [tcl::mathfunc::max {*}$arrivals]
-            lappend lines [format "%-10s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $label $corner [llength $pins] $low [mean $arrivals] $high [expr {$high - $low}]]
+            lappend lines [format "%-16s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $label $corner [llength $pins] $low [mean $arrivals] $high [expr {$high - $low}]]
         }
     }
     lappend lines "" [format "%-28s %-6s %9s %9s %8s" memory corner clock_ns regs_ns lead_ns]

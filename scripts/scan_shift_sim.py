@@ -128,6 +128,14 @@ def main():
 
     chains = read_chains(options.chains)
     ports = top_ports(options.netlist, options.top)
+
+    # every flip-flop of the list must be an instance of the netlist (plain or escaped name)
+    text = pathlib.Path(options.netlist).read_text()
+    instances = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", text, re.M))
+    for chain in chains:
+        unknown = [name for name in chain["flops"] if name.replace("\\", "") not in instances]
+        if unknown:
+            sys.exit(f"scan: chain {chain['index']} names {len(unknown)} flip-flops that the netlist lacks, such as {unknown[0]}")
     settings = {}
     for item in options.set:
         port, value = item.split("=")
