@@ -6,45 +6,65 @@ every 50 us step, with three complex multiply-accumulate lanes, a pipelined load
 row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs at 120 MHz (compute clock `clk`) and
 75 MHz (fabric clock `hclk`) with seven single-port SRAM macros.
 
-![placed layout](doc/pictures/zbs_layout.png)
+![routed layout](doc/pictures/zbs_layout.png)
 
-**State: not signed off.** The RTL, the bench, the constraints and the flow through placement are in place; the
-clock tree, routing, the GDS and the whole sign-off run are open (see below).
+**State: signed off.** The whole sign-off run on the layout built from commit b12223d ended in SIGNOFF PASS
+(runs/signoff-1.rst), and the project's own checks pass on it. The RTL is frozen at commit b12223d.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner with OCV | 8.333 ns | placement: worst setup slack +0.20 ns, acc_loop +0.43 ns (ideal clocks, estimated wires) | `make place`, b0f84e4 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, 1bde1bd |
-| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, 1bde1bd |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, 1bde1bd |
-| outline | 1.6:1, 54% utilisation | 2038.08 x 1273.86 um, 54.8% at the floorplan | `make floorplan`, b0f84e4 |
-| placed standard cells | about 33,000 (ceiling 66,000) | 51,536 with four multipliers per lane; three from commit after b0f84e4 | `make place`, b0f84e4 |
-| static IR drop | 2% per rail | not measured yet | |
-| hold at the fast corner, DRC, LVS | clean | not run yet | |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.666 ns (worst group, crossings); `clk` +1.330 ns | sign-off, b12223d |
+| `acc_loop` path group, setup | positive at both corners, no exception | +1.680 ns slow, +5.511 ns fast | sign-off, b12223d |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.068 ns | sign-off, b12223d |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.661 ns; +21.4 ns | sign-off, b12223d |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, sign-off, b12223d |
+| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, sign-off, b12223d |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, sign-off, b12223d |
+| outline | 1.6:1, 54% utilisation | die 2019.84 x 1262.52 um, 54.8% at the floorplan | `make floorplan`, b12223d |
+| placed standard cells | about 33,000 (ceiling 66,000) | 52,962 (40,781 synthesised) | sign-off, b12223d |
+| static IR drop | 2% per rail | 0.075% VDD, 0.081% VSS | sign-off, b12223d |
+| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | sign-off, b12223d |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.6%; 28 of 30, 17 of 20 | sign-off, b12223d |
+| power, workload run, typical corner | recorded | 32.6 mW | sign-off, b12223d |
+
+The placed cell count is well above the planned 33,000: the kit has no full-adder cell, so each lane takes about
+4,990 cells with three multipliers (5,795 with four) and the load unit about 13,100. `LANE_MULTS` was set to 3 at
+the first synthesis as the size nearest the plan (43,313 synthesised cells with four multipliers, 40,630 with
+three), and the planned size is corrected to the measured one.
 
 ## What is closed and what is open
 
-Closed: the bit-exact model and its tests, the specification and interface documents, the RTL of every unit, a
-testbench whose eleven runs pass on the RTL, the constraints of both modes (the early sign-off run passes its
-sdc, constrained and exceptions checks), synthesis, floorplan, grid, scan insertion and placement with positive
-setup slack, equivalence of the placed netlist with the RTL.
+Closed: the bit-exact model, the specification and interface documents, the RTL of every unit, the testbench
+(eleven runs, also on both netlists from random starts), constraints of both modes, synthesis, floorplan, grid,
+scan, placement, clock tree, routing, GDS, hand-off views, and a whole sign-off run with SIGNOFF PASS; the scan
+shift simulation of all eight chains, the four-state reset check and the check that every register driving a
+memory input takes the clock-synchronised compute reset.
 
-Open: global routing of the placement still overflows (runs/place-congestion.rst); the clock tree, detailed
-routing, GDS and hand-off views have not been run on the design; coverage and mutants are not yet recorded; no
-whole sign-off run has been made.
+Open: the kit's extra DRC rules and the density rules were not run; DRC and LVS see the SRAM macros as black boxes;
+the router's own checker still reports 6,872 Minimum Cut markers on supply Via4 cuts under the Metal5 straps,
+which the kit's DRC deck and the sign-off routing check do not report; the static drop assumes the chip feeds
+every TopMetal1 strap.
+
+## RTL freeze
+
+The RTL is frozen at commit b12223d. The outline that 54% utilisation (cells, taps and macros over the core)
+gives for the frozen, scan-inserted netlist at 1.6:1 is a die of 2019.84 x 1262.52 um (2.550 mm2) and a core of
+2004.48 x 1247.40 um (2.500 mm2). From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Use
 
     make ci          # the landing checks: model tests, bench and mutants, flow through placement, checks, equivalence
     make place       # synthesis, floorplan, grid, scan and placement into build/zbs/
     make finish      # clock tree, routing, GDS and the hand-off views in build/zbs/handoff/
-    make signoff     # the whole sign-off run
+    make signoff     # the whole flow, the whole sign-off run and the project's own checks
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). The project needs the installed
-sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD, KLayout and Python 3 with pytest;
-the tools that synthesise, place and route, simulate and prove equivalence are named in `tools/README.rst`.
+sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD, KLayout and Python 3 with
+pytest; the tools that synthesise, place and route, simulate and prove equivalence are named in
+`tools/README.rst`.
 
 ## Layout of the repository
 
