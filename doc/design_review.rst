@@ -10,8 +10,15 @@ L-10 lesser points settled in the specification. R-1 to R-3 come from the
 review of later changes to the specification, made in the same way.
 
 A row stays open until the test or run that covers it has passed. The
-testbench runs named here are workload, converge, saturate, fault, setpoints,
-backpressure, ahb, reset_compute, reset_fabric and reset_both.
+testbench runs named here are workload, converge, saturate, fault,
+setpoints, backpressure, ahb, reset_compute, reset_fabric, reset_sweep and
+reset_both. All eleven pass at commit 1bde1bd. The project's own checks
+named here are ``make check-macro-reset``, ``make check-fourstate`` and
+``make scan-sim``, which pass at commit b12223d, and ``make check-floorplan``,
+which passes after ``make place`` at commit c935be2. The layout runs are
+recorded in ``runs/``, and the whole sign-off run on the layout of ``make
+finish`` at commit b12223d, which passes, in ``runs/signoff-1.rst``. A row
+whose case no run covers yet stays open.
 
 Review of the plan
 ==================
@@ -34,8 +41,8 @@ Review of the plan
      - Each lane holds the column sums of its own 16 rows for all 48
        columns, runs them as a 17th full row in broadcast order, and
        compares the result with the sum of its own row accumulators.
-     - fault, workload
-     - open
+     - fault (a corrupted Z word and checksum word in each lane), workload
+     - passing
    * - DR-2
      - An AHB write in the first ``hclk`` cycles after ``hresetn`` met a
        front end still held by its reset synchronizer and was lost with an
@@ -44,8 +51,10 @@ Review of the plan
      - high
      - The AHB front end takes ``hresetn`` directly, released synchronously
        to ``hclk``. ``step_start`` is a level held until ``step_busy`` rises.
-     - ahb, reset_fabric, reset_compute
-     - open
+     - reset_fabric (an access in each of the first three ``hclk``
+       cycles after ``hresetn``), reset_compute (``step_start`` raised in
+       reset and in each of the first three cycles after it)
+     - passing
    * - DR-3
      - After a compute reset alone, the S bank select returned to its reset
        value while the newest S was in the other bank. A flat start compared
@@ -55,8 +64,9 @@ Review of the plan
      - A fixed active bank, a staging bank and 48 pending bits, copied by the
        next initial pass. Set points lost to a reset set ``FAULT.LOST``. The
        flat start writes V0 into vmem first.
-     - setpoints, reset_compute
-     - open
+     - setpoints (a reset with set points pending), reset_compute (a
+       flat step after a reset in each part of a step)
+     - passing
    * - DR-4
      - A reset asserted within about 1 ns of a ``clk`` edge during a memory
        write cleared the port registers inside the macro's setup and hold
@@ -64,10 +74,11 @@ Review of the plan
      - high
      - The port registers take a reset whose assertion is synchronised to
        ``clk``, so a write already presented completes.
-     - reset_compute (reset in each phase of a set-point and an AHB write,
-       memories checked), netlist check that every register driving a macro
-       input has that reset
-     - open
+     - reset_compute, reset_sweep, reset_both (resets in each phase of a
+       set-point write and of AHB writes, memories checked); ``make
+       check-macro-reset`` on the synthesised netlist (1,968 memory input
+       pins, 306 registers)
+     - passing
    * - DR-5
      - With the clock gates closed between steps, AHB reads of Z returned
        stale data from the gated capture register, writes through gated port
@@ -76,20 +87,24 @@ Review of the plan
      - high
      - Memory port and capture registers are on ungated ``clk``. The gates
        cover the MAC and load-update datapaths only.
-     - ahb, setpoints
-     - open
+     - ahb (every region written and read back between steps, byte and
+       half-word writes), setpoints (set points written while idle)
+     - passing
    * - DR-6
      - With 40 um halos the east column left about 287,000 um² for three
        lanes of 65,000 to 80,000 um² each, 70 to 85% density in the hardest
        routing of the block.
      - medium
-     - Halos of 20 um on pin edges and 10 um on the others, ``u_zmem0`` on
-       the south edge, lanes free to extend into the spine, open channel
-       mouths and a corridor in the spine. ``u_zmem2`` moves west if the
-       lanes do not fit below about 65%.
-     - first placement run (density and congestion per region, layout
-       picture)
-     - open
+     - Halos of 20 um on pin edges and at the macros' ends and 10 um on
+       their back edges, ``u_zmem0`` on the south edge, lanes held in their
+       channels and free to extend into the spine, open channel mouths, and
+       a 20 um corridor west of the west column. ``u_zmem2`` stays in the
+       east column, since lanes of about 62,000 um² fit.
+     - ``runs/place-congestion.rst`` (``make place`` at c935be2: 30
+       tracks of overflow at the route stage's capacities, no gcell above
+       100%); ``make finish`` at b12223d (global route without overflow,
+       no signal violation after detailed routing)
+     - passing
    * - DR-7
      - A regular Metal5 strap pitch above about 17 um misses the 18.9 um
        ``VDDARRAY!`` band of some 64x64 macros, which leaves the array
@@ -97,24 +112,28 @@ Review of the plan
      - high
      - Straps over each macro are placed from its supply-pin geometry, with
        a ``VDD`` and a ``VSS`` strap in each ``VDDARRAY!`` band. Straps over
-       logic are sized for IR drop separately.
-     - sign-off power grid check, via count per macro and supply
-     - open
+       logic are placed separately for the drop along the rails.
+     - ``make check-floorplan`` (every Metal4 supply pin column of every
+       macro reached by vias from Metal5); the grid and IR-drop checks of
+       the whole sign-off run (static drop 0.08% on each rail)
+     - passing
    * - L-1
      - The initial pass is bound by two lmem reads per bus-phase (about 120
        cycles, about 170 with the S copy), which the first step budget left
        out.
      - low
-     - Counted in the step budget.
-     - workload
-     - open
+     - Counted in the step budget. The pass takes three cycles per
+       bus-phase, and iteration 1 starts about 161 cycles after the start
+       edge.
+     - workload (5,128 cycles a step)
+     - passing
    * - L-2
      - Fetching V0, Y, S and V_old when a row finishes delays the third of
        three rows that end together by 4 cycles instead of 2.
      - medium
      - These operands are fetched while the row runs.
-     - workload
-     - open
+     - workload (825 cycles an iteration, load update 14)
+     - passing
    * - L-3
      - A carry-save pair extended to 40 bits term by term can be wrong by
        2^32.
@@ -122,15 +141,17 @@ Review of the plan
      - Pairs are formed at 40 bits or sign-corrected, as the specification
        requires.
      - saturate (extreme products)
-     - open
+     - passing
    * - L-4
      - Macro inputs need up to 0.92 ns (address) and 1.05 ns (data and bit
        mask) of hold at the slow corner, on about 900 pins.
      - medium
      - Memories are clocked ahead of their registers, with delay cells where
        that is not enough.
-     - sign-off hold timing at both corners
-     - open
+     - clock tree with a 0.95 ns memory lead; the whole sign-off run on the
+       layout of ``make finish`` at b12223d (hold +0.068 ns at the fast
+       corner, +0.261 ns at the slow one)
+     - passing
    * - L-5
      - Voltages held at a saturation rail for two iterations give a change
        of zero and report convergence.
@@ -138,14 +159,14 @@ Review of the plan
      - A saturation flag per row in the voltage beat and
        ``STATUS.SATURATED``.
      - saturate
-     - open
+     - passing
    * - L-6
      - A set point's bank chosen at acceptance can disagree with the step
        state when its write is made.
      - low
      - Bank and pending bit are decided in the write cycle.
      - setpoints
-     - open
+     - passing
    * - L-7
      - A host that holds ``vo_ready`` low keeps the step running, and the
        behaviour of ``step_start``, AHB and status was not stated.
@@ -153,27 +174,31 @@ Review of the plan
      - ``step_busy`` covers the output stream, ``step_start`` waits, memory
        regions answer ERROR, and ``FAULT.OVERRUN`` records the overrun.
      - backpressure
-     - open
+     - passing
    * - L-8
      - Scan shift changes the memory port registers and can write the
        memories.
      - low
      - After shift both resets are applied and the memories reloaded, as
        the integration notes state.
-     - scan shift simulation
+     - no run yet. ``make scan-sim`` passes on all 8 chains but checks the
+       chains only.
      - open
    * - L-9
      - A zero voltage divides by zero in the load model.
      - low
      - The reciprocal saturates, and I = 0 at V = 0.
-     - saturate
-     - open
+     - saturate (zero voltage rows)
+     - passing
    * - L-10
      - One tie cell for each BIST and ``A_DLY`` pin adds about 1,000 cells.
      - low
-     - Counted in the size estimate.
-     - first synthesis (cell count)
-     - open
+     - Counted in the outline at one tie cell for each eight tied pins.
+       The repair after global placement shares tie cells up to the fanout
+       limit.
+     - ``make place`` at c935be2 (1,490 tie cells among 49,104 placed
+       cells)
+     - passing
 
 Review of the specification changes
 ===================================
@@ -197,8 +222,8 @@ Review of the specification changes
        before the start edge is written before the pass reads the pending
        bits, and reaches the active bank in that step. A beat accepted at or
        after the start edge waits until the pass has ended.
-     - setpoints
-     - open
+     - setpoints, backpressure (set points in flight at start edges)
+     - passing
    * - R-2
      - The logic feeding the memory port registers was reset asynchronously,
        so a reset near a ``clk`` edge could present a mixed address with the
@@ -206,8 +231,9 @@ Review of the specification changes
      - high
      - The whole compute domain takes a reset whose assertion and release
        are synchronised to ``clk``.
-     - reset_compute, reset_both
-     - open
+     - reset_compute, reset_sweep, reset_both; ``make check-macro-reset``;
+       ``make check-fourstate`` (every output known after both resets)
+     - passing
    * - R-3
      - ``hresetn`` was described both as synchronised inside the block and
        as used directly, with no arrival budget.
@@ -215,5 +241,6 @@ Review of the specification changes
      - ``hresetn`` must be released synchronously to ``hclk``, is used
        directly by the AHB front end, and has the AHB input delay of 6.0 ns
        in the constraints and the hand-off SDC.
-     - reset_fabric, sign-off recovery and removal timing
-     - open
+     - reset_fabric; the whole sign-off run on the layout of ``make
+       finish`` at b12223d (recovery and removal at every corner)
+     - passing

@@ -6,46 +6,66 @@ Solenodon-ZBS is a flat hard block (level ``zbs``, top module ``zbs_top``) in
 IHP SG13G2. It contains the standard-cell logic and seven kit SRAM macros, and
 is placed on the chip once for each feeder that the chip solves. Two
 instances have no connection to each other, and they may share clocks and
-resets or have their own. The
-function, the floorplan and the clocking are given in the specification
-(``doc/spec.rst``), and the ports and registers in the interface description
-(``doc/interface.rst``).
+resets or have their own. The function, the floorplan and the clocking are
+given in the specification (``doc/spec.rst``), and the ports and registers in
+the interface description (``doc/interface.rst``).
 
-The block has not yet been signed off. Every figure marked "to be filled from
-the sign-off run" is entered, with the name of its run, once that run exists.
+The whole sign-off run on the layout of ``make finish`` at commit b12223d
+ended in SIGNOFF PASS (``runs/signoff-1.rst``). That run left out the kit's
+extra DRC rules and its density rules, and its DRC and LVS treat the seven
+SRAM macros as black boxes. The figures below name the run that made them.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the repository and the installed tools,
-as the README describes.
+``make finish`` builds every view from the repository and the installed
+tools and writes them to ``build/zbs/handoff/``. A timing ECO (``make eco``)
+writes them again from the changed layout. The views below are those of
+``make finish`` at commit b12223d.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 20 58
 
    * - View
+     - File
      - Content
    * - GDS
-     - The routed and filled layout, including the layouts of the seven SRAM
-       macros from the kit.
+     - ``zbs.gds``
+     - The routed layout with filler cells in the rows, with the kit's
+       layouts of the cells and of the seven SRAM macros streamed in. No
+       metal fill has been added.
    * - LEF abstract
-     - Outline, pins with their layers, supply pins and obstructions.
-   * - Liberty
-     - A timing model of the block at each corner: ``slow_1p08V_125C``,
-       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+     - ``zbs.lef``
+     - Outline, signal pins with their layers, the supply pins and
+       obstructions.
    * - Netlist
-     - The final Verilog netlist with scan chains, clock tree and
-       repair buffers, instancing kit cells and the SRAM macros.
+     - ``zbs.v``
+     - The final Verilog netlist with scan chains, clock tree, repair and
+       hold buffers and tie cells, instancing kit cells and the SRAM macros.
+       Filler cells are left out.
+   * - Liberty
+     - ``zbs_slow.lib``, ``zbs_typ.lib``, ``zbs_fast.lib``
+     - A timing model of the block in ``func`` mode at the corners
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+       from the routed parasitics of that corner. The models are written
+       without the driving cell of the constraints, so that the chip's own
+       drivers are timed into them.
    * - SPEF
-     - Parasitics of the routed block, with maximum RC for the slow corner,
-       minimum RC for the fast corner, and typical RC.
+     - ``zbs_slow.spef``, ``zbs_typ.spef``, ``zbs_fast.spef``
+     - Parasitics of the routed block, extracted with the kit's rules. The
+       typical file is the extraction itself. The slow and fast files take
+       its capacitance 12% up and down, the spread of the kit's maximum and
+       minimum rule sets.
    * - SDC
-     - One file for each mode, ``func`` and ``shift``, made from
-       ``constraints/zbs_func.sdc`` and ``constraints/zbs_shift.sdc``.
+     - ``zbs_func.sdc``, ``zbs_shift.sdc``
+     - One file for each mode, written from ``constraints/zbs_func.sdc`` and
+       ``constraints/zbs_shift.sdc`` with the clocks propagated through the
+       tree.
    * - Pin order
-     - ``flow/zbs.pins``, the order of the pins on each edge, which the
-       block's pin placement reads.
+     - ``zbs.pins``
+     - A copy of ``flow/zbs.pins``, the order of the pins on each edge,
+       which the block's pin placement reads.
 
 Chip-level LVS needs the kit's netlists of the SRAM macros
 (``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
@@ -54,32 +74,41 @@ Chip-level LVS needs the kit's netlists of the SRAM macros
 Outline, pins and layers
 ========================
 
-The outline is a rectangle with a width to height ratio of 1.6, fixed at RTL
-freeze from the synthesised area.
+The outline is a rectangle with a width to height ratio of 1.6, computed by
+the floorplan from the synthesised netlist.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Value
+     - Value (``make finish`` at commit b12223d)
    * - Outline (width × height)
-     - to be filled from the sign-off run (the specification derives the
-       planned size)
+     - 2019.84 × 1262.52 um
+   * - Core
+     - 2004.48 × 1247.40 um, from (7.68, 7.56) um
    * - Standard cells placed
-     - to be filled from the sign-off run
+     - 52,962, of which 1,490 are tie cells and 2 antenna diodes, besides
+       82,183 filler cells and the 7 macros
+   * - Utilisation of the core, macros included
+     - 58.8%
 
 Signal pins are on the north (long) edge and the west edge only. The north
 edge carries the set-point stream, the voltage stream, the step control and
-the AHB-Lite slave. The west edge carries ``clk``, ``rst_n``, ``hclk``,
-``hresetn``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The
-east and south edges have no pins. The order along each edge is the one in
-``flow/zbs.pins``.
+the AHB-Lite slave (227 pins on Metal4, 8.52 um apart, starting 40 um in
+from each end of the core). The west edge carries ``clk``, ``rst_n``, ``hclk``,
+``hresetn``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (22
+pins on Metal3, 2.13 um apart, above ``u_lmem`` in the north-west corner).
+The east and south edges have no pins. The order along each edge is the one
+in ``flow/zbs.pins``.
 
 Signals are routed on Metal1 to Metal5. The supply pins ``VDD`` and ``VSS``
-are the vertical TopMetal1 straps of the block's grid, and the chip connects
-to them from TopMetal2. TopMetal2 is free for the chip over the whole
-block.
+are the vertical TopMetal1 straps of the block's grid, 2.2 um wide and as
+tall as the core, with a ``VDD`` and a ``VSS`` strap every 75.6 um (27
+``VDD`` and 26 ``VSS`` straps). The chip connects to them
+from TopMetal2. The LEF abstract shows these straps as the only supply
+shapes and covers Metal1 to TopMetal1 with obstructions over the whole
+outline. TopMetal2 is free for the chip over the whole block.
 
 Port timing
 ===========
@@ -92,22 +121,27 @@ straight from a flip-flop, and inputs meet little logic before their first
 register.
 
 The block was closed with the following environment at every port, clocks
-included.
+included. The insertion delays are the mean clock arrivals at the registers
+from the sign-off clock check (``signoff run --only
+routing,antenna,clocks,placement``) on the layout of ``make finish`` at
+commit b12223d.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Assumed
+     - Assumed or measured
    * - Driver of each input
      - ``sg13g2_buf_2``
    * - Load on each output
      - 20 fF
-   * - Clock insertion delay of ``clk``, slow and fast corners
-     - to be filled from the sign-off run
-   * - Clock insertion delay of ``hclk``, slow and fast corners
-     - to be filled from the sign-off run
+   * - Clock insertion delay of ``clk``
+     - 2.61 ns slow, 1.66 ns typical, 1.14 ns fast
+   * - Clock insertion delay of ``hclk``
+     - 1.01 ns slow, 0.65 ns typical, 0.45 ns fast
+   * - Skew of the port registers about that mean
+     - 0.06 ns on ``clk``, 0.01 ns on ``hclk``, at the slow corner
 
 Clocks and resets
 =================
@@ -144,17 +178,23 @@ tree inside the block.
    * - Chain
      - Clock
      - Length
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - to be filled from the sign-off run
+     - 681 flip-flops
+   * - 1 to 6
+     - ``clk``
+     - 680 flip-flops each
    * - 7
      - ``hclk``
-     - to be filled from the sign-off run
+     - 116 flip-flops
 
-The memories are not on the chains, and their BIST inputs are tied off
-inside the block. Shift changes the registers that drive the memory pins, so
-after scan shift both resets are applied and the memories are loaded again
-before functional use.
+The chains are those of ``make place`` at commit c935be2, which ``make
+finish`` at commit b12223d keeps. The scan shift simulation of the hand-off
+netlist (``make scan-sim``) shifts a pattern through every chain and passes
+on all eight. The memories are not on the chains, and their BIST inputs are
+tied off inside the block. Shift changes the registers that drive the memory
+pins, so after scan shift both resets are applied and the memories are
+loaded again before functional use.
 
 Power
 =====
@@ -170,30 +210,73 @@ grid adds its own drop to this, and the chip's budget must allow for both.
    * - Item
      - Value
    * - Worst static IR drop, ``VDD``
-     - to be filled from the sign-off run
+     - 0.075% (0.91 mV)
    * - Worst static IR drop, ``VSS``
-     - to be filled from the sign-off run
-   * - Power at 120 MHz with the activity of the workload run
-     - to be filled from the sign-off run
+     - 0.081% (0.98 mV)
+   * - Power at 120 MHz with the activity of the workload run, typical
+       corner
+     - 32.6 mW, of which 10.3 mW in the clock network and 1.4 mW in the
+       macros
 
-Figures not yet measured
-========================
+The figures are from the whole sign-off run. Its drop assumes that the chip
+feeds every TopMetal1 strap of the block, as a chip grid on TopMetal2 that
+crosses the straps does. A chip grid that reaches fewer straps must be
+checked for its own share of the drop.
+
+Measured figures
+================
+
+The slacks at each corner come from the sign-off slack check, which was run
+on the final layout before the whole sign-off run. The whole sign-off run on
+the same layout gives the same worst slacks (``runs/signoff-1.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 35 40 25
 
    * - Figure
      - Value
-   * - Setup and hold slack, each mode and corner
-     - to be filled from the sign-off run
-   * - Slack of the ``acc_loop`` path group, slow and fast corners
-     - to be filled from the sign-off run
+     - Run
+   * - Worst setup slack, ``func``
+     - +0.666 ns slow, +1.271 ns typical, +1.606 ns fast
+     - sign-off slack check (``signoff run --only slack,electrical``) on
+       the layout of ``make finish`` at b12223d
+   * - Worst hold slack, ``func``
+     - +0.261 ns slow, +0.146 ns typical, +0.068 ns fast
+     - the same
+   * - Worst setup slack, ``shift``
+     - +21.40 ns slow, +22.36 ns typical, +22.90 ns fast
+     - the same
+   * - Worst hold slack, ``shift``
+     - +0.261 ns slow, +0.146 ns typical, +0.068 ns fast
+     - the same
+   * - Slew, capacitance and fanout limits
+     - no pin over its limit in either mode at any corner
+     - the same
+   * - Worst setup slack of the ``acc_loop`` path group
+     - +1.680 ns slow, +5.511 ns fast
+     - whole sign-off run on the layout of ``make finish`` at b12223d
    * - Cycles per iteration in a sustained run
-     - to be filled from the workload run
+     - 825 as ``ITER_CYCLES`` counts them, iterations starting 816 cycles
+       apart
+     - bench workload run, commit 1bde1bd
    * - Load-update latency
-     - to be filled from the workload run
+     - 14 cycles for lane 0's rows
+     - bench workload run, commit 1bde1bd
    * - Cycles per step at six iterations
-     - to be filled from the workload run
-   * - DRC and LVS
-     - to be filled from the sign-off run
+     - 5,128 (42.7 us at 120 MHz)
+     - bench workload run, commit 1bde1bd
+   * - Routing
+     - no signal violation. The router keeps 6,872 Minimum Cut markers on
+       the single-cut supply vias on Via4 under the 2.0 um Metal5 straps,
+       which the sign-off routing check (0 violations, 0 opens, 0 shorts)
+       and the kit's DRC deck do not report
+     - ``make finish`` at b12223d, and the sign-off routing check on its
+       layout
+   * - Antennas
+     - 0 violations
+     - the same
+   * - DRC and LVS with the kit's decks
+     - clean, with the kit's extra DRC rules and density rules not run and
+       the SRAM macros treated as black boxes
+     - whole sign-off run on the layout of ``make finish`` at b12223d

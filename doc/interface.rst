@@ -64,13 +64,13 @@ Ports
      - in
      - 8
      - see Test ports
-     - shift mode
+     - in 2.5 ns (``func``), 16.0 ns (``shift``)
      - scan chain inputs
    * - ``scan_out``
      - out
      - 8
      - see Test ports
-     - shift mode
+     - out 2.5 ns (``func``), 16.0 ns (``shift``)
      - scan chain outputs
    * - ``sp_valid``
      - in
@@ -311,8 +311,8 @@ that edge starts nothing.
      - ``step_busy`` high, ``step_converged`` low. ``sp_ready`` low from the
        second cycle.
    * - Initial pass, iterations
-     - ``step_busy`` high. ``sp_ready`` high again one cycle after the
-       initial pass.
+     - ``step_busy`` high. ``sp_ready`` high again from the second cycle
+       after the initial pass.
    * - Output
      - 48 beats on the voltage stream.
    * - After the edge at which the 48th beat is accepted
@@ -324,9 +324,10 @@ that edge starts nothing.
 
 ``step_converged`` is 0 after reset and from the start edge of a step, and
 gives the result of the step from the cycle of its ``step_done``.
-``step_fault`` is the OR of ``FAULT[2:0]``, one cycle after a bit changes.
-The number of cycles in each part is a budget of the specification, and the
-step counters in the register file report it for the last step.
+``step_fault`` is the OR of ``FAULT[2:0]``. It is loaded at the same edge as
+those bits, so it changes in the same cycle as they do. The number of cycles
+in each part is given in the specification, and the step counters in the
+register file report it for the last step.
 
 AHB-Lite slave
 ==============
@@ -336,13 +337,25 @@ Transfers
 
 The slave is a 32-bit AHB-Lite slave on ``hclk``. It takes an address phase
 when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. An IDLE or
-BUSY transfer gets a zero-wait OKAY. SEQ is handled like NONSEQ. An access
-that is not answered in the ``hclk`` domain (see ERROR responses) crosses to
-``clk`` through a four-phase handshake, one access at a time, and
-``ahb_hreadyout`` is low until it completes. The number of wait states
-depends on the phase of the two clocks, and the host must not rely on it.
-ERROR is the two-cycle AHB-Lite response. ``ahb_hrdata`` is defined only in
-the last cycle of an OKAY read.
+BUSY transfer gets a zero-wait OKAY. A SEQ transfer is handled as a NONSEQ
+transfer, so ``ahb_htrans[0]`` is not used. An access that is not answered
+in the ``hclk`` domain (see ERROR responses) crosses to ``clk`` through a
+four-phase handshake, one access at a time, and ``ahb_hreadyout`` is low
+until it completes. ERROR is the two-cycle AHB-Lite response. An access
+answered in the ``hclk`` domain gets it at once, so its first data-phase
+cycle is the first ERROR cycle. ``ahb_hrdata`` is defined only in the last
+cycle of an OKAY read.
+
+The number of wait states of a crossing access depends on the phase of the
+two clocks and on the time the compute side takes to answer, and the host
+must not rely on it. In the register file a register access is answered in
+the ``clk`` cycle after its request arrives, and a memory access a few
+cycles later, after it has been given the memory's port. A unit simulation
+of the front end and the handshake, with jittered clocks of 120 MHz and
+75 MHz and answers 0 to 8 ``clk`` cycles after the request, gave 6 to 13
+wait states (``hclk`` cycles with ``ahb_hreadyout`` low before the OKAY
+cycle). That simulation is not part of the repository. The first crossing
+access after ``hresetn`` rises waits two ``hclk`` cycles more.
 
 ``ahb_hsize`` of 0, 1 and 2 selects a byte, a half-word and a word. An access
 must be aligned to its size. Byte lanes are little-endian. The byte at
@@ -428,8 +441,9 @@ the compute reset, except ``FAULT.LOST``, which only the fabric reset clears.
      - RO
      - 0x00000000
      - [0] ``BUSY`` (``step_busy``), [1] ``CONVERGED``
-       (``step_converged``), [2] ``SATURATED`` (a row saturated in the last
-       step's last iteration), [7:4] iterations of the last step
+       (``step_converged``, cleared at a start edge), [2] ``SATURATED`` (a
+       row saturated in the last step's last iteration), [7:4] iterations
+       of the last step
    * - 0x010
      - ``FAULT``
      - W1C
@@ -474,20 +488,29 @@ follows.
 - A checksum fault bit is set when the lane's checksum compare fails in any
   iteration.
 - ``BADIDX`` is set by a set-point beat with an index above 47.
-- ``LOST`` is set when the compute reset clears a set point that has been
-  accepted but is not yet in the active half of lmem (a pending bit, or a
-  beat in the input buffer).
-- ``OVERRUN`` is set at a ``clk`` edge at which ``step_start`` and
-  ``vo_valid`` are high and ``vo_ready`` is low.
+- ``LOST`` is set by a compute reset that finds a set point accepted but
+  not yet in the active half of lmem: a pending bit that is set, or a beat
+  still held in the input buffer, whatever its index. The state of the
+  cycle before the reset takes effect counts. A beat accepted at the edge
+  at which the compute reset takes effect is lost without setting ``LOST``
+  by itself.
+- ``OVERRUN`` is set when ``step_start`` and ``vo_valid`` are high and
+  ``vo_ready`` is low at a ``clk`` edge. The bit reads 1 from the second
+  cycle after that edge.
 
-An iteration runs from the cycle after the previous iteration (or the initial
-pass) ends, up to and including the cycle of its convergence decision. The
-load-update latency is counted as the specification's cycle budget defines
-it. The results of a step (``STATUS[2]``, ``STATUS[7:4]``, ``STEP_CYCLES``,
-``ITER_CYCLES``, ``ITERATIONS``, ``LOAD_CYCLES`` and ``step_converged``) are
-written at the edge at which ``step_busy`` falls, and hold until the next
-step's results are written. ``PENDING0`` and ``PENDING1`` show the pending
-bits at the time of the read.
+``ITER_CYCLES`` counts an iteration from the cycle in which its first column
+is issued up to and including the cycle of its checksum compare. The next
+iteration's first column is issued in the cycle after the checksum row's
+last column, before that compare, so iterations start fewer cycles apart
+than ``ITER_CYCLES`` shows. The load-update latency is counted as the
+specification's cycle budget defines it.
+
+``STATUS[1]`` and ``step_converged`` are cleared at the start edge and
+written at the edge at which ``step_busy`` falls. The other results of a
+step (``STATUS[2]``, ``STATUS[7:4]``, ``STEP_CYCLES``, ``ITER_CYCLES``,
+``ITERATIONS`` and ``LOAD_CYCLES``) keep the previous step's values until
+``step_busy`` falls and are written at that edge. ``PENDING0`` and
+``PENDING1`` show the pending bits at the time of the read.
 
 Memory words over AHB
 ---------------------
@@ -591,8 +614,11 @@ which outcomes can occur.
    * - AHB access to a memory region and a running step
      - ERROR, memory unchanged. Register accesses are served during a step.
    * - AHB access to a memory region and a start edge
-     - Either the access completes before the step uses the memory, or it
-       ends in ERROR with no effect. Either can occur.
+     - An access that is given the memory's port in the last ``clk`` cycle
+       before ``step_busy`` rises completes before the step uses that
+       memory. An access still waiting for the port when ``step_busy``
+       rises ends in ERROR with no effect. Which of the two occurs depends
+       on the phase of the clocks.
    * - AHB write of ``CTRL`` or ``TOL`` and a start edge at the same
        ``clk`` edge
      - The step uses the value held before the edge. The written value
@@ -659,7 +685,9 @@ also be released at any time. ``hresetn`` must be released synchronously to
 
 When both resets are applied together, ``LOST`` is 0 afterwards.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A
+set-point beat accepted at the edge at which the compute reset takes effect
+is cleared with the input buffer, as described under ``FAULT``.
 
 - The compute reset takes effect at the second ``clk`` edge after ``rst_n``
   falls and ends at the second ``clk`` edge after ``rst_n`` rises, or one

@@ -58,16 +58,19 @@ Units and data flow
    * - Unit (module)
      - Function
    * - Step sequencer (``zbs_seq``)
-     - Step state machine, iteration, row and column counters, addresses of
-       all seven memories, step control ports, ``cready``.
+     - Step state machine, iteration, row and column counters, the port
+       registers of all seven memories, the capture registers of the Z
+       memories, vmem and lmem, the operand prefetch, the output reads, step
+       control ports, ``cready``.
    * - MAC lane × 3 (``zbs_lane``, ``zbs_cmul_cs``, ``zbs_mul_cs``,
        ``zbs_acc``)
      - Z half-word select, operand registers, complex multiplier with a
-       carry-save result, one-cycle accumulate. Own clock gate.
+       carry-save result, one-cycle accumulate. Own clock gate, which is
+       also the accumulator's enable.
    * - Current broadcast (``zbs_bcast``)
-     - Reads the current buffer of the iteration, captures the word at the
-       macro, selects the buffer and the half, registers the current once in
-       the spine and once at each lane.
+     - Captures the read words of both current buffers at their macros,
+       selects the buffer of the iteration and the half, registers the
+       current once in the spine and once at each lane.
    * - Row finalise (``zbs_rowfin``) and checksum (``zbs_chk``)
      - V0 addition, rounding and saturation of a finished row, sum of the
        row accumulators, checksum compare.
@@ -78,12 +81,14 @@ Units and data flow
      - Reciprocal of \|V\|², load model, current. One bus-phase per cycle,
        fixed latency. Own clock gate.
    * - Set-point input (``zbs_sp_in``)
-     - Set-point stream, staging of set points, 48 pending bits.
+     - Set-point stream, two-entry input buffer, staging of set points, 48
+       pending bits.
    * - Voltage output (``zbs_vo_out``)
      - Voltage stream, four-entry output queue.
    * - Register file (``zbs_regs``)
      - Control, tolerance, status, sticky fault bits and step counters, on
-       ``clk``.
+       ``clk``. Decodes the accesses that cross from the AHB front end and
+       requests the memory ports for them.
    * - AHB front end (``zbs_ahb_fe``) and handshake (``zbs_cdc_hs``)
      - AHB-Lite slave on ``hclk``. One access at a time crosses to ``clk``
        by a four-phase request and acknowledge handshake.
@@ -107,6 +112,13 @@ the load-update unit. The load-update unit writes the row's new current into
 the current buffer that the next iteration reads. Rows follow each other
 without a gap, and the accumulator is cleared in the accumulate cycle of a
 row's first column.
+
+The accumulator (``zbs_acc``) has neither an enable nor a reset. The lane's
+clock gate is its enable: the gate is open while a column is in the
+lane's pipeline, and every gated edge accumulates. A cycle without a column
+inside the gate's window loads a zero current into the operand register, so
+its product adds nothing. The accumulator holds data only and is unknown
+until the first row start after power-up clears it.
 
 The lane pipeline is as follows. All registers that drive macro pins or
 capture macro outputs are on ungated ``clk``.
@@ -216,6 +228,20 @@ forms the four products above. With 3 it forms ::
 
 with 17-bit pre-sums. Both give identical results.
 
+The block is built with ``LANE_MULTS`` = 3, the default of ``zbs_top``. The
+choice was made at the first synthesis, which gave 43,313 cells with four
+multipliers per lane, 5,795 of them in each lane (synthesis in ``make
+place`` at commit b0f84e4). With three products a lane takes 4,988 to
+5,003 cells, and the block 40,630 cells outside the seven memory wrappers
+(synthesis in ``make finish`` at commit b12223d). After scan insertion,
+repair and the tie cells of the memory pins, 49,104 cells are placed,
+including 1,490 tie cells and the buffer tree of ``scan_en`` (``make
+place`` at commit c935be2, the placement that ``make finish`` at
+b12223d routes). This count replaces the plan's figure of about 33,000
+placed cells. No logic was added or removed to reach either number. The kit
+has no full-adder cell, so the carry-save trees are built from XOR and
+AND-OR gates, and the load-update unit alone takes 13,071 cells.
+
 Row finalise
 ------------
 
@@ -300,7 +326,11 @@ produces its current I (Q4.12) in the following steps.
 A zero voltage saturates the reciprocal and gives I = 0 whatever Yeff is.
 Small voltages saturate R in step 7 in the same way. The unit is pipelined,
 accepts one bus-phase per cycle and has a fixed latency, with at most one
-product, or one pair of products of the same step, in each stage.
+product, or one pair of products of the same step, in each stage. The
+latency is 11 cycles (``LOAD_LATENCY``) from the cycle in which a bus-phase
+is presented to the cycle in which its current is at the outputs: stages 1
+to 7 form the reciprocal, 8 and 9 the effective admittance and 10 and 11
+the current.
 
 Step sequence
 =============
@@ -328,12 +358,17 @@ For k = 0 to 47 the initial pass does the following.
    lmem word k and S from the active half of lmem word 64 + k, after the
    copy. The current is written into buffer A (``u_imem0``).
 
-The pass is limited by the two lmem reads of each bus-phase, and by the copy
-when set points are pending. Before the pass reads the first pending bit,
-the set-point input writes the beats that it accepted before the start edge
-and still holds. These go to the staging half, and the pass copies them.
-Beats accepted at or after the start edge wait until the pass has ended, and
-``sp_ready`` is low through the pass.
+The pass gives each bus-phase three cycles of the lmem port: a read of word
+k (Y and V0, together with a read of vmem word k when the step does not
+start flat), a read of word 64 + k, and a cycle for the copy, which is used
+only when the pending bit of k is set. It therefore takes 144 cycles
+whatever is pending. The pass begins in the third cycle after the start
+edge. In the two cycles before it the set-point input writes the beats (at
+most two) that it accepted before the start edge and still holds. These go to the staging
+half, and the pass copies them. Beats accepted at or after the start edge
+wait until the pass has ended, and ``sp_ready`` is low through the pass.
+Iteration 1 starts when the load update of k = 47 has delivered its
+current, about 161 cycles after the start edge.
 
 Iterations
 ----------
@@ -353,9 +388,17 @@ V0, Y, S and V_old are fetched while the row runs, and no row waits for a
 memory port. The three lanes finish a row in the same cycle. The load-update
 unit takes lane 0's row first and lanes 1 and 2 one and two cycles later.
 The load updates of the last three data rows are hidden behind the checksum
-row. After the checksum row the checksum compare and the convergence decision
-are made. The step goes on to the output stream when the iteration converged
-or when it was the sixth.
+row.
+
+The convergence decision is taken in the cycle in which the checksum row's
+last column is issued, because every data row has reached the convergence
+unit by then. When the step goes on, the next iteration's first column is
+issued in the following cycle, so iterations start 17 × 48 = 816 cycles
+apart. The checksum row leaves the lanes 8 cycles after its last column is
+issued, and its compare is made in the cycle after that, while the next
+iteration runs. The step goes on to the output stream when the iteration
+converged or when it was the sixth, and the output begins in the cycle
+after the last iteration's checksum compare.
 
 Output
 ------
@@ -368,42 +411,61 @@ part.
 Cycle budget
 ------------
 
-The figures below are budgets from the design, in ``clk`` cycles. They are
-replaced by measured figures from the testbench's workload run, which reads
-them from the step counters in the register file and checks them against
-its own count at the ports.
+The table gives the plan, the limit and the implemented figure of each part,
+in ``clk`` cycles. Measured figures come from the bench workload run at
+commit 1bde1bd, which reads ``STEP_CYCLES``, ``ITER_CYCLES`` and
+``LOAD_CYCLES`` after each of its steps, keeps the largest value of each and
+fails when one exceeds its limit. The bench also checks ``STEP_CYCLES``
+against its own count of the cycles with ``step_busy`` high, and
+``ITER_CYCLES`` against bounds taken from the step count. ``LOAD_CYCLES`` is
+checked against its limit only. Figures marked "schedule" follow from the
+sequencer's schedule in the RTL, and the output figure is what the measured
+step count leaves after the scheduled parts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 30
 
    * - Part
-     - Budget
+     - Plan
      - Limit
-     - Measured
-   * - Initial pass
+     - Implemented
+   * - Start edge to the first column of iteration 1 (held set-point
+       writes, initial pass, last load update)
      - about 170
      -
-     - to be filled from the workload run
-   * - One iteration (17 rows of 48 columns, pipeline fill, compare)
+     - about 161 (schedule)
+   * - One iteration as ``ITER_CYCLES`` counts it, from its first column to
+       its checksum compare
      - about 826
      - 900
-     - to be filled from the workload run
-   * - Step of six iterations with ``vo_ready`` held high
+     - 825 (measured)
+   * - One iteration's first column to the next iteration's first column
+     -
+     -
+     - 816, 17 rows of 48 columns (schedule)
+   * - Output of the 48 beats with ``vo_ready`` held high
+     -
+     -
+     - about 63
+   * - Step of six iterations with ``vo_ready`` held high (``STEP_CYCLES``)
      - about 5,200
      - 6,000 (50 us)
-     - to be filled from the workload run
-   * - Load update, lane 0
+     - 5,128 (measured)
+   * - Load update, lane 0 (``LOAD_CYCLES``)
      - at most 22
      - 22
-     - to be filled from the workload run
+     - 14 (measured), with 15 and 16 for lanes 1 and 2 (schedule)
 
 The load-update latency is counted from the first cycle in which lane 0's
 accumulator holds a finished row up to the ``clk`` edge at which the row's
 current is written, that is, the edge at which the write enable is taken
-into the register at the current buffer's pins. Rows of lanes 1 and 2 take
-one and two cycles more. The limit of 22 keeps the last data row's current
-ahead of the next iteration.
+into the register at the current buffer's pins. For lane 0 the 14 cycles
+are one in row finalise, one in the register in front of the load-update
+unit, 11 in that unit and one into the port register. Rows of lanes 1 and 2
+take one and two cycles more, because they enter the load-update unit after
+lane 0's row. The limit of 22 keeps the last data row's current ahead of
+the next iteration.
 
 Memories
 ========
@@ -477,11 +539,13 @@ Ports and owners
 
 While a step runs (``step_busy`` high), the sequencer owns every memory
 port. The one exception is lmem, where set-point writes take the cycles that
-the sequencer leaves free. During the initial pass only beats accepted before
-the start edge are written, before the pass reads the pending bits. While no
-step runs, the lmem port serves a set-point write before an AHB access, and
-the other memories serve AHB only. AHB accesses to the memories during a
-step end in ERROR and change nothing.
+the sequencer leaves free. Only beats accepted before the start edge are
+written before the end of the initial pass, in the two cycles before the
+pass reads the pending bits. While no step runs, the lmem port serves a
+set-point write before an AHB access, and the other memories serve AHB only.
+AHB accesses to the memories during a step end in ERROR and change nothing.
+The outcome of an AHB access that meets a start edge is given in the
+interface description.
 
 The wrappers tie every BIST input to 0 and ``A_DLY`` to 1. A read drives
 ``A_MEN`` and ``A_REN`` high with ``A_WEN`` low. A write drives ``A_MEN`` and
@@ -544,8 +608,8 @@ setup and hold window, and the macro could write another word. Z, Y, V0 and S
 must survive the reset, and this is not allowed. With the synchronised
 assertion, a write already presented at the macro pins is taken at the edge
 at which the reset takes effect, and the port is idle from then on. Memories
-are clocked slightly ahead of their port registers, which keeps the macro's
-hold on its inputs when the registers are reset.
+are clocked ahead of their port registers (see Clock tree), which keeps the
+macro's hold on its inputs when the registers are reset.
 
 The flag ``cready`` is 0 in reset and rises two cycles after the internal
 compute reset is released. ``sp_ready`` and ``vo_valid`` stay low and no step
@@ -553,9 +617,11 @@ starts until it is 1. The handshake brings it into ``hclk`` through a
 two-flop synchronizer, and the AHB front end answers ERROR while it sees it
 low.
 
-The compute reset alone resets every ``clk`` flop except ``FAULT.LOST``. A
-step in progress is abandoned, the output queue and the set-point input are
-emptied, and the pending bits are cleared. ``CTRL.FLAT`` is set, so the next
+The compute reset alone resets every ``clk`` flop that has a reset, except
+``FAULT.LOST``. The data registers of the lane and load-update datapaths and
+the handshake's answer registers have no reset and are written before they
+are used again. A step in progress is abandoned, the output queue and the
+set-point input are emptied, and the pending bits are cleared. ``CTRL.FLAT`` is set, so the next
 step starts flat and rewrites vmem and buffer A before they are used. In the
 fabric domain it stops AHB access to the compute domain for as long as
 ``cready`` is seen low there. An access waiting for its acknowledge then ends
@@ -610,11 +676,14 @@ Modes
 Scan
 ----
 
-The block has full scan. Every flip-flop becomes a scan flip-flop after the
-floorplan, and the chains are stitched by location after global placement.
-There are seven chains on ``clk`` and one on ``hclk``. No chain crosses a
-clock domain or ends on the first stage of a synchronizer. ``scan_en``
-reaches the chains through a buffer tree. With ``test_mode`` = 1 both reset
+The block has full scan. Every flip-flop becomes a scan flip-flop at the
+floorplan, and the chains are stitched by location after the timed global
+placement, in a serpentine over stripes 40 um high. There are seven chains
+on ``clk`` and one on ``hclk``, cut to equal lengths within each clock: 681
+and six of 680 flip-flops on ``clk``, 116 on ``hclk`` (``make place`` at
+commit c935be2). No chain crosses a clock domain or ends on the first stage
+of a synchronizer, since each second stage follows its first stage.
+``scan_en`` reaches the chains through a buffer tree. With ``test_mode`` = 1 both reset
 synchronizers are bypassed, and the reset inputs reach the flops directly
 under the control of the tester. The scan ports are in the RTL, with
 ``scan_out`` tied low until the chains are inserted.
@@ -636,113 +705,297 @@ idle.
 Floorplan
 =========
 
-The floorplan follows the data flow. The Z memories form an east column, each
-with its lane in the channel above its pins. The current buffers, vmem and
-lmem form a west column around the load-update unit and the current capture
-logic. The broadcast, checksum and convergence logic sit in a spine between
-the two columns. A north band holds the host interfaces next to their pins.
+The floorplan follows the data flow. The Z memories form an east column,
+each with its lane in the channel above its pins. The current buffers, vmem
+and lmem form a west column around two channels: the current channel
+between the two current buffers and the load channel between vmem and lmem.
+A spine between the columns carries the broadcast of the currents to the
+lanes and the paths between the columns. The floorplan script finds each
+macro by its master and the unit that holds it, and places it at
+coordinates computed from the kit's LEF sizes and the core.
 
 .. code-block:: text
 
     north edge: sp_*  vo_*  step_*  ahb_*   (order as in flow/zbs.pins)
-    +---------------------------------------------------------------------+
-    | north band: AHB front end, register file, set-point in, voltage out |
-    +-----------------------------+-----------+---------------------------+
-    | sequencer, reset sync       |           | lane 2 logic              |
-    |== u_lmem (pins south) ======|  spine:   |== u_zmem2 (pins north) ===|
-    | load unit, row finalise     | broadcast | lane 1 logic              |
-    |== u_vmem (pins north) ======| fan-out,  |== u_zmem1 (pins north) ===|
-    |== u_imem1 (pins south) =====| checksum, | lane 0 logic              |
-    | current capture and select  | converge  |== u_zmem0 (pins north) ===|
-    |== u_imem0 (pins north) =====|           |                           |
-    +-----------------------------+-----------+---------------------------+
-    west edge: clk rst_n hclk hresetn test_mode scan_*
+    +---+------------------------------+------------+--------------------------+
+    |   | band under the north pins    |            | lane 2 channel           |
+    |   |== u_lmem (pins south) =======|            |                          |
+    | c |                              |  spine     |== u_zmem2 (pins north) ==|
+    | o | load channel                 |            | lane 1 channel           |
+    | r |                              |            |                          |
+    | r |                              |            |== u_zmem1 (pins north) ==|
+    | i |== u_vmem (pins north) =======|            | lane 0 channel           |
+    | d |== u_imem1 (pins south) ======|            |                          |
+    | o | current channel              |            |                          |
+    | r |== u_imem0 (pins north) ======|            |== u_zmem0 (pins north) ==|
+    +---+------------------------------+------------+--------------------------+
+    west edge, above u_lmem: clk rst_n hclk hresetn test_mode scan_en scan_*
 
-The outline is a rectangle with a width to height ratio of 1.6 and a starting
-utilisation of 54% counting the macros. The kit's macros are 784.48 um wide,
-have all their pins on one long edge and block Metal1 to Metal4. Each macro
-sits flush with the core's east or west edge, ``u_zmem0`` and ``u_imem0``
-also with the south edge. Halos are 20 um on a macro's pin edge and 10 um on
-its other edges. Each pin edge faces a logic channel. No blockage closes the
-mouth of a lane channel, lanes may extend west into the spine at their own
-height, and the spine keeps the block's north-south routing corridor. The
-placement script finds the macros by master name and places them at computed
-coordinates.
-
-The main sizes follow from the kit's LEF sizes and the estimated cell area.
+The drawing is not to scale. The macros are placed as follows (the
+floorplan's report ``build/zbs/reports/floorplan.txt``, ``make finish`` at
+commit b12223d). Coordinates are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 16 12 12 30 30
+
+   * - Instance
+     - Orientation
+     - Pins face
+     - x
+     - y
+   * - ``u_zmem0``
+     - MX
+     - north
+     - 1227.36 to 2011.84
+     - 7.56 to 198.90
+   * - ``u_zmem1``
+     - MX
+     - north
+     - 1227.36 to 2011.84
+     - 423.36 to 614.70
+   * - ``u_zmem2``
+     - MX
+     - north
+     - 1227.36 to 2011.84
+     - 839.16 to 1030.50
+   * - ``u_imem0``
+     - MX
+     - north
+     - 27.84 to 812.32
+     - 7.56 to 71.92
+   * - ``u_imem1``
+     - R0
+     - south
+     - 27.84 to 812.32
+     - 215.46 to 279.82
+   * - ``u_vmem``
+     - MX
+     - north
+     - 27.84 to 812.32
+     - 302.40 to 366.76
+   * - ``u_lmem``
+     - R0
+     - south
+     - 27.84 to 812.32
+     - 1073.52 to 1192.30
+
+The kit's macros are 784.48 um wide, have all their pins on one long edge
+and block Metal1 to Metal4. The east column stands at the core's east edge,
+and ``u_zmem0`` and ``u_imem0`` stand at its south edge. The lane channels
+divide the rest of the east column's height equally. The west column stands
+20.16 um off the core's west edge. This corridor is the only north-south
+way west of the spine for the west pins' nets and for the links between the
+west channels, and it holds no cells. ``u_lmem`` is near the top of the west
+column with its pins facing south into the load channel. Below the load
+channel come ``u_vmem`` with its pins facing north, ``u_imem1`` back to back
+with it, and ``u_imem0`` at the south edge, with a current channel of about
+140 um between the pin edges of the two current buffers. The height left
+above ``u_vmem`` is split between the load channel and a band above
+``u_lmem`` in proportion to the area of the units planned for each, which
+gives a band of 62.7 um under the north pins.
+
+Each macro has a placement blockage as its halo: 20 um on its pin edge and
+at both ends, and 10 um on its back edge, cut at the core's boundary. The
+wider ends leave the wires that turn round a macro's end into a channel
+enough vertical tracks in the spine. The rows that touch a macro and the
+rows in the west corridor are removed.
+
+During the global placement each lane is held in its channel, from the
+middle of the spine to the core's east edge. Every other unit is placed by
+the timing-driven placement. Each register that captures a macro's read
+data, and each register that drives the input pins of one macro only, is
+held at those pins through the timed placement and then legalised. In the
+final layout (``make finish`` at commit b12223d) the load-update unit lies
+in the current and load channels, the sequencer across the load channel and
+the spine, and the register file, the host interfaces, row finalise,
+checksum and convergence in the spine. A band of host interfaces under the
+north pins was tried and left out, because its wires to ``u_lmem``, whose
+pins face south, overflowed the west corridor (``runs/place-congestion.rst``).
+
+The main sizes of the plan and of the implementation are as follows. The
+implemented figures are from ``make finish`` at commit b12223d, whose
+synthesis and placement are those of ``make place`` at commit c935be2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Item
-     - Size
+     - Plan
+     - Implemented
    * - 512x64 macro, 784.48 × 191.34 um, three of them
+     - 450,307 um²
      - 450,307 um²
    * - 256x64 macro, 784.48 × 118.78 um, one
      - 93,181 um²
+     - 93,181 um²
    * - 64x64 macro, 784.48 × 64.36 um, three of them
+     - 151,467 um²
      - 151,467 um²
    * - All macros
      - 694,955 um²
-   * - Standard cells (estimate for about 33,000 placed cells)
-     - about 540,000 um²
-   * - Core at 54% utilisation
-     - about 2.3 mm² (about 1,913 × 1,196 um)
-   * - Spine, between the two columns and their 10 um halos
-     - about 324 um wide
-   * - East column, macro height (3 × 191.34 um) and halos (80 um)
-     - 654 um, leaving about 542 um for three lane channels and the north
-       band
-   * - West column, macro height (3 × 64.36 + 118.78 um) and halos (110 um)
-     - 422 um, leaving about 774 um for the current, load and sequencer
-       channels and the north band
+     - 694,955 um²
+   * - Standard cells
+     - about 540,000 um² for about 33,000 placed cells
+     - 678,520 um² at the floorplan, 775,645 um² for the 52,962 cells of
+       the routed layout
+   * - Die
+     - about 1,913 × 1,196 um core
+     - 2019.84 × 1262.52 um, core 2004.48 × 1247.40 um at (7.68, 7.56)
+   * - Utilisation of the core, macros included
+     - 54%
+     - 54.9% at the floorplan, 56.8% placed, 58.8% routed
+   * - Spine, between the two columns
+     - about 324 um inside the halos
+     - 415.04 um between the macros, 375.04 um inside the 20 um end halos
+   * - Lane channel, each
+     - about 164 um high
+     - 224.46 um high
+   * - Current channel and load channel
+     -
+     - 143.54 um and 706.76 um high
    * - North edge, 227 signal pins
-     - about 8.4 um per pin on average
+     - about 8.4 um per pin
+     - 8.52 um pitch, on Metal4
+   * - West edge, 22 signal pins above ``u_lmem``
+     -
+     - 2.13 um pitch, on Metal3
 
-A lane with four multipliers is estimated at 65,000 to 80,000 um² of cells.
-With a north band of 50 um each lane channel is about 164 um tall and 794 um
-wide, so a lane fills it to 50 to 62% before it extends into the spine. If
-the first synthesis gives lanes that the east column cannot hold below about
-65% density, ``u_zmem2`` moves to the west column above ``u_lmem``.
-
-The outline is fixed at RTL freeze from the synthesised and scan-inserted
-area, and the figures above are then recomputed from it.
+The outline is computed by the floorplan script from the synthesised
+netlist, with every flip-flop counted as its scan flip-flop and one tie cell
+for each eight tied pins, at a width to height ratio of 1.6 and a core
+utilisation of 54% with the macros. The lanes, at about 62,000 um² each at
+synthesis, fit their channels, so ``u_zmem2`` stays in the east column.
 
 Pins are on the north and west edges only. The north (long) edge carries the
 set-point stream, the voltage stream, the step control and the AHB-Lite
-slave, grouped by interface in bit order. The west edge carries the clocks,
-the resets and the scan ports, above ``u_lmem``. The pin-order file
-``flow/zbs.pins`` records the order, and the pin placement script reads it.
+slave, grouped by interface in bit order, 40 um in from each end. The west
+edge carries the clocks, the resets and the scan ports, above ``u_lmem``.
+The pin-order file ``flow/zbs.pins`` records the order, and the floorplan
+script reads it.
 
 Power grid
 ==========
 
-The grid uses Metal1, Metal5 and TopMetal1. Metal1 carries the follow-pin
-rails of the standard-cell rows. Vertical TopMetal1 straps cover the block
-and are also its supply pins (``VDD`` and ``VSS``). Horizontal Metal5 straps
-connect the TopMetal1 straps to the rails and to the macros.
+The grid uses Metal1, Metal5 and TopMetal1 (``flow/pdn.tcl``). The kit's
+cell and macro supplies (``VDD``, ``VDD!`` and ``VDDARRAY!`` to ``VDD``,
+``VSS`` and ``VSS!`` to ``VSS``) are joined to the two nets of the block.
 
-Over each macro the Metal5 straps are placed from the macro's supply-pin
-geometry (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4), per master and
-orientation. Each ``VDDARRAY!`` band gets a ``VDD`` and a ``VSS`` strap
-inside it. On the 64x64 macros that band is only 18.9 um tall, at the top or
-the bottom depending on the orientation, so a regular pitch would miss it on
-some instances. Over the logic the Metal5 pitch and width are sized from the
-power estimate for a static drop of at most 2% on each rail. Signals use
-Metal1 to Metal5. TopMetal2 is left to the chip.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Shapes
+     - Placement and connection
+   * - Metal1
+     - 0.44 um rails
+     - Follow-pin rails of the standard-cell rows.
+   * - Metal5, over the logic
+     - 2.0 um straps
+     - A ``VDD`` and a ``VSS`` strap 1.78 um apart every 113.4 um (30
+       rows), each over a rail of its own net. Each strap reaches its rail
+       by single via stacks 4.8 um apart.
+   * - Metal5, over the macros
+     - 3.0 um straps
+     - Pairs of ``VDD`` and ``VSS`` straps 2.0 um apart, placed in each
+       master's ``VDDARRAY!`` band and in its ``VDD!`` band from the
+       Metal4 pin geometry of its LEF, following the instance's
+       orientation, about one pair for each 60 um of band. They are joined
+       to the macro's Metal4 supply pins.
+   * - TopMetal1
+     - 2.2 um straps
+     - Vertical straps over the whole block, a ``VDD`` and a ``VSS`` strap
+       every 75.6 um, joined to the Metal1 rails and to both sets of Metal5
+       straps. They are the block's supply pins.
+
+A TopMetal1 pitch of 75.6 um for each net keeps the run of a rail between
+via stacks under 38 um. The Metal5 straps over the logic join the TopMetal1
+straps across the rows, so a strap that the chip feeds at a few points
+still holds its voltage. They are joined to their rails by single via
+stacks rather than by a via array along the whole strap, because such an
+array lays a supply line on Metal2 to Metal4 across the die and closed
+every vertical track at each strap's row (``runs/place-congestion.rst``).
+
+On the 64x64 macros the ``VDDARRAY!`` band is only 18.9 um tall, at the top
+or the bottom depending on the orientation, so a regular pitch would miss it
+on some instances. The straps placed from each band reach every Metal4
+supply pin column of every macro. ``make check-floorplan`` counts the vias
+from Metal5 on each column and passes: on ``u_zmem0``, for example, 68 of
+68 ``VDD!`` columns with 144 vias, 64 of 64 ``VDDARRAY!`` columns with 128
+vias and 68 of 68 ``VSS!`` columns with 272 vias (``make check-floorplan``
+after ``make place`` at commit c935be2).
+
+Signals use Metal1 to Metal5. TopMetal2 is left to the chip. The whole
+sign-off run on the layout of ``make finish`` at commit b12223d
+(``runs/signoff-1.rst``) gives a static drop of 0.075% (0.91 mV) on ``VDD``
+and 0.081% (0.98 mV) on ``VSS`` with the activity of the workload run,
+against the limit of 2% on each rail. It feeds the grid at every TopMetal1
+strap, as a chip grid on TopMetal2 that crosses every strap does.
+
+The technology LEF asks for two cuts in a via to a wire wider than 1.4 um on
+Metal1 to Metal5, and the single via stacks under the 2.0 um core straps
+have one cut on Via4. The router reports these as 6,872 Minimum Cut markers
+on ``VDD`` and ``VSS`` (``runs/route-first.rst``). The sign-off routing
+check and the kit's DRC deck, run without its extra rules in the whole
+sign-off run, report none.
 
 Clock tree
 ==========
 
-``clk`` has one root at the west edge pin. A trunk runs to the spine, and
-from there the tree branches to a gated subtree for each lane channel, one
-for the load-update unit, and the ungated registers and memories. The
-memories' clock pins are clocked about 0.5 to 1 ns ahead of their port and
-capture registers, which lengthens the read path's cycle and covers the
-macros' input hold. ``hclk`` has a small tree in the north band for the AHB
-front end and the ``hclk`` side of the handshake. The fanout of every clock
-net, like every other net, is at most 8.
+The tree of ``clk`` is built by ``flow/cts.tcl`` from the placed design, in
+which no buffer stands on a clock net.
+
+- One root buffer at the ``clk`` pin on the west edge drives a trunk to the
+  spine, at mid height between the macro columns.
+- At the spine the memories branch off the registers' trunk, with one
+  buffer for the west column and one for the east column.
+- Each macro's clock pin hangs on a buffer in the channel in front of the
+  pin, which also drives a group buffer for the macro's own registers: its
+  capture registers and the registers that drive its pins alone.
+- The registers' trunk drives one tap for the ungated registers and one
+  driver in front of each clock gate (three lanes and the load-update
+  unit). Each gate stands among the registers that it clocks.
+- Repeaters are placed every 300 um along these hand-built branches, which
+  run along x first (the trunk) or along y first, so that no clock crosses
+  a macro column.
+- Below the taps, gates and groups the tree builder makes the leaf trees
+  with at most 8 loads on a driver.
+- ``hclk`` has its root at its west pin and one tap at the centre of its
+  116 registers, which lie in the upper part of the spine.
+
+The tree is then balanced at the slow corner. Every register subtree is
+brought to one latency by delay buffers placed before it, and each macro's
+clock is held 0.95 ns ahead of its group of registers. The lead covers most
+of the macros' input hold (up to 1.05 ns) and adds to their read path's
+cycle.
+
+The routed tree gives the following figures (``build/zbs/reports/route_clock.txt``,
+``make finish`` at commit b12223d, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion delay of the ``clk`` registers
+     - 2.49 to 2.67 ns
+     - 1.05 to 1.13 ns
+   * - Insertion delay of the memories' clock pins
+     - 1.61 to 1.71 ns
+     - 0.69 to 0.73 ns
+   * - Lead of each memory's clock over its own registers
+     - 0.89 to 1.00 ns
+     - 0.36 to 0.41 ns
+   * - Insertion delay of the ``hclk`` registers
+     - 0.98 ns
+     - 0.42 ns
+   * - Largest fanout of a clock net
+     - 8
+     - 8
 
 Timing plan
 ===========
@@ -792,3 +1045,14 @@ before its first register.
 
 No multicycle path is planned. Any timing exception carries a comment that
 gives its reason.
+
+On the routed layout of ``make finish`` at commit b12223d the layout tool's
+own timing, which adds margins for the sign-off timer's factors to the
+derates above, gives a worst setup slack of +0.030 ns at the slow corner
+(+0.07 ns in ``acc_loop``) and a worst hold slack of +0.054 ns at the fast
+corner, with no negative slack. The whole sign-off run on the same layout
+(``runs/signoff-1.rst``) passes with a worst setup slack of +0.666 ns, on the
+maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.330 ns
+in the ``clk`` group and +1.680 ns in ``acc_loop`` at the slow corner
+(+5.511 ns at the fast one), and a worst hold slack of +0.068 ns at the
+fast corner.

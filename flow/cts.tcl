@@ -194,7 +194,7 @@ foreach gate $gates {
     dict set gate_buffer [get_full_name $gate] [clock_buffer sg13g2_buf_8 clk_gate [list [expr {$x - 5}] $y] -load_pins $pin]
 }
 
-# fabric clock: root at the west edge, its tap among its registers in the north band
+# fabric clock: root at the west edge, its tap among its registers in the upper spine
 set fabric_port [get_ports hclk]
 lassign [port_location $fabric_port] x y
 set fabric_root [clock_buffer sg13g2_buf_8 hclk_root [list [expr {$x + 10}] $y] -net [get_nets -of_objects $fabric_port]]

@@ -413,7 +413,7 @@ def saturate_case():
             38: (-32768, -32768)}
     for k, voltage in magnitudes.items():
         v0[k] = voltage
-        roles[k] = "small or large |V|"
+        roles[k] = "small or large voltage magnitude"
 
     # rows of extreme products that cancel, so their sum stays in range; they leave out bus-phase 29,
     # whose current changes in the last step
@@ -454,7 +454,7 @@ def saturate_case():
         Step(tolerance=0x0010),
     ]
     purpose = ("A short feeder (buses 0 to 7) beside bus-phases built to reach the limits: constant "
-               "currents at the rails, zero voltages, |V|^2 from 1 LSB to 8, rows of extreme products "
+               "currents at the rails, zero voltages, squared voltage magnitudes from 1 LSB to 8, rows of extreme products "
                "that cancel (the carry-save sign case), and rows whose results saturate.")
     return Case("saturate", purpose, init_writes(z, v0, y, s), records, roles)
 

@@ -130,7 +130,7 @@ foreach inst $macros {
             set covered 1
         }
     }
-    result $covered "$name has a placement blockage over its halo (20 um on the pin edge, 10 um elsewhere)"
+    result $covered "$name has a placement blockage over its halo (20 um on the pin edge and the ends, 10 um on the back edge)"
     lappend halos $name $halo
 }
 

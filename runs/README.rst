@@ -1,0 +1,100 @@
+Runs
+====
+
+The table lists the layout runs that were judged, oldest first. Slacks are at the slow corner
+unless marked, and come from the layout tool's own timing, which adds margins for the sign-off
+timer's factors, unless marked as sign-off figures. At placement the clocks are ideal and hold is
+not timed. Overflow is in tracks of a global route with the route stage's layer capacities.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 11 11 10 7 11 10 13 13
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - ``make place``, four multipliers a lane
+     - 598a5c3
+     - placement
+     - +0.27 ns
+     - 0.00 ns
+     - not timed
+     - 35,271
+     - not run
+     - 2050.08 × 1281.42 um, 57,210 cells
+   * - ``make place``, four multipliers a lane
+     - b0f84e4
+     - placement
+     - +0.20 ns
+     - 0.00 ns
+     - not timed
+     - 17,880
+     - not run
+     - 2038.08 × 1273.86 um, 51,536 cells
+   * - ``make place``, three multipliers a lane
+     - 27027af
+     - placement
+     - +0.04 ns
+     - 0.00 ns
+     - not timed
+     - 17,303
+     - not run
+     - 2019.84 × 1262.52 um, 48,710 cells
+   * - ``make place``
+     - c935be2
+     - placement
+     - +0.03 ns
+     - 0.00 ns
+     - not timed
+     - 30
+     - not run
+     - 2019.84 × 1262.52 um, 49,104 cells, 56.8%
+   * - clock tree, routing and finish on the placement of c935be2 (the
+       first routed layout)
+     - c935be2, with stage scripts not yet committed
+     - routed layout
+     - +0.030 ns
+     - 0.00 ns
+     - +0.041 ns fast
+     - 0
+     - router: 6,872 Minimum Cut markers on supply Via4
+     - 2019.84 × 1262.52 um
+   * - ``make finish``
+     - b12223d
+     - GDS and hand-off views
+     - +0.030 ns; sign-off slack check +0.666 ns
+     - 0.00 ns
+     - +0.054 ns fast; sign-off slack check +0.068 ns fast
+     - 0
+     - router: 6,872 Minimum Cut markers on supply Via4; sign-off routing
+       check: 0
+     - 2019.84 × 1262.52 um, 52,962 cells, 58.8%
+   * - whole sign-off run (``signoff run signoff/zbs.toml --record``) on
+       the layout of ``make finish`` at b12223d
+     - b12223d, recorded at 9f33021
+     - SIGNOFF PASS
+     - +0.666 ns (``clk`` group +1.330 ns)
+     - 0.00 ns
+     - +0.068 ns fast
+     - not judged
+     - 0 (the kit's deck without its extra rules); LVS clean
+     - 2019.84 × 1262.52 um, 52,962 cells, 58.8%
+
+The placements of the first four rows and the thirteen placement trials between them, which ran in
+build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
+``make finish`` at b12223d are described in ``route-first.rst``, and the whole sign-off run in
+``signoff-1.rst``. Before that run the sign-off command's routing, antenna, clock and placement
+checks (``signoff run --only routing,antenna,clocks,placement``) and its slack and electrical checks
+(``signoff run --only slack,electrical``) passed on the same layout, with the figures of the last
+two rows. The layout has 0 antenna violations by the router's check and by the sign-off check.
+
+Not run on any layout: the kit's extra DRC rules and density rules, DRC and LVS inside the SRAM
+macros, which the decks treat as black boxes, and the timing ECO in ``build/zbs``. One trial of the
+ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change
+(``route-first.rst``).

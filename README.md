@@ -22,7 +22,7 @@ row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs 
 | iteration, sustained run | at most 900 cycles | 825 | bench workload, sign-off, b12223d |
 | load update, accumulator to current write | at most 22 cycles | 14 | bench workload, sign-off, b12223d |
 | step at six iterations | at most 6,000 cycles | 5,128 | bench workload, sign-off, b12223d |
-| outline | 1.6:1, 54% utilisation | die 2019.84 x 1262.52 um, 54.8% at the floorplan | `make floorplan`, b12223d |
+| outline | 1.6:1, 54% utilisation | die 2019.84 x 1262.52 um, 54.93% at the floorplan | `make floorplan`, b12223d |
 | placed standard cells | about 33,000 (ceiling 66,000) | 52,962 (40,781 synthesised) | sign-off, b12223d |
 | static IR drop | 2% per rail | 0.075% VDD, 0.081% VSS | sign-off, b12223d |
 | DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | sign-off, b12223d |
