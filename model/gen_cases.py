@@ -6,13 +6,14 @@ import random
 import sys
 import textwrap
 from dataclasses import dataclass, field
+from math import cos, isqrt, pi, sin
 from pathlib import Path
 
 from zbs_model import (
     BUS_PHASES, CHECKSUM_ROW, LANES, LANE_ROWS, REGISTER_CTRL, REGISTER_FAULT, REGISTER_TOL,
-    ROW_WORDS, RECIPROCAL_SATURATED, S_WORD, FAULT_BADIDX, FAULT_LOST, FAULT_LANES, ENTRY_MASK,
+    ROW_WORDS, RECIPROCAL_SATURATED, SAT, S_WORD, FAULT_BADIDX, FAULT_LOST, FAULT_LANES, ENTRY_MASK,
     Solver, complex_carry_save, complex_product, lmem_address, load_update, pack_complex,
-    reciprocal, resolve_carry_save, set_point_word, sign_extend, zmem_address,
+    reciprocal, resolve_carry_save, set_point_word, sign_extend, unpack_complex, zmem_address,
     zmem_image,
 )
 
@@ -37,6 +38,8 @@ class Step:
     flat: bool = False
     max_changes: list = field(default_factory=list)
     fault_register: int = 0
+    differences: list = field(default_factory=list)
+    loads: list = field(default_factory=list)
 
 
 @dataclass
@@ -52,6 +55,7 @@ class Case:
     init: list
     records: list
     roles: dict = field(default_factory=dict)
+    saturating: list = field(default_factory=list)
 
 
 # file format
@@ -135,8 +139,34 @@ def parse_records(words):
 
 # running a case through the model
 
+class TracingSolver(Solver):
+    # keeps, for each iteration, every row's change (new minus old V) and, for each load update, the
+    # iteration it ran in (0 for the initial pass), k, |V|^2 and S
+    def __init__(self, lane_mults=4):
+        super().__init__(lane_mults)
+        self.differences = []
+        self.loads = []
+        self.iteration_number = 0
+
+    def initial_pass(self, flat):
+        self.iteration_number = 0
+        super().initial_pass(flat)
+
+    def iteration(self, number):
+        self.iteration_number = number
+        before = [self.voltage(k) for k in range(BUS_PHASES)]
+        result = super().iteration(number)
+        self.differences.append([(new[0] - old[0], new[1] - old[1])
+                                 for new, old in zip((self.voltage(k) for k in range(BUS_PHASES)), before)])
+        return result
+
+    def load_current(self, k, v):
+        self.loads.append((self.iteration_number, k, v[0] * v[0] + v[1] * v[1], self.power(k)))
+        return super().load_current(k, v)
+
+
 def run_case(init, records, lane_mults=4):
-    solver = Solver(lane_mults)
+    solver = TracingSolver(lane_mults)
     for address, data in init:
         solver.ahb_write(address, data)
     for record in records:
@@ -148,7 +178,11 @@ def run_case(init, records, lane_mults=4):
         for data in record.before:
             solver.set_point(data, busy=False)
         solver.ahb_write(REGISTER_TOL, record.tolerance)
+        solver.differences = []
+        solver.loads = []
         result = solver.step(record.during)
+        record.differences = solver.differences
+        record.loads = solver.loads
         record.iterations = result.iterations
         record.fault = result.fault
         record.converged = result.converged
@@ -308,8 +342,45 @@ def workload_case():
     return Case("workload", purpose, init_writes(z, v0, y, s), records)
 
 
+# bus-phases cut off from the converge feeder: their Z rows and columns are zero, so each V equals its V0 and a
+# V0 written between steps sets the change of the next step's first iteration exactly
+ISOLATED = (0, 1, 46, 47)
+
+# (TOL, {k: change of V0}) for each step after the feeder has converged
+TOLERANCE_STEPS = (
+    # largest change at TOL and at TOL + 1, from negative and positive real and imaginary differences,
+    # in the first rows and in the last
+    (16, {0: (-16, 0)}),
+    (16, {47: (0, -16)}),
+    (16, {46: (-17, 0)}),
+    (16, {1: (0, -17)}),
+    (32, {0: (0, -32), 47: (-32, 0)}),
+    (32, {1: (32, 0), 46: (0, 32)}),
+    (33, {0: (34, 0)}),
+    (33, {47: (0, 34)}),
+
+    # large changes whose bits below 13, 14 and 15 are within TOL
+    (16, {46: (0x2005, 0)}),
+    (16, {1: (0, -0x2005)}),
+    (16, {0: (-0x4005, 0)}),
+    (16, {47: (0, 0x4005)}),
+    (32, {46: (0x800B, 0)}),
+    (32, {47: (0, -0x800B)}),
+
+    # the full swing, 65535, against TOL = 65534; the first also takes the imaginary part of 1 to 32767
+    (65534, {46: (-65535, 0), 1: (0, 55170)}),
+    (65534, {1: (0, -65535)}),
+)
+
+
 def converge_case():
     rng, z, v0, s, y = feeder_case(3003, 400)
+    for k in ISOLATED:
+        z[k] = [(0, 0)] * BUS_PHASES
+        for row in z:
+            row[k] = (0, 0)
+        s[k] = (0, 0)
+        y[k] = (0, 0)
     records = [
         Step(tolerance=0x0010, during=scaled_set_points(rng, s, 10, 0.5, 1.5)),
         Step(tolerance=0x0010),
@@ -317,10 +388,31 @@ def converge_case():
         AhbWrite(REGISTER_CTRL, 1),
         Step(tolerance=0x0004),
     ]
+    voltages = {k: list(v0[k]) for k in ISOLATED}
+    for tolerance, changes in TOLERANCE_STEPS:
+        for k, change in changes.items():
+            for part in range(2):
+                voltages[k][part] += change[part]
+                if not -32768 <= voltages[k][part] <= 32767:
+                    raise ValueError(f"converge: V0 of {k} leaves the 16-bit range")
+            records.append(AhbWrite(lmem_address(k, 1), pack_complex(*voltages[k])))
+        records.append(Step(tolerance=tolerance))
+
+    # the case may be played again after a compute reset that restores only S, so V0 is put back
+    for k in ISOLATED:
+        records.append(AhbWrite(lmem_address(k, 1), pack_complex(*v0[k])))
+    roles = {k: "isolated" for k in ISOLATED}
     purpose = ("Convergence below the cap: a flat step, a step with changed set points, a step with "
                "nothing changed that starts from the converged solution and converges in iteration 1, "
-               "and a flat step at a tighter tolerance.")
-    return Case("converge", purpose, init_writes(z, v0, y, s), records)
+               "and a flat step at a tighter tolerance. Bus-phases "
+               f"{', '.join(str(k) for k in ISOLATED)} have zero Z rows and columns, so their V is V0; "
+               "the steps after the fourth each follow a write to one or two of these V0 and set the "
+               "largest change exactly: equal to TOL (converged) and TOL + 1 (not converged), from "
+               "negative and positive real and imaginary differences; changes above 8192 whose bits "
+               "below bit 13, 14 or 15 are within TOL; and the full swing of 65535 against TOL = 65534. "
+               "The last records write the initial V0 back, so the case can be played again from a compute "
+               "reset.")
+    return Case("converge", purpose, init_writes(z, v0, y, s), records, roles)
 
 
 def fault_case():
@@ -377,24 +469,68 @@ def setpoints_case():
     return Case("setpoints", purpose, init_writes(z, v0, y, s), records)
 
 
+def lead_voltage(rng, position):
+    # a V whose |V|^2 has its leading one at the given bit
+    if position == 31:
+        return (-32768, -32768)
+    low = 1 << position
+    high = (1 << (position + 1)) - 1
+    while True:
+        real = rng.randint(-min(isqrt(high), 32768), min(isqrt(high), 32767))
+        least = max(0, low - real * real)
+        smallest = isqrt(least) + (isqrt(least) ** 2 < least)
+        largest = min(isqrt(high - real * real), 32767)
+        if smallest <= largest:
+            imaginary = rng.randint(smallest, largest) * rng.choice((-1, 1))
+            return real, imaginary
+
+
+def reciprocal_power(rng, voltage):
+    # S that puts Y_eff near 20000 LSBs (12000 for |V| above 0.5), at a random angle
+    magnitude = voltage[0] ** 2 + voltage[1] ** 2
+    target = 12000 if magnitude >= 1 << 26 else 20000
+    angle = rng.uniform(0, 2 * pi)
+    scale = reciprocal(magnitude)
+    return tuple(SAT(round(target * part * 65536 / scale), 16) for part in (cos(angle), sin(angle)))
+
+
+# rail rows in each lane: A rows (Z = 1024 - 1024j) and B rows (Z = -1024 + 1024j) in column 12, whose
+# current is 32767, add (32767, -32767) and (-32767, 32767) to V0; V0 for each state, with r, a and b
+# drawn from 1 to 2047 and o from 2 to 2047
+RAIL_STATES = (
+    ("the real part one LSB beyond its rail (A high, B low)", lambda r, a, b, o: ((1, r), (-2, -r))),
+    ("the imaginary part one LSB beyond its rail (A low, B high)", lambda r, a, b, o: ((-r, -2), (r, 1))),
+    ("both parts at their rails", lambda r, a, b, o: ((0, -1), (-1, 0))),
+    ("both parts 1 to 2047 LSBs inside their rails", lambda r, a, b, o: ((-a, b), (a, -b))),
+    ("one part 2 to 2047 LSBs beyond its rail (A imaginary low, B real low)",
+     lambda r, a, b, o: ((-r, -1 - o), (-1 - o, -r))),
+)
+RAIL_SATURATES = (True, True, False, False, True)
+RAIL_A_ROWS = (39, 40, 41)
+RAIL_B_ROWS = (42, 43, 44)
+RECIPROCAL_SOURCES = tuple(range(20, 27))
+RECIPROCAL_OBSERVERS = tuple(range(27, 34))
+SATURATE_STEPS = 5
+
+
 def saturate_case():
     rng = random.Random(6006)
     z = [[(0, 0)] * BUS_PHASES for _ in range(BUS_PHASES)]
-    feeder = feeder_impedance(list(range(8)))
-    for row in range(24):
-        z[row][:24] = feeder[row][:24]
+    feeder = feeder_impedance(list(range(4)))
+    for row in range(12):
+        z[row][:12] = feeder[row][:12]
     v0 = [NO_LOAD[k % 3] for k in range(BUS_PHASES)]
     s, y = feeder_loads(rng, 300)
     roles = {}
 
     # constant currents: Z row zero, V0 fixed and Y extreme, so each current is at or near a rail
     constant = {
-        24: ((V_SCALE, 0), (32767, 0)),
-        25: ((V_SCALE, 0), (-32768, -32768)),
-        26: ((0, V_SCALE), (32767, 0)),
-        27: ((-V_SCALE, V_SCALE), (32767, 32767)),
-        28: ((8192, -8192), (12000, 20000)),
-        29: ((-V_SCALE, 0), (-32768, 0)),
+        12: ((V_SCALE, 0), (32767, 0)),
+        13: ((V_SCALE, 0), (-32768, -32768)),
+        14: ((0, V_SCALE), (32767, 0)),
+        15: ((-V_SCALE, V_SCALE), (32767, 32767)),
+        16: ((8192, -8192), (12000, 20000)),
+        17: ((-V_SCALE, 0), (-32768, 0)),
     }
     for k, (voltage, admittance) in constant.items():
         v0[k] = voltage
@@ -404,24 +540,38 @@ def saturate_case():
     constant_currents = {k: load_update(*v0[k], *y[k], *s[k]) for k in constant}
 
     # zero voltage: I = 0 whatever Y and S are
-    for k in (30, 31):
+    for k in (18, 19):
         v0[k] = (0, 0)
         roles[k] = "zero voltage"
 
-    # |V|^2 from 1 LSB (saturated reciprocal) up to 8
-    magnitudes = {32: (1, 0), 33: (0, -1), 34: (-2, 3), 35: (40, -30), 36: (1000, -1000), 37: (2000, 0),
-            38: (-32768, -32768)}
-    for k, voltage in magnitudes.items():
-        v0[k] = voltage
-        roles[k] = "small or large voltage magnitude"
+    # reciprocal sources (Z row zero, Y zero) and the rows that show their currents: Z = 1024 in the source's
+    # column and V0 = 0 give V = I of the source in the iteration before; |V|^2 of the sources sweeps the
+    # leading-one positions 0 to 31 over the steps
+    positions = list(range(32)) + [0, 1, 2]
+    source_voltages = []
+    for number in range(SATURATE_STEPS):
+        voltages = {}
+        for index, k in enumerate(RECIPROCAL_SOURCES):
+            voltages[k] = lead_voltage(rng, positions[len(RECIPROCAL_SOURCES) * number + index])
+        source_voltages.append(voltages)
+    for source, observer in zip(RECIPROCAL_SOURCES, RECIPROCAL_OBSERVERS):
+        v0[source] = source_voltages[0][source]
+        y[source] = (0, 0)
+        s[source] = reciprocal_power(rng, v0[source])
+        z[observer][source] = (1024, 0)
+        v0[observer] = (0, 0)
+        y[observer] = (0, 0)
+        s[observer] = (0, 0)
+        roles[source] = "reciprocal source"
+        roles[observer] = "current shown"
 
-    # rows of extreme products that cancel, so their sum stays in range; they leave out bus-phase 29,
+    # rows of extreme products that cancel, so their sum stays in range; they leave out bus-phase 17,
     # whose current changes in the last step
-    for k in range(39, 44):
+    for k in range(34, 39):
         while True:
             row = {c: (rng.choice((-32768, -32767, 32767, rng.randint(-32768, 32767))),
                        rng.choice((-32768, 32767, rng.randint(-32768, 32767))))
-                   for c in range(24, 29)}
+                   for c in range(12, 17)}
             total_re = 0
             total_im = 0
             for c, entry in row.items():
@@ -435,31 +585,139 @@ def saturate_case():
         v0[k] = (rng.randint(-8000, 8000), rng.randint(-8000, 8000))
         roles[k] = "extreme products"
 
-    # rows that saturate; row 46 swings from one rail to the other in the last step
-    z[44][24] = (32767, 0)
-    z[45][25] = (32767, 0)
-    z[46][29] = (32767, 0)
-    v0[46] = (0, 0)
-    z[47][28] = (1000, 0)
-    v0[47] = (30000, 0)
-    for k in range(44, 48):
+    # rail rows: lane l takes state (number + l) mod 5 in step number, so each lane passes every state
+    rail_voltages = []
+    for number in range(SATURATE_STEPS):
+        voltages = {}
+        for lane, (row_a, row_b) in enumerate(zip(RAIL_A_ROWS, RAIL_B_ROWS)):
+            state = (number + lane) % len(RAIL_STATES)
+            draws = [rng.randint(1, 2047) for _ in range(3)] + [rng.randint(2, 2047)]
+            voltages[row_a], voltages[row_b] = RAIL_STATES[state][1](*draws)
+        rail_voltages.append(voltages)
+    for row_a, row_b in zip(RAIL_A_ROWS, RAIL_B_ROWS):
+        z[row_a][12] = (1024, -1024)
+        z[row_b][12] = (-1024, 1024)
+        for k in (row_a, row_b):
+            v0[k] = rail_voltages[0][k]
+            roles[k] = "rail row"
+
+    # rows that saturate far beyond the rails; row 47 swings from one rail to the other in the last step
+    z[45][12] = (32767, 0)
+    z[46][13] = (32767, 0)
+    z[47][17] = (32767, 0)
+    v0[47] = (0, 0)
+    for k in range(45, 48):
         roles[k] = "saturating row"
 
-    records = [
-        Step(tolerance=0x0010),
-        Step(tolerance=0x0010,
-             before=[set_point_word(33, -32768, 32767), set_point_word(30, 32767, -32768),
-                     set_point_word(36, -12000, -4000), set_point_word(9, s[9][0] * 2, s[9][1] * 2)]),
-        AhbWrite(lmem_address(29, 0), pack_complex(32767, -32768)),
-        Step(tolerance=0x0010),
-    ]
-    purpose = ("A short feeder (buses 0 to 7) beside bus-phases built to reach the limits: constant "
-               "currents at the rails, zero voltages, squared voltage magnitudes from 1 LSB to 8, rows of extreme products "
-               "that cancel (the carry-save sign case), and rows whose results saturate.")
-    return Case("saturate", purpose, init_writes(z, v0, y, s), records, roles)
+    records = [Step(tolerance=0x0010)]
+    for number in range(1, SATURATE_STEPS):
+        before = []
+        for k, voltage in list(source_voltages[number].items()) + list(rail_voltages[number].items()):
+            records.append(AhbWrite(lmem_address(k, 1), pack_complex(*voltage)))
+        for k, voltage in source_voltages[number].items():
+            before.append(set_point_word(k, *reciprocal_power(rng, voltage)))
+        if number == 1:
+            # an extreme S on a source and on a zero voltage, and a doubled feeder load
+            before[0] = set_point_word(RECIPROCAL_SOURCES[0], -32768, 32767)
+            before += [set_point_word(18, 32767, -32768), set_point_word(9, s[9][0] * 2, s[9][1] * 2)]
+        if number == SATURATE_STEPS - 1:
+            records.append(AhbWrite(lmem_address(17, 0), pack_complex(32767, -32768)))
+        records.append(Step(tolerance=0x0010, before=before))
+
+    expected = []
+    for number in range(SATURATE_STEPS):
+        rows = {45, 46, 47}
+        for lane, (row_a, row_b) in enumerate(zip(RAIL_A_ROWS, RAIL_B_ROWS)):
+            if RAIL_SATURATES[(number + lane) % len(RAIL_STATES)]:
+                rows |= {row_a, row_b}
+        expected.append(rows)
+    purpose = ("A short feeder (buses 0 to 3) beside bus-phases built to reach the limits: constant "
+               "currents at the rails, zero voltages, sources whose squared voltage magnitudes have their "
+               "leading one at every bit from 0 to 31 over the steps, each with a row that shows its current, "
+               "rows of extreme products that cancel (the carry-save sign case), rows in each lane that end "
+               "one LSB and up to 2047 LSBs beyond each of the four rails (real and imaginary, high and low) "
+               "or at and just inside them, and rows that saturate far beyond the rails. V0 of the sources "
+               "and rail rows is written before each step after the first, and S of the sources is sent as "
+               "idle set points.")
+    return Case("saturate", purpose, init_writes(z, v0, y, s), records, roles, expected)
 
 
 CASES = (smoke_case, workload_case, converge_case, saturate_case, fault_case, setpoints_case)
+
+
+# properties of the converge and saturate cases
+
+PARTS = ("re", "im")
+RAILS = (("re", "high"), ("re", "low"), ("im", "high"), ("im", "low"))
+RAIL_VALUES = {"high": 32767, "low": -32768}
+NEAR_RAIL = 2048
+
+
+def decisive_change(step, number):
+    # the one row part whose change is the iteration's largest, as (k, part, difference), or None when tied
+    largest = step.max_changes[number]
+    found = [(k, PARTS[part], difference[part]) for k, difference in enumerate(step.differences[number])
+             for part in range(2) if abs(difference[part]) == largest]
+    return found[0] if len(found) == 1 else None
+
+
+def tolerance_edges(steps):
+    # (at or above, part, sign) of iterations whose largest change is TOL or TOL + 1, from a single row part
+    edges = set()
+    for step in steps:
+        for number, change in enumerate(step.max_changes):
+            relation = {step.tolerance: "at", step.tolerance + 1: "above"}.get(change)
+            decisive = decisive_change(step, number)
+            if relation and decisive:
+                edges.add((relation, decisive[1], "negative" if decisive[2] < 0 else "positive"))
+    return edges
+
+
+def high_bit_changes(steps):
+    # (bit, part) of iterations not converged whose largest change would be within TOL without that bit
+    found = set()
+    for step in steps:
+        for number, change in enumerate(step.max_changes):
+            decisive = decisive_change(step, number)
+            for bit in (13, 14, 15):
+                if decisive and change > step.tolerance and change >> bit & 1 and change - (1 << bit) <= step.tolerance:
+                    found.add((bit, decisive[1]))
+    return found
+
+
+def rail_rows(steps):
+    # (lane, part, rail, kind) seen in the beats: kind is "saturated" when only that part is at a rail
+    # and the flag is set, "inside" for a part within 2048 LSBs of the rail with the flag clear, "at" for a
+    # part at the rail with the flag clear
+    found = set()
+    for step in steps:
+        for k, beat in enumerate(step.beats):
+            values = dict(zip(PARTS, unpack_complex(beat & ENTRY_MASK)))
+            saturated = beat >> 40 & 1
+            for part, rail in RAILS:
+                value = values[part]
+                other = values[PARTS[1 - PARTS.index(part)]]
+                distance = abs(value - RAIL_VALUES[rail])
+                if saturated and distance == 0 and other not in RAIL_VALUES.values():
+                    found.add((k % 3, part, rail, "saturated"))
+                if not saturated and distance < NEAR_RAIL:
+                    found.add((k % 3, part, rail, "inside"))
+                    if distance == 0:
+                        found.add((k % 3, part, rail, "at"))
+    return found
+
+
+def reciprocal_positions(steps, solver):
+    # leading-one positions of |V|^2 in load updates whose current a later iteration uses (not the last
+    # iteration's), whose S is not zero, and whose column of Z has an entry in a data row
+    used_columns = {c for lane in range(LANES) for j in range(LANE_ROWS) for c in range(BUS_PHASES)
+                    if solver.z_entry(lane, j, c) != (0, 0)}
+    positions = set()
+    for step in steps:
+        for number, k, magnitude, power in step.loads:
+            if number < step.iterations and power != (0, 0) and k in used_columns and magnitude:
+                positions.add(magnitude.bit_length() - 1)
+    return positions
 
 
 # checks and summary
@@ -495,6 +753,19 @@ def check_case(case, solver):
             problems.append(f"converge iterations {counts}")
         if not all(step.converged for step in steps):
             problems.append("a converge step did not converge")
+        edges = {(relation, part, "negative") for relation in ("at", "above") for part in PARTS}
+        if not edges <= tolerance_edges(steps):
+            problems.append(f"changes at TOL and TOL + 1 missing: {sorted(edges - tolerance_edges(steps))}")
+        bits = {(bit, part) for bit in (13, 14, 15) for part in PARTS}
+        if not bits <= high_bit_changes(steps):
+            problems.append(f"large changes missing: {sorted(bits - high_bit_changes(steps))}")
+        if not any(65535 in step.max_changes and step.tolerance == 65534 for step in steps):
+            problems.append("no change of 65535 against TOL = 65534")
+        initial = Solver()
+        for address, data in case.init:
+            initial.ahb_write(address, data)
+        if initial.zmem != solver.zmem or initial.lmem[:S_WORD] != solver.lmem[:S_WORD]:
+            problems.append("Z, Y or V0 differ from the initial image after the last record")
     if case.name == "fault":
         expected = [0] + [1 << lane for lane in range(LANES)] * 2
         if [step.fault for step in steps] != expected:
@@ -507,10 +778,16 @@ def check_case(case, solver):
         if not steps[2].flat:
             problems.append("step after the reset was not flat")
     if case.name == "saturate":
-        for step in steps:
-            flags = {k: step.beats[k] >> 40 & 1 for k in range(BUS_PHASES)}
-            if any(flags[k] != (case.roles.get(k) == "saturating row") for k in range(BUS_PHASES)):
+        for step, rows in zip(steps, case.saturating):
+            if {k for k in range(BUS_PHASES) if step.beats[k] >> 40 & 1} != rows:
                 problems.append("saturation flags differ from the rows built to saturate")
+        kinds = {(lane, part, rail, kind) for lane in range(LANES) for part, rail in RAILS
+                 for kind in ("saturated", "inside", "at")}
+        if not kinds <= rail_rows(steps):
+            problems.append(f"rail rows missing: {sorted(kinds - rail_rows(steps))}")
+        if reciprocal_positions(steps, solver) != set(range(32)):
+            problems.append(f"leading-one positions missing: "
+                            f"{sorted(set(range(32)) - reciprocal_positions(steps, solver))}")
         if carry_save_sign_cases(solver) == 0:
             problems.append("no carry-save sign case")
     return problems
@@ -553,9 +830,16 @@ def summary_table(case):
 
 
 def case_notes(case, solver):
+    steps = [record for record in case.records if isinstance(record, Step)]
     if case.name != "saturate":
-        lowest = min(abs(complex(*solver.voltage(k))) for k in range(BUS_PHASES)) / V_SCALE
-        notes = f"Lowest voltage magnitude after the last step: {lowest:.3f} per unit."
+        feeder = [k for k in range(BUS_PHASES) if k not in case.roles]
+        lowest = min(abs(complex(*solver.voltage(k))) for k in feeder) / V_SCALE
+        notes = f"Lowest voltage magnitude of the feeder after the last step: {lowest:.3f} per unit."
+        if case.name == "converge":
+            at = sum(step.max_changes[-1] == step.tolerance for step in steps)
+            above = sum(change == step.tolerance + 1 for step in steps for change in step.max_changes)
+            notes += (f" The largest change of the last iteration equals TOL in {at} steps, and that of an "
+                      f"iteration equals TOL + 1 in {above}.")
         if case.name == "setpoints":
             notes += (f" FAULT after the last step is {solver.fault:#04x} (LOST set by the reset, BADIDX "
                       f"cleared by it); pending after the last step {solver.pending:#014x}.")
@@ -570,7 +854,14 @@ def case_notes(case, solver):
     saturated_reciprocal = sum(1 for scale in scales if scale == RECIPROCAL_SATURATED)
     saturated_rows = sum(solver.vmem[k] >> 32 & 1 for k in range(BUS_PHASES))
     rail_currents = sum(1 for current in currents if 32767 in current or -32768 in current)
-    return (f"Bus-phases 0 to 23 are the feeder; the others are built for the limits ({listing}). "
+    states = "; ".join(f"{number}, {state[0]}" for number, state in enumerate(RAIL_STATES))
+    return (f"Bus-phases 0 to 11 are the feeder; the others are built for the limits ({listing}). "
+            f"The rail rows are A rows ({', '.join(str(k) for k in RAIL_A_ROWS)}, Z = 1024 - 1024j) and "
+            f"B rows ({', '.join(str(k) for k in RAIL_B_ROWS)}, Z = -1024 + 1024j), in column 12, whose "
+            f"current of 32767 adds 32767 to one part and -32767 to the other. In step n the rows of lane l "
+            f"are in state (n - 1 + l) mod 5, the other part kept in range: {states}. "
+            f"Over the case, the squared voltage magnitude in load updates whose currents are used has its "
+            f"leading one at {len(reciprocal_positions(steps, solver))} of the 32 bit positions. "
             f"In the last step {saturated_rows} rows saturate, {zero} bus-phases have V = 0, "
             f"{saturated_reciprocal} have a saturated reciprocal and {rail_currents} currents sit at a rail. "
             f"{carry_save_sign_cases(solver)} complex products with the last two current vectors would be "

@@ -355,3 +355,136 @@ def test_committed_cases_are_current(generated):
         committed = gen_cases.CASES_DIRECTORY / path.name
         assert committed.exists(), f"{path.name} is not in tests/cases"
         assert committed.read_text() == path.read_text(), f"{path.name} differs; rerun model/gen_cases.py"
+
+
+# converge and saturate cases: convergence at TOL, the four rails in every lane, reciprocal positions
+
+RAIL_VALUES = (32767, -32768)
+
+
+def case_steps(cases, name):
+    case = next(case for case in cases if case.name == name)
+    return case, [record for record in case.records if isinstance(record, gen_cases.Step)]
+
+
+def single_largest(step, number):
+    # (abs, k, part, difference) of the iteration's largest change, or None when two row parts tie
+    changes = [(abs(difference[part]), k, part, difference[part])
+               for k, difference in enumerate(step.differences[number]) for part in range(2)]
+    largest = max(changes)[0]
+    assert largest == step.max_changes[number]
+    found = [change for change in changes if change[0] == largest]
+    return found[0] if len(found) == 1 else None
+
+
+def test_converge_at_tolerance_and_one_above(generated):
+    directory, cases, text, failures = generated
+    case, steps = case_steps(cases, "converge")
+    at = set()
+    above = set()
+    for step in steps:
+        for number, change in enumerate(step.max_changes):
+            largest = single_largest(step, number)
+            if largest is None or largest[3] >= 0:
+                continue
+            if change == step.tolerance:
+                assert step.converged and step.iterations == number + 1
+                at.add(largest[2])
+            if change == step.tolerance + 1:
+                assert step.iterations > number + 1
+                above.add(largest[2])
+    assert at == {0, 1}
+    assert above == {0, 1}
+
+
+def test_converge_large_changes_within_tolerance_below_a_high_bit(generated):
+    directory, cases, text, failures = generated
+    case, steps = case_steps(cases, "converge")
+    found = set()
+    for step in steps:
+        for number, change in enumerate(step.max_changes):
+            largest = single_largest(step, number)
+            for bit in (13, 14, 15):
+                if (largest and change > step.tolerance and change >> bit & 1
+                        and change - (1 << bit) <= step.tolerance):
+                    assert step.iterations > number + 1
+                    found.add((bit, largest[2]))
+    assert found == {(bit, part) for bit in (13, 14, 15) for part in range(2)}
+    assert any(step.tolerance == 65534 and step.max_changes == [65535, 0] for step in steps)
+
+
+def test_saturate_rails_in_every_lane(generated):
+    directory, cases, text, failures = generated
+    case, steps = case_steps(cases, "saturate")
+    seen = set()
+    for step in steps:
+        for k, beat in enumerate(step.beats):
+            real, imaginary = to_signed(beat >> 16, 16), to_signed(beat, 16)
+            flag = beat >> 40 & 1
+            for part, value, other in ((0, real, imaginary), (1, imaginary, real)):
+                for rail in RAIL_VALUES:
+                    # the other part off the rails did not saturate, so the flag is this part's
+                    if flag and value == rail and other not in RAIL_VALUES:
+                        seen.add((k % 3, part, rail, "saturated"))
+                    if not flag and abs(value - rail) < 2048:
+                        seen.add((k % 3, part, rail, "inside"))
+                    if not flag and value == rail:
+                        seen.add((k % 3, part, rail, "at"))
+    assert seen == {(lane, part, rail, kind) for lane in range(3) for part in range(2) for rail in RAIL_VALUES
+                    for kind in ("saturated", "inside", "at")}
+
+
+def test_saturate_rail_rows_one_beyond(generated):
+    # the rail rows hold one entry in column 12, whose current is (32767, 0), so their rounded sums follow
+    # from V0 alone; in every lane some row ends exactly one LSB beyond each rail
+    directory, cases, text, failures = generated
+    case, steps = case_steps(cases, "saturate")
+    solver = Solver()
+    for address, data in case.init:
+        solver.ahb_write(address, data)
+    current = solver.load_current(12, solver.no_load_voltage(12))
+    assert current == (32767, 0)
+    rows = [k for k, role in case.roles.items() if role == "rail row"]
+    beyond = set()
+    number = 0
+    for record in case.records:
+        if isinstance(record, gen_cases.AhbWrite):
+            solver.ahb_write(record.address, record.data)
+            continue
+        for k in rows:
+            entry = solver.z_entry(k % 3, k // 3, 12)
+            acc = complex_product(*entry, *current)
+            v0 = solver.no_load_voltage(k)
+            rounded = (RNE(acc[0] + (v0[0] << 10), 10), RNE(acc[1] + (v0[1] << 10), 10))
+            beat = record.beats[k]
+            assert (beat & 0x1FFFFFFFFFF) == (k << 32 | finalise_row(*acc, *v0)[2] << 40
+                                                | pack_complex(*finalise_row(*acc, *v0)[:2]))
+            for part in range(2):
+                if rounded[part] in (32768, -32769):
+                    assert beat >> 40 & 1
+                    beyond.add((k % 3, part, rounded[part]))
+        number += 1
+    assert number == len(steps)
+    assert beyond == {(lane, part, value) for lane in range(3) for part in range(2) for value in (32768, -32769)}
+
+
+def test_saturate_reciprocal_leading_one_positions(generated):
+    directory, cases, text, failures = generated
+    case, steps = case_steps(cases, "saturate")
+    solver = gen_cases.run_case(case.init, case.records)
+    columns = {c for lane in range(3) for j in range(LANE_ROWS) for c in range(BUS_PHASES)
+               if solver.z_entry(lane, j, c) != (0, 0)}
+    positions = set()
+    for step in steps:
+        for number, k, magnitude, power in step.loads:
+            # the last iteration's currents are not used
+            if number < step.iterations and power != (0, 0) and k in columns and magnitude:
+                positions.add(magnitude.bit_length() - 1)
+    assert positions == set(range(32))
+
+    # each source's current is shown by its row: V of that row equals it
+    sources = [k for k, role in sorted(case.roles.items()) if role == "reciprocal source"]
+    shown = [k for k, role in sorted(case.roles.items()) if role == "current shown"]
+    assert len(sources) == len(shown) == 7
+    for source, row in zip(sources, shown):
+        assert solver.voltage(row) == solver.load_current(source, solver.voltage(source))
