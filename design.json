@@ -66,14 +66,15 @@
    "+test=workload",
    "+test=converge",
    "+test=saturate",
-   "+test=fault",
-   "+test=setpoints",
+   "+test=fault +seed=1",
+   "+test=setpoints +seed=2",
    "+test=backpressure +seed=3",
-   "+test=ahb +seed=1",
-   "+test=reset_compute +seed=1",
-   "+test=reset_fabric +seed=2",
-   "+test=reset_sweep +seed=4",
-   "+test=reset_both +seed=5"
+   "+test=ahb +seed=4",
+   "+test=reset_compute +seed=5",
+   "+test=reset_fabric +seed=6",
+   "+test=reset_sweep +seed=7",
+   "+test=reset_both +seed=8",
+   "+test=reset_both +seed=9"
   ],
   "timescale": "1ns/1ps"
  },

@@ -83,6 +83,7 @@ module zbs_tb;
   class zbs_bench;
     `include "zbs_tb_bus.svh"
     `include "zbs_tb_steps.svh"
+    `include "zbs_tb_arith.svh"
     `include "zbs_tb_tests.svh"
   endclass
 
@@ -90,6 +91,8 @@ module zbs_tb;
 
   initial begin : main
     read_options();
+
+    // a random start: both resets stay high from time zero until the test asserts them
     if (test_name == "reset_both") begin
       rst_n = 1'b1;
       hresetn = 1'b1;

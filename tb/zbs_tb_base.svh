@@ -20,6 +20,10 @@
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     keep_going = $test$plusargs("keep_going");
+
+    // the test's name joins the seed, so that every run has its own hclk phase
+    for (int index = 0; index < test_name.len(); index++)
+      seed = seed * 31 + int'(test_name[index]);
     void'($urandom(seed));
     hclk_phase_ns = 0.25 + real'($urandom_range(12800, 0)) / 1000.0;
     $timeformat(-9, 3, " ns", 0);
@@ -30,7 +34,7 @@
       default: watchdog_us = 2500.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    $display("run test=%s seed=%0d clk %.3f ns, hclk %.3f ns, hclk phase %.3f ns",
+    $display("run test=%s, random seed %0d, clk %.3f ns, hclk %.3f ns, hclk phase %.3f ns",
              test_name, seed, clk_period_ns, hclk_period_ns, hclk_phase_ns);
   endtask
 
@@ -42,7 +46,8 @@
 
   task automatic check_failed(input string message);
     error_count++;
-    if (!keep_going || error_count >= 40) fail(message);
+    if (!keep_going || error_count >= 40)
+      fail(message);
     $display("%t ERROR %s", $realtime, message);
   endtask
 
@@ -51,7 +56,8 @@
   endtask
 
   task automatic finish_run();
-    if (error_count > 0) fail($sformatf("%0d checks failed", error_count));
+    if (error_count > 0)
+      fail($sformatf("%0d checks failed", error_count));
     $display("BENCH PASS");
     $finish;
   endtask

@@ -69,7 +69,8 @@
       bit [31:0] value;
       ahb_read(addr, value);
       if (((value ^ expected) & mask) != 32'h0)
-        check_failed($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, value, expected, mask));
+        check_failed($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, value, expected,
+                               mask));
     endtask
 
     task mem_check(input bit [15:0] addr);

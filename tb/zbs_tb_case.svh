@@ -28,6 +28,10 @@
   string case_name = "";
   record_t records [$];
 
+  // the load update has a fixed latency and no row waits, so every step of a run gives one value of each
+  int run_load_cycles = -1;
+  int run_iter_cycles = -1;
+
   // sustained-run figures
   bit collect_figures = 1'b0;
   int figure_iteration = 0;

@@ -1,11 +1,12 @@
-  // Only the agents below write the block's inputs. The bench posts requests at DRIVE_NS after an edge, and each
+  // only the agents below write the block's inputs. The bench posts requests at DRIVE_NS after an edge, and each
   // agent applies them at APPLY_NS; writes from class methods do not wake the design's logic in the simulator.
   localparam realtime APPLY_NS = 1.5;
   localparam realtime RELEASE_NS = 1.25;
 
-  // set-point stream: beats leave the queue in order, each held until accepted
+  // set-point stream: beats leave the queue in order, each held until accepted or withdrawn for a cycle
   bit [63:0] sp_queue [$];
   int sp_gap_max = 0;
+  int sp_withdraw_percent = 0;
   int sp_queued = 0;
   bit sp_manual = 1'b0;
   bit sp_manual_valid = 1'b0;
@@ -33,8 +34,13 @@
         void'(sp_queue.pop_front());
         gap = random_range(0, sp_gap_max);
       end
-      if (sp_valid && !accepted)
+      if (sp_valid && !accepted) begin
+        if ($urandom_range(99, 0) < sp_withdraw_percent) begin
+          sp_valid = 1'b0;
+          sp_data = {$urandom, $urandom};
+        end
         continue;
+      end
       if (gap > 0 || sp_queue.size() == 0) begin
         if (gap > 0)
           gap--;
@@ -324,6 +330,9 @@
   // after a release: two clk edges to crst_n, two to cready, two hclk edges to the front end, and the answer
   localparam real READY_NS = 160.0;
   localparam real DEEP_RESET_NS = 120.0;
+
+  // indices above 47 whose low six bits name a bus-phase
+  localparam int ALIAS_BITS [4] = '{8'h40, 8'h80, 8'hC0, 8'h30};
 
   // scratch words that no step reads or writes
   localparam int SCRATCH_LMEM = 112;

@@ -289,9 +289,9 @@
 
     // nothing is accepted while the logic behind a port is in reset or not ready
     if (not_ready && (sp_ready || vo_valid || step_busy || step_done || step_converged || step_fault))
-      check_failed($sformatf("outputs while the compute domain is in reset or not ready: sp_ready %0d vo_valid %0d %s",
-                             sp_ready, vo_valid, $sformatf("step_busy %0d step_done %0d step_converged %0d step_fault %0d",
-                                                           step_busy, step_done, step_converged, step_fault)));
+      check_failed($sformatf("outputs high while the compute domain is in reset or not ready: %b (%s)",
+                             {sp_ready, vo_valid, step_busy, step_done, step_converged, step_fault},
+                             "sp_ready vo_valid step_busy step_done step_converged step_fault"));
 
     // steps; a beat accepted at the start edge is resolved after the start
     if (step_busy && !busy_q) begin

@@ -55,12 +55,6 @@
       return at;
     endfunction
 
-    function realtime clear_of_edges(input realtime at);
-      while (near_edge(at, 0.2))
-        at += 0.1;
-      return at;
-    endfunction
-
     task request_compute_reset(input realtime at, input int extra = 0, input bit release_on_hclk = 1'b0);
       if (rst_done != rst_posted)
         fail("two compute resets at once");
@@ -203,8 +197,9 @@
       ahb_read(REG_ITER_CYCLES, iter_cycles);
       ahb_read(REG_ITERATIONS, iter_count);
       ahb_read(REG_LOAD_CYCLES, load_cycles);
-      if (step_cycles != 32'(entry.busy_cycles & 16'hFFFF))
-        check_failed($sformatf("STEP_CYCLES = %0d, step_busy was high for %0d cycles", step_cycles, entry.busy_cycles));
+      if (step_cycles != 32'(entry.busy_cycles > 65535 ? 65535 : entry.busy_cycles))
+        check_failed($sformatf("STEP_CYCLES = %0d, step_busy was high for %0d cycles", step_cycles,
+                               entry.busy_cycles));
       if (iter_count != 32'(iterations))
         check_failed($sformatf("ITERATIONS = %0d, expected %0d", iter_count, iterations));
       if (iter_cycles[31:16] != 16'h0 || load_cycles[31:8] != 24'h0)
@@ -222,6 +217,7 @@
       end
       if (load_cycles == 0)
         check_failed("LOAD_CYCLES is zero after a step");
+      check_run_counters(int'(load_cycles), int'(iter_cycles));
       if (collect_figures) begin
         figure_steps++;
         if (int'(iter_cycles) > figure_iteration)
@@ -233,6 +229,15 @@
       end
       note($sformatf("step %0d: %0d busy cycles, %0d iterations, longest iteration %0d, load update %0d",
                      steps_ended, step_cycles, iter_count, iter_cycles, load_cycles));
+    endtask
+
+    task check_run_counters(input int load_cycles, input int iter_cycles);
+      if (run_load_cycles >= 0 && load_cycles != run_load_cycles)
+        check_failed($sformatf("LOAD_CYCLES %0d, an earlier step had %0d", load_cycles, run_load_cycles));
+      if (run_iter_cycles >= 0 && iter_cycles != run_iter_cycles)
+        check_failed($sformatf("ITER_CYCLES %0d, an earlier step had %0d", iter_cycles, run_iter_cycles));
+      run_load_cycles = load_cycles;
+      run_iter_cycles = iter_cycles;
     endtask
 
     task check_step_end(input record_t record, input step_log_t entry);
@@ -275,51 +280,58 @@
       end
     endtask
 
-    // a beat accepted one edge before the start edge, one at the start edge, one offered in the initial pass
+    // the set-point port, driven by the bench itself: one beat presented until an edge takes it
+    task sp_present(input bit [63:0] data, output int accepted_edge);
+      sp_manual = 1'b1;
+      sp_manual_valid = 1'b1;
+      sp_manual_data = data;
+      do
+        @(posedge clk);
+      while (!(sp_valid && sp_ready && sp_data == data));
+      #(DRIVE_NS);
+      sp_queued++;
+      accepted_edge = int'(cycle);
+    endtask
+
+    // beats accepted one edge before the start edge, at the start edge and in the cycle after it, and one
+    // offered through the initial pass while those two wait in the input buffer
     task tight_start(input record_t record, input bit keep);
       int started = steps_started;
       int last_before_edge = -1;
       int start_edge;
-      int first_queued;
+      int next = 0;
+      int accepted_edge;
       bit accepted;
       for (int index = 0; index < record.before_count - 1; index++)
         sp_send(case_steps[record.before_index + index]);
       sp_wait_sent();
       clk_edge_drive();
-      sp_manual = 1'b1;
-      sp_manual_valid = 1'b0;
-      if (record.before_count > 0) begin
-        sp_manual_valid = 1'b1;
-        sp_manual_data = case_steps[record.before_index + record.before_count - 1];
-        do
-          @(posedge clk);
-        while (!(sp_valid && sp_ready));
-        #(DRIVE_NS);
-        sp_queued++;
-        last_before_edge = int'(cycle);
-      end
+      if (record.before_count > 0)
+        sp_present(case_steps[record.before_index + record.before_count - 1], last_before_edge);
       step_request = 1'b1;
+      sp_manual = 1'b1;
       sp_manual_valid = record.during_count > 0;
       if (record.during_count > 0)
         sp_manual_data = case_steps[record.during_index];
-      @(posedge clk);
-      accepted = sp_valid && sp_ready;
-      #(DRIVE_NS);
-      start_edge = int'(cycle);
-      first_queued = 0;
-      if (record.during_count > 0) begin
-        if (!accepted) begin
-          check_failed("set point not accepted at the start edge");
-        end else begin
+
+      // start edge, then the cycle after it
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        @(posedge clk);
+        accepted = sp_valid && sp_ready && next < record.during_count;
+        #(DRIVE_NS);
+        if (edge_index == 0)
+          start_edge = int'(cycle);
+        if (accepted) begin
           sp_queued++;
-          first_queued = 1;
+          next++;
+        end else if (edge_index == 0 && record.during_count > 0) begin
+          check_failed("set point not accepted at the start edge");
         end
+        if (next < record.during_count)
+          sp_manual_data = case_steps[record.during_index + next];
+        else
+          sp_manual_valid = 1'b0;
       end
-      if (first_queued == 1 && record.during_count > 1)
-        sp_manual_data = case_steps[record.during_index + 1];
-      else
-        sp_manual_valid = 1'b0;
-      clk_edge_drive();
       step_request = keep;
       if (steps_started != started + 1 || step_start_edge != start_edge)
         check_failed($sformatf("tight start: step started at edge %0d, planned %0d", step_start_edge, start_edge));
@@ -327,21 +339,18 @@
         check_failed($sformatf("last idle set point accepted at edge %0d, start edge %0d", last_before_edge,
                                step_start_edge));
 
-      // the next beat waits through the initial pass; the driver takes the rest
-      if (first_queued == 1 && record.during_count > 1) begin
-        while (!(sp_valid && sp_ready && sp_data == case_steps[record.during_index + 1]))
-          @(posedge clk);
-        #(DRIVE_NS);
-        sp_queued++;
-        first_queued = 2;
+      if (next < record.during_count) begin
+        sp_present(case_steps[record.during_index + next], accepted_edge);
+        next++;
       end
       sp_manual_valid = 1'b0;
       sp_manual = 1'b0;
-      for (int index = first_queued; index < record.during_count; index++)
+      for (int index = next; index < record.during_count; index++)
         sp_send(case_steps[record.during_index + index]);
     endtask
 
-    // identical set points that keep every S as it is, for k the case does not touch now
+    // pairs of set points for k the case does not touch now: a random S, then the S in force, so that the
+    // results change if a beat is lost or reordered
     task sp_flood(input record_t record, input int next, input int count);
       bit touched [48];
       for (int index = 0; index < record.during_count; index++)
@@ -351,8 +360,10 @@
           touched[case_steps[records[next].before_index + index][37:32]] = 1'b1;
       for (int index = 0; index < count; index++) begin
         int k = random_range(0, 47);
-        if (!touched[k] && pend_state[k] == 0 && shadow.is_known(lmem_s_addr(k, 0)))
+        if (!touched[k] && pend_state[k] == 0 && shadow.is_known(lmem_s_addr(k, 0))) begin
+          sp_send(sp_word(k, $urandom));
           sp_send(sp_word(k, shadow.get(lmem_s_addr(k, 0))));
+        end
       end
     endtask
 
@@ -436,6 +447,7 @@
         end else begin
           wait_idle();
           check_step_counters(entry, record.iterations);
+          check_last_iteration();
           check_idle_registers(record);
           if (read_back)
             check_set_point_memory();

@@ -175,6 +175,97 @@
         check_failed("case converge has no step that converges below the cap");
     endtask
 
+    // images of the bench's own, checked by recomputing the last iteration. With Z zero every V is its V0,
+    // here with |V|^2 led by each bit position from 0 to 31, and zero. Then, in each lane, four rows driven to
+    // the four rails by one large current (column 47) and two rows just inside them.
+    task own_images();
+      ahb_op_t ops [$];
+      ahb_result_t results [$];
+      bit [15:0] rail_z [4] = '{16'h7FFF, 16'h8000, 16'h7FFF, 16'h8000};
+      for (int lane = 0; lane < 3; lane++)
+        for (int word = 0; word < 408; word++)
+          for (int half = 0; half < 2; half++)
+            ops.push_back(ahb_op(1'b1, mem_addr(lane, word, half), 3'd2, 32'h0));
+      for (int k = 0; k < 48; k++) begin
+        bit [15:0] part = k < 31 ? 16'(1 << (k / 2)) : 16'h8000;
+        bit [31:0] v0 = k % 2 ? {part, part} : {k == 30 ? 16'h8000 : part, 16'h0};
+        if (k == 32)
+          v0 = 32'h0;
+        else if (k > 32)
+          v0 = $urandom;
+        ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, k, 1), 3'd2, v0));
+        ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, k, 0), 3'd2, $urandom));
+        ops.push_back(ahb_op(1'b1, lmem_s_addr(k, 0), 3'd2, $urandom));
+      end
+      ahb_exec(ops, results);
+      foreach (ops[index])
+        ahb_judge(ops[index], results[index], 1'b0, 1'b0);
+      lane_fault_expected = '{0, 0, 0};
+      ahb_write(REG_CTRL, 32'h1);
+      ahb_write(REG_TOL, 32'h10);
+      step_begin();
+      wait_idle();
+      check_last_iteration();
+      check_fault_register();
+      own_convergence();
+
+      // column 47 carries I = (32767, 0): V0 = 1.0, Y = 8.0, S = 0
+      ops.delete();
+      ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, 47, 1), 3'd2, 32'h40000000));
+      ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, 47, 0), 3'd2, 32'h7FFF0000));
+      ops.push_back(ahb_op(1'b1, lmem_s_addr(47, 0), 3'd2, 32'h0));
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int j = 0; j < 4; j++)
+          ops.push_back(ahb_op(1'b1, mem_addr(lane, j * 24 + 23, 1), 3'd2,
+                               j < 2 ? {rail_z[j], 16'h0} : {16'h0, rail_z[j]}));
+        ops.push_back(ahb_op(1'b1, mem_addr(lane, 16 * 24 + 23, 1), 3'd2, 32'hFFFFFFFF));
+        ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, 12 + lane, 1), 3'd2,
+                             {16'(32767 - random_range(0, 2000)), 16'(-32768 + random_range(0, 2000))}));
+        ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, 15 + lane, 1), 3'd2,
+                             {16'(-32768 + random_range(0, 2000)), 16'(32767 - random_range(0, 2000))}));
+      end
+      ahb_exec(ops, results);
+      foreach (ops[index])
+        ahb_judge(ops[index], results[index], 1'b0, 1'b0);
+      ahb_write(REG_CTRL, 32'h1);
+      step_begin();
+      wait_idle();
+      check_last_iteration();
+      check_fault_register();
+      reg_check(REG_STATUS, 32'h4, 32'h4);
+    endtask
+
+    // convergence at the tolerance. Column 46 carries I = (1024, 0) (V0 = 1.0, Y = 0.25, S = 0), so a row with
+    // V0 = 0 and one Z entry in that column changes by exactly that entry in the first iteration and not after.
+    // TOL equal to the change converges in one iteration, one below it in two.
+    task own_convergence();
+      bit [31:0] entries [3] = '{{-16'sd12, 16'sd3}, {16'sd2, -16'sd12}, {-16'sd8197, 16'sd0}};
+      int changes [3] = '{12, 12, 8197};
+      ahb_write(mem_addr(REGION_LMEM, 46, 1), 32'h40000000);
+      ahb_write(mem_addr(REGION_LMEM, 46, 0), 32'h04000000);
+      ahb_write(lmem_s_addr(46, 0), 32'h0);
+      for (int row = 0; row < 3; row++) begin
+        bit [15:0] z_addr = mem_addr(row, 23, 0);
+        bit [15:0] share_addr = mem_addr(row, 16 * 24 + 23, 0);
+        ahb_write(z_addr, entries[row]);
+        ahb_write(share_addr, entries[row]);
+        ahb_write(mem_addr(REGION_LMEM, row, 1), 32'h0);
+        for (int below = 0; below < 2; below++) begin
+          ahb_write(REG_CTRL, 32'h1);
+          ahb_write(REG_TOL, 32'(changes[row] - below));
+          step_begin();
+          wait_idle();
+          if (int'(step_log[$].flags[5:2]) != 1 + below)
+            check_failed($sformatf("change of %0d in row %0d with TOL %0d: %0d iterations, expected %0d",
+                                   changes[row], row, changes[row] - below, step_log[$].flags[5:2], 1 + below));
+          check_last_iteration();
+        end
+        ahb_write(z_addr, 32'h0);
+        ahb_write(share_addr, 32'h0);
+      end
+      check_fault_register();
+    endtask
+
     task test_saturate();
       bit saturated = 1'b0;
       bit zero = 1'b0;
@@ -193,16 +284,16 @@
       if (!saturated || !zero)
         check_failed("case saturate has no saturated step or no zero voltage");
       reg_check(REG_STATUS, 32'h4, 32'h4);
+      own_images();
     endtask
 
-    // the bench's own injection: the LSB of one checksum-share entry and of one Z entry in each lane
-    task inject_fault(input int lane, input bit [15:0] addr);
+    // the bench's own injection: one entry changed, one step, the lane's bit, then write one to clear
+    task inject_fault(input int lane, input bit [15:0] addr, input bit [31:0] corrupted);
       bit [31:0] clean = shadow.get(addr);
-      bit [31:0] value;
       step_log_t entry;
       if (!shadow.is_known(addr))
         fail($sformatf("fault injection: 0x%04h not known", addr));
-      ahb_write(addr, clean ^ 32'h1);
+      ahb_write(addr, corrupted);
       for (int other = 0; other < 3; other++)
         lane_fault_expected[other] = shadow.lane_checksum_state(other) == 1 ? 0 : 2;
       ahb_write(REG_TOL, 32'h10);
@@ -211,12 +302,11 @@
       entry = step_log[$];
       wait_idle();
       if (!entry.fault)
-        check_failed($sformatf("no step_fault after corrupting 0x%04h in lane %0d", addr, lane));
+        check_failed($sformatf("no step_fault after changing 0x%04h in lane %0d to 0x%08h", addr, lane, corrupted));
       lane_fault_expected[lane] = 1;
       check_fault_register();
       ahb_write(addr, clean);
 
-      // write one to clear, one bit at a time
       ahb_write(REG_FAULT, 32'h0);
       ahb_write(REG_FAULT, 32'h7 & ~(32'h1 << lane));
       reg_check(REG_FAULT, 32'h1 << lane, 32'h7);
@@ -229,11 +319,20 @@
         check_failed("step_fault still high after FAULT was cleared");
     endtask
 
+    // the current that the next step's first iteration uses: the last step's last iteration wrote it
+    task next_current(input int column, output bit [15:0] re, output bit [15:0] im);
+      bit [31:0] value;
+      int region = step_log[$].flags[2] ? REGION_IMEM1 : REGION_IMEM0;
+      ahb_read(mem_addr(region, column / 2, column % 2), value);
+      re = value[31:16];
+      im = value[15:0];
+    endtask
+
     task test_fault();
       int column = -1;
       longint best = 0;
-      bit [31:0] a;
-      bit [31:0] b;
+      bit [15:0] re;
+      bit [15:0] im;
       power_up();
       load_case("fault");
       case_load_memories();
@@ -242,27 +341,36 @@
         if (shadow.lane_checksum_state(lane) != 1)
           check_failed($sformatf("lane %0d checksum share does not match its rows after the case", lane));
 
-      // a column whose current is far from zero in both buffers
+      // a column whose next current has a large |I|^2 that is not a multiple of 2^16
       for (int k = 0; k < 48; k++) begin
         longint size;
-        longint other;
-        ahb_read(mem_addr(REGION_IMEM0, k / 2, k % 2), a);
-        ahb_read(mem_addr(REGION_IMEM1, k / 2, k % 2), b);
-        size = longint'($signed(a[31:16])) ** 2 + longint'($signed(a[15:0])) ** 2;
-        other = longint'($signed(b[31:16])) ** 2 + longint'($signed(b[15:0])) ** 2;
-        if (other < size)
-          size = other;
-        if (size > best) begin
+        next_current(k, re, im);
+        size = longint'($signed(re)) ** 2 + longint'($signed(im)) ** 2;
+        if (size > best && size % 65536 != 0) begin
           best = size;
           column = k;
         end
       end
       if (column < 0)
-        fail("fault injection: every current is zero");
+        fail("fault injection: no usable current");
       note($sformatf("fault injection in column %0d", column));
+
+      // a share entry changed by (Ir, -Ii) moves only the real part of the lane's checksum row, and one changed
+      // by (Ii, Ir) only the imaginary part, so each compare must see a fault alone. The share leaves V as it
+      // is, so every such step converges in its first iteration.
       for (int lane = 0; lane < 3; lane++) begin
-        inject_fault(lane, mem_addr(lane, 16 * 24 + column / 2, column % 2));
-        inject_fault(lane, mem_addr(lane, random_range(0, 15) * 24 + column / 2, column % 2));
+        bit [15:0] addr = mem_addr(lane, 16 * 24 + column / 2, column % 2);
+        bit [31:0] share = shadow.get(addr);
+        next_current(column, re, im);
+        inject_fault(lane, addr, {share[31:16] + re, share[15:0] - im});
+        next_current(column, re, im);
+        inject_fault(lane, addr, {share[31:16] + im, share[15:0] + re});
+      end
+
+      // a Z entry's lowest bit, which also changes that row's voltages
+      for (int lane = 0; lane < 3; lane++) begin
+        bit [15:0] addr = mem_addr(lane, random_range(0, 15) * 24 + column / 2, column % 2);
+        inject_fault(lane, addr, shadow.get(addr) ^ 32'h1);
       end
     endtask
 
@@ -275,15 +383,31 @@
       if (lost_expected != 1)
         check_failed("case setpoints did not leave set points pending at its compute reset");
 
-      // write one to clear LOST, then BADIDX set again by an idle beat
+      // write one to clear LOST, then BADIDX set again by indices whose low six bits name a bus-phase
       ahb_write(REG_FAULT, 32'h20);
       check_fault_register();
-      sp_send(sp_word(200, $urandom));
+      for (int index = 0; index < 8; index++)
+        sp_send(sp_word(random_range(0, 47) | ALIAS_BITS[index % 4], $urandom));
       sp_wait_sent();
       clk_edge_drive(4);
       check_fault_register();
       ahb_write(REG_FAULT, 32'h10);
       check_fault_register();
+      check_pending_register();
+      check_set_point_memory();
+
+      // every pending bit: during a step each k gets a random S and then the S in force; the next step copies
+      step_begin();
+      for (int k = 0; k < 48; k++) begin
+        sp_send(sp_word(k, $urandom));
+        sp_send(sp_word(k, shadow.get(lmem_s_addr(k, 0))));
+      end
+      sp_wait_sent();
+      wait_idle();
+      check_pending_register();
+      check_set_point_memory();
+      step_begin();
+      wait_idle();
       check_pending_register();
       check_set_point_memory();
     endtask
@@ -307,16 +431,20 @@
       load_case("converge");
       case_load_memories();
 
-      // random vo_ready, gaps and identical set points in flight, steps back to back
+      // random vo_ready, set points with gaps and withdrawn while held off, steps back to back
       vo_mode = VO_RANDOM;
       sp_gap_max = 3;
+      sp_withdraw_percent = 30;
       run_case(1'b1, 1'b0, 40);
       check_fault_register();
       ahb_write(REG_FAULT, 32'h40);
       check_fault_register();
+      check_set_point_memory();
 
       // long holds, one late in every stream with step_start already high: OVERRUN, and the next step waits
       restart_case();
+      sp_gap_max = 0;
+      sp_withdraw_percent = 0;
       vo_mode = VO_HOLDS;
       vo_hold_beat = 44;
       vo_hold_cycles = 300;
@@ -326,6 +454,7 @@
       check_fault_register();
       ahb_write(REG_FAULT, 32'h40);
       check_fault_register();
+      check_set_point_memory();
       vo_hold_beat = -1;
       vo_mode = VO_ALWAYS;
     endtask
@@ -603,22 +732,18 @@
       bit [31:0] old = shadow.get(lmem_s_addr(k, 0));
       bit [31:0] value = $urandom;
       realtime edge_zero;
+      int accepted_edge;
       if (!shadow.is_known(lmem_s_addr(k, 0)))
         fail("set-point sweep: S not known");
+
+      // the beat is offered from edge 3 on, so that it is taken at edge 4 while the domain is up
       @(posedge clk);
       edge_zero = $realtime;
       #(DRIVE_NS);
-      request_compute_reset(clear_of_edges(edge_zero + (4 + offset) * clk_period_ns + APPLY_NS +
-                                           real'($urandom_range(int'((clk_period_ns - 2.0 * APPLY_NS) * 1000.0), 0)) / 1000.0));
+      request_compute_reset(random_time(edge_zero + (4 + offset) * clk_period_ns + APPLY_NS,
+                                        clk_period_ns - 2.0 * APPLY_NS));
       clk_edge_drive(3);
-      sp_manual = 1'b1;
-      sp_manual_valid = 1'b1;
-      sp_manual_data = sp_word(k, value);
-      sp_queued++;
-      do
-        @(posedge clk);
-      while (!(sp_valid && sp_ready));
-      #(DRIVE_NS);
+      sp_present(sp_word(k, value), accepted_edge);
       sp_manual_valid = 1'b0;
       sp_manual = 1'b0;
       wait_resets();
