@@ -14,7 +14,7 @@ empty =
 space = $(empty) $(empty)
 EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(realpath $(SLOW_LIBS))))
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: equivalence equivalence-synth
 
 # reference and job file of one job; $(1) is the job's folder, $(2) the options of the reference
 define eqcheck_prepare
@@ -31,14 +31,14 @@ define eqcheck_prove
 endef
 
 # the placed, scan-inserted netlist in functional mode, without the scan outputs
-eqcheck: $(EQCHECK_DATABASE) $(SLOW_LIBS)
+equivalence: $(EQCHECK_DATABASE) $(SLOW_LIBS)
 	$(call eqcheck_prepare,$(EQCHECK_DIR)/place,--remove-port scan_out)
 	EQCHECK_DATABASE=$(EQCHECK_DATABASE) EQCHECK_NETLIST=$(EQCHECK_DIR)/place/in/net.v $(PNR_RUN) tools/eqcheck_netlist.tcl \
 	    > $(EQCHECK_DIR)/place/netlist.log 2>&1 || { tail -20 $(EQCHECK_DIR)/place/netlist.log; exit 1; }
 	$(call eqcheck_prove,$(EQCHECK_DIR)/place,eqcheck)
 
 # the synthesised netlist, whose scan outputs are still tied low as in the RTL
-eqcheck-synth: $(BUILD)/synth.v $(SLOW_LIBS)
+equivalence-synth: $(BUILD)/synth.v $(SLOW_LIBS)
 	$(call eqcheck_prepare,$(EQCHECK_DIR)/synth,)
 	cp $(BUILD)/synth.v $(EQCHECK_DIR)/synth/in/net.v
 	$(call eqcheck_prove,$(EQCHECK_DIR)/synth,eqcheck_synth)
