@@ -89,5 +89,5 @@ check-floorplan: $(BUILD)/place.odb
 	CHECK_STAGE=place openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_place.log
 
 FORCE:
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include mk/ci.mk

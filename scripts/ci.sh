@@ -26,7 +26,7 @@ step function signoff run signoff/zbs.toml --only lock,design,bench,mutants --ou
 step place make place
 step floorplan make check-floorplan
 step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/signoff/ci-early
-step equivalence make eqcheck
+step equivalence make equivalence
 step fourstate make check-fourstate
 step macro-reset make check-macro-reset
 
