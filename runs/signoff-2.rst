@@ -49,3 +49,19 @@ reached by a legal input:
 
 The project's own checks passed on this layout after the run: ``make check-fourstate``,
 ``make check-macro-reset`` and ``make scan-sim`` (all eight chains).
+
+The ``acc_loop`` group
+----------------------
+
+The worst path of the group is the same at both corners, from bit 1 to bit 39 of lane 1's imaginary
+accumulator, the carry-save merge and the 40-bit carry-propagate adder. Lines from the run's
+``timing/func/slow_1p08V_125C/setup.rpt`` and ``timing/func/fast_1p32V_m40C/setup.rpt``::
+
+   Startpoint: u_lane1.u_acc.acc_im[1]$_DFF_P_
+   Endpoint: u_lane1.u_acc.acc_im[39]$_DFF_P_
+   Path Group: acc_loop
+   slow:  8.7633 data arrival   -0.2500 clock uncertainty   -0.3359 library setup   10.4436 data required   1.6804 slack (MET)
+   fast:  3.6226 data arrival   -0.2500 clock uncertainty   -0.1336 library setup    9.1340 data required   5.5113 slack (MET)
+
+Both times count from the clock source, so they include the insertion delay of the lane's gated clock (about 2.5 ns
+at the slow corner and 1.2 ns at the fast one) on both the launching and the capturing side.
