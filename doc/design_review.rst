@@ -12,7 +12,8 @@ review of later changes to the specification, made in the same way.
 A row stays open until the test or run that covers it has passed. The
 testbench runs named here are workload, converge, saturate, fault,
 setpoints, backpressure, ahb, reset_compute, reset_fabric, reset_sweep and
-reset_both. All eleven pass at commit 1bde1bd. The project's own checks
+reset_both, twelve runs in all since reset_both runs with two seeds. All
+pass in the sign-off run of ``runs/signoff-3.rst``. The project's own checks
 named here are ``make check-macro-reset``, ``make check-fourstate`` and
 ``make scan-sim``, which pass at commit b12223d, and ``make check-floorplan``,
 which passes after ``make place`` at commit c935be2. The layout runs are
@@ -181,9 +182,12 @@ Review of the plan
      - low
      - After shift both resets are applied and the memories reloaded, as
        the integration notes state.
-     - no run yet. ``make scan-sim`` passes on all 8 chains but checks the
-       chains only.
-     - open
+     - reset_both (test mode entered after a step: outputs fall with
+       ``rst_n`` through the synchronizer bypass, shift at 40 ns with
+       ``scan_in`` toggling, then both resets at their minimum lengths, the
+       memories loaded again and a step checked against its case file).
+       ``make scan-sim`` checks the chains of the hand-off netlist.
+     - passing
    * - L-9
      - A zero voltage divides by zero in the load model.
      - low

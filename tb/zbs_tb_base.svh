@@ -63,22 +63,30 @@
   endtask
 
   // clocks; half periods are whole picoseconds, so the edges fall where the bench computes them
+  real clk_half_ns = 0.0;
+  real hclk_half_ns = 0.0;
+
+  function automatic void set_clock_periods(input real clk_ns, input real hclk_ns);
+    clk_half_ns = real'($rtoi(clk_ns * 500.0 + 0.5)) / 1000.0;
+    hclk_half_ns = real'($rtoi(hclk_ns * 500.0 + 0.5)) / 1000.0;
+    clk_period_ns = 2.0 * clk_half_ns;
+    hclk_period_ns = 2.0 * hclk_half_ns;
+  endfunction
+
+  // a new period takes effect from the next half cycle
   task automatic start_clocks();
-    real clk_half = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
-    real hclk_half = real'($rtoi(hclk_period_ns * 500.0 + 0.5)) / 1000.0;
-    clk_period_ns = 2.0 * clk_half;
-    hclk_period_ns = 2.0 * hclk_half;
+    set_clock_periods(clk_period_ns, hclk_period_ns);
     fork
       forever begin
-        #(clk_half) clk = 1'b1;
-        #(clk_half) clk = 1'b0;
+        #(clk_half_ns) clk = 1'b1;
+        #(clk_half_ns) clk = 1'b0;
       end
       begin
         #(hclk_phase_ns);
         forever begin
           hclk = 1'b1;
-          #(hclk_half) hclk = 1'b0;
-          #(hclk_half);
+          #(hclk_half_ns) hclk = 1'b0;
+          #(hclk_half_ns);
         end
       end
     join_none

@@ -288,12 +288,39 @@
     end
   endtask
 
+  // test ports: test_mode and scan_en change after a clk edge, scan_in after each edge of its chain's clock
+  bit test_mode_request = 1'b0;
+  bit scan_en_request = 1'b0;
+  bit scan_in_random = 1'b0;
+
+  task automatic test_port_driver();
+    forever begin
+      @(posedge clk);
+      #(APPLY_NS);
+      test_mode = test_mode_request;
+      scan_en = scan_en_request;
+      if (scan_in_random)
+        scan_in[6:0] = 7'($urandom);
+    end
+  endtask
+
+  task automatic scan_hclk_driver();
+    forever begin
+      @(posedge hclk);
+      #(APPLY_NS);
+      if (scan_in_random)
+        scan_in[7] = 1'($urandom);
+    end
+  endtask
+
   initial sp_driver();
   initial vo_driver();
   initial step_driver();
   initial ahb_master();
   initial compute_reset_driver();
   initial fabric_reset_driver();
+  initial test_port_driver();
+  initial scan_hclk_driver();
 
   function automatic bit [63:0] sp_word(input int k, input bit [31:0] s);
     return {24'($urandom), 8'(k), s};

@@ -96,6 +96,18 @@
       wait_resets();
     endtask
 
+    // register and fault expectations after both resets, from any state
+    task reset_expectations();
+      for (int k = 0; k < 48; k++)
+        pend_state[k] = 0;
+      lane_fault_expected = '{0, 0, 0};
+      badidx_expected = 0;
+      lost_expected = 0;
+      overrun_expected = 0;
+      ctrl_flat_expected = 1'b1;
+      tol_expected = TOL_RESET;
+    endtask
+
     // a random start leaves both resets high from time zero until they are first asserted
     task power_up(input bit random_start = 1'b0);
       checks_on = 1'b0;
@@ -105,14 +117,7 @@
       end
       clk_edge_drive();
       both_reset_pulse();
-      for (int k = 0; k < 48; k++)
-        pend_state[k] = 0;
-      lane_fault_expected = '{0, 0, 0};
-      badidx_expected = 0;
-      lost_expected = 0;
-      overrun_expected = 0;
-      ctrl_flat_expected = 1'b1;
-      tol_expected = TOL_RESET;
+      reset_expectations();
       steps_started = 0;
       steps_ended = 0;
       checks_on = 1'b1;

@@ -992,6 +992,98 @@
       check_memory_sample(8);
     endtask
 
+    // clk edges after the one that precedes the release of rst_n, up to the first with sp_ready high
+    task count_ready_edges(output int edges);
+      while (!rst_n)
+        clk_edge_drive();
+      edges = 1;
+      while (!sp_ready && edges < 40) begin
+        clk_edge_drive();
+        edges++;
+      end
+    endtask
+
+    // test mode, shift at 25 MHz, and the return to functional use: both resets, memories loaded again, a step
+    task test_mode_round();
+      real clk_functional = clk_period_ns;
+      real hclk_functional = hclk_period_ns;
+      int unsigned fall_cycle;
+      int bypass_edges;
+      int synchronised_edges;
+      int shift_cycles = random_range(300, 600);
+      realtime at;
+      wait_idle();
+      sp_wait_sent();
+      clk_edge_drive(4);
+      if (!sp_ready)
+        fail("sp_ready low with the block idle before test mode");
+
+      // the monitor follows rst_n through the synchroniser, so its checks pause until both resets have acted
+      checks_on = 1'b0;
+      test_mode_request = 1'b1;
+      clk_edge_drive(2);
+
+      // with test_mode high rst_n reaches the flops directly: the outputs fall with it, before any clk edge
+      request_compute_reset(random_time($realtime + DRIVE_NS, clk_period_ns));
+      @(negedge rst_n);
+      fall_cycle = cycle;
+      #(0.1);
+      if (cycle != fall_cycle)
+        fail("a clk edge came before the check of the bypassed reset");
+      if ({sp_ready, vo_valid, step_busy, step_done, step_converged, step_fault} != 6'b0)
+        check_failed($sformatf("test mode: %b just after rst_n fell, expected all low (%s)",
+                               {sp_ready, vo_valid, step_busy, step_done, step_converged, step_fault},
+                               "sp_ready vo_valid step_busy step_done step_converged step_fault"));
+      while (!rst_n) begin
+        clk_edge_drive();
+        if (sp_ready || step_busy || step_converged)
+          check_failed("test mode: sp_ready, step_busy or step_converged high while rst_n is low");
+      end
+      count_ready_edges(bypass_edges);
+      wait_resets();
+
+      // shift: both clocks at 40 ns, scan_in at random
+      scan_en_request = 1'b1;
+      clk_edge_drive(2);
+      set_clock_periods(40.0, 40.0);
+      scan_in_random = 1'b1;
+      clk_edge_drive(shift_cycles);
+      set_clock_periods(clk_functional, hclk_functional);
+      clk_edge_drive(2);
+      scan_en_request = 1'b0;
+      test_mode_request = 1'b0;
+      clk_edge_drive(2);
+      note($sformatf("test mode left after %0d shift cycles; scan_in stays random, as func mode ignores it",
+                     shift_cycles));
+
+      // both resets at their minimum lengths; the synchroniser adds its two clk edges to the release
+      at = random_time($realtime + DRIVE_NS, clk_period_ns);
+      request_compute_reset(at);
+      request_fabric_reset(at);
+      while (rst_n)
+        clk_edge_drive();
+      count_ready_edges(synchronised_edges);
+      wait_resets();
+      note($sformatf("sp_ready rose %0d clk edges after rst_n in test mode, %0d in func mode", bypass_edges,
+                     synchronised_edges));
+      if (synchronised_edges != bypass_edges + 2)
+        check_failed($sformatf("sp_ready rose %0d clk edges after rst_n in test mode and %0d in func mode, %s",
+                               bypass_edges, synchronised_edges, "expected two fewer in test mode"));
+      reset_expectations();
+      expect_queue.delete();
+      checks_on = 1'b1;
+      wait_ahb_ready();
+      check_compute_reset_values();
+
+      // shift may have written any memory word, so the case is loaded again
+      for (int region = 0; region < 7; region++)
+        shadow.forget_region(region);
+      reference_setup("smoke");
+      reference_step();
+      check_memory_sample(8);
+      scan_in_random = 1'b0;
+    endtask
+
     // both resets, from the power-up state and in the middle of traffic on every port
     task test_reset_both();
       power_up(1'b1);
@@ -1019,4 +1111,5 @@
       end
       vo_mode = VO_ALWAYS;
       check_memory_sample(16);
+      test_mode_round();
     endtask
