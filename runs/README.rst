@@ -95,11 +95,20 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - not judged
      - 0 (the kit's deck without its extra rules); LVS clean
      - 2019.84 × 1262.52 um, 52,962 cells, 58.8%
+   * - whole sign-off run with the scan-mode exit in the bench
+     - 34b6860
+     - SIGNOFF PASS, record check within 2%
+     - +0.666 ns (``clk`` group +1.330 ns)
+     - 0.00 ns
+     - +0.068 ns fast
+     - not judged
+     - 0 (the kit's deck without its extra rules); LVS clean
+     - 2019.84 × 1262.52 um, 52,962 cells, 58.8%
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
 ``make finish`` at b12223d are described in ``route-first.rst``, and the whole sign-off runs in
-``signoff-1.rst`` and ``signoff-2.rst``. Before that run the sign-off command's routing, antenna, clock and placement
+``signoff-1.rst``, ``signoff-2.rst`` and ``signoff-3.rst``. Before that run the sign-off command's routing, antenna, clock and placement
 checks (``signoff run --only routing,antenna,clocks,placement``) and its slack and electrical checks
 (``signoff run --only slack,electrical``) passed on the same layout, with the figures of the last
 two rows. The layout has 0 antenna violations by the router's check and by the sign-off check.

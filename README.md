@@ -8,27 +8,27 @@ row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs 
 
 ![routed layout](doc/pictures/zbs_layout.png)
 
-**State: signed off.** The whole sign-off run at commit 16225c2, on the layout that `make finish` builds from the
+**State: signed off.** The whole sign-off run at commit 34b6860, on the layout that `make finish` builds from the
 committed flow (unchanged since b12223d), ended in SIGNOFF PASS with every figure within 2% of the record
-(runs/signoff-2.rst), and the project's own checks pass on it. The RTL is frozen at commit b12223d.
+(runs/signoff-3.rst), and the project's own checks pass on it. The RTL is frozen at commit b12223d.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.666 ns (worst group, crossings); `clk` +1.330 ns | sign-off, 16225c2 |
-| `acc_loop` path group, setup | positive at both corners, no exception | +1.680 ns slow, +5.511 ns fast | sign-off, 16225c2 |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.068 ns | sign-off, 16225c2 |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.661 ns; +21.4 ns | sign-off, 16225c2 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, sign-off, 16225c2 |
-| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, sign-off, 16225c2 |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, sign-off, 16225c2 |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.666 ns (worst group, crossings); `clk` +1.330 ns | sign-off, 34b6860 |
+| `acc_loop` path group, setup | positive at both corners, no exception | +1.680 ns slow, +5.511 ns fast | sign-off, 34b6860 |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.068 ns | sign-off, 34b6860 |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.661 ns; +21.4 ns | sign-off, 34b6860 |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, sign-off, 34b6860 |
+| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, sign-off, 34b6860 |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, sign-off, 34b6860 |
 | outline | 1.6:1, 54% utilisation | die 2019.84 x 1262.52 um, 54.93% at the floorplan | `make floorplan`, b12223d |
-| placed standard cells | about 33,000 (ceiling 66,000) | 52,962 (40,781 synthesised) | sign-off, 16225c2 |
-| static IR drop | 2% per rail | 0.075% VDD, 0.081% VSS | sign-off, 16225c2 |
-| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | sign-off, 16225c2 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.6%; 29 of 30, 17 of 20 | sign-off, 16225c2 |
-| power, workload run, typical corner | recorded | 32.2 mW | sign-off, 16225c2 |
+| placed standard cells | about 33,000 (ceiling 66,000) | 52,962 (40,781 synthesised) | sign-off, 34b6860 |
+| static IR drop | 2% per rail | 0.075% VDD, 0.081% VSS | sign-off, 34b6860 |
+| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | sign-off, 34b6860 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.8%; 29 of 30, 17 of 20 | sign-off, 34b6860 |
+| power, workload run, typical corner | recorded | 32.2 mW | sign-off, 34b6860 |
 
 The placed cell count is well above the planned 33,000: the kit has no full-adder cell, so each lane takes about
 4,990 cells with three multipliers (5,795 with four) and the load unit about 13,100. `LANE_MULTS` was set to 3 at
@@ -47,8 +47,7 @@ Open: the kit's extra DRC rules and the density rules were not run; DRC and LVS 
 the router's own checker still reports 6,872 Minimum Cut markers on supply Via4 cuts under the Metal5 straps,
 which the kit's DRC deck and the sign-off routing check do not report; the static drop assumes the chip feeds
 every TopMetal1 strap; four mutants of the default draw survive, each read against the RTL and found
-unreachable by a legal input (runs/signoff-2.rst); no run reloads the memories after scan shift (review item
-L-8).
+unreachable by a legal input (runs/signoff-2.rst).
 
 ## RTL freeze
 
