@@ -93,5 +93,6 @@ foreach register [all_registers -cells] {
         lappend accumulators $register
     }
 }
-# the one-cycle accumulate of the three lanes, reported on its own
-group_path -name acc_loop -from $accumulators -to $accumulators
+# the one-cycle accumulate of the three lanes, reported on its own: every path that ends at an accumulator
+# register, so the merge of the product's carry-save terms and the clear at a row start are in it too
+group_path -name acc_loop -to $accumulators

@@ -1023,10 +1023,13 @@ before its first register.
      - 5.2 ns from clock to output, into the capture register and the
        buffer select.
    * - ``acc_loop``
-     - The accumulate registers of the three lanes to themselves (a
-       carry-save merge and a 40-bit carry-propagate add). Reported as its
-       own path group at both corners, with positive slack and no timing
-       exception.
+     - Every path that ends at an accumulate register of the three lanes:
+       from the accumulate registers themselves, from the product's
+       carry-save registers and from the row-start clear, through the
+       clear's select, the 3:2 merge of the carry-save terms and the 40-bit
+       carry-propagate add, all in one ``clk`` cycle. Reported as its own
+       path group (``group_path -to`` the accumulate registers) at both
+       corners, with positive slack and no timing exception.
    * - Load-update unit
      - One product, or one pair of products, per pipeline stage.
    * - Memory inputs, hold

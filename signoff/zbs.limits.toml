@@ -86,3 +86,10 @@ max = 22
 [[goal]]
 figure = "bench_step_cycles"
 max = 6000
+
+# Outline, fixed at RTL freeze: 1.6:1 at 54% starting utilization of the frozen netlist gives a die of
+# 2019.84 x 1262.52 um (2,550,088 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 2550000
+max = 2550100
