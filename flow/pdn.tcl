@@ -9,15 +9,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: Metal1 rails under TopMetal1 straps, which are the block's supply pins
 # TopMetal1 at a 75.6 um pitch per net keeps each rail's run between via stacks under 38 um. A pair of
-# Metal5 straps every 30 rows, each over a rail of its own net, joins the TopMetal1 straps across the logic,
-# so a strap that the chip feeds at a few points still holds its voltage. Each strap reaches its rail by
-# single via stacks 4.8 um apart: one via array along the whole strap would lay a supply line on Metal2 to
-# Metal4 across the die and close every vertical track at that row.
+# Metal5 straps every 18 rows, each over a rail of its own net, joins the TopMetal1 straps across the logic,
+# so a strap that the chip feeds at a few points still holds its voltage. The Metal5 straps are 1.2 um wide:
+# the technology LEF asks for two cuts in any via to a wire of 1.4 um or more, and a Via4 of two cuts needs a
+# Metal4 landing across two vertical tracks. At 1.2 um and 68.04 um (18 rows) a pair, they hold the same
+# Metal5 width per unit of height as 2.0 um straps every 30 rows did.
+# Each strap reaches its rail by single via stacks 7.2 um (15 vertical tracks) apart: one via array along
+# the whole strap would lay a supply line on Metal2 to Metal4 across the die and close every vertical track
+# at that row. At 7.2 um the stacks of the 18-row pitch close as many vertical tracks as those of the
+# 30-row pitch at 4.8 um did.
+set rail_pitch 3.78
+set m5_width 1.2
+set m5_pair_rows 18
+set m5_first_rail 15
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 113.4 -offset 55.7
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing [format %.2f [expr {$rail_pitch - $m5_width}]] \
+    -pitch [format %.2f [expr {$m5_pair_rows * $rail_pitch}]] \
+    -offset [format %.2f [expr {$m5_first_rail * $rail_pitch - $m5_width / 2}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 18.0
-add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 7.2 Metal3 7.2 Metal4 7.2}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
