@@ -16,7 +16,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# area of cells and macros, each flip-flop counted as its scan twin
+# area of cells and macros, each flip-flop counted as its scan twin, for the utilisation in the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,20 +47,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline: die 1.6 times as wide as high, core 54 % used by cells and macros
+# outline, frozen at RTL freeze (b12223d): the specification's floorplan section derives it from that netlist,
+# a die 1.6 times as wide as high with its core 54 % used by cells and macros. Later netlists are laid out
+# in the same outline, and the report below gives the utilisation that each one reaches in it.
 # The margins leave the edge pins room and keep rows and tracks on the cells' grid.
 set row_height 3.78
 set site_width 0.48
+set rows 330
+set sites 4176
 set margin_y [expr {2 * $row_height}]
 set margin_x [expr {16 * $site_width}]
-set core_target [expr {($cell_area + $macro_area) / 0.54}]
-set linear [expr {3.2 * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 6.4 * $core_target)) / 3.2}]
-set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round((1.6 * $die_height - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set core_left $margin_x
 set core_bottom $margin_y
@@ -217,6 +216,7 @@ foreach port $west {
 repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 
+
 scan_swap
 
 source flow/pdn.tcl
@@ -227,6 +227,8 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um at %.3f %.3f" $die_width $die_height $core_width $core_height $core_left $core_bottom]
+puts $report [format "netlist in the frozen outline: cells %.0f um2 (flip-flops as their scan twins, ties at eight pins each), macros %.0f um2, utilisation %.2f %%" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "cells %.0f um2, macros %.0f um2, utilisation %.2f %%" [expr {$placed_area - $macro_area}] $macro_area \
     [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 close $report
