@@ -203,12 +203,79 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_cell_moves
 detailed_placement
+
+# The wrappers tie off each memory's test inputs (BIST data, masks, address and enables) and its delay
+# select: some 140 pins a memory, 5.6 um apart along its pin edge. Synthesis drives them through buffers,
+# and the repair above removes those and gives each memory pin a tie cell of its own (about 1,050 ties of
+# one load each), where it merges the ties of nearby cell pins up to the fanout limit. Here neighbouring
+# memory pins of one value share the tie cell of the middle one, up to the fanout limit of eight; the
+# others' tie cells go, and the placement stays legal.
+proc tie_driver {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc share_macro_ties {fanout} {
+    set block [ord::get_db_block]
+    set removed 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        foreach kind {sg13g2_tiehi sg13g2_tielo} {
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set tie [tie_driver $net]
+                if {$tie eq "" || [[$tie getMaster] getName] ne $kind} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                lappend pins [list [expr {[$box xMin] + [$box xMax]}] $iterm $tie]
+            }
+            set pins [lsort -integer -index 0 $pins]
+            for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+                set group [lrange $pins $first [expr {$first + $fanout - 1}]]
+                set middle [expr {[llength $group] / 2}]
+                set kept [[lindex $group $middle 1] getNet]
+                foreach pin [lreplace $group $middle $middle] {
+                    lassign $pin x iterm tie
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $kept
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+            }
+        }
+    }
+    return $removed
+}
+set shared_ties [share_macro_ties 8]
+puts "place: $shared_ties tie cells of memory pins merged into their neighbours'"
 check_placement
 
 # slow corner timing at placement, worst slack of each path group
 estimate_parasitics -placement
 set report $::env(BUILD)/reports/place_timing.txt
 report_design_area > $report
+set report_file [open $report a]
+puts $report_file "tie cells of memory pins merged into their neighbours': $shared_ties"
+close $report_file
 report_worst_slack -max >> $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 1 -format end >> $report
