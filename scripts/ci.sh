@@ -22,7 +22,7 @@ step() {
 }
 
 step model python3 -m pytest model -q
-step function signoff run signoff/zbs.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/zbs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step floorplan make check-floorplan
 step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/signoff/ci-early
