@@ -22,3 +22,15 @@ check-macro-reset: $(CHECK_NETLIST)
 	mkdir -p $(BUILD)/logs
 	CHECK_NETLIST=$(CHECK_NETLIST) sta -no_splash -exit scripts/check_macro_reset.tcl 2>&1 | tee $(BUILD)/logs/check_macro_reset.log
 	grep -q '^macro-reset: pass' $(BUILD)/logs/check_macro_reset.log
+
+# the table of synthesised and added cells, from the synthesised netlist and every stage's database; it is
+# compared with the sign-off placement check's count where a sign-off report is there or is named
+.PHONY: cell-table
+CELL_SIGNOFF_REPORT ?= $(wildcard build/signoff/$(DESIGN)/report.json)
+CELL_TABLE_COMMAND = make cell-table$(if $(CELL_SIGNOFF_REPORT), CELL_SIGNOFF_REPORT=$(CELL_SIGNOFF_REPORT))
+
+cell-table:
+	mkdir -p $(BUILD)/logs
+	python3 scripts/cell_table.py --build $(BUILD) --out runs/cells.rst --threads 4 \
+	    $(if $(CELL_SIGNOFF_REPORT),--signoff-report $(CELL_SIGNOFF_REPORT)) --command '$(CELL_TABLE_COMMAND)' \
+	    2>&1 | tee $(BUILD)/logs/cell_table.log
