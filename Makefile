@@ -91,3 +91,4 @@ check-floorplan: $(BUILD)/place.odb
 FORCE:
 include tools/equivalence.mk
 include mk/ci.mk
+include mk/handoff.mk
