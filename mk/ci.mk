@@ -6,7 +6,8 @@ ci:
 
 .PHONY: signoff
 
-# the whole sign-off run on the final layout, then the project's own checks that it does not make
+# the whole sign-off run on the final layout, then the project's own checks that it does not make and the
+# rest of the hand-off set (the bench's sustained-run figures)
 signoff: finish
 	signoff run signoff/zbs.toml
-	$(MAKE) check-fourstate check-macro-reset scan-sim
+	$(MAKE) check-fourstate check-macro-reset scan-sim handoff

@@ -1,10 +1,13 @@
 # hand-off files made from the final layout and the checkout, beside the views of flow/back.mk:
 #   $(HANDOFF)/$(DESIGN)_acc_loop.txt   the acc_loop group's worst setup and hold path, slow and fast corner
-# `make finish` also writes the loop report.
+#   $(HANDOFF)/$(DESIGN)_sustained.txt  the bench's sustained-run figures, with the commit and the command
+# `make finish` also writes the loop report; `make handoff` writes both; `make signoff` calls `make handoff`.
 
-.PHONY: loop-report
+.PHONY: handoff loop-report sustained-figures
 
+handoff: finish sustained-figures
 loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
+sustained-figures: $(HANDOFF)/$(DESIGN)_sustained.txt
 finish: loop-report
 
 # the finish stage (or the ECO through it) writes the database and parasitics together with the GDS
@@ -37,3 +40,17 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	  for corner in $(LOOP_CORNERS); do cat $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt; echo; done; } > $@.new
 	mv $@.new $@
 	grep -E '^corner|slack \(' $@
+
+# The sustained run: the bench's workload run of design.json in Poppy, on the RTL of the checkout with
+# the kit's memory and cell models; rerun at every call, since the file names the commit that made it.
+# A failed run leaves no figures file behind.
+BENCH_TEST ?= workload
+BENCH_FIGURES ?= cycles_per_iteration load_update_cycles step_cycles
+BENCH_RUN = poppy sim --seed 1 --threads 1 -DFUNCTIONAL -DUNIT_DELAY=
+
+$(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
+	rm -f $@
+	mkdir -p $(BUILD)/logs $(HANDOFF)
+	$(PYTHON_EXE) scripts/sustained_figures.py --design design.json --test $(BENCH_TEST) --figures $(BENCH_FIGURES) \
+	    --sim "$(BENCH_RUN)" --models $(KIT_MODELS) --log $(BUILD)/logs/bench_$(BENCH_TEST).log --out $@.new
+	mv $@.new $@
