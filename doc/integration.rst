@@ -3,280 +3,559 @@ Solenodon-ZBS integration notes
 ===============================
 
 Solenodon-ZBS is a flat hard block (level ``zbs``, top module ``zbs_top``) in
-IHP SG13G2. It contains the standard-cell logic and seven kit SRAM macros, and
-is placed on the chip once for each feeder that the chip solves. Two
-instances have no connection to each other, and they may share clocks and
-resets or have their own. The function, the floorplan and the clocking are
-given in the specification (``doc/spec.rst``), and the ports and registers in
-the interface description (``doc/interface.rst``).
+IHP SG13G2. It holds the standard-cell logic and seven of the kit's SRAM
+macros, and is placed on the chip once for each feeder that the chip solves.
+The function, floorplan and clocking are given in the specification, and the
+ports and registers in the interface description. These notes give what the
+chip needs to place, connect, time and check the block, and what each
+hand-off view was built from and checked by.
 
-The whole sign-off run on the layout of ``make finish`` at commit b12223d
-ended in SIGNOFF PASS (``runs/signoff-1.rst``). That run left out the kit's
-extra DRC rules and its density rules, and its DRC and LVS treat the seven
-SRAM macros as black boxes. The figures below name the run that made them.
+Runs named in these notes
+=========================
 
-Hand-off views
+Every figure names the run that made it, by the short names below. The
+figures that come from the layout are gathered in one table, `Layout
+figures`_, so that they can be updated from the next whole sign-off run in
+one place. Elsewhere these notes describe the layout without figures or
+point to that table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Name
+     - Run
+   * - finish-b12223d
+     - ``make finish`` at commit b12223d: the routed layout, its GDS and
+       the hand-off views. Its placement and scan chains are those of
+       ``make place`` at commit c935be2. The later commits up to 1d03e61
+       change no RTL; in the flow they change a comment of the clock-tree
+       stage and, at 2e42e1b, the definition of the ``acc_loop`` path group
+       in the functional constraints, which every layout stage reads, so
+       the layout of finish-b12223d is not rebuilt from the current
+       constraints until the next ``make finish``.
+   * - signoff-3
+     - The whole sign-off run ``signoff run signoff/zbs.toml`` at commit
+       34b6860 on the layout of finish-b12223d, which ended in SIGNOFF PASS
+       (run record "Sign-off run with the scan-mode exit in the bench").
+   * - loop-report
+     - ``make loop-report`` at commit 1d03e61 on the database and
+       parasitics of finish-b12223d, with the functional constraints of
+       commit 2e42e1b (``acc_loop`` is every path that ends at an
+       accumulate register).
+   * - sustained
+     - ``make sustained-figures`` at commit 1d03e61, clean tree: the bench's
+       workload run in Poppy on the RTL of the checkout.
+
+Layout figures
 ==============
 
-``make finish`` builds every view from the repository and the installed
-tools and writes them to ``build/zbs/handoff/``. A timing ECO (``make eco``)
-writes them again from the changed layout. The views below are those of
-``make finish`` at commit b12223d.
+These are the figures of the layout that these notes rely on. After the
+next whole sign-off run, this table and the names in the table above are
+the places to update.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 34 44 22
 
-   * - View
-     - File
-     - Content
-   * - GDS
-     - ``zbs.gds``
-     - The routed layout with filler cells in the rows, with the kit's
-       layouts of the cells and of the seven SRAM macros streamed in. No
-       metal fill has been added.
-   * - LEF abstract
-     - ``zbs.lef``
-     - Outline, signal pins with their layers, the supply pins and
-       obstructions.
-   * - Netlist
-     - ``zbs.v``
-     - The final Verilog netlist with scan chains, clock tree, repair and
-       hold buffers and tie cells, instancing kit cells and the SRAM macros.
-       Filler cells are left out.
-   * - Liberty
-     - ``zbs_slow.lib``, ``zbs_typ.lib``, ``zbs_fast.lib``
-     - A timing model of the block in ``func`` mode at the corners
-       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
-       from the routed parasitics of that corner. The models are written
-       without the driving cell of the constraints, so that the chip's own
-       drivers are timed into them.
-   * - SPEF
-     - ``zbs_slow.spef``, ``zbs_typ.spef``, ``zbs_fast.spef``
-     - Parasitics of the routed block, extracted with the kit's rules. The
-       typical file is the extraction itself. The slow and fast files take
-       its capacitance 12% up and down, the spread of the kit's maximum and
-       minimum rule sets.
-   * - SDC
-     - ``zbs_func.sdc``, ``zbs_shift.sdc``
-     - One file for each mode, written from ``constraints/zbs_func.sdc`` and
-       ``constraints/zbs_shift.sdc`` with the clocks propagated through the
-       tree.
-   * - Pin order
-     - ``zbs.pins``
-     - A copy of ``flow/zbs.pins``, the order of the pins on each edge,
-       which the block's pin placement reads.
+   * - Figure
+     - Value
+     - Run
+   * - Die; core
+     - 2019.84 × 1262.52 um; 2004.48 × 1247.40 um with its origin at
+       (7.68, 7.56) um
+     - signoff-3 (placement check); the outline is frozen with the RTL
+   * - Placed standard cells; utilisation of the core, macros included
+     - 52,962 (1,490 tie cells and 2 antenna diodes among them), besides
+       82,183 filler cells and the 7 macros; 58.8%
+     - signoff-3; the cell split from finish-b12223d
+   * - Mean clock arrival at the port registers (253 on ``clk``, 97 on
+       ``hclk``), slow / typical / fast
+     - ``clk`` 2.607 / 1.659 / 1.138 ns; ``hclk`` 1.009 / 0.647 / 0.451 ns
+     - signoff-3 (clocks check)
+   * - Spread of the port registers about that mean, slow corner
+     - 0.058 ns on ``clk``, 0.007 ns on ``hclk``
+     - signoff-3 (clocks check)
+   * - Clock insertion delay, all ``clk`` registers; memory clock pins;
+       ``hclk`` registers, slow / fast
+     - 2.49 to 2.67 / 1.05 to 1.13 ns; 1.61 to 1.71 / 0.69 to 0.73 ns;
+       0.98 / 0.42 ns
+     - finish-b12223d (``build/zbs/reports/route_clock.txt``)
+   * - Worst setup slack, ``func``, slow / typical / fast
+     - +0.666 / +1.271 / +1.606 ns (``hresetn`` into its ``clk``
+       synchroniser at each corner)
+     - signoff-3 (slack check)
+   * - Worst hold slack, ``func``, slow / typical / fast
+     - +0.261 / +0.146 / +0.068 ns
+     - signoff-3 (slack check)
+   * - Worst setup and hold slack, ``shift``, slow / typical / fast
+     - setup +21.40 / +22.36 / +22.90 ns; hold +0.261 / +0.146 / +0.068 ns
+     - signoff-3 (slack check)
+   * - ``acc_loop``, accumulate registers to accumulate registers (the
+       group's definition before commit 2e42e1b), sign-off timer
+     - setup +1.680 ns slow, +5.511 ns fast; hold +0.505 ns slow,
+       +0.171 ns fast
+     - signoff-3 (timing reports of mode ``func``)
+   * - ``acc_loop``, every path that ends at an accumulate register, layout
+       tool with the flow's timing hook
+     - setup +0.861 ns slow, +4.892 ns fast; hold +0.339 ns slow,
+       +0.102 ns fast
+     - loop-report (``zbs_acc_loop.txt``)
+   * - Slew, capacitance and fanout limits
+     - no pin over its limit in either mode at any corner
+     - signoff-3 (electrical check)
+   * - Static IR drop from the TopMetal1 straps, ``VDD``; ``VSS``
+     - 0.075% (0.90 mV); 0.081% (0.98 mV), limit 2% each
+     - signoff-3 (IR check)
+   * - Power at 120 MHz with the activity of the workload run, typical
+       corner
+     - 32.2 mW, of which 10.2 mW in the clock network and 1.3 mW in the
+       macros
+     - signoff-3 (power check)
+   * - Routing; antennas
+     - 0 opens, 0 shorts, 0 violations in the sign-off routing check; 0
+       antenna violations. The router's own checker keeps 6,872 Minimum
+       Cut markers on the single-cut supply vias on Via4 under the core
+       Metal5 straps, which neither the sign-off routing check nor the
+       kit's DRC deck reports
+     - signoff-3; the markers from finish-b12223d
+   * - DRC and LVS with the kit's decks
+     - 0 DRC violations; LVS clean (135,152 instances, 53,547 nets, 251
+       ports compared), with the exclusions of `What the block's DRC and
+       LVS left out`_
+     - signoff-3
+   * - Scan chains
+     - chains 0 to 6 on ``clk``: 681, then six of 680 flip-flops; chain 7
+       on ``hclk``: 116 flip-flops
+     - ``make place`` at c935be2, kept by finish-b12223d
 
-Chip-level LVS needs the kit's netlists of the SRAM macros
-(``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
-``RM_IHPSG13_1P_64x64_c2_bm_bist``).
+Outline and pins
+================
 
-Outline, pins and layers
-========================
+The outline is a rectangle of 2019.84 × 1262.52 um (width to height 1.6),
+with the core 2004.48 × 1247.40 um from (7.68, 7.56) um. It is fixed with the
+RTL and does not change with a new layout.
 
-The outline is a rectangle with a width to height ratio of 1.6, computed by
-the floorplan from the synthesised netlist.
+Signal pins lie on the north (long) edge and the west edge only; the east
+and south edges have none.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+- North edge: 227 pins on Metal4, spread evenly from 40 um inside the
+  core's west end to 40 um inside its east end (8.52 um apart). From west to
+  east: the set-point stream (``sp_valid``, ``sp_ready``, ``sp_data[0]`` to
+  ``sp_data[63]``), the voltage stream (``vo_valid``, ``vo_ready``,
+  ``vo_data[0]`` to ``vo_data[63]``), the step control (``step_start``,
+  ``step_busy``, ``step_done``, ``step_converged``, ``step_fault``) and the
+  AHB-Lite slave (``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,
+  ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
+  ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each bus in bit order
+  from bit 0).
+- West edge: 22 pins on Metal3, 2.13 um apart, from 4 um below the core's
+  top edge downwards, above ``u_lmem`` in the north-west corner. From north
+  to south: ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``,
+  ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+  ``scan_out[7]``.
 
-   * - Item
-     - Value (``make finish`` at commit b12223d)
-   * - Outline (width × height)
-     - 2019.84 × 1262.52 um
-   * - Core
-     - 2004.48 × 1247.40 um, from (7.68, 7.56) um
-   * - Standard cells placed
-     - 52,962, of which 1,490 are tie cells and 2 antenna diodes, besides
-       82,183 filler cells and the 7 macros
-   * - Utilisation of the core, macros included
-     - 58.8%
+The pin-order file ``zbs.pins`` of the hand-off set is a copy of
+``flow/zbs.pins``, which the floorplan reads to place the pins. Each line is
+``<edge> <port>``; the lines of the north edge run from west to east, those
+of the west edge from north to south, and the pins are spread along each
+edge in that order. ``make check-floorplan`` after ``make place`` at commit
+c935be2 found every signal port in the file and every port on its edge in
+file order.
 
-Signal pins are on the north (long) edge and the west edge only. The north
-edge carries the set-point stream, the voltage stream, the step control and
-the AHB-Lite slave (227 pins on Metal4, 8.52 um apart, starting 40 um in
-from each end of the core). The west edge carries ``clk``, ``rst_n``, ``hclk``,
-``hresetn``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (22
-pins on Metal3, 2.13 um apart, above ``u_lmem`` in the north-west corner).
-The east and south edges have no pins. The order along each edge is the one
-in ``flow/zbs.pins``.
+Signals are routed on Metal1 to Metal5 only. The LEF abstract covers Metal1
+to TopMetal1 with obstructions over the whole outline, so the chip routes
+over the block on TopMetal2 alone.
 
-Signals are routed on Metal1 to Metal5. The supply pins ``VDD`` and ``VSS``
-are the vertical TopMetal1 straps of the block's grid, 2.2 um wide and as
-tall as the core, with a ``VDD`` and a ``VSS`` strap every 75.6 um (27
-``VDD`` and 26 ``VSS`` straps). The chip connects to them
-from TopMetal2. The LEF abstract shows these straps as the only supply
-shapes and covers Metal1 to TopMetal1 with obstructions over the whole
-outline. TopMetal2 is free for the chip over the whole block.
+Supply connection
+=================
+
+The block's supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1
+straps of its grid: 2.2 um wide, as tall as the core, with a ``VDD`` and a
+``VSS`` strap every 75.6 um, 27 ``VDD`` and 26 ``VSS`` straps in all. The
+LEF abstract shows these straps as the only supply shapes. The chip connects
+to them from TopMetal2, which is free over the whole block; the chip's grid
+should cross and feed every strap, since the IR drop of `Layout figures`_
+assumes that every strap is fed.
+
+Inside the block the TopMetal1 straps join the Metal1 rails of the cell
+rows and two sets of Metal5 straps: pairs of ``VDD`` and ``VSS`` straps over
+the logic, each joined to a rail of its own net by via stacks, and pairs
+over each macro's supply pin bands, joined to the macro's Metal4 supply
+pins. The kit's cell and macro supplies (``VDD``, ``VDD!`` and ``VDDARRAY!``
+to ``VDD``; ``VSS`` and ``VSS!`` to ``VSS``) are joined to the two nets of
+the block; there is one supply and no power switch.
+
+Core Metal5 straps: width, spacing and pitch as set in ``flow/pdn.tcl``
+(its ``add_pdn_stripe -grid core -layer Metal5`` line).
+
+The static drop at this level is limited to 2% of the supply on each rail,
+counted from the block's TopMetal1 straps. The chip's own grid adds to it,
+and the chip's budget must allow for both.
 
 Port timing
 ===========
 
-The input and output budgets of each port are in the port table of the
-interface description. They are counted from the mean arrival of the clock
-at the block's registers, so the chip must add the block's clock insertion
-delay when it times the paths to and from the block. Every output comes
-straight from a flip-flop, and inputs meet little logic before their first
-register.
-
-The block was closed with the following environment at every port, clocks
-included. The insertion delays are the mean clock arrivals at the registers
-from the sign-off clock check (``signoff run --only
-routing,antenna,clocks,placement``) on the layout of ``make finish`` at
-commit b12223d.
+The block was closed against the budgets below (the functional constraints
+``constraints/zbs_func.sdc``, which follow the port table of the interface
+description). An input budget is the latest time after a clock edge at
+which the outside logic presents a new value at the pin; an output budget
+is the time before the next edge that the outside logic needs. The earliest
+time on either side is 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 14 14 36
 
-   * - Item
-     - Assumed or measured
-   * - Driver of each input
-     - ``sg13g2_buf_2``
-   * - Load on each output
-     - 20 fF
-   * - Clock insertion delay of ``clk``
-     - 2.61 ns slow, 1.66 ns typical, 1.14 ns fast
-   * - Clock insertion delay of ``hclk``
-     - 1.01 ns slow, 0.65 ns typical, 0.45 ns fast
-   * - Skew of the port registers about that mean
-     - 0.06 ns on ``clk``, 0.01 ns on ``hclk``, at the slow corner
+   * - Ports
+     - Clock
+     - Budget
+     - Note
+   * - ``sp_valid``, ``sp_data``; ``sp_ready``
+     - ``clk``
+     - in 3.3 ns; out 3.3 ns
+     -
+   * - ``vo_ready``; ``vo_valid``, ``vo_data``
+     - ``clk``
+     - in 3.8 ns; out 3.8 ns
+     -
+   * - ``step_start``; ``step_busy``, ``step_done``, ``step_converged``,
+       ``step_fault``
+     - ``clk``
+     - in 4.2 ns; out 4.2 ns
+     -
+   * - ``ahb_*`` inputs; ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     - in 6.0 ns; out 6.7 ns
+     -
+   * - ``hresetn``
+     - ``hclk``
+     - in 6.0 ns
+     - release timed as recovery and removal at the ``hclk`` flops
+   * - ``rst_n``
+     - none
+     - no budget
+     - at most 8.333 ns from the pin to its synchroniser, no hold relation
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``; ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``; ``hclk``
+     - 2.5 ns in ``func``, 16.0 ns in ``shift``
+     - idle in ``func``
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static
+     - 0 in ``func`` (case analysis), 1 in ``shift``
+
+Every output comes straight from a flip-flop. Each input was timed with a
+``sg13g2_buf_2`` driving it and each output with a 20 fF load. The clocks
+have a setup uncertainty of 250 ps on ``clk`` and 400 ps on ``hclk`` and a
+hold uncertainty of 50 ps, within which the chip's clock jitter must fit.
+
+The budgets are counted from the mean arrival of the clock at the block's
+port registers, not from the clock pin. A chip that times its paths to and
+from the block by these budgets must add the block's clock insertion delay
+(the mean clock arrival of `Layout figures`_) at each corner: an input may
+change no earlier than that delay after the edge at the block's clock pin
+and must settle by that delay plus its budget, and an output is valid at
+that delay plus one period minus its budget. The chip's clock tree either
+balances its own registers against that delay or leaves the difference to
+the budgets. The Liberty models of the hand-off set carry the tree in their
+arcs (at the slow corner ``clk`` to ``vo_data[0]`` reads about 3.0 ns and
+the hold of ``sp_valid`` about 1.9 ns), so a chip that times the block by
+its models adds nothing; these values were read from the model, not checked
+against the layout (see `What judged each view`_).
 
 Clocks and resets
 =================
 
 ``clk`` runs at 120 MHz and ``hclk`` at 75 MHz, with no phase or frequency
-relation between them. In scan shift both run at 25 MHz. The block's timing
-assumes a setup uncertainty of 250 ps on ``clk`` and 400 ps on ``hclk``, and
-a hold uncertainty of 50 ps. The jitter of the chip's clocks must fit within
-these.
+relation between them; in scan shift both run at 25 MHz. Both clocks must
+run while either reset is low, since both resets act through clocked
+synchronisers.
 
-``rst_n`` may be asserted and released at any time, since the block
-synchronises both edges to ``clk``. ``hresetn`` may be asserted at any time,
-but its release must be synchronous to ``hclk`` and meet the AHB input
-budget, because the AHB front end uses it directly. Both resets must stay low
-for at least the minimum lengths in the reset table of the interface
-description, in cycles of both clocks. The clocks must run during a reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
 
-After power-up the memory contents are undefined. The host writes Z, the
-checksum shares, Y, V0 and S over AHB-Lite before the first step.
+   * - Reset
+     - Minimum low time
+     - Assertion and release
+   * - ``rst_n``
+     - 4 ``clk`` cycles and 3 ``hclk`` cycles
+     - May be asserted and released at any time, without relation to
+       either clock. It enters a synchroniser of two ``clk`` flops without
+       asynchronous reset (``zbs_rst_sync``), so both edges are taken on
+       ``clk``: the compute reset takes effect at the second ``clk`` edge
+       after ``rst_n`` falls and ends at the second edge after it rises (one
+       edge later when ``rst_n`` changes close to an edge). A pulse shorter
+       than the minimum may be missed or cut short. With ``test_mode`` at 1
+       the synchroniser is bypassed and ``rst_n`` acts directly.
+   * - ``hresetn``
+     - 2 ``hclk`` cycles and 4 ``clk`` cycles
+     - May be asserted at any time. Its release must be synchronous to
+       ``hclk`` and within the AHB input budget (6.0 ns), as AHB-Lite
+       requires, because the AHB front end and the ``hclk`` side of the
+       handshake take it directly as their asynchronous reset. A second
+       ``zbs_rst_sync`` brings it into the ``clk`` domain, where it clears
+       only ``FAULT.LOST``.
+   * - both
+     - the longer of the two
+     - When both are applied together, ``LOST`` is 0 afterwards.
+
+The minimum lengths and the behaviour at the ports in and after each reset
+are those of the interface description, section Resets. After power-up the
+memory contents are undefined: the host writes Z, the checksum shares, Y,
+V0 and S over AHB-Lite before the first step.
 
 Scan and test mode
 ==================
 
 In functional use ``test_mode`` and ``scan_en`` are tied or driven to 0. For
 scan shift both are 1, ``rst_n`` and ``hresetn`` are held at 1, and both
-clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, and
-``scan_en`` opens the clock gates and reaches the chains through a buffer
-tree inside the block.
+clocks run at 25 MHz. ``test_mode`` bypasses the two reset synchronisers,
+and ``scan_en`` opens the clock gates and reaches the chains through a
+buffer tree inside the block. Chains 0 to 6 (``scan_in[6:0]`` to
+``scan_out[6:0]``) are clocked by ``clk`` and chain 7 by ``hclk``; their
+lengths are in `Layout figures`_. The memories are not on the chains, and
+their BIST inputs are tied off inside the block. Shift changes the
+registers that drive the memory pins, so after scan shift both resets are
+applied and the memories are loaded again before functional use.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
+Two instances on one chip
+=========================
 
-   * - Chain
-     - Clock
-     - Length
-   * - 0
-     - ``clk``
-     - 681 flip-flops
-   * - 1 to 6
-     - ``clk``
-     - 680 flip-flops each
-   * - 7
-     - ``hclk``
-     - 116 flip-flops
+The block can be placed twice from the same hand-off set; nothing inside it
+is shared between instances, and the two have no connection to each other.
+The chip must:
 
-The chains are those of ``make place`` at commit c935be2, which ``make
-finish`` at commit b12223d keeps. The scan shift simulation of the hand-off
-netlist (``make scan-sim``) shifts a pattern through every chain and passes
-on all eight. The memories are not on the chains, and their BIST inputs are
-tied off inside the block. Shift changes the registers that drive the memory
-pins, so after scan shift both resets are applied and the memories are
-loaded again before functional use.
+- give the instances their own names (for example ``u_zbs0`` and
+  ``u_zbs1``) of the one cell ``zbs_top``. The GDS, LEF, netlist and
+  Liberty models are used once for both; the netlist defines the module
+  ``zbs_top`` once, and the GDS holds the kit's cell and SRAM layouts under
+  the kit's own names, so the chip's stream takes each of these cells once
+  (they are the kit's unchanged layouts).
+- read the block's parasitics once for each instance (for example
+  ``read_spef -path u_zbs0`` and ``read_spef -path u_zbs1`` of the same
+  file), or time both by the Liberty models.
+- clock each instance at its own ``clk`` and ``hclk`` pins. The two may
+  share the chip's clocks or have their own; each has its own tree inside,
+  with the insertion delay of `Layout figures`_, so the chip balances each
+  instance's clock pin as it would one.
+- drive each instance's ``rst_n`` and ``hresetn``; they may be shared, and
+  each instance synchronises them itself. A shared ``hresetn`` must still
+  be released synchronously to the ``hclk`` of each instance.
+- decode a separate AHB-Lite slave select for each instance (each has its
+  own 64 KB byte address space on ``ahb_haddr[15:0]``), return the selected
+  instance's ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` through the
+  bus multiplexer, and give both the bus's ``HREADY`` on ``ahb_hready``.
+- give each instance its own set-point stream, voltage stream and step
+  control.
+- connect the eight scan chains of each instance (16 in all) to the chip's
+  scan ports, in separate chains or joined; ``test_mode`` and ``scan_en``
+  may be shared.
+- feed the TopMetal1 straps of each instance from the chip's TopMetal2 grid,
+  and count the power of `Layout figures`_ once for each instance.
+- keep the two outlines apart by what the chip's own rules ask between
+  blocks; the block has no seal, ring or keep-out of its own beyond its
+  outline. An instance placed mirrored or rotated moves its pin edges with
+  it.
 
-Power
-=====
-
-The static IR drop at this level is limited to 2% of the supply on each rail
-(``VDD`` and ``VSS``), measured from the block's supply pins. The chip's own
-grid adds its own drop to this, and the chip's budget must allow for both.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Value
-   * - Worst static IR drop, ``VDD``
-     - 0.075% (0.91 mV)
-   * - Worst static IR drop, ``VSS``
-     - 0.081% (0.98 mV)
-   * - Power at 120 MHz with the activity of the workload run, typical
-       corner
-     - 32.6 mW, of which 10.3 mW in the clock network and 1.4 mW in the
-       macros
-
-The figures are from the whole sign-off run. Its drop assumes that the chip
-feeds every TopMetal1 strap of the block, as a chip grid on TopMetal2 that
-crosses the straps does. A chip grid that reaches fewer straps must be
-checked for its own share of the drop.
-
-Measured figures
+Chip DRC and LVS
 ================
 
-The slacks at each corner come from the sign-off slack check, which was run
-on the final layout before the whole sign-off run. The whole sign-off run on
-the same layout gives the same worst slacks (``runs/signoff-1.rst``).
+What the block's DRC and LVS left out
+-------------------------------------
+
+The sign-off DRC and LVS of signoff-3 ran the kit's KLayout decks on the
+block's GDS, with these exclusions:
+
+- The seven SRAM macros are black boxes: their layouts are the kit's and
+  were not checked inside, and LVS compared only their pins at the macro
+  edge.
+- The block has no metal fill. The chip adds fill over the block, with the
+  block's obstructions in mind, and the chip's fill must meet the density
+  rules over the block's area.
+- The kit's density rules were not run on the block.
+- The kit's extra DRC rules were not run in signoff-3 (``[decks]
+  extra_rules = false``). They are being run once on the hand-off layout;
+  their result will be added here.
+
+Netlists that chip LVS needs
+----------------------------
+
+The block's netlist ``zbs.v`` instances kit standard cells and three kinds
+of SRAM macro. Chip LVS needs, besides the kit's standard-cell netlist, the
+kit's CDL netlists of the macros, found in the kit under
+``libs.ref/sg13g2_sram/cdl/``:
+
+- ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``u_zmem0``, ``u_zmem1``,
+  ``u_zmem2``)
+- ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_lmem``)
+- ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (``u_imem0``, ``u_imem1``, ``u_vmem``)
+
+The instance names are those of the netlist, each macro as ``u_macro``
+inside the instance named.
+
+Hand-off views
+==============
+
+``make finish`` writes the views to ``build/zbs/handoff/``, together with
+the loop report; ``make handoff`` adds the sustained-run figures, and
+``make signoff`` runs ``make handoff`` after the whole sign-off run. A
+timing ECO (``make eco``) writes the layout views again from its database.
+Each layout view below is built by ``make finish`` from the routed database
+``build/zbs/route.odb`` (or the ECO's), through the final database
+``build/zbs/final.odb`` that ``flow/finish.tcl`` writes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 40 25
+   :widths: 18 22 60
+
+   * - View
+     - File
+     - Built from
+   * - GDS
+     - ``zbs.gds``
+     - ``flow/stream.py`` (KLayout) from ``final.def``, which
+       ``flow/finish.tcl`` writes from the final database, with the kit's
+       layouts of the cells and of the three SRAM masters streamed in.
+       Filler cells in the rows, no metal fill. Pin shapes and labels on
+       Metal3, Metal4 and TopMetal1. A copy of ``build/zbs/final.gds``.
+   * - LEF abstract
+     - ``zbs.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in
+       ``flow/finish.tcl``, from the final database: the outline, the 249
+       signal pins with their layers, the TopMetal1 supply straps and
+       obstructions on Metal1 to TopMetal1.
+   * - Netlist
+     - ``zbs.v``
+     - ``write_verilog`` in ``flow/finish.tcl`` from the final database,
+       filler cells left out: scan chains, clock tree, repair and hold
+       buffers, tie cells, kit cells and the SRAM macros.
+   * - Liberty
+     - ``zbs_slow.lib``, ``zbs_typ.lib``, ``zbs_fast.lib``
+     - ``write_timing_model`` in ``flow/views.tcl``, one corner a session,
+       from the final database with the clock tree propagated, the
+       functional constraints without their driving cell, and that
+       corner's parasitics: ``final_slow.spef`` with the slow libraries
+       (cells 1.08 V 125 °C, SRAMs 1.08 V 125 °C), ``final.spef`` with the
+       typical ones (1.20 V 25 °C), ``final_fast.spef`` with the fast ones
+       (cells 1.32 V -40 °C, SRAMs 1.32 V -55 °C, the kit's fast SRAM
+       corner).
+   * - SPEF
+     - ``zbs_slow.spef``, ``zbs_typ.spef``, ``zbs_fast.spef``
+     - ``extract_parasitics`` in ``flow/finish.tcl`` with the kit's
+       extraction rules on the final database. The typical file is the
+       extraction itself; the slow and fast files take its capacitance 12%
+       up and down, the spread of the kit's maximum and minimum rule sets.
+   * - SDC
+     - ``zbs_func.sdc``, ``zbs_shift.sdc``
+     - ``write_sdc`` in ``flow/views.tcl`` after reading
+       ``constraints/zbs_func.sdc`` or ``constraints/zbs_shift.sdc`` on the
+       final database with the slow libraries, clocks propagated.
+   * - Pin order
+     - ``zbs.pins``
+     - A copy of ``flow/zbs.pins`` made by ``flow/finish.tcl``.
+   * - Loop report
+     - ``zbs_acc_loop.txt``
+     - ``scripts/loop_report.tcl`` (``make loop-report``, reached by ``make
+       finish``) in laypnr, one session a corner, on ``final.odb`` with
+       ``final_slow.spef`` or ``final_fast.spef``, the corner's libraries,
+       the functional constraints and the flow's timing hook: the worst
+       setup and the worst hold path of ``acc_loop`` at the slow and the
+       fast corner, as the layout tool's ``report_checks`` prints them. It
+       fails when the group has no setup or hold path of its own or the
+       timer fails.
+   * - Sustained-run figures
+     - ``zbs_sustained.txt``
+     - ``scripts/sustained_figures.py`` (``make sustained-figures``,
+       reached by ``make handoff``): the bench's workload run as the
+       design file lists it, in Poppy on the RTL of the checkout with the
+       kit's SRAM and cell models, rerun at every call. It holds cycles per
+       iteration, load-update cycles and step cycles, the commit, whether
+       the tree was clean, and the command. It fails, leaving no file, when
+       the run fails or a figure is missing.
+
+What judged each view
+---------------------
+
+The sign-off command reads ``build/zbs/final.def``, ``build/zbs/final.gds``,
+the synthesised netlist and the constraints, not the files of the hand-off
+folder. The table says which check judged each view, or the database it
+came from, and what no check judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - View
+     - Judged by
+     - Not judged; what was run instead
+   * - GDS
+     - signoff-3's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
+       copy
+     - SRAMs inside, fill, density and the extra rules (`What the block's
+       DRC and LVS left out`_)
+   * - LEF abstract
+     - no check
+     - Not compared with the GDS or the database by any check. Its size,
+       pin count and layers and its supply straps were read from the file
+       for these notes, nothing more.
+   * - Netlist
+     - signoff-3's equivalence, gate-level simulation and LVS judged the
+       netlist of ``final.def``, written from the same database, not this
+       file
+     - ``make scan-sim`` simulated this file in shift mode and passed on
+       all eight chains after signoff-3; no equivalence check was run on
+       this file itself.
+   * - Liberty
+     - no check
+     - Not compared with the layout's timing at any corner by any check
+       (the sign-off slack check times the layout itself, with its own
+       extraction). Two arcs of the slow model were read for these notes
+       (see `Port timing`_).
+   * - SPEF
+     - no check
+     - The sign-off command extracts its own parasitics with the same
+       rules and times with those; these files were not compared with them.
+       The slow and fast files are the ones that the finish stage's own
+       timing reports (``build/zbs/reports/final_*``) and the loop report
+       read.
+   * - SDC
+     - no check
+     - The sign-off command reads ``constraints/`` directly; the written
+       files were not compared with them.
+   * - Pin order
+     - no check of the file; ``make check-floorplan`` after ``make place``
+       at c935be2 checked the placed pins against ``flow/zbs.pins``
+     - The routed pins of finish-b12223d were not checked against it again.
+   * - Loop report
+     - no check; it is a report of the layout tool, with the flow's sign-off
+       aim factors on top of the derates, not of the sign-off timer
+     - The sign-off timer's ``acc_loop`` figures of signoff-3 are for the
+       group's earlier definition (`Layout figures`_); the next whole
+       sign-off run times the current one.
+   * - Sustained-run figures
+     - signoff-3's bench check printed the same three figures from the same
+       run in Verilator, with the sign-off command's SRAM models
+     - The Poppy run uses the kit's SRAM models; its figures match
+       signoff-3's (825, 14, 5,128).
+
+Measured figures of the bench
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Figure
      - Value
      - Run
-   * - Worst setup slack, ``func``
-     - +0.666 ns slow, +1.271 ns typical, +1.606 ns fast
-     - sign-off slack check (``signoff run --only slack,electrical``) on
-       the layout of ``make finish`` at b12223d
-   * - Worst hold slack, ``func``
-     - +0.261 ns slow, +0.146 ns typical, +0.068 ns fast
-     - the same
-   * - Worst setup slack, ``shift``
-     - +21.40 ns slow, +22.36 ns typical, +22.90 ns fast
-     - the same
-   * - Worst hold slack, ``shift``
-     - +0.261 ns slow, +0.146 ns typical, +0.068 ns fast
-     - the same
-   * - Slew, capacitance and fanout limits
-     - no pin over its limit in either mode at any corner
-     - the same
-   * - Worst setup slack of the ``acc_loop`` path group
-     - +1.680 ns slow, +5.511 ns fast
-     - whole sign-off run on the layout of ``make finish`` at b12223d
-   * - Cycles per iteration in a sustained run
-     - 825 as ``ITER_CYCLES`` counts them, iterations starting 816 cycles
-       apart
-     - bench workload run, commit 1bde1bd
-   * - Load-update latency
-     - 14 cycles for lane 0's rows
-     - bench workload run, commit 1bde1bd
+   * - Cycles per iteration in a sustained run (``ITER_CYCLES``)
+     - 825 (limit 900)
+     - signoff-3 (bench check); sustained
+   * - Load-update latency, accumulator to current write
+     - 14 cycles (limit 22)
+     - signoff-3 (bench check); sustained
    * - Cycles per step at six iterations
-     - 5,128 (42.7 us at 120 MHz)
-     - bench workload run, commit 1bde1bd
-   * - Routing
-     - no signal violation. The router keeps 6,872 Minimum Cut markers on
-       the single-cut supply vias on Via4 under the 2.0 um Metal5 straps,
-       which the sign-off routing check (0 violations, 0 opens, 0 shorts)
-       and the kit's DRC deck do not report
-     - ``make finish`` at b12223d, and the sign-off routing check on its
-       layout
-   * - Antennas
-     - 0 violations
-     - the same
-   * - DRC and LVS with the kit's decks
-     - clean, with the kit's extra DRC rules and density rules not run and
-       the SRAM macros treated as black boxes
-     - whole sign-off run on the layout of ``make finish`` at b12223d
+     - 5,128 (42.7 us at 120 MHz; limit 6,000)
+     - signoff-3 (bench check); sustained
