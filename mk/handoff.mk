@@ -1,0 +1,56 @@
+# hand-off files made from the final layout and the checkout, beside the views of flow/back.mk:
+#   $(HANDOFF)/$(DESIGN)_acc_loop.txt   the acc_loop group's worst setup and hold path, slow and fast corner
+#   $(HANDOFF)/$(DESIGN)_sustained.txt  the bench's sustained-run figures, with the commit and the command
+# `make finish` also writes the loop report; `make handoff` writes both; `make signoff` calls `make handoff`.
+
+.PHONY: handoff loop-report sustained-figures
+
+handoff: finish sustained-figures
+loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
+sustained-figures: $(HANDOFF)/$(DESIGN)_sustained.txt
+finish: loop-report
+
+# the finish stage (or the ECO through it) writes the database and parasitics together with the GDS
+FINAL_FILES = $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+$(FINAL_FILES): $(BUILD)/final.gds ;
+
+# The loop report: one laypnr session a corner (scripts/loop_report.tcl), on the final database and that
+# corner's extracted parasitics, with the functional constraints and the flow's timing hook as the stages
+# load them. LOOP_GROUP names the path group; a group with no path fails the session.
+LOOP_GROUP ?= acc_loop
+LOOP_CORNERS = slow fast
+LOOP_INPUTS = $(FINAL_FILES) scripts/loop_report.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS)
+$(eval $(call stamp,loop_report,$(LOOP_INPUTS),$(PNR_RUN) $(LOOP_GROUP) $(LOOP_CORNERS)))
+
+$(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
+	rm -f $@
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(HANDOFF)
+	for corner in $(LOOP_CORNERS); do \
+	    LOOP_CORNER=$$corner LOOP_GROUP=$(LOOP_GROUP) LOOP_DB=$(BUILD)/final.odb LOOP_SPEF=$(BUILD)/final_$$corner.spef \
+	    LOOP_OUT=$(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt \
+	    $(PNR_RUN) scripts/loop_report.tcl > $(BUILD)/logs/loop_report_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/logs/loop_report_$$corner.log; exit 1; }; \
+	    test $$(grep -c '^Path Group: $(LOOP_GROUP)$$' $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt) -eq 2 \
+	        || { echo "loop-report: fail, $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt does not hold a setup and a hold path of $(LOOP_GROUP)"; exit 1; }; \
+	done
+	{ echo "Path group $(LOOP_GROUP) of mode func: worst setup and hold path at each corner, written by"; \
+	  echo "scripts/loop_report.tcl in laypnr (make loop-report), one session a corner; do not edit."; \
+	  echo "Timed by the layout tool with the flow's timing hook ($(PNR_TIMING_HOOK)), not by the sign-off timer."; \
+	  echo "Inputs:"; sha256sum $(FINAL_FILES) $(SDC_FUNC) | sed 's/^/  /'; echo; \
+	  for corner in $(LOOP_CORNERS); do cat $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt; echo; done; } > $@.new
+	mv $@.new $@
+	grep -E '^corner|slack \(' $@
+
+# The sustained run: the bench's workload run of design.json in Poppy, on the RTL of the checkout with
+# the kit's memory and cell models; rerun at every call, since the file names the commit that made it.
+# A failed run leaves no figures file behind.
+BENCH_TEST ?= workload
+BENCH_FIGURES ?= cycles_per_iteration load_update_cycles step_cycles
+BENCH_RUN = poppy sim --seed 1 --threads 1 -DFUNCTIONAL -DUNIT_DELAY=
+
+$(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
+	rm -f $@
+	mkdir -p $(BUILD)/logs $(HANDOFF)
+	$(PYTHON_EXE) scripts/sustained_figures.py --design design.json --test $(BENCH_TEST) --figures $(BENCH_FIGURES) \
+	    --sim "$(BENCH_RUN)" --models $(KIT_MODELS) --log $(BUILD)/logs/bench_$(BENCH_TEST).log --out $@.new
+	mv $@.new $@
