@@ -74,7 +74,6 @@ module zbs_regs (
 
   reg  [15:0] step_count;
   reg  [15:0] iteration_count0;
-  reg  [15:0] iteration_count1;
   reg         start_parity;
   reg         end_parity;
   reg  [15:0] iteration_longest;
@@ -241,15 +240,16 @@ module zbs_regs (
     end
   end
 
-  // per-step counters, cleared while idle; iterations overlap by a few cycles, so two iteration
-  // counters alternate
+  // per-step counters, cleared while idle. Every iteration has the same length (17 rows of 48 columns
+  // and the checksum compare, with no stall), so the longest is the first: the counter restarts at
+  // the odd iterations' starts and is compared at their ends. Iterations overlap by 8 cycles, so the
+  // parities of starts and ends are kept apart.
   wire [15:0] step_count_next = (step_busy & (step_count != 16'hFFFF)) ? step_count + 16'd1 : step_count;
 
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
       step_count <= 16'd0;
       iteration_count0 <= 16'd0;
-      iteration_count1 <= 16'd0;
       start_parity <= 1'b0;
       end_parity <= 1'b0;
       iteration_longest <= 16'd0;
@@ -261,11 +261,6 @@ module zbs_regs (
       end else if (step_busy & (iteration_count0 != 16'hFFFE)) begin
         iteration_count0 <= iteration_count0 + 16'd1;
       end
-      if (iter_start & start_parity) begin
-        iteration_count1 <= 16'd1;
-      end else if (step_busy & (iteration_count1 != 16'hFFFE)) begin
-        iteration_count1 <= iteration_count1 + 16'd1;
-      end
       if (iter_start) begin
         start_parity <= !start_parity;
       end
@@ -274,9 +269,6 @@ module zbs_regs (
       end
       if (iter_end & !end_parity & (iteration_count0 >= iteration_longest)) begin
         iteration_longest <= iteration_count0 + 16'd1;
-      end
-      if (iter_end & end_parity & (iteration_count1 >= iteration_longest)) begin
-        iteration_longest <= iteration_count1 + 16'd1;
       end
       if (load_latency_valid & (load_latency > load_longest)) begin
         load_longest <= load_latency;
