@@ -4,6 +4,11 @@
   localparam int ITER_MARGIN = 64;
   localparam int ROW_CYCLES = 48;
   localparam int ITERATION_ROWS = 17;
+  // the sequencer's schedule: ITER_CYCLES counts 17 rows of 48 columns and the 9 cycles up to the checksum
+  // compare; LOAD_CYCLES counts row finalise, the register in front of the load-update unit, its 11 stages
+  // and the current buffer's port register. Nothing waits in either path, so every step shows these values.
+  localparam int ITER_SCHEDULE = ITERATION_ROWS * ROW_CYCLES + 9;
+  localparam int LOAD_SCHEDULE = 14;
 
   typedef struct {
     bit is_step;

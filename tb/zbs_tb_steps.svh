@@ -222,6 +222,10 @@
       end
       if (load_cycles == 0)
         check_failed("LOAD_CYCLES is zero after a step");
+      if (iter_cycles != 32'(ITER_SCHEDULE))
+        check_failed($sformatf("ITER_CYCLES = %0d, the schedule gives %0d", iter_cycles, ITER_SCHEDULE));
+      if (load_cycles != 32'(LOAD_SCHEDULE))
+        check_failed($sformatf("LOAD_CYCLES = %0d, the schedule gives %0d", load_cycles, LOAD_SCHEDULE));
       check_run_counters(int'(load_cycles), int'(iter_cycles));
       if (collect_figures) begin
         figure_steps++;
@@ -234,6 +238,21 @@
       end
       note($sformatf("step %0d: %0d busy cycles, %0d iterations, longest iteration %0d, load update %0d",
                      steps_ended, step_cycles, iter_count, iter_cycles, load_cycles));
+    endtask
+
+    // the figures of the last step against the sequencer's schedule
+    task check_schedule_counters();
+      bit [31:0] iter_cycles;
+      bit [31:0] load_cycles;
+      bit [31:0] iter_count;
+      ahb_read(REG_ITER_CYCLES, iter_cycles);
+      ahb_read(REG_LOAD_CYCLES, load_cycles);
+      ahb_read(REG_ITERATIONS, iter_count);
+      if (iter_cycles != 32'(ITER_SCHEDULE))
+        check_failed($sformatf("ITER_CYCLES = %0d, the schedule gives %0d", iter_cycles, ITER_SCHEDULE));
+      if (load_cycles != 32'(LOAD_SCHEDULE))
+        check_failed($sformatf("LOAD_CYCLES = %0d, the schedule gives %0d", load_cycles, LOAD_SCHEDULE));
+      note($sformatf("ITER_CYCLES %0d, LOAD_CYCLES %0d, ITERATIONS %0d", iter_cycles, load_cycles, iter_count));
     endtask
 
     task check_run_counters(input int load_cycles, input int iter_cycles);

@@ -665,12 +665,49 @@
           ahb_judge(ops[index], results[index], 1'b0, 1'b0);
         end
       end
-      step_wait_end();
-      wait_idle();
+      ahb_through_step();
       foreach (ops[index])
         if (mem_region(ops[index].addr) >= 0)
           mem_check(ops[index].addr & ~16'h3);
+      check_schedule_counters();
       check_fault_register();
+    endtask
+
+    // lmem scratch words written and read, with a word of another memory, until the step ends: each access
+    // made while the step runs answers ERROR and changes nothing, and neither an iteration nor a load update
+    // waits for one (the caller checks ITER_CYCLES and LOAD_CYCLES against the schedule)
+    task ahb_through_step();
+      bit [15:0] written [$];
+      int in_step = 0;
+      while (step_busy) begin
+        ahb_op_t ops [$];
+        ahb_result_t results [$];
+        int started = steps_started;
+        int ended = steps_ended;
+        bit [15:0] lmem = mem_addr(REGION_LMEM, SCRATCH_LMEM + random_range(0, 15), random_range(0, 1));
+        bit [15:0] other = mem_addr(random_range(0, 5), random_range(0, 63), random_range(0, 1));
+        ops.push_back(ahb_op(1'b1, lmem, 3'(random_range(0, 2)), $urandom));
+        ops.push_back(ahb_op(1'b0, lmem, 3'd2, $urandom));
+        ops.push_back(ahb_op(1'b0, other, 3'd2, $urandom));
+        ops.push_back(ahb_op(1'b1, mem_addr(REGION_LMEM, SCRATCH_LMEM + random_range(0, 15), random_range(0, 1)),
+                             3'd2, $urandom));
+        ahb_exec(ops, results);
+        foreach (ops[index]) begin
+          bit busy_all_along = steps_started == started && steps_ended == ended && step_busy;
+          ahb_judge(ops[index], results[index], 1'b1, busy_all_along, 1'b0);
+          if (busy_all_along)
+            in_step++;
+          if (ops[index].write)
+            written.push_back(ops[index].addr & ~16'h3);
+        end
+      end
+      step_wait_end();
+      wait_idle();
+      foreach (written[index])
+        mem_check(written[index]);
+      note($sformatf("%0d memory accesses answered while the step ran", in_step));
+      if (in_step < 100)
+        check_failed($sformatf("only %0d memory accesses while the step ran, at least 100 needed", in_step));
     endtask
 
     task first_access_after_compute_reset(input bit write);
