@@ -248,3 +248,59 @@ Review of the specification changes
      - reset_fabric; the whole sign-off run on the layout of ``make
        finish`` at b12223d (recovery and removal at every corner)
      - passing
+
+Review after the RTL freeze
+===========================
+
+The rows below come from reading the register file and the sequencer
+against the coverage and mutant results of the sign-off run recorded as
+"Sign-off run with the scan-mode exit in the bench". F-1 is the reason for a
+change after the RTL freeze at commit b12223d. Both rows were checked by
+``signoff run`` with ``--only lock,design,bench,coverage,mutants`` at commit
+7e02cb9, which passed those five checks: 922 of 922 lines and 452 of 452
+branches covered, 29 of 30 mutants caught over all modules and 17 of 20 in
+control logic. Its survivors are the four of the record "Sign-off run on
+the committed bench", F-2's among them. Synthesis, layout and equivalence
+were not rerun on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - F-1
+     - The register file kept a second iteration counter for the even
+       iterations and took the longest-iteration figure from it when an even
+       iteration was longer than every earlier one. No bench run reached
+       that update, and no legal input can: the column counter runs 17 rows of
+       48 columns with no stall input, the checksum compare follows the last
+       column by a fixed 9 cycles, memory accesses over AHB answer ERROR
+       during a step without reaching a port, set points take the lmem port
+       only in free cycles, and ``vo_ready`` holds only the output stream.
+       Every iteration counts 825 cycles, so the first is the longest.
+     - low
+     - The update and the second counter, which fed nothing else, are
+       removed (commit 343be1b). ``ITER_CYCLES`` is unchanged.
+     - every bench run now compares ``ITER_CYCLES`` with 825 after each
+       step; ahb (memory accesses through a whole six-iteration step),
+       backpressure, setpoints
+     - passing
+   * - F-2
+     - The mutant that holds bit 5 of the load-update figure at 0 survives
+       every bench run. The figure counts a path in which nothing waits (row
+       finalise, the register in front of the load-update unit, its 11
+       stages and the current buffer's port register), and no AHB access,
+       set point or ``vo_ready`` level can stretch it, for the reasons of
+       F-1. ``LOAD_CYCLES`` shows 14 after every step and 0 after a compute
+       reset, so bit 5 is never set by a legal input.
+     - low
+     - None in the design. The mutant stays a survivor with this reason;
+       the bench compares ``LOAD_CYCLES`` with 14 after each step.
+     - every bench run (``LOAD_CYCLES`` against 14); ahb, backpressure,
+       setpoints
+     - survivor, unreachable

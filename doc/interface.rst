@@ -505,6 +505,16 @@ last column, before that compare, so iterations start fewer cycles apart
 than ``ITER_CYCLES`` shows. The load-update latency is counted as the
 specification's cycle budget defines it.
 
+Both figures are fixed by the schedule: after every step that ends,
+``ITER_CYCLES`` reads 825 and ``LOAD_CYCLES`` reads 14 (bits [7:5] are
+always 0), and both read 0 after a compute reset until a step ends. Nothing
+at the ports changes them. A memory access over AHB during a step is
+answered ERROR and does not reach the memory, so it takes no cycle from the
+sequencer; a set point waits for a cycle in which the sequencer leaves the
+lmem port free; ``vo_ready`` low holds only the output stream, which begins
+after the last iteration; saturation and checksum faults set only their
+flags. The longest iteration of a step is therefore its first.
+
 ``STATUS[1]`` and ``step_converged`` are cleared at the start edge and
 written at the edge at which ``step_busy`` falls. The other results of a
 step (``STATUS[2]``, ``STATUS[7:4]``, ``STEP_CYCLES``, ``ITER_CYCLES``,

@@ -415,10 +415,11 @@ The table gives the plan, the limit and the implemented figure of each part,
 in ``clk`` cycles. Measured figures come from the bench workload run at
 commit 1bde1bd, which reads ``STEP_CYCLES``, ``ITER_CYCLES`` and
 ``LOAD_CYCLES`` after each of its steps, keeps the largest value of each and
-fails when one exceeds its limit. The bench also checks ``STEP_CYCLES``
-against its own count of the cycles with ``step_busy`` high, and
-``ITER_CYCLES`` against bounds taken from the step count. ``LOAD_CYCLES`` is
-checked against its limit only. Figures marked "schedule" follow from the
+fails when one exceeds its limit; the bench workload run at commit 7e02cb9
+gives the same three figures. The bench also checks ``STEP_CYCLES`` against
+its own count of the cycles with ``step_busy`` high, and, from commit
+7e02cb9, ``ITER_CYCLES`` and ``LOAD_CYCLES`` after every step of every run
+against the schedule's 825 and 14. Figures marked "schedule" follow from the
 sequencer's schedule in the RTL, and the output figure is what the measured
 step count leaves after the scheduled parts.
 
@@ -466,6 +467,32 @@ unit, 11 in that unit and one into the port register. Rows of lanes 1 and 2
 take one and two cycles more, because they enter the load-update unit after
 lane 0's row. The limit of 22 keeps the last data row's current ahead of
 the next iteration.
+
+Neither the iteration nor the load update can be stretched, so both figures
+are fixed by the schedule and not by the case. The column counter runs its 17
+rows of 48 columns from the iteration's start with no stall input, the column
+pipeline, row finalise, the register in front of the load-update unit and the
+unit itself advance in every cycle, and the current buffer's port register
+takes the result in the cycle it arrives. No other request can take these
+cycles from them:
+
+- An AHB access to a memory is granted only while ``step_busy`` is low; during
+  a step it is answered ERROR and never reaches a memory port.
+- A set-point write takes the lmem port only in a cycle in which the sequencer
+  does not use it, so the set point waits, never the sequencer.
+- ``vo_ready`` acts only in the output stream, which begins after the last
+  iteration's checksum compare; the load updates of the last data rows are
+  finished by then.
+- Saturation and checksum faults only set flags.
+
+Every iteration therefore counts 825 cycles and every load update of lane 0
+14, with or without contention, and the limit of 22 is never reached. The
+longest iteration of a step is its first. ``LOAD_CYCLES`` shows 14 after
+every step, so its bits 7 to 5 are always 0. The bench runs ahb (host writes
+and reads of lmem and the other memories through a whole six-iteration
+step), backpressure (``vo_ready`` held low for 300 cycles) and setpoints
+(set points written during steps) read the two figures after their steps
+and find 825 and 14.
 
 Memories
 ========

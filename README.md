@@ -48,6 +48,7 @@ the router's own checker still reports 6,872 Minimum Cut markers on supply Via4 
 which the kit's DRC deck and the sign-off routing check do not report; the static drop assumes the chip feeds
 every TopMetal1 strap; four mutants of the default draw survive, each read against the RTL and found
 unreachable by a legal input (runs/signoff-2.rst).
+The load-update figure's bit 5 survivor stays: `LOAD_CYCLES` is 14 after every step, with or without contention (design review F-2).
 
 ## RTL freeze
 
