@@ -889,10 +889,14 @@ synthesis and placement are those of ``make place`` at commit c935be2.
      -
      - 2.13 um pitch, on Metal3
 
-The outline is computed by the floorplan script from the synthesised
-netlist, with every flip-flop counted as its scan flip-flop and one tie cell
-for each eight tied pins, at a width to height ratio of 1.6 and a core
-utilisation of 54% with the macros. The lanes, at about 62,000 um² each at
+The outline was derived from the synthesised netlist of the RTL freeze
+(commit b12223d), with every flip-flop counted as its scan flip-flop and one
+tie cell for each eight tied pins, at a width to height ratio of 1.6 and a
+core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
+(2004.48 x 1247.40 um) at 7.68, 7.56 um in a die of 2019.84 x 1262.52 um
+(2,550,088 um²). The floorplan script holds these figures fixed since the
+freeze, and reports the utilisation that the current netlist reaches in that
+outline (``build/zbs/reports/floorplan.txt``). The lanes, at about 62,000 um² each at
 synthesis, fit their channels, so ``u_zmem2`` stays in the east column.
 
 Pins are on the north and west edges only. The north (long) edge carries the
@@ -920,10 +924,10 @@ cell and macro supplies (``VDD``, ``VDD!`` and ``VDDARRAY!`` to ``VDD``,
      - 0.44 um rails
      - Follow-pin rails of the standard-cell rows.
    * - Metal5, over the logic
-     - 2.0 um straps
-     - A ``VDD`` and a ``VSS`` strap 1.78 um apart every 113.4 um (30
+     - 1.2 um straps
+     - A ``VDD`` and a ``VSS`` strap 2.58 um apart every 68.04 um (18
        rows), each over a rail of its own net. Each strap reaches its rail
-       by single via stacks 4.8 um apart.
+       by single via stacks 7.2 um apart.
    * - Metal5, over the macros
      - 3.0 um straps
      - Pairs of ``VDD`` and ``VSS`` straps 2.0 um apart, placed in each
@@ -944,6 +948,13 @@ still holds its voltage. They are joined to their rails by single via
 stacks rather than by a via array along the whole strap, because such an
 array lays a supply line on Metal2 to Metal4 across the die and closed
 every vertical track at each strap's row (``runs/place-congestion.rst``).
+The straps are 1.2 um wide because the technology LEF asks for two cuts in a
+via to a wire of 1.4 um or more on Metal1 to Metal5: a Via4 of two cuts
+needs a Metal4 landing across two vertical tracks, and the stacks' single
+cuts are legal under a narrower strap. 1.2 um straps every 18 rows hold the
+same Metal5 width per unit of height as 2.0 um straps every 30 rows, and
+stacks every 7.2 um close as many vertical tracks as stacks every 4.8 um
+did at the wider pitch (``runs/grid-via4.rst``).
 
 On the 64x64 macros the ``VDDARRAY!`` band is only 18.9 um tall, at the top
 or the bottom depending on the orientation, so a regular pitch would miss it
@@ -960,13 +971,6 @@ sign-off run on the layout of ``make finish`` at commit b12223d
 and 0.081% (0.98 mV) on ``VSS`` with the activity of the workload run,
 against the limit of 2% on each rail. It feeds the grid at every TopMetal1
 strap, as a chip grid on TopMetal2 that crosses every strap does.
-
-The technology LEF asks for two cuts in a via to a wire wider than 1.4 um on
-Metal1 to Metal5, and the single via stacks under the 2.0 um core straps
-have one cut on Via4. The router reports these as 6,872 Minimum Cut markers
-on ``VDD`` and ``VSS`` (``runs/route-first.rst``). The sign-off routing
-check and the kit's DRC deck, run without its extra rules in the whole
-sign-off run, report none.
 
 Clock tree
 ==========
