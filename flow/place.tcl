@@ -209,7 +209,8 @@ detailed_placement
 # and the repair above removes those and gives each memory pin a tie cell of its own (about 1,050 ties of
 # one load each), where it merges the ties of nearby cell pins up to the fanout limit. Here neighbouring
 # memory pins of one value share the tie cell of the middle one, up to the fanout limit of eight; the
-# others' tie cells go, and the placement stays legal.
+# others' tie cells go, and the placement stays legal. The shared nets are kept from the later repairs, which
+# would give each pin its own tie cell again.
 proc tie_driver {net} {
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
         return ""
@@ -260,6 +261,7 @@ proc share_macro_ties {fanout} {
                     odb::dbNet_destroy $net
                     incr removed
                 }
+                $kept setDoNotTouch 1
             }
         }
     }
