@@ -643,12 +643,13 @@ def main():
         f"{number(t['macro_tie_pins'])} macro pins in all are tied. flow/floorplan.tcl runs "
         "``repair_tie_fanout``, which gives each tied load its own tie cell; the placement stage's ``repair_design`` "
         "then removed the tie cells whose loads a neighbour serves and added tie cells again where one held "
-        "\"too many pins or too much wire\" (placement log, messages RSZ-9910 and RSZ-9912), which left the macro "
+        "\"too many pins or too much wire\" (placement log, messages RSZ-9910 and RSZ-9912), which leaves the macro "
         "pins one tie cell each. "
-        + ("This table was made from the layout before the flow shares one tie cell among up to eight "
-           "neighbouring macro pins, and is to be made again from the layout after that change. "
+        + ("This table was made from a layout in which the macro pins keep those tie cells. "
            if t["single_macro"] * 2 > t["macro_tie_pins"] else
-           "In this layout most macro pins share their tie cells. ")
+           "flow/place.tcl then gives up to eight neighbouring macro pins of one value the tie cell of the middle "
+           "one and keeps these nets from the later repairs, so in this layout "
+           f"{number(t['single_macro'])} tie cells drive a single macro pin. ")
         + 
         f"Besides, {number(t['reset_pins'])} flip-flop RESET_B pins are tied high by {number(t['reset_ties'])} tie "
         "cells: the flip-flops without a reset in the RTL take the kit's flip-flop, which always has a reset pin.",
