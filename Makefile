@@ -32,7 +32,7 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13
 include tools/tools.mk
 include mk/checks.mk
 
-.PHONY: synth floorplan place pictures check-floorplan FORCE
+.PHONY: synth floorplan place pictures doc-picture check-floorplan FORCE
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
@@ -83,6 +83,11 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 pictures: $(BUILD)/place.odb
 	mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pictures.tcl > $(BUILD)/logs/pictures.log 2>&1 || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
+
+# the README's picture: the final layout's cells and macros, 640 pixels wide
+doc-picture: $(BUILD)/final.gds
+	$(MAKE) pictures PICTURE_STAGE=final
+	convert $(BUILD)/pictures/final_layout.png -resize 640x412 -colors 256 PNG8:doc/pictures/zbs_layout.png
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
