@@ -25,26 +25,24 @@ point to that table.
 
    * - Name
      - Run
-   * - finish-b12223d
-     - ``make finish`` at commit b12223d: the routed layout, its GDS and
-       the hand-off views. Its placement and scan chains are those of
-       ``make place`` at commit c935be2. The later commits up to 1d03e61
-       change no RTL; in the flow they change a comment of the clock-tree
-       stage and, at 2e42e1b, the definition of the ``acc_loop`` path group
-       in the functional constraints, which every layout stage reads, so
-       the layout of finish-b12223d is not rebuilt from the current
-       constraints until the next ``make finish``.
-   * - signoff-3
-     - The whole sign-off run ``signoff run signoff/zbs.toml`` at commit
-       34b6860 on the layout of finish-b12223d, which ended in SIGNOFF PASS
-       (run record "Sign-off run with the scan-mode exit in the bench").
-   * - loop-report
-     - ``make loop-report`` at commit 1d03e61 on the database and
-       parasitics of finish-b12223d, with the functional constraints of
-       commit 2e42e1b (``acc_loop`` is every path that ends at an
-       accumulate register).
+   * - finish-1b5a202
+     - ``make finish`` at commit 1b5a202: synthesis, floorplan, placement
+       and scan chains, clock tree, routing, the GDS and the hand-off
+       views, with the flow's reports in ``build/zbs/reports/`` and the
+       loop report ``zbs_acc_loop.txt`` (``make loop-report``, which
+       ``make finish`` reaches). The commits after 05017ec change only the
+       run records and the cell table generator, which no layout stage
+       reads, so the layout is that of the flow and constraints of
+       05017ec. Its functional constraints define ``acc_loop`` as every
+       path that ends at an accumulate register.
+   * - signoff-4
+     - The whole sign-off run ``signoff run signoff/zbs.toml --record`` at
+       commit 1b5a202 on the layout of finish-1b5a202, which ended in
+       SIGNOFF PASS: 29 checks passed, and five (frozen, rebuilt, levels,
+       faults, record) did not apply. Its recorded figures are those of
+       ``runs/signoff.csv`` at commit 1b5a202.
    * - sustained
-     - ``make sustained-figures`` at commit 1d03e61, clean tree: the bench's
+     - ``make sustained-figures`` at commit 1b5a202, clean tree: the bench's
        workload run in Poppy on the RTL of the checkout.
 
 Layout figures
@@ -64,70 +62,77 @@ the places to update.
    * - Die; core
      - 2019.84 × 1262.52 um; 2004.48 × 1247.40 um with its origin at
        (7.68, 7.56) um
-     - signoff-3 (placement check); the outline is frozen with the RTL
+     - signoff-4 (placement check); the outline is frozen with the RTL
    * - Placed standard cells; utilisation of the core, macros included
-     - 52,962 (1,490 tie cells and 2 antenna diodes among them), besides
-       82,183 filler cells and the 7 macros; 58.8%
-     - signoff-3; the cell split from finish-b12223d
-   * - Mean clock arrival at the port registers (253 on ``clk``, 97 on
-       ``hclk``), slow / typical / fast
-     - ``clk`` 2.607 / 1.659 / 1.138 ns; ``hclk`` 1.009 / 0.647 / 0.451 ns
-     - signoff-3 (clocks check)
-   * - Spread of the port registers about that mean, slow corner
-     - 0.058 ns on ``clk``, 0.007 ns on ``hclk``
-     - signoff-3 (clocks check)
+     - 52,005 (617 tie cells and no antenna diode among them), besides
+       80,684 filler cells and the 7 macros; 58.3%
+     - signoff-4 (placement check); the cell split from the cell table of
+       finish-1b5a202 (``make cell-table``, run record "Cells of the
+       layout: synthesised and added")
+   * - Mean clock arrival at the registers of each clock (4,745 on
+       ``clk``, 116 on ``hclk``), the reference of the port budgets, slow /
+       typical / fast
+     - ``clk`` 2.681 / 1.706 / 1.172 ns; ``hclk`` 1.007 / 0.646 / 0.450 ns
+     - signoff-4 (clocks check; timing of mode ``func``)
+   * - Spread of the port registers (251 on ``clk``, 98 on ``hclk`` in
+       mode ``func``) about that mean, slow corner
+     - 0.060 ns on ``clk``, 0.007 ns on ``hclk``
+     - signoff-4 (clocks check)
    * - Clock insertion delay, all ``clk`` registers; memory clock pins;
        ``hclk`` registers, slow / fast
-     - 2.49 to 2.67 / 1.05 to 1.13 ns; 1.61 to 1.71 / 0.69 to 0.73 ns;
-       0.98 / 0.42 ns
-     - finish-b12223d (``build/zbs/reports/route_clock.txt``)
+     - 2.54 to 2.76 / 1.07 to 1.16 ns; 1.61 to 1.79 / 0.69 to 0.76 ns;
+       0.98 to 0.99 / 0.42 ns
+     - finish-1b5a202 (``build/zbs/reports/route_clock.txt``)
    * - Worst setup slack, ``func``, slow / typical / fast
-     - +0.666 / +1.271 / +1.606 ns (``hresetn`` into its ``clk``
+     - +0.765 / +1.334 / +1.655 ns (``hresetn`` into its ``clk``
        synchroniser at each corner)
-     - signoff-3 (slack check)
+     - signoff-4 (slack check)
    * - Worst hold slack, ``func``, slow / typical / fast
-     - +0.261 / +0.146 / +0.068 ns
-     - signoff-3 (slack check)
+     - +0.331 / +0.198 / +0.107 ns
+     - signoff-4 (slack check)
    * - Worst setup and hold slack, ``shift``, slow / typical / fast
-     - setup +21.40 / +22.36 / +22.90 ns; hold +0.261 / +0.146 / +0.068 ns
-     - signoff-3 (slack check)
-   * - ``acc_loop``, accumulate registers to accumulate registers (the
-       group's definition before commit 2e42e1b), sign-off timer
-     - setup +1.680 ns slow, +5.511 ns fast; hold +0.505 ns slow,
-       +0.171 ns fast
-     - signoff-3 (timing reports of mode ``func``)
-   * - ``acc_loop``, every path that ends at an accumulate register, layout
-       tool with the flow's timing hook
-     - setup +0.861 ns slow, +4.892 ns fast; hold +0.339 ns slow,
-       +0.102 ns fast
-     - loop-report (``zbs_acc_loop.txt``)
+     - setup +21.33 / +22.32 / +22.83 ns; hold +0.331 / +0.198 / +0.107 ns
+     - signoff-4 (slack check)
+   * - ``acc_loop``, every path that ends at an accumulate register,
+       sign-off timer
+     - setup +1.742 ns slow (``u_lane1.product_im_carry[1]`` to
+       ``u_lane1.u_acc.acc_im[39]``), +5.495 ns fast
+       (``u_lane1.product_first`` to ``u_lane1.u_acc.acc_re[39]``); hold
+       +0.465 ns slow (``u_lane2.u_acc.acc_re[21]`` to ``acc_re[22]``),
+       +0.136 ns fast (``u_chk2.total_im[3]`` to the scan-data pin of
+       ``u_lane2.u_acc.acc_im[0]``)
+     - signoff-4 (timing reports of mode ``func``, group ``acc_loop``)
+   * - ``acc_loop``, the same group, layout tool with the flow's timing
+       hook
+     - setup +0.972 ns slow, +4.928 ns fast; hold +0.408 ns slow,
+       +0.120 ns fast
+     - finish-1b5a202 (``zbs_acc_loop.txt``)
    * - Slew, capacitance and fanout limits
      - no pin over its limit in either mode at any corner
-     - signoff-3 (electrical check)
+     - signoff-4 (electrical check)
    * - Static IR drop from the TopMetal1 straps, ``VDD``; ``VSS``
-     - 0.075% (0.90 mV); 0.081% (0.98 mV), limit 2% each
-     - signoff-3 (IR check)
+     - 0.074% (0.89 mV); 0.084% (1.01 mV), limit 2% each
+     - signoff-4 (IR check)
    * - Power at 120 MHz with the activity of the workload run, typical
        corner
-     - 32.2 mW, of which 10.2 mW in the clock network and 1.3 mW in the
+     - 30.8 mW, of which 9.0 mW in the clock network and 1.3 mW in the
        macros
-     - signoff-3 (power check)
+     - signoff-4 (power check)
    * - Routing; antennas
      - 0 opens, 0 shorts, 0 violations in the sign-off routing check; 0
-       antenna violations. The router's own checker keeps 6,872 Minimum
-       Cut markers on the single-cut supply vias on Via4 under the core
-       Metal5 straps, which neither the sign-off routing check nor the
-       kit's DRC deck reports
-     - signoff-3; the markers from finish-b12223d
+       antenna violations. The router's own checker reports 0 markers
+     - signoff-4; the markers from finish-1b5a202
+       (``build/zbs/reports/route_summary.txt``)
    * - DRC and LVS with the kit's decks
-     - 0 DRC violations; LVS clean (135,152 instances, 53,547 nets, 251
-       ports compared), with the exclusions of `What the block's DRC and
-       LVS left out`_
-     - signoff-3
+     - 0 DRC violations (590 rules of the main deck); LVS clean (132,696
+       instances, 52,592 nets, 251 ports compared), with the exclusions
+       of `What the block's DRC and LVS left out`_
+     - signoff-4
    * - Scan chains
-     - chains 0 to 6 on ``clk``: 681, then six of 680 flip-flops; chain 7
-       on ``hclk``: 116 flip-flops
-     - ``make place`` at c935be2, kept by finish-b12223d
+     - chains 0 to 5 on ``clk``: 678 flip-flops each, chain 6 on ``clk``:
+       677; chain 7 on ``hclk``: 116 flip-flops
+     - finish-1b5a202 (``build/zbs/scan_chains.txt``, written at
+       placement)
 
 Outline and pins
 ================
@@ -149,8 +154,8 @@ and south edges have none.
   ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
   ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each bus in bit order
   from bit 0).
-- West edge: 22 pins on Metal3, 2.13 um apart, from 4 um below the core's
-  top edge downwards, above ``u_lmem`` in the north-west corner. From north
+- West edge: 22 pins on Metal3, 1.95 um apart on average (each on a
+  routing track), from 4 um below the core's top edge downwards, above ``u_lmem`` in the north-west corner. From north
   to south: ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``,
   ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
   ``scan_out[7]``.
@@ -161,7 +166,12 @@ The pin-order file ``zbs.pins`` of the hand-off set is a copy of
 of the west edge from north to south, and the pins are spread along each
 edge in that order. ``make check-floorplan`` after ``make place`` at commit
 c935be2 found every signal port in the file and every port on its edge in
-file order.
+file order. For these notes the pin shapes of ``zbs.lef`` of finish-1b5a202
+were read against the file: all 249 signal ports are in it, the 227 north
+pins lie on Metal4 in file order from west to east, 47.52 um to
+1972.32 um from the die's west edge, and the 22 west pins lie on Metal3 in
+file order from north to south, 1250.76 um to 1210.02 um above the die's
+south edge.
 
 Signals are routed on Metal1 to Metal5 only. The LEF abstract covers Metal1
 to TopMetal1 with obstructions over the whole outline, so the chip routes
@@ -180,14 +190,14 @@ assumes that every strap is fed.
 
 Inside the block the TopMetal1 straps join the Metal1 rails of the cell
 rows and two sets of Metal5 straps: pairs of ``VDD`` and ``VSS`` straps over
-the logic, each joined to a rail of its own net by via stacks, and pairs
-over each macro's supply pin bands, joined to the macro's Metal4 supply
-pins. The kit's cell and macro supplies (``VDD``, ``VDD!`` and ``VDDARRAY!``
-to ``VDD``; ``VSS`` and ``VSS!`` to ``VSS``) are joined to the two nets of
-the block; there is one supply and no power switch.
-
-Core Metal5 straps: width, spacing and pitch as set in ``flow/pdn.tcl``
-(its ``add_pdn_stripe -grid core -layer Metal5`` line).
+the logic, and pairs over each macro's supply pin bands, joined to the
+macro's Metal4 supply pins. The straps over the logic are 1.2 um wide, with
+the ``VDD`` and the ``VSS`` strap of a pair 2.58 um apart and a pair every
+68.04 um (18 cell rows); each strap lies over a rail of its own net and
+reaches it by single via stacks every 7.2 um (the grid script
+``flow/pdn.tcl``). The kit's cell and macro supplies (``VDD``, ``VDD!`` and
+``VDDARRAY!`` to ``VDD``; ``VSS`` and ``VSS!`` to ``VSS``) are joined to the
+two nets of the block; there is one supply and no power switch.
 
 The static drop at this level is limited to 2% of the supply on each rail,
 counted from the block's TopMetal1 straps. The chip's own grid adds to it,
@@ -251,7 +261,8 @@ have a setup uncertainty of 250 ps on ``clk`` and 400 ps on ``hclk`` and a
 hold uncertainty of 50 ps, within which the chip's clock jitter must fit.
 
 The budgets are counted from the mean arrival of the clock at the block's
-port registers, not from the clock pin. A chip that times its paths to and
+registers of that clock, not from the clock pin; the port registers lie
+within the spread of `Layout figures`_ of that mean. A chip that times its paths to and
 from the block by these budgets must add the block's clock insertion delay
 (the mean clock arrival of `Layout figures`_) at each corner: an input may
 change no earlier than that delay after the edge at the block's clock pin
@@ -259,8 +270,9 @@ and must settle by that delay plus its budget, and an output is valid at
 that delay plus one period minus its budget. The chip's clock tree either
 balances its own registers against that delay or leaves the difference to
 the budgets. The Liberty models of the hand-off set carry the tree in their
-arcs (at the slow corner ``clk`` to ``vo_data[0]`` reads about 3.0 ns and
-the hold of ``sp_valid`` about 1.9 ns), so a chip that times the block by
+arcs (in ``zbs_slow.lib`` of finish-1b5a202, ``clk`` to ``vo_data[0]``
+reads about 3.2 ns at a 20 fF load and the hold of ``sp_valid`` about 2.0
+to 2.1 ns at small slews), so a chip that times the block by
 its models adds nothing; these values were read from the model, not checked
 against the layout (see `What judged each view`_).
 
@@ -365,8 +377,8 @@ Chip DRC and LVS
 What the block's DRC and LVS left out
 -------------------------------------
 
-The sign-off DRC and LVS of signoff-3 ran the kit's KLayout decks on the
-block's GDS, with these exclusions:
+The sign-off DRC and LVS of signoff-4 ran the kit's KLayout decks on the
+block's GDS (590 rules of the main DRC deck), with these exclusions:
 
 - The seven SRAM macros are black boxes: their layouts are the kit's and
   were not checked inside, and LVS compared only their pins at the macro
@@ -375,9 +387,13 @@ block's GDS, with these exclusions:
   block's obstructions in mind, and the chip's fill must meet the density
   rules over the block's area.
 - The kit's density rules were not run on the block.
-- The kit's extra DRC rules were not run in signoff-3 (``[decks]
-  extra_rules = false``). They are being run once on the hand-off layout;
-  their result will be added here.
+- The kit's extra DRC rules were not run in signoff-4 (``[decks]
+  extra_rules = false`` in ``signoff/zbs.toml``). They are being run once on
+  the hand-off layout of finish-1b5a202, density rules still left out, by
+  ``signoff run signoff/zbs_fulldeck.toml --only drc --out
+  build/signoff/zbs-fulldeck``.
+  **Result of the extra rules (to be filled in from that run): not yet
+  available.**
 
 Netlists that chip LVS needs
 ----------------------------
@@ -491,22 +507,23 @@ came from, and what no check judged.
      - Judged by
      - Not judged; what was run instead
    * - GDS
-     - signoff-3's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
+     - signoff-4's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
        copy
      - SRAMs inside, fill, density and the extra rules (`What the block's
        DRC and LVS left out`_)
    * - LEF abstract
      - no check
      - Not compared with the GDS or the database by any check. Its size,
-       pin count and layers and its supply straps were read from the file
-       for these notes, nothing more.
+       pin count, pin layers and pin order and its supply straps were read
+       from the file of finish-1b5a202 for these notes, nothing more.
    * - Netlist
-     - signoff-3's equivalence, gate-level simulation and LVS judged the
+     - signoff-4's equivalence, gate-level simulation and LVS judged the
        netlist of ``final.def``, written from the same database, not this
        file
-     - ``make scan-sim`` simulated this file in shift mode and passed on
-       all eight chains after signoff-3; no equivalence check was run on
-       this file itself.
+     - ``make scan-sim`` simulates this file in shift mode. It passed on all
+       eight chains on the file of the earlier layout (``make finish`` at
+       commit b12223d); no run of it on the file of finish-1b5a202 is
+       recorded. No equivalence check was run on this file itself.
    * - Liberty
      - no check
      - Not compared with the layout's timing at any corner by any check
@@ -527,18 +544,20 @@ came from, and what no check judged.
    * - Pin order
      - no check of the file; ``make check-floorplan`` after ``make place``
        at c935be2 checked the placed pins against ``flow/zbs.pins``
-     - The routed pins of finish-b12223d were not checked against it again.
+     - No check compared the pins of finish-1b5a202 with it; the pin shapes
+       of its ``zbs.lef`` were read against it for these notes (`Outline
+       and pins`_).
    * - Loop report
      - no check; it is a report of the layout tool, with the flow's sign-off
        aim factors on top of the derates, not of the sign-off timer
-     - The sign-off timer's ``acc_loop`` figures of signoff-3 are for the
-       group's earlier definition (`Layout figures`_); the next whole
-       sign-off run times the current one.
+     - signoff-4's timing reports time the same group with the sign-off
+       timer (`Layout figures`_); the loop report was not compared with
+       them by any check.
    * - Sustained-run figures
-     - signoff-3's bench check printed the same three figures from the same
+     - signoff-4's bench check printed the same three figures from the same
        run in Verilator, with the sign-off command's SRAM models
-     - The Poppy run uses the kit's SRAM models; its figures match
-       signoff-3's (825, 14, 5,128).
+     - The Poppy run uses the kit's SRAM models; its figures (sustained)
+       match signoff-4's (825, 14, 5,128).
 
 Measured figures of the bench
 =============================
@@ -552,10 +571,10 @@ Measured figures of the bench
      - Run
    * - Cycles per iteration in a sustained run (``ITER_CYCLES``)
      - 825 (limit 900)
-     - signoff-3 (bench check); sustained
+     - signoff-4 (bench check); sustained
    * - Load-update latency, accumulator to current write
      - 14 cycles (limit 22)
-     - signoff-3 (bench check); sustained
+     - signoff-4 (bench check); sustained
    * - Cycles per step at six iterations
      - 5,128 (42.7 us at 120 MHz; limit 6,000)
-     - signoff-3 (bench check); sustained
+     - signoff-4 (bench check); sustained
