@@ -231,16 +231,20 @@ with 17-bit pre-sums. Both give identical results.
 The block is built with ``LANE_MULTS`` = 3, the default of ``zbs_top``. The
 choice was made at the first synthesis, which gave 43,313 cells with four
 multipliers per lane, 5,795 of them in each lane (synthesis in ``make
-place`` at commit b0f84e4). With three products a lane takes 4,988 to
-5,003 cells, and the block 40,630 cells outside the seven memory wrappers
-(synthesis in ``make finish`` at commit b12223d). After scan insertion,
-repair and the tie cells of the memory pins, 49,104 cells are placed,
-including 1,490 tie cells and the buffer tree of ``scan_en`` (``make
-place`` at commit c935be2, the placement that ``make finish`` at
-b12223d routes). This count replaces the plan's figure of about 33,000
-placed cells. No logic was added or removed to reach either number. The kit
-has no full-adder cell, so the carry-save trees are built from XOR and
-AND-OR gates, and the load-update unit alone takes 13,071 cells.
+place`` at commit b0f84e4). With three products a lane takes 4,990 to
+5,002 cells, and the block 40,484 cells outside the seven memory wrappers,
+40,635 with them (synthesis in ``make finish`` at commit 1b5a202, which the
+integration notes, section "Runs named in these notes", call
+finish-1b5a202; the total is also that of the size check of the whole
+sign-off run on its layout, signoff-4). After scan insertion, repair, the
+clock tree and the tie cells of the memory pins, 52,005 cells are placed in
+the routed layout, including 617 tie cells and the 968 cells of the buffer
+tree of ``scan_en`` (signoff-4's placement check; the split from the cell
+table of finish-1b5a202, run record "Cells of the layout: synthesised and
+added"). This count replaces the plan's figure of about 33,000 placed
+cells. No logic was added or removed to reach either number. The kit has no
+full-adder cell, so the carry-save trees are built from XOR and AND-OR
+gates, and the load-update unit alone takes 13,086 cells (finish-1b5a202).
 
 Row finalise
 ------------
@@ -706,10 +710,11 @@ Scan
 The block has full scan. Every flip-flop becomes a scan flip-flop at the
 floorplan, and the chains are stitched by location after the timed global
 placement, in a serpentine over stripes 40 um high. There are seven chains
-on ``clk`` and one on ``hclk``, cut to equal lengths within each clock: 681
-and six of 680 flip-flops on ``clk``, 116 on ``hclk`` (``make place`` at
-commit c935be2). No chain crosses a clock domain or ends on the first stage
-of a synchronizer, since each second stage follows its first stage.
+on ``clk`` and one on ``hclk``, cut to equal lengths within each clock: six
+of 678 and one of 677 flip-flops on ``clk``, 116 on ``hclk`` (the placement
+of finish-1b5a202, ``build/zbs/scan_chains.txt``). No chain crosses a
+clock domain or ends on the first stage of a synchronizer, since each
+second stage follows its first stage.
 ``scan_en`` reaches the chains through a buffer tree. With ``test_mode`` = 1 both reset
 synchronizers are bypassed, and the reset inputs reach the flops directly
 under the control of the tester. The scan ports are in the RTL, with
@@ -759,8 +764,8 @@ coordinates computed from the kit's LEF sizes and the core.
     west edge, above u_lmem: clk rst_n hclk hresetn test_mode scan_en scan_*
 
 The drawing is not to scale. The macros are placed as follows (the
-floorplan's report ``build/zbs/reports/floorplan.txt``, ``make finish`` at
-commit b12223d). Coordinates are in um from the die's lower left corner.
+floorplan's report ``build/zbs/reports/floorplan.txt``, finish-1b5a202).
+Coordinates are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +810,7 @@ commit b12223d). Coordinates are in um from the die's lower left corner.
      - R0
      - south
      - 27.84 to 812.32
-     - 1073.52 to 1192.30
+     - 1077.30 to 1196.08
 
 The kit's macros are 784.48 um wide, have all their pins on one long edge
 and block Metal1 to Metal4. The east column stands at the core's east edge,
@@ -820,7 +825,8 @@ with it, and ``u_imem0`` at the south edge, with a current channel of about
 140 um between the pin edges of the two current buffers. The height left
 above ``u_vmem`` is split between the load channel and a band above
 ``u_lmem`` in proportion to the area of the units planned for each, which
-gives a band of 62.7 um under the north pins.
+gives a band of 58.9 um under the north pins with the netlist of
+finish-1b5a202.
 
 Each macro has a placement blockage as its halo: 20 um on its pin edge and
 at both ends, and 10 um on its back edge, cut at the core's boundary. The
@@ -841,8 +847,9 @@ north pins was tried and left out, because its wires to ``u_lmem``, whose
 pins face south, overflowed the west corridor (``runs/place-congestion.rst``).
 
 The main sizes of the plan and of the implementation are as follows. The
-implemented figures are from ``make finish`` at commit b12223d, whose
-synthesis and placement are those of ``make place`` at commit c935be2.
+implemented figures are from finish-1b5a202 (its floorplan and placement
+reports) and from the whole sign-off run on its layout, signoff-4 (cells
+and utilisation of the routed layout).
 
 .. list-table::
    :header-rows: 1
@@ -865,14 +872,16 @@ synthesis and placement are those of ``make place`` at commit c935be2.
      - 694,955 um²
    * - Standard cells
      - about 540,000 um² for about 33,000 placed cells
-     - 678,520 um² at the floorplan, 775,645 um² for the 52,962 cells of
+     - 677,706 um² at the floorplan, 763,884 um² for the 52,005 cells of
        the routed layout
    * - Die
      - about 1,913 × 1,196 um core
      - 2019.84 × 1262.52 um, core 2004.48 × 1247.40 um at (7.68, 7.56)
    * - Utilisation of the core, macros included
      - 54%
-     - 54.9% at the floorplan, 56.8% placed, 58.8% routed
+     - 54.1% for the synthesised netlist counted as the outline's
+       derivation counts it, 54.9% at the floorplan, 56.4% placed, 58.3%
+       routed
    * - Spine, between the two columns
      - about 324 um inside the halos
      - 415.04 um between the macros, 375.04 um inside the 20 um end halos
@@ -881,13 +890,13 @@ synthesis and placement are those of ``make place`` at commit c935be2.
      - 224.46 um high
    * - Current channel and load channel
      -
-     - 143.54 um and 706.76 um high
+     - 143.54 um and 710.54 um high
    * - North edge, 227 signal pins
      - about 8.4 um per pin
      - 8.52 um pitch, on Metal4
    * - West edge, 22 signal pins above ``u_lmem``
      -
-     - 2.13 um pitch, on Metal3
+     - 1.95 um pitch on average, on Metal3
 
 The outline was derived from the synthesised netlist of the RTL freeze
 (commit b12223d), with every flip-flop counted as its scan flip-flop and one
@@ -896,8 +905,9 @@ core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
 (2004.48 x 1247.40 um) at 7.68, 7.56 um in a die of 2019.84 x 1262.52 um
 (2,550,088 um²). The floorplan script holds these figures fixed since the
 freeze, and reports the utilisation that the current netlist reaches in that
-outline (``build/zbs/reports/floorplan.txt``). The lanes, at about 62,000 um² each at
-synthesis, fit their channels, so ``u_zmem2`` stays in the east column.
+outline (``build/zbs/reports/floorplan.txt``; 54.10% in finish-1b5a202).
+The lanes, at about 62,000 um² each at synthesis, fit their channels, so
+``u_zmem2`` stays in the east column.
 
 Pins are on the north and west edges only. The north (long) edge carries the
 set-point stream, the voltage stream, the step control and the AHB-Lite
@@ -966,11 +976,11 @@ vias and 68 of 68 ``VSS!`` columns with 272 vias (``make check-floorplan``
 after ``make place`` at commit c935be2).
 
 Signals use Metal1 to Metal5. TopMetal2 is left to the chip. The whole
-sign-off run on the layout of ``make finish`` at commit b12223d
-(``runs/signoff-1.rst``) gives a static drop of 0.075% (0.91 mV) on ``VDD``
-and 0.081% (0.98 mV) on ``VSS`` with the activity of the workload run,
-against the limit of 2% on each rail. It feeds the grid at every TopMetal1
-strap, as a chip grid on TopMetal2 that crosses every strap does.
+sign-off run on the layout of finish-1b5a202 (signoff-4) gives a static
+drop of 0.074% (0.89 mV) on ``VDD`` and 0.084% (1.01 mV) on ``VSS`` with the
+activity of the workload run, against the limit of 2% on each rail. It
+feeds the grid at every TopMetal1 strap, as a chip grid on TopMetal2 that
+crosses every strap does.
 
 Clock tree
 ==========
@@ -1002,8 +1012,9 @@ clock is held 0.95 ns ahead of its group of registers. The lead covers most
 of the macros' input hold (up to 1.05 ns) and adds to their read path's
 cycle.
 
-The routed tree gives the following figures (``build/zbs/reports/route_clock.txt``,
-``make finish`` at commit b12223d, extracted parasitics).
+The routed tree gives the following figures
+(``build/zbs/reports/route_clock.txt``, finish-1b5a202, extracted
+parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -1013,16 +1024,16 @@ The routed tree gives the following figures (``build/zbs/reports/route_clock.txt
      - Slow corner
      - Fast corner
    * - Insertion delay of the ``clk`` registers
-     - 2.49 to 2.67 ns
-     - 1.05 to 1.13 ns
+     - 2.54 to 2.76 ns
+     - 1.07 to 1.16 ns
    * - Insertion delay of the memories' clock pins
-     - 1.61 to 1.71 ns
-     - 0.69 to 0.73 ns
+     - 1.61 to 1.79 ns
+     - 0.69 to 0.76 ns
    * - Lead of each memory's clock over its own registers
-     - 0.89 to 1.00 ns
-     - 0.36 to 0.41 ns
+     - 0.91 to 1.04 ns
+     - 0.37 to 0.43 ns
    * - Insertion delay of the ``hclk`` registers
-     - 0.98 ns
+     - 0.98 to 0.99 ns
      - 0.42 ns
    * - Largest fanout of a clock net
      - 8
@@ -1080,13 +1091,14 @@ before its first register.
 No multicycle path is planned. Any timing exception carries a comment that
 gives its reason.
 
-On the routed layout of ``make finish`` at commit b12223d the layout tool's
-own timing, which adds margins for the sign-off timer's factors to the
-derates above, gives a worst setup slack of +0.030 ns at the slow corner
-(+0.07 ns in ``acc_loop``) and a worst hold slack of +0.054 ns at the fast
-corner, with no negative slack. The whole sign-off run on the same layout
-(``runs/signoff-1.rst``) passes with a worst setup slack of +0.666 ns, on the
-maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.330 ns
-in the ``clk`` group and +1.680 ns in ``acc_loop`` at the slow corner
-(+5.511 ns at the fast one), and a worst hold slack of +0.068 ns at the
-fast corner.
+On the routed layout of finish-1b5a202 the layout tool's own timing, which
+adds margins for the sign-off timer's factors to the derates above, gives a
+worst setup slack of -0.005 ns at the slow corner (total -0.009 ns), in the
+``clk`` group at ``u_load.u_recip.refined[27]``, with +0.19 ns in
+``acc_loop``, and a worst hold slack of +0.047 ns at the fast corner
+(``build/zbs/reports/final_timing.txt``). The whole sign-off run on the same
+layout (signoff-4) passes with a worst setup slack of +0.765 ns, on the
+maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.375 ns
+in the ``clk`` group (+1.768 ns at ``u_load.u_recip.refined[27]``) and
++1.742 ns in ``acc_loop`` at the slow corner (+5.495 ns at the fast one),
+and a worst hold slack of +0.107 ns at the fast corner.
