@@ -963,11 +963,12 @@ via to a wire of 1.4 um or more on Metal1 to Metal5: a Via4 of two cuts
 needs a Metal4 landing across two vertical tracks, and the stacks' single
 cuts are legal under a narrower strap. 1.2 um straps every 18 rows hold the
 same Metal5 width per unit of height as 2.0 um straps every 30 rows, and
-stacks every 7.2 um close as many vertical tracks as stacks every 4.8 um
-did at the wider pitch. The router's own checker reports 0 markers on the
-layout of finish-1b5a202 (``build/zbs/reports/route_summary.txt``), where
-the 2.0 um straps of ``make finish`` at commit b12223d left 6,872 Minimum
-Cut markers on the single-cut supply vias on Via4.
+stacks every 7.2 um close about as many vertical tracks (a tenth more) as
+stacks every 4.8 um did at the wider pitch. The router's own checker
+reports 0 markers on the layout of finish-1b5a202
+(``build/zbs/reports/route_summary.txt``), where the 2.0 um straps of
+``make finish`` at commit b12223d left 6,872 Minimum Cut markers on the
+single-cut supply vias on Via4 (``runs/grid-via4.rst``).
 
 On the 64x64 macros the ``VDDARRAY!`` band is only 18.9 um tall, at the top
 or the bottom depending on the orientation, so a regular pitch would miss it

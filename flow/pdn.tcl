@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 width per unit of height as 2.0 um straps every 30 rows did.
 # Each strap reaches its rail by single via stacks 7.2 um (15 vertical tracks) apart: one via array along
 # the whole strap would lay a supply line on Metal2 to Metal4 across the die and close every vertical track
-# at that row. At 7.2 um the stacks of the 18-row pitch close as many vertical tracks as those of the
-# 30-row pitch at 4.8 um did.
+# at that row. At 7.2 um the stacks of the 18-row pitch close about as many vertical tracks (a tenth more) as
+# those of the 30-row pitch at 4.8 um did.
 set rail_pitch 3.78
 set m5_width 1.2
 set m5_pair_rows 18
