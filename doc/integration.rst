@@ -386,7 +386,18 @@ block's GDS (590 rules of the main DRC deck), with these exclusions:
 - The block has no metal fill. The chip adds fill over the block, with the
   block's obstructions in mind, and the chip's fill must meet the density
   rules over the block's area.
-- The kit's density rules were not run on the block.
+- The kit's density rules were not run on the block: without fill it cannot
+  meet them, and its GDS is not the chip's. They ask, over the whole chip
+  and in every 800 x 800 um window, for Activ 35 to 55 % globally and 25 to
+  65 % in a window (AFil.g to AFil.g3), GatPoly at least 15 % globally
+  (GFil.g), each of Metal1 to Metal5 35 to 60 % globally (Mn.j, Mn.k) and
+  25 to 75 % with its filler in a window (MFil.h, MFil.k), and TopMetal1
+  and TopMetal2 25 to 70 % globally (TM1.c, TM1.d, TM2.c, TM2.d), as the
+  kit's density deck states them. The block's own wiring leaves most
+  layers under these minima (its Metal5 carries the 1.2 um straps and the
+  signal wiring, its TopMetal1 only the supply straps, its TopMetal2
+  nothing), so the chip's fill over the block's area has to bring each
+  layer into range.
 - The kit's extra DRC rules were not run in signoff-4 (``[decks]
   extra_rules = false`` in ``signoff/zbs.toml``). They are being run once on
   the hand-off layout of finish-1b5a202, density rules still left out, by

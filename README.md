@@ -8,61 +8,82 @@ row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs 
 
 ![routed layout](doc/pictures/zbs_layout.png)
 
-**State: signed off.** The whole sign-off run at commit 34b6860, on the layout that `make finish` builds from the
-committed flow (unchanged since b12223d), ended in SIGNOFF PASS with every figure within 2% of the record
-(runs/signoff-3.rst), and the project's own checks pass on it. The RTL is frozen at commit b12223d.
+**State: signed off.** The whole sign-off run at commit 1b5a202 (signoff-4), on the layout that `make finish`
+builds from the committed flow, ended in SIGNOFF PASS with the die-area goal met (runs/signoff-4.rst); the kit's
+whole DRC deck with its extra rules found no marker on the same layout. The project's own checks pass on it.
+The RTL was frozen at commit b12223d; one change followed, with its reason (see RTL freeze).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.666 ns (worst group, crossings); `clk` +1.330 ns | sign-off, 34b6860 |
-| `acc_loop` path group, setup | positive at both corners, no exception | +1.680 ns slow, +5.511 ns fast | sign-off, 34b6860 |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.068 ns | sign-off, 34b6860 |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.661 ns; +21.4 ns | sign-off, 34b6860 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, sign-off, 34b6860 |
-| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, sign-off, 34b6860 |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, sign-off, 34b6860 |
-| outline | 1.6:1, 54% utilisation | die 2019.84 x 1262.52 um, 54.93% at the floorplan | `make floorplan`, b12223d |
-| placed standard cells | about 33,000 (ceiling 66,000) | 52,962 (40,781 synthesised) | sign-off, 34b6860 |
-| static IR drop | 2% per rail | 0.075% VDD, 0.081% VSS | sign-off, 34b6860 |
-| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | sign-off, 34b6860 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.8%, 99.8%; 29 of 30, 17 of 20 | sign-off, 34b6860 |
-| power, workload run, typical corner | recorded | 32.2 mW | sign-off, 34b6860 |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.765 ns (worst, `hresetn` crossing); `clk` group +1.375 ns | signoff-4, 1b5a202 |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.742 ns slow, +5.495 ns fast; hold +0.465 ns slow, +0.136 ns fast | signoff-4, 1b5a202 |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.107 ns | signoff-4, 1b5a202 |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.866 ns; +21.33 ns | signoff-4, 1b5a202 |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-4, 1b5a202 |
+| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, signoff-4, 1b5a202 |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-4, 1b5a202 |
+| outline | 1.6:1, 54% utilisation; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2), frozen; 54.10% for the current netlist | `make floorplan` and signoff-4, 1b5a202 |
+| placed standard cells | about 33,000 (ceiling 66,000) | 52,005 (40,635 synthesised) | signoff-4, 1b5a202 |
+| static IR drop | 2% per rail | 0.074% VDD, 0.084% VSS | signoff-4, 1b5a202 |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-4, 1b5a202 |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, see runs/release-1.0.rst |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | signoff-4, 1b5a202 |
+| power, workload run, typical corner | recorded | 30.84 mW | signoff-4, 1b5a202 |
 
 The placed cell count is well above the planned 33,000: the kit has no full-adder cell, so each lane takes about
 4,990 cells with three multipliers (5,795 with four) and the load unit about 13,100. `LANE_MULTS` was set to 3 at
 the first synthesis as the size nearest the plan (43,313 synthesised cells with four multipliers, 40,630 with
-three), and the planned size is corrected to the measured one.
+three), and the planned size is corrected to the measured one. The layout adds 11,370 cells net after synthesis
+(clock tree, scan-enable tree, timing, design and hold repair, ties, port buffers); runs/cells.rst counts them by
+unit and by kind, from the signed-off layout, with the causes of the large classes.
 
 ## What is closed and what is open
 
 Closed: the bit-exact model, the specification and interface documents, the RTL of every unit, the testbench
-(twelve runs, also on both netlists from random starts), constraints of both modes, synthesis, floorplan, grid,
-scan, placement, clock tree, routing, GDS, hand-off views, and a whole sign-off run with SIGNOFF PASS; the scan
-shift simulation of all eight chains, the four-state reset check and the check that every register driving a
-memory input takes the clock-synchronised compute reset.
+(twelve runs, also on both netlists from random starts), constraints of both modes, synthesis, floorplan with the
+frozen outline, grid (no router marker), scan, placement, clock tree, routing, GDS, the hand-off views with the
+`acc_loop` report and the sustained-run figures, a whole sign-off run with SIGNOFF PASS, and the kit's whole DRC
+deck with its extra rules on the same layout; the scan shift simulation of all eight chains, the four-state reset
+check and the check that every register driving a memory input takes the clock-synchronised compute reset. CI runs
+the model tests, the bench with coverage and mutants, the flow through placement, the early sign-off, the
+equivalence and the project's own checks.
 
-Open: the kit's extra DRC rules and the density rules were not run; DRC and LVS see the SRAM macros as black boxes;
-the router's own checker still reports 6,872 Minimum Cut markers on supply Via4 cuts under the Metal5 straps,
-which the kit's DRC deck and the sign-off routing check do not report; the static drop assumes the chip feeds
-every TopMetal1 strap; four mutants of the default draw survive, each read against the RTL and found
-unreachable by a legal input (runs/signoff-2.rst).
-The load-update figure's bit 5 survivor stays: `LOAD_CYCLES` is 14 after every step, with or without contention (design review F-2).
+Open:
+- The kit's density rules were not run: the block has no fill, which the chip adds; doc/integration.rst gives what
+  the rules ask of each layer over the block's area.
+- DRC and LVS see the SRAM macros as black boxes (the kit's layouts); chip LVS needs their netlists
+  (doc/integration.rst).
+- The static drop assumes that the chip feeds every TopMetal1 strap.
+- Four mutants of the default draw survive, each read against the RTL and found unreachable by a legal input
+  (runs/signoff-2.rst); the load-update figure's bit 5 survivor stays because `LOAD_CYCLES` is 14 after every
+  step, with or without contention (doc/design_review.rst, F-2).
+- The `rtl` check rests 208 of 16,655 compare points on 20,000 random cycles rather than a proof.
+- The layout tool's own timing, which adds margins for the sign-off timer's factors, reads -0.005 ns in the `clk`
+  group at the slow corner; the sign-off timer gives +1.375 ns there. No ECO was run.
+- The scan-enable tree has 278 cells over a plain fanout-8 tree; a hand-built tree placed more cells and was not
+  kept (runs/scan-enable-tree.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b12223d. The outline that 54% utilisation (cells, taps and macros over the core)
+The RTL was frozen at commit b12223d. The outline that 54% utilisation (cells, taps and macros over the core)
 gives for the frozen, scan-inserted netlist at 1.6:1 is a die of 2019.84 x 1262.52 um (2.550 mm2) and a core of
-2004.48 x 1247.40 um (2.500 mm2). From here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+2004.48 x 1247.40 um (2.500 mm2) at 7.68, 7.56 um; `flow/floorplan.tcl` holds these figures fixed and reports the
+utilisation that a later netlist reaches in them. One RTL change followed the freeze: commit 343be1b removed the
+longest-iteration update from the second iteration counter of the register file, which no legal input reaches,
+since every iteration has the same length (doc/design_review.rst, F-1). Any further change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Use
 
-    make ci          # the landing checks: model tests, bench and mutants, flow through placement, checks, equivalence
+    make ci          # the landing checks: model tests, bench, coverage and mutants, flow through placement, checks, equivalence
     make place       # synthesis, floorplan, grid, scan and placement into build/zbs/
     make finish      # clock tree, routing, GDS and the hand-off views in build/zbs/handoff/
-    make signoff     # the whole flow, the whole sign-off run and the project's own checks
+    make signoff     # the whole flow, the whole sign-off run, the project's own checks and the hand-off set
+    make handoff     # make finish, plus the bench's sustained-run figures in build/zbs/handoff/
+    make cell-table  # runs/cells.rst: the cells of the final layout by unit and by kind
+    signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). The project needs the installed
 sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD, KLayout and Python 3 with
