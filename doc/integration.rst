@@ -398,13 +398,16 @@ block's GDS (590 rules of the main DRC deck), with these exclusions:
   signal wiring, its TopMetal1 only the supply straps, its TopMetal2
   nothing), so the chip's fill over the block's area has to bring each
   layer into range.
-- The kit's extra DRC rules were not run in signoff-4 (``[decks]
-  extra_rules = false`` in ``signoff/zbs.toml``). They are being run once on
-  the hand-off layout of finish-1b5a202, density rules still left out, by
+- The kit's extra DRC rules are left out of the whole sign-off run
+  (``[decks] extra_rules = false`` in ``signoff/zbs.toml``), as a release of
+  over 10,000 cells leaves them out too. They ran in a run of their own on
+  the hand-off layout, density rules still left out:
   ``signoff run signoff/zbs_fulldeck.toml --only drc --out
-  build/signoff/zbs-fulldeck``.
-  **Result of the extra rules (to be filled in from that run): not yet
-  available.**
+  build/signoff/zbs-fulldeck`` in a clean checkout of commit 1b5a202, on
+  the GDS of finish-1b5a202 (SHA-256 c998dbe68b26...), ran 862 KLayout
+  rules (the run without the extra rules runs 590) in 1,197 s and found no
+  marker. The release run
+  repeats it (``runs/release-1.0.rst``).
 
 Netlists that chip LVS needs
 ----------------------------

@@ -28,7 +28,7 @@ The RTL was frozen at commit b12223d; one change followed, with its reason (see 
 | placed standard cells | about 33,000 (ceiling 66,000) | 52,005 (40,635 synthesised) | signoff-4, 1b5a202 |
 | static IR drop | 2% per rail | 0.074% VDD, 0.084% VSS | signoff-4, 1b5a202 |
 | DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-4, 1b5a202 |
-| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, see runs/release-1.0.rst |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml` on the layout of 1b5a202 and in the release run (runs/release-1.0.rst) |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | signoff-4, 1b5a202 |
 | power, workload run, typical corner | recorded | 30.84 mW | signoff-4, 1b5a202 |
 
