@@ -132,6 +132,16 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - not judged
      - 0 (the kit's deck without its extra rules); LVS clean
      - 2019.84 × 1262.52 um, 52,005 cells, 58.4%
+   * - release run: ``make signoff``, ``signoff run --release`` and the whole DRC deck in a clean
+       checkout (``release-1.0.rst``)
+     - f2fb140 (``v1.0``)
+     - SIGNOFF PASS, release
+     - +0.765 ns (``acc_loop`` +1.742 ns)
+     - 0.00 ns
+     - +0.107 ns fast
+     - 0
+     - 0 (the kit's whole deck, 862 rules); LVS clean
+     - 2019.84 × 1262.52 um, 52,005 cells, 58.3%
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
@@ -145,8 +155,8 @@ two rows. The layout has 0 antenna violations by the router's check and by the s
 
 The kit's extra DRC rules ran in runs of their own (``signoff run signoff/zbs_fulldeck.toml --only drc``):
 on the layout of ``make finish`` at ec851c5, before the shared tie nets were held (862 rules, no marker,
-1,060 s), and on the layout of 1b5a202 in a clean checkout (862 rules, no marker, 1,197 s); the release
-run repeats it (``release-1.0.rst``). Not run on any layout: the kit's density rules (the block has no
+1,060 s), on the layout of 1b5a202 in a clean checkout (862 rules, no marker, 1,197 s), and in the
+release run at f2fb140 on the same GDS (862 rules, no marker, 994 s; ``release-1.0.rst``). Not run on any layout: the kit's density rules (the block has no
 fill), DRC and LVS inside the SRAM macros, which the decks treat as black boxes, and the timing ECO in
 ``build/zbs``. One trial of the
 ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change

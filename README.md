@@ -8,29 +8,40 @@ row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs 
 
 ![routed layout](doc/pictures/zbs_layout.png)
 
-**State: signed off.** The whole sign-off run at commit 1b5a202 (signoff-4), on the layout that `make finish`
-builds from the committed flow, ended in SIGNOFF PASS with the die-area goal met (runs/signoff-4.rst); the kit's
-whole DRC deck with its extra rules found no marker on the same layout. The project's own checks pass on it.
-The RTL was frozen at commit b12223d; one change followed, with its reason (see RTL freeze).
+**State: released as 1.0.** Release 1.0 is commit f2fb140 (tag `v1.0`). In a clean checkout of it, `make signoff`
+built the layout and ended in SIGNOFF PASS (30 checks passed, every main figure within 2% of the record), the
+release run `signoff run signoff/zbs.toml --release` ended in SIGNOFF PASS with nothing open, the kit's whole DRC
+deck with its extra rules found no marker, and the project's own checks passed (runs/release-1.0.rst). The layout
+is the one of the whole sign-off run signoff-4 at 1b5a202 (runs/signoff-4.rst): the same DEF and GDS. The RTL was
+frozen at commit b12223d; one change followed, with its reason (see RTL freeze).
+
+## Release 1.0
+
+- Commit f2fb140, tag `v1.0`; the hand-off set is `build/zbs/handoff/` of `make signoff` (doc/integration.rst
+  lists each view, what built it and what judged it).
+- Verdicts: whole sign-off run SIGNOFF PASS, 30 passed; release run SIGNOFF PASS (release, nothing left out);
+  the kit's whole DRC deck, 862 rules, no marker.
+- Targets against the release run's figures: the table below.
+- Closed and open: the section after the table.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.765 ns (worst, `hresetn` crossing); `clk` group +1.375 ns | signoff-4, 1b5a202 |
-| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.742 ns slow, +5.495 ns fast; hold +0.465 ns slow, +0.136 ns fast | signoff-4, 1b5a202 |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.107 ns | signoff-4, 1b5a202 |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.866 ns; +21.33 ns | signoff-4, 1b5a202 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-4, 1b5a202 |
-| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, signoff-4, 1b5a202 |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-4, 1b5a202 |
-| outline | 1.6:1, 54% utilisation; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2), frozen; 54.10% for the current netlist | `make floorplan` and signoff-4, 1b5a202 |
-| placed standard cells | about 33,000 (ceiling 66,000) | 52,005 (40,635 synthesised) | signoff-4, 1b5a202 |
-| static IR drop | 2% per rail | 0.074% VDD, 0.084% VSS | signoff-4, 1b5a202 |
-| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-4, 1b5a202 |
-| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml` on the layout of 1b5a202 and in the release run (runs/release-1.0.rst) |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | signoff-4, 1b5a202 |
-| power, workload run, typical corner | recorded | 30.84 mW | signoff-4, 1b5a202 |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.765 ns (worst, `hresetn` crossing); `clk` group +1.375 ns | release 1.0, f2fb140 |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.742 ns slow, +5.495 ns fast; hold +0.465 ns slow, +0.136 ns fast | release 1.0, f2fb140 |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.107 ns | release 1.0, f2fb140 |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.866 ns; +21.33 ns | release 1.0, f2fb140 |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.0, f2fb140 |
+| load update, accumulator to current write | at most 22 cycles | 14 | bench workload, release 1.0, f2fb140 |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.0, f2fb140 |
+| outline | 1.6:1, 54% utilisation; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2), frozen; 54.10% for the current netlist | `make floorplan` and release 1.0, f2fb140 |
+| placed standard cells | about 33,000 (ceiling 66,000) | 52,005 (40,635 synthesised) | release 1.0, f2fb140 |
+| static IR drop | 2% per rail | 0.074% VDD, 0.084% VSS | release 1.0, f2fb140 |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.0, f2fb140 |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.0, f2fb140 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | release 1.0, f2fb140 |
+| power, workload run, typical corner | recorded | 30.84 mW | release 1.0, f2fb140 |
 
 The placed cell count is well above the planned 33,000: the kit has no full-adder cell, so each lane takes about
 4,990 cells with three multipliers (5,795 with four) and the load unit about 13,100. `LANE_MULTS` was set to 3 at
