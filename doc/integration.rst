@@ -534,10 +534,10 @@ came from, and what no check judged.
      - signoff-4's equivalence, gate-level simulation and LVS judged the
        netlist of ``final.def``, written from the same database, not this
        file
-     - ``make scan-sim`` simulates this file in shift mode. It passed on all
-       eight chains on the file of the earlier layout (``make finish`` at
-       commit b12223d); no run of it on the file of finish-1b5a202 is
-       recorded. No equivalence check was run on this file itself.
+     - ``make scan-sim`` simulates this file in shift mode. In the release
+       run (``runs/release-1.0.rst``) it passed on all eight chains of the
+       file of the release build, whose layout is that of finish-1b5a202.
+       No equivalence check was run on this file itself.
    * - Liberty
      - no check
      - Not compared with the layout's timing at any corner by any check
@@ -556,8 +556,9 @@ came from, and what no check judged.
      - The sign-off command reads ``constraints/`` directly; the written
        files were not compared with them.
    * - Pin order
-     - no check of the file; ``make check-floorplan`` after ``make place``
-       at c935be2 checked the placed pins against ``flow/zbs.pins``
+     - no check of the file; ``make check-floorplan``, a step of ``make
+       ci``, checks the placed pins of ``make place`` against
+       ``flow/zbs.pins`` (it passed in the clean-clone CI run at 1b5a202)
      - No check compared the pins of finish-1b5a202 with it; the pin shapes
        of its ``zbs.lef`` were read against it for these notes (`Outline
        and pins`_).
