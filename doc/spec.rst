@@ -78,8 +78,10 @@ Units and data flow
      - Voltage change of each row, running maximum, compare with the
        tolerance.
    * - Load-update unit (``zbs_load``, ``zbs_recip``)
-     - Reciprocal of \|V\|², load model, current. One bus-phase per cycle,
-       fixed latency. Own clock gate.
+     - Reciprocal of \|V\|², load model, current. One request every third
+       cycle, fixed latency, four shared multipliers, a slot register set
+       per request in flight. Own clock gate on the datapath and one on each
+       slot.
    * - Set-point input (``zbs_sp_in``)
      - Set-point stream, two-entry input buffer, staging of set points, 48
        pending bits.
@@ -328,13 +330,138 @@ produces its current I (Q4.12) in the following steps.
        I_im = SAT(RNE(Vr · Yeff_im + Vi · Yeff_re, 14), 16)
 
 A zero voltage saturates the reciprocal and gives I = 0 whatever Yeff is.
-Small voltages saturate R in step 7 in the same way. The unit is pipelined,
-accepts one bus-phase per cycle and has a fixed latency, with at most one
-product, or one pair of products of the same step, in each stage. The
-latency is 11 cycles (``LOAD_LATENCY``) from the cycle in which a bus-phase
-is presented to the cycle in which its current is at the outputs: stages 1
-to 7 form the reciprocal, 8 and 9 the effective admittance and 10 and 11
-the current.
+Small voltages saturate R in step 7 in the same way.
+
+Load-update pipeline
+--------------------
+
+The unit takes a request (a bus-phase k with its V, Y and S) from the
+register in front of it, which the sequencer loads. It computes the steps
+above in 11 pipeline stages and four shared multipliers, and its current
+enters the current buffer's port register in the cycle after stage 11.
+Stage n is loaded n cycles after the register in front of the unit.
+
+Entry rule. A request enters exactly three cycles after the previous one,
+or into an empty unit. The sequencer keeps this rule by construction: in an
+iteration it presents lane 0's row, then lane 1's three cycles later and
+lane 2's six cycles later, and the next row comes 48 cycles after lane 0's;
+the initial pass presents one bus-phase every third cycle. All requests in
+flight therefore stand in stages of one residue modulo 3, and a multiplier
+that serves only product steps of different residues is used at most once
+in any cycle. At most four requests are in flight, from the register in
+front of the unit to the port register.
+
+Slot registers. Each request's operands are written once, on entry, into a
+slot register set, and each stage that needs an operand reads it from the
+request's slot. V and k have four slots (they are read up to stage 11 and
+the port register), Y and S have three (read up to stage 10); a slot is
+written again only by the fourth (V, k) or third (Y, S) request after, in
+the same cycle as its last read. The slot number goes down the pipeline
+with the request. The slots take the place of the operand delay lines of
+release 1.0.
+
+Multipliers. Each multiplier is sized to its widest product. M0 is 16 × 25
+bits signed (S × R, with R unsigned), M1 17 × 17 bits signed (squares of V
+and the unsigned Newton products), M2 and M3 16 × 16 bits signed with an
+addend. M2 forms the real part of the current and M3 the imaginary part,
+each over two stages: -Vi · Yeff_im is formed as Vi · ~Yeff_im + Vi, so that
+no negation stands in front of a multiplier.
+
+.. list-table:: Schedule of the load-update unit (stage n is loaded n cycles
+   after the register in front of the unit)
+   :header-rows: 1
+   :widths: 8 8 44 12 28
+
+   * - Stage
+     - Residue
+     - Work
+     - Multiplier
+     - Operand widths
+   * - 1
+     - 1
+     - Vr · Vr on M0 and Vi · Vi on M1, from the register in front of the
+       unit; the request's slots are written
+     - M0, M1
+     - 16 × 16 signed (both)
+   * - 2
+     - 2
+     - m = Vr² + Vi², 32 bits
+     -
+     -
+   * - 3
+     - 0
+     - leading one p, mantissa, m = 0 flag
+     -
+     -
+   * - 4
+     - 1
+     - seed table
+     -
+     -
+   * - 5
+     - 2
+     - mant · SEED
+     - M1
+     - 16 × 16 unsigned
+   * - 6
+     - 0
+     - SEED · ~t_high + (0 or SEED): r1 before its rounding
+     - M1
+     - 16 × 16 unsigned, 16-bit addend
+   * - 7
+     - 1
+     - rounding of r1 and scaling by 2^(28 - p): R, 24 bits
+     -
+     -
+   * - 8
+     - 2
+     - S_re · R
+     - M0
+     - 16 signed × 24 unsigned
+   * - 9
+     - 0
+     - S_im · R; Yeff_re = SAT(Y_re + RNE(S_re · R, 16), 16)
+     - M0
+     - 16 signed × 24 unsigned
+   * - 10
+     - 1
+     - Yeff_im = SAT(Y_im - RNE(S_im · R, 16), 16); Vr · Yeff_re on M2 and
+       Vi · Yeff_re on M3
+     - M2, M3
+     - 16 × 16 signed (both)
+   * - 11
+     - 2
+     - M2: Vr · Yeff_re + Vi · ~Yeff_im + Vi; M3: Vi · Yeff_re + Vr · Yeff_im
+     - M2, M3
+     - 16 × 16 signed, 33-bit addend (both)
+   * - port register
+     - 0
+     - I = SAT(RNE(·, 14), 16), into the current buffer's port register
+     -
+     -
+
+Residue 1 holds four products (stages 1 and 10), residue 2 four (5, 8 and
+11) and residue 0 two (6 and 9). M0 serves stages 1, 8 and 9, M1 stages 1, 5
+and 6, M2 and M3 stages 10 and 11, so no multiplier serves two stages of one
+residue. No stage has an operand multiplexer, the Yeff add with its
+rounding and saturation and a multiply in series: Yeff_re and Yeff_im are
+registered before the products that use them. The stages with a multiply
+have an operand multiplexer and one multiply-add. The unit was synthesised
+and its stages timed at the slow corner with the flow's margins before the
+schedule was accepted (runs/load-schedule.rst).
+
+Stage registers are loaded in every cycle of the unit's clock; a value that
+a later stage needs again is copied (mantissa, SEED, p and the zero flag,
+R), and the multipliers' product registers hold each product for the next
+stage alone. The unit's datapath has one clock gate, open while a request is
+in flight, and each slot has a clock gate of its own, open in the cycle in
+which the slot is written. A compute reset clears the unit's valid bits and
+slot pointers, so the unit is empty after it.
+
+The unit has no ports of its own that the host sees. Its latency is fixed,
+and requests never wait: lane 0's current is written 14 cycles after its
+accumulator holds the finished row, lane 1's 17 and lane 2's 20 (see Cycle
+budget).
 
 Step sequence
 =============
@@ -390,7 +517,7 @@ checksum rows. For each finished data row k the following is done.
 
 V0, Y, S and V_old are fetched while the row runs, and no row waits for a
 memory port. The three lanes finish a row in the same cycle. The load-update
-unit takes lane 0's row first and lanes 1 and 2 one and two cycles later.
+unit takes lane 0's row first and lanes 1 and 2 three and six cycles later.
 The load updates of the last three data rows are hidden behind the checksum
 row.
 
@@ -460,17 +587,22 @@ step count leaves after the scheduled parts.
    * - Load update, lane 0 (``LOAD_CYCLES``)
      - at most 22
      - 22
-     - 14 (measured), with 15 and 16 for lanes 1 and 2 (schedule)
+     - 14 (measured), with 17 and 20 for lanes 1 and 2 (schedule)
 
 The load-update latency is counted from the first cycle in which lane 0's
 accumulator holds a finished row up to the ``clk`` edge at which the row's
 current is written, that is, the edge at which the write enable is taken
 into the register at the current buffer's pins. For lane 0 the 14 cycles
 are one in row finalise, one in the register in front of the load-update
-unit, 11 in that unit and one into the port register. Rows of lanes 1 and 2
-take one and two cycles more, because they enter the load-update unit after
-lane 0's row. The limit of 22 keeps the last data row's current ahead of
-the next iteration.
+unit, 11 in that unit's stages and one into the port register, whose input
+also makes the current's final rounding and saturation (release 1.0 made
+that in an 11th unit stage of its own, and its unit had no shared
+multiplier). Rows of lanes 1 and 2 take three and six cycles more (17 and
+20), because the unit takes them three and six cycles after lane 0's row
+(Load-update pipeline). ``LOAD_CYCLES`` counts lane 0 only. The limit of 22
+keeps the last data row's current ahead of the next iteration; lane 2's
+current of the last data row is written 20 cycles after the row ends,
+inside the checksum row.
 
 Neither the iteration nor the load update can be stretched, so both figures
 are fixed by the schedule and not by the case. The column counter runs its 17
@@ -728,9 +860,11 @@ Clock gates
 -----------
 
 Each lane has one clock gate (``zbs_icg``) on its operand, multiplier and
-accumulate registers, and the load-update unit has one on its datapath. The
-gate enables are made from the valid bits in flight, and the test enable is
-``scan_en``. The memory port registers and capture registers are on ungated
+accumulate registers, and the load-update unit has one on its datapath and
+one on each of its seven slot registers (four for V and k, three for Y and
+S), each open only in the cycle in which its slot is written. The gate
+enables are made from the valid bits in flight and the slot pointers, and
+the test enable is ``scan_en``. The memory port registers and capture registers are on ungated
 ``clk``. AHB accesses and set-point writes therefore work while the units are
 idle.
 
@@ -1000,8 +1134,9 @@ which no buffer stands on a clock net.
   pin, which also drives a group buffer for the macro's own registers: its
   capture registers and the registers that drive its pins alone.
 - The registers' trunk drives one tap for the ungated registers and one
-  driver in front of each clock gate (three lanes and the load-update
-  unit). Each gate stands among the registers that it clocks.
+  driver in front of each clock gate (three lanes, the load-update unit's
+  datapath and its seven slots). Each gate stands among the registers that
+  it clocks.
 - Repeaters are placed every 300 um along these hand-built branches, which
   run along x first (the trunk) or along y first, so that no clock crosses
   a macro column.
