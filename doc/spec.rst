@@ -79,9 +79,9 @@ Units and data flow
        tolerance.
    * - Load-update unit (``zbs_load``, ``zbs_recip``)
      - Reciprocal of \|V\|², load model, current. One request every third
-       cycle, fixed latency, four shared multipliers, a slot register set
-       per request in flight. Own clock gate on the datapath and one on each
-       slot.
+       cycle, fixed latency, four shared multipliers, three slot register
+       sets for the operands. Own clock gate on the datapath and one on each
+       slot set.
    * - Set-point input (``zbs_sp_in``)
      - Set-point stream, two-entry input buffer, staging of set points, 48
        pending bits.
@@ -351,21 +351,33 @@ that serves only product steps of different residues is used at most once
 in any cycle. At most four requests are in flight, from the register in
 front of the unit to the port register.
 
-Slot registers. Each request's operands are written once, on entry, into a
-slot register set, and each stage that needs an operand reads it from the
-request's slot. V and k have four slots (they are read up to stage 11 and
-the port register), Y and S have three (read up to stage 10); a slot is
-written again only by the fourth (V, k) or third (Y, S) request after, in
-the same cycle as its last read. The slot number goes down the pipeline
-with the request. The slots take the place of the operand delay lines of
-release 1.0.
+Slot registers. The register in front of the unit holds a request until the
+next one enters, three cycles at least. In the request's stage 3 its V, Y
+and S are written from there into one of three slot register sets, taken in
+turn, and each stage that needs an operand reads it from the request's set:
+S in stages 8 and 9, Y in stages 9 and 10, V in stages 10 and 11. A set is
+written again by the third request after, in the cycle after the request's
+stage 11, its last read. Requests pass every stage in the order in which
+they entered, so each operand has one read pointer, which moves on to the
+next set after a request's last read of that operand. The slots take the
+place of the operand delay lines of release 1.0. The bus-phase number k is
+not carried: results leave the unit in the order k = 0 to 47 in every
+initial pass and every iteration, 48 of them each, so the unit counts its
+results modulo 48 from a compute reset.
 
-Multipliers. Each multiplier is sized to its widest product. M0 is 16 × 25
-bits signed (S × R, with R unsigned), M1 17 × 17 bits signed (squares of V
-and the unsigned Newton products), M2 and M3 16 × 16 bits signed with an
-addend. M2 forms the real part of the current and M3 the imaginary part,
-each over two stages: -Vi · Yeff_im is formed as Vi · ~Yeff_im + Vi, so that
-no negation stands in front of a multiplier.
+Multipliers. The four multipliers are radix-4 Booth multipliers to a
+carry-save pair (``zbs_mul_cs``, the lanes' multiplier), each resolved with
+its addend into a product register, and each sized to its widest product.
+M0 is 25 × 16 bits signed, with the 16-bit operand Booth-coded (S or Vr;
+the other operand is R, unsigned, or Vr). M1 is 17 × 17 bits signed (Vi²
+and the unsigned Newton products). M2 and M3 are 16 × 16 bits signed; M2
+takes Vr and M3 takes Vi in both of their stages. A multiplier can form
+the negated product by changing the sign of every Booth digit: M0 forms
+-(S_im · R), and Yeff_im = SAT(Y_im + RNE(-(S_im · R), 16), 16) is formed on
+the adder of Yeff_re, since RNE(-x) = -RNE(x); M3 forms -(Vi · Yeff_im).
+Rounding to nearest even is made by adding half of the last kept bit in the
+multiplier's addend (2^15 for t, 2^14 for r1, 2^13 for I) and taking the bits
+above it, with the last bit cleared where no bit below it is set (a tie).
 
 .. list-table:: Schedule of the load-update unit (stage n is loaded n cycles
    after the register in front of the unit)
@@ -380,7 +392,7 @@ no negation stands in front of a multiplier.
    * - 1
      - 1
      - Vr · Vr on M0 and Vi · Vi on M1, from the register in front of the
-       unit; the request's slots are written
+       unit
      - M0, M1
      - 16 × 16 signed (both)
    * - 2
@@ -390,7 +402,7 @@ no negation stands in front of a multiplier.
      -
    * - 3
      - 0
-     - leading one p, mantissa, m = 0 flag
+     - leading one p and mantissa; V, Y and S written into a slot set
      -
      -
    * - 4
@@ -400,38 +412,39 @@ no negation stands in front of a multiplier.
      -
    * - 5
      - 2
-     - mant · SEED
+     - mant · SEED + 2^15, for t = RNE(mant · SEED, 16)
      - M1
      - 16 × 16 unsigned
    * - 6
      - 0
-     - SEED · ~t_high + (0 or SEED): r1 before its rounding
+     - SEED · ~t + SEED + 2^14 = SEED · (2 - t) + 2^14, for r1
      - M1
-     - 16 × 16 unsigned, 16-bit addend
+     - 16 × 16 unsigned, 17-bit addend
    * - 7
      - 1
-     - rounding of r1 and scaling by 2^(28 - p): R, 24 bits
+     - r1 and its scaling by 2^(28 - p): R, 24 bits, held for stages 8 and 9
      -
      -
    * - 8
      - 2
-     - S_re · R
+     - R · S_re
      - M0
-     - 16 signed × 24 unsigned
+     - 24 unsigned × 16 signed
    * - 9
      - 0
-     - S_im · R; Yeff_re = SAT(Y_re + RNE(S_re · R, 16), 16)
+     - -(R · S_im); Yeff_re = SAT(Y_re + RNE(R · S_re, 16), 16)
      - M0
-     - 16 signed × 24 unsigned
+     - 24 unsigned × 16 signed
    * - 10
      - 1
-     - Yeff_im = SAT(Y_im - RNE(S_im · R, 16), 16); Vr · Yeff_re on M2 and
-       Vi · Yeff_re on M3
+     - Yeff_im = SAT(Y_im + RNE(-(R · S_im), 16), 16); Vr · Yeff_re + 2^13
+       on M2 and Vi · Yeff_re + 2^13 on M3
      - M2, M3
      - 16 × 16 signed (both)
    * - 11
      - 2
-     - M2: Vr · Yeff_re + Vi · ~Yeff_im + Vi; M3: Vi · Yeff_re + Vr · Yeff_im
+     - M2: Vr · Yeff_im + (M3) = I_im; M3: -(Vi · Yeff_im) + (M2) = I_re,
+       each with the other's stage-10 product as addend
      - M2, M3
      - 16 × 16 signed, 33-bit addend (both)
    * - port register
@@ -450,13 +463,21 @@ have an operand multiplexer and one multiply-add. The unit was synthesised
 and its stages timed at the slow corner with the flow's margins before the
 schedule was accepted (runs/load-schedule.rst).
 
+Stage 7 rests on a property of the Newton step that is checked for every
+mantissa from 2^15 to 2^16 - 1 (``test_newton_step_range`` in the model's
+tests): t < 2^16 and 2^15 <= r1 < 2^16. So r1 << (28 - p) fits 24 bits
+exactly for p from 20 to 28 and saturates for p below 20, and m = 0, whose
+mantissa is 0 and whose p is 0, saturates as step 2 gives it, with no flag of
+its own.
+
 Stage registers are loaded in every cycle of the unit's clock; a value that
-a later stage needs again is copied (mantissa, SEED, p and the zero flag,
-R), and the multipliers' product registers hold each product for the next
-stage alone. The unit's datapath has one clock gate, open while a request is
-in flight, and each slot has a clock gate of its own, open in the cycle in
-which the slot is written. A compute reset clears the unit's valid bits and
-slot pointers, so the unit is empty after it.
+a later stage needs again is copied (the mantissa, SEED and p), R is held by
+its load enable, and the multipliers' product registers hold each product
+for the next stage alone. The unit's datapath has one clock gate, open while
+a request is in flight, and each slot set has a clock gate of its own, open
+in the cycle in which the set is written. A compute reset clears the unit's
+valid bits, slot pointers and result count, so the unit is empty after it.
+The RTL asserts the entry rule in simulation.
 
 The unit has no ports of its own that the host sees. Its latency is fixed,
 and requests never wait: lane 0's current is written 14 cycles after its
@@ -861,8 +882,8 @@ Clock gates
 
 Each lane has one clock gate (``zbs_icg``) on its operand, multiplier and
 accumulate registers, and the load-update unit has one on its datapath and
-one on each of its seven slot registers (four for V and k, three for Y and
-S), each open only in the cycle in which its slot is written. The gate
+one on each of its three slot register sets, each open only in the cycle in
+which its set is written. The gate
 enables are made from the valid bits in flight and the slot pointers, and
 the test enable is ``scan_en``. The memory port registers and capture registers are on ungated
 ``clk``. AHB accesses and set-point writes therefore work while the units are
@@ -1135,7 +1156,7 @@ which no buffer stands on a clock net.
   capture registers and the registers that drive its pins alone.
 - The registers' trunk drives one tap for the ungated registers and one
   driver in front of each clock gate (three lanes, the load-update unit's
-  datapath and its seven slots). Each gate stands among the registers that
+  datapath and its three slot sets). Each gate stands among the registers that
   it clocks.
 - Repeaters are placed every 300 um along these hand-built branches, which
   run along x first (the trunk) or along y first, so that no clock crosses

@@ -89,6 +89,34 @@ def test_reciprocal_relative_error():
     assert worst < 2 ** -13
 
 
+def newton_step_ranges(seeds):
+    # t and r1 of the Newton step for every mantissa, as the reciprocal forms them
+    t_high = 0
+    r1_low = r1_high = None
+    for mantissa in range(1 << 15, 1 << 16):
+        seed = seeds[(mantissa >> 9) & 0x3F]
+        product = RNE(mantissa * seed, 16)
+        refined = RNE(seed * ((1 << 16) - product), 15)
+        t_high = max(t_high, product)
+        r1_low = refined if r1_low is None else min(r1_low, refined)
+        r1_high = refined if r1_high is None else max(r1_high, refined)
+    return t_high, r1_low, r1_high
+
+
+def newton_step_in_range(seeds):
+    t_high, r1_low, r1_high = newton_step_ranges(seeds)
+    return t_high < 1 << 16 and 1 << 15 <= r1_low and r1_high < 1 << 16
+
+
+def test_newton_step_range():
+    # the load-update unit's stage 7 keeps 16 bits of r1 and saturates R below lead 20; both rest on this
+    assert newton_step_in_range(SEED)
+    # a seed table one entry off fails the check
+    wrong = list(SEED)
+    wrong[63] = SEED[63] // 2
+    assert not newton_step_in_range(wrong)
+
+
 # load update
 
 def test_zero_voltage_gives_zero_current():

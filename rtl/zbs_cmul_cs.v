@@ -43,6 +43,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(17), .B_WIDTH(16)) u_k1 (
         .a(z_sum),
         .b(ir),
+        .negate_product(1'b0),
         .sum(im_left_sum),
         .carry(im_left_carry)
       );
@@ -50,6 +51,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(17), .B_WIDTH(16)) u_k2 (
         .a(i_difference),
         .b(zr),
+        .negate_product(1'b0),
         .sum(im_right_sum),
         .carry(im_right_carry)
       );
@@ -57,6 +59,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(17), .B_WIDTH(16)) u_k3 (
         .a(i_sum),
         .b(zi),
+        .negate_product(1'b0),
         .sum(re_minus_sum),
         .carry(re_minus_carry)
       );
@@ -67,6 +70,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16)) u_rr (
         .a(zr),
         .b(ir),
+        .negate_product(1'b0),
         .sum(re_plus_sum),
         .carry(re_plus_carry)
       );
@@ -74,6 +78,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16)) u_ii (
         .a(zi),
         .b(ii),
+        .negate_product(1'b0),
         .sum(re_minus_sum),
         .carry(re_minus_carry)
       );
@@ -81,6 +86,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16)) u_ri (
         .a(zr),
         .b(ii),
+        .negate_product(1'b0),
         .sum(im_left_sum),
         .carry(im_left_carry)
       );
@@ -88,6 +94,7 @@ module zbs_cmul_cs #(
       zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16)) u_ir (
         .a(zi),
         .b(ir),
+        .negate_product(1'b0),
         .sum(im_right_sum),
         .carry(im_right_carry)
       );

@@ -1,9 +1,23 @@
+// Load-update unit: I = V * (Y + conj(S) / |V|^2) for one bus-phase, in 11 stages and four shared
+// multipliers (specification, Load-update pipeline). A request enters exactly three cycles after the
+// previous one or into an empty unit, so every request in flight stands in a stage of one residue modulo
+// 3, and a multiplier that serves stages of different residues is used once a cycle at most.
+//
+//   stage  residue  multipliers
+//     1       1     M0 Vr*Vr, M1 Vi*Vi
+//     5       2     M1 mant*SEED
+//     6       0     M1 SEED*~t_high + addend
+//     8       2     M0 S_re*R
+//     9       0     M0 -S_im*R
+//    10       1     M2 Vr*Yeff_re, M3 Vi*Yeff_re
+//    11       2     M2 Vr*Yeff_im + M3's, M3 -Vi*Yeff_im + M2's
+//
+// The current's rounding and saturation are made in front of the current buffer's port register.
 module zbs_load (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        in_valid,
-  input  wire [5:0]  in_k,
   input  wire [15:0] v_re,
   input  wire [15:0] v_im,
   input  wire [15:0] y_re,
@@ -12,140 +26,268 @@ module zbs_load (
   input  wire [15:0] s_im,
   output wire        out_valid,
   output wire [5:0]  out_k,
-  output reg  [15:0] i_re,
-  output reg  [15:0] i_im
+  output wire [15:0] i_re,
+  output wire [15:0] i_im
 );
 
-  localparam LOAD_LATENCY = 11;
-
-  // stages 1 to 7 form the reciprocal, 8 and 9 the load admittance, 10 and 11 the current
-  localparam S_STAGE = 7;
-  localparam Y_STAGE = 8;
-  localparam V_STAGE = 9;
+  localparam LOAD_STAGES = 11;
 
   integer n;
 
+  // requests in flight: valid[n] holds a request in stage n
+  reg  [LOAD_STAGES:1] valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= {LOAD_STAGES{1'b0}};
+    end else begin
+      valid <= {valid[LOAD_STAGES-1:1], in_valid};
+    end
+  end
+
+  assign out_valid = valid[LOAD_STAGES];
+
+  // entry rule: a request enters exactly three cycles after the previous one, or into an empty unit
+  always @(posedge clk) begin
+    if (rst_n & in_valid & (|valid[LOAD_STAGES:1])) begin
+      assert (valid[3] & !valid[2] & !valid[1]);
+    end
+  end
+
+  // datapath clock: open while a request is in a stage whose registers still have to be loaded
   wire gclk;
-  reg  [LOAD_LATENCY:1] valid;
 
   zbs_icg u_icg (
     .clk(clk),
-    .en(in_valid | (|valid[LOAD_LATENCY-1:1])),
+    .en(in_valid | (|valid[LOAD_STAGES-1:1])),
     .test_en(scan_en),
     .gclk(gclk)
   );
 
+  // slot registers: three sets of V, Y and S, each on its own clock gate, open in the cycle in which the
+  // set is written. The register in front of the unit holds a request until the next one enters, three
+  // cycles at least, so a set is written from it in the request's stage 3 and written again by the third
+  // request after, in the cycle after the request's stage 11, its last read.
+  reg  [1:0]  slot_next;
+  reg  [31:0] slot_v [0:2];
+  reg  [31:0] slot_y [0:2];
+  reg  [31:0] slot_s [0:2];
+  wire [2:0]  slot_clk;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= {LOAD_LATENCY{1'b0}};
+      slot_next <= 2'd0;
+    end else if (valid[2]) begin
+      slot_next <= (slot_next == 2'd2) ? 2'd0 : slot_next + 2'd1;
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : slot
+      zbs_icg u_icg (
+        .clk(clk),
+        .en(valid[2] & (slot_next == g)),
+        .test_en(scan_en),
+        .gclk(slot_clk[g])
+      );
+
+      always @(posedge slot_clk[g]) begin
+        slot_v[g] <= {v_re, v_im};
+        slot_y[g] <= {y_re, y_im};
+        slot_s[g] <= {s_re, s_im};
+      end
+    end
+  endgenerate
+
+  // slot reads: S in stages 8 (real) and 9 (imaginary), Y in stages 9 and 10, V in stages 10 and 11.
+  // Requests pass every stage in the order in which they entered, so each field has a read pointer, which
+  // moves on to the next set after a request's last read of the field.
+  reg  [1:0]         s_slot;
+  reg  [1:0]         y_slot;
+  reg  [1:0]         v_slot;
+  wire [31:0]        s_word;
+  wire [31:0]        y_word;
+  wire [31:0]        v_word;
+  wire signed [15:0] power;
+  wire signed [15:0] admittance;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_slot <= 2'd0;
+      y_slot <= 2'd0;
+      v_slot <= 2'd0;
     end else begin
-      valid <= {valid[LOAD_LATENCY-1:1], in_valid};
+      if (valid[8]) begin
+        s_slot <= (s_slot == 2'd2) ? 2'd0 : s_slot + 2'd1;
+      end
+      if (valid[9]) begin
+        y_slot <= (y_slot == 2'd2) ? 2'd0 : y_slot + 2'd1;
+      end
+      if (valid[10]) begin
+        v_slot <= (v_slot == 2'd2) ? 2'd0 : v_slot + 2'd1;
+      end
     end
   end
 
-  assign out_valid = valid[LOAD_LATENCY];
+  assign s_word = (s_slot == 2'd0) ? slot_s[0] : (s_slot == 2'd1) ? slot_s[1] : slot_s[2];
+  assign y_word = (y_slot == 2'd0) ? slot_y[0] : (y_slot == 2'd1) ? slot_y[1] : slot_y[2];
+  assign v_word = (v_slot == 2'd0) ? slot_v[0] : (v_slot == 2'd1) ? slot_v[1] : slot_v[2];
+  assign power = valid[7] ? s_word[31:16] : s_word[15:0];
+  assign admittance = valid[8] ? y_word[31:16] : y_word[15:0];
 
-  // operand delay lines
-  reg [5:0]  index [1:LOAD_LATENCY];
-  reg [31:0] voltage [1:V_STAGE];
-  reg [31:0] admittance [1:Y_STAGE];
-  reg [31:0] power [1:S_STAGE];
+  // results leave in the order k = 0 to 47 in every initial pass and every iteration, 48 of them each, so
+  // the unit counts them from a compute reset and carries no k
+  reg  [5:0]  result_k;
 
-  always @(posedge gclk) begin
-    index[1] <= in_k;
-    voltage[1] <= {v_re, v_im};
-    admittance[1] <= {y_re, y_im};
-    power[1] <= {s_re, s_im};
-    for (n = 2; n <= LOAD_LATENCY; n = n + 1) begin
-      index[n] <= index[n-1];
-    end
-    for (n = 2; n <= V_STAGE; n = n + 1) begin
-      voltage[n] <= voltage[n-1];
-    end
-    for (n = 2; n <= Y_STAGE; n = n + 1) begin
-      admittance[n] <= admittance[n-1];
-    end
-    for (n = 2; n <= S_STAGE; n = n + 1) begin
-      power[n] <= power[n-1];
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_k <= 6'd0;
+    end else if (valid[LOAD_STAGES]) begin
+      result_k <= (result_k == 6'd47) ? 6'd0 : result_k + 6'd1;
     end
   end
 
-  assign out_k = index[LOAD_LATENCY];
+  assign out_k = result_k;
 
-  // reciprocal of |V|^2, UQ8.16
-  wire [23:0] recip;
+  // reciprocal, stages 2 to 7
+  reg  signed [39:0] m0_product;
+  reg  signed [32:0] m1_product;
+  wire        [15:0] estimate_mantissa;
+  wire        [15:0] estimate_seed;
+  wire        [15:0] refine_seed;
+  wire        [15:0] refine_inverse;
+  wire        [15:0] refine_addend;
+  wire               refine_carry;
+  wire        [23:0] recip;
 
   zbs_recip u_recip (
     .clk(gclk),
-    .v_re(v_re),
-    .v_im(v_im),
+    .square_re(m0_product[31:0]),
+    .square_im(m1_product[31:0]),
+    .product(m1_product),
+    .recip_load(valid[6]),
+    .estimate_mantissa(estimate_mantissa),
+    .estimate_seed(estimate_seed),
+    .refine_seed(refine_seed),
+    .refine_inverse(refine_inverse),
+    .refine_addend(refine_addend),
+    .refine_carry(refine_carry),
     .recip(recip)
   );
 
-  // conj(S) * R
-  wire signed [15:0] power_re;
-  wire signed [15:0] power_im;
-  reg  signed [40:0] scaled_re;
-  reg  signed [40:0] scaled_im;
+  // The four multipliers are radix-4 Booth multipliers to a carry-save pair (zbs_mul_cs, as in the lanes);
+  // the pair, with an addend where one is named, is resolved into the product register.
 
-  assign power_re = power[S_STAGE][31:16];
-  assign power_im = power[S_STAGE][15:0];
+  // M0, 25 x 16 bits signed, the 16-bit operand Booth-coded: Vr*Vr (stage 1), R*S_re (stage 8), -(R*S_im)
+  // (stage 9); |S*R| < 2^39
+  wire signed [24:0] m0_a;
+  wire signed [15:0] m0_b;
+  wire        [39:0] m0_sum;
+  wire        [39:0] m0_carry;
 
-  always @(posedge gclk) begin
-    scaled_re <= power_re * $signed({1'b0, recip});
-    scaled_im <= power_im * $signed({1'b0, recip});
-  end
+  assign m0_a = in_valid ? {{9{v_re[15]}}, v_re} : {1'b0, recip};
+  assign m0_b = ({16{in_valid}} & v_re) | ({16{valid[7] | valid[8]}} & power);
 
-  // Yeff = SAT(Y +- RNE(S * R, 16), 16)
-  wire signed [15:0] base_re;
-  wire signed [15:0] base_im;
-  wire               scaled_re_round;
-  wire               scaled_im_round;
-  wire signed [25:0] effective_re;
-  wire signed [25:0] effective_im;
-  reg  signed [15:0] yeff_re;
-  reg  signed [15:0] yeff_im;
-
-  assign base_re = admittance[Y_STAGE][31:16];
-  assign base_im = admittance[Y_STAGE][15:0];
-  assign scaled_re_round = scaled_re[15] & ((|scaled_re[14:0]) | scaled_re[16]);
-  assign scaled_im_round = scaled_im[15] & ((|scaled_im[14:0]) | scaled_im[16]);
-  assign effective_re = {{10{base_re[15]}}, base_re} + {scaled_re[40], scaled_re[40:16]} + {25'd0, scaled_re_round};
-  assign effective_im = {{10{base_im[15]}}, base_im} - {scaled_im[40], scaled_im[40:16]} - {25'd0, scaled_im_round};
+  zbs_mul_cs #(.A_WIDTH(25), .B_WIDTH(16), .NEGATE(1)) u_m0 (
+    .a(m0_a),
+    .b(m0_b),
+    .negate_product(valid[8]),
+    .sum(m0_sum),
+    .carry(m0_carry)
+  );
 
   always @(posedge gclk) begin
-    yeff_re <= effective_re > 26'sd32767 ? 16'sh7fff : effective_re < -26'sd32768 ? 16'sh8000 : effective_re[15:0];
-    yeff_im <= effective_im > 26'sd32767 ? 16'sh7fff : effective_im < -26'sd32768 ? 16'sh8000 : effective_im[15:0];
+    m0_product <= m0_sum + m0_carry;
   end
 
-  // V * Yeff
+  // M1, 17 x 17 bits signed with an addend: Vi*Vi (stage 1), mant*SEED + 2^15 (stage 5), SEED*~t + SEED
+  // + 2^14 (stage 6); the powers of two are the rounding of t and of r1
+  wire signed [16:0] m1_a;
+  wire signed [16:0] m1_b;
+  wire signed [16:0] m1_c;
+  wire        [39:0] m1_sum;
+  wire        [39:0] m1_carry;
+
+  assign m1_a = ({17{in_valid}} & {v_im[15], v_im}) | ({17{valid[4]}} & {1'b0, estimate_mantissa}) | ({17{valid[5]}} & {1'b0, refine_seed});
+  assign m1_b = ({17{in_valid}} & {v_im[15], v_im}) | ({17{valid[4]}} & {1'b0, estimate_seed}) | ({17{valid[5]}} & {1'b0, refine_inverse});
+  assign m1_c = ({17{valid[5]}} & {refine_carry, refine_addend}) | {1'b0, valid[4], 15'd0};
+
+  zbs_mul_cs #(.A_WIDTH(17), .B_WIDTH(17)) u_m1 (
+    .a(m1_a),
+    .b(m1_b),
+    .negate_product(1'b0),
+    .sum(m1_sum),
+    .carry(m1_carry)
+  );
+
+  always @(posedge gclk) begin
+    m1_product <= m1_sum[32:0] + m1_carry[32:0] + {16'd0, m1_c};
+  end
+
+  // Yeff = SAT(Y + RNE(P, 16), 16), with P = S_re*R for the real part in stage 9 and P = -(S_im*R) for the
+  // imaginary part in stage 10: RNE(-x) = -RNE(x), so Y_im - RNE(S_im*R) is formed on the same adder
+  wire        [25:0] scaled_high;
+  wire               scaled_round;
+  wire signed [25:0] effective;
+  reg  signed [15:0] yeff;
+
+  assign scaled_high = {m0_product[39], m0_product[39], m0_product[39:16]};
+  assign scaled_round = m0_product[15] & ((|m0_product[14:0]) | m0_product[16]);
+  assign effective = {{10{admittance[15]}}, admittance} + scaled_high + {25'd0, scaled_round};
+
+  always @(posedge gclk) begin
+    yeff <= effective > 26'sd32767 ? 16'sh7fff : effective < -26'sd32768 ? 16'sh8000 : effective[15:0];
+  end
+
+  // M2 and M3, 16 x 16 bits signed with an addend; M2 takes Vr and M3 takes Vi in both of their stages:
+  // stage 10: M2 = Vr*Yeff_re + 2^13, M3 = Vi*Yeff_re + 2^13 (the 2^13 for the rounding below);
+  // stage 11: M2 = Vr*Yeff_im + (M3) = I_im, M3 = -(Vi*Yeff_im) + (M2) = I_re
   wire signed [15:0] voltage_re;
   wire signed [15:0] voltage_im;
-  reg  signed [32:0] current_re;
-  reg  signed [32:0] current_im;
+  wire        [32:0] m2_c;
+  wire        [32:0] m3_c;
+  wire        [39:0] m2_sum;
+  wire        [39:0] m2_carry;
+  wire        [39:0] m3_sum;
+  wire        [39:0] m3_carry;
+  reg         [32:0] m2_product;
+  reg         [32:0] m3_product;
 
-  assign voltage_re = voltage[V_STAGE][31:16];
-  assign voltage_im = voltage[V_STAGE][15:0];
+  assign voltage_re = v_word[31:16];
+  assign voltage_im = v_word[15:0];
+  assign m2_c = ({33{valid[10]}} & m3_product) | {19'd0, valid[9], 13'd0};
+  assign m3_c = ({33{valid[10]}} & m2_product) | {19'd0, valid[9], 13'd0};
+
+  zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16)) u_m2 (
+    .a(voltage_re),
+    .b(yeff),
+    .negate_product(1'b0),
+    .sum(m2_sum),
+    .carry(m2_carry)
+  );
+
+  zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16), .NEGATE(1)) u_m3 (
+    .a(voltage_im),
+    .b(yeff),
+    .negate_product(valid[10]),
+    .sum(m3_sum),
+    .carry(m3_carry)
+  );
 
   always @(posedge gclk) begin
-    current_re <= voltage_re * yeff_re - voltage_im * yeff_im;
-    current_im <= voltage_re * yeff_im + voltage_im * yeff_re;
+    m2_product <= m2_sum[32:0] + m2_carry[32:0] + m2_c;
+    m3_product <= m3_sum[32:0] + m3_carry[32:0] + m3_c;
   end
 
-  // I = SAT(RNE(V * Yeff, 14), 16)
-  wire               current_re_round;
-  wire               current_im_round;
-  wire signed [19:0] rounded_re;
-  wire signed [19:0] rounded_im;
+  // I = SAT(RNE(V * Yeff, 14), 16), in front of the port register: with 2^13 added, the bits above 2^14 are
+  // the rounded value, and a tie (no bit below 2^14) is taken to even
+  wire signed [18:0] rounded_re;
+  wire signed [18:0] rounded_im;
 
-  assign current_re_round = current_re[13] & ((|current_re[12:0]) | current_re[14]);
-  assign current_im_round = current_im[13] & ((|current_im[12:0]) | current_im[14]);
-  assign rounded_re = {current_re[32], current_re[32:14]} + {19'd0, current_re_round};
-  assign rounded_im = {current_im[32], current_im[32:14]} + {19'd0, current_im_round};
-
-  always @(posedge gclk) begin
-    i_re <= rounded_re > 20'sd32767 ? 16'h7fff : rounded_re < -20'sd32768 ? 16'h8000 : rounded_re[15:0];
-    i_im <= rounded_im > 20'sd32767 ? 16'h7fff : rounded_im < -20'sd32768 ? 16'h8000 : rounded_im[15:0];
-  end
+  assign rounded_re = {m3_product[32:15], m3_product[14] & (|m3_product[13:0])};
+  assign rounded_im = {m2_product[32:15], m2_product[14] & (|m2_product[13:0])};
+  assign i_re = rounded_re > 19'sd32767 ? 16'h7fff : rounded_re < -19'sd32768 ? 16'h8000 : rounded_re[15:0];
+  assign i_im = rounded_im > 19'sd32767 ? 16'h7fff : rounded_im < -19'sd32768 ? 16'h8000 : rounded_im[15:0];
 
 endmodule

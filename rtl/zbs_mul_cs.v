@@ -1,9 +1,12 @@
+// With NEGATE = 1 the pair sums to -(a * b) while negate is high: every Booth digit changes its sign.
 module zbs_mul_cs #(
   parameter A_WIDTH = 16,
-  parameter B_WIDTH = 16
+  parameter B_WIDTH = 16,
+  parameter NEGATE = 0
 ) (
   input  wire signed [A_WIDTH-1:0] a,
   input  wire signed [B_WIDTH-1:0] b,
+  input  wire                      negate_product,
   output wire        [39:0]        sum,
   output wire        [39:0]        carry
 );
@@ -75,7 +78,11 @@ module zbs_mul_cs #(
 
       assign one = b_padded[2*j+1] ^ b_padded[2*j];
       assign two = (b_padded[2*j+2] & ~b_padded[2*j+1] & ~b_padded[2*j]) | (~b_padded[2*j+2] & b_padded[2*j+1] & b_padded[2*j]);
-      assign negate[j] = b_padded[2*j+2];
+      if (NEGATE) begin : signed_digit
+        assign negate[j] = b_padded[2*j+2] ^ negate_product;
+      end else begin : plain_digit
+        assign negate[j] = b_padded[2*j+2];
+      end
       assign magnitude = ({(A_WIDTH+1){one}} & a_single) | ({(A_WIDTH+1){two}} & a_double);
       assign partial = magnitude ^ {(A_WIDTH+1){negate[j]}};
       assign placed = {{(WIDTH-A_WIDTH-1){1'b0}}, ~partial[A_WIDTH], partial[A_WIDTH-1:0]} << (2 * j);

@@ -1,11 +1,23 @@
+// Reciprocal of |V|^2 for the load-update unit: stages 2 to 7 of its schedule.
+// The squares (stage 1) and the two Newton products (stages 5 and 6) are made on the unit's shared
+// multiplier M1 (and M0 for Vr^2); this module supplies their operands and takes the products back.
+// Its registers are loaded in every cycle of the unit's clock, so a value that a later stage needs again
+// is copied. m = 0 needs no flag of its own: its mantissa is 0 and its p is 0, so r1 = 2 SEED[0] and the
+// scaling by 2^28 saturates R to 2^24 - 1, as the specification's step 2 gives it.
 module zbs_recip (
   input  wire        clk,
-  input  wire [15:0] v_re,
-  input  wire [15:0] v_im,
+  input  wire [31:0] square_re,
+  input  wire [31:0] square_im,
+  input  wire [32:0] product,
+  input  wire        recip_load,
+  output wire [15:0] estimate_mantissa,
+  output wire [15:0] estimate_seed,
+  output wire [15:0] refine_seed,
+  output wire [15:0] refine_inverse,
+  output wire [15:0] refine_addend,
+  output wire        refine_carry,
   output reg  [23:0] recip
 );
-
-  localparam RECIP_LATENCY = 7;
 
   function [15:0] seed_value;
     input integer index;
@@ -16,22 +28,20 @@ module zbs_recip (
     end
   endfunction
 
-  integer n;
   integer b;
 
-  // squared magnitude, Q4.28
+  // stage 2: squared magnitude, Q4.28
   reg [31:0] magnitude;
 
   always @(posedge clk) begin
-    magnitude <= $signed(v_re) * $signed(v_re) + $signed(v_im) * $signed(v_im);
+    magnitude <= square_re + square_im;
   end
 
-  // normalise to the leading one
+  // stage 3: normalise to the leading one
   reg  [4:0]  lead_next;
   wire [31:0] normalised;
-  reg  [15:0] mantissa [2:3];
-  reg  [4:0]  lead [2:6];
-  reg         zero [2:6];
+  reg  [15:0] mantissa;
+  reg  [4:0]  lead3;
 
   always @* begin
     lead_next = 5'd0;
@@ -45,19 +55,15 @@ module zbs_recip (
   assign normalised = magnitude << (5'd31 - lead_next);
 
   always @(posedge clk) begin
-    mantissa[2] <= normalised[31:16];
-    lead[2] <= lead_next;
-    zero[2] <= magnitude == 32'd0;
-    mantissa[3] <= mantissa[2];
-    for (n = 3; n <= 6; n = n + 1) begin
-      lead[n] <= lead[n-1];
-      zero[n] <= zero[n-1];
-    end
+    mantissa <= normalised[31:16];
+    lead3 <= lead_next;
   end
 
-  // seed from mantissa bits 14:9
+  // stage 4: seed from mantissa bits 14:9
   wire [15:0] seed_table [0:63];
-  reg  [15:0] seed [3:4];
+  reg  [15:0] seed4;
+  reg  [15:0] mantissa4;
+  reg  [4:0]  lead4;
 
   genvar i;
   generate
@@ -67,53 +73,63 @@ module zbs_recip (
   endgenerate
 
   always @(posedge clk) begin
-    seed[3] <= seed_table[mantissa[2][14:9]];
-    seed[4] <= seed[3];
+    seed4 <= seed_table[mantissa[14:9]];
+    mantissa4 <= mantissa;
+    lead4 <= lead3;
   end
 
-  // newton step: t = RNE(mantissa * seed, 16), d = 2 - t, r1 = RNE(seed * d, 15)
-  // with t = high + round, d = ~high + !round, so the correction enters the second product as one more row
-  reg  [31:0] estimate;
-  wire [15:0] estimate_inverse;
-  wire        estimate_round;
-  reg  [32:0] refined;
-  wire        refined_round;
-  reg  [17:0] inverse;
+  // stage 5: M1 forms mantissa * seed + 2^15, for t = RNE(mantissa * seed, 16)
+  reg  [15:0] seed5;
+  reg  [4:0]  lead5;
+
+  assign estimate_mantissa = mantissa4;
+  assign estimate_seed = seed4;
 
   always @(posedge clk) begin
-    estimate <= mantissa[3] * seed[3];
+    seed5 <= seed4;
+    lead5 <= lead4;
   end
 
-  assign estimate_inverse = ~estimate[31:16];
-  assign estimate_round = estimate[15] & ((|estimate[14:0]) | estimate[16]);
+  // stage 6: t is the sum above 2^16, the tie (no bit below 2^16) rounded to even, and t < 2^16 for every
+  // mantissa. M1 forms seed * ~t + seed + 2^14 = seed * (2 - t) + 2^14, for r1 = RNE(seed * (2 - t), 15).
+  wire [15:0] estimate;
+  reg  [4:0]  lead6;
+
+  assign estimate = {product[31:17], product[16] & (|product[15:0])};
+  assign refine_seed = seed5;
+  assign refine_inverse = ~estimate;
+  assign refine_addend = {seed5[15:14] + 2'd1, seed5[13:0]};
+  assign refine_carry = &seed5[15:14];
 
   always @(posedge clk) begin
-    refined <= seed[4] * estimate_inverse + (estimate_round ? 33'd0 : {17'd0, seed[4]});
+    lead6 <= lead5;
   end
 
-  assign refined_round = refined[14] & ((|refined[13:0]) | refined[15]);
-
-  always @(posedge clk) begin
-    inverse <= refined[32:15] + {17'd0, refined_round};
-  end
-
-  // scale by 2^(28 - lead): saturate above, round to nearest even below
-  wire [45:0] shifted;
+  // stage 7: r1 is the sum above 2^15, the tie (no bit below 2^15) rounded to even. For every mantissa
+  // (2^15 to 2^16 - 1), r1 lies in [2^15, 2^16) (model/test_zbs_model.py, test_newton_step_range), so
+  // r1 << (28 - lead) fits 24 bits exactly for lead 20 to 28 and saturates below lead 20; m = 0 takes
+  // lead 0 and saturates. Lead 29 to 31 rounds to nearest even.
+  wire [15:0] inverse;
+  wire [3:0]  shift;
   reg  [23:0] scaled;
 
-  assign shifted = {28'd0, inverse} << (5'd28 - lead[6]);
+  assign inverse = {product[30:16], product[15] & (|product[14:0])};
+  assign shift = 4'd12 - lead6[3:0];
 
   always @* begin
-    case (lead[6])
-      5'd29: scaled = {7'd0, inverse[17:1]} + {23'd0, inverse[0] & inverse[1]};
-      5'd30: scaled = {8'd0, inverse[17:2]} + {23'd0, inverse[1] & (inverse[0] | inverse[2])};
-      5'd31: scaled = {9'd0, inverse[17:3]} + {23'd0, inverse[2] & ((|inverse[1:0]) | inverse[3])};
-      default: scaled = (|shifted[45:24]) ? 24'hffffff : shifted[23:0];
+    case (lead6)
+      5'd29: scaled = {9'd0, inverse[15:1]} + {23'd0, inverse[0] & inverse[1]};
+      5'd30: scaled = {10'd0, inverse[15:2]} + {23'd0, inverse[1] & (inverse[0] | inverse[2])};
+      5'd31: scaled = {11'd0, inverse[15:3]} + {23'd0, inverse[2] & ((|inverse[1:0]) | inverse[3])};
+      default: scaled = (lead6 < 5'd20) ? 24'hffffff : {8'd0, inverse} << shift;
     endcase
   end
 
+  // R is held for the two products of stages 8 and 9
   always @(posedge clk) begin
-    recip <= zero[6] ? 24'hffffff : scaled;
+    if (recip_load) begin
+      recip <= scaled;
+    end
   end
 
 endmodule

@@ -71,7 +71,6 @@ module zbs_seq (
   input  wire        conv_converged,
 
   output wire        load_valid,
-  output wire [5:0]  load_k,
   output wire [31:0] load_v,
   output wire [31:0] load_y,
   output wire [31:0] load_s,
@@ -207,7 +206,7 @@ module zbs_seq (
   reg  [8:0]  pipe_zword2;
 
   // result side of the row pipeline
-  reg  [2:0]  fin_go;
+  reg  [6:0]  fin_go;
   reg  [5:0]  done_kbase;
   reg         fin_valid;
   reg         fin_conv;
@@ -532,23 +531,23 @@ module zbs_seq (
   assign row_v0_1 = operand_v0[1];
   assign row_v0_2 = operand_v0[2];
 
-  // lanes 0, 1, 2 enter the shared results register one cycle apart
+  // lanes 0, 1, 2 enter the shared results register three cycles apart, the load-update unit's entry rule
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
-      fin_go <= 3'd0;
+      fin_go <= 7'd0;
       done_kbase <= 6'd0;
       fin_valid <= 1'b0;
       fin_conv <= 1'b0;
       fin_first <= 1'b0;
     end else begin
-      fin_go <= {fin_go[1:0], done_data};
+      fin_go <= {fin_go[5:0], done_data};
       if (pass_drained) begin
         done_kbase <= 6'd0;
-      end else if (fin_go[2]) begin
+      end else if (fin_go[6]) begin
         done_kbase <= (done_kbase == 6'd45) ? 6'd0 : done_kbase + 6'd3;
       end
-      fin_valid <= pass_result | (|fin_go);
-      fin_conv <= |fin_go;
+      fin_valid <= pass_result | fin_go[0] | fin_go[3] | fin_go[6];
+      fin_conv <= fin_go[0] | fin_go[3] | fin_go[6];
       fin_first <= fin_go[0] & (done_kbase == 6'd0);
     end
   end
@@ -568,14 +567,14 @@ module zbs_seq (
       fin_v_old <= operand_v_old[0];
       fin_y <= operand_y[0];
       fin_s <= operand_s[0];
-    end else if (fin_go[1]) begin
+    end else if (fin_go[3]) begin
       fin_k <= done_kbase + 6'd1;
       fin_sat <= rowfin_sat[1];
       fin_v <= rowfin_v_1;
       fin_v_old <= operand_v_old[1];
       fin_y <= operand_y[1];
       fin_s <= operand_s[1];
-    end else if (fin_go[2]) begin
+    end else if (fin_go[6]) begin
       fin_k <= done_kbase + 6'd2;
       fin_sat <= rowfin_sat[2];
       fin_v <= rowfin_v_2;
@@ -586,7 +585,6 @@ module zbs_seq (
   end
 
   assign load_valid = fin_valid;
-  assign load_k = fin_k;
   assign load_v = fin_v;
   assign load_y = fin_y;
   assign load_s = fin_s;

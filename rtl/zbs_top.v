@@ -284,7 +284,6 @@ module zbs_top #(
   wire [31:0] conv_v_old;
   wire        conv_converged;
   wire        load_valid;
-  wire [5:0]  load_k;
   wire [31:0] load_v;
   wire [31:0] load_y;
   wire [31:0] load_s;
@@ -393,7 +392,6 @@ module zbs_top #(
     .conv_v_old(conv_v_old),
     .conv_converged(conv_converged),
     .load_valid(load_valid),
-    .load_k(load_k),
     .load_v(load_v),
     .load_y(load_y),
     .load_s(load_s),
@@ -697,7 +695,6 @@ module zbs_top #(
     .rst_n(crst_n),
     .scan_en(scan_en),
     .in_valid(load_valid),
-    .in_k(load_k),
     .v_re(load_v[31:16]),
     .v_im(load_v[15:0]),
     .y_re(load_y[31:16]),
