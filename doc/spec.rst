@@ -79,9 +79,9 @@ Units and data flow
        tolerance.
    * - Load-update unit (``zbs_load``, ``zbs_recip``)
      - Reciprocal of \|V\|², load model, current. One request every third
-       cycle, fixed latency, four shared multipliers, three slot register
-       sets for the operands. Own clock gate on the datapath and one on each
-       slot set.
+       cycle, fixed latency, four shared multipliers, slot register sets
+       for the operands (three of V and Y, two of S). Own clock gate on the
+       datapath and one on each slot set.
    * - Set-point input (``zbs_sp_in``)
      - Set-point stream, two-entry input buffer, staging of set points, 48
        pending bits.
@@ -352,18 +352,20 @@ in any cycle. At most four requests are in flight, from the register in
 front of the unit to the port register.
 
 Slot registers. The register in front of the unit holds a request until the
-next one enters, three cycles at least. In the request's stage 3 its V, Y
-and S are written from there into one of three slot register sets, taken in
-turn, and each stage that needs an operand reads it from the request's set:
-S in stages 8 and 9, Y in stages 9 and 10, V in stages 10 and 11. A set is
-written again by the third request after, in the cycle after the request's
-stage 11, its last read. Requests pass every stage in the order in which
-they entered, so each operand has one read pointer, which moves on to the
-next set after a request's last read of that operand. The slots take the
-place of the operand delay lines of release 1.0. The bus-phase number k is
-not carried: results leave the unit in the order k = 0 to 47 in every
-initial pass and every iteration, 48 of them each, so the unit counts its
-results modulo 48 from a compute reset.
+next one enters, three cycles at least. In the request's stage 3 its V and
+Y are written from there into one of three slot register sets and its S
+into one of two, each taken in turn, and each stage that needs an operand
+reads it from the request's set: S in stages 8 and 9, Y in stages 9 and 10,
+V in stages 9 and 10 into a holding register that serves stages 10 and 11.
+A set of V and Y is written again by the third request after, in the cycle
+after the request's stage 11; a set of S by the second request after, in
+the request's stage 9, the cycle of its last read of S. Requests pass every
+stage in the order in which they entered, so each operand has one read
+pointer, which moves on to the next set after a request's last read of that
+operand. The slots take the place of the operand delay lines of release
+1.0. The bus-phase number k is not carried: results leave the unit in the
+order k = 0 to 47 in every initial pass and every iteration, 48 of them
+each, so the unit counts its results modulo 48 from a compute reset.
 
 Multipliers. The four multipliers are radix-4 Booth multipliers to a
 carry-save pair (``zbs_mul_cs``, the lanes' multiplier), each resolved with
@@ -402,7 +404,7 @@ above it, with the last bit cleared where no bit below it is set (a tie).
      -
    * - 3
      - 0
-     - leading one p and mantissa; V, Y and S written into a slot set
+     - leading one p and mantissa; V, Y and S written into their slot sets
      -
      -
    * - 4
@@ -471,9 +473,11 @@ mantissa is 0 and whose p is 0, saturates as step 2 gives it, with no flag of
 its own.
 
 Stage registers are loaded in every cycle of the unit's clock; a value that
-a later stage needs again is copied (the mantissa, SEED and p), R is held by
-its load enable, and the multipliers' product registers hold each product
-for the next stage alone. The unit's datapath has one clock gate, open while
+a later stage needs again is copied (p, and M1's first operand, loaded with
+the mantissa in stage 4 and with SEED in stage 5), R is held by its load
+enable, and the multipliers' product registers hold each product for the
+next stage alone. The operand selects of M0 and M1 come from registers of
+the unit beside its valid bits, so no select starts in the sequencer. The unit's datapath has one clock gate, open while
 a request is in flight, and each slot set has a clock gate of its own, open
 in the cycle in which the set is written. A compute reset clears the unit's
 valid bits, slot pointers and result count, so the unit is empty after it.
@@ -882,8 +886,8 @@ Clock gates
 
 Each lane has one clock gate (``zbs_icg``) on its operand, multiplier and
 accumulate registers, and the load-update unit has one on its datapath and
-one on each of its three slot register sets, each open only in the cycle in
-which its set is written. The gate
+one on each of its five slot register sets (three of V and Y, two of S),
+each open only in the cycle in which its set is written. The gate
 enables are made from the valid bits in flight and the slot pointers, and
 the test enable is ``scan_en``. The memory port registers and capture registers are on ungated
 ``clk``. AHB accesses and set-point writes therefore work while the units are
@@ -1156,7 +1160,7 @@ which no buffer stands on a clock net.
   capture registers and the registers that drive its pins alone.
 - The registers' trunk drives one tap for the ungated registers and one
   driver in front of each clock gate (three lanes, the load-update unit's
-  datapath and its three slot sets). Each gate stands among the registers that
+  datapath and its five slot sets). Each gate stands among the registers that
   it clocks.
 - Repeaters are placed every 300 um along these hand-built branches, which
   run along x first (the trunk) or along y first, so that no clock crosses

@@ -47,6 +47,28 @@ module zbs_load (
 
   assign out_valid = valid[LOAD_STAGES];
 
+  // the multipliers' steps, one register each beside valid, so that the operand selects start at registers
+  // of the unit: M0 on S * R in stages 8 and 9 (else on Vr * Vr), M1 on the Newton products in stages 5 and
+  // 6 (else on Vi * Vi); in a cycle with no step of theirs the multipliers form products that nothing reads
+  reg         power_step;
+  reg         estimate_step;
+  reg         refine_step;
+  reg         newton_step;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_step <= 1'b0;
+      estimate_step <= 1'b0;
+      refine_step <= 1'b0;
+      newton_step <= 1'b0;
+    end else begin
+      power_step <= valid[6] | valid[7];
+      estimate_step <= valid[3];
+      refine_step <= valid[4];
+      newton_step <= valid[3] | valid[4];
+    end
+  end
+
   // entry rule: a request enters exactly three cycles after the previous one, or into an empty unit
   always @(posedge clk) begin
     if (rst_n & in_valid & (|valid[LOAD_STAGES:1])) begin
@@ -64,21 +86,26 @@ module zbs_load (
     .gclk(gclk)
   );
 
-  // slot registers: three sets of V, Y and S, each on its own clock gate, open in the cycle in which the
-  // set is written. The register in front of the unit holds a request until the next one enters, three
-  // cycles at least, so a set is written from it in the request's stage 3 and written again by the third
-  // request after, in the cycle after the request's stage 11, its last read.
+  // slot registers: three sets of V and Y and two of S, each on its own clock gate, open in the cycle in
+  // which the set is written. The register in front of the unit holds a request until the next one enters,
+  // three cycles at least, so the sets are written from it in the request's stage 3. A set of V and Y is
+  // written again by the third request after, in the cycle after the request's stage 11; a set of S by the
+  // second request after, in the request's stage 9, the cycle of its last read of S.
   reg  [1:0]  slot_next;
   reg  [31:0] slot_v [0:2];
   reg  [31:0] slot_y [0:2];
-  reg  [31:0] slot_s [0:2];
+  reg  [31:0] slot_s [0:1];
+  reg         power_next;
   wire [2:0]  slot_clk;
+  wire [1:0]  power_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_next <= 2'd0;
+      power_next <= 1'b0;
     end else if (valid[2]) begin
       slot_next <= (slot_next == 2'd2) ? 2'd0 : slot_next + 2'd1;
+      power_next <= !power_next;
     end
   end
 
@@ -95,46 +122,55 @@ module zbs_load (
       always @(posedge slot_clk[g]) begin
         slot_v[g] <= {v_re, v_im};
         slot_y[g] <= {y_re, y_im};
+      end
+    end
+    for (g = 0; g < 2; g = g + 1) begin : power_slot
+      zbs_icg u_icg (
+        .clk(clk),
+        .en(valid[2] & (power_next == g)),
+        .test_en(scan_en),
+        .gclk(power_clk[g])
+      );
+
+      always @(posedge power_clk[g]) begin
         slot_s[g] <= {s_re, s_im};
       end
     end
   endgenerate
 
-  // slot reads: S in stages 8 (real) and 9 (imaginary), Y in stages 9 and 10, V in stages 10 and 11.
-  // Requests pass every stage in the order in which they entered, so each field has a read pointer, which
-  // moves on to the next set after a request's last read of the field.
-  reg  [1:0]         s_slot;
+  // slot reads: S in stages 8 (real) and 9 (imaginary), Y in stages 9 and 10, and V into a holding register
+  // in stages 9 and 10, which serves M2 and M3 in stages 10 and 11. Requests pass every stage in the order in
+  // which they entered, so a read pointer moves on to the next set after a request's last read through it.
+  reg                s_slot;
   reg  [1:0]         y_slot;
-  reg  [1:0]         v_slot;
   wire [31:0]        s_word;
   wire [31:0]        y_word;
-  wire [31:0]        v_word;
+  reg  [31:0]        v_word;
   wire signed [15:0] power;
   wire signed [15:0] admittance;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_slot <= 2'd0;
+      s_slot <= 1'b0;
       y_slot <= 2'd0;
-      v_slot <= 2'd0;
     end else begin
       if (valid[8]) begin
-        s_slot <= (s_slot == 2'd2) ? 2'd0 : s_slot + 2'd1;
+        s_slot <= !s_slot;
       end
       if (valid[9]) begin
         y_slot <= (y_slot == 2'd2) ? 2'd0 : y_slot + 2'd1;
       end
-      if (valid[10]) begin
-        v_slot <= (v_slot == 2'd2) ? 2'd0 : v_slot + 2'd1;
-      end
     end
   end
 
-  assign s_word = (s_slot == 2'd0) ? slot_s[0] : (s_slot == 2'd1) ? slot_s[1] : slot_s[2];
+  assign s_word = s_slot ? slot_s[1] : slot_s[0];
   assign y_word = (y_slot == 2'd0) ? slot_y[0] : (y_slot == 2'd1) ? slot_y[1] : slot_y[2];
-  assign v_word = (v_slot == 2'd0) ? slot_v[0] : (v_slot == 2'd1) ? slot_v[1] : slot_v[2];
   assign power = valid[7] ? s_word[31:16] : s_word[15:0];
   assign admittance = valid[8] ? y_word[31:16] : y_word[15:0];
+
+  always @(posedge gclk) begin
+    v_word <= (y_slot == 2'd0) ? slot_v[0] : (y_slot == 2'd1) ? slot_v[1] : slot_v[2];
+  end
 
   // results leave in the order k = 0 to 47 in every initial pass and every iteration, 48 of them each, so
   // the unit counts them from a compute reset and carries no k
@@ -153,9 +189,8 @@ module zbs_load (
   // reciprocal, stages 2 to 7
   reg  signed [39:0] m0_product;
   reg  signed [32:0] m1_product;
-  wire        [15:0] estimate_mantissa;
+  wire        [15:0] newton_operand;
   wire        [15:0] estimate_seed;
-  wire        [15:0] refine_seed;
   wire        [15:0] refine_inverse;
   wire        [15:0] refine_addend;
   wire               refine_carry;
@@ -167,9 +202,9 @@ module zbs_load (
     .square_im(m1_product[31:0]),
     .product(m1_product),
     .recip_load(valid[6]),
-    .estimate_mantissa(estimate_mantissa),
+    .estimate_next(valid[3]),
+    .newton_operand(newton_operand),
     .estimate_seed(estimate_seed),
-    .refine_seed(refine_seed),
     .refine_inverse(refine_inverse),
     .refine_addend(refine_addend),
     .refine_carry(refine_carry),
@@ -186,8 +221,8 @@ module zbs_load (
   wire        [39:0] m0_sum;
   wire        [39:0] m0_carry;
 
-  assign m0_a = in_valid ? {{9{v_re[15]}}, v_re} : {1'b0, recip};
-  assign m0_b = ({16{in_valid}} & v_re) | ({16{valid[7] | valid[8]}} & power);
+  assign m0_a = power_step ? {1'b0, recip} : {{9{v_re[15]}}, v_re};
+  assign m0_b = power_step ? power : v_re;
 
   zbs_mul_cs #(.A_WIDTH(25), .B_WIDTH(16), .NEGATE(1)) u_m0 (
     .a(m0_a),
@@ -201,17 +236,18 @@ module zbs_load (
     m0_product <= m0_sum + m0_carry;
   end
 
-  // M1, 17 x 17 bits signed with an addend: Vi*Vi (stage 1), mant*SEED + 2^15 (stage 5), SEED*~t + SEED
-  // + 2^14 (stage 6); the powers of two are the rounding of t and of r1
+  // M1, 17 x 17 bits signed with an addend: Vi*Vi (stage 1), mant*SEED (stage 5), SEED*~t_high + addend
+  // (stage 6), whose 2^14 is the rounding of r1
   wire signed [16:0] m1_a;
   wire signed [16:0] m1_b;
   wire signed [16:0] m1_c;
   wire        [39:0] m1_sum;
   wire        [39:0] m1_carry;
 
-  assign m1_a = ({17{in_valid}} & {v_im[15], v_im}) | ({17{valid[4]}} & {1'b0, estimate_mantissa}) | ({17{valid[5]}} & {1'b0, refine_seed});
-  assign m1_b = ({17{in_valid}} & {v_im[15], v_im}) | ({17{valid[4]}} & {1'b0, estimate_seed}) | ({17{valid[5]}} & {1'b0, refine_inverse});
-  assign m1_c = ({17{valid[5]}} & {refine_carry, refine_addend}) | {1'b0, valid[4], 15'd0};
+  // the Booth-coded operand (b) has the shorter select: the mantissa or the seed, else Vi
+  assign m1_a = estimate_step ? {1'b0, estimate_seed} : refine_step ? {1'b0, refine_inverse} : {v_im[15], v_im};
+  assign m1_b = newton_step ? {1'b0, newton_operand} : {v_im[15], v_im};
+  assign m1_c = {17{refine_step}} & {refine_carry, refine_addend};
 
   zbs_mul_cs #(.A_WIDTH(17), .B_WIDTH(17)) u_m1 (
     .a(m1_a),

@@ -10,9 +10,9 @@ module zbs_recip (
   input  wire [31:0] square_im,
   input  wire [32:0] product,
   input  wire        recip_load,
-  output wire [15:0] estimate_mantissa,
+  input  wire        estimate_next,
+  output wire [15:0] newton_operand,
   output wire [15:0] estimate_seed,
-  output wire [15:0] refine_seed,
   output wire [15:0] refine_inverse,
   output wire [15:0] refine_addend,
   output wire        refine_carry,
@@ -62,7 +62,6 @@ module zbs_recip (
   // stage 4: seed from mantissa bits 14:9
   wire [15:0] seed_table [0:63];
   reg  [15:0] seed4;
-  reg  [15:0] mantissa4;
   reg  [4:0]  lead4;
 
   genvar i;
@@ -74,32 +73,32 @@ module zbs_recip (
 
   always @(posedge clk) begin
     seed4 <= seed_table[mantissa[14:9]];
-    mantissa4 <= mantissa;
     lead4 <= lead3;
   end
 
-  // stage 5: M1 forms mantissa * seed + 2^15, for t = RNE(mantissa * seed, 16)
-  reg  [15:0] seed5;
+  // stages 5 and 6: M1's first operand, loaded in stage 4 with the mantissa (for t = mantissa * seed) and in
+  // stage 5 with the seed (for r1)
+  reg  [15:0] newton;
   reg  [4:0]  lead5;
 
-  assign estimate_mantissa = mantissa4;
   assign estimate_seed = seed4;
+  assign newton_operand = newton;
 
   always @(posedge clk) begin
-    seed5 <= seed4;
+    newton <= estimate_next ? mantissa : seed4;
     lead5 <= lead4;
   end
 
-  // stage 6: t is the sum above 2^16, the tie (no bit below 2^16) rounded to even, and t < 2^16 for every
-  // mantissa. M1 forms seed * ~t + seed + 2^14 = seed * (2 - t) + 2^14, for r1 = RNE(seed * (2 - t), 15).
-  wire [15:0] estimate;
+  // stage 6: with t = RNE(mantissa * seed, 16) = high + round, M1 forms
+  // seed * ~high + (round ? 0 : seed) + 2^14 = seed * (2 - t) + 2^14, for r1 = RNE(seed * (2 - t), 15);
+  // the rounding reaches the product only through the addend, beside the Booth coding of ~high
+  wire        estimate_round;
   reg  [4:0]  lead6;
 
-  assign estimate = {product[31:17], product[16] & (|product[15:0])};
-  assign refine_seed = seed5;
-  assign refine_inverse = ~estimate;
-  assign refine_addend = {seed5[15:14] + 2'd1, seed5[13:0]};
-  assign refine_carry = &seed5[15:14];
+  assign estimate_round = product[15] & ((|product[14:0]) | product[16]);
+  assign refine_inverse = ~product[31:16];
+  assign refine_addend = estimate_round ? 16'h4000 : {newton[15:14] + 2'd1, newton[13:0]};
+  assign refine_carry = !estimate_round & (&newton[15:14]);
 
   always @(posedge clk) begin
     lead6 <= lead5;
