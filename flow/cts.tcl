@@ -188,10 +188,28 @@ foreach pin [loads [output_net $register_trunk]] {
     }
 }
 set free_tap [clock_buffer sg13g2_buf_16 clk_free [list [expr {[lindex $spine 0] + 5}] [lindex $spine 1]] -load_pins $free]
+# A unit with one gate gets a buffer beside it; a unit with several (the load-update unit's datapath and slot
+# gates) gets one buffer at their centre, so that the registers' trunk drives one load a unit. Each gate is
+# padded on its own: at its buffer's input, or at its clock pin behind the unit's buffer.
+set unit_gates {}
 foreach gate $gates {
-    set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    lassign [pin_location $pin] x y
-    dict set gate_buffer [get_full_name $gate] [clock_buffer sg13g2_buf_8 clk_gate [list [expr {$x - 5}] $y] -load_pins $pin]
+    dict lappend unit_gates [lindex [split [get_full_name $gate] {/.}] 0] $gate
+}
+dict for {unit members} $unit_gates {
+    set pins [lmap gate $members {get_pins -of_objects $gate -filter "lib_pin_name == CLK"}]
+    if {[llength $members] == 1} {
+        lassign [pin_location [lindex $pins 0]] x y
+        set buffer [clock_buffer sg13g2_buf_8 clk_gate [list [expr {$x - 5}] $y] -load_pins $pins]
+        dict set gate_pad [get_full_name [lindex $members 0]] [input_pin $buffer]
+    } else {
+        if {[llength $members] > 8} {
+            error "cts: $unit has [llength $members] clock gates, more than a buffer may drive"
+        }
+        clock_buffer sg13g2_buf_8 clk_gate [centre $pins] -load_pins $pins
+        foreach gate $members pin $pins {
+            dict set gate_pad [get_full_name $gate] $pin
+        }
+    }
 }
 
 # fabric clock: root at the west edge, its tap among its registers in the upper spine
@@ -227,8 +245,8 @@ read_constraints
 set lead 0.95
 dict set pad_point trunk [input_pin $register_trunk]
 dict set pad_point ungated [input_pin $free_tap]
-dict for {gate buffer} $gate_buffer {
-    dict set pad_point [subtree_label [get_cells $gate]] [input_pin $buffer]
+dict for {gate pin} $gate_pad {
+    dict set pad_point [subtree_label [get_cells $gate]] $pin
 }
 dict for {macro buffer} $memory_buffer {
     dict set pad_point $macro [input_pin $buffer]

@@ -1,6 +1,8 @@
 # a gated subtree takes the name of the unit that holds its gate
+# a gated subtree is named after the gate's unit, and after the gate's place in the unit where the unit has
+# more than its own gate: lane0, load, load.slot[1]
 proc subtree_label {gate} {
-    regsub {^u_} [lindex [split [get_full_name $gate] {/.}] 0] {}
+    regsub {^u_} [regsub {[./]u_icg[./]u_cell$} [get_full_name $gate] {}] {}
 }
 
 proc output_net {inst} {
