@@ -231,6 +231,17 @@ puts $report [format "netlist in the frozen outline: cells %.0f um2 (flip-flops 
     $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "cells %.0f um2, macros %.0f um2, utilisation %.2f %%" [expr {$placed_area - $macro_area}] $macro_area \
     [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+
+# the outline that this netlist would get by the freeze's rule (54 % with the macros, width to height 1.6),
+# for a later derivative: whole rows and sites, with the margins above
+set needed [expr {($cell_area + $macro_area) / 0.54}]
+set rows_54 [expr {int(round(sqrt($needed / 1.6) / $row_height))}]
+set sites_54 [expr {int(ceil($needed / ($rows_54 * $row_height) / $site_width))}]
+set core_w_54 [expr {$sites_54 * $site_width}]
+set core_h_54 [expr {$rows_54 * $row_height}]
+puts $report [format "outline at 54 %% for this netlist: core %d rows x %d sites (%.2f x %.2f um), die %.2f x %.2f um (%.0f um2)" \
+    $rows_54 $sites_54 $core_w_54 $core_h_54 [expr {$core_w_54 + 2 * $margin_x}] [expr {$core_h_54 + 2 * $margin_y}] \
+    [expr {($core_w_54 + 2 * $margin_x) * ($core_h_54 + 2 * $margin_y)}]]
 close $report
 
 write_db $::env(BUILD)/floorplan.odb

@@ -36,20 +36,31 @@ proc box_list {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# outline and utilisation
-set aspect [expr {double([$die dx]) / [$die dy]}]
-result [expr {abs($aspect - 1.6) <= 0.01}] [format "outline %.2f x %.2f um, aspect %.3f to 1 (1.6 within 0.01)" [um [$die dx]] [um [$die dy]] $aspect]
+# outline: the figures frozen at RTL freeze (specification, Floorplan), die and core to the nanometre
+proc near {a b} {
+    expr {abs($a - $b) <= 0.001}
+}
+set frozen_die {2019.840 1262.520}
+set frozen_core {7.680 7.560 2012.160 1254.960}
+result [expr {[near [um [$die xMin]] 0] && [near [um [$die yMin]] 0] && [near [um [$die xMax]] [lindex $frozen_die 0]] && [near [um [$die yMax]] [lindex $frozen_die 1]]}] \
+    [format "die %.3f x %.3f um (frozen %s)" [um [$die dx]] [um [$die dy]] $frozen_die]
+result [expr {[near [um [$core xMin]] [lindex $frozen_core 0]] && [near [um [$core yMin]] [lindex $frozen_core 1]] && [near [um [$core xMax]] [lindex $frozen_core 2]] && [near [um [$core yMax]] [lindex $frozen_core 3]]}] \
+    [format "core %.3f %.3f to %.3f %.3f um (frozen %s)" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $frozen_core]
 
+# utilisation that this netlist reaches in the frozen outline, reported with bounds:
+# - lower: release 1.1's load-update unit takes about 4 points off release 1.0's 54.10 % at the floorplan; below
+#   46 % the netlist has lost more logic than that change explains
+# - upper: release 1.0 placed 58.34 % in this outline and routed clean; a floorplan above 56 % or a placement
+#   above 60 % would pass what has been routed here
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilisation [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-# Placement adds tie, port and repair buffers to the synthesised and scan-inserted cells that set the outline.
-set allowed [dict get {floorplan {53.0 55.0} place {53.0 60.0}} $stage]
+set allowed [dict get {floorplan {46.0 56.0} place {46.0 60.0}} $stage]
 result [expr {$utilisation >= [lindex $allowed 0] && $utilisation <= [lindex $allowed 1]}] \
-    [format "utilisation %.2f %% of the core (54 %% at the floorplan; %s stage within %s)" $utilisation $stage $allowed]
+    [format "utilisation %.2f %% of the core (%s stage, bounds %s)" $utilisation $stage $allowed]
 
 # macros: placed, fixed, pin edge facing a channel, halo kept free
 set macros {}
