@@ -34,3 +34,23 @@ cell-table:
 	python3 scripts/cell_table.py --build $(BUILD) --out runs/cells.rst --threads 4 \
 	    $(if $(CELL_SIGNOFF_REPORT),--signoff-report $(CELL_SIGNOFF_REPORT)) --command '$(CELL_TABLE_COMMAND)' \
 	    2>&1 | tee $(BUILD)/logs/cell_table.log
+
+# the load-update unit's register groups, worst setup path into each at the slow corner with the flow's
+# margins: LOAD_STAGE=place times the placed database by its estimated wires, route and final their extracted
+# slow-corner parasitics
+.PHONY: load-stages
+LOAD_STAGE ?= place
+LOAD_SPEF_place =
+LOAD_SPEF_route = $(BUILD)/route_slow.spef
+LOAD_SPEF_final = $(BUILD)/final_slow.spef
+LOAD_CLOCKS_place = 0
+LOAD_CLOCKS_route = 1
+LOAD_CLOCKS_final = 1
+
+load-stages: $(BUILD)/$(LOAD_STAGE).odb
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	LOAD_DB=$(BUILD)/$(LOAD_STAGE).odb LOAD_SPEF=$(LOAD_SPEF_$(LOAD_STAGE)) CLOCKS_BUILT=$(LOAD_CLOCKS_$(LOAD_STAGE)) \
+	    LOAD_OUT=$(BUILD)/reports/load_stages_$(LOAD_STAGE).txt \
+	    $(PNR_RUN) scripts/load_stages.tcl > $(BUILD)/logs/load_stages_$(LOAD_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/load_stages_$(LOAD_STAGE).log; exit 1; }
+	cat $(BUILD)/reports/load_stages_$(LOAD_STAGE).txt
