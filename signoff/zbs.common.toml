@@ -120,3 +120,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are inserted by the layout flow; the RTL ties scan_out low and leaves scan_in unread"
+
+# faults of the load-update unit's shared datapath (specification, Load-update pipeline): the locked bench must
+# see a wrong operand slot, two products on the wrong phase of their multiplier, and a break of the entry rule
+# (the last is caught by the RTL's assertion of the rule)
+[[fault]]
+patch = "tests/faults/slot_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/multiplier_phases_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/entry_rule_broken.patch"
+fails = "bench"
