@@ -304,3 +304,114 @@ were not rerun on the changed RTL.
      - every bench run (``LOAD_CYCLES`` against 14); ahb, backpressure,
        setpoints
      - survivor, unreachable
+
+Review of the release 1.1 change
+================================
+
+Release 1.1 shrinks the load-update unit (specification, Load-update
+pipeline) and changes nothing that the ports and registers show. The plan
+of the change was reviewed by working cases through it, in the same way as
+above: RV-1 to RV-3 were serious faults of the plan, RL-1 to RL-6 lesser
+points. The testbench and its case files are locked for this release, so
+the bench runs named here are the twelve of release 1.0, unchanged; the
+faults are the sign-off configuration's ``[[fault]]`` entries, each a patch
+under ``tests/faults/`` that the whole sign-off run applies to a copy of the
+project and that must make the bench fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RV-1
+     - Counting from a row's last accumulate T, a time-shared unit runs
+       lane 2's S x R near T+16 and its V x Yeff near T+18, while the
+       sequencer's row operand registers take the next row's Y and S from
+       about T+7; lane 2 would compute with another bus-phase's Y and S, and
+       in the initial pass requests k and k + 3 would share one register set.
+     - high
+     - Each request's V, Y and S are written into a slot register set of
+       the unit (three sets, taken in turn) while the register in front of
+       the unit still holds them, and every stage reads its operands from
+       the request's set through a read pointer.
+     - all twelve bench runs; fault ``slot_read_late`` (Y read from the set
+       of the request before)
+     - passing
+   * - RV-2
+     - Release 1.0's product stages 1, 4, 5, 8 and 10 fall in residues 1, 1,
+       2, 2 and 1 modulo 3, so four multipliers cannot serve them with one
+       request every third cycle; keeping every gap needs 12 stages and
+       moves ``LOAD_CYCLES`` to 15.
+     - high
+     - The steps are re-staged within lane 0's 14 cycles (schedule table of
+       the specification): four products in residue 1, four in residue 2,
+       two in residue 0, no multiplier on two stages of one residue, and the
+       current's rounding and saturation in front of the port register. The
+       unit's stages were timed at the slow corner before the schedule was
+       accepted.
+     - runs/load-schedule.rst; all twelve bench runs (``LOAD_CYCLES`` 14,
+       ``ITER_CYCLES`` 825); fault ``multiplier_phases_swapped``
+     - passing
+   * - RV-3
+     - The first target of 6,500 synthesised cells for the unit lay below
+       what four multipliers, the stage registers and the slots need.
+     - medium
+     - The target is at most 7,500 cells; the multipliers are sized to
+       their widest products (one 25 x 16, one 17 x 17, two 16 x 16).
+     - runs/cells.rst, before and after in runs/release-1.1.rst
+     - passing
+   * - RL-1
+     - Release 1.0 reads Y in stage 9, not stage 8, so every operand window
+       is one cycle longer than first counted.
+     - low
+     - Covered by RV-1's slots: Y is read in stages 9 and 10 of the new
+       schedule and its set is written again only after stage 11.
+     - as RV-1
+     - passing
+   * - RL-2
+     - "At most once in three cycles" is too weak: with mixed residues a
+       request four cycles after another collides on a multiplier.
+     - medium
+     - A request enters exactly three cycles after the previous one or into
+       an empty unit. The sequencer presents lanes 1 and 2 three and six
+       cycles after lane 0, and the RTL asserts the rule.
+     - all twelve bench runs (the assertion holds); fault
+       ``entry_rule_broken`` (lanes one cycle apart) fails on the assertion
+     - passing
+   * - RL-3
+     - The latency register counts lane 0 only; lanes 1 and 2 now take 17
+       and 20 cycles.
+     - low
+     - ``LOAD_CYCLES`` still counts lane 0 (14); the specification's cycle
+       budget states 17 and 20 for lanes 1 and 2.
+     - all twelve bench runs (``LOAD_CYCLES`` against 14)
+     - passing
+   * - RL-4
+     - The plan named the checksum row's result where the specification
+       compares its accumulator.
+     - low
+     - A wording slip of the plan; the design already compares the
+       accumulators (Checksum).
+     - fault run of the bench
+     - passing
+   * - RL-5
+     - The plan said both resets release through a synchroniser;
+       ``hresetn`` is released synchronously to ``hclk``.
+     - low
+     - A wording slip of the plan; the specification's reset section and
+       the design take ``hresetn`` directly, timed by recovery and removal.
+     - reset_fabric, reset_both
+     - passing
+   * - RL-6
+     - In the frozen outline the smaller netlist fills about 50%, and the
+       floorplan check required 54%.
+     - medium
+     - The floorplan check holds die and core to the frozen figures and
+       reports the utilisation, with bounds that state their reason.
+     - ``make check-floorplan``
+     - passing
