@@ -25,24 +25,22 @@ point to that table.
 
    * - Name
      - Run
-   * - finish-1b5a202
-     - ``make finish`` at commit 1b5a202: synthesis, floorplan, placement
-       and scan chains, clock tree, routing, the GDS and the hand-off
-       views, with the flow's reports in ``build/zbs/reports/`` and the
-       loop report ``zbs_acc_loop.txt`` (``make loop-report``, which
-       ``make finish`` reaches). The commits after 05017ec change only the
-       run records and the cell table generator, which no layout stage
-       reads, so the layout is that of the flow and constraints of
-       05017ec. Its functional constraints define ``acc_loop`` as every
-       path that ends at an accumulate register.
-   * - signoff-4
+   * - finish-d6712b0
+     - ``make finish THREADS=8`` at commit d6712b0: synthesis, floorplan,
+       placement and scan chains, clock tree, routing, the GDS and the
+       hand-off views, with the flow's reports in ``build/zbs/reports/``
+       and the loop report ``zbs_acc_loop.txt`` (``make loop-report``,
+       which ``make finish`` reaches). Its RTL holds release 1.1's shared
+       load-update unit, and its functional constraints define
+       ``acc_loop`` as every path that ends at an accumulate register.
+   * - signoff-5
      - The whole sign-off run ``signoff run signoff/zbs.toml --record`` at
-       commit 1b5a202 on the layout of finish-1b5a202, which ended in
-       SIGNOFF PASS: 29 checks passed, and five (frozen, rebuilt, levels,
-       faults, record) did not apply. Its recorded figures are those of
-       ``runs/signoff.csv`` at commit 1b5a202.
+       commit d6712b0 on the layout of finish-d6712b0, which ended in
+       SIGNOFF PASS: 30 checks passed, and four (frozen, rebuilt, levels,
+       record) did not apply. Its recorded figures are those of
+       ``runs/signoff.csv`` of ``runs/signoff-5.rst``.
    * - sustained
-     - ``make sustained-figures`` at commit 1b5a202, clean tree: the bench's
+     - ``make sustained-figures`` at commit d6712b0, clean tree: the bench's
        workload run in Poppy on the RTL of the checkout.
 
 Layout figures
@@ -62,76 +60,74 @@ the places to update.
    * - Die; core
      - 2019.84 × 1262.52 um; 2004.48 × 1247.40 um with its origin at
        (7.68, 7.56) um
-     - signoff-4 (placement check); the outline is frozen with the RTL
+     - signoff-5 (placement check); the outline is frozen with the RTL
    * - Placed standard cells; utilisation of the core, macros included
-     - 52,005 (617 tie cells and no antenna diode among them), besides
-       80,684 filler cells and the 7 macros; 58.3%
-     - signoff-4 (placement check); the cell split from the cell table of
-       finish-1b5a202 (``make cell-table``, run record "Cells of the
+     - 44,813 (522 tie cells and no antenna diode among them), besides
+       87,081 filler cells and the 7 macros; 54.2%
+     - signoff-5 (placement check); the cell split from the cell table of
+       finish-d6712b0 (``make cell-table``, run record "Cells of the
        layout: synthesised and added")
-   * - Mean clock arrival at the registers of each clock (4,745 on
+   * - Mean clock arrival at the registers of each clock (4,052 on
        ``clk``, 116 on ``hclk``), the reference of the port budgets, slow /
        typical / fast
-     - ``clk`` 2.681 / 1.706 / 1.172 ns; ``hclk`` 1.007 / 0.646 / 0.450 ns
-     - signoff-4 (clocks check; timing of mode ``func``)
-   * - Spread of the port registers (251 on ``clk``, 98 on ``hclk`` in
+     - ``clk`` 2.725 / 1.729 / 1.183 ns; ``hclk`` 1.001 / 0.642 / 0.448 ns
+     - signoff-5 (clocks check; timing of mode ``func``)
+   * - Spread of the port registers (250 on ``clk``, 97 on ``hclk`` in
        mode ``func``) about that mean, slow corner
-     - 0.060 ns on ``clk``, 0.007 ns on ``hclk``
-     - signoff-4 (clocks check)
+     - 0.062 ns on ``clk``, 0.008 ns on ``hclk``
+     - signoff-5 (clocks check)
    * - Clock insertion delay, all ``clk`` registers; memory clock pins;
        ``hclk`` registers, slow / fast
-     - 2.54 to 2.76 / 1.07 to 1.16 ns; 1.61 to 1.79 / 0.69 to 0.76 ns;
-       0.98 to 0.99 / 0.42 ns
-     - finish-1b5a202 (``build/zbs/reports/route_clock.txt``)
+     - 2.61 to 2.79 / 1.10 to 1.18 ns; 1.61 to 1.74 / 0.69 to 0.74 ns;
+       0.97 to 0.98 / 0.42 ns
+     - finish-d6712b0 (``build/zbs/reports/route_clock.txt``)
    * - Worst setup slack, ``func``, slow / typical / fast
-     - +0.765 / +1.334 / +1.655 ns (``hresetn`` into its ``clk``
+     - +0.754 / +1.327 / +1.650 ns (``hresetn`` into its ``clk``
        synchroniser at each corner)
-     - signoff-4 (slack check)
+     - signoff-5 (slack check)
    * - Worst hold slack, ``func``, slow / typical / fast
-     - +0.331 / +0.198 / +0.107 ns
-     - signoff-4 (slack check)
+     - +0.318 / +0.184 / +0.098 ns
+     - signoff-5 (slack check)
    * - Worst setup and hold slack, ``shift``, slow / typical / fast
-     - setup +21.33 / +22.32 / +22.83 ns; hold +0.331 / +0.198 / +0.107 ns
-     - signoff-4 (slack check)
+     - setup +21.15 / +22.22 / +22.80 ns; hold +0.318 / +0.184 / +0.098 ns
+     - signoff-5 (slack check)
    * - ``acc_loop``, every path that ends at an accumulate register,
        sign-off timer
-     - setup +1.742 ns slow (``u_lane1.product_im_carry[1]`` to
-       ``u_lane1.u_acc.acc_im[39]``), +5.495 ns fast
-       (``u_lane1.product_first`` to ``u_lane1.u_acc.acc_re[39]``); hold
-       +0.465 ns slow (``u_lane2.u_acc.acc_re[21]`` to ``acc_re[22]``),
-       +0.136 ns fast (``u_chk2.total_im[3]`` to the scan-data pin of
-       ``u_lane2.u_acc.acc_im[0]``)
-     - signoff-4 (timing reports of mode ``func``, group ``acc_loop``)
+     - setup +1.697 ns slow (``u_lane0.product_first`` to
+       ``u_lane0.u_acc.acc_re[39]``), +5.480 ns fast (the same path); hold
+       +0.396 ns slow, +0.118 ns fast (``u_seq.zmem2_capture[32]`` to
+       ``u_lane2.u_acc.acc_im[28]``)
+     - signoff-5 (timing reports of mode ``func``, group ``acc_loop``)
    * - ``acc_loop``, the same group, layout tool with the flow's timing
        hook
-     - setup +0.972 ns slow, +4.928 ns fast; hold +0.408 ns slow,
-       +0.120 ns fast
-     - finish-1b5a202 (``zbs_acc_loop.txt``)
+     - setup +0.954 ns slow, +4.940 ns fast; hold +0.381 ns slow,
+       +0.116 ns fast
+     - finish-d6712b0 (``zbs_acc_loop.txt``)
    * - Slew, capacitance and fanout limits
      - no pin over its limit in either mode at any corner
-     - signoff-4 (electrical check)
+     - signoff-5 (electrical check)
    * - Static IR drop from the TopMetal1 straps, ``VDD``; ``VSS``
-     - 0.074% (0.89 mV); 0.084% (1.01 mV), limit 2% each
-     - signoff-4 (IR check)
+     - 0.076% (0.91 mV); 0.093% (1.11 mV), limit 2% each
+     - signoff-5 (IR check)
    * - Power at 120 MHz with the activity of the workload run, typical
        corner
-     - 30.8 mW, of which 9.0 mW in the clock network and 1.3 mW in the
+     - 31.0 mW, of which 9.1 mW in the clock network and 1.3 mW in the
        macros
-     - signoff-4 (power check)
+     - signoff-5 (power check)
    * - Routing; antennas
      - 0 opens, 0 shorts, 0 violations in the sign-off routing check; 0
        antenna violations. The router's own checker reports 0 markers
-     - signoff-4; the markers from finish-1b5a202
+     - signoff-5; the markers from finish-d6712b0
        (``build/zbs/reports/route_summary.txt``)
    * - DRC and LVS with the kit's decks
-     - 0 DRC violations (590 rules of the main deck); LVS clean (132,696
-       instances, 52,592 nets, 251 ports compared), with the exclusions
+     - 0 DRC violations (590 rules of the main deck); LVS clean (131,901
+       instances, 45,400 nets, 251 ports compared), with the exclusions
        of `What the block's DRC and LVS left out`_
-     - signoff-4
+     - signoff-5
    * - Scan chains
-     - chains 0 to 5 on ``clk``: 678 flip-flops each, chain 6 on ``clk``:
-       677; chain 7 on ``hclk``: 116 flip-flops
-     - finish-1b5a202 (``build/zbs/scan_chains.txt``, written at
+     - chains 0 to 5 on ``clk``: 579 flip-flops each, chain 6 on ``clk``:
+       578; chain 7 on ``hclk``: 116 flip-flops
+     - finish-d6712b0 (``build/zbs/scan_chains.txt``, written at
        placement)
 
 Outline and pins
@@ -166,8 +162,9 @@ The pin-order file ``zbs.pins`` of the hand-off set is a copy of
 of the west edge from north to south, and the pins are spread along each
 edge in that order. ``make check-floorplan`` after ``make place`` at commit
 c935be2 found every signal port in the file and every port on its edge in
-file order. For these notes the pin shapes of ``zbs.lef`` of finish-1b5a202
-were read against the file: all 249 signal ports are in it, the 227 north
+file order. For these notes the pin shapes of ``zbs.lef`` of finish-d6712b0
+were read against the file (they are the same as those of release 1.0's
+``zbs.lef``; only the pins' antenna figures differ): all 249 signal ports are in it, the 227 north
 pins lie on Metal4 in file order from west to east, 47.52 um to
 1972.32 um from the die's west edge, and the 22 west pins lie on Metal3 in
 file order from north to south, 1250.76 um to 1210.02 um above the die's
@@ -270,7 +267,7 @@ and must settle by that delay plus its budget, and an output is valid at
 that delay plus one period minus its budget. The chip's clock tree either
 balances its own registers against that delay or leaves the difference to
 the budgets. The Liberty models of the hand-off set carry the tree in their
-arcs (in ``zbs_slow.lib`` of finish-1b5a202, ``clk`` to ``vo_data[0]``
+arcs (in ``zbs_slow.lib`` of finish-d6712b0, ``clk`` to ``vo_data[0]``
 reads about 3.2 ns at a 20 fF load and the hold of ``sp_valid`` about 2.0
 to 2.1 ns at small slews), so a chip that times the block by
 its models adds nothing; these values were read from the model, not checked
@@ -377,7 +374,7 @@ Chip DRC and LVS
 What the block's DRC and LVS left out
 -------------------------------------
 
-The sign-off DRC and LVS of signoff-4 ran the kit's KLayout decks on the
+The sign-off DRC and LVS of signoff-5 ran the kit's KLayout decks on the
 block's GDS (590 rules of the main DRC deck), with these exclusions:
 
 - The seven SRAM macros are black boxes: their layouts are the kit's and
@@ -521,7 +518,7 @@ came from, and what no check judged.
      - Judged by
      - Not judged; what was run instead
    * - GDS
-     - signoff-4's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
+     - signoff-5's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
        copy
      - SRAMs inside, fill, density and the extra rules (`What the block's
        DRC and LVS left out`_)
@@ -529,14 +526,14 @@ came from, and what no check judged.
      - no check
      - Not compared with the GDS or the database by any check. Its size,
        pin count, pin layers and pin order and its supply straps were read
-       from the file of finish-1b5a202 for these notes, nothing more.
+       from the file of finish-d6712b0 for these notes, nothing more.
    * - Netlist
-     - signoff-4's equivalence, gate-level simulation and LVS judged the
+     - signoff-5's equivalence, gate-level simulation and LVS judged the
        netlist of ``final.def``, written from the same database, not this
        file
      - ``make scan-sim`` simulates this file in shift mode. In the release
        run (``runs/release-1.0.rst``) it passed on all eight chains of the
-       file of the release build, whose layout is that of finish-1b5a202.
+       file of the release build, whose layout is that of finish-d6712b0.
        No equivalence check was run on this file itself.
    * - Liberty
      - no check
@@ -559,20 +556,20 @@ came from, and what no check judged.
      - no check of the file; ``make check-floorplan``, a step of ``make
        ci``, checks the placed pins of ``make place`` against
        ``flow/zbs.pins`` (it passed in the clean-clone CI run at 1b5a202)
-     - No check compared the pins of finish-1b5a202 with it; the pin shapes
+     - No check compared the pins of finish-d6712b0 with it; the pin shapes
        of its ``zbs.lef`` were read against it for these notes (`Outline
        and pins`_).
    * - Loop report
      - no check; it is a report of the layout tool, with the flow's sign-off
        aim factors on top of the derates, not of the sign-off timer
-     - signoff-4's timing reports time the same group with the sign-off
+     - signoff-5's timing reports time the same group with the sign-off
        timer (`Layout figures`_); the loop report was not compared with
        them by any check.
    * - Sustained-run figures
-     - signoff-4's bench check printed the same three figures from the same
+     - signoff-5's bench check printed the same three figures from the same
        run in Verilator, with the sign-off command's SRAM models
      - The Poppy run uses the kit's SRAM models; its figures (sustained)
-       match signoff-4's (825, 14, 5,128).
+       match signoff-5's (825, 14, 5,128).
 
 Measured figures of the bench
 =============================
@@ -586,10 +583,10 @@ Measured figures of the bench
      - Run
    * - Cycles per iteration in a sustained run (``ITER_CYCLES``)
      - 825 (limit 900)
-     - signoff-4 (bench check); sustained
+     - signoff-5 (bench check); sustained
    * - Load-update latency, accumulator to current write
      - 14 cycles (limit 22)
-     - signoff-4 (bench check); sustained
+     - signoff-5 (bench check); sustained
    * - Cycles per step at six iterations
      - 5,128 (42.7 us at 120 MHz; limit 6,000)
-     - signoff-4 (bench check); sustained
+     - signoff-5 (bench check); sustained
