@@ -233,20 +233,22 @@ with 17-bit pre-sums. Both give identical results.
 The block is built with ``LANE_MULTS`` = 3, the default of ``zbs_top``. The
 choice was made at the first synthesis, which gave 43,313 cells with four
 multipliers per lane, 5,795 of them in each lane (synthesis in ``make
-place`` at commit b0f84e4). With three products a lane takes 4,990 to
-5,002 cells, and the block 40,484 cells outside the seven memory wrappers,
-40,635 with them (synthesis in ``make finish`` at commit 1b5a202, which the
+place`` at commit b0f84e4). With three products a lane takes 5,006 to
+5,056 cells, and the block 34,909 cells outside the seven memory wrappers,
+35,067 with them (synthesis in ``make finish`` at commit d6712b0, which the
 integration notes, section "Runs named in these notes", call
-finish-1b5a202; the total is also that of the size check of the whole
-sign-off run on its layout, signoff-4). After scan insertion, repair, the
-clock tree and the tie cells of the memory pins, 52,005 cells are placed in
-the routed layout, including 617 tie cells and the 968 cells of the buffer
-tree of ``scan_en`` (signoff-4's placement check; the split from the cell
-table of finish-1b5a202, run record "Cells of the layout: synthesised and
+finish-d6712b0; the total is also that of the size check of the whole
+sign-off run on its layout, signoff-5). After scan insertion, repair, the
+clock tree and the tie cells of the memory pins, 44,813 cells are placed in
+the routed layout, including 522 tie cells and the 810 cells of the buffer
+tree of ``scan_en`` (signoff-5's placement check; the split from the cell
+table of finish-d6712b0, run record "Cells of the layout: synthesised and
 added"). This count replaces the plan's figure of about 33,000 placed
 cells. No logic was added or removed to reach either number. The kit has no
 full-adder cell, so the carry-save trees are built from XOR and AND-OR
-gates, and the load-update unit alone takes 13,086 cells (finish-1b5a202).
+gates. The load-update unit takes 7,368 cells with its four shared
+multipliers (finish-d6712b0), against 13,086 with the ten multipliers of
+release 1.0 (finish-1b5a202).
 
 Row finalise
 ------------
@@ -572,7 +574,8 @@ in ``clk`` cycles. Measured figures come from the bench workload run at
 commit 1bde1bd, which reads ``STEP_CYCLES``, ``ITER_CYCLES`` and
 ``LOAD_CYCLES`` after each of its steps, keeps the largest value of each and
 fails when one exceeds its limit; the bench workload run at commit 7e02cb9
-gives the same three figures. The bench also checks ``STEP_CYCLES`` against
+gives the same three figures, as does the bench check of the whole sign-off
+run signoff-5 at commit d6712b0, with release 1.1's load-update unit. The bench also checks ``STEP_CYCLES`` against
 its own count of the cycles with ``step_busy`` high, and, from commit
 7e02cb9, ``ITER_CYCLES`` and ``LOAD_CYCLES`` after every step of every run
 against the schedule's 825 and 14. Figures marked "schedule" follow from the
@@ -868,8 +871,8 @@ The block has full scan. Every flip-flop becomes a scan flip-flop at the
 floorplan, and the chains are stitched by location after the timed global
 placement, in a serpentine over stripes 40 um high. There are seven chains
 on ``clk`` and one on ``hclk``, cut to equal lengths within each clock: six
-of 678 and one of 677 flip-flops on ``clk``, 116 on ``hclk`` (the placement
-of finish-1b5a202, ``build/zbs/scan_chains.txt``). No chain crosses a
+of 579 and one of 578 flip-flops on ``clk``, 116 on ``hclk`` (the placement
+of finish-d6712b0, ``build/zbs/scan_chains.txt``). No chain crosses a
 clock domain or ends on the first stage of a synchronizer, since each
 second stage follows its first stage.
 ``scan_en`` reaches the chains through a buffer tree. With ``test_mode`` = 1 both reset
@@ -923,7 +926,7 @@ coordinates computed from the kit's LEF sizes and the core.
     west edge, above u_lmem: clk rst_n hclk hresetn test_mode scan_en scan_*
 
 The drawing is not to scale. The macros are placed as follows (the
-floorplan's report ``build/zbs/reports/floorplan.txt``, finish-1b5a202).
+floorplan's report ``build/zbs/reports/floorplan.txt``, finish-d6712b0).
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -969,7 +972,7 @@ Coordinates are in um from the die's lower left corner.
      - R0
      - south
      - 27.84 to 812.32
-     - 1077.30 to 1196.08
+     - 1054.62 to 1173.40
 
 The kit's macros are 784.48 um wide, have all their pins on one long edge
 and block Metal1 to Metal4. The east column stands at the core's east edge,
@@ -984,8 +987,9 @@ with it, and ``u_imem0`` at the south edge, with a current channel of about
 140 um between the pin edges of the two current buffers. The height left
 above ``u_vmem`` is split between the load channel and a band above
 ``u_lmem`` in proportion to the area of the units planned for each, which
-gives a band of 58.9 um under the north pins with the netlist of
-finish-1b5a202.
+gives a band of 81.6 um under the north pins with the netlist of
+finish-d6712b0 (58.9 um with release 1.0's, whose larger load-update unit
+took more of the load channel).
 
 Each macro has a placement blockage as its halo: 20 um on its pin edge and
 at both ends, and 10 um on its back edge, cut at the core's boundary. The
@@ -998,16 +1002,18 @@ middle of the spine to the core's east edge. Every other unit is placed by
 the timing-driven placement. Each register that captures a macro's read
 data, and each register that drives the input pins of one macro only, is
 held at those pins through the timed placement and then legalised. In the
-final layout (``make finish`` at commit b12223d) the load-update unit lies
-in the current and load channels, the sequencer across the load channel and
-the spine, and the register file, the host interfaces, row finalise,
-checksum and convergence in the spine. A band of host interfaces under the
+final layout of finish-d6712b0 the load-update unit lies in the load
+channel (release 1.0's larger unit reached into the current channel), the
+sequencer across the load channel and the spine, and the register file, the
+host interfaces, row finalise, checksum and convergence in the spine. A
+region that held the shared unit next to the way round ``u_vmem`` into the
+current channel was tried and not kept (``runs/load-schedule.rst``). A band of host interfaces under the
 north pins was tried and left out, because its wires to ``u_lmem``, whose
 pins face south, overflowed the west corridor (``runs/place-congestion.rst``).
 
 The main sizes of the plan and of the implementation are as follows. The
-implemented figures are from finish-1b5a202 (its floorplan and placement
-reports) and from the whole sign-off run on its layout, signoff-4 (cells
+implemented figures are from finish-d6712b0 (its floorplan and placement
+reports) and from the whole sign-off run on its layout, signoff-5 (cells
 and utilisation of the routed layout).
 
 .. list-table::
@@ -1031,16 +1037,16 @@ and utilisation of the routed layout).
      - 694,955 um²
    * - Standard cells
      - about 540,000 um² for about 33,000 placed cells
-     - 677,706 um² at the floorplan, 763,884 um² for the 52,005 cells of
+     - 582,239 um² at the floorplan, 659,665 um² for the 44,813 cells of
        the routed layout
    * - Die
      - about 1,913 × 1,196 um core
      - 2019.84 × 1262.52 um, core 2004.48 × 1247.40 um at (7.68, 7.56)
    * - Utilisation of the core, macros included
      - 54%
-     - 54.1% for the synthesised netlist counted as the outline's
-       derivation counts it, 54.9% at the floorplan, 56.4% placed, 58.3%
-       routed
+     - 50.5% for the synthesised netlist counted as the outline's
+       derivation counts it, 51.1% at the floorplan, 52.8% placed, 54.2%
+       routed (release 1.0: 54.1%, 54.9%, 56.4% and 58.3%)
    * - Spine, between the two columns
      - about 324 um inside the halos
      - 415.04 um between the macros, 375.04 um inside the 20 um end halos
@@ -1049,7 +1055,7 @@ and utilisation of the routed layout).
      - 224.46 um high
    * - Current channel and load channel
      -
-     - 143.54 um and 710.54 um high
+     - 143.54 um and 687.86 um high
    * - North edge, 227 signal pins
      - about 8.4 um per pin
      - 8.52 um pitch, on Metal4
@@ -1064,7 +1070,12 @@ core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
 (2004.48 x 1247.40 um) at 7.68, 7.56 um in a die of 2019.84 x 1262.52 um
 (2,550,088 um²). The floorplan script holds these figures fixed since the
 freeze, and reports the utilisation that the current netlist reaches in that
-outline (``build/zbs/reports/floorplan.txt``; 54.10% in finish-1b5a202).
+outline (``build/zbs/reports/floorplan.txt``; 50.46% in finish-d6712b0,
+54.10% in finish-1b5a202). It also gives the outline that the outline's
+rule would give the current netlist: for finish-d6712b0, 320 rows of 4,025
+sites (1932.00 x 1209.60 um) in a die of 1947.36 x 1224.72 um (2,384,971
+um²), a figure for a later derivative; this release keeps the frozen
+outline.
 The lanes, at about 62,000 um² each at synthesis, fit their channels, so
 ``u_zmem2`` stays in the east column.
 
@@ -1124,7 +1135,7 @@ cuts are legal under a narrower strap. 1.2 um straps every 18 rows hold the
 same Metal5 width per unit of height as 2.0 um straps every 30 rows, and
 stacks every 7.2 um close about as many vertical tracks (a tenth more) as
 stacks every 4.8 um did at the wider pitch. The router's own checker
-reports 0 markers on the layout of finish-1b5a202
+reports 0 markers on the layouts of finish-1b5a202 and finish-d6712b0
 (``build/zbs/reports/route_summary.txt``), where the 2.0 um straps of
 ``make finish`` at commit b12223d left 6,872 Minimum Cut markers on the
 single-cut supply vias on Via4 (``runs/grid-via4.rst``).
@@ -1139,8 +1150,8 @@ vias and 68 of 68 ``VSS!`` columns with 272 vias (``make check-floorplan``
 after ``make place`` at commit c935be2).
 
 Signals use Metal1 to Metal5. TopMetal2 is left to the chip. The whole
-sign-off run on the layout of finish-1b5a202 (signoff-4) gives a static
-drop of 0.074% (0.89 mV) on ``VDD`` and 0.084% (1.01 mV) on ``VSS`` with the
+sign-off run on the layout of finish-d6712b0 (signoff-5) gives a static
+drop of 0.076% (0.91 mV) on ``VDD`` and 0.093% (1.11 mV) on ``VSS`` with the
 activity of the workload run, against the limit of 2% on each rail. It
 feeds the grid at every TopMetal1 strap, as a chip grid on TopMetal2 that
 crosses every strap does.
@@ -1177,8 +1188,10 @@ of the macros' input hold (up to 1.05 ns) and adds to their read path's
 cycle.
 
 The routed tree gives the following figures
-(``build/zbs/reports/route_clock.txt``, finish-1b5a202, extracted
-parasitics).
+(``build/zbs/reports/route_clock.txt``, finish-d6712b0, extracted
+parasitics). The load-update unit's datapath gate and its five slot gates
+are balanced each on its own; their subtrees spread by 0.016 ns at most at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1188,16 +1201,16 @@ parasitics).
      - Slow corner
      - Fast corner
    * - Insertion delay of the ``clk`` registers
-     - 2.54 to 2.76 ns
-     - 1.07 to 1.16 ns
+     - 2.61 to 2.79 ns
+     - 1.10 to 1.18 ns
    * - Insertion delay of the memories' clock pins
-     - 1.61 to 1.79 ns
-     - 0.69 to 0.76 ns
+     - 1.61 to 1.74 ns
+     - 0.69 to 0.74 ns
    * - Lead of each memory's clock over its own registers
-     - 0.91 to 1.04 ns
-     - 0.37 to 0.43 ns
+     - 0.97 to 1.05 ns
+     - 0.40 to 0.43 ns
    * - Insertion delay of the ``hclk`` registers
-     - 0.98 to 0.99 ns
+     - 0.97 to 0.98 ns
      - 0.42 ns
    * - Largest fanout of a clock net
      - 8
@@ -1255,14 +1268,16 @@ before its first register.
 No multicycle path is planned. Any timing exception carries a comment that
 gives its reason.
 
-On the routed layout of finish-1b5a202 the layout tool's own timing, which
+On the routed layout of finish-d6712b0 the layout tool's own timing, which
 adds margins for the sign-off timer's factors to the derates above, gives a
-worst setup slack of -0.005 ns at the slow corner (total -0.009 ns), in the
-``clk`` group at ``u_load.u_recip.refined[27]``, with +0.19 ns in
-``acc_loop``, and a worst hold slack of +0.047 ns at the fast corner
+worst setup slack of +0.081 ns at the slow corner, in the ``clk`` group at
+``u_load.m3_product[19]``, with +0.18 ns in ``acc_loop``, and a worst hold
+slack of +0.036 ns at the fast corner
 (``build/zbs/reports/final_timing.txt``). The whole sign-off run on the same
-layout (signoff-4) passes with a worst setup slack of +0.765 ns, on the
-maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.375 ns
-in the ``clk`` group (+1.768 ns at ``u_load.u_recip.refined[27]``) and
-+1.742 ns in ``acc_loop`` at the slow corner (+5.495 ns at the fast one),
-and a worst hold slack of +0.107 ns at the fast corner.
+layout (signoff-5) passes with a worst setup slack of +0.754 ns, on the
+maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.337 ns
+in the ``clk`` group (+1.608 ns at the load-update unit's worst,
+``u_load.u_recip.magnitude[31]``) and +1.697 ns in ``acc_loop`` at the slow
+corner (+5.480 ns at the fast one), and a worst hold slack of +0.098 ns at
+the fast corner. On release 1.0's layout (finish-1b5a202, signoff-4) the
+layout tool read -0.005 ns and the sign-off timer +0.765 ns.

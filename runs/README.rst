@@ -158,7 +158,7 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - SIGNOFF PASS
      - +0.081 ns; sign-off +0.754 ns (``acc_loop`` +1.697 ns)
      - 0.00 ns
-     - +0.042 ns fast; sign-off +0.098 ns fast
+     - +0.036 ns fast; sign-off +0.098 ns fast
      - 0
      - 0 (590 rules); LVS clean
      - 2019.84 × 1262.52 um, 44,813 cells, 54.2%

@@ -35,7 +35,7 @@ Accepted layout: commit d6712b0
 -------------------------------
 
 ``make finish THREADS=8`` on the RTL and flow of d6712b0 (the RTL of b10a90c, the clock tree of
-ebc59a9). The flow's final timing reads +0.081 ns setup and +0.159 ns hold at the slow corner, and +0.042
+ebc59a9). The flow's final timing reads +0.081 ns setup and +0.159 ns hold at the slow corner, and +0.036
 ns hold at the fast corner. ``make load-stages`` gives the worst setup path into each register group of
 the unit, at the slow corner with the flow's margins, on the placed database (estimated wires, ideal
 clocks) and on the final one (extracted slow-corner parasitics, propagated clocks)::

@@ -17,7 +17,7 @@ check-fourstate check-macro-reset scan-sim handoff``), passed: four-state output
 and 250 ``hclk`` cycles after reset; 1,968 memory input pins of 7 memories, 306 registers on the
 compute reset and ungated ``clk``; scan shift through all 8 chains; the bench's sustained figures
 825, 14 and 5,128. The layout tool's own timing of the same layout, with its margins for the
-sign-off timer's factors, reads +0.081 ns setup at the slow corner and +0.042 ns hold at the fast
+sign-off timer's factors, reads +0.081 ns setup at the slow corner and +0.036 ns hold at the fast
 corner (``build/zbs/reports/final_timing.txt``).
 
 Figures

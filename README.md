@@ -41,7 +41,7 @@ run from a clean checkout is recorded in runs/release-1.1.rst once it has run.
 | iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-5, d6712b0 |
 | load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, signoff-5, d6712b0 |
 | step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-5, d6712b0 |
-| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 50.43% for the current netlist at the floorplan | `make floorplan` and signoff-5, d6712b0 |
+| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 50.46% for the current netlist at the floorplan | `make floorplan` and signoff-5, d6712b0 |
 | `u_load` synthesised cells (release 1.1) | at most 7,500 | 7,368 (593 flip-flops) | `make synth`, signoff-5, d6712b0 |
 | placed standard cells | about 33,000 (ceiling 66,000) | 44,813 (35,067 synthesised) | signoff-5, d6712b0 |
 | static IR drop | 2% per rail | 0.076% VDD, 0.093% VSS | signoff-5, d6712b0 |
@@ -59,7 +59,7 @@ run from a clean checkout is recorded in runs/release-1.1.rst once it has run.
 | `u_load` synthesised area | 177,283 um2 | 95,782 um2 |
 | block synthesised cells | 40,635 | 35,067 |
 | block placed cells, cell area | 52,005, 763,884 um2 | 44,813, 659,665 um2 |
-| utilisation of the frozen core at the floorplan; placed, macros included | 54.10%; 58.3% | 50.43%; 54.2% |
+| utilisation of the frozen core at the floorplan; placed, macros included | 54.10%; 58.3% | 50.46%; 54.2% |
 | power, workload run, typical corner: total | 30.84 mW | 31.01 mW |
 | of which clock network, sequential, combinational, macros | 9.01, 15.81, 4.68, 1.33 mW | 9.06, 15.54, 5.07, 1.33 mW |
 | worst setup slack, slow: block, `clk` group, `acc_loop`, `hclk` | +0.765, +1.375, +1.742, +4.866 ns | +0.754, +1.337, +1.697, +4.825 ns |
@@ -74,7 +74,7 @@ apart), and in those cycles each multiplier forms a product in every cycle, also
 it; this cause is read from the schedule, not measured per unit.
 
 For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), this netlist would need a
-core of 320 rows x 4,022 sites (1930.56 x 1209.60 um) and a die of 1945.92 x 1224.72 um (2,383,207 um2), from
+core of 320 rows x 4,025 sites (1932.00 x 1209.60 um) and a die of 1947.36 x 1224.72 um (2,384,971 um2), from
 `build/zbs/reports/floorplan.txt` of `make floorplan` at d6712b0.
 
 The placed cell count is still above the planned 33,000: the kit has no full-adder cell, so each lane takes about
