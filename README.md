@@ -8,11 +8,11 @@ clock `clk`) and 75 MHz (fabric clock `hclk`) with seven single-port SRAM macros
 
 ![routed layout](doc/pictures/zbs_layout.png)
 
-**State: release 1.1 in preparation.** Release 1.0 is commit f2fb140 and stays buildable from it. Release 1.1
-replaces the load-update unit by one on four shared multipliers (doc/spec.rst, Load-update pipeline) in the same
-frozen outline, with nothing changed at the ports and registers: the locked bench passes unchanged. Its whole
-sign-off run, signoff-5 at d6712b0, ended in SIGNOFF PASS with 30 checks passed (runs/signoff-5.rst). The release
-run from a clean checkout is recorded in runs/release-1.1.rst once it has run.
+**State: release 1.1.** Release 1.1 is the commit tagged `v1.1`; release 1.0 is commit f2fb140 and stays
+buildable from it. Release 1.1 replaces the load-update unit by one on four shared multipliers (doc/spec.rst,
+Load-update pipeline) in the same frozen outline, with nothing changed at the ports and registers: the locked bench
+passes unchanged. Its whole sign-off run, signoff-5 at d6712b0, ended in SIGNOFF PASS with 30 checks passed
+(runs/signoff-5.rst); the release run from a clean checkout is runs/release-1.1.rst.
 
 ## Releases
 
