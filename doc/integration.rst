@@ -400,11 +400,11 @@ block's GDS (590 rules of the main DRC deck), with these exclusions:
   over 10,000 cells leaves them out too. They ran in a run of their own on
   the hand-off layout, density rules still left out:
   ``signoff run signoff/zbs_fulldeck.toml --only drc --out
-  build/signoff/zbs-fulldeck`` in a clean checkout of commit 1b5a202, on
-  the GDS of finish-1b5a202 (SHA-256 c998dbe68b26...), ran 862 KLayout
-  rules (the run without the extra rules runs 590) in 1,197 s and found no
-  marker. The release run
-  repeats it (``runs/release-1.0.rst``).
+  build/signoff/zbs-fulldeck`` in the release run of 1.1, a clean checkout
+  of commit 847733c, on the GDS of finish-d6712b0 (SHA-256
+  81a578496b02...), ran 862 KLayout rules (the run without the extra rules
+  runs 590) in 1,023 s and found no marker (``runs/release-1.1.rst``).
+  Release 1.0's layout passed the same deck (``runs/release-1.0.rst``).
 
 Netlists that chip LVS needs
 ----------------------------
@@ -532,7 +532,7 @@ came from, and what no check judged.
        netlist of ``final.def``, written from the same database, not this
        file
      - ``make scan-sim`` simulates this file in shift mode. In the release
-       run (``runs/release-1.0.rst``) it passed on all eight chains of the
+       run (``runs/release-1.1.rst``) it passed on all eight chains of the
        file of the release build, whose layout is that of finish-d6712b0.
        No equivalence check was run on this file itself.
    * - Liberty
@@ -555,7 +555,7 @@ came from, and what no check judged.
    * - Pin order
      - no check of the file; ``make check-floorplan``, a step of ``make
        ci``, checks the placed pins of ``make place`` against
-       ``flow/zbs.pins`` (it passed in the clean-clone CI run at 1b5a202)
+       ``flow/zbs.pins`` (it passed in the clean-clone CI run at 1e192ac)
      - No check compared the pins of finish-d6712b0 with it; the pin shapes
        of its ``zbs.lef`` were read against it for these notes (`Outline
        and pins`_).

@@ -18,7 +18,10 @@ passes unchanged. Its whole sign-off run, signoff-5 at d6712b0, ended in SIGNOFF
 
 - Release 1.0: commit f2fb140. Its release run (`make signoff`, `signoff run signoff/zbs.toml --release`, the
   kit's whole DRC deck) is runs/release-1.0.rst; its layout is that of signoff-4 (runs/signoff-4.rst).
-- Release 1.1: the load-update area recovery. Between 1.0 and 1.1:
+- Release 1.1: commit 847733c (tag `v1.1`). In a clean checkout of it, `make signoff` ended in SIGNOFF PASS (31
+  checks passed, the record check among them) with the project's own checks passing, the release run ended in
+  SIGNOFF PASS with nothing open, and the kit's whole DRC deck found no marker (runs/release-1.1.rst). Its layout
+  is that of signoff-5, byte for byte. Between 1.0 and 1.1:
   - The load-update unit (`zbs_load`, `zbs_recip`) takes a request every third cycle; lanes 1 and 2 are presented
     three and six cycles after lane 0 (17 and 20 cycles to their current writes), lane 0 keeps its 14.
   - Four Booth multipliers (25 x 16, 17 x 17, two 16 x 16) serve product steps of different residues modulo 3;
@@ -34,26 +37,26 @@ passes unchanged. Its whole sign-off run, signoff-5 at d6712b0, ended in SIGNOFF
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.754 ns (worst, `hresetn` crossing); `clk` group +1.337 ns; load-update stages +1.608 ns worst | signoff-5, d6712b0 |
-| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.697 ns slow, +5.480 ns fast; hold +0.396 ns slow, +0.118 ns fast | signoff-5, d6712b0 |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.098 ns | signoff-5, d6712b0 |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.825 ns; +21.15 ns | signoff-5, d6712b0 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-5, d6712b0 |
-| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, signoff-5, d6712b0 |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-5, d6712b0 |
-| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 50.46% for the current netlist at the floorplan | `make floorplan` and signoff-5, d6712b0 |
-| `u_load` synthesised cells (release 1.1) | at most 7,500 | 7,368 (593 flip-flops) | `make synth`, signoff-5, d6712b0 |
-| placed standard cells | about 33,000 (ceiling 66,000) | 44,813 (35,067 synthesised) | signoff-5, d6712b0 |
-| static IR drop | 2% per rail | 0.076% VDD, 0.093% VSS | signoff-5, d6712b0 |
-| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-5, d6712b0 |
-| kit's extra DRC rules | clean | not yet run on this layout (release 1.0's layout: 0 markers, 862 rules) | `signoff/zbs_fulldeck.toml`, release 1.0, f2fb140 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 28 of 30, 15 of 20 | signoff-5, d6712b0 |
-| faults of the shared datapath | each fails the bench | 3 of 3 caught | signoff-5, d6712b0 |
-| power, workload run, typical corner | recorded | 31.01 mW | signoff-5, d6712b0 |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.754 ns (worst, `hresetn` crossing); `clk` group +1.337 ns; load-update stages +1.608 ns worst | release 1.1, 847733c |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.697 ns slow, +5.480 ns fast; hold +0.396 ns slow, +0.118 ns fast | release 1.1, 847733c |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.098 ns | release 1.1, 847733c |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.825 ns; +21.15 ns | release 1.1, 847733c |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.1, 847733c |
+| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, release 1.1, 847733c |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.1, 847733c |
+| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 50.46% for the current netlist at the floorplan | `make floorplan` and release 1.1, 847733c |
+| `u_load` synthesised cells (release 1.1) | at most 7,500 | 7,368 (593 flip-flops) | `make synth`, release 1.1, 847733c |
+| placed standard cells | about 33,000 (ceiling 66,000) | 44,813 (35,067 synthesised) | release 1.1, 847733c |
+| static IR drop | 2% per rail | 0.076% VDD, 0.093% VSS | release 1.1, 847733c |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.1, 847733c |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.1, 847733c |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 28 of 30, 15 of 20 | release 1.1, 847733c |
+| faults of the shared datapath | each fails the bench | 3 of 3 caught | release 1.1, 847733c |
+| power, workload run, typical corner | recorded | 31.01 mW | release 1.1, 847733c |
 
 ### Release 1.0 against release 1.1
 
-| figure | release 1.0 (f2fb140, signoff-4) | release 1.1 layout (d6712b0, signoff-5) |
+| figure | release 1.0 (f2fb140; layout of signoff-4) | release 1.1 (847733c; layout of signoff-5) |
 |---|---|---|
 | `u_load` synthesised cells, of these flip-flops | 13,086, 1,290 | 7,368, 593 |
 | `u_load` synthesised area | 177,283 um2 | 95,782 um2 |
@@ -75,7 +78,7 @@ it; this cause is read from the schedule, not measured per unit.
 
 For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), this netlist would need a
 core of 320 rows x 4,025 sites (1932.00 x 1209.60 um) and a die of 1947.36 x 1224.72 um (2,384,971 um2), from
-`build/zbs/reports/floorplan.txt` of `make floorplan` at d6712b0.
+`build/zbs/reports/floorplan.txt` of `make floorplan` at d6712b0 and in the release build.
 
 The placed cell count is still above the planned 33,000: the kit has no full-adder cell, so each lane takes about
 5,000 cells with three multipliers; the layout adds 13,296 cells after synthesis and takes 3,550 out (clock tree,
@@ -87,14 +90,14 @@ kind, from the signed-off layout.
 Closed: the bit-exact model, the specification and interface documents, the RTL of every unit, the testbench
 (twelve runs, also on both netlists from random starts), constraints of both modes, synthesis, floorplan with the
 frozen outline, grid (no router marker), scan, placement, clock tree, routing, GDS, the hand-off views with the
-`acc_loop` report and the sustained-run figures, a whole sign-off run with SIGNOFF PASS on release 1.1's layout,
+`acc_loop` report and the sustained-run figures, a whole sign-off run with SIGNOFF PASS on release 1.1's layout
+and the release run of 1.1 from a clean checkout, the kit's whole DRC deck with its extra rules on that layout,
 the load-update unit at 7,368 cells, and the scan shift simulation of all eight chains, the four-state reset check
 and the check that every register driving a memory input takes the clock-synchronised compute reset. CI runs the
 model tests, the bench with coverage and mutants, the flow through placement, the early sign-off, the equivalence
 and the project's own checks.
 
 Open:
-- The release run of 1.1 from a clean checkout, and the kit's whole DRC deck with its extra rules on its layout.
 - The kit's density rules were not run: the block has no fill, which the chip adds; doc/integration.rst gives what
   the rules ask of each layer over the block's area.
 - DRC and LVS see the SRAM macros as black boxes (the kit's layouts); chip LVS needs their netlists
