@@ -97,3 +97,4 @@ FORCE:
 include tools/equivalence.mk
 include mk/ci.mk
 include mk/handoff.mk
+include mk/power.mk

@@ -1,0 +1,21 @@
+# The power of a sign-off run by part, by unit and by the clock that reaches each flip-flop, from the run's
+# power/instances.tsv, layout/final.v and report.json (scripts/power_table.py):
+#   make power-table POWER_RUN=<sign-off run folder> POWER_COMMIT=<commit it was made from> POWER_TABLE=<out.rst>
+# POWER_RUN_NAME is how the table names the run; the table's header gives the command with the folder left out.
+.PHONY: power-table
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_COMMIT ?= HEAD
+POWER_TABLE ?= $(BUILD)/reports/power_table.rst
+POWER_RUN_NAME ?= the sign-off run of commit $(POWER_COMMIT)
+
+power-table:
+	mkdir -p $(dir $(POWER_TABLE))
+	$(PYTHON_EXE) scripts/power_table.py --run $(POWER_RUN) --commit $(POWER_COMMIT) --out $(POWER_TABLE) \
+	    --run-name '$(POWER_RUN_NAME)' \
+	    --command 'make power-table POWER_RUN=<run folder> POWER_COMMIT=$(POWER_COMMIT) POWER_TABLE=$(POWER_TABLE)'
+
+# each bad copy of the run folder must make the table script fail (tests/power_table/bad_inputs.sh)
+.PHONY: power-table-bad-inputs
+power-table-bad-inputs:
+	mkdir -p $(BUILD)/logs
+	tests/power_table/bad_inputs.sh $(POWER_RUN) $(POWER_COMMIT) $(BUILD)/power_bad 2>&1 | tee $(BUILD)/logs/power_table_bad.log
