@@ -19,3 +19,23 @@ power-table:
 power-table-bad-inputs:
 	mkdir -p $(BUILD)/logs
 	tests/power_table/bad_inputs.sh $(POWER_RUN) $(POWER_COMMIT) $(BUILD)/power_bad 2>&1 | tee $(BUILD)/logs/power_table_bad.log
+
+# The load-enable duty of every listed register bank and of every zbs_icg instance over the bench's workload
+# run, with the probe bound into the design (scripts/enable_duty.py, tests/duty/zbs_duty_probe.sv), in the run
+# that mk/handoff.mk's sustained-figures target makes. DUTY_TABLE is the generated table.
+.PHONY: enable-duty
+DUTY_TABLE ?= $(BUILD)/reports/enable_duty.rst
+DUTY_TSV ?= $(BUILD)/reports/enable_duty.tsv
+
+enable-duty:
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/duty $(dir $(DUTY_TABLE))
+	$(PYTHON_EXE) scripts/enable_duty.py --design design.json --test $(BENCH_TEST) --sim "$(BENCH_RUN)" \
+	    --models $(KIT_MODELS) --probe tests/duty/zbs_duty_probe.sv --work $(BUILD)/duty \
+	    --out $(DUTY_TABLE) --tsv $(DUTY_TSV) \
+	    --command 'make enable-duty DUTY_TABLE=$(DUTY_TABLE) DUTY_TSV=$(DUTY_TSV)' 2>&1 | tee $(BUILD)/logs/enable_duty.log
+
+# each bad run (time-out, a bank with no count, no BENCH PASS) must make the duty script fail
+.PHONY: enable-duty-bad-inputs
+enable-duty-bad-inputs:
+	mkdir -p $(BUILD)/logs
+	tests/duty/bad_inputs.sh $(BUILD)/duty_bad "$(BENCH_RUN)" $(KIT_MODELS) 2>&1 | tee $(BUILD)/logs/enable_duty_bad.log
