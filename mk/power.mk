@@ -39,3 +39,15 @@ enable-duty:
 enable-duty-bad-inputs:
 	mkdir -p $(BUILD)/logs
 	tests/duty/bad_inputs.sh $(BUILD)/duty_bad "$(BENCH_RUN)" $(KIT_MODELS) 2>&1 | tee $(BUILD)/logs/enable_duty_bad.log
+
+# the saving that clock gates on the banks' own enables would give, from a sign-off run's power and the duty
+# counts of make enable-duty (scripts/gating_estimate.py)
+.PHONY: gating-estimate
+GATING_DUTY ?= $(DUTY_TSV)
+GATING_TABLE ?= $(BUILD)/reports/gating_estimate.rst
+
+gating-estimate:
+	mkdir -p $(dir $(GATING_TABLE))
+	$(PYTHON_EXE) scripts/gating_estimate.py --run $(POWER_RUN) --run-name '$(POWER_RUN_NAME)' --duty $(GATING_DUTY) \
+	    --out $(GATING_TABLE) \
+	    --command 'make gating-estimate POWER_RUN=<run folder> POWER_COMMIT=$(POWER_COMMIT) GATING_DUTY=$(GATING_DUTY) GATING_TABLE=$(GATING_TABLE)'
