@@ -116,8 +116,8 @@ their own).
      - 0.000
    * - ``u_conv``, ``u_chk0..2``, ``u_rowfin0..2``, ``u_ahb_fe``, the two reset synchronisers
      - 1.327
-     - 271, 1.200
-     - 0.10
+     - 276, 1.223
+     - 0.105
 
 Power of a flip-flop by its clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ tree.
 
 Under the rule (8 or more flip-flops, a load enable on an ungated clock, duty below 50 %, not exempt), 46 banks
 with 1,943 flip-flops qualify. The count per enable, grouped (duty from the ``make enable-duty`` run at 559a1bf;
-saving from runs/gating-estimate-1.1.rst):
+saving less the gates, summed from runs/gating-estimate-1.1.rst):
 
 .. list-table::
    :header-rows: 1
@@ -189,45 +189,45 @@ saving from runs/gating-estimate-1.1.rst):
    * - ``u_seq`` operand sets: V0 and Y (3 x 64), S (3 x 32), V old (3 x 32), each on its own take_* enable
      - 384
      - 0.69 % to 1.04 %
-     - 2.87
+     - 2.69
    * - ``u_seq`` results register fin_* (135)
      - 135
      - 2.42 %
-     - 1.00
+     - 0.93
    * - ``u_seq`` capture registers: zmem0..2 (17.66 % each), vmem (2.70 %), lmem (4.85 %)
      - 320
      - 2.70 % to 17.66 %
-     - 2.12
+     - 2.09
    * - ``u_seq`` counters and step copies: tol_step with flat_step (17), issue_zword (9), issue_row with
        issue_kbase (11), pass_k with pass_has_k and pass_has_previous (8), latency_count (8), load_latency (8)
      - 61
      - 0.01 % to 17.66 %
-     - 0.43
+     - 0.42
    * - ``u_bcast`` imem0/1 captures (2 x 64, 8.90 %), spine (32, 35.32 %), lane copies (96, 35.32 %)
      - 256
      - 8.90 % to 35.32 %
-     - 1.50
+     - 1.49
    * - ``u_vo_out`` entries (3 x 64; entry 0 at 0.35 %, entries 1 and 2 never loaded in this run)
      - 192
      - 0 % to 0.35 %
-     - 1.45
+     - 1.43
    * - ``u_regs`` c_rdata (32), status (45), tol (16), iteration_count0 (16, 36.99 %)
      - 109
      - 0.01 % to 36.99 %
-     - 0.77
+     - 0.75
    * - ``u_sp_in`` entry 1 (40), pending (48)
      - 88
      - 0.07 %, 0.28 %
-     - 0.66
+     - 0.63
    * - ``u_cdc_hs`` hold (51, hclk), access (51), answer (33), read data (33, hclk); ``u_ahb_fe`` address
        phase (19, hclk)
      - 187
      - 3.92 % to 6.28 %
-     - 1.06
+     - 1.00
    * - ``u_rowfin0..2`` (3 x 33), ``u_chk0..2`` totals (3 x 32), ``u_conv`` largest (16)
      - 211
      - 0.69 % to 2.08 %
-     - 1.59
+     - 1.46
    * - all
      - 1,943
      - ..
