@@ -87,7 +87,27 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
+# the shift-mode settings and models of the scan shift simulation, for the hand-off netlist and its copies
+SCAN_SIM_ARGS = --chains $(BUILD)/scan_chains.txt --top $(TOP) --models $(KIT_MODELS) \
+                --set scan_en=1 test_mode=1 rst_n=1 hresetn=1 --run "$(SCAN_SIM_RUN)"
+# the standard cells' functions and clock-gate pins, for the netlist checks
+SCAN_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# every clock gate's test enable on the scan-enable tree, then the chains flushed
 scan-sim: $(BUILD)/final.gds
-	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(HANDOFF)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
-	    --top $(TOP) --models $(KIT_MODELS) --set scan_en=1 test_mode=1 rst_n=1 hresetn=1 \
-	    --out $(BUILD)/scan_sim --run "$(SCAN_SIM_RUN)" 2>&1 | tee $(BUILD)/logs/scan_sim.log
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/check_scan_enable.py --netlist $(HANDOFF)/$(DESIGN).v --top $(TOP) --liberty $(SCAN_LIBERTY) \
+	    2>&1 | tee $(BUILD)/logs/check_scan_enable.log
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(HANDOFF)/$(DESIGN).v --out $(BUILD)/scan_sim $(SCAN_SIM_ARGS) \
+	    2>&1 | tee $(BUILD)/logs/scan_sim.log
+
+# negative check: in a copy of the hand-off netlist (never the netlist itself) the test enable of the first
+# clock gate of a lane is tied low; the simulation must fail on that gate's chains alone and the scan-enable
+# check on that gate alone
+SCAN_BAD_GATE ?= u_lane*
+.PHONY: scan-sim-bad-gate
+scan-sim-bad-gate: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/scan_bad_gate.py --netlist $(HANDOFF)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
+	    --top $(TOP) --liberty $(SCAN_LIBERTY) --gate '$(SCAN_BAD_GATE)' --out $(BUILD)/scan_bad_gate \
+	    -- $(SCAN_SIM_ARGS) 2>&1 | tee $(BUILD)/logs/scan_sim_bad_gate.log
