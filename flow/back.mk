@@ -111,3 +111,26 @@ scan-sim-bad-gate: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/scan_bad_gate.py --netlist $(HANDOFF)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
 	    --top $(TOP) --liberty $(SCAN_LIBERTY) --gate '$(SCAN_BAD_GATE)' --out $(BUILD)/scan_bad_gate \
 	    -- $(SCAN_SIM_ARGS) 2>&1 | tee $(BUILD)/logs/scan_sim_bad_gate.log
+
+# the negative check's own failures: a stand-in simulator (tests/scan/sim_stub.py) that passes every chain,
+# fails every chain or cannot run; each run of scan-sim-bad-gate must end in its FAIL line
+.PHONY: scan-bad-gate-probes
+scan-bad-gate-probes: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
+	for mode in pass fail-all crash; do \
+	    if $(MAKE) --no-print-directory scan-sim-bad-gate SCAN_SIM_RUN="python3 tests/scan/sim_stub.py $$mode $(BUILD)/scan_chains.txt" \
+	        > $(BUILD)/logs/scan_bad_gate_probe_$$mode.log 2>&1; then \
+	        echo "scan-bad-gate-probes: FAIL, the check passed with a simulator that gives '$$mode'"; exit 1; \
+	    fi; \
+	    grep -q '^scan-bad-gate: FAIL, ' $(BUILD)/logs/scan_bad_gate_probe_$$mode.log \
+	        || { echo "scan-bad-gate-probes: FAIL, no FAIL line of the check with '$$mode'"; exit 1; }; \
+	    grep '^scan-bad-gate: FAIL, \|^scan-bad-gate: the \|^scan-bad-gate: chains' $(BUILD)/logs/scan_bad_gate_probe_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+	echo "scan-bad-gate-probes: PASS, the check failed with each of the three stand-in simulators"
+
+# the scan-enable check on a probe netlist with one gate for each fault it must find; needs no build
+.PHONY: scan-enable-probe
+scan-enable-probe:
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) tests/scan/scan_enable_probe.py --liberty $(SCAN_LIBERTY) --out $(BUILD)/scan_enable_probe \
+	    2>&1 | tee $(BUILD)/logs/scan_enable_probe.log
