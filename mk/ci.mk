@@ -1,6 +1,7 @@
 .PHONY: ci
 
 # the landing checks: model, bench and mutants, flow through placement, early sign-off, equivalence, own checks
+# (the scan-enable check's probe among them; scan-sim-bad-gate needs the final layout and is not here)
 ci:
 	scripts/ci.sh
 

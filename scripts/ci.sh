@@ -29,6 +29,7 @@ step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/
 step equivalence make equivalence
 step fourstate make check-fourstate
 step macro-reset make check-macro-reset
+step scan-enable-probe make scan-enable-probe
 
 [ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

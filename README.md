@@ -131,6 +131,8 @@ utilisation that a later netlist reaches in them. Two changes followed the freez
     make finish      # clock tree, routing, GDS and the hand-off views in build/zbs/handoff/
     make signoff     # the whole flow, the whole sign-off run, the project's own checks and the hand-off set
     make handoff     # make finish, plus the bench's sustained-run figures in build/zbs/handoff/
+    make scan-sim    # every clock gate's test enable on the scan_en tree, then every chain flushed, on the hand-off netlist
+    make scan-sim-bad-gate  # the same on a copy with a lane clock gate's test enable tied low: must fail on its chains alone
     make cell-table  # runs/cells.rst: the cells of the final layout by unit and by kind
     make load-stages # the load-update unit's register groups, worst setup path into each (LOAD_STAGE=place or final)
     signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck
