@@ -415,3 +415,64 @@ project and that must make the bench fail.
        reports the utilisation, with bounds that state their reason.
      - ``make check-floorplan``
      - passing
+
+Review of the release 1.2 change
+================================
+
+Release 1.2 cuts power by register-bank clock gates (specification, Clock
+gates) and changes nothing that the ports and registers show, cycle for
+cycle. The plan of the change was reviewed by working cases through it and
+by recomputing its power estimate: PW-1 was a serious finding, PW-2 to PW-4
+lesser ones. The testbench and its case files stay locked, so the bench runs
+named here are the twelve of release 1.0, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - PW-1
+     - The plan's own estimate did not reach the 6.21 mW that 24.8 mW needs
+       from 31.01 mW, and counted registers whose enable is high in nearly
+       every cycle.
+     - high
+     - The gateable flip-flops are counted per enable from release 1.1's
+       workload activity before the RTL; the always-loaded registers stay
+       ungated and the memory capture registers are gated with their read
+       flags.
+     - runs/power-1.2.rst (measure first, and the power by part and unit
+       before and after); ``[[goal]]`` on ``power_mw`` in
+       signoff/zbs.toml
+     - see runs/power-1.2.rst
+   * - PW-2
+     - The status bank's load condition depends on ``vo_ready`` in the same
+       cycle; registering it would move the status past the edge at which
+       ``step_busy`` falls.
+     - low
+     - The enable is the load condition as computed today and is timed as
+       a path from the port to the gate.
+     - the clock-gating setup check of ``u_regs.u_status_icg`` in the
+       sign-off timing; all twelve bench runs (the status figures)
+     - see runs/power-1.2.rst
+   * - PW-3
+     - An enable registered in front of its gate loads a cycle late: row
+       finalise would take the next row's first term.
+     - low
+     - No enable is registered; each is the bank's load condition in the
+       same cycle, ORed with the bank's reset where it has one.
+     - all twelve bench runs; equivalence of the synthesised netlist with
+       the RTL; fault ``gate_enable_missing``
+     - passing
+   * - PW-4
+     - The sign-off faults edit the text of the units that the change
+       rewrites; a patch that no longer applies is a check that cannot run.
+     - low
+     - Each patch is derived again on the new text and must still make the
+       locked bench fail.
+     - the whole sign-off run's ``faults`` check (four patches)
+     - see runs/power-1.2.rst

@@ -122,8 +122,9 @@ inside the gate's window loads a zero current into the operand register, so
 its product adds nothing. The accumulator holds data only and is unknown
 until the first row start after power-up clears it.
 
-The lane pipeline is as follows. All registers that drive macro pins or
-capture macro outputs are on ungated ``clk``.
+The lane pipeline is as follows. All registers that drive macro pins are on
+ungated ``clk``; the capture registers at the macro outputs are each on a
+clock gate opened by the read flag of the cycle before (Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -887,14 +888,292 @@ loaded again before functional use.
 Clock gates
 -----------
 
-Each lane has one clock gate (``zbs_icg``) on its operand, multiplier and
-accumulate registers, and the load-update unit has one on its datapath and
-one on each of its five slot register sets (three of V and Y, two of S),
-each open only in the cycle in which its set is written. The gate
-enables are made from the valid bits in flight and the slot pointers, and
-the test enable is ``scan_en``. The memory port registers and capture registers are on ungated
-``clk``. AHB accesses and set-point writes therefore work while the units are
-idle.
+Every clock gate is a ``zbs_icg`` (the kit's integrated clock gate with a
+test enable), whose test enable is ``scan_en``, so that every chain shifts
+through it. A gate serves one bank: registers loaded under one enable. Its
+enable is exactly the bank's load condition in the same cycle, computed
+where the RTL computes it (an OR of the registers' conditions where a bank
+has several); no enable is registered in front of its gate, since that would
+move the load by a cycle. ``hclk`` banks are gated on ``hclk`` and ``clk``
+banks on ``clk``; no enable crosses a domain.
+
+A bank whose registers have a reset adds that reset to its enable (marked
+\* below; ``crst_n`` unless stated). The gate is then open while the reset
+is asserted, and the registers take their reset value at the clock edges of
+the reset, as they do on a free clock; the asynchronous reset holds them as
+well. This keeps the reset behaviour of release 1.1 in simulation, where a
+reset that is low from power-up has no falling edge. Release 1.1 had 9
+gates, and release 1.2 has 56.
+
+Which banks have a gate follows from the measured duty of each enable over
+the bench's workload run (``make enable-duty``, runs/enable-duty-1.1.rst, on
+release 1.1's RTL at 559a1bf: 69,318 ``clk`` and 43,325 ``hclk`` cycles), not
+from a rule: every bank of 8 or more flip-flops whose enable is high in
+fewer than half of the cycles, except the exemptions below. The duty is the
+share of rising clock edges at which the enable is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 22 10 14
+
+   * - Gate
+     - Unit
+     - Registers
+     - Enable
+     - Flip-flops
+     - Duty
+   * - ``u_lane0..2.u_icg``
+     - lane
+     - operand, product and accumulator registers
+     - ``in_valid | operand_valid | product_valid``
+     - 308 each
+     - 35.33 %
+   * - ``u_load.u_icg``
+     - load update
+     - datapath stage registers
+     - a request in a stage whose registers load
+     - 310
+     - 12.87 %
+   * - ``u_load.slot[0..2].u_icg``
+     - load update
+     - V and Y slot sets
+     - the set's write at stage 3
+     - 64 each
+     - 0.81 %
+   * - ``u_load.power_slot[0..1].u_icg``
+     - load update
+     - S slot sets
+     - the set's write at stage 3
+     - 32 each
+     - 1.21 %
+   * - ``u_seq.u_vy0..2_icg``
+     - sequencer
+     - operands V0 and Y of lane p
+     - ``take_vy[p]`` (lane 0 also ``pass_operands``)
+     - 64 each
+     - 1.04, 0.69, 0.69 %
+   * - ``u_seq.u_s0..2_icg``
+     - sequencer
+     - operand S of lane p
+     - ``take_s[p]``
+     - 32 each
+     - 0.69 % each
+   * - ``u_seq.u_v_old0..2_icg``
+     - sequencer
+     - operand V old of lane p
+     - ``take_v_old[p]`` (lane 0 also ``pass_operands``)
+     - 32 each
+     - 1.04, 0.69, 0.69 %
+   * - ``u_seq.u_fin_icg``
+     - sequencer
+     - results register ``fin_*``
+     - ``pass_result | fin_go[0] | fin_go[3] | fin_go[6]``
+     - 135
+     - 2.42 %
+   * - ``u_seq.u_zmem0..2_capture_icg``
+     - sequencer
+     - zmem p capture register
+     - ``zmem_captured[p]`` \*
+     - 64 each
+     - 17.66 % each
+   * - ``u_seq.u_vmem_capture_icg``
+     - sequencer
+     - vmem capture register
+     - ``vmem_captured`` \*
+     - 64
+     - 2.70 %
+   * - ``u_seq.u_lmem_capture_icg``
+     - sequencer
+     - lmem capture register
+     - ``lmem_captured`` \*
+     - 64
+     - 4.85 %
+   * - ``u_seq.u_issue_icg``
+     - sequencer
+     - ``issue_row``, ``issue_col``, ``issue_zword``, ``issue_kbase``
+     - ``iteration_begin | issue_valid`` \*
+     - 26
+     - 35.32 %
+   * - ``u_seq.u_pass_k_icg``
+     - sequencer
+     - ``pass_k``, ``pass_has_k``, ``pass_has_previous``
+     - ``phase == WAIT | (in_pass & pass_slot[2])`` \*
+     - 8
+     - 0.37 %
+   * - ``u_seq.u_latency_icg``
+     - sequencer
+     - ``latency_count``, ``latency_k``
+     - ``done_data | latency_run`` \*
+     - 14
+     - 9.69 %
+   * - ``u_seq.u_latency_result_icg``
+     - sequencer
+     - ``load_latency``
+     - ``latency_hit`` \*
+     - 8
+     - 0.69 %
+   * - ``u_seq.u_step_icg``
+     - sequencer
+     - ``flat_step``, ``tol_step``
+     - ``start`` \*
+     - 17
+     - 0.01 %
+   * - ``u_bcast.u_imem0..1_capture_icg``
+     - broadcast
+     - imem p capture register
+     - ``capture_en[p]`` \*
+     - 64 each
+     - 8.90 % each
+   * - ``u_bcast.u_spine_icg``
+     - broadcast
+     - spine current
+     - ``spine_en``
+     - 32
+     - 35.32 %
+   * - ``u_bcast.u_lane0..2_icg``
+     - broadcast
+     - the current copy at lane p
+     - ``lane_en``
+     - 32 each
+     - 35.32 % each
+   * - ``u_vo_out.u_entry0..2_icg``
+     - output queue
+     - entry p
+     - ``push & write_slot == p`` \*
+     - 64 each
+     - 0.35, 0.00, 0.00 %
+   * - ``u_sp_in.u_entry1_icg``
+     - set-point input
+     - entry 1 (k, S)
+     - ``sp_ready & write_slot`` \*
+     - 40
+     - 0.07 %
+   * - ``u_sp_in.u_pending_icg``
+     - set-point input
+     - pending bits
+     - ``write | clear_valid`` (the OR of the bits' conditions) \*
+     - 48
+     - 0.28 %
+   * - ``u_regs.u_rdata_icg``
+     - registers
+     - ``c_rdata``
+     - ``(c_req & register_region) | read_wait[2]`` \*
+     - 32
+     - 0.18 %
+   * - ``u_regs.u_tol_icg``
+     - registers
+     - ``TOL``
+     - ``tol_write`` \*
+     - 16
+     - 0.01 %
+   * - ``u_regs.u_iteration_icg``
+     - registers
+     - iteration counter
+     - ``iteration_restart | (step_busy & count != 0xFFFE)`` \*
+     - 16
+     - 36.99 %
+   * - ``u_regs.u_status_icg``
+     - registers
+     - ``STEP_CYCLES``, ``ITER_CYCLES``, ``LOAD_CYCLES``, ``ITERATIONS``, saturation flag
+     - ``step_end`` (from ``vo_ready``) \*
+     - 45
+     - 0.01 %
+   * - ``u_cdc_hs.u_access_icg``
+     - handshake, ``clk``
+     - ``c_write``, ``c_addr``, ``c_size``, ``c_wdata``
+     - ``c_start`` \*
+     - 51
+     - 3.92 %
+   * - ``u_cdc_hs.u_answer_icg``
+     - handshake, ``clk``
+     - ``ack_rdata``, ``ack_err``
+     - ``c_answer``
+     - 33
+     - 3.92 %
+   * - ``u_cdc_hs.u_hold_icg``
+     - handshake, ``hclk``
+     - hold registers
+     - ``h_start``
+     - 51
+     - 6.28 % of ``hclk``
+   * - ``u_cdc_hs.u_answer_hclk_icg``
+     - handshake, ``hclk``
+     - ``h_rdata``, ``resp_err``
+     - ``h_ack_seen`` \* (``hresetn``)
+     - 33
+     - 6.28 % of ``hclk``
+   * - ``u_ahb_fe.u_accept_icg``
+     - AHB front end, ``hclk``
+     - address-phase fields
+     - ``accept`` \* (``hresetn``)
+     - 19
+     - 6.28 % of ``hclk``
+   * - ``u_rowfin0..2.u_icg``
+     - row finalise
+     - V, saturation flag
+     - ``in_valid``
+     - 33 each
+     - 0.69 % each
+   * - ``u_chk0..2.u_icg``
+     - checksum
+     - row totals
+     - ``in_valid`` \*
+     - 32 each
+     - 0.74 % each
+   * - ``u_conv.u_icg``
+     - convergence
+     - running maximum
+     - ``delta_valid``
+     - 16
+     - 2.08 %
+
+Registers that stay on ungated clocks, with the reason:
+
+- The 306 registers that drive the memories' pins (addresses, data, byte
+  enables, enables and the read and write flags). Their synchronised reset
+  needs clock edges to leave the ports idle (Compute reset), which
+  ``make check-macro-reset`` proves for every one of them.
+- The reset synchronizers and the crossing synchronizers (two stages each),
+  and ``cready``'s shift register: they must see every edge.
+- The step sequencer's state (``phase``, ``step_busy``, ``step_done``,
+  ``step_converged``, ``sp_hold``, ``wait_count``, the issue and pipeline
+  valid bits), the state of both handshake sides (``h_req``, ``h_done``,
+  ``h_abort``, ``h_sync_valid``, ``c_req``, ``c_busy``, ``c_armed``,
+  ``c_ack``, ``c_sync_valid``) and of the AHB front end.
+- Registers whose enable is high in nearly every cycle gain nothing: the
+  voltage port register with ``vo_valid`` (``pop | !vo_valid``, 100.00 %),
+  set-point entry 0 (``sp_ready & !write_slot``, 98.83 %), the output
+  stream's counters (99.89 %), ``iteration_longest`` and ``load_longest``
+  (cleared in every idle cycle, 63.02 %).
+- Registers that load in every cycle (no enable): the column pipeline, the
+  step counter, the convergence unit's differences, the fault flags.
+- Banks under 8 flip-flops: ``done_kbase``, the final step flags,
+  ``pass_slot``, ``mem_sel``, ``CTRL.FLAT``.
+
+The iteration counter counts every busy cycle, but the workload run is busy
+in 37 % of its cycles, so it has a gate.
+
+The capture registers were on ungated ``clk`` in release 1.1. Each is now on
+a gate opened by its memory's read flag (``zmem_captured``,
+``vmem_captured``, ``lmem_captured``, ``imem_capture_en``), which is set in
+the cycle after the memory was read; the flag and its reset are unchanged.
+The capture registers keep their reset to zero by the compute reset. A read
+under way when ``rst_n`` falls is captured, or not, exactly as in
+release 1.1: its flag is set at the edge after the read unless the compute
+reset has taken effect by then, and the register is loaded at the following
+edge unless the reset has. Each capture register keeps its clock arrival
+against its memory's clock pin (Clock tree).
+
+The status bank's enable ``step_end`` is the step's last output beat,
+``vo_valid & vo_ready`` with the pop count at 47 in the output phase. It
+depends on the ``vo_ready`` port in the same cycle and cannot be registered,
+since the status must be written at the edge at which ``step_busy`` falls.
+It is timed like any other path, with the port's input delay and the gate's
+earlier clock (Timing plan).
+
+The load-update unit's multipliers M2 and M3 take their V and Yeff operands
+from registers on a gate of their own, which is open only in the stages
+whose steps read them (Load-update pipeline).
 
 Floorplan
 =========
