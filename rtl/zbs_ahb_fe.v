@@ -1,6 +1,7 @@
 module zbs_ahb_fe (
   input  wire        hclk,
   input  wire        hresetn,
+  input  wire        scan_en,
   input  wire        ahb_hsel,
   input  wire [15:0] ahb_haddr,
   input  wire [1:0]  ahb_htrans,
@@ -55,12 +56,22 @@ module zbs_ahb_fe (
   wire okay_end = cross_end & !h_err;
   wire error_first = ahb_hresp & !ahb_hreadyout;
 
-  always @(posedge hclk or negedge hresetn) begin
+  // the address phase's fields, clocked only at an accepted transfer
+  wire accept_hclk;
+
+  zbs_icg u_accept_icg (
+    .clk(hclk),
+    .en(accept | !hresetn),
+    .test_en(scan_en),
+    .gclk(accept_hclk)
+  );
+
+  always @(posedge accept_hclk or negedge hresetn) begin
     if (!hresetn) begin
       dp_write <= 1'b0;
       dp_addr <= 16'd0;
       dp_size <= 2'd0;
-    end else if (accept) begin
+    end else begin
       dp_write <= ahb_hwrite;
       dp_addr <= ahb_haddr;
       dp_size <= ahb_hsize[1:0];

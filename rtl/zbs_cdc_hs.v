@@ -1,6 +1,7 @@
 module zbs_cdc_hs (
   input  wire        hclk,
   input  wire        hresetn,
+  input  wire        scan_en,
   input  wire        h_start,
   input  wire        h_write,
   input  wire [15:0] h_addr,
@@ -36,6 +37,8 @@ module zbs_cdc_hs (
   reg [31:0] hold_wdata;
   wire       h_ack_s;
   wire       h_cready_s;
+  wire       answer_hclk;
+  wire       hold_hclk;
 
   // clk side
   reg        c_ack;
@@ -45,6 +48,8 @@ module zbs_cdc_hs (
   reg        ack_err;
   reg [31:0] ack_rdata;
   wire       c_req_s;
+  wire       access_clk;
+  wire       answer_clk;
 
   // synchronisers
   zbs_sync2 u_ack_sync (
@@ -93,25 +98,37 @@ module zbs_cdc_hs (
     end
   end
 
-  // read data and error, qualified by the synchronised acknowledge
-  always @(posedge hclk or negedge hresetn) begin
+  // read data and error, clocked by the synchronised acknowledge
+  zbs_icg u_answer_hclk_icg (
+    .clk(hclk),
+    .en(h_ack_seen | !hresetn),
+    .test_en(scan_en),
+    .gclk(answer_hclk)
+  );
+
+  always @(posedge answer_hclk or negedge hresetn) begin
     if (!hresetn) begin
       h_rdata <= 32'd0;
       resp_err <= 1'b0;
-    end else if (h_ack_seen) begin
+    end else begin
       h_rdata <= ack_rdata;
       resp_err <= ack_err;
     end
   end
 
   // hold registers have no reset: an hresetn pulse must not change them while the clk side samples them
-  always @(posedge hclk) begin
-    if (h_start) begin
-      hold_write <= h_write;
-      hold_addr <= h_addr;
-      hold_size <= h_size;
-      hold_wdata <= h_wdata;
-    end
+  zbs_icg u_hold_icg (
+    .clk(hclk),
+    .en(h_start),
+    .test_en(scan_en),
+    .gclk(hold_hclk)
+  );
+
+  always @(posedge hold_hclk) begin
+    hold_write <= h_write;
+    hold_addr <= h_addr;
+    hold_size <= h_size;
+    hold_wdata <= h_wdata;
   end
 
   assign h_idle = h_sync_valid[1] & !h_req & !h_ack_s;
@@ -151,14 +168,21 @@ module zbs_cdc_hs (
     end
   end
 
-  // access registers, qualified by the synchronised request
-  always @(posedge clk or negedge crst_n) begin
+  // access registers, clocked by the synchronised request
+  zbs_icg u_access_icg (
+    .clk(clk),
+    .en(c_start | !crst_n),
+    .test_en(scan_en),
+    .gclk(access_clk)
+  );
+
+  always @(posedge access_clk or negedge crst_n) begin
     if (!crst_n) begin
       c_write <= 1'b0;
       c_addr <= 16'd0;
       c_size <= 2'd0;
       c_wdata <= 32'd0;
-    end else if (c_start) begin
+    end else begin
       c_write <= hold_write;
       c_addr <= hold_addr;
       c_size <= hold_size;
@@ -167,11 +191,16 @@ module zbs_cdc_hs (
   end
 
   // answer registers have no reset: crst_n must not change them while the hclk side samples them
-  always @(posedge clk) begin
-    if (c_answer) begin
-      ack_rdata <= c_rdata;
-      ack_err <= c_err;
-    end
+  zbs_icg u_answer_icg (
+    .clk(clk),
+    .en(c_answer),
+    .test_en(scan_en),
+    .gclk(answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    ack_rdata <= c_rdata;
+    ack_err <= c_err;
   end
 
 endmodule

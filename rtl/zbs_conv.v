@@ -1,6 +1,7 @@
 module zbs_conv (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire        in_first,
   input  wire [15:0] v_new_re,
@@ -21,6 +22,7 @@ module zbs_conv (
   reg         [15:0] delta_im;
   wire        [15:0] delta;
   reg         [15:0] largest;
+  wire               largest_clk;
 
   assign difference_re = $signed(v_new_re) - $signed(v_old_re);
   assign difference_im = $signed(v_new_im) - $signed(v_old_im);
@@ -43,10 +45,15 @@ module zbs_conv (
   // running maximum over the iteration
   assign delta = delta_re > delta_im ? delta_re : delta_im;
 
-  always @(posedge clk) begin
-    if (delta_valid) begin
-      largest <= (delta_first || delta > largest) ? delta : largest;
-    end
+  zbs_icg u_icg (
+    .clk(clk),
+    .en(delta_valid),
+    .test_en(scan_en),
+    .gclk(largest_clk)
+  );
+
+  always @(posedge largest_clk) begin
+    largest <= (delta_first || delta > largest) ? delta : largest;
   end
 
   always @(posedge clk) begin

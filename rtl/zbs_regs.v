@@ -2,6 +2,7 @@ module zbs_regs (
   input  wire        clk,
   input  wire        crst_n,
   input  wire        frst_c_n,
+  input  wire        scan_en,
 
   input  wire        c_req,
   input  wire        c_write,
@@ -153,7 +154,6 @@ module zbs_regs (
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
       c_done <= 1'b0;
-      c_rdata <= 32'd0;
       c_err <= 1'b0;
       mem_req <= 1'b0;
       mem_sel <= 3'd0;
@@ -165,7 +165,6 @@ module zbs_regs (
       if (c_req) begin
         if (register_region) begin
           c_done <= 1'b1;
-          c_rdata <= c_write ? 32'd0 : register_data;
         end else begin
           mem_req <= 1'b1;
           mem_sel <= region_sel;
@@ -183,8 +182,28 @@ module zbs_regs (
       end
       if (read_wait[2]) begin
         c_done <= 1'b1;
-        c_rdata <= c_addr[2] ? capture_word[63:32] : capture_word[31:0];
       end
+    end
+  end
+
+  // read data: a register's answer, or a memory word once its read has come back (which wins)
+  wire        rdata_load = (c_req & register_region) | read_wait[2];
+  wire        rdata_clk;
+
+  zbs_icg u_rdata_icg (
+    .clk(clk),
+    .en(rdata_load | !crst_n),
+    .test_en(scan_en),
+    .gclk(rdata_clk)
+  );
+
+  always @(posedge rdata_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      c_rdata <= 32'd0;
+    end else if (read_wait[2]) begin
+      c_rdata <= c_addr[2] ? capture_word[63:32] : capture_word[31:0];
+    end else begin
+      c_rdata <= c_write ? 32'd0 : register_data;
     end
   end
 
@@ -192,16 +211,27 @@ module zbs_regs (
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
       flat <= 1'b1;
+    end else if (ctrl_write) begin
+      flat <= c_wdata[0];
+    end else if (start) begin
+      flat <= 1'b0;
+    end
+  end
+
+  wire        tol_clk;
+
+  zbs_icg u_tol_icg (
+    .clk(clk),
+    .en(tol_write | !crst_n),
+    .test_en(scan_en),
+    .gclk(tol_clk)
+  );
+
+  always @(posedge tol_clk or negedge crst_n) begin
+    if (!crst_n) begin
       tol <= 16'h0010;
     end else begin
-      if (ctrl_write) begin
-        flat <= c_wdata[0];
-      end else if (start) begin
-        flat <= 1'b0;
-      end
-      if (tol_write) begin
-        tol <= c_wdata[15:0];
-      end
+      tol <= c_wdata[15:0];
     end
   end
 
@@ -249,18 +279,12 @@ module zbs_regs (
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
       step_count <= 16'd0;
-      iteration_count0 <= 16'd0;
       start_parity <= 1'b0;
       end_parity <= 1'b0;
       iteration_longest <= 16'd0;
       load_longest <= 8'd0;
     end else begin
       step_count <= step_busy ? step_count_next : 16'd0;
-      if (iter_start & !start_parity) begin
-        iteration_count0 <= 16'd1;
-      end else if (step_busy & (iteration_count0 != 16'hFFFE)) begin
-        iteration_count0 <= iteration_count0 + 16'd1;
-      end
       if (iter_start) begin
         start_parity <= !start_parity;
       end
@@ -282,15 +306,46 @@ module zbs_regs (
     end
   end
 
-  // figures of the last completed step, written at the edge where step_busy falls
-  always @(posedge clk or negedge crst_n) begin
+  // the iteration counter restarts at an odd iteration's start and counts the step's busy cycles
+  wire        iteration_restart = iter_start & !start_parity;
+  wire        iteration_clk;
+
+  zbs_icg u_iteration_icg (
+    .clk(clk),
+    .en(iteration_restart | (step_busy & (iteration_count0 != 16'hFFFE)) | !crst_n),
+    .test_en(scan_en),
+    .gclk(iteration_clk)
+  );
+
+  always @(posedge iteration_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      iteration_count0 <= 16'd0;
+    end else if (iteration_restart) begin
+      iteration_count0 <= 16'd1;
+    end else begin
+      iteration_count0 <= iteration_count0 + 16'd1;
+    end
+  end
+
+  // figures of the last completed step, written at the edge where step_busy falls; the enable comes from
+  // vo_ready through the step's last output beat
+  wire        status_clk;
+
+  zbs_icg u_status_icg (
+    .clk(clk),
+    .en(step_end | !crst_n),
+    .test_en(scan_en),
+    .gclk(status_clk)
+  );
+
+  always @(posedge status_clk or negedge crst_n) begin
     if (!crst_n) begin
       status_step_cycles <= 16'd0;
       status_iter_cycles <= 16'd0;
       status_load_cycles <= 8'd0;
       status_iterations <= 4'd0;
       status_saturated <= 1'b0;
-    end else if (step_end) begin
+    end else begin
       status_step_cycles <= step_count_next;
       status_iter_cycles <= iteration_longest;
       status_load_cycles <= load_longest;

@@ -1,6 +1,7 @@
 module zbs_rowfin (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire [39:0] acc_re,
   input  wire [39:0] acc_im,
@@ -52,12 +53,20 @@ module zbs_rowfin (
     end
   end
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      v_re <= high_re ? 16'h7fff : low_re ? 16'h8000 : rounded_re[15:0];
-      v_im <= high_im ? 16'h7fff : low_im ? 16'h8000 : rounded_im[15:0];
-      sat <= high_re | low_re | high_im | low_im;
-    end
+  // the results are clocked only at the edge after a row's end
+  wire               result_clk;
+
+  zbs_icg u_icg (
+    .clk(clk),
+    .en(in_valid),
+    .test_en(scan_en),
+    .gclk(result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    v_re <= high_re ? 16'h7fff : low_re ? 16'h8000 : rounded_re[15:0];
+    v_im <= high_im ? 16'h7fff : low_im ? 16'h8000 : rounded_im[15:0];
+    sat <= high_re | low_re | high_im | low_im;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module zbs_seq (
   input  wire        clk,
   input  wire        crst_n,
+  input  wire        scan_en,
 
   input  wire        step_start,
   output reg         step_busy,
@@ -248,8 +249,6 @@ module zbs_seq (
       step_converged <= 1'b0;
       sp_hold <= 1'b0;
       wait_count <= 1'b0;
-      flat_step <= 1'b0;
-      tol_step <= 16'd0;
     end else begin
       step_done <= 1'b0;
       if (start) begin
@@ -258,8 +257,6 @@ module zbs_seq (
         step_converged <= 1'b0;
         sp_hold <= 1'b1;
         wait_count <= 1'b0;
-        flat_step <= flat;
-        tol_step <= tol;
       end
       case (phase)
         PHASE_WAIT: begin
@@ -303,29 +300,64 @@ module zbs_seq (
     end
   end
 
+  // the step's mode and tolerance, taken at the start edge
+  wire        step_clk;
+
+  zbs_icg u_step_icg (
+    .clk(clk),
+    .en(start | !crst_n),
+    .test_en(scan_en),
+    .gclk(step_clk)
+  );
+
+  always @(posedge step_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      flat_step <= 1'b0;
+      tol_step <= 16'd0;
+    end else begin
+      flat_step <= flat;
+      tol_step <= tol;
+    end
+  end
+
   // initial pass counters; the slot is one-hot and the ends of the k range are flags,
-  // since they select the wide results register
-  always @(posedge clk or negedge crst_n) begin
+  // since they select the wide results register. k and its flags step once a bus-phase, on a gated clock.
+  wire        pass_wait = (phase == PHASE_WAIT);
+  wire        pass_k_clk;
+
+  zbs_icg u_pass_k_icg (
+    .clk(clk),
+    .en(pass_wait | (in_pass & pass_slot[2]) | !crst_n),
+    .test_en(scan_en),
+    .gclk(pass_k_clk)
+  );
+
+  always @(posedge pass_k_clk or negedge crst_n) begin
     if (!crst_n) begin
       pass_k <= 6'd0;
-      pass_slot <= 3'b001;
       pass_has_k <= 1'b1;
       pass_has_previous <= 1'b0;
+    end else if (pass_wait) begin
+      pass_k <= 6'd0;
+      pass_has_k <= 1'b1;
+      pass_has_previous <= 1'b0;
+    end else begin
+      pass_k <= pass_k + 6'd1;
+      pass_has_k <= (pass_k != 6'd47);
+      pass_has_previous <= 1'b1;
+    end
+  end
+
+  always @(posedge clk or negedge crst_n) begin
+    if (!crst_n) begin
+      pass_slot <= 3'b001;
       pending_current <= 1'b0;
       pending_previous <= 1'b0;
     end else begin
-      if (phase == PHASE_WAIT) begin
-        pass_k <= 6'd0;
+      if (pass_wait) begin
         pass_slot <= 3'b001;
-        pass_has_k <= 1'b1;
-        pass_has_previous <= 1'b0;
       end else if (in_pass) begin
         pass_slot <= {pass_slot[1:0], pass_slot[2]};
-        if (pass_slot[2]) begin
-          pass_k <= pass_k + 6'd1;
-          pass_has_k <= (pass_k != 6'd47);
-          pass_has_previous <= 1'b1;
-        end
       end
       if (pass_slot1 & pass_has_k) begin
         pending_current <= pending_word[pass_k];
@@ -336,14 +368,10 @@ module zbs_seq (
     end
   end
 
-  // iteration counters
+  // iteration state
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
       issue_valid <= 1'b0;
-      issue_row <= 5'd0;
-      issue_col <= 6'd0;
-      issue_zword <= 9'd0;
-      issue_kbase <= 6'd0;
       issue_buffer <= 1'b0;
       iteration <= 4'd0;
       iter_start <= 1'b0;
@@ -354,28 +382,46 @@ module zbs_seq (
       end
       if (iteration_begin) begin
         issue_valid <= 1'b1;
-        issue_row <= 5'd0;
-        issue_col <= 6'd0;
-        issue_zword <= 9'd0;
-        issue_kbase <= 6'd0;
         issue_buffer <= !issue_buffer;
         iteration <= pass_drained ? 4'd1 : iteration + 4'd1;
-      end else if (issue_valid) begin
-        if (issue_row_end) begin
-          issue_col <= 6'd0;
-          issue_zword <= issue_zword + 9'd1;
-          if (issue_check) begin
-            issue_valid <= 1'b0;
-          end else begin
-            issue_row <= issue_row + 5'd1;
-            issue_kbase <= issue_kbase + 6'd3;
-          end
-        end else begin
-          issue_col <= issue_col + 6'd1;
-          if (issue_col[0]) begin
-            issue_zword <= issue_zword + 9'd1;
-          end
-        end
+      end else if (issue_valid & issue_row_end & issue_check) begin
+        issue_valid <= 1'b0;
+      end
+    end
+  end
+
+  // iteration counters: they count while a column is issued and restart with each iteration
+  wire        issue_clk;
+
+  zbs_icg u_issue_icg (
+    .clk(clk),
+    .en(iteration_begin | issue_valid | !crst_n),
+    .test_en(scan_en),
+    .gclk(issue_clk)
+  );
+
+  always @(posedge issue_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      issue_row <= 5'd0;
+      issue_col <= 6'd0;
+      issue_zword <= 9'd0;
+      issue_kbase <= 6'd0;
+    end else if (iteration_begin) begin
+      issue_row <= 5'd0;
+      issue_col <= 6'd0;
+      issue_zword <= 9'd0;
+      issue_kbase <= 6'd0;
+    end else if (issue_row_end) begin
+      issue_col <= 6'd0;
+      issue_zword <= issue_zword + 9'd1;
+      if (!issue_check) begin
+        issue_row <= issue_row + 5'd1;
+        issue_kbase <= issue_kbase + 6'd3;
+      end
+    end else begin
+      issue_col <= issue_col + 6'd1;
+      if (issue_col[0]) begin
+        issue_zword <= issue_zword + 9'd1;
       end
     end
   end
@@ -505,31 +551,133 @@ module zbs_seq (
     endcase
   end
 
-  // operands of the row in flight, one set per lane (the initial pass uses set 0)
-  reg  [31:0] operand_v0 [0:2];
-  reg  [31:0] operand_y [0:2];
-  reg  [31:0] operand_s [0:2];
-  reg  [31:0] operand_v_old [0:2];
-  integer     p;
+  // operands of the row in flight, one set per lane (the initial pass uses set 0); each bank is clocked
+  // only in the cycles in which it loads
+  reg  [31:0] operand_v0_0;
+  reg  [31:0] operand_y_0;
+  reg  [31:0] operand_s_0;
+  reg  [31:0] operand_v_old_0;
+  reg  [31:0] operand_v0_1;
+  reg  [31:0] operand_y_1;
+  reg  [31:0] operand_s_1;
+  reg  [31:0] operand_v_old_1;
+  reg  [31:0] operand_v0_2;
+  reg  [31:0] operand_y_2;
+  reg  [31:0] operand_s_2;
+  reg  [31:0] operand_v_old_2;
+  wire [2:0]  vy_clk;
+  wire [2:0]  s_clk;
+  wire [2:0]  v_old_clk;
+  wire [2:0]  load_vy = take_vy | {2'b00, pass_operands};
+  wire [2:0]  load_v_old = take_v_old | {2'b00, pass_operands};
 
-  always @(posedge clk) begin
-    for (p = 0; p < 3; p = p + 1) begin
-      if (take_vy[p] | (pass_operands & (p == 0))) begin
-        operand_v0[p] <= lmem_capture[63:32];
-        operand_y[p] <= lmem_capture[31:0];
-      end
-      if (take_s[p]) begin
-        operand_s[p] <= lmem_capture[31:0];
-      end
-      if (take_v_old[p] | (pass_operands & (p == 0))) begin
-        operand_v_old[p] <= vmem_capture[31:0];
-      end
-    end
+  zbs_icg u_vy0_icg (
+    .clk(clk),
+    .en(load_vy[0]),
+    .test_en(scan_en),
+    .gclk(vy_clk[0])
+  );
+
+  zbs_icg u_s0_icg (
+    .clk(clk),
+    .en(take_s[0]),
+    .test_en(scan_en),
+    .gclk(s_clk[0])
+  );
+
+  zbs_icg u_v_old0_icg (
+    .clk(clk),
+    .en(load_v_old[0]),
+    .test_en(scan_en),
+    .gclk(v_old_clk[0])
+  );
+
+  always @(posedge vy_clk[0]) begin
+    operand_v0_0 <= lmem_capture[63:32];
+    operand_y_0 <= lmem_capture[31:0];
   end
 
-  assign row_v0_0 = operand_v0[0];
-  assign row_v0_1 = operand_v0[1];
-  assign row_v0_2 = operand_v0[2];
+  always @(posedge s_clk[0]) begin
+    operand_s_0 <= lmem_capture[31:0];
+  end
+
+  always @(posedge v_old_clk[0]) begin
+    operand_v_old_0 <= vmem_capture[31:0];
+  end
+
+  zbs_icg u_vy1_icg (
+    .clk(clk),
+    .en(load_vy[1]),
+    .test_en(scan_en),
+    .gclk(vy_clk[1])
+  );
+
+  zbs_icg u_s1_icg (
+    .clk(clk),
+    .en(take_s[1]),
+    .test_en(scan_en),
+    .gclk(s_clk[1])
+  );
+
+  zbs_icg u_v_old1_icg (
+    .clk(clk),
+    .en(load_v_old[1]),
+    .test_en(scan_en),
+    .gclk(v_old_clk[1])
+  );
+
+  always @(posedge vy_clk[1]) begin
+    operand_v0_1 <= lmem_capture[63:32];
+    operand_y_1 <= lmem_capture[31:0];
+  end
+
+  always @(posedge s_clk[1]) begin
+    operand_s_1 <= lmem_capture[31:0];
+  end
+
+  always @(posedge v_old_clk[1]) begin
+    operand_v_old_1 <= vmem_capture[31:0];
+  end
+
+  zbs_icg u_vy2_icg (
+    .clk(clk),
+    .en(load_vy[2]),
+    .test_en(scan_en),
+    .gclk(vy_clk[2])
+  );
+
+  zbs_icg u_s2_icg (
+    .clk(clk),
+    .en(take_s[2]),
+    .test_en(scan_en),
+    .gclk(s_clk[2])
+  );
+
+  zbs_icg u_v_old2_icg (
+    .clk(clk),
+    .en(load_v_old[2]),
+    .test_en(scan_en),
+    .gclk(v_old_clk[2])
+  );
+
+  always @(posedge vy_clk[2]) begin
+    operand_v0_2 <= lmem_capture[63:32];
+    operand_y_2 <= lmem_capture[31:0];
+  end
+
+  always @(posedge s_clk[2]) begin
+    operand_s_2 <= lmem_capture[31:0];
+  end
+
+  always @(posedge v_old_clk[2]) begin
+    operand_v_old_2 <= vmem_capture[31:0];
+  end
+
+  assign row_v0_0 = operand_v0_0;
+  assign row_v0_1 = operand_v0_1;
+  assign row_v0_2 = operand_v0_2;
+
+  wire        fin_load = pass_result | fin_go[0] | fin_go[3] | fin_go[6];
 
   // lanes 0, 1, 2 enter the shared results register three cycles apart, the load-update unit's entry rule
   always @(posedge clk or negedge crst_n) begin
@@ -546,41 +694,51 @@ module zbs_seq (
       end else if (fin_go[6]) begin
         done_kbase <= (done_kbase == 6'd45) ? 6'd0 : done_kbase + 6'd3;
       end
-      fin_valid <= pass_result | fin_go[0] | fin_go[3] | fin_go[6];
+      fin_valid <= fin_load;
       fin_conv <= fin_go[0] | fin_go[3] | fin_go[6];
       fin_first <= fin_go[0] & (done_kbase == 6'd0);
     end
   end
 
-  always @(posedge clk) begin
+  // the results register loads for the initial pass's results and for each lane's row
+  wire        fin_clk;
+
+  zbs_icg u_fin_icg (
+    .clk(clk),
+    .en(fin_load),
+    .test_en(scan_en),
+    .gclk(fin_clk)
+  );
+
+  always @(posedge fin_clk) begin
     if (pass_result) begin
       fin_k <= pass_k_previous;
       fin_sat <= 1'b0;
-      fin_v <= flat_step ? operand_v0[0] : operand_v_old[0];
-      fin_v_old <= operand_v_old[0];
-      fin_y <= operand_y[0];
+      fin_v <= flat_step ? operand_v0_0 : operand_v_old_0;
+      fin_v_old <= operand_v_old_0;
+      fin_y <= operand_y_0;
       fin_s <= pending_current ? lmem_capture[63:32] : lmem_capture[31:0];
     end else if (fin_go[0]) begin
       fin_k <= done_kbase;
       fin_sat <= rowfin_sat[0];
       fin_v <= rowfin_v_0;
-      fin_v_old <= operand_v_old[0];
-      fin_y <= operand_y[0];
-      fin_s <= operand_s[0];
+      fin_v_old <= operand_v_old_0;
+      fin_y <= operand_y_0;
+      fin_s <= operand_s_0;
     end else if (fin_go[3]) begin
       fin_k <= done_kbase + 6'd1;
       fin_sat <= rowfin_sat[1];
       fin_v <= rowfin_v_1;
-      fin_v_old <= operand_v_old[1];
-      fin_y <= operand_y[1];
-      fin_s <= operand_s[1];
-    end else if (fin_go[6]) begin
+      fin_v_old <= operand_v_old_1;
+      fin_y <= operand_y_1;
+      fin_s <= operand_s_1;
+    end else begin
       fin_k <= done_kbase + 6'd2;
       fin_sat <= rowfin_sat[2];
       fin_v <= rowfin_v_2;
-      fin_v_old <= operand_v_old[2];
-      fin_y <= operand_y[2];
-      fin_s <= operand_s[2];
+      fin_v_old <= operand_v_old_2;
+      fin_y <= operand_y_2;
+      fin_s <= operand_s_2;
     end
   end
 
@@ -596,6 +754,8 @@ module zbs_seq (
 
   wire        fin_write = fin_valid & fin_conv;
 
+  wire        latency_hit = latency_run & !done_data & load_out_valid & (load_out_k == latency_k);
+
   // iteration results and per-step figures
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
@@ -607,10 +767,7 @@ module zbs_seq (
       final_fault <= 1'b0;
       out_first <= 1'b0;
       latency_run <= 1'b0;
-      latency_count <= 8'd0;
-      latency_k <= 6'd0;
       load_latency_valid <= 1'b0;
-      load_latency <= 8'd0;
     end else begin
       if (fin_write) begin
         saturated_iteration <= (saturated_iteration & !fin_first) | fin_sat;
@@ -628,16 +785,48 @@ module zbs_seq (
       load_latency_valid <= 1'b0;
       if (done_data) begin
         latency_run <= 1'b1;
-        latency_count <= 8'd1;
-        latency_k <= done_kbase;
-      end else if (latency_run) begin
-        latency_count <= latency_count + 8'd1;
-        if (load_out_valid & (load_out_k == latency_k)) begin
-          latency_run <= 1'b0;
-          load_latency_valid <= 1'b1;
-          load_latency <= latency_count + 8'd1;
-        end
+      end else if (latency_hit) begin
+        latency_run <= 1'b0;
+        load_latency_valid <= 1'b1;
       end
+    end
+  end
+
+  // load-update latency of lane 0: counted from the row's end to its current's write
+  wire        latency_clk;
+  wire        latency_result_clk;
+
+  zbs_icg u_latency_icg (
+    .clk(clk),
+    .en(done_data | latency_run | !crst_n),
+    .test_en(scan_en),
+    .gclk(latency_clk)
+  );
+
+  zbs_icg u_latency_result_icg (
+    .clk(clk),
+    .en(latency_hit | !crst_n),
+    .test_en(scan_en),
+    .gclk(latency_result_clk)
+  );
+
+  always @(posedge latency_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      latency_count <= 8'd0;
+      latency_k <= 6'd0;
+    end else if (done_data) begin
+      latency_count <= 8'd1;
+      latency_k <= done_kbase;
+    end else begin
+      latency_count <= latency_count + 8'd1;
+    end
+  end
+
+  always @(posedge latency_result_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      load_latency <= 8'd0;
+    end else begin
+      load_latency <= latency_count + 8'd1;
     end
   end
 
@@ -896,10 +1085,13 @@ module zbs_seq (
   assign lmem_bm = {{8{lmem_byte_en[7]}}, {8{lmem_byte_en[6]}}, {8{lmem_byte_en[5]}}, {8{lmem_byte_en[4]}},
                     {8{lmem_byte_en[3]}}, {8{lmem_byte_en[2]}}, {8{lmem_byte_en[1]}}, {8{lmem_byte_en[0]}}};
 
-  // capture registers: loaded in the cycle after the macro was read
+  // capture registers: loaded in the cycle after the macro was read, each on a clock gated by its read flag
   reg  [2:0]  zmem_captured;
   reg         vmem_captured;
   reg         lmem_captured;
+  wire [2:0]  zmem_capture_clk;
+  wire        vmem_capture_clk;
+  wire        lmem_capture_clk;
 
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
@@ -907,31 +1099,86 @@ module zbs_seq (
       imem_capture_en <= 2'd0;
       vmem_captured <= 1'b0;
       lmem_captured <= 1'b0;
-      zmem0_capture <= 64'd0;
-      zmem1_capture <= 64'd0;
-      zmem2_capture <= 64'd0;
-      vmem_capture <= 64'd0;
-      lmem_capture <= 64'd0;
     end else begin
       zmem_captured <= zmem_men & zmem_ren;
       imem_capture_en <= imem_men & imem_ren;
       vmem_captured <= vmem_men & vmem_ren;
       lmem_captured <= lmem_men & lmem_ren;
-      if (zmem_captured[0]) begin
-        zmem0_capture <= zmem0_dout;
-      end
-      if (zmem_captured[1]) begin
-        zmem1_capture <= zmem1_dout;
-      end
-      if (zmem_captured[2]) begin
-        zmem2_capture <= zmem2_dout;
-      end
-      if (vmem_captured) begin
-        vmem_capture <= vmem_dout;
-      end
-      if (lmem_captured) begin
-        lmem_capture <= lmem_dout;
-      end
+    end
+  end
+
+  zbs_icg u_zmem0_capture_icg (
+    .clk(clk),
+    .en(zmem_captured[0] | !crst_n),
+    .test_en(scan_en),
+    .gclk(zmem_capture_clk[0])
+  );
+
+  zbs_icg u_zmem1_capture_icg (
+    .clk(clk),
+    .en(zmem_captured[1] | !crst_n),
+    .test_en(scan_en),
+    .gclk(zmem_capture_clk[1])
+  );
+
+  zbs_icg u_zmem2_capture_icg (
+    .clk(clk),
+    .en(zmem_captured[2] | !crst_n),
+    .test_en(scan_en),
+    .gclk(zmem_capture_clk[2])
+  );
+
+  zbs_icg u_vmem_capture_icg (
+    .clk(clk),
+    .en(vmem_captured | !crst_n),
+    .test_en(scan_en),
+    .gclk(vmem_capture_clk)
+  );
+
+  zbs_icg u_lmem_capture_icg (
+    .clk(clk),
+    .en(lmem_captured | !crst_n),
+    .test_en(scan_en),
+    .gclk(lmem_capture_clk)
+  );
+
+  always @(posedge zmem_capture_clk[0] or negedge crst_n) begin
+    if (!crst_n) begin
+      zmem0_capture <= 64'd0;
+    end else begin
+      zmem0_capture <= zmem0_dout;
+    end
+  end
+
+  always @(posedge zmem_capture_clk[1] or negedge crst_n) begin
+    if (!crst_n) begin
+      zmem1_capture <= 64'd0;
+    end else begin
+      zmem1_capture <= zmem1_dout;
+    end
+  end
+
+  always @(posedge zmem_capture_clk[2] or negedge crst_n) begin
+    if (!crst_n) begin
+      zmem2_capture <= 64'd0;
+    end else begin
+      zmem2_capture <= zmem2_dout;
+    end
+  end
+
+  always @(posedge vmem_capture_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      vmem_capture <= 64'd0;
+    end else begin
+      vmem_capture <= vmem_dout;
+    end
+  end
+
+  always @(posedge lmem_capture_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      lmem_capture <= 64'd0;
+    end else begin
+      lmem_capture <= lmem_dout;
     end
   end
 

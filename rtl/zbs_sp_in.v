@@ -1,6 +1,7 @@
 module zbs_sp_in (
   input  wire        clk,
   input  wire        crst_n,
+  input  wire        scan_en,
   input  wire        sp_valid,
   input  wire [63:0] sp_data,
   output reg         sp_ready,
@@ -20,8 +21,11 @@ module zbs_sp_in (
   output reg         badidx
 );
 
-  reg [7:0]  entry_k [0:1];
-  reg [31:0] entry_s [0:1];
+  reg [7:0]  entry_k0;
+  reg [7:0]  entry_k1;
+  reg [31:0] entry_s0;
+  reg [31:0] entry_s1;
+  wire       entry1_clk;
   reg [1:0]  entry_valid;
   reg [1:0]  entry_late;
   reg        write_slot;
@@ -40,7 +44,7 @@ module zbs_sp_in (
 
   // head of the buffer
   wire       head_valid = entry_valid[read_slot];
-  wire [7:0] head_k = entry_k[read_slot];
+  wire [7:0] head_k = read_slot ? entry_k1 : entry_k0;
   wire       head_bad = head_k[7] | head_k[6] | (head_k[5] & head_k[4]);
   wire       head_late = late_now[read_slot];
   wire       drop = head_valid & head_bad;
@@ -49,7 +53,7 @@ module zbs_sp_in (
 
   assign wr_req = head_valid & !head_bad & !(hold & head_late);
   assign wr_k = head_k[5:0];
-  assign wr_s = entry_s[read_slot];
+  assign wr_s = read_slot ? entry_s1 : entry_s0;
   assign wr_staging = busy;
   assign pending_any = |pending;
   assign held = |entry_valid;
@@ -59,15 +63,32 @@ module zbs_sp_in (
   wire two_held = entry_valid[0] & entry_valid[1];
   wire full_next = !pop & (two_held | (one_held & accept));
 
+  // the free entry loads the port whenever sp_ready is high; entry 1 is written only when entry 0 is taken,
+  // so it has a clock gate of its own
   always @(posedge clk or negedge crst_n) begin
     if (!crst_n) begin
-      entry_k[0] <= 8'd0;
-      entry_k[1] <= 8'd0;
-      entry_s[0] <= 32'd0;
-      entry_s[1] <= 32'd0;
-    end else if (sp_ready) begin
-      entry_k[write_slot] <= sp_data[39:32];
-      entry_s[write_slot] <= sp_data[31:0];
+      entry_k0 <= 8'd0;
+      entry_s0 <= 32'd0;
+    end else if (sp_ready & !write_slot) begin
+      entry_k0 <= sp_data[39:32];
+      entry_s0 <= sp_data[31:0];
+    end
+  end
+
+  zbs_icg u_entry1_icg (
+    .clk(clk),
+    .en((sp_ready & write_slot) | !crst_n),
+    .test_en(scan_en),
+    .gclk(entry1_clk)
+  );
+
+  always @(posedge entry1_clk or negedge crst_n) begin
+    if (!crst_n) begin
+      entry_k1 <= 8'd0;
+      entry_s1 <= 32'd0;
+    end else begin
+      entry_k1 <= sp_data[39:32];
+      entry_s1 <= sp_data[31:0];
     end
   end
 
@@ -98,8 +119,18 @@ module zbs_sp_in (
     end
   end
 
-  // pending bits: a write while busy sets, a write while idle or the initial pass clears; set wins
-  always @(posedge clk or negedge crst_n) begin
+  // pending bits: a write while busy sets, a write while idle or the initial pass clears; set wins. The bits
+  // are clocked only in the cycles in which one of them may load.
+  wire       pending_clk;
+
+  zbs_icg u_pending_icg (
+    .clk(clk),
+    .en(write | clear_valid | !crst_n),
+    .test_en(scan_en),
+    .gclk(pending_clk)
+  );
+
+  always @(posedge pending_clk or negedge crst_n) begin
     if (!crst_n) begin
       pending <= 48'd0;
     end else begin

@@ -81,6 +81,7 @@ module zbs_top #(
   zbs_ahb_fe u_ahb_fe (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -106,6 +107,7 @@ module zbs_top #(
   zbs_cdc_hs u_cdc_hs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .h_start(h_start),
     .h_write(h_write),
     .h_addr(h_addr),
@@ -146,6 +148,7 @@ module zbs_top #(
   zbs_sp_in u_sp_in (
     .clk(clk),
     .crst_n(crst_n),
+    .scan_en(scan_en),
     .sp_valid(sp_valid),
     .sp_data(sp_data),
     .sp_ready(sp_ready),
@@ -174,6 +177,7 @@ module zbs_top #(
   zbs_vo_out u_vo_out (
     .clk(clk),
     .crst_n(crst_n),
+    .scan_en(scan_en),
     .vo_valid(vo_valid),
     .vo_data(vo_data),
     .vo_ready(vo_ready),
@@ -215,6 +219,7 @@ module zbs_top #(
     .clk(clk),
     .crst_n(crst_n),
     .frst_c_n(frst_c_n),
+    .scan_en(scan_en),
     .c_req(c_req),
     .c_write(c_write),
     .c_addr(c_addr),
@@ -332,6 +337,7 @@ module zbs_top #(
   zbs_seq u_seq (
     .clk(clk),
     .crst_n(crst_n),
+    .scan_en(scan_en),
     .step_start(step_start),
     .step_busy(step_busy),
     .step_done(step_done),
@@ -525,6 +531,7 @@ module zbs_top #(
   zbs_bcast u_bcast (
     .clk(clk),
     .crst_n(crst_n),
+    .scan_en(scan_en),
     .imem0_dout(imem0_dout),
     .imem1_dout(imem1_dout),
     .capture_en(imem_capture_en),
@@ -606,6 +613,7 @@ module zbs_top #(
   zbs_rowfin u_rowfin0 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[0] & !row_check),
     .acc_re(acc0_re),
     .acc_im(acc0_im),
@@ -620,6 +628,7 @@ module zbs_top #(
   zbs_rowfin u_rowfin1 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[1] & !row_check),
     .acc_re(acc1_re),
     .acc_im(acc1_im),
@@ -634,6 +643,7 @@ module zbs_top #(
   zbs_rowfin u_rowfin2 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[2] & !row_check),
     .acc_re(acc2_re),
     .acc_im(acc2_im),
@@ -648,6 +658,7 @@ module zbs_top #(
   zbs_chk u_chk0 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[0]),
     .in_check(row_check),
     .acc_re(acc0_re[15:0]),
@@ -658,6 +669,7 @@ module zbs_top #(
   zbs_chk u_chk1 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[1]),
     .in_check(row_check),
     .acc_re(acc1_re[15:0]),
@@ -668,6 +680,7 @@ module zbs_top #(
   zbs_chk u_chk2 (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(row_done[2]),
     .in_check(row_check),
     .acc_re(acc2_re[15:0]),
@@ -679,6 +692,7 @@ module zbs_top #(
   zbs_conv u_conv (
     .clk(clk),
     .rst_n(crst_n),
+    .scan_en(scan_en),
     .in_valid(conv_valid),
     .in_first(conv_first),
     .v_new_re(conv_v_new[31:16]),

@@ -1,6 +1,7 @@
 module zbs_vo_out (
   input  wire        clk,
   input  wire        crst_n,
+  input  wire        scan_en,
   output reg         vo_valid,
   output reg  [63:0] vo_data,
   input  wire        vo_ready,
@@ -11,7 +12,9 @@ module zbs_vo_out (
 );
 
   // the port register and three entries behind it make the four entries
-  reg [63:0] entry_data [0:2];
+  reg [63:0] entry_data0;
+  reg [63:0] entry_data1;
+  reg [63:0] entry_data2;
   reg [1:0]  write_slot;
   reg [1:0]  read_slot;
   reg [1:0]  count;
@@ -21,7 +24,7 @@ module zbs_vo_out (
   // only the port register and the counters depend on vo_ready
   wire       port_load = pop | !vo_valid;
   wire       held = count != 2'd0;
-  wire [63:0] entry_head = (read_slot == 2'd0) ? entry_data[0] : (read_slot == 2'd1) ? entry_data[1] : entry_data[2];
+  wire [63:0] entry_head = (read_slot == 2'd0) ? entry_data0 : (read_slot == 2'd1) ? entry_data1 : entry_data2;
   wire [63:0] port_next = held ? entry_head : push_data;
   wire       take_entry = port_load & held;
   wire       bypass = port_load & !held & push;
@@ -36,14 +39,57 @@ module zbs_vo_out (
     end
   endfunction
 
-  // a pushed beat is written into the free entry even when it bypasses to the port; the slot only advances when kept
-  always @(posedge clk or negedge crst_n) begin
+  // a pushed beat is written into the free entry even when it bypasses to the port; the slot only advances when
+  // kept. Each entry is clocked only in the cycles in which it is written.
+  wire [2:0] entry_write;
+  wire [2:0] entry_clk;
+
+  assign entry_write[0] = push & (write_slot == 2'd0);
+  assign entry_write[1] = push & (write_slot == 2'd1);
+  assign entry_write[2] = push & (write_slot == 2'd2);
+
+  zbs_icg u_entry0_icg (
+    .clk(clk),
+    .en(entry_write[0] | !crst_n),
+    .test_en(scan_en),
+    .gclk(entry_clk[0])
+  );
+
+  zbs_icg u_entry1_icg (
+    .clk(clk),
+    .en(entry_write[1] | !crst_n),
+    .test_en(scan_en),
+    .gclk(entry_clk[1])
+  );
+
+  zbs_icg u_entry2_icg (
+    .clk(clk),
+    .en(entry_write[2] | !crst_n),
+    .test_en(scan_en),
+    .gclk(entry_clk[2])
+  );
+
+  always @(posedge entry_clk[0] or negedge crst_n) begin
     if (!crst_n) begin
-      entry_data[0] <= 64'd0;
-      entry_data[1] <= 64'd0;
-      entry_data[2] <= 64'd0;
-    end else if (push) begin
-      entry_data[write_slot] <= push_data;
+      entry_data0 <= 64'd0;
+    end else begin
+      entry_data0 <= push_data;
+    end
+  end
+
+  always @(posedge entry_clk[1] or negedge crst_n) begin
+    if (!crst_n) begin
+      entry_data1 <= 64'd0;
+    end else begin
+      entry_data1 <= push_data;
+    end
+  end
+
+  always @(posedge entry_clk[2] or negedge crst_n) begin
+    if (!crst_n) begin
+      entry_data2 <= 64'd0;
+    end else begin
+      entry_data2 <= push_data;
     end
   end
 
