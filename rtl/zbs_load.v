@@ -49,7 +49,10 @@ module zbs_load (
 
   // the multipliers' steps, one register each beside valid, so that the operand selects start at registers
   // of the unit: M0 on S * R in stages 8 and 9 (else on Vr * Vr), M1 on the Newton products in stages 5 and
-  // 6 (else on Vi * Vi); in a cycle with no step of theirs the multipliers form products that nothing reads
+  // 6 (else on Vi * Vi). In a cycle with no step of theirs M0 and M1 take V from the register in front of the
+  // unit, which changes only when a request enters, so their operands hold except in the first such cycle
+  // after a step on R and S or on the Newton operands: a select from registers cannot stay on those, since a
+  // request may enter in that cycle and its stage 1 needs V at once
   reg         power_step;
   reg         estimate_step;
   reg         refine_step;
@@ -84,6 +87,17 @@ module zbs_load (
     .en(in_valid | (|valid[LOAD_STAGES-1:1])),
     .test_en(scan_en),
     .gclk(gclk)
+  );
+
+  // operand clock of M2 and M3: V held and Yeff are loaded only in stages 9 and 10, the cycles whose values
+  // stages 10 and 11 read, so that M2 and M3 see no new operand in a cycle with no step of theirs
+  wire operand_clk;
+
+  zbs_icg u_operand_icg (
+    .clk(clk),
+    .en(valid[8] | valid[9]),
+    .test_en(scan_en),
+    .gclk(operand_clk)
   );
 
   // slot registers: three sets of V and Y and two of S, each on its own clock gate, open in the cycle in
@@ -139,8 +153,9 @@ module zbs_load (
   endgenerate
 
   // slot reads: S in stages 8 (real) and 9 (imaginary), Y in stages 9 and 10, and V into a holding register
-  // in stages 9 and 10, which serves M2 and M3 in stages 10 and 11. Requests pass every stage in the order in
-  // which they entered, so a read pointer moves on to the next set after a request's last read through it.
+  // in stages 9 and 10 (on the operand clock), which serves M2 and M3 in stages 10 and 11 and holds until the
+  // next request's stage 9. Requests pass every stage in the order in which they entered, so a read pointer
+  // moves on to the next set after a request's last read through it.
   reg                s_slot;
   reg  [1:0]         y_slot;
   wire [31:0]        s_word;
@@ -168,7 +183,7 @@ module zbs_load (
   assign power = valid[7] ? s_word[31:16] : s_word[15:0];
   assign admittance = valid[8] ? y_word[31:16] : y_word[15:0];
 
-  always @(posedge gclk) begin
+  always @(posedge operand_clk) begin
     v_word <= (y_slot == 2'd0) ? slot_v[0] : (y_slot == 2'd1) ? slot_v[1] : slot_v[2];
   end
 
@@ -262,7 +277,8 @@ module zbs_load (
   end
 
   // Yeff = SAT(Y + RNE(P, 16), 16), with P = S_re*R for the real part in stage 9 and P = -(S_im*R) for the
-  // imaginary part in stage 10: RNE(-x) = -RNE(x), so Y_im - RNE(S_im*R) is formed on the same adder
+  // imaginary part in stage 10: RNE(-x) = -RNE(x), so Y_im - RNE(S_im*R) is formed on the same adder. Yeff is
+  // on the operand clock: it holds Yeff_im from stage 10 until the next request's stage 9.
   wire        [25:0] scaled_high;
   wire               scaled_round;
   wire signed [25:0] effective;
@@ -272,13 +288,15 @@ module zbs_load (
   assign scaled_round = m0_product[15] & ((|m0_product[14:0]) | m0_product[16]);
   assign effective = {{10{admittance[15]}}, admittance} + scaled_high + {25'd0, scaled_round};
 
-  always @(posedge gclk) begin
+  always @(posedge operand_clk) begin
     yeff <= effective > 26'sd32767 ? 16'sh7fff : effective < -26'sd32768 ? 16'sh8000 : effective[15:0];
   end
 
   // M2 and M3, 16 x 16 bits signed with an addend; M2 takes Vr and M3 takes Vi in both of their stages:
   // stage 10: M2 = Vr*Yeff_re + 2^13, M3 = Vi*Yeff_re + 2^13 (the 2^13 for the rounding below);
-  // stage 11: M2 = Vr*Yeff_im + (M3) = I_im, M3 = -(Vi*Yeff_im) + (M2) = I_re
+  // stage 11: M2 = Vr*Yeff_im + (M3) = I_im, M3 = -(Vi*Yeff_im) + (M2) = I_re.
+  // M3 negates in every cycle but stage 10's (no stage 10 stands beside a stage 11, by the entry rule), so
+  // that after stage 11 its negate input holds with its operands.
   wire signed [15:0] voltage_re;
   wire signed [15:0] voltage_im;
   wire        [32:0] m2_c;
@@ -306,7 +324,7 @@ module zbs_load (
   zbs_mul_cs #(.A_WIDTH(16), .B_WIDTH(16), .NEGATE(1)) u_m3 (
     .a(voltage_im),
     .b(yeff),
-    .negate_product(valid[10]),
+    .negate_product(!valid[9]),
     .sum(m3_sum),
     .carry(m3_carry)
   );
