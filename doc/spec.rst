@@ -478,11 +478,28 @@ its own.
 Stage registers are loaded in every cycle of the unit's clock; a value that
 a later stage needs again is copied (p, and M1's first operand, loaded with
 the mantissa in stage 4 and with SEED in stage 5), R is held by its load
-enable, and the multipliers' product registers hold each product for the
-next stage alone. The operand selects of M0 and M1 come from registers of
-the unit beside its valid bits, so no select starts in the sequencer. The unit's datapath has one clock gate, open while
-a request is in flight, and each slot set has a clock gate of its own, open
-in the cycle in which the set is written. A compute reset clears the unit's
+enable, V held and Yeff by the operand clock below, and the multipliers'
+product registers hold each product for the next stage alone. The operand
+selects of M0 and M1 come from registers of the unit beside its valid bits,
+so no select starts in the sequencer.
+
+Idle cycles. In a cycle in which no step reads a multiplier's product, its
+operands are held where the schedule allows it. M2 and M3 take V from the
+holding register and Yeff, which are loaded only in stages 9 and 10, the
+cycles whose values stages 10 and 11 read, and M3 negates its product in
+every cycle but stage 10's; their operands therefore hold from a request's
+stage 11 to the next request's stage 10. In a cycle with no step of its own
+M0 takes Vr and M1 takes Vi from the register in front of the unit, which
+changes only when a request enters, so their operands hold in such cycles
+except in the first one after a step on other operands (stages 8 and 9 of
+M0, 5 and 6 of M1): a request may enter in that cycle, and its stage 1
+needs V at once, which a select from the unit's registers cannot foresee.
+The counts of the workload run are in runs/load-operand-hold.rst.
+
+The unit's datapath has one clock gate, open while a request is in flight;
+V held and Yeff have one, the operand clock, open in stages 9 and 10; and
+each slot set has a clock gate of its own, open in the cycle in which the
+set is written. A compute reset clears the unit's
 valid bits, slot pointers and result count, so the unit is empty after it.
 The RTL asserts the entry rule in simulation.
 
