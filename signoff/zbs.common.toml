@@ -135,3 +135,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/entry_rule_broken.patch"
 fails = "bench"
+
+# a register-bank clock gate whose enable misses one of its bank's load conditions (specification, Clock gates)
+[[fault]]
+patch = "tests/faults/gate_enable_missing.patch"
+fails = "bench"

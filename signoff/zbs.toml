@@ -5,3 +5,9 @@ include = "signoff/zbs.common.toml"
 # signoff/zbs_fulldeck.toml runs them on the hand-off layout
 [decks]
 extra_rules = false
+
+# release 1.2's power target: the workload run at the typical corner, 20 % below release 1.1's 31.01 mW
+# (specification, Clock gates); the locked limits hold no power target
+[[goal]]
+figure = "power_mw"
+max = 24.8
