@@ -920,14 +920,18 @@ is asserted, and the registers take their reset value at the clock edges of
 the reset, as they do on a free clock; the asynchronous reset holds them as
 well. This keeps the reset behaviour of release 1.1 in simulation, where a
 reset that is low from power-up has no falling edge. Release 1.1 had 9
-gates, and release 1.2 has 56.
+gates, and release 1.2 has 57.
 
 Which banks have a gate follows from the measured duty of each enable over
 the bench's workload run (``make enable-duty``, runs/enable-duty-1.1.rst, on
 release 1.1's RTL at 559a1bf: 69,318 ``clk`` and 43,325 ``hclk`` cycles), not
 from a rule: every bank of 8 or more flip-flops whose enable is high in
 fewer than half of the cycles, except the exemptions below. The duty is the
-share of rising clock edges at which the enable is 1.
+share of rising clock edges at which the enable is 1. The same run on
+release 1.2's RTL (``make enable-duty DUTY_GATES_ONLY=1``,
+runs/enable-duty-1.2.rst) counts each gate's ``en`` and gives the same
+duties to within 0.01 %, the difference being the cycles of the power-up
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -963,6 +967,12 @@ share of rising clock edges at which the enable is 1.
      - the set's write at stage 3
      - 32 each
      - 1.21 %
+   * - ``u_load.u_operand_icg``
+     - load update
+     - V held and Yeff, the operands of M2 and M3
+     - ``valid[8] | valid[9]``
+     - 48
+     - 4.85 % (release 1.2)
    * - ``u_seq.u_vy0..2_icg``
      - sequencer
      - operands V0 and Y of lane p

@@ -22,7 +22,8 @@ power-table-bad-inputs:
 
 # The load-enable duty of every listed register bank and of every zbs_icg instance over the bench's workload
 # run, with the probe bound into the design (scripts/enable_duty.py, tests/duty/zbs_duty_probe.sv), in the run
-# that mk/handoff.mk's sustained-figures target makes. DUTY_TABLE is the generated table.
+# that mk/handoff.mk's sustained-figures target makes. DUTY_TABLE is the generated table. DUTY_GATES_ONLY=1 counts
+# only the zbs_icg instances, for an RTL whose banks the script's list (release 1.1's) does not name.
 .PHONY: enable-duty
 DUTY_TABLE ?= $(BUILD)/reports/enable_duty.rst
 DUTY_TSV ?= $(BUILD)/reports/enable_duty.tsv
@@ -31,8 +32,8 @@ enable-duty:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/duty $(dir $(DUTY_TABLE))
 	$(PYTHON_EXE) scripts/enable_duty.py --design design.json --test $(BENCH_TEST) --sim "$(BENCH_RUN)" \
 	    --models $(KIT_MODELS) --probe tests/duty/zbs_duty_probe.sv --work $(BUILD)/duty \
-	    --out $(DUTY_TABLE) --tsv $(DUTY_TSV) \
-	    --command 'make enable-duty DUTY_TABLE=$(DUTY_TABLE) DUTY_TSV=$(DUTY_TSV)' 2>&1 | tee $(BUILD)/logs/enable_duty.log
+	    --out $(DUTY_TABLE) --tsv $(DUTY_TSV) $(if $(DUTY_GATES_ONLY),--gates-only) \
+	    --command 'make enable-duty DUTY_TABLE=$(DUTY_TABLE) DUTY_TSV=$(DUTY_TSV)$(if $(DUTY_GATES_ONLY), DUTY_GATES_ONLY=1)' 2>&1 | tee $(BUILD)/logs/enable_duty.log
 
 # each bad run (time-out, a bank with no count, no BENCH PASS) must make the duty script fail
 .PHONY: enable-duty-bad-inputs

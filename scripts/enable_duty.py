@@ -149,9 +149,9 @@ def git(*words):
     return result.stdout
 
 
-def write_binds(path):
+def write_binds(path, banks):
     lines = ["// written by scripts/enable_duty.py from its bank list; do not edit", ""]
-    for module, bank, clock, flops, enable, value, _ in BANKS:
+    for module, bank, clock, flops, enable, value, _ in banks:
         lines.append(f"bind {module} zbs_duty_count #(.CLOCK(\"{clock}\"), .FLOPS({flops}), .W({flops})) "
                      f"duty_{bank} (.clk({clock}), .en({enable}), .q({value}));")
     Path(path).write_text("\n".join(lines) + "\n")
@@ -170,7 +170,10 @@ def main():
     parser.add_argument("--tsv", required=True, help="the counts, tab-separated")
     parser.add_argument("--command", default=None, help="the command that made the table, for its header")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--gates-only", action="store_true",
+                        help="count only the zbs_icg instances (a later RTL, whose banks the list does not name)")
     args = parser.parse_args()
+    banks = [] if args.gates_only else BANKS
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
@@ -187,7 +190,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     binds = work / "zbs_duty_banks.sv"
-    write_binds(binds)
+    write_binds(binds, banks)
     log = work / f"bench_{args.test}_duty.log"
 
     command = shlex.split(args.sim)
@@ -246,7 +249,7 @@ def main():
         if clock not in edges or edges[clock] == 0:
             fail(f"no cycle count of {clock}; log in {log}")
     missing = []
-    for module, bank, clock, flops, enable, value, kind in BANKS:
+    for module, bank, clock, flops, enable, value, kind in banks:
         for unit in INSTANCES[module]:
             found = counts.get((unit, bank))
             if found is None:
@@ -271,7 +274,7 @@ def main():
            "do not edit",
            "kind\tunit\tbank\tclock\tflops\tenable\tcycles_high\tcycles\tcycles_changed\tunknown"]
     rows = []
-    for module, bank, clock, flops, enable, value, kind in BANKS:
+    for module, bank, clock, flops, enable, value, kind in banks:
         for unit in INSTANCES[module]:
             _, _, high, low, unknown, moved = counts[(unit, bank)]
             total = edges[clock]
@@ -280,8 +283,13 @@ def main():
                          f"{high / total * 100:.2f} %", f"{moved / total * 100:.2f} %", kind])
     gate_rows = []
     for name in sorted(gates):
-        clock, high, low, unknown, moved = gates[name]
-        total = edges[clock]
+        _, high, low, unknown, moved = gates[name]
+        total = high + low + unknown
+        # a gate counts the edges of its own clock input; name that clock by its edge count
+        matching = [port for port in CLOCKS if edges[port] == total]
+        if len(matching) != 1:
+            fail(f"{name} counted {total} edges, which match no clock port ({edges})")
+        clock = matching[0]
         tsv.append(f"clock gate\t{name.split('.')[0]}\t{name}\t{clock}\t0\ten\t{high}\t{total}\t{moved}\t{unknown}")
         gate_rows.append([f"``{name}``", clock, f"{high:,}", f"{high / total * 100:.2f} %"])
     Path(args.tsv).write_text("\n".join(tsv) + "\n")
@@ -307,16 +315,14 @@ def main():
         "(they stay on the ungated clock); *no enable*, registers that load at every edge in the RTL (enable "
         "``1'b1``). Flip-flops are counted from the RTL widths.",
         "",
-        "Table 1: register banks",
-        "-----------------------",
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
     ]
-    for row in [["bank", "unit", "clock", "flip-flops", "enable", "cycles high", "duty", "changed", "kind"]] + rows:
-        text.append(f"   * - {row[0]}")
-        text += [f"     - {cell}" for cell in row[1:]]
+    if banks:
+        text += ["Table 1: register banks", "-----------------------", "", ".. list-table::", "   :header-rows: 1", ""]
+        for row in [["bank", "unit", "clock", "flip-flops", "enable", "cycles high", "duty", "changed", "kind"]] + rows:
+            text.append(f"   * - {row[0]}")
+            text += [f"     - {cell}" for cell in row[1:]]
+    else:
+        text += ["No register bank is listed (--gates-only): the counts are those of the clock gates alone.", ""]
     text += ["", "Table 2: clock gates (``en`` of every ``zbs_icg`` instance)",
              "-----------------------------------------------------------", "",
              ".. list-table::", "   :header-rows: 1", ""]
