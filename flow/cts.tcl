@@ -105,10 +105,35 @@ foreach macro $memories {
 }
 set spine [list [expr {($west_side + $east_side) / 2}] [microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
 
-# each clock gate stands among the registers that it clocks
+# Each clock gate stands at the centre of the registers that it clocks, where its leaf tree is balanced. A
+# centre on a macro would be moved by the legaliser to the macro's nearest edge, away from the registers:
+# such a gate stands at its register nearest to the centre instead. Each gate's centre and the distance from
+# it to the nearest register are listed in the log; a bank split across the die (the sequencer's V and Y
+# operands) has its centre between its parts.
 set gates [get_cells -filter "is_clock_gate" *]
+set macro_boxes [lmap macro $memories {[$block findInst [get_full_name $macro]] getBBox}]
 foreach gate $gates {
-    place_inst -name [get_full_name $gate] -location [centre [loads [output_net $gate]]]
+    set pins [loads [output_net $gate]]
+    lassign [centre $pins] cx cy
+    set nearest {}
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $x $y]
+        }
+    }
+    lassign $nearest distance nx ny
+    set on_macro 0
+    foreach box $macro_boxes {
+        if {$cx > [microns [$box xMin]] && $cx < [microns [$box xMax]] && $cy > [microns [$box yMin]] && $cy < [microns [$box yMax]]} {
+            set on_macro 1
+        }
+    }
+    set location [expr {$on_macro ? [list $nx $ny] : [list $cx $cy]}]
+    puts [format "clock gate %-40s %4d registers, centre %7.1f %7.1f%s, nearest register %6.1f um away, placed at %7.1f %7.1f" \
+        [get_full_name $gate] [llength $pins] $cx $cy [expr {$on_macro ? " (on a macro)" : ""}] $distance {*}$location]
+    place_inst -name [get_full_name $gate] -location $location
 }
 
 # root at the west edge
@@ -140,11 +165,29 @@ proc own_registers {macro} {
             dict set own [get_full_name $inst] $pin
         }
     }
-    dict values $own
+    # A register behind a clock gate (a capture gate) hangs in the group by the gate's clock pin; the gate
+    # must clock nothing but the macro's own registers.
+    set pins {}
+    dict for {name pin} $own {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] && [get_property [$driver instance] is_clock_gate]} {
+            set gate [$driver instance]
+            foreach load [loads [output_net $gate]] {
+                if {![dict exists $own [get_full_name [$load instance]]]} {
+                    error "cts: [get_full_name $gate] clocks [get_full_name $load], which is not a register of [get_full_name $macro] alone"
+                }
+            }
+            dict set pins [get_full_name $gate] [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        } else {
+            dict set pins $name $pin
+        }
+    }
+    dict values $pins
 }
 
 set west_memories {}
 set east_memories {}
+set group_gates {}
 foreach macro $memories {
     set name [get_full_name $macro]
     set label [regsub {^u_} [lindex [split $name {/.}] 0] {}]
@@ -160,6 +203,11 @@ foreach macro $memories {
     set buffer [clock_buffer sg13g2_buf_8 clk_memory [list $x [expr {$y + $channel}]] -load_pins [list $pin [input_pin $group]]]
     dict set memory_buffer $name $buffer
     dict set group_buffer $name $group
+    foreach load $own {
+        if {[get_property [$load instance] is_clock_gate]} {
+            lappend group_gates [get_full_name [$load instance]]
+        }
+    }
     if {$x < [lindex $spine 0]} {
         lappend west_memories [input_pin $buffer]
     } else {
@@ -179,7 +227,85 @@ foreach pin [loads [output_net $trunk]] {
 }
 set register_trunk [clock_buffer sg13g2_buf_16 clk_registers [list [lindex $spine 0] [expr {[lindex $spine 1] + 5}]] -load_pins $registers]
 
-# register taps: one for the free registers, one buffer in front of each gate
+# Clock pins that one driver would serve beyond the fanout limit, or across more than span um in x or y, are
+# split into clusters by location: each part is halved at the median of its longer side until it fits.
+proc location_clusters {pins limit span} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $limit && $width <= $span && $height <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ranked [lsort -real -index 0 [lmap pin $pins x $xs y $ys {list [expr {$axis ? $y : $x}] $pin}]]
+    set half [expr {[llength $ranked] / 2}]
+    concat [location_clusters [lmap item [lrange $ranked 0 [expr {$half - 1}]] {lindex $item 1}] $limit $span] \
+           [location_clusters [lmap item [lrange $ranked $half end] {lindex $item 1}] $limit $span]
+}
+
+# The gates of one unit on one clock are split into clusters by location (at most 8 gates, within 300 um),
+# so that a gate stands beside its registers even where the unit's banks lie apart (the broadcast's lane
+# copies). A cluster of one gate gets a buffer beside it, a larger one a buffer at its centre. Each gate is
+# padded on its own: at its buffer's input, or at its clock pin behind the cluster's buffer. The
+# capture gates are in their memories' groups and are left out here.
+proc gate_buffers {clock} {
+    set unit_gates {}
+    foreach gate $::gates {
+        if {[get_full_name $gate] in $::group_gates || [dict get $::gate_clock [get_full_name $gate]] ne $clock} continue
+        dict lappend unit_gates [lindex [split [get_full_name $gate] {/.}] 0] $gate
+    }
+    set inputs {}
+    dict for {unit members} $unit_gates {
+        set pins [lmap gate $members {get_pins -of_objects $gate -filter "lib_pin_name == CLK"}]
+        foreach cluster [location_clusters $pins 8 300.0] {
+            if {[llength $cluster] == 1} {
+                lassign [pin_location [lindex $cluster 0]] x y
+                set buffer [clock_buffer sg13g2_buf_8 ${clock}_gate [list [expr {$x - 5}] $y] -load_pins $cluster]
+                dict set ::gate_pad [get_full_name [[lindex $cluster 0] instance]] [input_pin $buffer]
+            } else {
+                set buffer [clock_buffer sg13g2_buf_8 ${clock}_gate [centre $cluster] -load_pins $cluster]
+                foreach pin $cluster {
+                    dict set ::gate_pad [get_full_name [$pin instance]] $pin
+                }
+            }
+            puts "clock tree: $clock gate buffer $buffer for $unit: [lmap pin $cluster {get_full_name [$pin instance]}]"
+            lappend inputs [input_pin $buffer]
+        }
+    }
+    return $inputs
+}
+
+# Branch buffers between a driver and more gate buffers than it may drive besides its own other loads
+# (room loads): clusters by location, each branch at its cluster's centre, moved into the spine in x, since
+# a clock runs north or south only there. Repeated until the driver's loads fit.
+proc branch_buffers {name pins room} {
+    while {[llength $pins] > $room} {
+        set next {}
+        foreach cluster [location_clusters $pins 8 600.0] {
+            if {[llength $cluster] == 1} {
+                lappend next [lindex $cluster 0]
+                continue
+            }
+            lassign [centre $cluster] x y
+            set x [expr {min(max($x, $::west_side + 10), $::east_side - 10)}]
+            set buffer [clock_buffer sg13g2_buf_8 $name [list $x $y] -load_pins $cluster]
+            puts "clock tree: branch $buffer for [llength $cluster] gate buffers"
+            lappend next [input_pin $buffer]
+        }
+        if {[llength $next] == [llength $pins]} {
+            error "cts: $name: [llength $pins] loads do not split into branches"
+        }
+        set pins $next
+    }
+}
+
+# register taps: one for the free registers, a tree of buffers in front of the gates
 set gate_names [lmap gate $gates {get_full_name $gate}]
 set free {}
 foreach pin [loads [output_net $register_trunk]] {
@@ -188,36 +314,34 @@ foreach pin [loads [output_net $register_trunk]] {
     }
 }
 set free_tap [clock_buffer sg13g2_buf_16 clk_free [list [expr {[lindex $spine 0] + 5}] [lindex $spine 1]] -load_pins $free]
-# A unit with one gate gets a buffer beside it; a unit with several (the load-update unit's datapath and slot
-# gates) gets one buffer at their centre, so that the registers' trunk drives one load a unit. Each gate is
-# padded on its own: at its buffer's input, or at its clock pin behind the unit's buffer.
-set unit_gates {}
-foreach gate $gates {
-    dict lappend unit_gates [lindex [split [get_full_name $gate] {/.}] 0] $gate
-}
-dict for {unit members} $unit_gates {
-    set pins [lmap gate $members {get_pins -of_objects $gate -filter "lib_pin_name == CLK"}]
-    if {[llength $members] == 1} {
-        lassign [pin_location [lindex $pins 0]] x y
-        set buffer [clock_buffer sg13g2_buf_8 clk_gate [list [expr {$x - 5}] $y] -load_pins $pins]
-        dict set gate_pad [get_full_name [lindex $members 0]] [input_pin $buffer]
-    } else {
-        if {[llength $members] > 8} {
-            error "cts: $unit has [llength $members] clock gates, more than a buffer may drive"
-        }
-        clock_buffer sg13g2_buf_8 clk_gate [centre $pins] -load_pins $pins
-        foreach gate $members pin $pins {
-            dict set gate_pad [get_full_name $gate] $pin
-        }
-    }
-}
 
-# fabric clock: root at the west edge, its tap among its registers in the upper spine
+# fabric clock: root at the west edge, its tap among its free registers in the upper spine
 set fabric_port [get_ports hclk]
 lassign [port_location $fabric_port] x y
 set fabric_root [clock_buffer sg13g2_buf_8 hclk_root [list [expr {$x + 10}] $y] -net [get_nets -of_objects $fabric_port]]
-set fabric [loads [output_net $fabric_root]]
+set fabric {}
+foreach pin [loads [output_net $fabric_root]] {
+    if {[get_full_name [$pin instance]] ni $gate_names} {
+        lappend fabric $pin
+    }
+}
 set fabric_tap [clock_buffer sg13g2_buf_16 hclk_tap [centre $fabric] -load_pins $fabric]
+
+# the clock of each gate, read from the root whose net reaches its clock pin
+foreach gate $gates {
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]]
+    if {$net eq [get_full_name [output_net $register_trunk]]} {
+        dict set gate_clock [get_full_name $gate] clk
+    } elseif {$net eq [get_full_name [output_net $fabric_root]]} {
+        dict set gate_clock [get_full_name $gate] hclk
+    } elseif {[get_full_name $gate] ni $group_gates} {
+        error "cts: [get_full_name $gate] is clocked from neither clock's root ($net)"
+    }
+}
+
+# the gates' buffers on each clock, with branches where the root of that side would drive more than 8
+branch_buffers clk_branch [gate_buffers clk] 7
+branch_buffers hclk_branch [gate_buffers hclk] 7
 
 # a repeater each 300 um along the hand-built branches; the trunk leaves the west edge along x
 foreach inst $hand_built {
@@ -225,13 +349,16 @@ foreach inst $hand_built {
 }
 detailed_placement
 
-# leaf trees under the taps and gates, at most 8 loads a driver
+# leaf trees under the taps, gates and groups, at most 8 loads a driver; a group that holds only its
+# capture gate needs none
 set leaf_nets [list [get_full_name [output_net $free_tap]] [get_full_name [output_net $fabric_tap]]]
 foreach gate $gates {
     lappend leaf_nets [get_full_name [output_net $gate]]
 }
 dict for {macro group} $group_buffer {
-    lappend leaf_nets [get_full_name [output_net $group]]
+    if {[llength [loads [output_net $group]]] > 1} {
+        lappend leaf_nets [get_full_name [output_net $group]]
+    }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -239,12 +366,15 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -buf_list {sg1
 set ::clock_tree_built 1
 read_constraints
 
-# Balance at the slow corner: every register subtree to one latency, each macro's clock a fixed lead ahead
-# of its group. A lead of 0.95 ns covers most of the macros' input hold (up to 1.05 ns) and adds to their read
-# path. Padding before the registers' trunk is shared by the other registers, so it adds no skew among them.
+# Balance at the slow corner: every register subtree of a clock to one latency, each macro's clock a fixed
+# lead ahead of its group. A lead of 0.95 ns covers most of the macros' input hold (up to 1.05 ns) and adds to
+# their read path. Padding before the registers' trunk is shared by the other registers, so it adds no skew
+# among them. A capture gate's registers belong to their memory's group, which is padded as a whole; the
+# gates of hclk are balanced against hclk's free registers.
 set lead 0.95
 dict set pad_point trunk [input_pin $register_trunk]
 dict set pad_point ungated [input_pin $free_tap]
+dict set pad_point hclk [input_pin $fabric_tap]
 dict for {gate pin} $gate_pad {
     dict set pad_point [subtree_label [get_cells $gate]] $pin
 }
@@ -262,18 +392,24 @@ proc mean_latency {pins} {
     mean [lmap pin $pins { mean [clock_arrival $pin slow] }]
 }
 
-# slow-corner latency of the other register subtrees, of each macro's group and of each macro's clock
+# slow-corner latency of the register subtrees of clk (registers) and hclk (fabric), of each macro's group
+# and of each macro's clock
 proc subtree_latencies {} {
     estimate_parasitics -placement
     set latency {}
     dict for {label pins} [clock_subtrees] {
-        if {$label eq "hclk" || [string match *_registers $label]} continue
-        if {$label eq "memories"} {
-            foreach pin $pins {
-                dict set latency memory [get_full_name [$pin instance]] [mean [clock_arrival $pin slow]]
+        switch [dict get $::subtree_kind $label] {
+            memories {
+                foreach pin $pins {
+                    dict set latency memory [get_full_name [$pin instance]] [mean [clock_arrival $pin slow]]
+                }
             }
-        } else {
-            dict set latency registers $label [mean_latency $pins]
+            clk {
+                dict set latency registers $label [mean_latency $pins]
+            }
+            hclk {
+                dict set latency fabric $label [mean_latency $pins]
+            }
         }
     }
     dict for {macro group} $::group_buffer {
@@ -282,7 +418,7 @@ proc subtree_latencies {} {
     return $latency
 }
 
-# the register clock pins under a buffer, through the tree below it
+# the register clock pins under a buffer, through the tree and the clock gates below it
 proc loads_below {inst} {
     set found {}
     set front [list [output_net $inst]]
@@ -290,8 +426,9 @@ proc loads_below {inst} {
         set next {}
         foreach net $front {
             foreach pin [loads $net] {
-                if {[get_property [get_lib_cells -of_objects [$pin instance]] is_buffer]} {
-                    lappend next [output_net [$pin instance]]
+                set below [$pin instance]
+                if {[get_property [get_lib_cells -of_objects $below] is_buffer] || [get_property $below is_clock_gate]} {
+                    lappend next [output_net $below]
                 } else {
                     lappend found $pin
                 }
@@ -307,13 +444,16 @@ proc latest {latency kind} {
 }
 
 # A pad buffer adds about 0.1 ns, so a subtree within half of that of its aim is left as it is.
-# First each group gets its lead, then the latest subtree sets the aim of all the others.
+# First each group gets its lead, then the latest subtree sets the aim of all the others. A lead is padded
+# until it falls short of its aim by 0.03 ns at most: a lead only grows by padding, and one short of the aim
+# takes from the hold into the macro.
 set half_step 0.05
+set lead_shortfall 0.03
 set latency [subtree_latencies]
 for {set round 1} {$round <= 20} {incr round} {
     set pads {}
     dict for {macro value} [dict get $latency group] {
-        if {$lead - ($value - [dict get $latency memory $macro]) > $half_step} {
+        if {$lead - ($value - [dict get $latency memory $macro]) > $lead_shortfall} {
             lappend pads "lead $macro"
         }
     }
@@ -324,6 +464,7 @@ for {set round 1} {$round <= 20} {incr round} {
     set latency [subtree_latencies]
 }
 set target [expr {max([latest $latency registers], [latest $latency group])}]
+set fabric_target [latest $latency fabric]
 for {set round 1} {$round <= 20} {incr round} {
     set pads {}
     if {$target - [latest $latency registers] > $half_step} {
@@ -340,19 +481,27 @@ for {set round 1} {$round <= 20} {incr round} {
             lappend pads $macro
         }
     }
+    dict for {name value} [dict get $latency fabric] {
+        if {$fabric_target - $value > $half_step} {
+            lappend pads $name
+        }
+    }
     if {![llength $pads]} break
     foreach name $pads {
         pad $name
     }
     set latency [subtree_latencies]
 }
-puts [format "clock tree: registers at %.3f ns, memories aimed at %.3f ns (slow corner)" $target [expr {$target - $lead}]]
+puts [format "clock tree: registers at %.3f ns, memories aimed at %.3f ns, hclk registers at %.3f ns (slow corner)" \
+    $target [expr {$target - $lead}] $fabric_target]
+dict for {kind values} $latency {
+    dict for {name value} $values {
+        puts [format "clock tree: %-9s %-36s %.3f ns" $kind $name $value]
+    }
+}
 set_dont_touch $hand_built
 detailed_placement
 estimate_parasitics -placement
-set clock_report_file $reports/cts_clock.txt
-source scripts/clock_report.tcl
-
 # each port that switches keeps a buffer of its own, which no repair takes away again
 set port_buffers {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -384,4 +533,6 @@ check_placement
 
 estimate_parasitics -placement
 report_stage cts
+set clock_report_file $reports/cts_clock.txt
+source scripts/clock_report.tcl
 write_db $::env(BUILD)/cts.odb
