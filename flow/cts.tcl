@@ -275,6 +275,10 @@ proc gate_buffers {clock} {
                 }
             }
             puts "clock tree: $clock gate buffer $buffer for $unit: [lmap pin $cluster {get_full_name [$pin instance]}]"
+            dict set ::below $buffer [lmap pin $cluster {subtree_label [$pin instance]}]
+            if {[llength $cluster] > 1} {
+                lappend ::shared_points $buffer
+            }
             lappend inputs [input_pin $buffer]
         }
     }
@@ -294,8 +298,11 @@ proc branch_buffers {name pins room} {
             }
             lassign [centre $cluster] x y
             set x [expr {min(max($x, $::west_side + 10), $::east_side - 10)}]
+            set members [concat {*}[lmap pin $cluster {dict get $::below [get_full_name [$pin instance]]}]]
             set buffer [clock_buffer sg13g2_buf_8 $name [list $x $y] -load_pins $cluster]
             puts "clock tree: branch $buffer for [llength $cluster] gate buffers"
+            dict set ::below $buffer $members
+            set ::shared_points [linsert $::shared_points 0 $buffer]
             lappend next [input_pin $buffer]
         }
         if {[llength $next] == [llength $pins]} {
@@ -305,7 +312,10 @@ proc branch_buffers {name pins room} {
     }
 }
 
-# register taps: one for the free registers, a tree of buffers in front of the gates
+# register taps: one for the free registers, a tree of buffers in front of the gates; ::below lists the gated
+# subtrees below each buffer of that tree, and ::shared_points those with more than one, from the top down
+set below {}
+set shared_points {}
 set gate_names [lmap gate $gates {get_full_name $gate}]
 set free {}
 foreach pin [loads [output_net $register_trunk]] {
@@ -378,6 +388,9 @@ dict set pad_point hclk [input_pin $fabric_tap]
 dict for {gate pin} $gate_pad {
     dict set pad_point [subtree_label [get_cells $gate]] $pin
 }
+foreach buffer $shared_points {
+    dict set pad_point "shared $buffer" [input_pin $buffer]
+}
 dict for {macro buffer} $memory_buffer {
     dict set pad_point $macro [input_pin $buffer]
     dict set pad_point "lead $macro" [input_pin [dict get $group_buffer $macro]]
@@ -392,10 +405,23 @@ proc mean_latency {pins} {
     mean [lmap pin $pins { mean [clock_arrival $pin slow] }]
 }
 
+# The balance is judged on global routes: the estimate from placement makes wire delay about 0.25 ns too long
+# in every subtree, by 0.17 to 0.29 ns from subtree to subtree, and a tree balanced on it spread by about
+# 0.2 ns once routed; on global routes the subtrees' latencies came within 0.1 ns of the routed ones, most within
+# 0.03 ns (the cts and route databases of c18a142's tree with shared pads). A global route takes about a second
+# here. The capacities are the route stage's.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+proc clock_parasitics {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # slow-corner latency of the register subtrees of clk (registers) and hclk (fabric), of each macro's group
 # and of each macro's clock
 proc subtree_latencies {} {
-    estimate_parasitics -placement
+    clock_parasitics
     set latency {}
     dict for {label pins} [clock_subtrees] {
         switch [dict get $::subtree_kind $label] {
@@ -466,14 +492,32 @@ for {set round 1} {$round <= 20} {incr round} {
 set target [expr {max([latest $latency registers], [latest $latency group])}]
 set fabric_target [latest $latency fabric]
 for {set round 1} {$round <= 20} {incr round} {
+    # A pad goes where it serves the most subtrees: at the registers' trunk, or at a branch or gate buffer
+    # shared by several gates, once all the subtrees below it are short of the aim; the other short
+    # subtrees get one of their own.
     set pads {}
-    if {$target - [latest $latency registers] > $half_step} {
+    set covered {}
+    set short {}
+    dict for {name value} [dict get $latency registers] {
+        if {$target - $value > $half_step} {
+            lappend short $name
+        }
+    }
+    if {[llength $short] == [dict size [dict get $latency registers]]} {
         lappend pads trunk
-    } else {
-        dict for {name value} [dict get $latency registers] {
-            if {$target - $value > $half_step} {
-                lappend pads $name
-            }
+        set covered $short
+    }
+    foreach buffer $shared_points {
+        set members [dict get $below $buffer]
+        set free_members [lmap name $members {expr {$name in $covered ? [continue] : $name}}]
+        if {[llength $free_members] == [llength $members] && [llength [lmap name $members {expr {$name in $short ? $name : [continue]}}]] == [llength $members]} {
+            lappend pads "shared $buffer"
+            lappend covered {*}$members
+        }
+    }
+    foreach name $short {
+        if {$name ni $covered} {
+            lappend pads $name
         }
     }
     dict for {macro value} [dict get $latency group] {
@@ -533,6 +577,10 @@ check_placement
 
 estimate_parasitics -placement
 report_stage cts
+
+# the tree as the balance saw it, on global routes
+clock_parasitics
 set clock_report_file $reports/cts_clock.txt
+set clock_report_note "clock tree at the cts stage, on global routes (the timing report cts_timing.txt is on placement estimates)"
 source scripts/clock_report.tcl
 write_db $::env(BUILD)/cts.odb

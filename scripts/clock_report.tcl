@@ -185,6 +185,9 @@ proc clock_report {corners} {
 # sourced with clock_report_file set, it writes the report there
 if {[info exists clock_report_file]} {
     set channel [open $clock_report_file w]
+    if {[info exists clock_report_note]} {
+        puts $channel "$clock_report_note\n"
+    }
     puts $channel [clock_report {slow fast}]
     close $channel
 }
