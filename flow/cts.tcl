@@ -405,11 +405,11 @@ proc mean_latency {pins} {
     mean [lmap pin $pins { mean [clock_arrival $pin slow] }]
 }
 
-# The balance is judged on global routes: the estimate from placement makes wire delay about 0.25 ns too long
-# in every subtree, by 0.17 to 0.29 ns from subtree to subtree, and a tree balanced on it spread by about
-# 0.2 ns once routed; on global routes the subtrees' latencies came within 0.1 ns of the routed ones, most within
-# 0.03 ns (the cts and route databases of c18a142's tree with shared pads). A global route takes about a second
-# here. The capacities are the route stage's.
+# The balance is judged on global routes: on the estimate from placement each subtree's latency came out 0.17
+# to 0.29 ns longer than routed, the more the longer its leaf tree's wires, and a tree balanced on it spread
+# over 0.18 ns once routed; on global routes the latencies came within 0.095 ns of the routed ones, 43 of 53
+# subtrees within 0.03 ns (the cts and route databases of c18a142's tree with shared pads,
+# runs/clock-tree-1.2.rst). A global route takes about a second here. The capacities are the route stage's.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
