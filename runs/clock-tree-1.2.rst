@@ -36,6 +36,9 @@ Runs
    * - ``signoff run signoff/zbs.toml --only power`` on the layout of ``make finish``
      - 3007332
      - power of the workload run (``build/signoff/power`` of that run's --out)
+   * - ``make finish`` again, after the comments of ``flow/cts.tcl`` changed
+     - f489238
+     - the same final timing (``final_timing.txt``) and loop report as at 3007332; nothing else compared
 
 The tree (3007332)
 ------------------
