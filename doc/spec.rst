@@ -1474,30 +1474,40 @@ which no buffer stands on a clock net.
   buffer for the west column and one for the east column.
 - Each macro's clock pin hangs on a buffer in the channel in front of the
   pin, which also drives a group buffer for the macro's own registers: its
-  capture registers and the registers that drive its pins alone.
-- The registers' trunk drives one tap for the ungated registers and one
-  driver in front of each clock gate (three lanes, the load-update unit's
-  datapath and its five slot sets). Each gate stands among the registers that
-  it clocks.
+  capture registers, which stand behind the macro's capture gate, so that
+  the group buffer drives that gate.
+- The registers' trunk drives one tap for the ungated registers and branch
+  buffers, held in the spine, over the gate buffers. A unit's gates are split
+  into clusters by location (at most 8 gates within 300 um), and each
+  cluster has one gate buffer, beside its gate or at the cluster's centre.
+  Each gate stands at the centre of the registers that it clocks.
 - Repeaters are placed every 300 um along these hand-built branches, which
   run along x first (the trunk) or along y first, so that no clock crosses
   a macro column.
 - Below the taps, gates and groups the tree builder makes the leaf trees
   with at most 8 loads on a driver.
-- ``hclk`` has its root at its west pin and one tap at the centre of its
-  116 registers, which lie in the upper part of the spine.
+- ``hclk`` has its root at its west pin, one tap at the centre of its free
+  registers and two gate buffers for its three gates (the handshake's hold
+  and answer registers, the AHB front end's address phase), which lie in the
+  upper part of the spine.
 
-The tree is then balanced at the slow corner. Every register subtree is
-brought to one latency by delay buffers placed before it, and each macro's
-clock is held 0.95 ns ahead of its group of registers. The lead covers most
+The tree is then balanced at the slow corner, on a global route of the
+whole design. Every register subtree, each gate's on its own, is brought to
+one latency by delay buffers placed before it (at a shared trunk, branch or
+gate buffer where every subtree below it is short), and each macro's clock
+is held 0.95 ns ahead of its group of registers; the group's latency is
+counted through its capture gate. ``hclk``'s subtrees are balanced among
+themselves. The lead covers most
 of the macros' input hold (up to 1.05 ns) and adds to their read path's
 cycle.
 
 The routed tree gives the following figures
-(``build/zbs/reports/route_clock.txt``, finish-d6712b0, extracted
-parasitics). The load-update unit's datapath gate and its five slot gates
-are balanced each on its own; their subtrees spread by 0.016 ns at most at
-the slow corner.
+(``build/zbs/reports/route_clock.txt`` of ``make finish`` at bae6223, the
+layout of signoff-6, extracted parasitics). Each gate's subtree is balanced
+on its own; the sinks of one gated subtree spread by 0.059 ns at most (a
+lane), 0.020 ns in every other, at the slow corner. The layout tool's
+clock-gating checks of the 57 gates, with its margins, are positive by
+0.56 ns (setup, slow) and 0.19 ns (hold, fast) at least.
 
 .. list-table::
    :header-rows: 1
@@ -1506,18 +1516,18 @@ the slow corner.
    * - Figure
      - Slow corner
      - Fast corner
-   * - Insertion delay of the ``clk`` registers
-     - 2.61 to 2.79 ns
-     - 1.10 to 1.18 ns
+   * - Insertion delay of the ``clk`` register subtrees (means)
+     - 2.49 to 2.61 ns
+     - 1.03 to 1.09 ns
    * - Insertion delay of the memories' clock pins
-     - 1.61 to 1.74 ns
-     - 0.69 to 0.74 ns
-   * - Lead of each memory's clock over its own registers
-     - 0.97 to 1.05 ns
-     - 0.40 to 0.43 ns
-   * - Insertion delay of the ``hclk`` registers
-     - 0.97 to 0.98 ns
-     - 0.42 ns
+     - 1.47 to 1.60 ns
+     - 0.63 to 0.69 ns
+   * - Lead of each memory's clock over its capture registers
+     - 0.93 to 1.03 ns
+     - 0.39 to 0.43 ns
+   * - Insertion delay of the ``hclk`` register subtrees
+     - 1.14 to 1.19 ns
+     - 0.48 to 0.50 ns
    * - Largest fanout of a clock net
      - 8
      - 8
