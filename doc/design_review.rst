@@ -447,8 +447,8 @@ named here are the twelve of release 1.0, unchanged.
        flags.
      - runs/power-1.2.rst (measure first, and the power by part and unit
        before and after); ``[[goal]]`` on ``power_mw`` in
-       signoff/zbs.toml
-     - see runs/power-1.2.rst
+       signoff/zbs.toml; signoff-6: 19.72 mW
+     - passing
    * - PW-2
      - The status bank's load condition depends on ``vo_ready`` in the same
        cycle; registering it would move the status past the edge at which
@@ -457,8 +457,9 @@ named here are the twelve of release 1.0, unchanged.
      - The enable is the load condition as computed today and is timed as
        a path from the port to the gate.
      - the clock-gating setup check of ``u_regs.u_status_icg`` in the
-       sign-off timing; all twelve bench runs (the status figures)
-     - see runs/power-1.2.rst
+       sign-off timing (signoff-6: +1.377 ns, slow); all twelve bench runs
+       (the status figures)
+     - passing
    * - PW-3
      - An enable registered in front of its gate loads a cycle late: row
        finalise would take the next row's first term.
@@ -474,5 +475,6 @@ named here are the twelve of release 1.0, unchanged.
      - low
      - Each patch is derived again on the new text and must still make the
        locked bench fail.
-     - the whole sign-off run's ``faults`` check (four patches)
-     - see runs/power-1.2.rst
+     - the whole sign-off run's ``faults`` check (four patches; signoff-6:
+       4 of 4 caught)
+     - passing

@@ -135,7 +135,10 @@ slow and +0.19 ns fast (``u_ahb_fe.u_accept_icg``).
 The load-update unit's stages
 -----------------------------
 
-``make load-stages LOAD_STAGE=final`` on the same build (the layout tool's timing with its margins):
+The sign-off timer's worst setup slack at the slow corner inside the unit is +1.724 ns, into
+``u_load.m1_product[21]`` from ``u_load.newton_step``
+(``build/signoff/zbs/timing/func/slow_1p08V_125C/sta.tsv``, every endpoint; signoff-5: +1.608 ns at
+``u_load.u_recip.magnitude``, now +1.767 ns). ``make load-stages LOAD_STAGE=final`` on the same build (the layout tool's timing with its margins):
 the unit's worst register group is M1's product, +0.817 ns (release 1.1 at the same stage: +0.860 ns,
 runs/load-operand-hold.rst), from ``u_load.newton_step``; M0's product +0.830 ns, M2's and M3's
 +0.834 ns.

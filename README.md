@@ -8,11 +8,13 @@ clock `clk`) and 75 MHz (fabric clock `hclk`) with seven single-port SRAM macros
 
 ![routed layout](doc/pictures/zbs_layout.png)
 
-**State: release 1.1.** Release 1.1 is the commit tagged `v1.1`; release 1.0 is commit f2fb140 and stays
-buildable from it. Release 1.1 replaces the load-update unit by one on four shared multipliers (doc/spec.rst,
-Load-update pipeline) in the same frozen outline, with nothing changed at the ports and registers: the locked bench
-passes unchanged. Its whole sign-off run, signoff-5 at d6712b0, ended in SIGNOFF PASS with 30 checks passed
-(runs/signoff-5.rst); the release run from a clean checkout is runs/release-1.1.rst.
+**State: release 1.2.** Release 1.2 cuts the workload power from 31.01 mW to 19.72 mW (goal: at most 24.8 mW)
+by register-bank clock gates (doc/spec.rst, Clock gates): 57 gates in all, each on a bank loaded under one enable,
+with nothing changed at the ports or in any register, cycle for cycle, in the same frozen outline. The locked bench
+passes unchanged and catches all four sign-off faults. Its whole sign-off run, signoff-6 at bae6223, ended in
+SIGNOFF PASS with 30 checks passed (runs/signoff-6.rst); the power before and after is in runs/power-1.2.rst, and
+the release run from a clean checkout in runs/release-1.2.rst. Release 1.0 is commit f2fb140 and release 1.1 is
+commit 847733c; both stay buildable from their commits.
 
 ## Releases
 
@@ -32,27 +34,71 @@ passes unchanged. Its whole sign-off run, signoff-5 at d6712b0, ended in SIGNOFF
   - The floorplan check holds the frozen die and core and reports the utilisation; the floorplan reports the
     outline that 54% would need for the current netlist.
   - The bench and its cases are unchanged (locked).
+- Release 1.2: see runs/release-1.2.rst for its commit and its release run. Between 1.1 and 1.2:
+  - 48 new clock gates (57 in all; doc/spec.rst, Clock gates), chosen from each load enable's measured duty over
+    the workload run (runs/enable-duty-1.1.rst): the sequencer's operand sets, results register, counters and
+    step copies, the seven memories' capture registers (on their read flags), the broadcast registers, the output
+    queue's entries, set-point entry 1 and the pending bits, the register file's read data, TOL, status and
+    iteration counter, the handshake's data registers on both clocks, the AHB front end's address phase, row
+    finalise, checksum and convergence. Each gate's enable is the bank's load condition in the same cycle, with
+    the bank's reset where it has one; the registers that drive memory pins, the synchronisers, the state
+    registers and the banks loaded in nearly every cycle stay on ungated clocks.
+  - The load-update unit's M2 and M3 hold their operands in cycles with no step of theirs (runs/load-operand-hold.rst).
+  - The clock tree gives each unit's gates a small tree of gate buffers (at most 8 gates a buffer), hangs each
+    capture gate in its memory's group with the memory's lead kept, balances every gate's subtree on its own, on
+    global routes (runs/clock-tree-1.2.rst).
+  - The faults: the entry-rule fault derived again on the new sequencer, and a new fault, a gate whose enable
+    misses one of its bank's load conditions. The scan shift simulation checks every gate's test enable and is
+    seen to fail on a gate whose test enable is held low (runs/scan-gate-check.rst).
+  - Measurement scripts: the power of a sign-off run by part and unit (`make power-table`), each load enable's
+    duty (`make enable-duty`), the gating estimate (`make gating-estimate`).
+  - The bench and its cases are unchanged (locked).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.754 ns (worst, `hresetn` crossing); `clk` group +1.337 ns; load-update stages +1.608 ns worst | release 1.1, 847733c |
-| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.697 ns slow, +5.480 ns fast; hold +0.396 ns slow, +0.118 ns fast | release 1.1, 847733c |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.098 ns | release 1.1, 847733c |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.825 ns; +21.15 ns | release 1.1, 847733c |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.1, 847733c |
-| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, release 1.1, 847733c |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.1, 847733c |
-| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 50.46% for the current netlist at the floorplan | `make floorplan` and release 1.1, 847733c |
-| `u_load` synthesised cells (release 1.1) | at most 7,500 | 7,368 (593 flip-flops) | `make synth`, release 1.1, 847733c |
-| placed standard cells | about 33,000 (ceiling 66,000) | 44,813 (35,067 synthesised) | release 1.1, 847733c |
-| static IR drop | 2% per rail | 0.076% VDD, 0.093% VSS | release 1.1, 847733c |
-| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.1, 847733c |
-| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.1, 847733c |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 28 of 30, 15 of 20 | release 1.1, 847733c |
-| faults of the shared datapath | each fails the bench | 3 of 3 caught | release 1.1, 847733c |
-| power, workload run, typical corner | recorded | 31.01 mW | release 1.1, 847733c |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.457 ns (worst, `hresetn` crossing); `clk` group +1.377 ns (the status bank's gate enable from `vo_ready`); load-update unit +1.724 ns worst | signoff-6, bae6223 |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.648 ns slow, +5.483 ns fast; hold +0.385 ns slow, +0.121 ns fast | signoff-6, bae6223 |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.090 ns | signoff-6, bae6223 |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.015 ns; +21.29 ns | signoff-6, bae6223 |
+| clock gates: clock-gating setup and hold | >= 0 | setup +1.377 ns slow (sign-off timer, worst gate); layout tool with its margins: setup +0.56 ns slow, hold +0.19 ns fast at least | signoff-6, bae6223; `build/zbs/reports/route_clock.txt` |
+| power, workload run, typical corner (release 1.2) | at most 24.8 mW (`[[goal]]`) | 19.72 mW (release 1.1: 31.01 mW) | signoff-6, bae6223 |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-6, bae6223 |
+| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, signoff-6, bae6223 |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-6, bae6223 |
+| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 49.62% of the core at the floorplan, 51.11% placed (`make check-floorplan`) | `make finish` and signoff-6, bae6223 |
+| placed standard cells | about 33,000 (ceiling 66,000) | 40,620 (30,981 synthesised) | signoff-6, bae6223 |
+| static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | signoff-6, bae6223 |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-6, bae6223 |
+| kit's extra DRC rules | clean | see runs/release-1.2.rst | `signoff/zbs_fulldeck.toml` |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | signoff-6, bae6223 |
+| faults of the project | each fails the bench | 4 of 4 caught | signoff-6, bae6223 |
+
+### Release 1.1 against release 1.2
+
+| figure | release 1.1 (847733c; layout of signoff-5) | release 1.2 (layout of signoff-6, bae6223) |
+|---|---|---|
+| power, workload run, typical corner | 31.01 mW | 19.72 mW |
+| of which flip-flops, clock network, clock gates, other logic, macros | 15.54, 9.04, 0.02, 5.07, 1.33 mW | 7.65, 5.92, 0.13, 4.70, 1.33 mW |
+| clock gates; clock buffers and inverters | 9; 914 | 57; 1,005 |
+| `u_seq`, `u_bcast`, `u_vo_out`, `u_regs`, `u_sp_in`, `u_cdc_hs` | 6.50, 1.51, 1.32, 0.84, 0.83, 0.70 mW | 2.68, 0.59, 0.38, 0.36, 0.53, 0.12 mW |
+| block synthesised cells; placed cells, cell area | 35,067; 44,813, 659,665 um2 | 30,981; 40,620, 629,062 um2 |
+| worst setup slack, slow: block, `clk` group, `acc_loop`, `hclk` | +0.754, +1.337, +1.697, +4.825 ns | +0.457, +1.377, +1.648, +4.015 ns |
+| worst hold slack, fast; `acc_loop` hold, fast | +0.098 ns; +0.118 ns | +0.090 ns; +0.121 ns |
+| lead of each memory's clock over its capture registers, routed, slow | 0.97 to 1.05 ns | 0.93 to 1.03 ns |
+| wire length | 2,805,000 um | 2,583,595 um |
+| static drop VDD, VSS | 0.076%, 0.093% | 0.069%, 0.085% |
+
+The power by part and by unit comes from `make power-table` on each run's power check (runs/power-1.1.rst and
+runs/power-1.2-signoff-6.rst; runs/power-1.2.rst sets them side by side). The clock-network count of release 1.1
+is the one that the table traces in the netlist (914; the sign-off power check's own count was 912). The worst
+setup path is the fabric reset's into its `clk` synchroniser, whose input budget is counted from `hclk`'s arrival,
+which rose from 0.97 to about 1.15 ns once the `hclk` gates' subtrees were balanced with the free registers.
+
+For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), release 1.2's netlist would
+need a core of 315 rows x 3,970 sites (1905.60 x 1190.70 um) and a die of 1920.96 x 1205.82 um (2,316,332 um2),
+from `build/zbs/reports/floorplan.txt` of `make finish` at bae6223.
 
 ### Release 1.0 against release 1.1
 
@@ -90,12 +136,14 @@ kind, from the signed-off layout.
 Closed: the bit-exact model, the specification and interface documents, the RTL of every unit, the testbench
 (twelve runs, also on both netlists from random starts), constraints of both modes, synthesis, floorplan with the
 frozen outline, grid (no router marker), scan, placement, clock tree, routing, GDS, the hand-off views with the
-`acc_loop` report and the sustained-run figures, a whole sign-off run with SIGNOFF PASS on release 1.1's layout
-and the release run of 1.1 from a clean checkout, the kit's whole DRC deck with its extra rules on that layout,
-the load-update unit at 7,368 cells, and the scan shift simulation of all eight chains, the four-state reset check
-and the check that every register driving a memory input takes the clock-synchronised compute reset. CI runs the
-model tests, the bench with coverage and mutants, the flow through placement, the early sign-off, the equivalence
-and the project's own checks.
+`acc_loop` report and the sustained-run figures, a whole sign-off run with SIGNOFF PASS on release 1.2's layout
+(signoff-6) and the release run of 1.2 from a clean checkout (runs/release-1.2.rst), release 1.2's power target
+(19.72 mW against at most 24.8 mW) with the power by part and unit before and after (runs/power-1.2.rst), the
+57 clock gates with their measured duty (runs/enable-duty-1.2.rst), four sign-off faults caught by the locked
+bench, the scan shift simulation of all eight chains with every gate's test enable checked and a bad gate seen
+to fail, the four-state reset check and the check that every register driving a memory input takes the
+clock-synchronised compute reset. CI runs the model tests, the bench with coverage and mutants, the flow through
+placement, the early sign-off, the equivalence and the project's own checks.
 
 Open:
 - The kit's density rules were not run: the block has no fill, which the chip adds; doc/integration.rst gives what
@@ -103,14 +151,20 @@ Open:
 - DRC and LVS see the SRAM macros as black boxes (the kit's layouts); chip LVS needs their netlists
   (doc/integration.rst).
 - The static drop assumes that the chip feeds every TopMetal1 strap.
-- Seven mutants of the default draw survive, two in the draw over all modules and five in control logic, each read
-  against the RTL (runs/signoff-5.rst); the bars absorb them, and the bench is locked in this release, so none got
-  a new test.
-- The layout tool's own timing, with its margins for the sign-off timer's factors, reads +0.081 ns at the slow
-  corner; no ECO was run.
+- Four mutants of the default draw survive, one in the draw over all modules and three in control logic, each read
+  against the RTL (runs/signoff-6.rst); the bars absorb them, and the bench is locked, so none got a new test.
+- The layout tool's own timing, with its margins for the sign-off timer's factors, reads +0.030 ns setup at the
+  slow corner and +0.049 ns hold at the fast corner; no ECO was run.
+- The load-update unit's M0 and M1 still change their operands in the first idle cycle after a step on R and S or
+  on the Newton operands; holding them would put the sequencer's valid into their operand selects, the path that
+  release 1.1 took out for timing (runs/load-operand-hold.rst).
+- The banks whose enable is high in nearly every cycle (the voltage port register, set-point entry 0, the output
+  counters, the longest-iteration and longest-load registers) stay ungated: their enables reload values that do
+  not change, and a gate on the load condition as written gains nothing (runs/power-1.2.rst).
 - The scan-enable tree is larger than a plain fanout-8 tree; a hand-built tree placed more cells in release 1.0
   and was not kept (runs/scan-enable-tree.rst).
-- The workload power rose by 0.17 mW against release 1.0 (above).
+- The free registers' clock subtree spreads by 0.084 ns at the slow corner, routed (release 1.1: 0.063 ns at the
+  tree); not looked into further (runs/clock-tree-1.2.rst).
 
 ## RTL freeze
 
@@ -123,6 +177,12 @@ utilisation that a later netlist reaches in them. Two changes followed the freez
 - Release 1.1 (commits f874f8b to b10a90c) rewrote the load-update unit, for the reason of release 1.0's cell
   table (runs/cells.rst of f2fb140): 13,086 synthesised cells, 32% of the block, in a unit busy 3 cycles in 48
   during the iterations (doc/design_review.rst, Review of the release 1.1 change).
+- Release 1.2 (commits c392bff, be5ddd1 and 963d14b to 4846955) added register-bank clock gates, for the reason
+  of release 1.1's power table (runs/power-1.1.rst, from the clean-checkout `make signoff` run of 847733c): 31.01
+  mW in all, of which flip-flops 15.54 mW and the clock network 9.04 mW; an ungated flip-flop drew 4.88 uW whether
+  it loaded or not, and 2,562 flip-flops sat on ungated `clk`, among them banks loaded in 0.01% to 37% of the
+  workload's cycles (runs/enable-duty-1.1.rst). The register values and port behaviour are unchanged, cycle for
+  cycle (doc/design_review.rst, Review of the release 1.2 change).
 
 ## Use
 
@@ -135,6 +195,9 @@ utilisation that a later netlist reaches in them. Two changes followed the freez
     make scan-sim-bad-gate  # the same on a copy with a lane clock gate's test enable tied low: must fail on its chains alone
     make cell-table  # runs/cells.rst: the cells of the final layout by unit and by kind
     make load-stages # the load-update unit's register groups, worst setup path into each (LOAD_STAGE=place or final)
+    make power-table POWER_RUN=build/signoff/zbs  # a sign-off run's power by part, unit and flip-flop clock
+    make enable-duty DUTY_GATES_ONLY=1  # each clock gate's enable duty over the bench's workload run
+    make gating-estimate  # release 1.1's gating estimate from its power table and enable duty
     signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). The project needs the installed
@@ -147,7 +210,7 @@ pytest; the tools that synthesise, place and route, simulate and prove equivalen
 | folder | contents |
 |---|---|
 | rtl/ | the Verilog, one module per file |
-| tb/ | the testbench (locked with tests/cases/ in release 1.1); tests/cases/ holds its generated cases, tests/fourstate/ the reset check's harness, tests/faults/ the sign-off faults' patches |
+| tb/ | the testbench (locked with tests/cases/ since release 1.1); tests/cases/ holds its generated cases, tests/fourstate/ the reset check's harness, tests/faults/ the sign-off faults' patches, tests/duty/ the enable-duty probe, tests/scan/ the scan checks' probes, tests/power_table/ the power table's bad inputs, tests/probes/ the load-update unit's operand probe |
 | model/ | the bit-exact Python model, its tests and the case generator |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | one Tcl script per stage, the pin-order file `flow/zbs.pins` |
