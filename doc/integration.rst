@@ -25,23 +25,35 @@ point to that table.
 
    * - Name
      - Run
-   * - finish-d6712b0
-     - ``make finish THREADS=8`` at commit d6712b0: synthesis, floorplan,
+   * - finish-bae6223
+     - ``make finish THREADS=8`` at commit bae6223: synthesis, floorplan,
        placement and scan chains, clock tree, routing, the GDS and the
        hand-off views, with the flow's reports in ``build/zbs/reports/``
        and the loop report ``zbs_acc_loop.txt`` (``make loop-report``,
-       which ``make finish`` reaches). Its RTL holds release 1.1's shared
-       load-update unit, and its functional constraints define
+       which ``make finish`` reaches). Its RTL holds release 1.2's 57
+       register-bank clock gates, and its functional constraints define
        ``acc_loop`` as every path that ends at an accumulate register.
-   * - signoff-5
+   * - signoff-6
      - The whole sign-off run ``signoff run signoff/zbs.toml --record`` at
-       commit d6712b0 on the layout of finish-d6712b0, which ended in
+       commit bae6223 on the layout of finish-bae6223, which ended in
        SIGNOFF PASS: 30 checks passed, and four (frozen, rebuilt, levels,
        record) did not apply. Its recorded figures are those of
-       ``runs/signoff.csv`` of ``runs/signoff-5.rst``.
+       ``runs/signoff.csv`` of ``runs/signoff-6.rst``.
+   * - finish-d6712b0, signoff-5
+     - The same runs at commit d6712b0, release 1.1's layout
+       (``runs/signoff-5.rst``); named below where a figure has not been
+       taken again.
    * - sustained
-     - ``make sustained-figures`` at commit d6712b0, clean tree: the bench's
-       workload run in Poppy on the RTL of the checkout.
+     - ``make sustained-figures`` at commit bae6223's RTL (the hand-off set
+       of signoff-6's build): the bench's workload run in Poppy on the RTL
+       of the checkout.
+
+Release 1.2 changes no port and no register's behaviour, cycle for cycle. It
+adds 48 register-bank clock gates (57 in all; specification, Clock gates)
+and the clock tree that takes them, in the frozen outline with the same
+macros, pins and grid. The hand-off views that changed are the netlist, the
+GDS, the DEF and LEF abstract's contents inside the outline, and the Liberty
+timing views; the workload power fell from 31.0 to 19.7 mW.
 
 Layout figures
 ==============
@@ -60,74 +72,76 @@ the places to update.
    * - Die; core
      - 2019.84 × 1262.52 um; 2004.48 × 1247.40 um with its origin at
        (7.68, 7.56) um
-     - signoff-5 (placement check); the outline is frozen with the RTL
+     - signoff-6 (placement check); the outline is frozen with the RTL
    * - Placed standard cells; utilisation of the core, macros included
-     - 44,813 (522 tie cells and no antenna diode among them), besides
-       87,081 filler cells and the 7 macros; 54.2%
-     - signoff-5 (placement check); the cell split from the cell table of
-       finish-d6712b0 (``make cell-table``, run record "Cells of the
-       layout: synthesised and added")
+     - 40,620 (527 tie cells and no antenna diode among them), besides
+       87,368 filler cells and the 7 macros; 53.0%
+     - signoff-6 (placement check, LVS instance count); the cell split
+       from the cell table of finish-bae6223 (``make cell-table``, run
+       record "Cells of the layout: synthesised and added")
    * - Mean clock arrival at the registers of each clock (4,052 on
        ``clk``, 116 on ``hclk``), the reference of the port budgets, slow /
        typical / fast
-     - ``clk`` 2.725 / 1.729 / 1.183 ns; ``hclk`` 1.001 / 0.642 / 0.448 ns
-     - signoff-5 (clocks check; timing of mode ``func``)
-   * - Spread of the port registers (250 on ``clk``, 97 on ``hclk`` in
+     - ``clk`` 2.581 / 1.638 / 1.116 ns; ``hclk`` 1.193 / 0.760 / 0.518 ns
+     - signoff-6 (clocks check; timing of mode ``func``)
+   * - Spread of the port registers (191 on ``clk``, 97 on ``hclk`` in
        mode ``func``) about that mean, slow corner
-     - 0.062 ns on ``clk``, 0.008 ns on ``hclk``
-     - signoff-5 (clocks check)
-   * - Clock insertion delay, all ``clk`` registers; memory clock pins;
-       ``hclk`` registers, slow / fast
-     - 2.61 to 2.79 / 1.10 to 1.18 ns; 1.61 to 1.74 / 0.69 to 0.74 ns;
-       0.97 to 0.98 / 0.42 ns
-     - finish-d6712b0 (``build/zbs/reports/route_clock.txt``)
+     - 0.069 ns on ``clk``, 0.035 ns on ``hclk``
+     - signoff-6 (clocks check)
+   * - Clock insertion delay, ``clk`` register subtrees (means); memory
+       clock pins; ``hclk`` register subtrees, slow / fast
+     - 2.49 to 2.61 / 1.03 to 1.09 ns; 1.47 to 1.60 / 0.63 to 0.69 ns;
+       1.14 to 1.19 / 0.48 to 0.50 ns
+     - finish-bae6223 (``build/zbs/reports/route_clock.txt``)
    * - Worst setup slack, ``func``, slow / typical / fast
-     - +0.754 / +1.327 / +1.650 ns (``hresetn`` into its ``clk``
+     - +0.457 / +1.149 / +1.532 ns (``hresetn`` into its ``clk``
        synchroniser at each corner)
-     - signoff-5 (slack check)
+     - signoff-6 (slack check)
    * - Worst hold slack, ``func``, slow / typical / fast
-     - +0.318 / +0.184 / +0.098 ns
-     - signoff-5 (slack check)
+     - +0.311 / +0.183 / +0.090 ns
+     - signoff-6 (slack check)
    * - Worst setup and hold slack, ``shift``, slow / typical / fast
-     - setup +21.15 / +22.22 / +22.80 ns; hold +0.318 / +0.184 / +0.098 ns
-     - signoff-5 (slack check)
+     - setup +21.29 / +22.29 / +22.86 ns; hold +0.311 / +0.182 / +0.090 ns
+     - signoff-6 (slack check)
    * - ``acc_loop``, every path that ends at an accumulate register,
        sign-off timer
-     - setup +1.697 ns slow (``u_lane0.product_first`` to
-       ``u_lane0.u_acc.acc_re[39]``), +5.480 ns fast (the same path); hold
-       +0.396 ns slow, +0.118 ns fast (``u_seq.zmem2_capture[32]`` to
-       ``u_lane2.u_acc.acc_im[28]``)
-     - signoff-5 (timing reports of mode ``func``, group ``acc_loop``)
+     - setup +1.648 ns slow (``u_lane1.product_first`` to
+       ``u_lane1.u_acc.acc_im[39]``), +5.483 ns fast
+       (``u_lane1.product_re_carry[2]`` to ``u_lane1.u_acc.acc_re[39]``);
+       hold +0.385 ns slow, +0.121 ns fast (``u_seq.zmem2_capture[32]`` to
+       ``u_lane2.u_acc.acc_re[10]``)
+     - signoff-6 (timing reports of mode ``func``, group ``acc_loop``)
    * - ``acc_loop``, the same group, layout tool with the flow's timing
        hook
-     - setup +0.954 ns slow, +4.940 ns fast; hold +0.381 ns slow,
-       +0.116 ns fast
-     - finish-d6712b0 (``zbs_acc_loop.txt``)
+     - setup +0.859 ns slow, +4.922 ns fast; hold +0.348 ns slow,
+       +0.113 ns fast
+     - finish-bae6223 (``zbs_acc_loop.txt``)
    * - Slew, capacitance and fanout limits
      - no pin over its limit in either mode at any corner
-     - signoff-5 (electrical check)
+     - signoff-6 (electrical check)
    * - Static IR drop from the TopMetal1 straps, ``VDD``; ``VSS``
-     - 0.076% (0.91 mV); 0.093% (1.11 mV), limit 2% each
-     - signoff-5 (IR check)
+     - 0.069% (0.83 mV); 0.085% (1.02 mV), limit 2% each
+     - signoff-6 (IR check)
    * - Power at 120 MHz with the activity of the workload run, typical
        corner
-     - 31.0 mW, of which 9.1 mW in the clock network and 1.3 mW in the
-       macros
-     - signoff-5 (power check)
+     - 19.7 mW, of which 5.9 mW in the clock network, 0.1 mW in the 57
+       clock gates and 1.3 mW in the macros (release 1.1: 31.0 mW)
+     - signoff-6 (power check; the parts by ``make power-table``,
+       ``runs/power-1.2-signoff-6.rst``)
    * - Routing; antennas
      - 0 opens, 0 shorts, 0 violations in the sign-off routing check; 0
        antenna violations. The router's own checker reports 0 markers
-     - signoff-5; the markers from finish-d6712b0
+     - signoff-6; the markers from finish-bae6223
        (``build/zbs/reports/route_summary.txt``)
    * - DRC and LVS with the kit's decks
-     - 0 DRC violations (590 rules of the main deck); LVS clean (131,901
-       instances, 45,400 nets, 251 ports compared), with the exclusions
+     - 0 DRC violations (590 rules of the main deck); LVS clean (127,995
+       instances, 41,207 nets, 251 ports compared), with the exclusions
        of `What the block's DRC and LVS left out`_
-     - signoff-5
+     - signoff-6
    * - Scan chains
      - chains 0 to 5 on ``clk``: 579 flip-flops each, chain 6 on ``clk``:
        578; chain 7 on ``hclk``: 116 flip-flops
-     - finish-d6712b0 (``build/zbs/scan_chains.txt``, written at
+     - finish-bae6223 (``build/zbs/scan_chains.txt``, written at
        placement)
 
 Outline and pins
@@ -374,7 +388,7 @@ Chip DRC and LVS
 What the block's DRC and LVS left out
 -------------------------------------
 
-The sign-off DRC and LVS of signoff-5 ran the kit's KLayout decks on the
+The sign-off DRC and LVS of signoff-6 ran the kit's KLayout decks on the
 block's GDS (590 rules of the main DRC deck), with these exclusions:
 
 - The seven SRAM macros are black boxes: their layouts are the kit's and
@@ -518,7 +532,7 @@ came from, and what no check judged.
      - Judged by
      - Not judged; what was run instead
    * - GDS
-     - signoff-5's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
+     - signoff-6's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
        copy
      - SRAMs inside, fill, density and the extra rules (`What the block's
        DRC and LVS left out`_)
@@ -528,12 +542,13 @@ came from, and what no check judged.
        pin count, pin layers and pin order and its supply straps were read
        from the file of finish-d6712b0 for these notes, nothing more.
    * - Netlist
-     - signoff-5's equivalence, gate-level simulation and LVS judged the
+     - signoff-6's equivalence, gate-level simulation and LVS judged the
        netlist of ``final.def``, written from the same database, not this
        file
-     - ``make scan-sim`` simulates this file in shift mode. In the release
-       run (``runs/release-1.1.rst``) it passed on all eight chains of the
-       file of the release build, whose layout is that of finish-d6712b0.
+     - ``make scan-sim`` checks that every clock gate's test enable is on
+       the tree of ``scan_en`` and simulates this file in shift mode. On
+       signoff-6's build it passed on all 57 gates and all eight chains
+       (``runs/signoff-6.rst``).
        No equivalence check was run on this file itself.
    * - Liberty
      - no check
@@ -562,14 +577,14 @@ came from, and what no check judged.
    * - Loop report
      - no check; it is a report of the layout tool, with the flow's sign-off
        aim factors on top of the derates, not of the sign-off timer
-     - signoff-5's timing reports time the same group with the sign-off
+     - signoff-6's timing reports time the same group with the sign-off
        timer (`Layout figures`_); the loop report was not compared with
        them by any check.
    * - Sustained-run figures
-     - signoff-5's bench check printed the same three figures from the same
+     - signoff-6's bench check printed the same three figures from the same
        run in Verilator, with the sign-off command's SRAM models
      - The Poppy run uses the kit's SRAM models; its figures (sustained)
-       match signoff-5's (825, 14, 5,128).
+       match signoff-6's (825, 14, 5,128).
 
 Measured figures of the bench
 =============================
@@ -583,10 +598,10 @@ Measured figures of the bench
      - Run
    * - Cycles per iteration in a sustained run (``ITER_CYCLES``)
      - 825 (limit 900)
-     - signoff-5 (bench check); sustained
+     - signoff-6 (bench check); sustained
    * - Load-update latency, accumulator to current write
      - 14 cycles (limit 22)
-     - signoff-5 (bench check); sustained
+     - signoff-6 (bench check); sustained
    * - Cycles per step at six iterations
      - 5,128 (42.7 us at 120 MHz; limit 6,000)
-     - signoff-5 (bench check); sustained
+     - signoff-6 (bench check); sustained

@@ -234,21 +234,22 @@ with 17-bit pre-sums. Both give identical results.
 The block is built with ``LANE_MULTS`` = 3, the default of ``zbs_top``. The
 choice was made at the first synthesis, which gave 43,313 cells with four
 multipliers per lane, 5,795 of them in each lane (synthesis in ``make
-place`` at commit b0f84e4). With three products a lane takes 5,006 to
-5,056 cells, and the block 34,909 cells outside the seven memory wrappers,
-35,067 with them (synthesis in ``make finish`` at commit d6712b0, which the
+place`` at commit b0f84e4). With three products a lane takes 4,987 to
+5,025 cells, and the block 30,830 cells outside the seven memory wrappers,
+30,981 with them (synthesis in ``make finish`` at commit bae6223, which the
 integration notes, section "Runs named in these notes", call
-finish-d6712b0; the total is also that of the size check of the whole
-sign-off run on its layout, signoff-5). After scan insertion, repair, the
-clock tree and the tie cells of the memory pins, 44,813 cells are placed in
-the routed layout, including 522 tie cells and the 810 cells of the buffer
-tree of ``scan_en`` (signoff-5's placement check; the split from the cell
-table of finish-d6712b0, run record "Cells of the layout: synthesised and
+finish-bae6223; the total is also that of the size check of the whole
+sign-off run on its layout, signoff-6). After scan insertion, repair, the
+clock tree and the tie cells of the memory pins, 40,620 cells are placed in
+the routed layout, including 527 tie cells and the 832 cells of the buffer
+tree of ``scan_en`` (signoff-6's placement check; the split from the cell
+table of finish-bae6223, run record "Cells of the layout: synthesised and
 added"). This count replaces the plan's figure of about 33,000 placed
 cells. No logic was added or removed to reach either number. The kit has no
 full-adder cell, so the carry-save trees are built from XOR and AND-OR
-gates. The load-update unit takes 7,368 cells with its four shared
-multipliers (finish-d6712b0), against 13,086 with the ten multipliers of
+gates. The load-update unit takes 7,419 cells with its four shared
+multipliers and its operand gate (finish-bae6223; 7,368 in release 1.1's
+finish-d6712b0), against 13,086 with the ten multipliers of
 release 1.0 (finish-1b5a202).
 
 Row finalise
@@ -593,7 +594,8 @@ commit 1bde1bd, which reads ``STEP_CYCLES``, ``ITER_CYCLES`` and
 ``LOAD_CYCLES`` after each of its steps, keeps the largest value of each and
 fails when one exceeds its limit; the bench workload run at commit 7e02cb9
 gives the same three figures, as does the bench check of the whole sign-off
-run signoff-5 at commit d6712b0, with release 1.1's load-update unit. The bench also checks ``STEP_CYCLES`` against
+run signoff-5 at commit d6712b0, with release 1.1's load-update unit, and
+that of signoff-6 at commit bae6223, with release 1.2's clock gates. The bench also checks ``STEP_CYCLES`` against
 its own count of the cycles with ``step_busy`` high, and, from commit
 7e02cb9, ``ITER_CYCLES`` and ``LOAD_CYCLES`` after every step of every run
 against the schedule's 825 and 14. Figures marked "schedule" follow from the
@@ -890,7 +892,7 @@ floorplan, and the chains are stitched by location after the timed global
 placement, in a serpentine over stripes 40 um high. There are seven chains
 on ``clk`` and one on ``hclk``, cut to equal lengths within each clock: six
 of 579 and one of 578 flip-flops on ``clk``, 116 on ``hclk`` (the placement
-of finish-d6712b0, ``build/zbs/scan_chains.txt``). No chain crosses a
+of finish-bae6223, ``build/zbs/scan_chains.txt``). No chain crosses a
 clock domain or ends on the first stage of a synchronizer, since each
 second stage follows its first stage.
 ``scan_en`` reaches the chains through a buffer tree. With ``test_mode`` = 1 both reset
@@ -1232,7 +1234,8 @@ coordinates computed from the kit's LEF sizes and the core.
     west edge, above u_lmem: clk rst_n hclk hresetn test_mode scan_en scan_*
 
 The drawing is not to scale. The macros are placed as follows (the
-floorplan's report ``build/zbs/reports/floorplan.txt``, finish-d6712b0).
+floorplan's report ``build/zbs/reports/floorplan.txt``, finish-bae6223; the
+same places as in finish-d6712b0).
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -1318,9 +1321,9 @@ north pins was tried and left out, because its wires to ``u_lmem``, whose
 pins face south, overflowed the west corridor (``runs/place-congestion.rst``).
 
 The main sizes of the plan and of the implementation are as follows. The
-implemented figures are from finish-d6712b0 (its floorplan and placement
-reports) and from the whole sign-off run on its layout, signoff-5 (cells
-and utilisation of the routed layout).
+implemented figures are from finish-bae6223 (its floorplan and placement
+reports, ``make check-floorplan``) and from the whole sign-off run on its
+layout, signoff-6 (cells and utilisation of the routed layout).
 
 .. list-table::
    :header-rows: 1
@@ -1343,16 +1346,17 @@ and utilisation of the routed layout).
      - 694,955 um²
    * - Standard cells
      - about 540,000 um² for about 33,000 placed cells
-     - 582,239 um² at the floorplan, 659,665 um² for the 44,813 cells of
+     - 545,708 um² at the floorplan, 629,062 um² for the 40,620 cells of
        the routed layout
    * - Die
      - about 1,913 × 1,196 um core
      - 2019.84 × 1262.52 um, core 2004.48 × 1247.40 um at (7.68, 7.56)
    * - Utilisation of the core, macros included
      - 54%
-     - 50.5% for the synthesised netlist counted as the outline's
-       derivation counts it, 51.1% at the floorplan, 52.8% placed, 54.2%
-       routed (release 1.0: 54.1%, 54.9%, 56.4% and 58.3%)
+     - 49.0% for the synthesised netlist counted as the outline's
+       derivation counts it, 49.6% at the floorplan, 51.1% placed, 53.0%
+       routed (release 1.1: 50.5%, 51.1%, 52.8% and 54.2%; release 1.0:
+       54.1%, 54.9%, 56.4% and 58.3%)
    * - Spine, between the two columns
      - about 324 um inside the halos
      - 415.04 um between the macros, 375.04 um inside the 20 um end halos
@@ -1376,12 +1380,12 @@ core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
 (2004.48 x 1247.40 um) at 7.68, 7.56 um in a die of 2019.84 x 1262.52 um
 (2,550,088 um²). The floorplan script holds these figures fixed since the
 freeze, and reports the utilisation that the current netlist reaches in that
-outline (``build/zbs/reports/floorplan.txt``; 50.46% in finish-d6712b0,
-54.10% in finish-1b5a202). It also gives the outline that the outline's
-rule would give the current netlist: for finish-d6712b0, 320 rows of 4,025
-sites (1932.00 x 1209.60 um) in a die of 1947.36 x 1224.72 um (2,384,971
-um²), a figure for a later derivative; this release keeps the frozen
-outline.
+outline (``build/zbs/reports/floorplan.txt``; 49.62% in finish-bae6223,
+50.46% in finish-d6712b0, 54.10% in finish-1b5a202). It also gives the
+outline that the outline's rule would give the current netlist: for
+finish-bae6223, 315 rows of 3,970 sites (1905.60 x 1190.70 um) in a die of
+1920.96 x 1205.82 um (2,316,332 um²), a figure for a later derivative; this
+release keeps the frozen outline.
 The lanes, at about 62,000 um² each at synthesis, fit their channels, so
 ``u_zmem2`` stays in the east column.
 
@@ -1441,7 +1445,8 @@ cuts are legal under a narrower strap. 1.2 um straps every 18 rows hold the
 same Metal5 width per unit of height as 2.0 um straps every 30 rows, and
 stacks every 7.2 um close about as many vertical tracks (a tenth more) as
 stacks every 4.8 um did at the wider pitch. The router's own checker
-reports 0 markers on the layouts of finish-1b5a202 and finish-d6712b0
+reports 0 markers on the layouts of finish-1b5a202, finish-d6712b0 and
+finish-bae6223
 (``build/zbs/reports/route_summary.txt``), where the 2.0 um straps of
 ``make finish`` at commit b12223d left 6,872 Minimum Cut markers on the
 single-cut supply vias on Via4 (``runs/grid-via4.rst``).
@@ -1456,8 +1461,8 @@ vias and 68 of 68 ``VSS!`` columns with 272 vias (``make check-floorplan``
 after ``make place`` at commit c935be2).
 
 Signals use Metal1 to Metal5. TopMetal2 is left to the chip. The whole
-sign-off run on the layout of finish-d6712b0 (signoff-5) gives a static
-drop of 0.076% (0.91 mV) on ``VDD`` and 0.093% (1.11 mV) on ``VSS`` with the
+sign-off run on the layout of finish-bae6223 (signoff-6) gives a static
+drop of 0.069% (0.83 mV) on ``VDD`` and 0.085% (1.02 mV) on ``VSS`` with the
 activity of the workload run, against the limit of 2% on each rail. It
 feeds the grid at every TopMetal1 strap, as a chip grid on TopMetal2 that
 crosses every strap does.
@@ -1584,16 +1589,18 @@ before its first register.
 No multicycle path is planned. Any timing exception carries a comment that
 gives its reason.
 
-On the routed layout of finish-d6712b0 the layout tool's own timing, which
+On the routed layout of finish-bae6223 the layout tool's own timing, which
 adds margins for the sign-off timer's factors to the derates above, gives a
-worst setup slack of +0.081 ns at the slow corner, in the ``clk`` group at
-``u_load.m3_product[19]``, with +0.18 ns in ``acc_loop``, and a worst hold
-slack of +0.036 ns at the fast corner
+worst setup slack of +0.030 ns at the slow corner, in the ``clk`` group at
+``u_load.m0_product[39]``, with +0.08 ns in ``acc_loop``, and a worst hold
+slack of +0.049 ns at the fast corner
 (``build/zbs/reports/final_timing.txt``). The whole sign-off run on the same
-layout (signoff-5) passes with a worst setup slack of +0.754 ns, on the
-maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.337 ns
-in the ``clk`` group (+1.608 ns at the load-update unit's worst,
-``u_load.u_recip.magnitude[31]``) and +1.697 ns in ``acc_loop`` at the slow
-corner (+5.480 ns at the fast one), and a worst hold slack of +0.098 ns at
-the fast corner. On release 1.0's layout (finish-1b5a202, signoff-4) the
-layout tool read -0.005 ns and the sign-off timer +0.765 ns.
+layout (signoff-6) passes with a worst setup slack of +0.457 ns, on the
+maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.377 ns
+in the ``clk`` group (the clock-gating check of the status bank's gate,
+whose enable comes from ``vo_ready``; +1.724 ns at the load-update unit's
+worst, ``u_load.m1_product[21]``) and +1.648 ns in ``acc_loop`` at the slow
+corner (+5.483 ns at the fast one), and a worst hold slack of +0.090 ns at
+the fast corner. On release 1.1's layout (finish-d6712b0, signoff-5) the
+layout tool read +0.081 ns and the sign-off timer +0.754 ns; on release
+1.0's (finish-1b5a202, signoff-4), -0.005 ns and +0.765 ns.
