@@ -30,30 +30,29 @@ point to that table.
        placement and scan chains, clock tree, routing, the GDS and the
        hand-off views, with the flow's reports in ``build/zbs/reports/``
        and the loop report ``zbs_acc_loop.txt`` (``make loop-report``,
-       which ``make finish`` reaches). Its RTL holds release 1.2's 57
-       register-bank clock gates, and its functional constraints define
+       which ``make finish`` reaches). Its RTL holds release 1.2's
+       register-bank clock gates (57 in all) and release 1.1's shared
+       load-update unit, and its functional constraints define
        ``acc_loop`` as every path that ends at an accumulate register.
+       SHA-256 of ``build/zbs/final.gds`` c8f48905586d..., of
+       ``build/zbs/final.def`` 52ad8400b533..., the same as the inputs that
+       signoff-6's report lists.
    * - signoff-6
      - The whole sign-off run ``signoff run signoff/zbs.toml --record`` at
        commit bae6223 on the layout of finish-bae6223, which ended in
        SIGNOFF PASS: 30 checks passed, and four (frozen, rebuilt, levels,
        record) did not apply. Its recorded figures are those of
-       ``runs/signoff.csv`` of ``runs/signoff-6.rst``.
-   * - finish-d6712b0, signoff-5
-     - The same runs at commit d6712b0, release 1.1's layout
-       (``runs/signoff-5.rst``); named below where a figure has not been
-       taken again.
+       ``runs/signoff.csv`` committed with ``runs/signoff-6.rst``.
    * - sustained
-     - ``make sustained-figures`` at commit bae6223's RTL (the hand-off set
-       of signoff-6's build): the bench's workload run in Poppy on the RTL
-       of the checkout.
-
-Release 1.2 changes no port and no register's behaviour, cycle for cycle. It
-adds 48 register-bank clock gates (57 in all; specification, Clock gates)
-and the clock tree that takes them, in the frozen outline with the same
-macros, pins and grid. The hand-off views that changed are the netlist, the
-GDS, the DEF and LEF abstract's contents inside the outline, and the Liberty
-timing views; the workload power fell from 31.0 to 19.7 mW.
+     - ``make sustained-figures`` at commit bae6223, reached by ``make
+       handoff`` after signoff-6 on the same build: the bench's workload
+       run in Poppy on the RTL of the checkout. Its file records the tree
+       as modified, in ``doc/spec.rst`` and ``runs/signoff.csv`` only,
+       neither of which the run reads.
+   * - finish-d6712b0, signoff-5
+     - Release 1.1's layout and its whole sign-off run, at commit d6712b0
+       (``runs/signoff-5.rst``); named below only where a check has not
+       been repeated on finish-bae6223.
 
 Layout figures
 ==============
@@ -76,23 +75,25 @@ the places to update.
    * - Placed standard cells; utilisation of the core, macros included
      - 40,620 (527 tie cells and no antenna diode among them), besides
        87,368 filler cells and the 7 macros; 53.0%
-     - signoff-6 (placement check, LVS instance count); the cell split
+     - signoff-6 (placement check); the cell split and the filler cells
        from the cell table of finish-bae6223 (``make cell-table``, run
        record "Cells of the layout: synthesised and added")
    * - Mean clock arrival at the registers of each clock (4,052 on
        ``clk``, 116 on ``hclk``), the reference of the port budgets, slow /
        typical / fast
      - ``clk`` 2.581 / 1.638 / 1.116 ns; ``hclk`` 1.193 / 0.760 / 0.518 ns
-     - signoff-6 (clocks check; timing of mode ``func``)
+     - signoff-6 (clocks check; timing of mode ``func``); the register
+       counts from ``build/zbs/scan_chains.txt`` of finish-bae6223
    * - Spread of the port registers (191 on ``clk``, 97 on ``hclk`` in
        mode ``func``) about that mean, slow corner
      - 0.069 ns on ``clk``, 0.035 ns on ``hclk``
      - signoff-6 (clocks check)
-   * - Clock insertion delay, ``clk`` register subtrees (means); memory
-       clock pins; ``hclk`` register subtrees, slow / fast
-     - 2.49 to 2.61 / 1.03 to 1.09 ns; 1.47 to 1.60 / 0.63 to 0.69 ns;
-       1.14 to 1.19 / 0.48 to 0.50 ns
-     - finish-bae6223 (``build/zbs/reports/route_clock.txt``)
+   * - Clock insertion delay, all ``clk`` registers; memory clock pins;
+       ``hclk`` registers, slow / fast
+     - 2.476 to 2.615 / 1.034 to 1.111 ns; 1.472 to 1.601 / 0.628 to
+       0.688 ns; 1.139 to 1.185 / 0.484 to 0.503 ns
+     - finish-bae6223 (``build/zbs/reports/route_clock.txt``, least and
+       largest over its subtrees)
    * - Worst setup slack, ``func``, slow / typical / fast
      - +0.457 / +1.149 / +1.532 ns (``hresetn`` into its ``clk``
        synchroniser at each corner)
@@ -124,10 +125,11 @@ the places to update.
      - signoff-6 (IR check)
    * - Power at 120 MHz with the activity of the workload run, typical
        corner
-     - 19.7 mW, of which 5.9 mW in the clock network, 0.1 mW in the 57
-       clock gates and 1.3 mW in the macros (release 1.1: 31.0 mW)
-     - signoff-6 (power check; the parts by ``make power-table``,
-       ``runs/power-1.2-signoff-6.rst``)
+     - 19.7 mW, of which 6.0 mW in the clock network (its buffers,
+       inverters and wires and the 57 clock gates) and 1.3 mW in the
+       macros
+     - signoff-6 (power check); the clock network's split in
+       ``runs/power-1.2-signoff-6.rst``
    * - Routing; antennas
      - 0 opens, 0 shorts, 0 violations in the sign-off routing check; 0
        antenna violations. The router's own checker reports 0 markers
@@ -164,8 +166,9 @@ and south edges have none.
   ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
   ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each bus in bit order
   from bit 0).
-- West edge: 22 pins on Metal3, 1.95 um apart on average (each on a
-  routing track), from 4 um below the core's top edge downwards, above ``u_lmem`` in the north-west corner. From north
+- West edge: 22 pins on Metal3, 2.66 um apart on average in the layout of
+  finish-bae6223 (each on a routing track; the spacing follows the room
+  that the floorplan leaves above ``u_lmem``), from 4 um below the core's top edge downwards, above ``u_lmem`` in the north-west corner. From north
   to south: ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``,
   ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
   ``scan_out[7]``.
@@ -176,13 +179,13 @@ The pin-order file ``zbs.pins`` of the hand-off set is a copy of
 of the west edge from north to south, and the pins are spread along each
 edge in that order. ``make check-floorplan`` after ``make place`` at commit
 c935be2 found every signal port in the file and every port on its edge in
-file order. For these notes the pin shapes of ``zbs.lef`` of finish-d6712b0
-were read against the file (they are the same as those of release 1.0's
-``zbs.lef``; only the pins' antenna figures differ): all 249 signal ports are in it, the 227 north
+file order. For these notes the pin shapes of ``zbs.lef`` of finish-bae6223
+were read against the file: all 249 signal ports are in it, the 227 north
 pins lie on Metal4 in file order from west to east, 47.52 um to
 1972.32 um from the die's west edge, and the 22 west pins lie on Metal3 in
-file order from north to south, 1250.76 um to 1210.02 um above the die's
-south edge.
+file order from north to south, 1250.76 um to 1194.90 um above the die's
+south edge. This file was not compared with release 1.1's ``zbs.lef``
+beyond its SHA-256 (`Changes in release 1.2`_).
 
 Signals are routed on Metal1 to Metal5 only. The LEF abstract covers Metal1
 to TopMetal1 with obstructions over the whole outline, so the chip routes
@@ -281,9 +284,11 @@ and must settle by that delay plus its budget, and an output is valid at
 that delay plus one period minus its budget. The chip's clock tree either
 balances its own registers against that delay or leaves the difference to
 the budgets. The Liberty models of the hand-off set carry the tree in their
-arcs (in ``zbs_slow.lib`` of finish-d6712b0, ``clk`` to ``vo_data[0]``
-reads about 3.2 ns at a 20 fF load and the hold of ``sp_valid`` about 2.0
-to 2.1 ns at small slews), so a chip that times the block by
+arcs (in ``zbs_slow.lib`` of finish-bae6223, ``clk`` to ``vo_data[0]``
+has two rising-edge arcs, which read about 3.05 to 3.07 ns and 3.47 to
+3.55 ns at a 20 fF load and the smallest clock slew of their tables, and the
+hold of ``sp_valid`` reads 1.83 to 1.89 ns at the smallest slews), so a chip
+that times the block by
 its models adds nothing; these values were read from the model, not checked
 against the layout (see `What judged each view`_).
 
@@ -419,6 +424,9 @@ block's GDS (590 rules of the main DRC deck), with these exclusions:
   81a578496b02...), ran 862 KLayout rules (the run without the extra rules
   runs 590) in 1,023 s and found no marker (``runs/release-1.1.rst``).
   Release 1.0's layout passed the same deck (``runs/release-1.0.rst``).
+  No run of the extra rules on the GDS of finish-bae6223 (SHA-256
+  c8f48905586d...) is recorded, so for release 1.2's layout they have not
+  been run and stay open.
 
 Netlists that chip LVS needs
 ----------------------------
@@ -438,6 +446,38 @@ inside the instance named.
 
 Hand-off views
 ==============
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes no port and no register behaviour: the ports, the
+registers and what they do are those of release 1.1, as the interface
+description gives them. It adds 48 register-bank clock gates to release
+1.1's 9, 57 in all (specification, section Clock gates), with a clock tree
+that takes them (specification, section Clock tree). The hand-off views that
+change are the netlist ``zbs.v``, the GDS ``zbs.gds`` and the Liberty
+models ``zbs_slow.lib``, ``zbs_typ.lib`` and ``zbs_fast.lib``, with the
+parasitics and the loop report of the new layout; the block's power is that
+of `Layout figures`_. The Liberty models are timing models: the files of
+finish-bae6223 hold no internal or leakage power groups, so the chip takes
+the block's power from `Layout figures`_, not from them.
+
+By SHA-256 (first 16 digits) against the hand-off set of release 1.1
+(``runs/release-1.1.rst``), the files of finish-bae6223 in
+``build/zbs/handoff/`` compare as follows: ``zbs.pins`` dd9eca6bb88513d7 is
+the same; ``zbs.gds`` c8f48905586df59b, ``zbs.v`` f2260c3e4621e429,
+``zbs_slow.lib`` bf231f4a3daed861, ``zbs_typ.lib`` 48aeb2d16bc517c8,
+``zbs_fast.lib`` cb1503c6217de533 and ``zbs_acc_loop.txt`` ee65f52b86ab3728
+differ, as the new layout makes them; ``zbs.lef`` 4c13b129a437c8f1,
+``zbs_func.sdc`` ba1fa0eb9f310c39 and ``zbs_shift.sdc`` 66e2474f1ecf80f0
+differ too, although ``constraints/`` and the pin-order file did not change
+between d6712b0 and bae6223. What differs inside these three files was not
+examined; the LEF's pins were read against the pin-order file (`Outline
+and pins`_), and the written constraints are judged by no check (`What
+judged each view`_).
+
+Views and their sources
+-----------------------
 
 ``make finish`` writes the views to ``build/zbs/handoff/``, together with
 the loop report; ``make handoff`` adds the sustained-run figures, and
@@ -533,29 +573,32 @@ came from, and what no check judged.
      - Not judged; what was run instead
    * - GDS
      - signoff-6's DRC and LVS, on ``final.gds``, of which ``zbs.gds`` is a
-       copy
+       copy (the same SHA-256)
      - SRAMs inside, fill, density and the extra rules (`What the block's
        DRC and LVS left out`_)
    * - LEF abstract
      - no check
      - Not compared with the GDS or the database by any check. Its size,
-       pin count, pin layers and pin order and its supply straps were read
-       from the file of finish-d6712b0 for these notes, nothing more.
+       pin count, pin layers and pin order and its supply straps (27
+       ``VDD`` and 26 ``VSS`` shapes on TopMetal1) were read from the file
+       of finish-bae6223 for these notes, nothing more.
    * - Netlist
      - signoff-6's equivalence, gate-level simulation and LVS judged the
        netlist of ``final.def``, written from the same database, not this
        file
-     - ``make scan-sim`` checks that every clock gate's test enable is on
-       the tree of ``scan_en`` and simulates this file in shift mode. On
-       signoff-6's build it passed on all 57 gates and all eight chains
-       (``runs/signoff-6.rst``).
-       No equivalence check was run on this file itself.
+     - ``make scan-sim`` simulates this file in shift mode. After signoff-6,
+       on the same build (``runs/signoff-6.rst``), it passed on all eight
+       chains of the file of finish-bae6223, and its scan-enable check
+       found the test enables of all 57 clock gates on the tree of
+       ``scan_en``; ``make scan-sim-bad-gate``, with one gate's test enable
+       tied low in a copy of the file, failed on that gate alone. No
+       equivalence check was run on this file itself.
    * - Liberty
      - no check
      - Not compared with the layout's timing at any corner by any check
        (the sign-off slack check times the layout itself, with its own
-       extraction). Two arcs of the slow model were read for these notes
-       (see `Port timing`_).
+       extraction). Three arcs of the slow model of finish-bae6223 were
+       read for these notes (see `Port timing`_).
    * - SPEF
      - no check
      - The sign-off command extracts its own parasitics with the same
@@ -571,7 +614,7 @@ came from, and what no check judged.
      - no check of the file; ``make check-floorplan``, a step of ``make
        ci``, checks the placed pins of ``make place`` against
        ``flow/zbs.pins`` (it passed in the clean-clone CI run at 1e192ac)
-     - No check compared the pins of finish-d6712b0 with it; the pin shapes
+     - No check compared the pins of finish-bae6223 with it; the pin shapes
        of its ``zbs.lef`` were read against it for these notes (`Outline
        and pins`_).
    * - Loop report

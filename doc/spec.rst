@@ -248,9 +248,10 @@ added"). This count replaces the plan's figure of about 33,000 placed
 cells. No logic was added or removed to reach either number. The kit has no
 full-adder cell, so the carry-save trees are built from XOR and AND-OR
 gates. The load-update unit takes 7,419 cells with its four shared
-multipliers and its operand gate (finish-bae6223; 7,368 in release 1.1's
-finish-d6712b0), against 13,086 with the ten multipliers of
-release 1.0 (finish-1b5a202).
+multipliers and its clock gates (finish-bae6223, the same cell table),
+within release 1.1's target of at most 7,500 cells; release 1.1's unit took
+7,368 (finish-d6712b0), and release 1.0's, with ten multipliers, 13,086
+(finish-1b5a202).
 
 Row finalise
 ------------
@@ -593,9 +594,9 @@ in ``clk`` cycles. Measured figures come from the bench workload run at
 commit 1bde1bd, which reads ``STEP_CYCLES``, ``ITER_CYCLES`` and
 ``LOAD_CYCLES`` after each of its steps, keeps the largest value of each and
 fails when one exceeds its limit; the bench workload run at commit 7e02cb9
-gives the same three figures, as does the bench check of the whole sign-off
-run signoff-5 at commit d6712b0, with release 1.1's load-update unit, and
-that of signoff-6 at commit bae6223, with release 1.2's clock gates. The bench also checks ``STEP_CYCLES`` against
+gives the same three figures, as do the bench checks of the whole sign-off
+runs signoff-5 at commit d6712b0, with release 1.1's load-update unit, and
+signoff-6 at commit bae6223, with release 1.2's clock gates. The bench also checks ``STEP_CYCLES`` against
 its own count of the cycles with ``step_busy`` high, and, from commit
 7e02cb9, ``ITER_CYCLES`` and ``LOAD_CYCLES`` after every step of every run
 against the schedule's 825 and 14. Figures marked "schedule" follow from the
@@ -1234,8 +1235,7 @@ coordinates computed from the kit's LEF sizes and the core.
     west edge, above u_lmem: clk rst_n hclk hresetn test_mode scan_en scan_*
 
 The drawing is not to scale. The macros are placed as follows (the
-floorplan's report ``build/zbs/reports/floorplan.txt``, finish-bae6223; the
-same places as in finish-d6712b0).
+floorplan's report ``build/zbs/reports/floorplan.txt``, finish-bae6223).
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -1281,7 +1281,7 @@ Coordinates are in um from the die's lower left corner.
      - R0
      - south
      - 27.84 to 812.32
-     - 1054.62 to 1173.40
+     - 1062.18 to 1180.96
 
 The kit's macros are 784.48 um wide, have all their pins on one long edge
 and block Metal1 to Metal4. The east column stands at the core's east edge,
@@ -1296,9 +1296,11 @@ with it, and ``u_imem0`` at the south edge, with a current channel of about
 140 um between the pin edges of the two current buffers. The height left
 above ``u_vmem`` is split between the load channel and a band above
 ``u_lmem`` in proportion to the area of the units planned for each, which
-gives a band of 81.6 um under the north pins with the netlist of
-finish-d6712b0 (58.9 um with release 1.0's, whose larger load-update unit
-took more of the load channel).
+gives a band of 74.0 um under the north pins with the netlist of
+finish-bae6223, from the core's top edge to that of ``u_lmem`` in the
+floorplan's report (81.6 um with release 1.1's netlist, finish-d6712b0, and
+58.9 um with release 1.0's, whose larger load-update unit took more of the
+load channel).
 
 Each macro has a placement blockage as its halo: 20 um on its pin edge and
 at both ends, and 10 um on its back edge, cut at the core's boundary. The
@@ -1311,8 +1313,9 @@ middle of the spine to the core's east edge. Every other unit is placed by
 the timing-driven placement. Each register that captures a macro's read
 data, and each register that drives the input pins of one macro only, is
 held at those pins through the timed placement and then legalised. In the
-final layout of finish-d6712b0 the load-update unit lies in the load
-channel (release 1.0's larger unit reached into the current channel), the
+final layout of finish-d6712b0 (release 1.1; the units' places have not
+been read on the layout of finish-bae6223) the load-update unit lies in the
+load channel (release 1.0's larger unit reached into the current channel), the
 sequencer across the load channel and the spine, and the register file, the
 host interfaces, row finalise, checksum and convergence in the spine. A
 region that held the shared unit next to the way round ``u_vmem`` into the
@@ -1322,8 +1325,9 @@ pins face south, overflowed the west corridor (``runs/place-congestion.rst``).
 
 The main sizes of the plan and of the implementation are as follows. The
 implemented figures are from finish-bae6223 (its floorplan and placement
-reports, ``make check-floorplan``) and from the whole sign-off run on its
-layout, signoff-6 (cells and utilisation of the routed layout).
+reports, and the pins of its LEF abstract ``zbs.lef``) and from the whole
+sign-off run on its layout, signoff-6 (cells and utilisation of the routed
+layout).
 
 .. list-table::
    :header-rows: 1
@@ -1354,9 +1358,10 @@ layout, signoff-6 (cells and utilisation of the routed layout).
    * - Utilisation of the core, macros included
      - 54%
      - 49.0% for the synthesised netlist counted as the outline's
-       derivation counts it, 49.6% at the floorplan, 51.1% placed, 53.0%
-       routed (release 1.1: 50.5%, 51.1%, 52.8% and 54.2%; release 1.0:
-       54.1%, 54.9%, 56.4% and 58.3%)
+       derivation counts it, 49.6% at the floorplan, 51.1% placed
+       (1,278,014 um² with the macros in the placement report
+       ``place_timing.txt``), 53.0% routed (release 1.1: 50.5%, 51.1%,
+       52.8% and 54.2%; release 1.0: 54.1%, 54.9%, 56.4% and 58.3%)
    * - Spine, between the two columns
      - about 324 um inside the halos
      - 415.04 um between the macros, 375.04 um inside the 20 um end halos
@@ -1365,13 +1370,14 @@ layout, signoff-6 (cells and utilisation of the routed layout).
      - 224.46 um high
    * - Current channel and load channel
      -
-     - 143.54 um and 687.86 um high
+     - 143.54 um and 695.42 um high
    * - North edge, 227 signal pins
      - about 8.4 um per pin
      - 8.52 um pitch, on Metal4
    * - West edge, 22 signal pins above ``u_lmem``
      -
-     - 1.95 um pitch on average, on Metal3
+     - 2.66 um pitch on average (1250.76 to 1194.90 um above the die's
+       south edge), on Metal3
 
 The outline was derived from the synthesised netlist of the RTL freeze
 (commit b12223d), with every flip-flop counted as its scan flip-flop and one
@@ -1380,7 +1386,7 @@ core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
 (2004.48 x 1247.40 um) at 7.68, 7.56 um in a die of 2019.84 x 1262.52 um
 (2,550,088 um²). The floorplan script holds these figures fixed since the
 freeze, and reports the utilisation that the current netlist reaches in that
-outline (``build/zbs/reports/floorplan.txt``; 49.62% in finish-bae6223,
+outline (``build/zbs/reports/floorplan.txt``; 49.00% in finish-bae6223,
 50.46% in finish-d6712b0, 54.10% in finish-1b5a202). It also gives the
 outline that the outline's rule would give the current netlist: for
 finish-bae6223, 315 rows of 3,970 sites (1905.60 x 1190.70 um) in a die of
@@ -1446,8 +1452,7 @@ same Metal5 width per unit of height as 2.0 um straps every 30 rows, and
 stacks every 7.2 um close about as many vertical tracks (a tenth more) as
 stacks every 4.8 um did at the wider pitch. The router's own checker
 reports 0 markers on the layouts of finish-1b5a202, finish-d6712b0 and
-finish-bae6223
-(``build/zbs/reports/route_summary.txt``), where the 2.0 um straps of
+finish-bae6223 (``build/zbs/reports/route_summary.txt``), where the 2.0 um straps of
 ``make finish`` at commit b12223d left 6,872 Minimum Cut markers on the
 single-cut supply vias on Via4 (``runs/grid-via4.rst``).
 
@@ -1463,7 +1468,8 @@ after ``make place`` at commit c935be2).
 Signals use Metal1 to Metal5. TopMetal2 is left to the chip. The whole
 sign-off run on the layout of finish-bae6223 (signoff-6) gives a static
 drop of 0.069% (0.83 mV) on ``VDD`` and 0.085% (1.02 mV) on ``VSS`` with the
-activity of the workload run, against the limit of 2% on each rail. It
+activity of the workload run, against the limit of 2% on each rail
+(release 1.1's layout, signoff-5: 0.076% and 0.093%). It
 feeds the grid at every TopMetal1 strap, as a chip grid on TopMetal2 that
 crosses every strap does.
 
@@ -1597,10 +1603,12 @@ slack of +0.049 ns at the fast corner
 (``build/zbs/reports/final_timing.txt``). The whole sign-off run on the same
 layout (signoff-6) passes with a worst setup slack of +0.457 ns, on the
 maximum-delay path of ``hresetn`` into its ``clk`` synchronizer, +1.377 ns
-in the ``clk`` group (the clock-gating check of the status bank's gate,
-whose enable comes from ``vo_ready``; +1.724 ns at the load-update unit's
-worst, ``u_load.m1_product[21]``) and +1.648 ns in ``acc_loop`` at the slow
-corner (+5.483 ns at the fast one), and a worst hold slack of +0.090 ns at
-the fast corner. On release 1.1's layout (finish-d6712b0, signoff-5) the
-layout tool read +0.081 ns and the sign-off timer +0.754 ns; on release
-1.0's (finish-1b5a202, signoff-4), -0.005 ns and +0.765 ns.
+in the ``clk`` group (the clock-gating check of ``u_regs.u_status_icg``,
+from ``vo_ready``; +1.724 ns at the load-update unit's worst,
+``u_load.m1_product[21]``, in the sign-off timer's list of every endpoint,
+``build/signoff/zbs/timing/func/slow_1p08V_125C/sta.tsv``) and +1.648 ns in
+``acc_loop`` at the slow corner (+5.483 ns at the fast one), and a worst
+hold slack of +0.090 ns at the fast corner. On release 1.1's layout
+(finish-d6712b0, signoff-5) the layout tool read +0.081 ns and the
+sign-off timer +0.754 ns, and on release 1.0's (finish-1b5a202, signoff-4)
+-0.005 ns and +0.765 ns.
