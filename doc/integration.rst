@@ -424,9 +424,9 @@ block's GDS (590 rules of the main DRC deck), with these exclusions:
   81a578496b02...), ran 862 KLayout rules (the run without the extra rules
   runs 590) in 1,023 s and found no marker (``runs/release-1.1.rst``).
   Release 1.0's layout passed the same deck (``runs/release-1.0.rst``).
-  No run of the extra rules on the GDS of finish-bae6223 (SHA-256
-  c8f48905586d...) is recorded, so for release 1.2's layout they have not
-  been run and stay open.
+  In the release run of 1.2, a clean checkout of commit a9702fd, the same
+  command on the GDS of finish-bae6223 (SHA-256 c8f48905586d...) ran 862
+  rules in 876 s and found no marker (``runs/release-1.2.rst``).
 
 Netlists that chip LVS needs
 ----------------------------
@@ -471,10 +471,15 @@ the same; ``zbs.gds`` c8f48905586df59b, ``zbs.v`` f2260c3e4621e429,
 differ, as the new layout makes them; ``zbs.lef`` 4c13b129a437c8f1,
 ``zbs_func.sdc`` ba1fa0eb9f310c39 and ``zbs_shift.sdc`` 66e2474f1ecf80f0
 differ too, although ``constraints/`` and the pin-order file did not change
-between d6712b0 and bae6223. What differs inside these three files was not
-examined; the LEF's pins were read against the pin-order file (`Outline
-and pins`_), and the written constraints are judged by no check (`What
-judged each view`_).
+between d6712b0 and bae6223. A comparison with a rebuild of release 1.1's
+layout (its GDS and DEF byte for byte those of release 1.1) shows why: the LEF's pins are
+the same, and their antenna figures (``ANTENNAGATEAREA`` and the antenna
+ratios) follow the new netlist's gates behind each pin; the written
+constraints name the reference register of each port budget, which the
+sign-off helper picks from the registers' clock arrivals, and these
+registers' names and arrivals changed with the clock gates. The LEF's pins
+were read against the pin-order file (`Outline and pins`_), and the
+written constraints are judged by no check (`What judged each view`_).
 
 Views and their sources
 -----------------------

@@ -192,6 +192,16 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0
      - 0 (590 rules); LVS clean
      - 2019.84 × 1262.52 um, 40,620 cells, 49.62% at the floorplan; power 19.72 mW
+   * - release run: ``make signoff``, ``signoff run --release`` and the whole DRC deck in a clean
+       checkout (``release-1.2.rst``)
+     - a9702fd (``v1.2``)
+     - SIGNOFF PASS, release
+     - +0.457 ns (``acc_loop`` +1.648 ns)
+     - 0.00 ns
+     - +0.090 ns fast
+     - 0
+     - 0 (the kit's whole deck, 862 rules); LVS clean
+     - 2019.84 × 1262.52 um, 40,620 cells; power 19.72 mW
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
@@ -211,7 +221,8 @@ on the layout of ``make finish`` at ec851c5, before the shared tie nets were hel
 1,060 s), on the layout of 1b5a202 in a clean checkout (862 rules, no marker, 1,197 s), and in the
 release run at f2fb140 on the same GDS (862 rules, no marker, 994 s; ``release-1.0.rst``), and in the
 release run of 1.1 at 847733c on the GDS of d6712b0's layout (862 rules, no marker, 1,023 s;
-``release-1.1.rst``). Not run on any layout: the kit's density rules (the block has no
+``release-1.1.rst``), and in the release run of 1.2 at a9702fd on the GDS of bae6223's layout (862 rules,
+no marker, 876 s; ``release-1.2.rst``). Not run on any layout: the kit's density rules (the block has no
 fill), DRC and LVS inside the SRAM macros, which the decks treat as black boxes, and the timing ECO in
 ``build/zbs``. One trial of the
 ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change

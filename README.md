@@ -13,8 +13,8 @@ by register-bank clock gates (doc/spec.rst, Clock gates): 57 gates in all, each 
 with nothing changed at the ports or in any register, cycle for cycle, in the same frozen outline. The locked bench
 passes unchanged and catches all four sign-off faults. Its whole sign-off run, signoff-6 at bae6223, ended in
 SIGNOFF PASS with 30 checks passed (runs/signoff-6.rst); the power before and after is in runs/power-1.2.rst, and
-the release run from a clean checkout in runs/release-1.2.rst. Release 1.0 is commit f2fb140 and release 1.1 is
-commit 847733c; both stay buildable from their commits.
+the release run from a clean checkout of commit a9702fd (tag `v1.2`) in runs/release-1.2.rst. Release 1.0 is
+commit f2fb140 and release 1.1 is commit 847733c; both stay buildable from their commits.
 
 ## Releases
 
@@ -34,7 +34,10 @@ commit 847733c; both stay buildable from their commits.
   - The floorplan check holds the frozen die and core and reports the utilisation; the floorplan reports the
     outline that 54% would need for the current netlist.
   - The bench and its cases are unchanged (locked).
-- Release 1.2: see runs/release-1.2.rst for its commit and its release run. Between 1.1 and 1.2:
+- Release 1.2: commit a9702fd (tag `v1.2`). In a clean checkout of it, `make signoff` ended in SIGNOFF PASS (31
+  checks passed, the lock, goal and record checks among them) with the project's own checks passing, the release
+  run ended in SIGNOFF PASS, and the kit's whole DRC deck found no marker (runs/release-1.2.rst). Its layout is
+  that of signoff-6, byte for byte. Between 1.1 and 1.2:
   - 48 new clock gates (57 in all; doc/spec.rst, Clock gates), chosen from each load enable's measured duty over
     the workload run (runs/enable-duty-1.1.rst): the sequencer's operand sets, results register, counters and
     step copies, the seven memories' capture registers (on their read flags), the broadcast registers, the output
@@ -58,22 +61,22 @@ commit 847733c; both stay buildable from their commits.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.457 ns (worst, `hresetn` crossing); `clk` group +1.377 ns (the status bank's gate enable from `vo_ready`); load-update unit +1.724 ns worst | signoff-6, bae6223 |
-| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.648 ns slow, +5.483 ns fast; hold +0.385 ns slow, +0.121 ns fast | signoff-6, bae6223 |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.090 ns | signoff-6, bae6223 |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.015 ns; +21.29 ns | signoff-6, bae6223 |
-| clock gates: clock-gating setup and hold | >= 0 | setup +1.377 ns slow (sign-off timer, worst gate); layout tool with its margins: setup +0.56 ns slow, hold +0.19 ns fast at least | signoff-6, bae6223; `build/zbs/reports/route_clock.txt` |
-| power, workload run, typical corner (release 1.2) | at most 24.8 mW (`[[goal]]`) | 19.72 mW (release 1.1: 31.01 mW) | signoff-6, bae6223 |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, signoff-6, bae6223 |
-| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, signoff-6, bae6223 |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, signoff-6, bae6223 |
-| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 49.62% of the core at the floorplan, 51.11% placed (`make check-floorplan`) | `make finish` and signoff-6, bae6223 |
-| placed standard cells | about 33,000 (ceiling 66,000) | 40,620 (30,981 synthesised) | signoff-6, bae6223 |
-| static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | signoff-6, bae6223 |
-| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | signoff-6, bae6223 |
-| kit's extra DRC rules | clean | see runs/release-1.2.rst | `signoff/zbs_fulldeck.toml` |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | signoff-6, bae6223 |
-| faults of the project | each fails the bench | 4 of 4 caught | signoff-6, bae6223 |
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.457 ns (worst, `hresetn` crossing); `clk` group +1.377 ns (the status bank's gate enable from `vo_ready`); load-update unit +1.724 ns worst | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.648 ns slow, +5.483 ns fast; hold +0.385 ns slow, +0.121 ns fast | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.090 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.015 ns; +21.29 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| clock gates: clock-gating setup and hold | >= 0 | setup +1.377 ns slow (sign-off timer, worst gate); layout tool with its margins: setup +0.56 ns slow, hold +0.19 ns fast at least | release 1.2, a9702fd; `build/zbs/reports/route_clock.txt` |
+| power, workload run, typical corner (release 1.2) | at most 24.8 mW (`[[goal]]`) | 19.72 mW (release 1.1: 31.01 mW) | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.2, a9702fd |
+| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, release 1.2, a9702fd |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.2, a9702fd |
+| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 49.62% of the core at the floorplan, 51.11% placed (`make check-floorplan`) | `make finish` and release 1.2, a9702fd |
+| placed standard cells | about 33,000 (ceiling 66,000) | 40,620 (30,981 synthesised) | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.2, a9702fd |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+| faults of the project | each fails the bench | 4 of 4 caught | release 1.2, a9702fd (layout of signoff-6, bae6223) |
 
 ### Release 1.1 against release 1.2
 
@@ -163,6 +166,10 @@ Open:
   not change, and a gate on the load condition as written gains nothing (runs/power-1.2.rst).
 - The scan-enable tree is larger than a plain fanout-8 tree; a hand-built tree placed more cells in release 1.0
   and was not kept (runs/scan-enable-tree.rst).
+- `u_lmem` stands one cell row (7.56 um) higher than in release 1.1: the floorplan script splits the height above
+  `u_vmem` by the units' planned areas, which the smaller netlist changed. Die, core, the macros' columns,
+  orientations and pin edges, the pins and the grid's rule are unchanged; the floorplan check does not hold the
+  macros' rows (runs/release-1.2.rst, Floorplan).
 - The free registers' clock subtree spreads by 0.084 ns at the slow corner, routed (release 1.1: 0.063 ns at the
   tree); not looked into further (runs/clock-tree-1.2.rst).
 
