@@ -1,8 +1,21 @@
 SHELL = bash
 .SHELLFLAGS = -o pipefail -ec
 
-DESIGN = zbs
+# The level: zbs, the frozen outline (the default), or zbs_compact, the same netlist in the outline that the
+# freeze's rule gives for it. Each level has its own settings file and build folder, and reads no other's.
+LEVEL ?= zbs
+LEVELS = zbs zbs_compact
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)'; the levels are $(LEVELS))
+endif
+DESIGN = $(LEVEL)
+export LEVEL_SETTINGS = flow/levels/$(DESIGN).tcl
 export TOP = zbs_top
+# the cell name of the hand-off views: the RTL's top for zbs, the level's own name for the derivative, so
+# that both can sit in one library
+HANDOFF_CELL_zbs = zbs_top
+HANDOFF_CELL_zbs_compact = zbs_compact
+export HANDOFF_CELL = $(HANDOFF_CELL_$(DESIGN))
 export BUILD = build/$(DESIGN)
 export THREADS ?= 8
 
@@ -63,7 +76,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 
-FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PINS) tools/tools.mk \
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LEVEL_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PINS) tools/tools.mk \
                    $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_RUN)))
 
@@ -71,7 +84,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
 
-PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk \
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk \
                $(SLOW_LIBS) $(RC_SCRIPT)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR_RUN) $(DONT_USE)))
 

@@ -30,7 +30,7 @@ route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 eco: $(BUILD)/eco.odb
 
-STAGE_COMMON = flow/open_stage.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+STAGE_COMMON = $(LEVEL_SETTINGS) flow/open_stage.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl scripts/clock_report.tcl $(STAGE_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_RUN) $(DONT_USE)))

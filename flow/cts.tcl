@@ -410,9 +410,9 @@ proc mean_latency {pins} {
 # over 0.18 ns once routed; on global routes the latencies came within 0.095 ns of the routed ones, 43 of 53
 # subtrees within 0.03 ns (the cts and route databases of c18a142's tree with shared pads,
 # runs/clock-tree-1.2.rst). A global route takes about a second here. The capacities are the route stage's.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $level(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 proc clock_parasitics {} {
     global_route -allow_congestion
     estimate_parasitics -global_routing

@@ -47,16 +47,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline, frozen at RTL freeze (b12223d): the specification's floorplan section derives it from that netlist,
-# a die 1.6 times as wide as high with its core 54 % used by cells and macros. Later netlists are laid out
-# in the same outline, and the report below gives the utilisation that each one reaches in it.
-# The margins leave the edge pins room and keep rows and tracks on the cells' grid.
+# outline and macro positions: the level's settings file (flow/levels/LEVEL.tcl), read by no other level
+source $::env(LEVEL_SETTINGS)
+
+# outline in whole rows and sites; the margins leave the edge pins room and keep rows and tracks on the
+# cells' grid. The report below gives the utilisation that this netlist reaches in the outline.
 set row_height 3.78
 set site_width 0.48
-set rows 330
-set sites 4176
-set margin_y [expr {2 * $row_height}]
-set margin_x [expr {16 * $site_width}]
+set rows $level(rows)
+set sites $level(sites)
+set margin_y [expr {$level(margin_rows) * $row_height}]
+set margin_x [expr {$level(margin_sites) * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -90,74 +91,15 @@ proc macro_instance {master_name unit} {
     return [lindex $found 0]
 }
 
-proc macro_height {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
-proc unit_area {units} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set area 0.0
-    foreach unit $units {
-        set found 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match "$unit.*" [$inst getName]]} {
-                set master [$inst getMaster]
-                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-                incr found
-            }
-        }
-        if {!$found} {
-            error "floorplan: no cells of $unit"
-        }
-    }
-    return $area
-}
-
-proc on_row {y} {
-    global core_bottom row_height
-    expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}
-}
-
-set zmem RM_IHPSG13_1P_512x64_c2_bm_bist
-set lmem RM_IHPSG13_1P_256x64_c2_bm_bist
-set small RM_IHPSG13_1P_64x64_c2_bm_bist
-set macro_width [expr {double([[$db findMaster $zmem] getWidth]) / $dbu}]
 set pin_halo 20.0
 set back_halo 10.0
 
-# Every macro has its pins along the south edge of its R0 view; MX turns them to the north.
-# east column: Z memories with pins north, each under the channel of its lane
-set east [expr {$core_left + floor(($core_width - $macro_width) / $site_width) * $site_width}]
-set lane_channel [expr {($core_height - 3 * [macro_height $zmem]) / 3}]
+# Every macro has its pins along the south edge of its R0 view; MX turns them to the north. The settings give
+# each macro's place as fixed figures; each is found by its master and its unit.
 set placements {}
-set y $core_bottom
-foreach lane {0 1 2} {
-    lappend placements [macro_instance $zmem u_zmem$lane] $east $y MX north
-    set y [on_row [expr {$y + [macro_height $zmem] + $lane_channel}]]
+foreach {unit master x y orient pins} $level(macros) {
+    lappend placements [macro_instance $master $unit] $x $y $orient $pins
 }
-
-# west column, from the south edge: current buffers around their capture channel, then the voltages
-# and the loads around the load-update channel, and a band above the load memory for the ports
-# The load memory's pins face south, so every unit above it reaches them only round its east end; only
-# the west part of the north band's units, by area, stays above it.
-# The column stands a pin halo off the west edge: its macros block Metal2 to Metal4 over the whole
-# column, so this corridor is the only north-south way west of the spine, for the west pins' nets and for
-# links between the channels (half as wide, it overflowed beside the load and current memories).
-set west_column [expr {$core_left + ceil($pin_halo / $site_width) * $site_width}]
-set current_channel 140.0
-set y $core_bottom
-lappend placements [macro_instance $small u_imem0] $west_column $y MX north
-set y [on_row [expr {$y + [macro_height $small] + $current_channel}]]
-lappend placements [macro_instance $small u_imem1] $west_column $y R0 south
-set y [on_row [expr {$y + [macro_height $small] + 2 * $back_halo}]]
-lappend placements [macro_instance $small u_vmem] $west_column $y MX north
-set free [expr {$core_height - ($y - $core_bottom) - [macro_height $small] - [macro_height $lmem]}]
-set below_area [unit_area {u_load u_rowfin0 u_rowfin1 u_rowfin2 u_seq}]
-set above_area [expr {[unit_area {u_ahb_fe u_cdc_hs u_regs u_sp_in u_vo_out u_rst_sync u_frst_sync}] * $macro_width / $core_width}]
-set load_channel [expr {$free * $below_area / ($below_area + $above_area)}]
-set y [on_row [expr {$y + [macro_height $small] + $load_channel}]]
-lappend placements [macro_instance $lmem u_lmem] $west_column $y R0 south
 
 # halos: placement blockages around each macro, wider on its pin edge and at its ends, none past the core
 # The wires into a channel turn round the macro's end in the spine; cells up to that end left them too
@@ -179,7 +121,13 @@ foreach {name x y orient pins} $placements {
     puts $report [format "%-24s %-4s pins %-5s at %9.3f %9.3f to %9.3f %9.3f" $name $orient $pins $x0 $y0 $x1 $y1]
 }
 # rows that touch a macro go, so that no rail lies on its edge, and so do the rows in the west corridor,
-# whose rails no strap would feed
+# whose rails no strap would feed; the corridor's width is the west column's distance from the core's edge
+set west_column $core_right
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set west_column [expr {min($west_column, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+}
 cut_rows -halo_width_x [expr {$west_column - $core_left}] -halo_width_y 1
 
 # ports in the order of the pin-order file: north from west to east, west from north to south
@@ -198,16 +146,16 @@ close $pin_file
 set pitch [expr {($core_width - 80.0) / ([llength $north] - 1)}]
 set x [expr {$core_left + 40.0}]
 foreach port $north {
-    place_pin -pin_name $port -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $port -layer [dict get $level(pin_layers) north] -location [list $x $die_height] -force_to_die_boundary
     set x [expr {$x + $pitch}]
 }
 
 # west pins above the load memory and its halo
-set lmem_top [expr {double([[[$block findInst [macro_instance $lmem u_lmem]] getBBox] yMax]) / $dbu}]
+set lmem_top [expr {double([[[$block findInst [macro_instance RM_IHPSG13_1P_256x64_c2_bm_bist u_lmem]] getBBox] yMax]) / $dbu}]
 set pitch [expr {min(10.0, ($core_top - $lmem_top - $back_halo - 8.0) / ([llength $west] - 1))}]
 set y [expr {$core_top - 4.0}]
 foreach port $west {
-    place_pin -pin_name $port -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer [dict get $level(pin_layers) west] -location [list 0 $y] -force_to_die_boundary
     set y [expr {$y - $pitch}]
 }
 
@@ -227,21 +175,28 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um at %.3f %.3f" $die_width $die_height $core_width $core_height $core_left $core_bottom]
-puts $report [format "netlist in the frozen outline: cells %.0f um2 (flip-flops as their scan twins, ties at eight pins each), macros %.0f um2, utilisation %.2f %%" \
-    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "netlist in the %s: cells %.0f um2 (flip-flops as their scan twins, ties at eight pins each), macros %.0f um2, utilisation %.2f %%" \
+    $level(outline) $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "cells %.0f um2, macros %.0f um2, utilisation %.2f %%" [expr {$placed_area - $macro_area}] $macro_area \
     [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
-# the outline that this netlist would get by the freeze's rule (54 % with the macros, width to height 1.6),
-# for a later derivative: whole rows and sites, with the margins above
+# The outline that this netlist would get by the freeze's rule (specification, Floorplan): the core area is the
+# count above over 54 %; the rows follow from that area with the die (not the core) 1.6 times as wide as high,
+# rounded to whole rows; the sites follow from the rows with the die at 1.6:1, rounded to whole sites. With the
+# core h high and 1.6 (h + 2 margin_y) - 2 margin_x wide, h solves 1.6 h^2 + (3.2 margin_y - 2 margin_x) h = area.
 set needed [expr {($cell_area + $macro_area) / 0.54}]
-set rows_54 [expr {int(round(sqrt($needed / 1.6) / $row_height))}]
-set sites_54 [expr {int(ceil($needed / ($rows_54 * $row_height) / $site_width))}]
-set core_w_54 [expr {$sites_54 * $site_width}]
+set linear [expr {3.2 * $margin_y - 2 * $margin_x}]
+set height_54 [expr {(-$linear + sqrt($linear * $linear + 6.4 * $needed)) / 3.2}]
+set rows_exact [expr {$height_54 / $row_height}]
+set rows_54 [expr {int(round($rows_exact))}]
 set core_h_54 [expr {$rows_54 * $row_height}]
-puts $report [format "outline at 54 %% for this netlist: core %d rows x %d sites (%.2f x %.2f um), die %.2f x %.2f um (%.0f um2)" \
-    $rows_54 $sites_54 $core_w_54 $core_h_54 [expr {$core_w_54 + 2 * $margin_x}] [expr {$core_h_54 + 2 * $margin_y}] \
-    [expr {($core_w_54 + 2 * $margin_x) * ($core_h_54 + 2 * $margin_y)}]]
+set sites_exact [expr {(1.6 * ($core_h_54 + 2 * $margin_y) - 2 * $margin_x) / $site_width}]
+set sites_54 [expr {int(round($sites_exact))}]
+set core_w_54 [expr {$sites_54 * $site_width}]
+set die_w_54 [expr {$core_w_54 + 2 * $margin_x}]
+set die_h_54 [expr {$core_h_54 + 2 * $margin_y}]
+puts $report [format "outline at 54 %% for this netlist: core %d rows (%.1f) x %d sites (%.1f), %.2f x %.2f um, die %.2f x %.2f um (%.0f um2, %.3f:1)" \
+    $rows_54 $rows_exact $sites_54 $sites_exact $core_w_54 $core_h_54 $die_w_54 $die_h_54 [expr {$die_w_54 * $die_h_54}] [expr {$die_w_54 / $die_h_54}]]
 close $report
 
 write_db $::env(BUILD)/floorplan.odb

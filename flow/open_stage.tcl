@@ -1,6 +1,8 @@
 set_thread_count $::env(THREADS)
 
 # both corners in one session; the caller names stage_input and sets ::clock_tree_built
+# the level's settings (flow/levels/LEVEL.tcl): global-route capacities
+source $::env(LEVEL_SETTINGS)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib

@@ -1,6 +1,7 @@
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD)/floorplan.odb
+source $::env(LEVEL_SETTINGS)
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
@@ -10,10 +11,11 @@ source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal Metal2-Metal5
 
-# the route stage's capacities, so that placement and its congestion report see the same tracks
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# the level's global-route capacities, the route stage's, so that placement and its congestion report see
+# the same tracks
+foreach {layer adjustment} $level(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The test inputs stay free here, so that the scan paths are timed and repaired with the functional ones;
 # the sign-off modes hold them by case analysis.
@@ -47,8 +49,34 @@ foreach lane {0 1 2} {
     lappend channels $group $region
 }
 
+# The level's own regions (flow/levels/LEVEL.tcl): each holds its units' cells through the global placements
+# as the lane channels do, and goes with them before repair and legalisation. A unit that a region names
+# must have cells.
+set dbu [$block getDbUnitsPerMicron]
+foreach {name units box} $level(regions) {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach unit $units {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match "$unit.*" [$inst getName]]} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        if {!$count} {
+            error "place: region $name names $unit, which has no cells"
+        }
+    }
+    puts "place: region $name, [llength [$group getInsts]] cells of $units"
+    lappend channels $group $region
+}
+
 # a first placement, from which the synchronisers' stages are paired below
-global_placement -skip_io -density 0.6
+global_placement -skip_io -density $level(place_density)
 
 # A macro's read data leave room for little more than a register at its pins, so each register that
 # captures an output pin, directly or through a few gates, goes next to that pin beyond the halo. It is held
@@ -174,7 +202,7 @@ foreach inst [$block getInsts] {
 }
 
 
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density $level(place_density)
 foreach register $held {
     $register setPlacementStatus PLACED
 }

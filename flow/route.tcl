@@ -4,10 +4,10 @@ set ::clock_tree_built 1
 source flow/open_stage.tcl
 source scripts/clock_report.tcl
 
-# Metal2 gives most of the pin access under the rows, so its capacity is cut hardest
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# the level's global-route capacities
+foreach {layer adjustment} $level(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Detailed routing starts only from a global route without overflow. A trial run with
 # ROUTE_ALLOW_CONGESTION=1 goes on with overflow, to see whether the detailed router still converges.

@@ -54,3 +54,12 @@ load-stages: $(BUILD)/$(LOAD_STAGE).odb
 	    $(PNR_RUN) scripts/load_stages.tcl > $(BUILD)/logs/load_stages_$(LOAD_STAGE).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/load_stages_$(LOAD_STAGE).log; exit 1; }
 	cat $(BUILD)/reports/load_stages_$(LOAD_STAGE).txt
+
+# cell area by area of the floorplan (spine, channels, bands) and by unit, of a stage's DEF
+.PHONY: area-report
+AREA_STAGE ?= place
+area-report: $(BUILD)/$(AREA_STAGE).def
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	AREA_STAGE=$(AREA_STAGE) AREA_OUT=$(BUILD)/reports/area_$(AREA_STAGE).txt openroad -no_splash -exit scripts/area_report.tcl \
+	    > $(BUILD)/logs/area_$(AREA_STAGE).log 2>&1 || { tail -20 $(BUILD)/logs/area_$(AREA_STAGE).log; exit 1; }
+	cat $(BUILD)/reports/area_$(AREA_STAGE).txt

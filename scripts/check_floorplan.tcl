@@ -36,29 +36,32 @@ proc box_list {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# outline: the figures frozen at RTL freeze (specification, Floorplan), die and core to the nanometre
+# the level's settings (flow/levels/LEVEL.tcl): outline, macro positions, pin layers, utilisation bounds
+source $::env(LEVEL_SETTINGS)
+
+# outline: the level's figures, die and core to the nanometre
 proc near {a b} {
     expr {abs($a - $b) <= 0.001}
 }
-set frozen_die {2019.840 1262.520}
-set frozen_core {7.680 7.560 2012.160 1254.960}
-result [expr {[near [um [$die xMin]] 0] && [near [um [$die yMin]] 0] && [near [um [$die xMax]] [lindex $frozen_die 0]] && [near [um [$die yMax]] [lindex $frozen_die 1]]}] \
-    [format "die %.3f x %.3f um (frozen %s)" [um [$die dx]] [um [$die dy]] $frozen_die]
-result [expr {[near [um [$core xMin]] [lindex $frozen_core 0]] && [near [um [$core yMin]] [lindex $frozen_core 1]] && [near [um [$core xMax]] [lindex $frozen_core 2]] && [near [um [$core yMax]] [lindex $frozen_core 3]]}] \
-    [format "core %.3f %.3f to %.3f %.3f um (frozen %s)" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $frozen_core]
+set margin_x [expr {$level(margin_sites) * 0.48}]
+set margin_y [expr {$level(margin_rows) * 3.78}]
+set level_core [list $margin_x $margin_y [expr {$margin_x + $level(sites) * 0.48}] [expr {$margin_y + $level(rows) * 3.78}]]
+set level_die [list [expr {[lindex $level_core 2] + $margin_x}] [expr {[lindex $level_core 3] + $margin_y}]]
+set level_die [lmap value $level_die {format %.3f $value}]
+set level_core [lmap value $level_core {format %.3f $value}]
+result [expr {[near [um [$die xMin]] 0] && [near [um [$die yMin]] 0] && [near [um [$die xMax]] [lindex $level_die 0]] && [near [um [$die yMax]] [lindex $level_die 1]]}] \
+    [format "die %.3f x %.3f um (level %s)" [um [$die dx]] [um [$die dy]] $level_die]
+result [expr {[near [um [$core xMin]] [lindex $level_core 0]] && [near [um [$core yMin]] [lindex $level_core 1]] && [near [um [$core xMax]] [lindex $level_core 2]] && [near [um [$core yMax]] [lindex $level_core 3]]}] \
+    [format "core %.3f %.3f to %.3f %.3f um (level %s)" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $level_core]
 
-# utilisation that this netlist reaches in the frozen outline, reported with bounds:
-# - lower: release 1.1's load-update unit takes about 4 points off release 1.0's 54.10 % at the floorplan; below
-#   46 % the netlist has lost more logic than that change explains
-# - upper: release 1.0 placed 58.34 % in this outline and routed clean; a floorplan above 56 % or a placement
-#   above 60 % would pass what has been routed here
+# utilisation that this netlist reaches in the outline, within the level's bounds (reasons in its settings)
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilisation [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-set allowed [dict get {floorplan {46.0 56.0} place {46.0 60.0}} $stage]
+set allowed [dict get $level(utilisation) $stage]
 result [expr {$utilisation >= [lindex $allowed 0] && $utilisation <= [lindex $allowed 1]}] \
     [format "utilisation %.2f %% of the core (%s stage, bounds %s)" $utilisation $stage $allowed]
 
@@ -99,6 +102,11 @@ proc pin_edge {inst} {
     return $edge
 }
 
+set planned_macros {}
+foreach {unit master x y orient pins} $level(macros) {
+    lappend planned_macros [list $unit $master $x $y $orient $pins]
+}
+result [expr {[llength $planned_macros] == [llength $macros]}] "[llength $planned_macros] macros in the level's settings, [llength $macros] in the layout"
 set pin_halo [expr {20 * $dbu}]
 set back_halo [expr {10 * $dbu}]
 set channel [expr {100 * $dbu}]
@@ -112,6 +120,15 @@ foreach inst $macros {
     result [expr {[$inst getOrient] in {R0 MX}}] "$name orientation [$inst getOrient] keeps its long pin edge horizontal and unmirrored in x"
 
     set edge [pin_edge $inst]
+    set unit [lindex [split $name .] 0]
+    set planned [lsearch -exact -inline -all -index 0 $planned_macros $unit]
+    if {[llength $planned] != 1} {
+        result 0 "$name: the level's settings place [llength $planned] macros of $unit"
+    } else {
+        lassign [lindex $planned 0] unit master px py porient pedge
+        result [expr {[[$inst getMaster] getName] eq $master && [near [um $x0] $px] && [near [um $y0] $py] && [$inst getOrient] eq [dict get {R0 R0 MX MX} $porient] && $edge eq $pedge}] \
+            [format "%s %s at %.3f %.3f, %s, pins %s (level: %s at %.3f %.3f, %s, pins %s)" $name [[$inst getMaster] getName] [um $x0] [um $y0] [$inst getOrient] $edge $master $px $py $porient $pedge]
+    }
     if {$edge eq ""} {
         result 0 "$name has its signal pins on no single long edge"
         continue
@@ -265,12 +282,12 @@ dict for {edge ports} $order {
             set place [$box yMin]
             set in_order [expr {$last eq "" || $place < $last}]
         }
-        if {!$on_edge || !$in_order || $layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        if {!$on_edge || !$in_order || $layer ne [dict get $level(pin_layers) $edge]} {
             lappend misplaced "$port ($layer at [um [$box xMin]] [um [$box yMin]])"
         }
         set last $place
     }
-    result [expr {![llength $misplaced]}] "[llength $ports] ports on the $edge edge in file order on Metal1 to Metal5 ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 2]" : ""}])"
+    result [expr {![llength $misplaced]}] "[llength $ports] ports on the $edge edge in file order on [dict get $level(pin_layers) $edge] ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 2]" : ""}])"
 }
 
 # signal layers: Metal1 to Metal5 in the flow's settings and in any signal wiring, nothing on TopMetal2
