@@ -5,10 +5,14 @@
 ci:
 	scripts/ci.sh
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
-# the whole sign-off run on the final layout, then the project's own checks that it does not make and the
-# rest of the hand-off set (the bench's sustained-run figures)
-signoff: finish
-	signoff run signoff/zbs.toml
+# both levels, each through its whole sign-off run on its final layout, then the project's own checks that
+# sign-off does not make and the rest of the hand-off set (the bench's sustained-run figures)
+signoff:
+	$(MAKE) LEVEL=zbs signoff-level
+	$(MAKE) LEVEL=zbs_compact signoff-level
+
+signoff-level: finish
+	signoff run signoff/$(DESIGN).toml
 	$(MAKE) check-fourstate check-macro-reset scan-sim handoff

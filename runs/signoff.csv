@@ -15,3 +15,19 @@ zbs,setup_slack_ns,0.457397
 zbs,synth_cells,30981
 zbs,timed_endpoints,20459
 zbs,wire_length_um,2.5836e+06
+zbs_compact,bench_cycles_per_iteration,825
+zbs_compact,bench_load_update_cycles,14
+zbs_compact,bench_step_cycles,5128
+zbs_compact,cell_area_um2,638460
+zbs_compact,core_area_um2,2.26464e+06
+zbs_compact,die_area_um2,2.31196e+06
+zbs_compact,excepted_endpoints,354
+zbs_compact,exceptions,16
+zbs_compact,hold_slack_ns,0.076679
+zbs_compact,max_delays_ns,48.333
+zbs_compact,period_ns,8.333
+zbs_compact,power_mw,19.9862
+zbs_compact,setup_slack_ns,0.597578
+zbs_compact,synth_cells,30981
+zbs_compact,timed_endpoints,20459
+zbs_compact,wire_length_um,2.65102e+06

@@ -16,9 +16,9 @@ set level(outline) "derivative's outline"
 # pins north; the lane channels equal, (1186.92 - 3 x 191.34) / 3 = 204.30 um, each memory's foot rounded up
 # to a row: 205.56, 205.56 and 201.78 um. West column 20.16 um (42 sites) off the west edge, as before:
 # u_imem0, the current channel of 140 um, u_imem1, a 20 um gap, u_vmem, at the frozen level's places. The
-# load channel and the band above u_lmem share 708.94 um (769.42 in the frozen outline). The band is made
-# 92.90 um high (74.00 before) to take the host interfaces out of the spine with the region below: u_lmem at
-# row 258, and a load channel of 616.04 um (695.42 before).
+# load channel and the band above u_lmem share 708.94 um (769.42 in the frozen outline); the band keeps the
+# frozen level's 74.00 um (u_lmem's top at the core's top less 74.00 um, its foot on row 263), and the load
+# channel gets 634.94 um (695.42 before). The spine between the columns is 318.56 um wide (415.04 before).
 # macros: unit, master, lower-left corner of the placed macro in um, orientation, the edge that its pins face
 set level(macros) {
     u_zmem0 RM_IHPSG13_1P_512x64_c2_bm_bist 1130.880    7.560 MX north
@@ -27,22 +27,20 @@ set level(macros) {
     u_imem0 RM_IHPSG13_1P_64x64_c2_bm_bist    27.840    7.560 MX north
     u_imem1 RM_IHPSG13_1P_64x64_c2_bm_bist    27.840  215.460 R0 south
     u_vmem  RM_IHPSG13_1P_64x64_c2_bm_bist    27.840  302.400 MX north
-    u_lmem  RM_IHPSG13_1P_256x64_c2_bm_bist   27.840  933.660 R0 south
+    u_lmem  RM_IHPSG13_1P_256x64_c2_bm_bist   27.840 1001.700 R0 south
 }
 
 # layers of the ports on each edge, in the order of the pin-order file (flow/zbs.pins), as in the frozen level
 set level(pin_layers) {north Metal4 west Metal3}
 
-# Regions (flow/place.tcl): the spine keeps 27 % less area than in the frozen outline (318.56 um wide
-# against 415.04) and all its content. The register file and the host interfaces have no reason to sit
-# between the columns: the set-point and voltage streams' pins lie over the west column's half of the north
-# edge, the register file talks to the sequencer and the handshake only. In release 1.2's placement they held
-# 46,600 um2 of the spine's 162,300 um2 of cells (build/zbs/reports/area_place.txt). The region takes them
-# into the north band and the top of the load channel, west of the spine.
-# name, units, box in um (x0 y0 x1 y1)
-set level(regions) {
-    host {u_regs u_cdc_hs u_ahb_fe u_sp_in u_vo_out} {7.68 1052.44 812.32 1194.48}
-}
+# Regions (flow/place.tcl): none. Six placements tried regions that take the register file and the host
+# interfaces out of the spine, into the band above u_lmem, into the top of the load channel, or both, with and
+# without a region that holds the load-update unit in its channel; each overflowed more at the congestion
+# estimate after placement (297 to 12,433 tracks) than the placement without regions (4 tracks), whose spine
+# holds 119,300 um2 of cells (31.6 % of its area, 26 % less than release 1.2's 162,300 um2 in the frozen
+# spine). The band is reached only round u_lmem's east end, and units forced into the load channel push the
+# load-update unit out into the spine and the current channel (runs/compact-floorplan.rst).
+set level(regions) {}
 
 # global-route capacity cut by layer, as in the frozen level
 set level(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
