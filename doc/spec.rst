@@ -1612,3 +1612,34 @@ hold slack of +0.090 ns at the fast corner. On release 1.1's layout
 (finish-d6712b0, signoff-5) the layout tool read +0.081 ns and the
 sign-off timer +0.754 ns, and on release 1.0's (finish-1b5a202, signoff-4)
 -0.005 ns and +0.765 ns.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit b12223d. The outline that 54% utilisation
+(cells, taps and macros over the core) gives for the frozen, scan-inserted
+netlist at 1.6:1 is a die of 2019.84 x 1262.52 um (2.550 mm²) and a core of
+2004.48 x 1247.40 um (2.500 mm²) at 7.68, 7.56 um; the level ``zbs`` holds
+these figures fixed (``flow/levels/zbs.tcl``, read by ``flow/floorplan.tcl``),
+and the floorplan reports the utilisation that a later netlist reaches in
+them. The changes after the freeze, each with its reason:
+
+- Commit 343be1b removed the longest-iteration update from the second
+  iteration counter of the register file, which no legal input reaches,
+  since every iteration has the same length (design review, F-1).
+- Release 1.1 (commits f874f8b to b10a90c) rewrote the load-update unit, for
+  the reason of release 1.0's cell table (``runs/cells.rst`` of f2fb140):
+  13,086 synthesised cells, 32% of the block, in a unit busy 3 cycles in 48
+  during the iterations (design review, Review of the release 1.1 change).
+- Release 1.2 (commits c392bff, be5ddd1 and 963d14b to 4846955) added
+  register-bank clock gates, for the reason of release 1.1's power table
+  (``runs/power-1.1.rst``, from the clean-checkout ``make signoff`` run of
+  847733c): 31.01 mW in all, of which flip-flops 15.54 mW and the clock
+  network 9.04 mW; an ungated flip-flop drew 4.88 uW whether it loaded or
+  not, and 2,562 flip-flops sat on ungated ``clk``, among them banks loaded
+  in 0.01% to 37% of the workload's cycles (``runs/enable-duty-1.1.rst``).
+  The register values and port behaviour are unchanged, cycle for cycle
+  (design review, Review of the release 1.2 change).
+- Release 1.3 changes no RTL. It adds the layout level ``zbs_compact``,
+  release 1.2's netlist in the outline that the freeze's rule gives for it
+  (Derivative zbs_compact; design review, Review of the release 1.3 change).

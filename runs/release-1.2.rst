@@ -132,6 +132,91 @@ Release 1.1 against release 1.2
 The power by part and by unit, before and after, is in ``power-1.2.rst``; the clock tree in
 ``clock-tree-1.2.rst`` and ``signoff-6.rst``.
 
+Release 1.1 against release 1.2, by layout
+-------------------------------------------
+
+This table and the paragraphs under it stood in the README until release 1.3; their figures are
+unchanged. The columns are release 1.1's layout (signoff-5) and release 1.2's (signoff-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (847733c; layout of signoff-5)
+     - release 1.2 (layout of signoff-6, bae6223)
+   * - power, workload run, typical corner
+     - 31.01 mW
+     - 19.72 mW
+   * - of which flip-flops, clock network, clock gates, other logic, macros
+     - 15.54, 9.04, 0.02, 5.07, 1.33 mW
+     - 7.65, 5.92, 0.13, 4.70, 1.33 mW
+   * - clock gates; clock buffers and inverters
+     - 9; 914
+     - 57; 1,005
+   * - ``u_seq``, ``u_bcast``, ``u_vo_out``, ``u_regs``, ``u_sp_in``, ``u_cdc_hs``
+     - 6.50, 1.51, 1.32, 0.84, 0.83, 0.70 mW
+     - 2.68, 0.59, 0.38, 0.36, 0.53, 0.12 mW
+   * - block synthesised cells; placed cells, cell area
+     - 35,067; 44,813, 659,665 um2
+     - 30,981; 40,620, 629,062 um2
+   * - worst setup slack, slow: block, ``clk`` group, ``acc_loop``, ``hclk``
+     - +0.754, +1.337, +1.697, +4.825 ns
+     - +0.457, +1.377, +1.648, +4.015 ns
+   * - worst hold slack, fast; ``acc_loop`` hold, fast
+     - +0.098 ns; +0.118 ns
+     - +0.090 ns; +0.121 ns
+   * - lead of each memory's clock over its capture registers, routed, slow
+     - 0.97 to 1.05 ns
+     - 0.93 to 1.03 ns
+   * - wire length
+     - 2,805,000 um
+     - 2,583,595 um
+   * - static drop VDD, VSS
+     - 0.076 %, 0.093 %
+     - 0.069 %, 0.085 %
+
+The power by part and by unit comes from ``make power-table`` on each run's power check
+(``power-1.1.rst`` and ``power-1.2-signoff-6.rst``; ``power-1.2.rst`` sets them side by side). The
+clock-network count of release 1.1 is the one that the table traces in the netlist (914; the sign-off
+power check's own count was 912). The worst setup path is the fabric reset's into its ``clk``
+synchroniser, whose input budget is counted from ``hclk``'s arrival, which rose from 0.97 to about
+1.15 ns once the ``hclk`` gates' subtrees were balanced with the free registers.
+
+For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), release 1.2's
+netlist would need a core of 315 rows x 3,970 sites (1905.60 x 1190.70 um) and a die of 1920.96 x
+1205.82 um (2,316,332 um2), from ``build/zbs/reports/floorplan.txt`` of ``make finish`` at bae6223.
+That line of the floorplan report applied 1.6:1 to the core, which leaves the die at 1.593:1; from
+commit 6684a61 it applies 1.6:1 to the die and gives 314 rows of 3,975 sites in a die of 1923.36 x
+1202.04 um (2,311,956 um2), the outline of release 1.3's level ``zbs_compact`` (design review, CR-3;
+specification, Derivative zbs_compact).
+
+Changes from release 1.1
+------------------------
+
+This list stood in the README until release 1.3. Between 1.1 and 1.2:
+
+- 48 new clock gates (57 in all; specification, Clock gates), chosen from each load enable's measured
+  duty over the workload run (``enable-duty-1.1.rst``): the sequencer's operand sets, results
+  register, counters and step copies, the seven memories' capture registers (on their read flags),
+  the broadcast registers, the output queue's entries, set-point entry 1 and the pending bits, the
+  register file's read data, TOL, status and iteration counter, the handshake's data registers on
+  both clocks, the AHB front end's address phase, row finalise, checksum and convergence. Each gate's
+  enable is the bank's load condition in the same cycle, with the bank's reset where it has one; the
+  registers that drive memory pins, the synchronisers, the state registers and the banks loaded in
+  nearly every cycle stay on ungated clocks.
+- The load-update unit's M2 and M3 hold their operands in cycles with no step of theirs
+  (``load-operand-hold.rst``).
+- The clock tree gives each unit's gates a small tree of gate buffers (at most 8 gates a buffer),
+  hangs each capture gate in its memory's group with the memory's lead kept, balances every gate's
+  subtree on its own, on global routes (``clock-tree-1.2.rst``).
+- The faults: the entry-rule fault derived again on the new sequencer, and a new fault, a gate whose
+  enable misses one of its bank's load conditions. The scan shift simulation checks every gate's test
+  enable and is seen to fail on a gate whose test enable is held low (``scan-gate-check.rst``).
+- Measurement scripts: the power of a sign-off run by part and unit (``make power-table``), each load
+  enable's duty (``make enable-duty``), the gating estimate (``make gating-estimate``).
+- The bench and its cases are unchanged (locked).
+
 Floorplan
 ---------
 

@@ -1,138 +1,44 @@
 # Solenodon-ZBS
 
 Solenodon-ZBS is the three-phase Z-bus feeder solver of a real-time distribution-grid simulator: a flat IHP SG13G2
-block (`zbs`, top module `zbs_top`) that solves V = V0 + Z·I(V) for a reduced 16-bus feeder (48 complex unknowns) in
+block (top module `zbs_top`) that solves V = V0 + Z·I(V) for a reduced 16-bus feeder (48 complex unknowns) in
 every 50 us step, with three complex multiply-accumulate lanes, a load-update unit on four shared multipliers, an
 on-line checksum row, a set-point stream in, a voltage stream out and an AHB-Lite slave. It runs at 120 MHz (compute
-clock `clk`) and 75 MHz (fabric clock `hclk`) with seven single-port SRAM macros.
+clock `clk`) and 75 MHz (fabric clock `hclk`) with seven single-port SRAM macros (doc/spec.rst).
 
-![routed layout](doc/pictures/zbs_layout.png)
+The block has two layout levels of the same RTL and netlist. `zbs` is the frozen outline, 2019.84 x 1262.52 um,
+exactly as released in 1.2 (GDS c8f48905586d...). `zbs_compact`, added in release 1.3, puts release 1.2's netlist
+in the outline that the freeze's rule gives for it: 314 rows of 3,975 sites, a die of 1923.36 x 1202.04 um
+(2,311,956 um2, 1.600:1; doc/spec.rst, Derivative zbs_compact). Release 1.3 is in progress: the derivative's
+floorplan, layout and sign-off are being made, and its figures are not known yet.
 
-**State: release 1.2.** Release 1.2 cuts the workload power from 31.01 mW to 19.72 mW (goal: at most 24.8 mW)
-by register-bank clock gates (doc/spec.rst, Clock gates): 57 gates in all, each on a bank loaded under one enable,
-with nothing changed at the ports or in any register, cycle for cycle, in the same frozen outline. The locked bench
-passes unchanged and catches all four sign-off faults. Its whole sign-off run, signoff-6 at bae6223, ended in
-SIGNOFF PASS with 30 checks passed (runs/signoff-6.rst); the power before and after is in runs/power-1.2.rst, and
-the release run from a clean checkout of commit a9702fd (tag `v1.2`) in runs/release-1.2.rst. Release 1.0 is
-commit f2fb140 and release 1.1 is commit 847733c; both stay buildable from their commits.
-
-## Releases
-
-- Release 1.0: commit f2fb140. Its release run (`make signoff`, `signoff run signoff/zbs.toml --release`, the
-  kit's whole DRC deck) is runs/release-1.0.rst; its layout is that of signoff-4 (runs/signoff-4.rst).
-- Release 1.1: commit 847733c (tag `v1.1`). In a clean checkout of it, `make signoff` ended in SIGNOFF PASS (31
-  checks passed, the record check among them) with the project's own checks passing, the release run ended in
-  SIGNOFF PASS with nothing open, and the kit's whole DRC deck found no marker (runs/release-1.1.rst). Its layout
-  is that of signoff-5, byte for byte. Between 1.0 and 1.1:
-  - The load-update unit (`zbs_load`, `zbs_recip`) takes a request every third cycle; lanes 1 and 2 are presented
-    three and six cycles after lane 0 (17 and 20 cycles to their current writes), lane 0 keeps its 14.
-  - Four Booth multipliers (25 x 16, 17 x 17, two 16 x 16) serve product steps of different residues modulo 3;
-    slot register sets (three of V and Y, two of S) replace the operand delay lines; each set and the datapath
-    have their own clock gate, and the clock tree balances each gate on its own.
-  - The RTL asserts the entry rule; three sign-off faults (a slot read one request late, two products on swapped
-    multiplier phases, a break of the entry rule) each make the locked bench fail.
-  - The floorplan check holds the frozen die and core and reports the utilisation; the floorplan reports the
-    outline that 54% would need for the current netlist.
-  - The bench and its cases are unchanged (locked).
-- Release 1.2: commit a9702fd (tag `v1.2`). In a clean checkout of it, `make signoff` ended in SIGNOFF PASS (31
-  checks passed, the lock, goal and record checks among them) with the project's own checks passing, the release
-  run ended in SIGNOFF PASS, and the kit's whole DRC deck found no marker (runs/release-1.2.rst). Its layout is
-  that of signoff-6, byte for byte. Between 1.1 and 1.2:
-  - 48 new clock gates (57 in all; doc/spec.rst, Clock gates), chosen from each load enable's measured duty over
-    the workload run (runs/enable-duty-1.1.rst): the sequencer's operand sets, results register, counters and
-    step copies, the seven memories' capture registers (on their read flags), the broadcast registers, the output
-    queue's entries, set-point entry 1 and the pending bits, the register file's read data, TOL, status and
-    iteration counter, the handshake's data registers on both clocks, the AHB front end's address phase, row
-    finalise, checksum and convergence. Each gate's enable is the bank's load condition in the same cycle, with
-    the bank's reset where it has one; the registers that drive memory pins, the synchronisers, the state
-    registers and the banks loaded in nearly every cycle stay on ungated clocks.
-  - The load-update unit's M2 and M3 hold their operands in cycles with no step of theirs (runs/load-operand-hold.rst).
-  - The clock tree gives each unit's gates a small tree of gate buffers (at most 8 gates a buffer), hangs each
-    capture gate in its memory's group with the memory's lead kept, balances every gate's subtree on its own, on
-    global routes (runs/clock-tree-1.2.rst).
-  - The faults: the entry-rule fault derived again on the new sequencer, and a new fault, a gate whose enable
-    misses one of its bank's load conditions. The scan shift simulation checks every gate's test enable and is
-    seen to fail on a gate whose test enable is held low (runs/scan-gate-check.rst).
-  - Measurement scripts: the power of a sign-off run by part and unit (`make power-table`), each load enable's
-    duty (`make enable-duty`), the gating estimate (`make gating-estimate`).
-  - The bench and its cases are unchanged (locked).
+![routed layout of zbs](doc/pictures/zbs_layout.png)
 
 ## Targets and measured results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.457 ns (worst, `hresetn` crossing); `clk` group +1.377 ns (the status bank's gate enable from `vo_ready`); load-update unit +1.724 ns worst | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.648 ns slow, +5.483 ns fast; hold +0.385 ns slow, +0.121 ns fast | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.090 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| fabric clock and scan shift | 13.333 ns; 40 ns | +4.015 ns; +21.29 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| clock gates: clock-gating setup and hold | >= 0 | setup +1.377 ns slow (sign-off timer, worst gate); layout tool with its margins: setup +0.56 ns slow, hold +0.19 ns fast at least | release 1.2, a9702fd; `build/zbs/reports/route_clock.txt` |
-| power, workload run, typical corner (release 1.2) | at most 24.8 mW (`[[goal]]`) | 19.72 mW (release 1.1: 31.01 mW) | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.2, a9702fd |
-| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, release 1.2, a9702fd |
-| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.2, a9702fd |
-| outline | 1.6:1, frozen; die area 2,550,000 to 2,550,100 um2 | die 2019.84 x 1262.52 um (2,550,088 um2); 49.62% of the core at the floorplan, 51.11% placed (`make check-floorplan`) | `make finish` and release 1.2, a9702fd |
-| placed standard cells | about 33,000 (ceiling 66,000) | 40,620 (30,981 synthesised) | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.2, a9702fd |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | release 1.2, a9702fd (layout of signoff-6, bae6223) |
-| faults of the project | each fails the bench | 4 of 4 caught | release 1.2, a9702fd (layout of signoff-6, bae6223) |
+The zbs column is release 1.2's; every row of the zbs_compact column is open until its layout is signed off.
 
-### Release 1.1 against release 1.2
+| target | limit | zbs, measured | zbs: run, commit | zbs_compact, measured |
+|---|---|---|---|---|
+| compute clock, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns, setup slack >= 0 | +0.457 ns (worst, `hresetn` crossing); `clk` group +1.377 ns (the status bank's gate enable from `vo_ready`); load-update unit +1.724 ns worst | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| `acc_loop` path group (every path into the accumulators) | positive at both corners, no exception | setup +1.648 ns slow, +5.483 ns fast; hold +0.385 ns slow, +0.121 ns fast | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | +0.090 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| fabric clock and scan shift | 13.333 ns; 40 ns | +4.015 ns; +21.29 ns | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| clock gates: clock-gating setup and hold | >= 0 | setup +1.377 ns slow (sign-off timer, worst gate); layout tool with its margins: setup +0.56 ns slow, hold +0.19 ns fast at least | release 1.2, a9702fd; `build/zbs/reports/route_clock.txt` | open |
+| power, workload run, typical corner | at most 24.8 mW (`[[goal]]` of each level) | 19.72 mW (release 1.1: 31.01 mW) | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| iteration, sustained run | at most 900 cycles | 825 | bench workload, release 1.2, a9702fd | open |
+| load update, accumulator to current write | at most 22 cycles | 14 (lanes 1 and 2: 17 and 20 by the schedule) | bench workload, release 1.2, a9702fd | open |
+| step at six iterations | at most 6,000 cycles | 5,128 | bench workload, release 1.2, a9702fd | open |
+| outline | 1.6:1; die area 2,550,000 to 2,550,100 um2 (zbs, frozen), 2,311,900 to 2,312,000 um2 (zbs_compact) | die 2019.84 x 1262.52 um (2,550,088 um2); 49.62% of the core at the floorplan, 51.11% placed (`make check-floorplan`) | `make finish` and release 1.2, a9702fd | open |
+| placed standard cells | about 33,000 (ceiling 66,000) | 40,620 (30,981 synthesised; runs/cells.rst counts them by unit and kind) | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| DRC, LVS, antennas, routing | clean | clean; router's checker 0 markers | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| kit's extra DRC rules | clean | 0 markers (862 rules) | `signoff/zbs_fulldeck.toml`, release 1.2, a9702fd | open |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
+| faults of the project | each fails the bench | 4 of 4 caught | release 1.2, a9702fd (layout of signoff-6, bae6223) | open |
 
-| figure | release 1.1 (847733c; layout of signoff-5) | release 1.2 (layout of signoff-6, bae6223) |
-|---|---|---|
-| power, workload run, typical corner | 31.01 mW | 19.72 mW |
-| of which flip-flops, clock network, clock gates, other logic, macros | 15.54, 9.04, 0.02, 5.07, 1.33 mW | 7.65, 5.92, 0.13, 4.70, 1.33 mW |
-| clock gates; clock buffers and inverters | 9; 914 | 57; 1,005 |
-| `u_seq`, `u_bcast`, `u_vo_out`, `u_regs`, `u_sp_in`, `u_cdc_hs` | 6.50, 1.51, 1.32, 0.84, 0.83, 0.70 mW | 2.68, 0.59, 0.38, 0.36, 0.53, 0.12 mW |
-| block synthesised cells; placed cells, cell area | 35,067; 44,813, 659,665 um2 | 30,981; 40,620, 629,062 um2 |
-| worst setup slack, slow: block, `clk` group, `acc_loop`, `hclk` | +0.754, +1.337, +1.697, +4.825 ns | +0.457, +1.377, +1.648, +4.015 ns |
-| worst hold slack, fast; `acc_loop` hold, fast | +0.098 ns; +0.118 ns | +0.090 ns; +0.121 ns |
-| lead of each memory's clock over its capture registers, routed, slow | 0.97 to 1.05 ns | 0.93 to 1.03 ns |
-| wire length | 2,805,000 um | 2,583,595 um |
-| static drop VDD, VSS | 0.076%, 0.093% | 0.069%, 0.085% |
-
-The power by part and by unit comes from `make power-table` on each run's power check (runs/power-1.1.rst and
-runs/power-1.2-signoff-6.rst; runs/power-1.2.rst sets them side by side). The clock-network count of release 1.1
-is the one that the table traces in the netlist (914; the sign-off power check's own count was 912). The worst
-setup path is the fabric reset's into its `clk` synchroniser, whose input budget is counted from `hclk`'s arrival,
-which rose from 0.97 to about 1.15 ns once the `hclk` gates' subtrees were balanced with the free registers.
-
-For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), release 1.2's netlist would
-need a core of 315 rows x 3,970 sites (1905.60 x 1190.70 um) and a die of 1920.96 x 1205.82 um (2,316,332 um2),
-from `build/zbs/reports/floorplan.txt` of `make finish` at bae6223.
-
-### Release 1.0 against release 1.1
-
-| figure | release 1.0 (f2fb140; layout of signoff-4) | release 1.1 (847733c; layout of signoff-5) |
-|---|---|---|
-| `u_load` synthesised cells, of these flip-flops | 13,086, 1,290 | 7,368, 593 |
-| `u_load` synthesised area | 177,283 um2 | 95,782 um2 |
-| block synthesised cells | 40,635 | 35,067 |
-| block placed cells, cell area | 52,005, 763,884 um2 | 44,813, 659,665 um2 |
-| utilisation of the frozen core at the floorplan; placed, macros included | 54.10%; 58.3% | 50.46%; 54.2% |
-| power, workload run, typical corner: total | 30.84 mW | 31.01 mW |
-| of which clock network, sequential, combinational, macros | 9.01, 15.81, 4.68, 1.33 mW | 9.06, 15.54, 5.07, 1.33 mW |
-| worst setup slack, slow: block, `clk` group, `acc_loop`, `hclk` | +0.765, +1.375, +1.742, +4.866 ns | +0.754, +1.337, +1.697, +4.825 ns |
-| worst setup slack, slow, in the load-update unit | +1.768 ns (`u_recip.refined[27]`) | +1.608 ns (`u_recip.magnitude[31]`) |
-| worst hold slack, fast; `acc_loop` hold, fast | +0.107 ns; +0.136 ns | +0.098 ns; +0.118 ns |
-| wire length | 3,030,900 um | 2,805,000 um |
-
-Release 1.0's power parts come from `signoff run signoff/zbs.toml --only power` on a rebuild of f2fb140 (total
-30.836 mW, as recorded). Power did not fall with the cells: sequential power fell by 0.27 mW, but combinational power
-rose by 0.39 mW. The unit's datapath clock is open 17 cycles a row instead of 13 (the requests are three cycles
-apart), and in those cycles each multiplier forms a product in every cycle, also in the residues where nothing reads
-it; this cause is read from the schedule, not measured per unit.
-
-For a later derivative: at the freeze's rule (54% of the core with the macros, 1.6:1), this netlist would need a
-core of 320 rows x 4,025 sites (1932.00 x 1209.60 um) and a die of 1947.36 x 1224.72 um (2,384,971 um2), from
-`build/zbs/reports/floorplan.txt` of `make floorplan` at d6712b0 and in the release build.
-
-The placed cell count is still above the planned 33,000: the kit has no full-adder cell, so each lane takes about
-5,000 cells with three multipliers; the layout adds 13,296 cells after synthesis and takes 3,550 out (clock tree,
-scan-enable tree, timing, design and hold repair, ties, port buffers); runs/cells.rst counts them by unit and by
-kind, from the signed-off layout.
+Release-by-release comparisons are in the release records: 1.0 against 1.1 in runs/release-1.1.rst, 1.1 against
+1.2 in runs/release-1.2.rst.
 
 ## What is closed and what is open
 
@@ -147,8 +53,29 @@ bench, the scan shift simulation of all eight chains with every gate's test enab
 to fail, the four-state reset check and the check that every register driving a memory input takes the
 clock-synchronised compute reset. CI runs the model tests, the bench with coverage and mutants, the flow through
 placement, the early sign-off, the equivalence and the project's own checks.
+For release 1.3, committed but not yet run to a recorded result: each level's settings file (flow/levels/zbs.tcl,
+flow/levels/zbs_compact.tcl), its build folder and its sign-off configuration (signoff/zbs_compact.toml with the
+locked signoff/zbs_compact.limits.toml), and the floorplan report's outline for this netlist, which now applies
+1.6:1 to the die (commit 6684a61; doc/design_review.rst, CR-3).
 
 Open:
+- Release 1.3's derivative `zbs_compact`: its floorplan, placement, layout and sign-off, and so every figure of
+  its column above (doc/design_review.rst, CR-1 to CR-4). Its macro table and regions come from its accepted
+  floorplan, to be recorded in runs/compact-floorplan.rst; the spine is 27% smaller than in the frozen outline
+  with the same content (CR-1). The sign-off goal on its die area (2,311,900 to 2,312,000 um2) has not run.
+- The frozen level's guard (CR-2): the CI check of the sha256 of zbs's placed DEF against tests/digests/
+  zbs_place_def.sha256, seen to fail once on a changed setting (runs/place-digest-check.rst), and the release's
+  comparison of zbs's GDS with release 1.2's (c8f48905586d); neither is in the repository yet.
+- The derivative's hand-off views under the cell name `zbs_compact` and their check, `make check-handoff` (CR-4);
+  the target is not in the Makefile yet.
+- `make signoff` builds the level that `LEVEL` names but runs `signoff run signoff/zbs.toml` in every case
+  (mk/ci.mk); signing off both levels in one call is open. Until then the derivative is signed off as in Use.
+- flow/levels/zbs_compact.tcl is not consistent in itself: its comment puts `u_lmem` at row 258 (y 982.80 um,
+  a band of 92.90 um and a load channel of 616.04 um), while its macro list places `u_lmem` at y 933.66 um
+  (row 245: a band of 142.04 um, a load channel of 566.90 um), and its region `host` starts at 1052.44 um, the top
+  of `u_lmem` at 933.66. The derivative's floorplan settles which holds (doc/spec.rst, Derivative zbs_compact).
+- `make doc-picture` writes doc/pictures/zbs_layout.png and `make cell-table` writes runs/cells.rst whatever
+  the level; they are for the level zbs only until each level has its own file.
 - The kit's density rules were not run: the block has no fill, which the chip adds; doc/integration.rst gives what
   the rules ask of each layer over the block's area.
 - DRC and LVS see the SRAM macros as black boxes (the kit's layouts); chip LVS needs their netlists
@@ -173,56 +100,56 @@ Open:
 - The free registers' clock subtree spreads by 0.084 ns at the slow corner, routed (release 1.1: 0.063 ns at the
   tree); not looked into further (runs/clock-tree-1.2.rst).
 
-## RTL freeze
+## Releases
 
-The RTL was frozen at commit b12223d. The outline that 54% utilisation (cells, taps and macros over the core)
-gives for the frozen, scan-inserted netlist at 1.6:1 is a die of 2019.84 x 1262.52 um (2.550 mm2) and a core of
-2004.48 x 1247.40 um (2.500 mm2) at 7.68, 7.56 um; `flow/floorplan.tcl` holds these figures fixed and reports the
-utilisation that a later netlist reaches in them. Two changes followed the freeze, each with its reason:
-- Commit 343be1b removed the longest-iteration update from the second iteration counter of the register file,
-  which no legal input reaches, since every iteration has the same length (doc/design_review.rst, F-1).
-- Release 1.1 (commits f874f8b to b10a90c) rewrote the load-update unit, for the reason of release 1.0's cell
-  table (runs/cells.rst of f2fb140): 13,086 synthesised cells, 32% of the block, in a unit busy 3 cycles in 48
-  during the iterations (doc/design_review.rst, Review of the release 1.1 change).
-- Release 1.2 (commits c392bff, be5ddd1 and 963d14b to 4846955) added register-bank clock gates, for the reason
-  of release 1.1's power table (runs/power-1.1.rst, from the clean-checkout `make signoff` run of 847733c): 31.01
-  mW in all, of which flip-flops 15.54 mW and the clock network 9.04 mW; an ungated flip-flop drew 4.88 uW whether
-  it loaded or not, and 2,562 flip-flops sat on ungated `clk`, among them banks loaded in 0.01% to 37% of the
-  workload's cycles (runs/enable-duty-1.1.rst). The register values and port behaviour are unchanged, cycle for
-  cycle (doc/design_review.rst, Review of the release 1.2 change).
+- Release 1.0: commit f2fb140; record runs/release-1.0.rst (layout of signoff-4).
+- Release 1.1: commit 847733c (tag `v1.1`); record runs/release-1.1.rst (layout of signoff-5; load-update area
+  recovery).
+- Release 1.2: commit a9702fd (tag `v1.2`); record runs/release-1.2.rst (layout of signoff-6; register-bank clock
+  gates, 19.72 mW).
+- Release 1.3: in progress; the level `zbs_compact` beside the unchanged `zbs`; its record will be
+  runs/release-1.3.rst, which is not written yet.
+
+Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
+doc/spec.rst, RTL freeze.
 
 ## Use
 
-    make ci          # the landing checks: model tests, bench, coverage and mutants, flow through placement, checks, equivalence
-    make place       # synthesis, floorplan, grid, scan and placement into build/zbs/
-    make finish      # clock tree, routing, GDS and the hand-off views in build/zbs/handoff/
-    make signoff     # the whole flow, the whole sign-off run, the project's own checks and the hand-off set
-    make handoff     # make finish, plus the bench's sustained-run figures in build/zbs/handoff/
-    make scan-sim    # every clock gate's test enable on the scan_en tree, then every chain flushed, on the hand-off netlist
-    make scan-sim-bad-gate  # the same on a copy with a lane clock gate's test enable tied low: must fail on its chains alone
-    make cell-table  # runs/cells.rst: the cells of the final layout by unit and by kind
-    make load-stages # the load-update unit's register groups, worst setup path into each (LOAD_STAGE=place or final)
+`LEVEL` chooses the level: `zbs` (the default) or `zbs_compact`. Each level reads its own settings file
+(flow/levels/LEVEL.tcl) and builds into build/LEVEL/.
+
+    make ci                              # the landing checks: model tests, bench, coverage and mutants, flow through placement, checks, equivalence
+    make LEVEL=zbs_compact place         # synthesis, floorplan, grid, scan and placement into build/zbs_compact/
+    make LEVEL=zbs_compact check-floorplan  # the level's die, core, macro positions, pin edges and layers, utilisation bounds
+    make LEVEL=zbs_compact area-report   # cell area of the spine, channels and bands by unit (AREA_STAGE=place by default)
+    make LEVEL=zbs_compact finish        # clock tree, routing, GDS and the hand-off views in build/zbs_compact/handoff/
+    make LEVEL=zbs_compact handoff       # make finish, plus the bench's sustained-run figures
+    make LEVEL=zbs_compact scan-sim      # every clock gate's test enable on the scan_en tree, then every chain flushed
+    make LEVEL=zbs_compact scan-sim-bad-gate  # the same on a copy with a lane gate's test enable tied low: must fail on its chains alone
+    signoff run signoff/zbs_compact.toml # the derivative's whole sign-off run, after make LEVEL=zbs_compact finish
+    signoff run signoff/zbs_compact_fulldeck.toml --only drc --out build/signoff/zbs_compact-fulldeck  # the kit's whole DRC deck
+    make signoff                         # zbs: the whole flow, signoff run signoff/zbs.toml, the project's own checks, the hand-off set
+    signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck on zbs
     make power-table POWER_RUN=build/signoff/zbs  # a sign-off run's power by part, unit and flip-flop clock
-    make enable-duty DUTY_GATES_ONLY=1  # each clock gate's enable duty over the bench's workload run
-    make gating-estimate  # release 1.1's gating estimate from its power table and enable duty
-    signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck
+    make enable-duty DUTY_GATES_ONLY=1   # each clock gate's enable duty over the bench's workload run
+    make cell-table                      # runs/cells.rst from the level zbs's layout
+    make load-stages                     # the load-update unit's register groups, worst setup path into each (LOAD_STAGE=place or final)
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it). The project needs the installed
-sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD, KLayout and Python 3 with
-pytest; the tools that synthesise, place and route, simulate and prove equivalence are named in
-`tools/README.rst`.
+`make signoff` is to build and sign off both levels; at this commit it runs the flow of `LEVEL` and then
+`signoff run signoff/zbs.toml`, which reads build/zbs/ (What is closed and what is open). A `signoff run --only`
+gets its own `--out`, since a run empties its folder. The test command is `make ci` (`.ci/run` installs what it
+needs and calls it).
 
-## Layout of the repository
+## Tools
 
-| folder | contents |
-|---|---|
-| rtl/ | the Verilog, one module per file |
-| tb/ | the testbench (locked with tests/cases/ since release 1.1); tests/cases/ holds its generated cases, tests/fourstate/ the reset check's harness, tests/faults/ the sign-off faults' patches, tests/duty/ the enable-duty probe, tests/scan/ the scan checks' probes, tests/power_table/ the power table's bad inputs, tests/probes/ the load-update unit's operand probe |
-| model/ | the bit-exact Python model, its tests and the case generator |
-| constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | one Tcl script per stage, the pin-order file `flow/zbs.pins` |
-| tools/ | the tool layer: make include, synthesis script, hooks, tool notes |
-| signoff/ | the sign-off configuration and the locked limits |
-| scripts/ | the project's own checks |
-| doc/ | specification, interface, design review, integration notes |
-| runs/ | the run table and the records of the runs that decided something |
+The installed sign-off command `signoff` (the project's sign-off; signoff/ holds each level's configuration and
+locked limits), the IHP SG13G2 kit in `$PDK_ROOT`, gatesyn (synthesis), laypnr (placement and routing), Poppy
+(simulation), eqcheck (equivalence), OpenROAD with its timer `sta` (pictures, floorplan and area reports, the
+macro-reset check), Verilator, KLayout and its Python module under `$PYTHON_EXE`, Python 3 with pytest, and
+ImageMagick for the layout picture only. tools/README.rst gives their versions and the steps each runs.
+
+The repository: rtl/ (Verilog, one module per file), tb/ and tests/cases/ (the bench and its cases, locked),
+tests/ (the project's other test inputs), model/ (the bit-exact Python model), constraints/ (SDC of both modes),
+flow/ (one Tcl script per stage, flow/levels/ the levels' settings, flow/zbs.pins the pin order), tools/, signoff/,
+scripts/ (the project's own checks), doc/ (specification, interface, design review, integration notes) and runs/
+(the run table and the records of the runs that decided something).
