@@ -5,7 +5,7 @@ Solenodon-ZBS specification
 Function
 ========
 
-Solenodon-ZBS (level ``zbs``, top module ``zbs_top``) is the Z-bus load-flow
+Solenodon-ZBS (top module ``zbs_top``) is the Z-bus load-flow
 solver of a real-time distribution-grid simulator. It solves the voltages of a
 reduced three-phase feeder of 16 buses once in every simulation step of 50 us.
 The 48 complex unknowns are numbered by bus-phase, k = 3 × bus + phase, from 0
@@ -47,6 +47,11 @@ The host writes Z, the checksum shares, Y, V0 and S over the AHB-Lite slave
 before the first step, and updates S between or during steps through the
 set-point stream. The ports, the registers and the order of events at the
 ports are specified in the interface description (``doc/interface.rst``).
+
+The block has two layout levels of the same RTL and netlist: ``zbs``, the
+outline frozen at the RTL freeze (Floorplan), and ``zbs_compact``, added in
+release 1.3, the same netlist in the outline that the freeze's rule gives
+for it (Derivative zbs_compact).
 
 Units and data flow
 ===================
@@ -1388,10 +1393,14 @@ core utilisation of 54% with the macros: a core of 330 rows of 4,176 sites
 freeze, and reports the utilisation that the current netlist reaches in that
 outline (``build/zbs/reports/floorplan.txt``; 49.00% in finish-bae6223,
 50.46% in finish-d6712b0, 54.10% in finish-1b5a202). It also gives the
-outline that the outline's rule would give the current netlist: for
-finish-bae6223, 315 rows of 3,970 sites (1905.60 x 1190.70 um) in a die of
-1920.96 x 1205.82 um (2,316,332 um²), a figure for a later derivative; this
-release keeps the frozen outline.
+outline that the outline's rule would give the current netlist. Up to
+release 1.2 that line applied 1.6:1 to the core, which gave finish-bae6223
+315 rows of 3,970 sites (1905.60 x 1190.70 um) in a die of 1920.96 x
+1205.82 um (2,316,332 um², 1.593:1); from commit 6684a61 it applies 1.6:1 to
+the die, as the freeze did, and gives the outline of the level
+``zbs_compact`` (Derivative zbs_compact; design review, CR-3). The level
+``zbs`` keeps the frozen outline; since commit 6684a61 its figures and macro
+positions are fixed in ``flow/levels/zbs.tcl``.
 The lanes, at about 62,000 um² each at synthesis, fit their channels, so
 ``u_zmem2`` stays in the east column.
 
@@ -1401,6 +1410,115 @@ slave, grouped by interface in bit order, 40 um in from each end. The west
 edge carries the clocks, the resets and the scan ports, above ``u_lmem``.
 The pin-order file ``flow/zbs.pins`` records the order, and the floorplan
 script reads it.
+
+Derivative zbs_compact
+======================
+
+The level ``zbs_compact`` is release 1.2's RTL and netlist, unchanged, in
+the outline that the freeze's rule (Floorplan) gives for that netlist. Its
+settings are ``flow/levels/zbs_compact.tcl``, which no other level reads; it
+builds into ``build/zbs_compact/`` and is signed off by
+``signoff/zbs_compact.toml`` with the locked limits
+``signoff/zbs_compact.limits.toml``. Its hand-off views carry the cell name
+``zbs_compact`` (design review, CR-4). The level ``zbs`` stays as released
+in 1.2.
+
+Outline
+-------
+
+The count is the floorplan's (``flow/floorplan.tcl``) on release 1.2's
+synthesised netlist: every flip-flop as its scan flip-flop and one tie cell
+for each eight tied pins, 530,133 um² of cells, and 694,955 um² of macros,
+1,225,088 um² in all. These figures are those that
+``flow/levels/zbs_compact.tcl`` quotes from the floorplan report of commit
+6684a61; over the frozen core of 2,500,388 um² they give the 49.00% that
+finish-bae6223 reported. The rule then goes as follows.
+
+- Core area: 1,225,088 um² over 54% is 2,268,681 um².
+- Rows: the margins are 16 sites (7.68 um) on the west and east and 2 rows
+  (7.56 um) on the south and north. With the die 1.6 times as wide as high,
+  a core h high is 1.6 (h + 15.12) − 15.36 wide, so h solves
+  1.6 h² + 8.832 h = 2,268,681: h = 1188.01 um, 314.3 rows of 3.78 um,
+  rounded to 314 rows (1186.92 um). The die is 1202.04 um high.
+- Sites: a die of 1.6:1 at that height is 1923.26 um wide, a core of
+  1907.90 um, 3,974.8 sites of 0.48 um, rounded to 3,975 sites (1908.00 um).
+- Outline: core 1908.00 x 1186.92 um (2,264,643 um²) at 7.68, 7.56 um, die
+  1923.36 x 1202.04 um (2,311,956 um², 1.600:1). The derivative's locked
+  limits hold its die area to 2,311,900 to 2,312,000 um².
+
+Frozen outline and derivative
+-----------------------------
+
+The spine and the channels of the derivative are those of the macro
+arrangement that ``flow/levels/zbs_compact.tcl`` gives at commit f98879d:
+the frozen level's arrangement on the smaller core, the east column at the
+core's east edge on the site grid (2,340 sites from the core's west edge,
+against 2,541), the west column at the frozen level's places. The
+derivative's accepted floorplan may change them (Macros and regions below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Frozen outline, ``zbs``
+     - Derivative, ``zbs_compact``
+   * - Core
+     - 330 rows x 4,176 sites, 2004.48 x 1247.40 um (2,500,388 um²)
+     - 314 rows x 3,975 sites, 1908.00 x 1186.92 um (2,264,643 um²)
+   * - Die
+     - 2019.84 x 1262.52 um (2,550,088 um², 1.600:1)
+     - 1923.36 x 1202.04 um (2,311,956 um², 1.600:1)
+   * - Spine width between the macro columns (west column's east edge at
+       812.32 um in both)
+     - 415.04 um (east column at 1227.36 um)
+     - 318.56 um (east column at 1130.88 um)
+   * - Spine area, its width over the core's height
+     - 517,721 um²
+     - 378,105 um² (73.0%)
+   * - Lane channels, from each Z memory's pin edge to the next memory or
+       the core's top edge (memories 191.34 um high)
+     - 224.46, 224.46 and 224.46 um
+     - 205.56, 205.56 and 201.78 um
+   * - North pin pitch, (core width − 80) / 226 for 227 pins
+     - 8.515 um
+     - 8.088 um
+   * - Utilisation of the core by the freeze's count (1,225,088 um²)
+     - 49.00%
+     - 54.10%
+   * - Utilisation of the core at the floorplan (545,708 um² of cells of
+       finish-bae6223's floorplan and 694,955 um² of macros)
+     - 49.62%
+     - 54.78%
+
+The derivative's figure at the floorplan is the frozen level's floorplan
+cell area over the derivative's core; the derivative's own floorplan
+report gives the measured one, and its floorplan check holds it between 52%
+and 57%. The spine keeps all of its content: the cells placed there, the
+lanes' cells that extend into it from their channels and the nets that
+cross it between the columns; at the same content its cell density rises
+by 517,721 / 378,105 = 1.37 times, while the core's utilisation rises by
+54.10 / 49.00 = 1.10 times (design review, CR-1).
+
+Macros and regions
+------------------
+
+- Macro table (instance, orientation, pin edge, x, y): open. It comes from
+  the derivative's accepted floorplan, recorded in
+  ``runs/compact-floorplan.rst``. ``flow/levels/zbs_compact.tcl`` at commit
+  f98879d is not consistent in itself on ``u_lmem``: its comment puts it at
+  row 258 (y 982.80 um, a band of 92.90 um under the north pins and a load
+  channel of 616.04 um), while its macro list places it at y 933.66 um
+  (row 245: a band of 142.04 um and a load channel of 566.90 um), which is
+  where its region ``host`` begins (1052.44 um, the top of ``u_lmem``).
+- Regions: open. The plan moves units that have no reason to sit between
+  the columns, the register file and the host interfaces first, out of the
+  spine by placement regions, judged on the congestion map at global
+  route before detailed routing (design review, CR-1).
+- Implemented figures (cells, utilisation placed and routed, the spine's
+  cell area before and after the regions, overflow, timing, power, static
+  drop, pins on the west edge, band and channel heights): open. They come
+  from the derivative's accepted floorplan and its signed-off layout.
 
 Power grid
 ==========
