@@ -478,3 +478,94 @@ named here are the twelve of release 1.0, unchanged.
      - the whole sign-off run's ``faults`` check (four patches; signoff-6:
        4 of 4 caught)
      - passing
+
+Review of the release 1.3 change
+================================
+
+Release 1.3 adds a second layout level, ``zbs_compact``: release 1.2's RTL
+and netlist, unchanged, in the outline that the freeze's rule gives for
+that netlist (specification, Derivative zbs_compact). The level ``zbs``
+stays as released in 1.2. The plan of the change was reviewed by working
+cases through it and recomputing its outline: CR-1 and CR-2 were serious
+findings, CR-3 and CR-4 lesser ones. No RTL changes, so the bench runs and
+faults are those of release 1.2; the runs named below are the derivative's
+layout runs and the checks of the frozen level, none of which has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - CR-1
+     - The spine between the macro columns shrinks from 415.04 x 1247.40 um
+       (517,721 um²) to 318.56 x 1186.92 um (378,105 um²), while its cells,
+       the lanes' cells that extend into it from their channels and the nets
+       that cross it between the columns stay. Its cell density rises by
+       about 1.4 times (1.37), while the core's utilisation by the freeze's
+       count rises only from 49.00% to 54.10% (1.10 times). The settings
+       file gives 162,300 um² of cells in the spine of release 1.2's
+       placement (``flow/levels/zbs_compact.tcl``, from
+       ``build/zbs/reports/area_place.txt``; no run record holds that report
+       yet).
+     - high
+     - The derivative's floorplan moves units that have no reason to sit
+       between the columns, the register file and the host interfaces
+       first, out of the spine by placement regions, judged on the
+       congestion map at global route before detailed routing. The macro
+       arrangement changes only if the spine still overflows, with a
+       review entry of its own.
+     - the derivative's placement and global route: overflow, the spine's
+       congestion map, and its cell area before and after the regions
+       (``make LEVEL=zbs_compact area-report``), to be recorded in
+       ``runs/compact-floorplan.rst``
+     - open
+   * - CR-2
+     - Nothing kept the frozen level from changing through a script that
+       both levels share: a setting changed for the derivative in
+       ``flow/floorplan.tcl`` or ``flow/place.tcl`` would have moved the
+       frozen layout too.
+     - high
+     - Each level has its own settings file (``flow/levels/zbs.tcl``,
+       ``flow/levels/zbs_compact.tcl``), which no other level reads. The
+       macro positions of ``zbs`` are fixed figures equal to release 1.2's.
+       CI compares the sha256 of ``zbs``'s placed DEF with one recorded from
+       a9702fd (``tests/digests/zbs_place_def.sha256``, written by its
+       generator). The release compares ``zbs``'s GDS with release 1.2's
+       (c8f48905586d...).
+     - the CI digest check, seen to fail once on a changed setting of
+       ``zbs`` (``runs/place-digest-check.rst``); the release's GDS
+       comparison (``runs/release-1.3.rst``)
+     - open
+   * - CR-3
+     - The floorplan report's line for a derivative applied 1.6:1 to the
+       core: 315 rows of 3,970 sites, a die of 1920.96 x 1205.82 um
+       (2,316,332 um²), 1.593:1, which is not the freeze's rule.
+     - medium
+     - The line applies 1.6:1 to the die, the rows first and then the
+       sites, each rounded to whole numbers: 314 rows (314.3) x 3975 sites
+       (3974.8), a die of 1923.36 x 1202.04 um, 2,311,956 um², 1.600:1
+       (specification, Derivative zbs_compact).
+     - the floorplan report of ``zbs`` (``build/zbs/reports/floorplan.txt``,
+       equal to release 1.2's but for this line); the sign-off goal on
+       ``die_area_um2`` of ``zbs_compact`` (2,311,900 to 2,312,000 um²,
+       ``signoff/zbs_compact.limits.toml``)
+     - report line corrected (commit 6684a61); goal open
+   * - CR-4
+     - Both levels would hand off a cell named ``zbs_top`` with different
+       sizes, and a library that holds both would take one for the other.
+     - medium
+     - The derivative's hand-off views carry the cell name ``zbs_compact``:
+       the GDS top cell, the LEF macro, the Liberty cell, the netlist
+       module, the SPEF, the SDC, the pin-order file and the loop report.
+       The sign-off reads the layout under the RTL's top name ``zbs_top``,
+       since it requires the layout's top to be the design's top. A check of
+       the project's own compares the renamed views with the signed-off
+       ones.
+     - ``make check-handoff`` on the derivative's build, read in
+       ``runs/release-1.3.rst``
+     - open
