@@ -121,7 +121,7 @@ doc/spec.rst, RTL freeze.
     make ci                              # the landing checks: model tests, bench, coverage and mutants, flow through placement, checks, equivalence
     make LEVEL=zbs_compact place         # synthesis, floorplan, grid, scan and placement into build/zbs_compact/
     make LEVEL=zbs_compact check-floorplan  # the level's die, core, macro positions, pin edges and layers, utilisation bounds
-    make LEVEL=zbs_compact area-report   # cell area of the spine, channels and bands by unit (AREA_STAGE=place by default)
+    make LEVEL=zbs_compact area-report   # after make place: cell area of the spine, channels and bands by unit (AREA_STAGE=place)
     make LEVEL=zbs_compact finish        # clock tree, routing, GDS and the hand-off views in build/zbs_compact/handoff/
     make LEVEL=zbs_compact handoff       # make finish, plus the bench's sustained-run figures
     make LEVEL=zbs_compact scan-sim      # every clock gate's test enable on the scan_en tree, then every chain flushed
