@@ -1,3 +1,5 @@
+include mk/place_digest.mk
+
 .PHONY: ci
 
 # the landing checks: model, bench and mutants, flow through placement, early sign-off, equivalence, own checks
