@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order, each in its own log, and prints one summary line.
+# Runs the landing checks in order, each in its own log (build/ci/STEP.log), and prints one summary line.
 set -u
 mkdir -p build/ci
 passed=0
@@ -24,12 +24,19 @@ step() {
 step model python3 -m pytest model -q
 step function signoff run signoff/zbs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
+step place-digest make check-place-digest
+step place-digest-bad-inputs make place-digest-bad-inputs
 step floorplan make check-floorplan
 step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/signoff/ci-early
 step equivalence make equivalence
 step fourstate make check-fourstate
 step macro-reset make check-macro-reset
 step scan-enable-probe make scan-enable-probe
+# the derivative zbs_compact: its placement, floorplan check and early sign-off (an overflow at its placement is
+# not judged here)
+step compact-place make LEVEL=zbs_compact place
+step compact-floorplan make LEVEL=zbs_compact check-floorplan
+step compact-early signoff run signoff/zbs_compact.toml --early build/zbs_compact/place.def --out build/signoff/ci-early-compact
 
 [ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
