@@ -21,3 +21,18 @@ place-digest-probe:
 
 place-digest-bad-inputs:
 	tests/place_digest/bad_inputs.sh $(PLACE_DIGEST) build/place_digest_bad
+
+# The frozen level's final GDS against release 1.2's (tests/digests/zbs_final_gds.sha256); make signoff runs it on
+# zbs. The digest file's line and the GDS are read as the place digest's are, by the same script; the
+# recorded digest is a figure of release 1.2's record, not the output of a generator.
+.PHONY: check-gds-digest
+GDS_DIGEST = tests/digests/zbs_final_gds.sha256
+
+check-gds-digest:
+ifneq ($(DESIGN),zbs)
+	@echo "gds-digest: FAIL, $(GDS_DIGEST) is the digest of the level zbs, and LEVEL is $(DESIGN)"; exit 1
+endif
+	@mkdir -p $(BUILD)/logs
+	status=0; $(MAKE) --no-print-directory finish || status=$$?; \
+	scripts/check_place_digest.sh $(BUILD)/final.gds $(GDS_DIGEST) $$status build/zbs/final.gds 2>&1 | sed 's/^place-digest:/gds-digest:/' \
+	    | tee $(BUILD)/logs/check_gds_digest.log; grep -q '^gds-digest: PASS' $(BUILD)/logs/check_gds_digest.log

@@ -1,22 +1,25 @@
 #!/usr/bin/env bash
 # Compares the sha256 of a placed DEF of the level zbs with the digest recorded by scripts/record_place_digest.sh:
-#   scripts/check_place_digest.sh DEF DIGEST_FILE [PLACE_STATUS]
-# PLACE_STATUS is the exit status of the make place that was to bring DEF up to date (0 if not given).
+#   scripts/check_place_digest.sh DEF DIGEST_FILE [PLACE_STATUS [NAME]]
+# PLACE_STATUS is the exit status of the make place that was to bring DEF up to date (0 if not given). NAME is
+# the path that the digest line must name (build/zbs/place.def if not given; make check-gds-digest gives the
+# final GDS's).
 # Prints one line, 'place-digest: PASS ...' or 'place-digest: FAIL ...' naming both digests, and exits 0 only on
 # PASS. A failed make place, a missing or empty DEF, a missing digest file and a digest file that does not hold
-# exactly one line '<64 hex digits>  build/zbs/place.def' besides its comment lines are each a FAIL.
+# exactly one line '<64 hex digits>  NAME' besides its comment lines are each a FAIL.
 set -u
 
 def=${1:-}
 file=${2:-}
 place_status=${3:-0}
+name=${4:-build/zbs/place.def}
 
 fail() {
     echo "place-digest: FAIL, $*"
     exit 1
 }
 
-[ -n "$def" ] && [ -n "$file" ] || fail "usage: scripts/check_place_digest.sh DEF DIGEST_FILE [PLACE_STATUS]"
+[ -n "$def" ] && [ -n "$file" ] || fail "usage: scripts/check_place_digest.sh DEF DIGEST_FILE [PLACE_STATUS [NAME]]"
 
 # the recorded digest
 recorded=none
@@ -28,7 +31,7 @@ else
     count=$(printf '%s' "$lines" | grep -c '^' || true)
     if [ "$count" -ne 1 ]; then
         reason="$file holds $count digest lines, not one"
-    elif [[ $lines =~ ^([0-9a-f]{64})\ \ build/zbs/place\.def$ ]]; then
+    elif [[ $lines =~ ^([0-9a-f]{64})\ \ (.*)$ ]] && [ "${BASH_REMATCH[2]}" = "$name" ]; then
         recorded=${BASH_REMATCH[1]}
     else
         reason="$file: unparsed line '$lines'"
