@@ -46,8 +46,15 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 
+# The hand-off views carry the cell name HANDOFF_CELL, so that both levels can sit in one library; the
+# layout itself (final.def, final.gds) stays the RTL's top, which sign-off requires. The tools write TOP
+# into their own files (views/, final*.spef, final.gds), and scripts/handoff_names.py copies each into the
+# hand-off folder with the name changed where it stands. Where HANDOFF_CELL is TOP the copies are byte
+# for byte, so that such a level gets the views as the tools write them.
+VIEW_NAMES = $(PYTHON_EXE) scripts/handoff_names.py --top $(TOP) --cell $(HANDOFF_CELL)
+
 # final layout from a routed database: DEF and views in the router's sessions, one timing view a
-# session, then the GDS streamed with the kit's cell and memory layouts
+# session, then the GDS streamed with the kit's cell and memory layouts, then the hand-off copies
 define finish_from
 	mkdir -p $(BUILD)/logs $(HANDOFF)
 	FINISH_INPUT=$(1) $(PNR_RUN) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || { tail -20 $(BUILD)/logs/finish.log; exit 1; }
@@ -57,21 +64,32 @@ define finish_from
 	$(PYTHON_EXE) flow/stream.py --def $(BUILD)/final.def --top $(TOP) --out $(BUILD)/final.gds \
 	    --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	    --gds $(CELL_GDS) $(MACRO_GDS) > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
-	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	{ $(VIEW_NAMES) verilog $(BUILD)/views/$(DESIGN).v $(HANDOFF)/$(DESIGN).v && \
+	  $(VIEW_NAMES) lef $(BUILD)/views/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef && \
+	  $(VIEW_NAMES) spef $(BUILD)/final.spef $(HANDOFF)/$(DESIGN)_typ.spef && \
+	  $(VIEW_NAMES) spef $(BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef && \
+	  $(VIEW_NAMES) spef $(BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef && \
+	  $(VIEW_NAMES) sdc $(BUILD)/views/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_func.sdc && \
+	  $(VIEW_NAMES) sdc $(BUILD)/views/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc && \
+	  $(VIEW_NAMES) pins $(PINS) $(HANDOFF)/$(DESIGN).pins && \
+	  $(VIEW_NAMES) gds $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds; } \
+	    > $(BUILD)/logs/handoff_names.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_names.log; exit 1; }
 endef
 
-FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES) \
-                $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
+# the hand-off cell name is a setting of the stage: a change redoes it
+FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py $(STAGE_COMMON) \
+                $(RCX_RULES) $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
                 $(KLAYOUT_TECH) $(KLAYOUT_MAP)
-$(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS)))
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS) $(HANDOFF_CELL)))
 
 $(BUILD)/final.gds: $(BUILD)/finish.sum
 	$(call finish_from,$(BUILD)/route.odb)
 
 # The ECO starts from the final layout that sign-off judged, so its parasitics must be newer than that
 # layout; it then writes the final layout and views again.
-ECO_INPUTS = $(SIGNOFF_SPEF) flow/eco.tcl flow/finish.tcl flow/views.tcl flow/stream.py $(STAGE_COMMON) $(RCX_RULES)
-$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS)))
+ECO_INPUTS = $(SIGNOFF_SPEF) flow/eco.tcl flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py \
+             $(STAGE_COMMON) $(RCX_RULES)
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS) $(HANDOFF_CELL)))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	for spef in $(SIGNOFF_SPEF); do \

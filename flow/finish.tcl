@@ -2,23 +2,22 @@
 set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$::env(BUILD)/route.odb"}]
 set ::clock_tree_built 1
 source flow/open_stage.tcl
-set handoff $::env(BUILD)/handoff
 set name $::env(DESIGN)
-file mkdir $handoff
+# The tools' own views, named after the RTL's top, go to views/; flow/back.mk copies them into the
+# hand-off folder under the hand-off cell name (scripts/handoff_names.py), and make check-handoff
+# compares the two.
+set views $::env(BUILD)/views
+file mkdir $views
 
 # the layout that sign-off reads
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 
 # netlist and abstract for chip integration; the fill cells have no function
-write_verilog -remove_cells $fill_cells $handoff/$name.v
-write_abstract_lef -bloat_occupied_layers $handoff/$name.lef
+write_verilog -remove_cells $fill_cells $views/$name.v
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
-# parasitics at the typical, slow and fast corners
+# parasitics at the typical, slow and fast corners: final.spef, final_slow.spef and final_fast.spef
 read_extraction $::env(BUILD)/final
-file copy -force $::env(BUILD)/final.spef $handoff/${name}_typ.spef
-file copy -force $::env(BUILD)/final_slow.spef $handoff/${name}_slow.spef
-file copy -force $::env(BUILD)/final_fast.spef $handoff/${name}_fast.spef
-file copy -force $::env(PINS) $handoff/$name.pins
 
 report_stage final

@@ -16,15 +16,17 @@ $(FINAL_FILES): $(BUILD)/final.gds ;
 
 # The loop report: one laypnr session a corner (scripts/loop_report.tcl), on the final database and that
 # corner's extracted parasitics, with the functional constraints and the flow's timing hook as the stages
-# load them. LOOP_GROUP names the path group; a group with no path fails the session.
+# load them. LOOP_GROUP names the path group; a group with no path fails the session. The report goes to
+# $(BUILD)/views/, and its hand-off copy gets a first line 'cell HANDOFF_CELL' where the hand-off cell is
+# not the RTL top (scripts/handoff_names.py), since the report names no cell.
 LOOP_GROUP ?= acc_loop
 LOOP_CORNERS = slow fast
 LOOP_INPUTS = $(FINAL_FILES) scripts/loop_report.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS)
-$(eval $(call stamp,loop_report,$(LOOP_INPUTS),$(PNR_RUN) $(LOOP_GROUP) $(LOOP_CORNERS)))
+$(eval $(call stamp,loop_report,$(LOOP_INPUTS),$(PNR_RUN) $(LOOP_GROUP) $(LOOP_CORNERS) $(HANDOFF_CELL)))
 
 $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	rm -f $@
-	mkdir -p $(BUILD)/logs $(BUILD)/reports $(HANDOFF)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/views $(HANDOFF)
 	for corner in $(LOOP_CORNERS); do \
 	    LOOP_CORNER=$$corner LOOP_GROUP=$(LOOP_GROUP) LOOP_DB=$(BUILD)/final.odb LOOP_SPEF=$(BUILD)/final_$$corner.spef \
 	    LOOP_OUT=$(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt \
@@ -37,8 +39,10 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	  echo "scripts/loop_report.tcl in laypnr (make loop-report), one session a corner; do not edit."; \
 	  echo "Timed by the layout tool with the flow's timing hook ($(PNR_TIMING_HOOK)), not by the sign-off timer."; \
 	  echo "Inputs:"; sha256sum $(FINAL_FILES) $(SDC_FUNC) | sed 's/^/  /'; echo; \
-	  for corner in $(LOOP_CORNERS); do cat $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt; echo; done; } > $@.new
-	mv $@.new $@
+	  for corner in $(LOOP_CORNERS); do cat $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt; echo; done; } > $(BUILD)/views/$(@F).new
+	mv $(BUILD)/views/$(@F).new $(BUILD)/views/$(@F)
+	$(VIEW_NAMES) loop $(BUILD)/views/$(@F) $@ > $(BUILD)/logs/handoff_names_loop.log 2>&1 \
+	    || { cat $(BUILD)/logs/handoff_names_loop.log; exit 1; }
 	grep -E '^corner|slack \(' $@
 
 # The sustained run: the bench's workload run of design.json in Poppy, on the RTL of the checkout with
@@ -54,3 +58,4 @@ $(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
 	$(PYTHON_EXE) scripts/sustained_figures.py --design design.json --test $(BENCH_TEST) --figures $(BENCH_FIGURES) \
 	    --sim "$(BENCH_RUN)" --models $(KIT_MODELS) --log $(BUILD)/logs/bench_$(BENCH_TEST).log --out $@.new
 	mv $@.new $@
+
