@@ -2,8 +2,10 @@
 #   $(HANDOFF)/$(DESIGN)_acc_loop.txt   the acc_loop group's worst setup and hold path, slow and fast corner
 #   $(HANDOFF)/$(DESIGN)_sustained.txt  the bench's sustained-run figures, with the commit and the command
 # `make finish` also writes the loop report; `make handoff` writes both; `make signoff` calls `make handoff`.
+# `make check-handoff` checks the hand-off views for the cell name HANDOFF_CELL (scripts/check_handoff.py),
+# and `make check-handoff-probe` runs that check on bad copies of them.
 
-.PHONY: handoff loop-report sustained-figures
+.PHONY: handoff loop-report sustained-figures check-handoff check-handoff-probe
 
 handoff: finish sustained-figures
 loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
@@ -59,3 +61,19 @@ $(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
 	    --sim "$(BENCH_RUN)" --models $(KIT_MODELS) --log $(BUILD)/logs/bench_$(BENCH_TEST).log --out $@.new
 	mv $@.new $@
 
+# The hand-off views of the build as they are (run make finish first): each view present, the cell name
+# HANDOFF_CELL at every place where a cell name stands and TOP at none, and each view equal to the tool's
+# own file apart from the name (scripts/check_handoff.py says what each item compares). One PASS or FAIL
+# line an item; the status follows the last line.
+CHECK_HANDOFF_ARGS = --build $(BUILD) --design $(DESIGN) --top $(TOP) --cell $(HANDOFF_CELL) --pins $(PINS)
+check-handoff:
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/check_handoff.py $(CHECK_HANDOFF_ARGS) 2>&1 | tee $(BUILD)/logs/check_handoff.log
+
+# The check seen to fail: a copy of the hand-off folder in $(BUILD)/handoff_probe with the functional SDC
+# left under the RTL top's name, one shape of the renamed GDS's top cell moved and the pin-order file
+# missing. The check must fail on exactly these three items. Needs a build whose HANDOFF_CELL is not TOP.
+check-handoff-probe:
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/check_handoff_probe.py --out $(BUILD)/handoff_probe $(CHECK_HANDOFF_ARGS) \
+	    2>&1 | tee $(BUILD)/logs/check_handoff_probe.log
