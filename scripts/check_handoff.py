@@ -205,7 +205,10 @@ def check_gds_geometry(path, final_path, top, cell):
     where = {"cell": "", "layer": ""}
 
     def begin_cell(cell_a, cell_b):
-        where["cell"], where["layer"] = (cell_a or cell_b).name, ""
+        name = (cell_a or cell_b).name
+        # the hand-off top cell is compared under the tool's name; the report gives both
+        where["cell"] = f"{name} (hand-off {cell})" if name == top and cell != top else name
+        where["layer"] = ""
 
     def begin_layer(info, index_a, index_b):
         where["layer"] = f"layer {info}"

@@ -87,14 +87,15 @@ def main():
         faults.append(f"the check exited {run.returncode}, expected 1")
     if failed != expected:
         faults.append(f"the check failed {sorted(failed)}, expected {sorted(expected)}")
-    if len(passed) != 11:
-        faults.append(f"the check passed {len(passed)} items, expected the other 11")
+    # the check has 15 items: 14 views, the GDS counted twice (top cell, geometry)
+    if len(passed) != 12:
+        faults.append(f"the check passed {len(passed)} items, expected the other 12")
     if not lines or lines[-1] != "check-handoff: FAIL, 3 items":
         faults.append("the last line is not 'check-handoff: FAIL, 3 items'")
     if faults:
         print("check-handoff-probe: FAIL, " + "; ".join(faults))
         return 1
-    print("check-handoff-probe: PASS, the check failed on exactly the three bad items and passed the other 11")
+    print("check-handoff-probe: PASS, the check failed on exactly the three bad items and passed the other 12")
     return 0
 
 
