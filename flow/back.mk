@@ -106,7 +106,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 # the shift-mode settings and models of the scan shift simulation, for the hand-off netlist and its copies
-SCAN_SIM_ARGS = --chains $(BUILD)/scan_chains.txt --top $(TOP) --models $(KIT_MODELS) \
+SCAN_SIM_ARGS = --chains $(BUILD)/scan_chains.txt --top $(HANDOFF_CELL) --models $(KIT_MODELS) \
                 --set scan_en=1 test_mode=1 rst_n=1 hresetn=1 --run "$(SCAN_SIM_RUN)"
 # the standard cells' functions and clock-gate pins, for the netlist checks
 SCAN_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -114,7 +114,7 @@ SCAN_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # every clock gate's test enable on the scan-enable tree, then the chains flushed
 scan-sim: $(BUILD)/final.gds
 	mkdir -p $(BUILD)/logs
-	$(PYTHON_EXE) scripts/check_scan_enable.py --netlist $(HANDOFF)/$(DESIGN).v --top $(TOP) --liberty $(SCAN_LIBERTY) \
+	$(PYTHON_EXE) scripts/check_scan_enable.py --netlist $(HANDOFF)/$(DESIGN).v --top $(HANDOFF_CELL) --liberty $(SCAN_LIBERTY) \
 	    2>&1 | tee $(BUILD)/logs/check_scan_enable.log
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(HANDOFF)/$(DESIGN).v --out $(BUILD)/scan_sim $(SCAN_SIM_ARGS) \
 	    2>&1 | tee $(BUILD)/logs/scan_sim.log
@@ -127,7 +127,7 @@ SCAN_BAD_GATE ?= u_lane*
 scan-sim-bad-gate: $(BUILD)/final.gds
 	mkdir -p $(BUILD)/logs
 	$(PYTHON_EXE) scripts/scan_bad_gate.py --netlist $(HANDOFF)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
-	    --top $(TOP) --liberty $(SCAN_LIBERTY) --gate '$(SCAN_BAD_GATE)' --out $(BUILD)/scan_bad_gate \
+	    --top $(HANDOFF_CELL) --liberty $(SCAN_LIBERTY) --gate '$(SCAN_BAD_GATE)' --out $(BUILD)/scan_bad_gate \
 	    -- $(SCAN_SIM_ARGS) 2>&1 | tee $(BUILD)/logs/scan_sim_bad_gate.log
 
 # the negative check's own failures: a stand-in simulator (tests/scan/sim_stub.py) that passes every chain,
