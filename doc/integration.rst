@@ -2,8 +2,9 @@
 Solenodon-ZBS integration notes
 ===============================
 
-Solenodon-ZBS is a flat hard block (level ``zbs``, top module ``zbs_top``) in
-IHP SG13G2. It holds the standard-cell logic and seven of the kit's SRAM
+Solenodon-ZBS is a flat hard block (level ``zbs``, top module ``zbs_top``; from
+release 1.3 also the smaller level ``zbs_compact``, `The derivative
+zbs_compact`_) in IHP SG13G2. It holds the standard-cell logic and seven of the kit's SRAM
 macros, and is placed on the chip once for each feeder that the chip solves.
 The function, floorplan and clocking are given in the specification, and the
 ports and registers in the interface description. These notes give what the
@@ -443,6 +444,59 @@ kit's CDL netlists of the macros, found in the kit under
 
 The instance names are those of the netlist, each macro as ``u_macro``
 inside the instance named.
+
+The derivative zbs_compact
+==========================
+
+Release 1.3 adds a second level of the same block, ``zbs_compact``: the
+same RTL, netlist, ports, registers, clocks, constraints and limits as
+``zbs``, in a smaller outline (specification, Derivative zbs_compact). The
+level ``zbs`` is unchanged: its GDS is byte for byte release 1.2's, and its
+hand-off views keep their names and contents. A chip takes either level, or
+both; everything these notes say of ``zbs`` holds for ``zbs_compact`` but
+for what this section gives.
+
+Outline. A rectangle of 1923.36 x 1202.04 um (2,311,956 um², 1.600:1), with
+the core 1908.00 x 1186.92 um from (7.68, 7.56) um: 96.48 um narrower and
+60.48 um lower than ``zbs``, 9.3% less die. It is fixed for this level.
+
+Pins. The same 249 signal pins, on the same edges and layers and in the
+same order, from the same pin-order file (its hand-off copy
+``zbs_compact.pins`` starts with a line naming the cell):
+
+- North edge, Metal4: 227 pins centred from 47.52 um to 1875.84 um from the
+  die's west edge, about 8.09 um apart, each on a routing track (``zbs``:
+  47.52 to 1972.32 um, about 8.52 um apart). The pins at the east end move
+  the most: ``ahb_hrdata[31]`` stands 96.48 um further west.
+- West edge, Metal3: 22 pins centred from 1190.28 um down to 1134.42 um
+  above the die's south edge, about 2.66 um apart, above ``u_lmem``
+  (``zbs``: 1250.76 to 1194.90 um). They stand 60.48 um lower, as the die's
+  top edge does.
+- Supply: the TopMetal1 straps at the same 75.6 um pitch for each net,
+  1186.92 um long; 26 ``VDD`` and 25 ``VSS`` straps, as the signed-off
+  layout's pin shapes give them (``zbs``: 27 and 26).
+
+Cell name. The derivative's hand-off views carry the cell name
+``zbs_compact``: the GDS top cell, the LEF macro (``MACRO``, ``FOREIGN``,
+``END``), the Liberty cell, the netlist module, ``*DESIGN`` of the SPEF,
+``current_design`` of the SDCs, and a first line of the pin-order file and
+the loop report. Both levels can then sit in one library, and the GDS holds
+the kit's cells and SRAMs under the kit's own names, so a chip with both
+takes each of those once. The sign-off reads the layout under the RTL's top
+name ``zbs_top``, which it requires; ``make check-handoff`` checks that each
+hand-off view carries the name and equals the view that the tools wrote
+apart from it, and that the hand-off GDS equals the signed-off GDS apart
+from the top cell's name (by klayout's layout comparison: layers, cells,
+instances and shapes). A chip that instantiates the derivative's netlist
+uses the module ``zbs_compact`` with the ports of ``zbs_top``.
+
+What differs otherwise. Timing, the clock's insertion delay, power and the
+static drop are the derivative's own; the release record gives each against
+``zbs`` (``runs/release-1.3.rst``): the ``clk`` insertion delay at the
+registers is about 0.3 ns longer at the slow corner, the power 0.27 mW
+higher, the worst setup and hold slack both positive at every corner. The
+Liberty models and the SPEF of the derivative are its own; the chip must
+not time one level with the other's views.
 
 Hand-off views
 ==============

@@ -1449,12 +1449,11 @@ finish-bae6223 reported. The rule then goes as follows.
 Frozen outline and derivative
 -----------------------------
 
-The spine and the channels of the derivative are those of the macro
-arrangement that ``flow/levels/zbs_compact.tcl`` gives at commit f98879d:
-the frozen level's arrangement on the smaller core, the east column at the
-core's east edge on the site grid (2,340 sites from the core's west edge,
-against 2,541), the west column at the frozen level's places. The
-derivative's accepted floorplan may change them (Macros and regions below).
+The spine and the channels of the derivative are those of its accepted
+macro arrangement (Macros and regions below): the frozen level's
+arrangement on the smaller core, the east column at the core's east edge
+on the site grid (2,340 sites from the core's west edge, against 2,541),
+the west column at the frozen level's places.
 
 .. list-table::
    :header-rows: 1
@@ -1491,34 +1490,99 @@ derivative's accepted floorplan may change them (Macros and regions below).
      - 49.62%
      - 54.78%
 
-The derivative's figure at the floorplan is the frozen level's floorplan
-cell area over the derivative's core; the derivative's own floorplan
-report gives the measured one, and its floorplan check holds it between 52%
-and 57%. The spine keeps all of its content: the cells placed there, the
+The derivative's own floorplan report gives the same 54.78% (the same
+netlist and grid), and its floorplan check holds it between 52% and 57%. The spine keeps all of its content: the cells placed there, the
 lanes' cells that extend into it from their channels and the nets that
 cross it between the columns; at the same content its cell density rises
 by 517,721 / 378,105 = 1.37 times, while the core's utilisation rises by
-54.10 / 49.00 = 1.10 times (design review, CR-1).
+54.10 / 49.00 = 1.10 times (design review, CR-1). That is the estimate at the same
+content; placed, the derivative's spine held fewer cells, at nearly the
+frozen density (Macros and regions).
 
 Macros and regions
 ------------------
 
-- Macro table (instance, orientation, pin edge, x, y): open. It comes from
-  the derivative's accepted floorplan, recorded in
-  ``runs/compact-floorplan.rst``. ``flow/levels/zbs_compact.tcl`` at commit
-  f98879d is not consistent in itself on ``u_lmem``: its comment puts it at
-  row 258 (y 982.80 um, a band of 92.90 um under the north pins and a load
-  channel of 616.04 um), while its macro list places it at y 933.66 um
-  (row 245: a band of 142.04 um and a load channel of 566.90 um), which is
-  where its region ``host`` begins (1052.44 um, the top of ``u_lmem``).
-- Regions: open. The plan moves units that have no reason to sit between
-  the columns, the register file and the host interfaces first, out of the
-  spine by placement regions, judged on the congestion map at global
-  route before detailed routing (design review, CR-1).
-- Implemented figures (cells, utilisation placed and routed, the spine's
-  cell area before and after the regions, overflow, timing, power, static
-  drop, pins on the west edge, band and channel heights): open. They come
-  from the derivative's accepted floorplan and its signed-off layout.
+The accepted floorplan (floorplan G of ``runs/compact-floorplan.rst``) keeps
+the frozen level's macro arrangement on the smaller core. The figures are
+fixed in ``flow/levels/zbs_compact.tcl``, and the floorplan check holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 10 18
+
+   * - Instance
+     - Master
+     - Orientation
+     - Pins
+     - Lower-left corner (um)
+   * - ``u_zmem0.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - MX
+     - north
+     - 1130.88, 7.56
+   * - ``u_zmem1.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - MX
+     - north
+     - 1130.88, 404.46
+   * - ``u_zmem2.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - MX
+     - north
+     - 1130.88, 801.36
+   * - ``u_imem0.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - MX
+     - north
+     - 27.84, 7.56
+   * - ``u_imem1.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - R0
+     - south
+     - 27.84, 215.46
+   * - ``u_vmem.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - MX
+     - north
+     - 27.84, 302.40
+   * - ``u_lmem.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - R0
+     - south
+     - 27.84, 1001.70
+
+The east column stands at the core's east edge on the site grid (7.68 um
+plus 2,340 sites); the three lane channels are equal before each memory's
+foot is rounded up to a row. The west column keeps the frozen level's
+places from ``u_imem0`` to ``u_vmem``; the band above ``u_lmem`` keeps the
+frozen level's 74.00 um, so the load channel gets 634.94 um (695.42 um in
+the frozen outline). The 22 west pins therefore keep their pitch of
+2.667 um, from 1190.48 um above the die's south edge downwards; the 227
+north pins stand 8.088 um apart from 47.68 um.
+
+Regions: none. The plan (design review, CR-1) was to take the register file
+and the host interfaces out of the spine by placement regions. Six trial
+floorplans with such regions, in the band above ``u_lmem``, in the top of
+the load channel or in both, with and without a region that holds the
+load-update unit in its channel, each overflowed more at the global route
+after placement (297 to 12,433 tracks) than the floorplan without regions
+(4 tracks). The band is reached only round ``u_lmem``'s east end, and
+units forced into the load channel push the load-update unit into the
+spine and the current channel. Without regions the placer moves part of
+the load-update unit into the current channel itself, and the spine's
+cells fall from 162,305 um² (release 1.2, frozen spine) to 119,339 um²
+placed, 26.5% less, at 31.6% of the spine's area against 31.3% in the
+frozen outline (``runs/compact-floorplan.rst``).
+
+Implemented figures of the derivative, from the release run of 1.3
+(``runs/release-1.3.rst``, which gives them against the frozen level's):
+utilisation 54.78% of the core at the floorplan, 56.55% placed and 58.88%
+routed (cells and macros); the spine's cells 119,339 um² placed and
+130,252 um² routed; global route after placement 4 tracks of overflow, none
+at routing; 41,877 cells, 638,460 um² of cell area; wire length
+2,651,021 um (2.6% more than the frozen level's 2,583,595 um); setup slack
++0.598 ns at the slow corner, hold +0.077 ns at the fast corner; power
+19.99 mW; static drop 0.065% on VDD and 0.084% on VSS.
 
 Power grid
 ==========
