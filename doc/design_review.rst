@@ -489,7 +489,7 @@ stays as released in 1.2. The plan of the change was reviewed by working
 cases through it and recomputing its outline: CR-1 and CR-2 were serious
 findings, CR-3 and CR-4 lesser ones. No RTL changes, so the bench runs and
 faults are those of release 1.2; the runs named below are the derivative's
-layout runs and the checks of the frozen level, none of which has run yet.
+layout runs and the checks of the frozen level.
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +507,9 @@ layout runs and the checks of the frozen level, none of which has run yet.
        the lanes' cells that extend into it from their channels and the nets
        that cross it between the columns stay. Its cell density rises by
        about 1.4 times (1.37), while the core's utilisation by the freeze's
-       count rises only from 49.00% to 54.10% (1.10 times). The settings
-       file gives 162,300 um² of cells in the spine of release 1.2's
-       placement (``flow/levels/zbs_compact.tcl``, from
-       ``build/zbs/reports/area_place.txt``; no run record holds that report
-       yet).
+       count rises only from 49.00% to 54.10% (1.10 times). Release 1.2's
+       placement holds 162,305 um² of cells in the frozen spine
+       (``runs/compact-floorplan.rst``).
      - high
      - The derivative's floorplan moves units that have no reason to sit
        between the columns, the register file and the host interfaces
@@ -521,9 +519,14 @@ layout runs and the checks of the frozen level, none of which has run yet.
        review entry of its own.
      - the derivative's placement and global route: overflow, the spine's
        congestion map, and its cell area before and after the regions
-       (``make LEVEL=zbs_compact area-report``), to be recorded in
-       ``runs/compact-floorplan.rst``
-     - open
+       (``make LEVEL=zbs_compact area-report``), recorded in
+       ``runs/compact-floorplan.rst``: seven floorplans, six with regions
+       (297 to 12,433 tracks of overflow after placement) and one without
+       (4 tracks, kept); no overflow at routing
+     - closed without the fix: the spine's density did not rise (31.6%
+       placed against 31.3%), its cells fell by 26.5% without regions, and
+       every floorplan with regions overflowed more; the arrangement is
+       unchanged
    * - CR-2
      - Nothing kept the frozen level from changing through a script that
        both levels share: a setting changed for the derivative in
@@ -539,8 +542,9 @@ layout runs and the checks of the frozen level, none of which has run yet.
        (c8f48905586d...).
      - the CI digest check, seen to fail once on a changed setting of
        ``zbs`` (``runs/place-digest-check.rst``); the release's GDS
-       comparison (``runs/release-1.3.rst``)
-     - open
+       comparison, ``make check-gds-digest`` in ``make signoff``
+       (``runs/release-1.3.rst``)
+     - passing
    * - CR-3
      - The floorplan report's line for a derivative applied 1.6:1 to the
        core: 315 rows of 3,970 sites, a die of 1920.96 x 1205.82 um
@@ -554,7 +558,8 @@ layout runs and the checks of the frozen level, none of which has run yet.
        equal to release 1.2's but for this line); the sign-off goal on
        ``die_area_um2`` of ``zbs_compact`` (2,311,900 to 2,312,000 um²,
        ``signoff/zbs_compact.limits.toml``)
-     - report line corrected (commit 6684a61); goal open
+     - passing: report line corrected (commit 6684a61); the goal met,
+       2,311,956 um² (``runs/release-1.3.rst``)
    * - CR-4
      - Both levels would hand off a cell named ``zbs_top`` with different
        sizes, and a library that holds both would take one for the other.
@@ -566,6 +571,7 @@ layout runs and the checks of the frozen level, none of which has run yet.
        since it requires the layout's top to be the design's top. A check of
        the project's own compares the renamed views with the signed-off
        ones.
-     - ``make check-handoff`` on the derivative's build, read in
-       ``runs/release-1.3.rst``
-     - open
+     - ``make check-handoff`` on both levels' builds in ``make signoff``,
+       seen to fail on bad copies (``runs/handoff-names.rst``); the cell
+       names read in ``runs/release-1.3.rst``
+     - passing
