@@ -202,6 +202,36 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0
      - 0 (the kit's whole deck, 862 rules); LVS clean
      - 2019.84 × 1262.52 um, 40,620 cells; power 19.72 mW
+   * - ``make LEVEL=zbs_compact place``: seven floorplans of the derivative, six with placement regions
+       (``compact-floorplan.rst``); the one without regions kept
+     - 52d752e
+     - placement
+     - +0.32 to +0.70 ns; kept: +0.56 ns
+     - 0.00 ns
+     - not timed
+     - 297 to 12,433 with regions; kept: 4
+     - not run
+     - 1923.36 × 1202.04 um, 54.78% at the floorplan, 56.55% placed (kept)
+   * - ``make LEVEL=zbs_compact finish`` and the whole sign-off run ``--record`` of the derivative
+       (``compact-floorplan.rst``, ``release-1.3.rst``)
+     - 52d752e
+     - SIGNOFF PASS
+     - +0.020 ns; sign-off +0.598 ns (``acc_loop`` +1.660 ns)
+     - 0.00 ns
+     - +0.048 ns fast; sign-off +0.077 ns fast
+     - 0
+     - 0 (590 rules); LVS clean
+     - 1923.36 × 1202.04 um, 41,877 cells; power 19.99 mW
+   * - release run of 1.3: ``make signoff`` of both levels, ``signoff run --release`` of each and the
+       derivative's whole DRC deck in a clean checkout (``release-1.3.rst``)
+     - db49c11
+     - SIGNOFF PASS, release (both levels)
+     - zbs +0.457 ns; zbs_compact +0.598 ns
+     - 0.00 ns
+     - zbs +0.090 ns fast; zbs_compact +0.077 ns fast
+     - 0
+     - 0 (590 rules) at both; the kit's whole deck on zbs_compact, 862 rules, no marker; LVS clean
+     - zbs as release 1.2 (GDS c8f48905586d); zbs_compact 41,877 cells, power 19.99 mW
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
@@ -222,7 +252,8 @@ on the layout of ``make finish`` at ec851c5, before the shared tie nets were hel
 release run at f2fb140 on the same GDS (862 rules, no marker, 994 s; ``release-1.0.rst``), and in the
 release run of 1.1 at 847733c on the GDS of d6712b0's layout (862 rules, no marker, 1,023 s;
 ``release-1.1.rst``), and in the release run of 1.2 at a9702fd on the GDS of bae6223's layout (862 rules,
-no marker, 876 s; ``release-1.2.rst``). Not run on any layout: the kit's density rules (the block has no
+no marker, 876 s; ``release-1.2.rst``), and in the release run of 1.3 at db49c11 on the derivative's GDS
+(``signoff/zbs_compact_fulldeck.toml``; 862 rules, no marker, 1,094 s; ``release-1.3.rst``). Not run on any layout: the kit's density rules (the block has no
 fill), DRC and LVS inside the SRAM macros, which the decks treat as black boxes, and the timing ECO in
 ``build/zbs``. One trial of the
 ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change

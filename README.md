@@ -37,7 +37,7 @@ says otherwise. runs/release-1.3.rst gives the whole frozen-against-derivative t
 | wire length | .. | 2,583,595 um | 2,651,021 um |
 | static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | 0.065% VDD, 0.084% VSS |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| kit's extra DRC rules | clean | 0 markers, 862 rules (release 1.2's layout, runs/release-1.2.rst) | see runs/release-1.3.rst |
+| kit's extra DRC rules | clean | 0 markers, 862 rules (the same GDS in release 1.2's run, runs/release-1.2.rst) | 0 markers, 862 rules |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | the same (same RTL and bench) |
 | faults of the project | each fails the bench | 4 of 4 caught | 4 of 4 caught |
 
@@ -98,8 +98,8 @@ Open:
 - Release 1.1: commit 847733c; record runs/release-1.1.rst (layout of signoff-5; load-update area recovery).
 - Release 1.2: commit a9702fd; record runs/release-1.2.rst (layout of signoff-6; register-bank clock gates,
   19.72 mW).
-- Release 1.3: see runs/release-1.3.rst (the derivative `zbs_compact` beside the unchanged `zbs`; the release run
-  at db49c11).
+- Release 1.3: tag `v1.3`, the commit that adds runs/release-1.3.rst; the release run at db49c11 (the derivative
+  `zbs_compact` beside the unchanged `zbs`; both levels SIGNOFF PASS, release).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
 doc/spec.rst, RTL freeze.
