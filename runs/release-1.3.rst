@@ -3,7 +3,7 @@ Release 1.3: the derivative zbs_compact beside the unchanged zbs
 
 Release 1.3 adds the level ``zbs_compact``: release 1.2's RTL and netlist in the outline that the freeze's rule
 gives for that netlist, 1923.36 x 1202.04 um (2,311,956 um2; specification, Derivative zbs_compact). The level
-``zbs`` stays as released in 1.2. The release is tagged ``v1.3`` on the commit that adds this record; its flow, RTL,
+``zbs`` stays as released in 1.2. The release is commit e6e927d (tag ``v1.3``), the commit that adds this record; its flow, RTL,
 constraints, settings and sign-off configuration are those of commit db49c11, on which the release run below was
 made (the commits between change documents and run records only, and add ``scripts/compare_levels.py``, which
 writes the table of this record and is read by no stage of the flow).

@@ -98,7 +98,7 @@ Open:
 - Release 1.1: commit 847733c; record runs/release-1.1.rst (layout of signoff-5; load-update area recovery).
 - Release 1.2: commit a9702fd; record runs/release-1.2.rst (layout of signoff-6; register-bank clock gates,
   19.72 mW).
-- Release 1.3: tag `v1.3`, the commit that adds runs/release-1.3.rst; the release run at db49c11 (the derivative
+- Release 1.3: commit e6e927d (tag `v1.3`); record runs/release-1.3.rst; the release run at db49c11 (the derivative
   `zbs_compact` beside the unchanged `zbs`; both levels SIGNOFF PASS, release).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
