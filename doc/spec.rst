@@ -1298,14 +1298,17 @@ west channels, and it holds no cells. ``u_lmem`` is near the top of the west
 column with its pins facing south into the load channel. Below the load
 channel come ``u_vmem`` with its pins facing north, ``u_imem1`` back to back
 with it, and ``u_imem0`` at the south edge, with a current channel of about
-140 um between the pin edges of the two current buffers. The height left
-above ``u_vmem`` is split between the load channel and a band above
-``u_lmem`` in proportion to the area of the units planned for each, which
-gives a band of 74.0 um under the north pins with the netlist of
+140 um between the pin edges of the two current buffers. Up to release 1.2 the
+height left above ``u_vmem`` was split between the load channel and a band
+above ``u_lmem`` in proportion to the area of the units planned for each,
+which gave a band of 74.0 um under the north pins with the netlist of
 finish-bae6223, from the core's top edge to that of ``u_lmem`` in the
 floorplan's report (81.6 um with release 1.1's netlist, finish-d6712b0, and
 58.9 um with release 1.0's, whose larger load-update unit took more of the
-load channel).
+load channel). From release 1.3 every macro position of ``zbs`` is a fixed
+figure of ``flow/levels/zbs.tcl``, equal to release 1.2's (``u_lmem`` at
+27.84, 1062.18 um), which the floorplan check holds; a later netlist no
+longer moves a macro.
 
 Each macro has a placement blockage as its halo: 20 um on its pin edge and
 at both ends, and 10 um on its back edge, cut at the core's boundary. The
