@@ -20,10 +20,10 @@ probes with the scripts of 71a0b52, all at ``THREADS=8``.
 Level zbs, build ``build/zbs``
 ------------------------------
 
-``build/zbs`` held a copy of release 1.2's build. Commands, in the worktree::
+``build/zbs`` held a copy of release 1.2's build. Commands, in the checkout::
 
    make finish THREADS=8
-   for f in /var/cache/zbs/rel12-build/zbs/handoff/*; do b=$(basename $f)
+   for f in REL12/handoff/*; do b=$(basename $f)
        cmp -s $f build/zbs/handoff/$b && echo "equal     $b" || echo "different $b"; done
    make check-handoff THREADS=8
 
@@ -33,7 +33,8 @@ build/zbs/place.sum build/zbs/cts.sum build/zbs/route.sum``, run first to see wh
 redid the floorplan, placement and clock-tree stages (about one minute), and ``make finish`` then redid
 routing, finish and the loop report in 93 s, exit 0. ``floorplan.def``, ``place.def``, ``cts.odb``, ``route.odb``,
 ``final.def``, ``final.odb``, ``final.spef`` and ``final.gds`` came out equal by ``cmp`` to those of
-``/var/cache/zbs/rel12-build/zbs`` (``final.gds`` SHA-256 c8f48905586d..., ``final.def``
+the build of release 1.2's run (``REL12`` above: ``build/zbs`` of a clean clone of a9702fd,
+``make signoff THREADS=8``; ``final.gds`` SHA-256 c8f48905586d..., ``final.def``
 52ad8400b533...). A second ``make finish`` ran nothing (the finish stamp matched). The hand-off views
 against release 1.2's, by ``cmp``::
 
@@ -136,7 +137,7 @@ and output (exit 0)::
    probe: zbs_func.sdc replaced by the tool's own file, which names zbs_top
    probe: zbs.gds top cell zbs_compact, path (1007520,520380;1007520,524580) w=200 bx=100 ex=100 r=false on 10/0 moved 0.5 um east
    probe: zbs.pins removed
-   probe: /opt/eda/bin/python3 /work/wt13-handoff/scripts/check_handoff.py --build build/zbs_named --design zbs --top zbs_top --cell zbs_compact --pins flow/zbs.pins --handoff build/zbs_named/handoff_probe
+   probe: $PYTHON_EXE scripts/check_handoff.py --build build/zbs_named --design zbs --top zbs_top --cell zbs_compact --pins flow/zbs.pins --handoff build/zbs_named/handoff_probe
    check-handoff: views in build/zbs_named/handoff_probe, design zbs, RTL top zbs_top, hand-off cell zbs_compact
    PASS zbs.v: module name zbs_compact; equal to build/zbs_named/views/zbs.v with the name mapped (178784 lines)
    PASS zbs.lef: MACRO, FOREIGN, END name zbs_compact; equal to build/zbs_named/views/zbs.lef with the name mapped (3372 lines)

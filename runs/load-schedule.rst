@@ -74,7 +74,7 @@ port registers in the current channel at y 98 to 189 um, which the currents reac
 ``u_vmem`` and ``u_imem1`` (the macros block Metal1 to Metal4). The area freed by the smaller unit is in
 the load channel, which does not shorten that way. One trial held the unit in the east half of the load
 channel's lower half, next to the way round the macros, in a region released before repair as the lanes'
-channels are (``flow/place.tcl``, not kept), with ``make place BUILD=/var/cache/zbs/trial/zbs`` on the
+channels are (``flow/place.tcl``, not kept), with ``make place BUILD=build/trial/zbs`` on the
 files of d6712b0 plus that region:
 
 .. list-table::

@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is commit a9702fd, tagged ``v1.2``: power recovery by register-bank clock gates
 (specification, Clock gates; design review, Review of the release 1.2 change). Everything below was
-run in a clean clone of that commit at ``/work/rel12`` with an empty build folder (``build`` a new
+run in a clean clone of that commit, beside the locked limits, with an empty build folder (``build`` a new
 link to an empty folder) and an empty ``HOME``, at 8 threads:
 
 1. ``make signoff``: synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS and the
@@ -21,8 +21,7 @@ SHA-256 as those of ``make finish`` at bae6223 (``final.gds`` c8f48905586d..., `
 52ad8400b533...). The commits between bae6223 and a9702fd change run records, the README, the
 specification's and the integration notes' text and figures, and no file that the flow reads.
 
-A first clone of commit 62c5eab at ``/var/cache/zbs/rel12``, outside the folder that holds the
-locked limits, gave the same GDS; there the sign-off command found no locked limits to compare
+A first clean clone of commit 62c5eab, made where the locked limits could not be found, gave the same GDS; there the sign-off command found no locked limits to compare
 (``N/A lock``), so that run is not the release run. Its run of the whole DRC deck on the same GDS
 (c8f48905586d...) passed: 862 rules, no marker, 860 s.
 

@@ -32,7 +32,7 @@ The RTL, the bench, the constraints and the limits of ``zbs`` did not change.
 The release run
 ---------------
 
-A clean clone of commit db49c11 at ``/work/rel13`` (a sibling of the folder that holds the locked files), with
+A clean clone of commit db49c11, beside the locked limits that ``signoff lock`` compares, with
 ``build/`` a link to an empty folder and ``HOME`` an empty temporary folder, 8 threads
 (``THREADS=8``), one command after the other:
 

@@ -8,7 +8,7 @@ it free, so the placement's timing-driven global placement and the repairs of ea
 the fanout, slew and load limits only.
 
 One trial built the tree in ``flow/place.tcl`` right after the first (untimed) global placement, in a
-worktree and build folder of their own, from the flow of commit bcfbc5b: the loads were split in two
+checkout and build folder of their own, from the flow of commit bcfbc5b: the loads were split in two
 along the longer side of their bounding box, each part a whole number of groups of eight, down to
 groups of eight pins; a buffer at each group's centre drove it (``sg13g2_buf_1`` for the pins,
 ``sg13g2_buf_2`` one level up, ``sg13g2_buf_4`` above), and the buffers were grouped again level by

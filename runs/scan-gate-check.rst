@@ -27,7 +27,7 @@ low:
 Build
 -----
 
-Worktree at commit 98dcd37 (release 1.1, commit 847733c, plus the scripts and rules named here; no
+A checkout of commit 98dcd37 (release 1.1, commit 847733c, plus the scripts and rules named here; no
 file that the flow reads was changed). ``build`` was an empty folder at the start. ``make finish
 THREADS=4`` took 164 s, exit 0. Its ``final.def`` and ``final.gds`` have the SHA-256 that
 ``runs/release-1.1.rst`` gives for the release build (``636289bf5353...``, ``81a578496b02...``),
