@@ -24,14 +24,18 @@ check-macro-reset: $(CHECK_NETLIST)
 	grep -q '^macro-reset: pass' $(BUILD)/logs/check_macro_reset.log
 
 # the table of synthesised and added cells, from the synthesised netlist and every stage's database; it is
-# compared with the sign-off placement check's count where a sign-off report is there or is named
+# compared with the sign-off placement check's count where a sign-off report is there or is named; each level
+# has its own table (runs/cells.rst for zbs, runs/cells-LEVEL.rst for a derivative)
 .PHONY: cell-table
 CELL_SIGNOFF_REPORT ?= $(wildcard build/signoff/$(DESIGN)/report.json)
-CELL_TABLE_COMMAND = make cell-table$(if $(CELL_SIGNOFF_REPORT), CELL_SIGNOFF_REPORT=$(CELL_SIGNOFF_REPORT))
+CELL_TABLE_zbs = runs/cells.rst
+CELL_TABLE_zbs_compact = runs/cells-zbs_compact.rst
+CELL_TABLE = $(CELL_TABLE_$(DESIGN))
+CELL_TABLE_COMMAND = make cell-table$(if $(filter-out zbs,$(DESIGN)), LEVEL=$(DESIGN))$(if $(CELL_SIGNOFF_REPORT), CELL_SIGNOFF_REPORT=$(CELL_SIGNOFF_REPORT))
 
 cell-table:
 	mkdir -p $(BUILD)/logs
-	python3 scripts/cell_table.py --build $(BUILD) --out runs/cells.rst --threads 4 \
+	python3 scripts/cell_table.py --build $(BUILD) --out $(CELL_TABLE) --threads 4 \
 	    $(if $(CELL_SIGNOFF_REPORT),--signoff-report $(CELL_SIGNOFF_REPORT)) --command '$(CELL_TABLE_COMMAND)' \
 	    2>&1 | tee $(BUILD)/logs/cell_table.log
 
