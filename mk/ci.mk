@@ -13,11 +13,12 @@ ci:
 
 # both levels, each through its whole sign-off run on its final layout, then the project's own checks that
 # sign-off does not make, the rest of the hand-off set (the bench's sustained-run figures) and the hand-off
-# views' cell names; at zbs also the final GDS against release 1.2's
+# views' cell names; and each level's final GDS against its last release's (zbs: 1.2, zbs_compact: 1.3) and its
+# hand-off views against release 1.3's
 signoff:
 	$(MAKE) LEVEL=zbs signoff-level
 	$(MAKE) LEVEL=zbs_compact signoff-level
 
 signoff-level: finish
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) check-fourstate check-macro-reset scan-sim handoff check-handoff $(if $(filter zbs,$(DESIGN)),check-gds-digest)
+	$(MAKE) check-fourstate check-macro-reset scan-sim handoff check-handoff check-gds-digest check-handoff-digest

@@ -22,17 +22,36 @@ place-digest-probe:
 place-digest-bad-inputs:
 	tests/place_digest/bad_inputs.sh $(PLACE_DIGEST) build/place_digest_bad
 
-# The frozen level's final GDS against release 1.2's (tests/digests/zbs_final_gds.sha256); make signoff runs it on
-# zbs. The digest file's line and the GDS are read as the place digest's are, by the same script; the
-# recorded digest is a figure of release 1.2's record, not the output of a generator.
+# Each level's final GDS against its last release's: zbs against release 1.2's
+# (tests/digests/zbs_final_gds.sha256), zbs_compact against release 1.3's
+# (tests/digests/zbs_compact_final_gds.sha256); make signoff runs it on both levels. The digest file's line and
+# the GDS are read as the place digest's are, by the same script; a recorded digest is a figure of its release's
+# record, not the output of a generator.
 .PHONY: check-gds-digest
-GDS_DIGEST = tests/digests/zbs_final_gds.sha256
+GDS_DIGEST_zbs = tests/digests/zbs_final_gds.sha256
+GDS_DIGEST_zbs_compact = tests/digests/zbs_compact_final_gds.sha256
+GDS_DIGEST = $(GDS_DIGEST_$(DESIGN))
 
 check-gds-digest:
-ifneq ($(DESIGN),zbs)
-	@echo "gds-digest: FAIL, $(GDS_DIGEST) is the digest of the level zbs, and LEVEL is $(DESIGN)"; exit 1
-endif
 	@mkdir -p $(BUILD)/logs
 	status=0; $(MAKE) --no-print-directory finish || status=$$?; \
-	scripts/check_place_digest.sh $(BUILD)/final.gds $(GDS_DIGEST) $$status build/zbs/final.gds 2>&1 | sed 's/^place-digest:/gds-digest:/' \
+	scripts/check_place_digest.sh $(BUILD)/final.gds $(GDS_DIGEST) $$status build/$(DESIGN)/final.gds 2>&1 | sed 's/^place-digest:/gds-digest:/' \
 	    | tee $(BUILD)/logs/check_gds_digest.log; grep -q '^gds-digest: PASS' $(BUILD)/logs/check_gds_digest.log
+
+# Each level's hand-off views against release 1.3's (tests/digests/LEVEL_handoff.sha256, one line per file name),
+# every view but the sustained-run file, which names its commit; a view that differs, is missing, or is not
+# listed fails
+.PHONY: check-handoff-digest
+HANDOFF_DIGEST = tests/digests/$(DESIGN)_handoff.sha256
+
+check-handoff-digest:
+	@mkdir -p $(BUILD)/logs
+	digest=$$(realpath $(HANDOFF_DIGEST)); \
+	{ status=0; ( cd $(BUILD)/handoff && grep -v '^#' $$digest | sha256sum -c --strict - ) || status=1; \
+	  listed=$$(grep -v '^#' $$digest | awk '{print $$2}' | sort); \
+	  present=$$(ls $(BUILD)/handoff | grep -v '_sustained\.txt$$' | sort); \
+	  if [ "$$listed" != "$$present" ]; then echo "views not listed (>) or not present (<):"; \
+	      diff <(echo "$$listed") <(echo "$$present"); status=1; fi; \
+	  if [ $$status -eq 0 ]; then echo "handoff-digest: PASS, $(BUILD)/handoff equals $(HANDOFF_DIGEST)"; \
+	  else echo "handoff-digest: FAIL, $(BUILD)/handoff differs from $(HANDOFF_DIGEST)"; fi; } 2>&1 \
+	    | tee $(BUILD)/logs/check_handoff_digest.log; grep -q '^handoff-digest: PASS' $(BUILD)/logs/check_handoff_digest.log
