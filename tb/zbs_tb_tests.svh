@@ -285,6 +285,7 @@
         check_failed("case saturate has no saturated step or no zero voltage");
       reg_check(REG_STATUS, 32'h4, 32'h4);
       own_images();
+      stream_rows_checksum_rails();
     endtask
 
     // the bench's own injection: one entry changed, one step, the lane's bit, then write one to clear
@@ -372,6 +373,7 @@
         bit [15:0] addr = mem_addr(lane, random_range(0, 15) * 24 + column / 2, column % 2);
         inject_fault(lane, addr, shadow.get(addr) ^ 32'h1);
       end
+      stream_rows_reset_at_compare();
     endtask
 
     task test_setpoints();
@@ -410,6 +412,7 @@
       wait_idle();
       check_pending_register();
       check_set_point_memory();
+      stream_rows_sp_burst();
     endtask
 
     // restore the state a case starts from: compute reset, FAULT cleared, S as initialised
