@@ -1014,6 +1014,7 @@
         access_reset(RESET_FABRIC, offset, 1'b0, REG_STATUS);
       end
       reference_step();
+      host_reset_sweeps(RESET_FABRIC);
     endtask
 
     task test_reset_sweep();
@@ -1027,6 +1028,7 @@
       end
       reference_step();
       check_memory_sample(8);
+      host_reset_sweeps(RESET_COMPUTE);
     endtask
 
     // clk edges after the one that precedes the release of rst_n, up to the first with sp_ready high
@@ -1149,4 +1151,5 @@
       vo_mode = VO_ALWAYS;
       check_memory_sample(16);
       test_mode_round();
+      host_reset_sweeps(RESET_BOTH);
     endtask
