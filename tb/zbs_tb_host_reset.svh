@@ -5,11 +5,13 @@
     // - hresetn: an access in flight is abandoned and a write in it may or may not take effect; an address phase
     //   in the first hclk cycle after hresetn rises is taken and answered like any later one; all registers but
     //   FAULT.LOST go on unchanged.
-    // - rst_n: an access answered before rst_n falls is a plain OKAY access; one waiting for the compute domain
-    //   when the reset comes ends in ERROR, and a write in it may or may not have taken effect; every register
-    //   named here takes its reset value; memory contents are kept and no other word changes; every access ends
-    //   in ERROR until the fabric side sees the domain ready, and such an ERROR is decided in the hclk domain, so
-    //   the access has no effect.
+    // - rst_n: an access that ends before rst_n falls is a plain OKAY access. One during which it falls ends OKAY
+    //   or ERROR, and in ERROR when it falls in the first hclk cycle of the data phase: the request then cannot
+    //   have been answered before the reset takes effect (two clk edges after rst_n falls), since it crosses a
+    //   two-flop synchronizer and a register answers in the clk cycle after the request arrives. A write in an
+    //   ERROR access may or may not have taken effect; the registers named here take their reset values either
+    //   way; memory contents are kept and no other word changes. Every access ends in ERROR until the fabric
+    //   side sees the domain ready, and such an ERROR is decided in the hclk domain, so the access has no effect.
     // A sweep steps the reset's cycle from the first cycle of the data phase until the reset falls after the
     // answer, so that it falls in every cycle of the answer, its last one included.
 
@@ -372,7 +374,8 @@
     endtask
 
     // the reset's cycle stepped over the access's answer until it falls after it; the number of wait states
-    // depends on the phase of the clocks, so a sweep that passes the last cycle without a trial in it goes back
+    // depends on the phase of the clocks, so a sweep that passes the last cycle without a trial in it goes back.
+    // The loop ends on a flag: in Verilator 5.046 a loop left by break loses the updates of its scalar locals.
     task hr_sweep(input int which, input int kind);
       int counts [3] = '{0, 0, 0};
       int trials = 0;
