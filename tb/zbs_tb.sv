@@ -85,6 +85,7 @@ module zbs_tb;
     `include "zbs_tb_steps.svh"
     `include "zbs_tb_arith.svh"
     `include "zbs_tb_tests.svh"
+    `include "zbs_tb_vmem_pending.svh"
   endclass
 
   zbs_bench bench = new();

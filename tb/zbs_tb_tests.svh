@@ -173,6 +173,7 @@
         below_cap |= records[r].is_step && records[r].converged && records[r].iterations < 6;
       if (!below_cap)
         check_failed("case converge has no step that converges below the cap");
+      flat_after_compute_reset();
     endtask
 
     // images of the bench's own, checked by recomputing the last iteration. With Z zero every V is its V0,
@@ -410,6 +411,7 @@
       wait_idle();
       check_pending_register();
       check_set_point_memory();
+      pending_copy_patterns();
     endtask
 
     // restore the state a case starts from: compute reset, FAULT cleared, S as initialised
