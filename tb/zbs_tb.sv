@@ -88,6 +88,7 @@ module zbs_tb;
     `include "zbs_tb_tests.svh"
     `include "zbs_tb_stream_rows.svh"
     `include "zbs_tb_host_reset.svh"
+    `include "zbs_tb_vmem_pending.svh"
   endclass
 
   zbs_bench bench = new();
