@@ -78,6 +78,7 @@ module zbs_tb;
   `include "zbs_tb_monitor.svh"
   `include "zbs_tb_drive.svh"
   `include "zbs_tb_case.svh"
+  `include "zbs_tb_lmem_flags_mon.svh"
 
   // the procedures live in a class, whose methods the simulator compiles once instead of at every call
   class zbs_bench;
@@ -85,6 +86,7 @@ module zbs_tb;
     `include "zbs_tb_steps.svh"
     `include "zbs_tb_arith.svh"
     `include "zbs_tb_tests.svh"
+    `include "zbs_tb_lmem_flags.svh"
   endclass
 
   zbs_bench bench = new();

@@ -285,6 +285,7 @@
         check_failed("case saturate has no saturated step or no zero voltage");
       reg_check(REG_STATUS, 32'h4, 32'h4);
       own_images();
+      lf_saturation_flags();
     endtask
 
     // the bench's own injection: one entry changed, one step, the lane's bit, then write one to clear
@@ -410,6 +411,7 @@
       wait_idle();
       check_pending_register();
       check_set_point_memory();
+      lf_start_race();
     endtask
 
     // restore the state a case starts from: compute reset, FAULT cleared, S as initialised
