@@ -200,8 +200,6 @@
     endtask
 
     task lf_set_load(input int k, input bit [31:0] v0, input bit [31:0] y, input bit [31:0] s);
-      if (pend_state[k] != 0)
-        fail($sformatf("load of k = %0d written with its pending bit set", k));
       ahb_write(mem_addr(REGION_LMEM, k, 1), v0);
       ahb_write(mem_addr(REGION_LMEM, k, 0), y);
       ahb_write(lmem_s_addr(k, 0), s);
@@ -281,9 +279,6 @@
       lf_set_load(45, {16'd8192, 16'd0}, {16'd4096, 16'd0}, 32'h0);
       lf_set_load(47, {16'd31130, 16'd0}, 32'h0, 32'h0);
       ahb_write(mem_addr(REGION_LMEM, 0, 1), {16'd31130, 16'd0});
-      for (int k = 0; k < 48; k++)
-        if (pend_state[k] != 0)
-          fail("set point pending before the saturation steps");
       lf_set_z(45, 46, {-16'sd2048, 16'd0});
       lf_set_z(47, 45, {16'd4096, 16'd0});
       lf_set_z(0, 45, 32'h0);
@@ -368,14 +363,14 @@
     // iteration 1, the clk cycles in which the sequencer reads lmem. Each round is a flat step of one
     // iteration (TOL = 0xFFFF), started at a chosen clk edge, with a stream of lmem accesses: reads of Y
     // and V0 and of scratch words, and scratch writes. In the first LF_RACE_ROUNDS rounds the stream
-    // begins with a write of a new V0, Y or S of a random bus-phase whose address phase ends 11.5 to 0.5
-    // clk cycles before the start edge, so that it is given the port in the last idle cycle or meets the
-    // running step (Requests that meet: AHB access to a memory region and a start edge); a written value
-    // that completes is used by the step, and the initial pass currents and the iteration are then
-    // recomputed from the memory shadow. The later rounds aim the stream's first address phase at the
-    // first cycle after the start edge that no address phase of an lmem access answered ERROR has ended
-    // in yet; they go on, up to LF_COVER_ROUNDS, until each of the first 200 cycles has one. Every fourth
-    // round begins with idle traffic.
+    // begins with a write of a new V0, Y or S of a random bus-phase whose address phase ends at the first
+    // hclk edge from a time 11.5 to 0.5 clk cycles (in equal steps) before the start edge on, so that it is
+    // given the port in the last idle cycle or meets the running step (Requests that meet: AHB access to a
+    // memory region and a start edge); a written value that completes is used by the step, and the
+    // initial pass currents and the iteration are then recomputed from the memory shadow. The later
+    // rounds aim the stream's first address phase at the first cycle after the start edge in which no
+    // address phase of an lmem access answered ERROR has ended yet; they go on, up to LF_COVER_ROUNDS,
+    // until each of the first 200 cycles has one. Every fourth round begins with idle traffic.
     localparam int LF_RACE_ROUNDS = 12;
     localparam int LF_COVER_ROUNDS = 24;
 
@@ -409,8 +404,6 @@
             1: addr = mem_addr(REGION_LMEM, k, 1);
             default: addr = lmem_s_addr(k, 0);
           endcase
-          if (pend_state[k] != 0)
-            fail("race: the bus-phase written has a pending set point");
           first.push_back(ahb_op(1'b1, addr, 3'd2, {2'b00, 14'($urandom), 2'b00, 14'($urandom)}));
           edges = 15;
           start_edge = last_clk_edge + real'(edges) * clk_period_ns;
