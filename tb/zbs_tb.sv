@@ -79,6 +79,7 @@ module zbs_tb;
   `include "zbs_tb_drive.svh"
   `include "zbs_tb_case.svh"
   `include "zbs_tb_host_reset_mon.svh"
+  `include "zbs_tb_lmem_flags_mon.svh"
 
   // the procedures live in a class, whose methods the simulator compiles once instead of at every call
   class zbs_bench;
@@ -89,6 +90,7 @@ module zbs_tb;
     `include "zbs_tb_stream_rows.svh"
     `include "zbs_tb_host_reset.svh"
     `include "zbs_tb_vmem_pending.svh"
+    `include "zbs_tb_lmem_flags.svh"
   endclass
 
   zbs_bench bench = new();

@@ -287,6 +287,7 @@
       reg_check(REG_STATUS, 32'h4, 32'h4);
       own_images();
       stream_rows_checksum_rails();
+      lf_saturation_flags();
     endtask
 
     // the bench's own injection: one entry changed, one step, the lane's bit, then write one to clear
@@ -415,6 +416,7 @@
       check_set_point_memory();
       pending_copy_patterns();
       stream_rows_sp_burst();
+      lf_start_race();
     endtask
 
     // restore the state a case starts from: compute reset, FAULT cleared, S as initialised
