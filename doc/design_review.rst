@@ -575,3 +575,51 @@ layout runs and the checks of the frozen level.
        seen to fail on bad copies (``runs/handoff-names.rst``); the cell
        names read in ``runs/release-1.3.rst``
      - passing
+
+Review of the release 1.4 bench
+===============================
+
+Release 1.4 changes only the bench (``tb/``): tests written from the
+interface and the specification for the surviving mutants of three draws
+(``runs/mutants-1.4.rst``). The RTL, the constraints, the flow and both
+layouts stay as released in 1.3. One new check fails on the design itself;
+it stays in the bench, listed in ``tb/pending``, and the design is not
+changed in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - BN-1
+     - ``sp_ready`` rises too late after the initial pass. The interface
+       (Step control) has it low from the second cycle after the start edge
+       and high again from the second cycle after the initial pass; the
+       specification (Initial pass) has the pass begin in the third cycle
+       after the start edge and take 144 cycles, so ``sp_ready`` is high in
+       cycle 148. The design keeps it low up to cycle 150 and raises it in
+       cycle 151: its pass (``PHASE_PASS`` in ``rtl/zbs_seq.v``) runs a 49th
+       group of three lmem cycles, cycles 147 to 149, for the result and the
+       copy of k = 47, so the pass spans cycles 3 to 149, 147 cycles. The
+       specification's own figure of about 161 cycles from the start edge to
+       iteration 1 fits the 147. Set points are not lost: a beat waits
+       with ``sp_valid`` high while ``sp_ready`` is low. A host that counts
+       cycles from the start edge to its next beat waits three cycles longer
+       than documented.
+     - low
+     - None in this release, whose RTL is frozen. The fix is a functional
+       ECO on the frozen database in a release of its own, or a corrected
+       specification (147 cycles, ``sp_ready`` high in cycle 151) if that
+       release keeps the design's pass.
+     - the check in ``tb/zbs_tb_pass_ready_mon.svh``: ``sp_ready`` low in
+       cycles 2 to 147 of every step of every run (passing), and high in
+       cycle 148 of every step of the run setpoints, which counts the miss in
+       each of its 33 steps and fails at its end (``BENCH FAIL 33 checks
+       failed``); a copy of the bench with the pass set to 147 cycles passes
+       all twelve runs, and one with 150 cycles fails at cycle 151
+     - open (``tb/pending``)

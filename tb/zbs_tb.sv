@@ -80,6 +80,7 @@ module zbs_tb;
   `include "zbs_tb_case.svh"
   `include "zbs_tb_host_reset_mon.svh"
   `include "zbs_tb_lmem_flags_mon.svh"
+  `include "zbs_tb_pass_ready_mon.svh"
 
   // the procedures live in a class, whose methods the simulator compiles once instead of at every call
   class zbs_bench;

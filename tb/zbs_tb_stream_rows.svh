@@ -20,6 +20,7 @@
       int base;
       int before_start;
       int started;
+      int windows = pr_windows_checked;
       int waited = 0;
       wait_idle();
       sp_wait_sent();
@@ -70,6 +71,9 @@
       check_last_iteration();
       check_pending_register();
       check_set_point_memory();
+      if (pr_windows_checked < windows + 3)
+        check_failed($sformatf("set-point burst: sp_ready judged around %0d initial passes, 3 expected",
+                               pr_windows_checked - windows));
     endtask
 
     // a compute reset that takes effect at each edge around lane 0's first failing checksum compare (interface,
