@@ -266,7 +266,9 @@ A step sends 48 beats in the order k = 0 to 47, after its last iteration. A
 beat is accepted at a ``clk`` edge at which ``vo_valid`` and ``vo_ready`` are
 both high. Once ``vo_valid`` is high it stays high, with ``vo_data``
 unchanged, until the beat is accepted. ``vo_valid`` may be low between beats.
-It is low outside the output part of a step.
+It is low outside the output part of a step. While ``vo_valid`` is low,
+``vo_data`` carries no beat: its value is not defined and may change in any
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -643,12 +645,14 @@ which outcomes can occur.
      - The one accepted later is used.
    * - Set-point write and AHB access to lmem while no step runs
      - The set-point write is made first and the AHB access waits. When both
-       write the same half, the value written later stays. Which of the two
-       is later depends on the phase of the clocks unless the host orders
-       them.
+       write the same half, the value written later stays. An AHB read of the
+       half that a set point writes returns the old or the new value. Which
+       of the two is later depends on the phase of the clocks unless the host
+       orders them.
    * - AHB write of lmem word 64 + k and the pending bit of k
      - AHB writes leave the pending bits unchanged. A pending staged value
-       replaces the active half at the next initial pass, whatever AHB wrote.
+       replaces the active half at the next initial pass, whatever AHB wrote
+       into the active half.
    * - ``step_start`` while ``step_busy`` is high
      - The request waits. If it is still high when ``step_busy`` falls, the
        next step starts at the end of the ``step_done`` cycle.
@@ -690,10 +694,16 @@ also be released at any time. ``hresetn`` must be released synchronously to
      - 2 ``hclk`` cycles and 4 ``clk`` cycles
      - The AHB front end and its side of the handshake are reset. An access
        in flight is abandoned, and a write in it may or may not take effect.
+       If it does, it has taken effect before the first access whose address
+       phase follows the release.
      - ``FAULT.LOST`` is cleared. Steps, streams and all other registers go
        on unchanged.
 
 When both resets are applied together, ``LOST`` is 0 afterwards.
+
+The minimum low times are durations: ``rst_n`` stays low for at least four
+``clk`` periods and three ``hclk`` periods, and ``hresetn`` for at least two
+``hclk`` periods and four ``clk`` periods.
 
 No port accepts a transfer while the logic behind it is in reset. A
 set-point beat accepted at the edge at which the compute reset takes effect
