@@ -314,7 +314,8 @@ that edge starts nothing.
        second cycle.
    * - Initial pass, iterations
      - ``step_busy`` high. ``sp_ready`` high again from the second cycle
-       after the initial pass.
+       after the initial pass, cycle 148 after the start edge (the design
+       raises it in cycle 151: design review, BN-1, open).
    * - Output
      - 48 beats on the voltage stream.
    * - After the edge at which the 48th beat is accepted

@@ -553,6 +553,12 @@ wait until the pass has ended, and ``sp_ready`` is low through the pass.
 Iteration 1 starts when the load update of k = 47 has delivered its
 current, about 161 cycles after the start edge.
 
+The design does not meet the 144 cycles: its pass runs a 49th group of three
+lmem cycles, for the result and the copy of k = 47, and so spans cycles 3 to
+149, and ``sp_ready`` rises in cycle 151 after the start edge, not 148. This
+is the open fault BN-1 of the design review; the bench's check of cycle 148
+fails on it.
+
 Iterations
 ----------
 
