@@ -13,14 +13,21 @@ sites, a die of 1923.36 x 1202.04 um (2,311,956 um2, 1.600:1, 9.3% less die; doc
 zbs_compact). Its hand-off views carry the cell name `zbs_compact`, so that both levels can sit in one library.
 Both levels are signed off (SIGNOFF PASS) in release 1.3 (runs/release-1.3.rst).
 
+Release 1.4 changes the bench alone: tests written from the interface for the surviving mutants of three
+draws (runs/mutants-1.4.rst). None of the 17 survivors could be caught, and each has its argument. One new
+check fails on the design: `sp_ready` rises in cycle 151 after the start edge, not in cycle 148 as the
+specification gives (doc/design_review.rst, BN-1). The check stays in, listed in tb/pending, so both levels'
+sign-off is SIGNOFF OPEN and release 1.4 is not tagged; the fix belongs to a release of its own.
+
 ![routed layout of zbs_compact](doc/pictures/zbs_compact_layout.png)
 
 ## Targets and measured results
 
 The zbs column is release 1.2's layout, rebuilt byte for byte and signed off again in release 1.3; the zbs_compact
-column is release 1.3's. Both come from the release run of 1.3 in a clean checkout of db49c11 (runs/release-1.3.rst,
-`make signoff`, which signs off both levels; the group figures from the sign-off timer's reports), unless a row
-says otherwise. runs/release-1.3.rst gives the whole frozen-against-derivative table.
+column is release 1.3's. The layout figures come from the release run of 1.3 in a clean checkout of db49c11
+(runs/release-1.3.rst, `make signoff`, which signs off both levels; the group figures from the sign-off timer's
+reports), unless a row says otherwise; release 1.4's run at 89016c5 rebuilt both layouts byte for byte and gave
+the same figures (runs/release-1.4.rst). The rows on the bench come from release 1.4. runs/release-1.3.rst gives the whole frozen-against-derivative table.
 
 | target | limit | zbs, measured | zbs_compact, measured |
 |---|---|---|---|
@@ -38,7 +45,8 @@ says otherwise. runs/release-1.3.rst gives the whole frozen-against-derivative t
 | static IR drop | 2% per rail | 0.069% VDD, 0.085% VSS | 0.065% VDD, 0.084% VSS |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | kit's extra DRC rules | clean | 0 markers, 862 rules (the same GDS in release 1.2's run, runs/release-1.2.rst) | 0 markers, 862 rules |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 | the same (same RTL and bench) |
+| bench runs | every run passes | 11 of 12; `setpoints` fails on BN-1 (release 1.4, runs/release-1.4.rst) | the same (same RTL and bench) |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20; with `--seed 2` 26 of 30, 17 of 20; with `--seed 3` 26 of 30, 18 of 20 (release 1.4's bench without the BN-1 check, commit 4935217, runs/mutants-1.4.rst); with the BN-1 check the sign-off cannot run either check | the same (same RTL and bench) |
 | faults of the project | each fails the bench | 4 of 4 caught | 4 of 4 caught |
 
 Release-by-release comparisons are in the release records: 1.0 against 1.1 in runs/release-1.1.rst, 1.1 against
@@ -47,18 +55,20 @@ Release-by-release comparisons are in the release records: 1.0 against 1.1 in ru
 ## What is closed and what is open
 
 Closed: the bit-exact model, the specification and interface documents, the RTL of every unit, the testbench
-(twelve runs, also on both netlists from random starts), constraints of both modes, synthesis, and for each level
+(twelve runs; eleven pass, also on both netlists from random starts, and `setpoints` fails on BN-1), constraints of both modes, synthesis, and for each level
 the floorplan, grid, scan, placement, clock tree, routing, GDS and hand-off views, signed off (SIGNOFF PASS) in
-its whole run and in its release run (runs/release-1.3.rst). Release 1.3's derivative `zbs_compact` meets its die
+its whole run and in its release run of release 1.3 (runs/release-1.3.rst). Release 1.3's derivative `zbs_compact` meets its die
 goal (2,311,956 um2) and the power goal (19.99 mW against at most 24.8). The frozen level `zbs` rebuilds to
-release 1.2's GDS, checked by `make check-gds-digest` in `make signoff`; CI compares the digest of its placed DEF
+release 1.2's GDS and `zbs_compact` to release 1.3's, and both to release 1.3's hand-off views, checked by
+`make check-gds-digest` and `make check-handoff-digest` in `make signoff`; CI compares the digest of its placed DEF
 with release 1.2's, and that check was seen to fail on a changed setting (runs/place-digest-check.rst). Each level
 has its own settings file (flow/levels/), build folder and sign-off configuration. The derivative's hand-off views
 carry the cell name `zbs_compact`, checked by `make check-handoff`, which was seen to fail on bad copies
-(runs/handoff-names.rst). The project's own checks pass on both levels: four-state reset, the memory-input
+(runs/handoff-names.rst). Each level has its own cell table (runs/cells.rst, runs/cells-zbs_compact.rst). The project's own checks
+pass on both levels: four-state reset, the memory-input
 registers on the synchronised reset, every clock gate's test enable on the scan-enable tree, the shift of all
 eight chains, and the sustained figures 825 / 14 / 5,128. CI runs the model tests, the bench with coverage and
-mutants, both levels' flows through placement with their floorplan checks and early sign-off, the placed-DEF
+mutants (open on BN-1, tb/pending), both levels' flows through placement with their floorplan checks and early sign-off, the placed-DEF
 digest, the equivalence and the project's own checks.
 
 Open:
@@ -76,8 +86,20 @@ Open:
 - DRC and LVS see the SRAM macros as black boxes (the kit's layouts); chip LVS needs their netlists
   (doc/integration.rst).
 - The static drop assumes that the chip feeds every TopMetal1 strap.
-- Four mutants of the default draw survive, one in the draw over all modules and three in control logic, each read
-  against the RTL (runs/signoff-6.rst); the bars absorb them, and the bench is locked, so none got a new test.
+- BN-1: the design raises `sp_ready` three cycles later after the initial pass than the specification gives
+  (cycle 151, not 148). The bench's run `setpoints` fails on it (tb/pending), and with it the sign-off's bench,
+  coverage, mutants and gatesim checks are open, so neither level is SIGNOFF PASS in release 1.4
+  (doc/design_review.rst, BN-1).
+- 17 mutants survive over the three draws (the default draw: one over all modules and three in control logic).
+  Tests were written for each from the interface; none can catch them, for the reasons given one by one in
+  runs/mutants-1.4.rst (two of them show only in port cycles that the interface leaves undefined, one only with a
+  compute reset shorter than its minimum). The bars absorb them. The sign-off's prover tried none, since it
+  cannot model the load-update unit's operand slot arrays.
+- Weaknesses found while writing the tests (runs/mutants-1.4.rst, Open): Verilator 5.046 can lose a local
+  variable's update in a timed loop left by `break` (the bench's `ahb_run` is hit, with no check affected); the
+  load-update unit's assertion of its entry rule fires before reset in an RTL run from a random start, which no
+  sign-off run makes; the extra wait states of the first access after `hresetn`, the order of `FAULT.BADIDX`
+  against beats held during the initial pass and an AHB write of a pending k's staging half are not checked.
 - The layout tool's own timing, with its margins for the sign-off timer's factors, reads +0.030 ns setup (zbs) and
   +0.020 ns (zbs_compact) at the slow corner; no ECO was run.
 - The load-update unit's M0 and M1 still change their operands in the first idle cycle after a step on R and S or
@@ -88,7 +110,6 @@ Open:
   position is now a fixed figure of flow/levels/zbs.tcl, which the floorplan check holds.
 - The free registers' clock subtree of zbs spreads by 0.084 ns at the slow corner, routed; not looked into further
   (runs/clock-tree-1.2.rst).
-- `make cell-table` writes runs/cells.rst, which holds the level zbs; the derivative has no cell table of its own.
 - The digest check of the placed DEF compares bytes of one stage: a setting of flow/levels/zbs.tcl that reaches no
   placed DEF (its utilisation bounds) passes it, and a new tool version or another thread count may fail it.
 
@@ -100,6 +121,9 @@ Open:
   19.72 mW).
 - Release 1.3: commit e6e927d (tag `v1.3`); record runs/release-1.3.rst; the release run at db49c11 (the derivative
   `zbs_compact` beside the unchanged `zbs`; both levels SIGNOFF PASS, release).
+- Release 1.4: not tagged; record runs/release-1.4.rst; the release run at 89016c5 (the bench's answers to the
+  surviving mutants, runs/mutants-1.4.rst; both layouts release 1.3's byte for byte; both levels SIGNOFF OPEN on
+  BN-1, and the release runs fail on it).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
 doc/spec.rst, RTL freeze.
@@ -119,13 +143,14 @@ doc/spec.rst, RTL freeze.
     make LEVEL=zbs_compact scan-sim-bad-gate  # the same on a copy with a lane gate's test enable tied low: must fail on its chains alone
     signoff run signoff/zbs_compact.toml # the derivative's whole sign-off run, after make LEVEL=zbs_compact finish
     signoff run signoff/zbs_compact_fulldeck.toml --only drc --out build/signoff/zbs_compact-fulldeck  # the kit's whole DRC deck
-    make signoff                         # both levels: the whole flow, the whole sign-off run, the project's own checks, the hand-off set and its names, zbs's GDS digest
+    make signoff                         # both levels: the whole flow, the whole sign-off run, the project's own checks, the hand-off set and its names, each level's GDS and hand-off digests
     make check-handoff                   # the hand-off views carry the level's cell name and equal the signed-off layout apart from it
     make check-place-digest              # zbs's placed DEF against release 1.2's digest (tests/digests/)
     signoff run signoff/zbs_fulldeck.toml --only drc --out build/signoff/zbs-fulldeck   # the kit's whole DRC deck on zbs
     make power-table POWER_RUN=build/signoff/zbs  # a sign-off run's power by part, unit and flip-flop clock
     make enable-duty DUTY_GATES_ONLY=1   # each clock gate's enable duty over the bench's workload run
-    make cell-table                      # runs/cells.rst from the level zbs's layout
+    make cell-table                      # runs/cells.rst from the level zbs's layout (LEVEL=zbs_compact: runs/cells-zbs_compact.rst)
+    make check-handoff-digest            # the level's hand-off views against release 1.3's (tests/digests/)
     make load-stages                     # the load-update unit's register groups, worst setup path into each (LOAD_STAGE=place or final)
 
 `make signoff` builds and signs off both levels in turn (`signoff run signoff/LEVEL.toml` on build/LEVEL/). A
@@ -140,7 +165,7 @@ locked limits), the IHP SG13G2 kit in `$PDK_ROOT`, gatesyn (synthesis), laypnr (
 macro-reset check), Verilator, KLayout and its Python module under `$PYTHON_EXE`, Python 3 with pytest, and
 ImageMagick for the layout picture only. tools/README.rst gives their versions and the steps each runs.
 
-The repository: rtl/ (Verilog, one module per file), tb/ and tests/cases/ (the bench and its cases, locked),
+The repository: rtl/ (Verilog, one module per file), tb/ and tests/cases/ (the bench and its cases),
 tests/ (the project's other test inputs), model/ (the bit-exact Python model), constraints/ (SDC of both modes),
 flow/ (one Tcl script per stage, flow/levels/ the levels' settings, flow/zbs.pins the pin order), tools/, signoff/,
 scripts/ (the project's own checks), doc/ (specification, interface, design review, integration notes) and runs/
