@@ -707,3 +707,9 @@ Measured figures of the bench
    * - Cycles per step at six iterations
      - 5,128 (42.7 us at 120 MHz; limit 6,000)
      - signoff-6 (bench check); sustained
+
+A known deviation from the interface (release 1.4's bench, design review BN-1, open): after a step's start
+edge ``sp_ready`` is high again from cycle 151, not from cycle 148 as doc/interface.rst (Step control) gives.
+Set points are not lost, since a beat waits with ``sp_valid`` high while ``sp_ready`` is low, but a host that
+counts cycles from the start edge to its next accepted beat must allow three cycles more. The hand-off views
+of release 1.3 are unchanged by release 1.4, which changes only the bench.
