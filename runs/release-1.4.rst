@@ -111,4 +111,5 @@ CI
 
 ``.ci/run`` on a clean clone of a8e1c35 with an empty ``HOME`` (beside the release run): ``14 passed, 0 failed``
 in 5 min 48 s. Its function step reads ``SIGNOFF PARTIAL zbs (not signed off): 2 passed; open: bench, coverage,
-mutants``, exit 0, under the rows of ``tb/pending``.
+mutants``, exit 0, under the rows of ``tb/pending``. Again on a clean clone of 3d09572, the last commit with a change
+besides this line (machine otherwise idle): ``14 passed, 0 failed`` in 4 min 1 s.
