@@ -9,6 +9,25 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)'; the levels are $(LEVELS))
 endif
 DESIGN = $(LEVEL)
+
+# A functional ECO on the level's frozen final database (ECO=eco1): the RTL and bench are the checkout's with
+# the ECO's patch applied, in a copy of their own (mk/eco.mk), and the level's ECO stages have a build folder
+# of their own beside the frozen one, which they read but never write.
+ECOS = eco1
+ECO ?=
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO is '$(ECO)'; the ECOs are $(ECOS))
+endif
+export BUILD = build/$(DESIGN)_$(ECO)
+export RTL_FILES = $(patsubst rtl/%,build/$(ECO)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+DESIGN_JSON = eco/$(ECO)_design.json
+else
+export BUILD = build/$(DESIGN)
+export RTL_FILES = $(sort $(wildcard rtl/*.v))
+DESIGN_JSON = design.json
+endif
+FROZEN_BUILD = build/$(DESIGN)
 export LEVEL_SETTINGS = flow/levels/$(DESIGN).tcl
 export TOP = zbs_top
 # the cell name of the hand-off views: the RTL's top for zbs, the level's own name for the derivative, so
@@ -16,10 +35,8 @@ export TOP = zbs_top
 HANDOFF_CELL_zbs = zbs_top
 HANDOFF_CELL_zbs_compact = zbs_compact
 export HANDOFF_CELL = $(HANDOFF_CELL_$(DESIGN))
-export BUILD = build/$(DESIGN)
 export THREADS ?= 8
 
-export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export SDC_FUNC = constraints/zbs_func.sdc
 export SDC_SHIFT = constraints/zbs_shift.sdc
 export PINS = flow/zbs.pins
@@ -111,3 +128,4 @@ include tools/equivalence.mk
 include mk/ci.mk
 include mk/handoff.mk
 include mk/power.mk
+include mk/eco.mk

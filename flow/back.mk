@@ -76,14 +76,17 @@ define finish_from
 	    > $(BUILD)/logs/handoff_names.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_names.log; exit 1; }
 endef
 
+# the final layout of a level is its routed database, or under ECO its ECO database (mk/eco.mk)
+FINISH_FROM = $(if $(ECO),$(BUILD)/$(ECO).odb,$(BUILD)/route.odb)
+
 # the hand-off cell name is a setting of the stage: a change redoes it
-FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py $(STAGE_COMMON) \
+FINISH_INPUTS = $(FINISH_FROM) flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py $(STAGE_COMMON) \
                 $(RCX_RULES) $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
                 $(KLAYOUT_TECH) $(KLAYOUT_MAP)
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS) $(HANDOFF_CELL)))
 
 $(BUILD)/final.gds: $(BUILD)/finish.sum
-	$(call finish_from,$(BUILD)/route.odb)
+	$(call finish_from,$(FINISH_FROM))
 
 # The ECO starts from the final layout that sign-off judged, so its parasitics must be newer than that
 # layout; it then writes the final layout and views again.

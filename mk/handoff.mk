@@ -57,7 +57,7 @@ BENCH_RUN = poppy sim --seed 1 --threads 1 -DFUNCTIONAL -DUNIT_DELAY=
 $(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
 	rm -f $@
 	mkdir -p $(BUILD)/logs $(HANDOFF)
-	$(PYTHON_EXE) scripts/sustained_figures.py --design design.json --test $(BENCH_TEST) --figures $(BENCH_FIGURES) \
+	$(PYTHON_EXE) scripts/sustained_figures.py --design $(DESIGN_JSON) --test $(BENCH_TEST) --figures $(BENCH_FIGURES) \
 	    --sim "$(BENCH_RUN)" --models $(KIT_MODELS) --log $(BUILD)/logs/bench_$(BENCH_TEST).log --out $@.new
 	mv $@.new $@
 

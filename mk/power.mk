@@ -30,7 +30,7 @@ DUTY_TSV ?= $(BUILD)/reports/enable_duty.tsv
 
 enable-duty:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/duty $(dir $(DUTY_TABLE))
-	$(PYTHON_EXE) scripts/enable_duty.py --design design.json --test $(BENCH_TEST) --sim "$(BENCH_RUN)" \
+	$(PYTHON_EXE) scripts/enable_duty.py --design $(DESIGN_JSON) --test $(BENCH_TEST) --sim "$(BENCH_RUN)" \
 	    --models $(KIT_MODELS) --probe tests/duty/zbs_duty_probe.sv --work $(BUILD)/duty \
 	    --out $(DUTY_TABLE) --tsv $(DUTY_TSV) $(if $(DUTY_GATES_ONLY),--gates-only) \
 	    --command 'make enable-duty DUTY_TABLE=$(DUTY_TABLE) DUTY_TSV=$(DUTY_TSV)$(if $(DUTY_GATES_ONLY), DUTY_GATES_ONLY=1)' 2>&1 | tee $(BUILD)/logs/enable_duty.log

@@ -1,0 +1,241 @@
+# Functional ECO eco1 on the frozen level's final database: the netlist difference to the synthesis of the
+# patched RTL goes into the database, only the new cells are placed, with every start cell locked, and only
+# the changed nets are routed again. A database is written after each step, and nothing outside the ECO's
+# build folder.
+set stage_input $::env(ECO_START)
+set stage_output $::env(BUILD)/eco1
+set ::clock_tree_built 1
+source flow/open_stage.tcl
+
+set eco_prefix eco1_
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+# the level's global-route capacities, as the frozen route had them
+foreach {layer adjustment} $level(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# objects by name; the netlist writer's escapes are taken off in the difference, so brackets may need them
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco1: no cell $name in the database"
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        if {![string match $::eco_prefix* $name]} {
+            error "eco1: no net $name in the database"
+        }
+        set net [odb::dbNet_create $::block $name]
+        lappend ::new_nets $name
+    }
+    return $net
+}
+
+set new_nets {}
+set changed_nets {}
+set new_cells {}
+set removed_cells {}
+
+proc touch_net {net} {
+    dict set ::changed_nets [$net getName] 1
+}
+
+proc eco_add_cell {name master_name connections} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco1: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    foreach {pin net_name} $connections {
+        set net [find_net $net_name]
+        [$inst findITerm $pin] connect $net
+        touch_net $net
+    }
+    lappend ::new_cells $name
+}
+
+proc eco_rewire {name pin net_name} {
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch_net $old
+    }
+    $iterm disconnect
+    set net [find_net $net_name]
+    $iterm connect $net
+    touch_net $net
+}
+
+proc eco_remove_cell {name} {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            touch_net $net
+        }
+    }
+    lappend ::removed_cells [list $name [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+}
+
+# 1. the netlist difference: registers, clock gates, memories and ports by name, other nets by function
+set start_netlist $::env(BUILD)/eco1_start.v
+write_verilog -remove_cells $fill_cells $start_netlist
+exec $::env(PYTHON_EXE) flow/eco_netlist.py --layout $start_netlist --synth $::env(ECO_SYNTH) \
+    --liberty [lindex $::env(SLOW_LIBS) 0] --prefix $eco_prefix \
+    --edits $::env(BUILD)/eco1_edits.tcl --report $reports/eco1_netlist.txt >@ stdout 2>@ stderr
+
+global_route -start_incremental
+source $::env(BUILD)/eco1_edits.tcl
+global_connect
+write_db $::env(BUILD)/eco1_netlist.odb
+
+# 2. placement of the new cells: each goes to the middle of the cells that it connects to, the fill
+# under it gives way, and the legaliser moves it alone, with every start cell locked
+proc neighbours_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [lsearch -exact $::new_cells [$cell getName]] >= 0} continue
+            set box [$cell getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {$xs eq ""} {
+        error "eco1: new cell [$inst getName] connects to no placed cell"
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# a new cell that drives only new cells goes after them, so that chains of new cells stay together
+set placed {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        if {[catch {neighbours_centre $inst} centre]} {
+            if {$pass < 3} continue
+            error $centre
+        }
+        if {[dict exists $placed $name]} continue
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+        dict set placed $name 1
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells [$inst getName]] < 0 && [$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# fill cells that overlap a new cell's first place are taken out; those that the legal place leaves free
+# are put back as they were
+proc overlaps {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set window [expr {20 * $dbu}]
+set taken_fill {}
+foreach name $new_cells {
+    set box [[$block findInst $name] getBBox]
+    set area [odb::Rect_create [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                  [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
+        set fill_box [$inst getBBox]
+        if {[$fill_box xMax] <= [$area xMin] || [$fill_box xMin] >= [$area xMax] ||
+            [$fill_box yMax] <= [$area yMin] || [$fill_box yMin] >= [$area yMax]} continue
+        lappend taken_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+detailed_placement
+check_placement
+
+set removed_fill {}
+foreach fill $taken_fill {
+    lassign $fill name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set free 1
+    foreach new $new_cells {
+        set box [[$block findInst $new] getBBox]
+        if {$x < [$box xMax] && [$box xMin] < $x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend removed_fill $name
+    }
+}
+# the gaps left beside the new cells and where swept cells stood
+filler_placement -prefix ${eco_prefix}fill_ $fill_cells
+global_connect
+check_placement
+write_db $::env(BUILD)/eco1_place.odb
+
+# 3. routing of the changed nets alone: their wires are taken off, the global route updates their guides,
+# and the detailed router routes them on from what is left; antennas by metal bridges, so that no cell is added
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -bridge_antennas \
+    -output_drc $reports/eco1_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/eco1_antenna.rpt]
+
+# start cells as they were
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        $inst setPlacementStatus [dict get $start_cells $name]
+    }
+}
+write_routed
+
+# 4. timing on the ECO's own extracted wires
+read_extraction $stage_output
+report_stage eco1
+
+set summary [open $reports/eco1_summary.txt w]
+puts $summary "cells added [llength $new_cells]: $new_cells"
+puts $summary "cells removed [llength $removed_cells]: $removed_cells"
+puts $summary "fill cells removed under new cells [llength $removed_fill]: $removed_fill"
+puts $summary "nets changed [dict size $changed_nets]: [dict keys $changed_nets]"
+puts $summary "router markers [detailed_route_num_drvs]"
+puts $summary "antenna violations $antennas"
+close $summary

@@ -1,0 +1,760 @@
+#!/usr/bin/env python3
+"""Netlist difference of a functional ECO.
+
+Compares the layout's netlist (the start database, written as Verilog) with the synthesis of the changed RTL.
+Registers, clock gates, memories and ports are matched by name; combinational nets are matched by function,
+by simulating both netlists on the same random states of the matched registers and inputs. An endpoint (a
+register's or clock gate's data pin, a memory input or an output port) whose function differs is changed: its
+new logic is copied from the synthesis, gate by gate from the endpoint back, and the copy stops at every net
+whose function the layout already has. The layout's gates that then drive nothing are swept.
+
+The result is a Tcl file of edits for flow/eco1.tcl and a text report.
+"""
+
+import argparse
+import random
+import re
+import sys
+from collections import defaultdict
+
+PATTERNS = 16384
+
+
+# liberty: pin directions, combinational functions, sequential cells
+
+def read_liberty(path):
+    text = open(path).read()
+    cells = {}
+    for match in re.finditer(r'\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        start = match.end()
+        depth = 1
+        pos = start
+        while depth:
+            brace = re.compile(r'[{}]').search(text, pos)
+            depth += 1 if brace.group(0) == '{' else -1
+            pos = brace.end()
+        body = text[start:pos]
+        cell = {'inputs': [], 'outputs': {}, 'sequential': False, 'clock': set(), 'gate': False}
+        if re.search(r'\n\s*(ff|latch)\s*\(', body):
+            cell['sequential'] = True
+        if 'clock_gating_integrated_cell' in body:
+            cell['sequential'] = True
+            cell['gate'] = True
+        for pin in re.finditer(r'\n\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', body):
+            pin_name = pin.group(1)
+            depth = 1
+            pos = pin.end()
+            while depth:
+                brace = re.compile(r'[{}]').search(body, pos)
+                depth += 1 if brace.group(0) == '{' else -1
+                pos = brace.end()
+            pin_body = body[pin.end():pos]
+            direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
+            direction = direction.group(1) if direction else 'input'
+            if re.search(r'clock\s*:\s*"?true', pin_body):
+                cell['clock'].add(pin_name)
+            if direction == 'output':
+                function = re.search(r'function\s*:\s*"([^"]*)"', pin_body)
+                cell['outputs'][pin_name] = function.group(1) if function else None
+            else:
+                cell['inputs'].append(pin_name)
+        cells[name] = cell
+    return cells
+
+
+def compile_function(text, inputs):
+    expression = text.replace('!', '~').replace('*', '&').replace('+', '|')
+    for token in re.findall(r'[A-Za-z_][A-Za-z0-9_]*', expression):
+        if token not in inputs:
+            raise ValueError('function %r names %s, which is not an input' % (text, token))
+    if expression.strip() == '0':
+        return [], lambda values, mask: 0
+    if expression.strip() == '1':
+        return [], lambda values, mask: mask
+    names = sorted(set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', expression)))
+    code = 'lambda values, mask: (%s) & mask' % re.sub(
+        r'[A-Za-z_][A-Za-z0-9_]*', lambda m: 'values[%d]' % names.index(m.group(0)), expression)
+    return names, eval(code)
+
+
+# structural Verilog: one flat module
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bh][0-9a-fA-FxXzZ]+|\d+|[()\[\]{}.,;:=]")
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        text = re.sub(r'//[^\n]*', '', text)
+        self.inputs = []
+        self.outputs = []
+        self.ranges = {}
+        self.instances = {}
+        self.aliases = []
+        for statement in text.split(';'):
+            tokens = TOKEN.findall(statement)
+            if not tokens:
+                continue
+            if tokens[0] == 'module':
+                tokens = tokens[tokens.index(')') + 1:] if ')' in tokens else []
+                if not tokens:
+                    continue
+            if tokens[0] == 'endmodule':
+                tokens = tokens[1:]
+                if not tokens:
+                    continue
+            if tokens[0] in ('input', 'output', 'wire', 'inout'):
+                self.declare(tokens)
+            elif tokens[0] == 'assign':
+                equal = tokens.index('=')
+                left = self.bits(tokens[1:equal])
+                right = self.bits(tokens[equal + 1:])
+                self.aliases.extend(zip(left, right))
+            else:
+                self.instance(tokens)
+
+    @staticmethod
+    def name(token):
+        return token[1:] if token.startswith('\\') else token
+
+    def declare(self, tokens):
+        kind = tokens[0]
+        rest = tokens[1:]
+        width = None
+        if rest and rest[0] == '[':
+            high, low = int(rest[1]), int(rest[3])
+            width = (high, low)
+            rest = rest[5:]
+        names = [self.name(t) for t in rest if t != ',']
+        for name in names:
+            if width:
+                self.ranges[name] = width
+            bits = self.expand(name)
+            if kind == 'input':
+                self.inputs.extend(bits)
+            elif kind == 'output':
+                self.outputs.extend(bits)
+
+    def expand(self, name):
+        if name in self.ranges:
+            high, low = self.ranges[name]
+            step = -1 if high >= low else 1
+            return ['%s[%d]' % (name, i) for i in range(high, low + step, step)]
+        return [name]
+
+    def bits(self, tokens):
+        """the bits of an expression, most significant first"""
+        result = []
+        i = 0
+        while i < len(tokens):
+            token = tokens[i]
+            if token in ('{', '}', ','):
+                i += 1
+                continue
+            if re.match(r"\d+'b", token):
+                result.extend("1'b" + c for c in token.split("'b")[1])
+                i += 1
+                continue
+            if re.match(r"\d+'h", token):
+                width = int(token.split("'")[0])
+                value = int(token.split("'h")[1], 16)
+                result.extend("1'b%d" % ((value >> b) & 1) for b in range(width - 1, -1, -1))
+                i += 1
+                continue
+            name = self.name(token)
+            if i + 1 < len(tokens) and tokens[i + 1] == '[':
+                if tokens[i + 3] == ']':
+                    result.append('%s[%s]' % (name, tokens[i + 2]))
+                    i += 4
+                else:
+                    high, low = int(tokens[i + 2]), int(tokens[i + 4])
+                    step = -1 if high >= low else 1
+                    result.extend('%s[%d]' % (name, b) for b in range(high, low + step, step))
+                    i += 6
+                continue
+            result.extend(self.expand(name))
+            i += 1
+        return result
+
+    def instance(self, tokens):
+        master = tokens[0]
+        name = self.name(tokens[1])
+        pins = {}
+        i = 3
+        while i < len(tokens):
+            if tokens[i] == '.':
+                pin = tokens[i + 1]
+                depth = 0
+                j = i + 2
+                start = j + 1
+                while True:
+                    if tokens[j] == '(':
+                        depth += 1
+                    elif tokens[j] == ')':
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    j += 1
+                bits = self.bits(tokens[start:j])
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                elif bits:
+                    width = len(bits)
+                    for k, bit in enumerate(bits):
+                        pins['%s[%d]' % (pin, width - 1 - k)] = bit
+                i = j + 1
+            else:
+                i += 1
+        self.instances[name] = (master, pins)
+
+
+# simulation of one netlist on given source values
+
+class Model:
+    def __init__(self, netlist, liberty, sources, mask, scan_off):
+        self.netlist = netlist
+        self.liberty = liberty
+        self.mask = mask
+        alias = {}
+
+        def find(net):
+            while net in alias:
+                net = alias[net]
+            return net
+
+        for left, right in netlist.aliases:
+            a, b = find(left), find(right)
+            if a != b:
+                alias[a] = b
+        self.find = find
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.registers = {}
+        self.macros = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = liberty.get(master)
+            for pin, net in pins.items():
+                net = find(net)
+                base = pin.split('[')[0]
+                if cell is None:
+                    if base.endswith('DOUT'):
+                        self.driver[net] = (name, pin)
+                    else:
+                        self.loads[net].append((name, pin))
+                elif base in cell['outputs']:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+            if cell is None:
+                self.macros[name] = master
+            elif cell['sequential']:
+                self.registers[name] = master
+        self.value = {}
+        for net in ("1'b0", "1'b1"):
+            self.value[net] = 0 if net.endswith('0') else mask
+        self.sources = sources
+        self.scan_off = scan_off
+        self.functions = {}
+
+    def source_key(self, instance, pin):
+        master = self.netlist.instances[instance][0]
+        cell = self.liberty.get(master)
+        if cell is None:
+            return ('macro', instance, pin), False
+        if cell['gate']:
+            return ('gate', instance), False
+        function = cell['outputs'][pin]
+        inverted = function.strip() in ('IQN', '!IQ', '!(IQ)')
+        return ('reg', instance), inverted
+
+    def evaluate(self, net):
+        net = self.find(net)
+        if net in self.value:
+            return self.value[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.value:
+                stack.pop()
+                continue
+            if current in self.netlist_inputs:
+                self.value[current] = self.sources(('port', current))
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.value[current] = self.sources(('undriven', current))
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            master, pins = self.netlist.instances[instance]
+            cell = self.liberty.get(master)
+            if cell is None or cell['sequential']:
+                key, inverted = self.source_key(instance, pin)
+                value = self.sources(key)
+                self.value[current] = (value ^ self.mask) if inverted else value
+                stack.pop()
+                continue
+            names, function = self.function(master, pin)
+            missing = [self.find(pins[n]) for n in names if self.find(pins[n]) not in self.value]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.value[current] = function([self.value[self.find(pins[n])] for n in names], self.mask)
+            stack.pop()
+        return self.value[net]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            cell = self.liberty[master]
+            self.functions[key] = compile_function(cell['outputs'][pin], cell['inputs'])
+        return self.functions[key]
+
+
+def endpoints(model):
+    """data pins of registers, clock gates and memories, and output ports, by name"""
+    result = {}
+    for name, (master, pins) in model.netlist.instances.items():
+        cell = model.liberty.get(master)
+        if cell is not None and not cell['sequential']:
+            continue
+        for pin, net in pins.items():
+            if cell is None:
+                if pin.split('[')[0].endswith('DOUT'):
+                    continue
+            else:
+                if pin in cell['outputs'] or pin in cell['clock']:
+                    continue
+            result[(name, pin)] = model.find(net)
+    for port in model.netlist.outputs:
+        result[('port', port)] = model.find(port)
+    return result
+
+
+class Layout:
+    """the layout's netlist with its simulation, rebuilt after each edit"""
+
+    def __init__(self, netlist, liberty, sources, mask):
+        self.netlist = netlist
+        self.liberty = liberty
+        self.sources = sources
+        self.mask = mask
+        self.refresh()
+
+    def refresh(self):
+        self.model = Model(self.netlist, self.liberty, self.sources, self.mask, True)
+        self.model.netlist_inputs = set(self.netlist.inputs)
+        model = self.model
+        for net in list(model.driver) + list(model.netlist_inputs):
+            model.evaluate(net)
+        self.ends = endpoints(model)
+        self.end_of_pin = {}
+        for key, net in self.ends.items():
+            self.end_of_pin[key] = net
+        # combinational gates in order
+        self.gates = {}
+        for name, (master, pins) in self.netlist.instances.items():
+            cell = self.liberty.get(master)
+            if cell is None or cell['sequential']:
+                continue
+            inputs = {p: model.find(n) for p, n in pins.items() if p in cell['inputs']}
+            outputs = {p: model.find(n) for p, n in pins.items() if p in cell['outputs']}
+            self.gates[name] = (master, inputs, outputs)
+        level = {}
+
+        def depth(name):
+            stack = [name]
+            while stack:
+                current = stack[-1]
+                if current in level:
+                    stack.pop()
+                    continue
+                master, inputs, outputs = self.gates[current]
+                waiting = []
+                for net in inputs.values():
+                    driver = model.driver.get(net)
+                    if driver and driver[0] in self.gates and driver[0] not in level:
+                        waiting.append(driver[0])
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                value = 0
+                for net in inputs.values():
+                    driver = model.driver.get(net)
+                    if driver and driver[0] in self.gates:
+                        value = max(value, level[driver[0]] + 1)
+                level[current] = value
+                stack.pop()
+
+        for name in self.gates:
+            depth(name)
+        self.level = level
+
+    def cone_back(self, nets, limit=100000):
+        """nets in the combinational fan-in of the given nets"""
+        seen = set()
+        stack = list(nets)
+        while stack and len(seen) < limit:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.model.driver.get(net)
+            if driver and driver[0] in self.gates:
+                stack.extend(self.gates[driver[0]][1].values())
+        return seen
+
+    def fanout(self, loads, limit):
+        """gates and endpoints reached from the given load pins"""
+        gates = set()
+        reached = set()
+        stack = list(loads)
+        while stack:
+            instance, pin = stack.pop()
+            if instance in self.gates:
+                if instance in gates:
+                    continue
+                gates.add(instance)
+                if len(gates) > limit:
+                    return None, None
+                for net in self.gates[instance][2].values():
+                    stack.extend(self.model.loads.get(net, []))
+                    if net in self.netlist.outputs:
+                        reached.add(('port', net))
+            elif (instance, pin) in self.ends:
+                reached.add((instance, pin))
+        return gates, reached
+
+    def simulate(self, gates, forced, reached):
+        """endpoint values with the given load pins forced"""
+        local = {}
+        value = self.model.value
+        for name in sorted(gates, key=lambda g: self.level[g]):
+            master, inputs, outputs = self.gates[name]
+            for pin, net in outputs.items():
+                names, function = self.model.function(master, pin)
+                values = []
+                for n in names:
+                    if (name, n) in forced:
+                        values.append(forced[(name, n)])
+                    else:
+                        values.append(local.get(inputs[n], value[inputs[n]]))
+                local[net] = function(values, self.mask)
+        result = {}
+        for key in reached:
+            if key in forced:
+                result[key] = forced[key]
+            else:
+                net = self.ends[key]
+                result[key] = local.get(net, value[net])
+        return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--layout', required=True, help="the start database's netlist")
+    parser.add_argument('--synth', required=True, help='the synthesis of the changed RTL')
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--edits', required=True, help='Tcl file of edits')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--fanout-limit', type=int, default=3000)
+    parser.add_argument('--ignore-pin', action='append', default=['SCD', 'SCE'],
+                        help='register pins that only the layout has (scan)')
+    args = parser.parse_args()
+
+    liberty = read_liberty(args.liberty)
+    netlist = Netlist(args.layout)
+    start = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
+    synth = Netlist(args.synth)
+    mask = (1 << PATTERNS) - 1
+    rng = random.Random(args.seed)
+    drawn = {}
+
+    def sources(key):
+        if key[0] == 'undriven':
+            return 0
+        if key not in drawn:
+            drawn[key] = rng.getrandbits(PATTERNS)
+        return drawn[key]
+
+    new = Model(synth, liberty, sources, mask, False)
+    new.netlist_inputs = set(synth.inputs)
+    layout = Layout(netlist, liberty, sources, mask)
+    old = layout.model
+    log = []
+    problems = []
+
+    # the sequential cells and memories of both netlists must pair by name
+    for name in sorted(set(new.registers) - set(old.registers)):
+        problems.append('register %s of the synthesis is not in the layout' % name)
+    for name in sorted(set(old.registers) - set(new.registers)):
+        problems.append('register %s of the layout is not in the synthesis' % name)
+    for name in sorted(set(new.macros) ^ set(old.macros)):
+        problems.append('memory %s is in one netlist only' % name)
+
+    # each sequential cell's clock from the same root (a port or a clock gate), through buffers
+    def clock_root(model, net):
+        seen = 0
+        while net in model.driver and seen < 200:
+            instance, pin = model.driver[net]
+            master, pins = model.netlist.instances[instance]
+            cell = model.liberty.get(master)
+            if cell is None or cell['sequential'] or len(cell['inputs']) != 1:
+                return instance
+            net = model.find(pins[cell['inputs'][0]])
+            seen += 1
+        return net
+
+    for name in sorted(set(new.registers) & set(old.registers)):
+        cell_new = liberty[synth.instances[name][0]]
+        for pin in cell_new['clock']:
+            root_new = clock_root(new, new.find(synth.instances[name][1][pin]))
+            root_old = clock_root(old, old.find(netlist.instances[name][1][pin]))
+            if root_new != root_old:
+                problems.append('%s/%s is clocked from %s in the synthesis and from %s in the layout'
+                                % (name, pin, root_new, root_old))
+
+    new_ends = endpoints(new)
+    for key in sorted(new_ends):
+        if key not in layout.ends:
+            problems.append('endpoint %s/%s is not in the layout' % key)
+    for key in sorted(set(layout.ends) - set(new_ends)):
+        if key[1] not in args.ignore_pin:
+            problems.append('endpoint %s/%s of the layout is not in the synthesis' % key)
+    target = {key: new.evaluate(net) for key, net in new_ends.items() if key in layout.ends}
+
+    def changed_ends():
+        return sorted(key for key in target if layout.model.value[layout.ends[key]] != target[key])
+
+    # new nets by function, and the layout's nets by function
+    def layout_functions():
+        table = {}
+        for net, value in layout.model.value.items():
+            if value in (0, mask) or net.startswith("1'b"):
+                continue
+            table.setdefault(value, net)
+        return table
+
+    counter = [0]
+    added = []
+
+    def add_cell(master, connections):
+        counter[0] += 1
+        name = '%sg%d' % (args.prefix, counter[0])
+        netlist.instances[name] = (master, dict(connections))
+        added.append(name)
+        return name
+
+    def new_net():
+        counter[0] += 1
+        return '%sn%d' % (args.prefix, counter[0])
+
+    # copy of a net of the synthesis into the layout, gate by gate, down to nets the layout has
+    def realise(net, table, made, dry=False):
+        net = new.find(net)
+        value = new.evaluate(net)
+        if value in table:
+            return table[value], 0
+        if value in made:
+            return made[value], 0
+        complement = value ^ mask
+        instance, pin = new.driver[net]
+        master, pins = synth.instances[instance]
+        cell = liberty.get(master)
+        if cell is None or cell['sequential']:
+            raise SystemExit('eco_netlist: %s of the synthesis (%s) has no match in the layout' % (net, instance))
+        if complement in table and len(cell['inputs']) > 1:
+            if dry:
+                made[value] = 'dry'
+                return 'dry', 1
+            output = new_net()
+            add_cell('sg13g2_inv_1', {'A': table[complement], 'Y': output})
+            made[value] = output
+            return output, 1
+        cost = 1
+        connections = {}
+        for pin_name, pin_net in pins.items():
+            if pin_name in cell['outputs']:
+                continue
+            connections[pin_name], extra = realise(pin_net, table, made, dry)
+            cost += extra
+        output = 'dry' if dry else new_net()
+        for pin_name, pin_net in pins.items():
+            if pin_name in cell['outputs'] and new.find(pin_net) == net:
+                connections[pin_name] = output
+        made[value] = output
+        if not dry:
+            add_cell(master, connections)
+        return output, cost
+
+    # 1. rectification points: a net of the layout, or one load pin of it, whose loads take another function
+    #    so that changed endpoints become right and none other changes; taken greedily, most endpoints first
+    rewired = []
+    for round_number in range(20):
+        changed = changed_ends()
+        if not changed:
+            break
+        table = layout_functions()
+        changed_set = set(changed)
+        candidates = layout.cone_back([layout.ends[key] for key in changed])
+        pool = {}
+        for key in changed:
+            for net in new.netlist.instances and []:
+                pass
+        new_cone = set()
+        stack = [new_ends[key] for key in changed]
+        while stack:
+            net = new.find(stack.pop())
+            if net in new_cone:
+                continue
+            new_cone.add(net)
+            driver = new.driver.get(net)
+            if driver and driver[0] in synth.instances:
+                master, pins = synth.instances[driver[0]]
+                cell = liberty.get(master)
+                if cell is not None and not cell['sequential']:
+                    stack.extend(n for p, n in pins.items() if p in cell['inputs'])
+        for net in new_cone:
+            pool.setdefault(new.evaluate(net), ('new', net))
+        for net in candidates:
+            pool.setdefault(layout.model.value[net], ('old', net))
+        pool = [(value, origin) for value, origin in pool.items() if value not in (0, mask)]
+        best = None
+        for net in sorted(candidates):
+            loads = layout.model.loads.get(net, [])
+            options = [tuple(loads)] + ([(load,) for load in loads] if len(loads) > 1 else [])
+            for pins in options:
+                gates, reached = layout.fanout(pins, args.fanout_limit)
+                if gates is None:
+                    continue
+                fixes = reached & changed_set
+                if not fixes:
+                    continue
+                if best and len(fixes) < len(best[0]):
+                    continue
+                zero = layout.simulate(gates, {pin: 0 for pin in pins}, reached)
+                one = layout.simulate(gates, {pin: mask for pin in pins}, reached)
+                ok0 = mask
+                ok1 = mask
+                for key in reached:
+                    want = target.get(key, layout.model.value[layout.ends[key]])
+                    ok0 &= ~(zero[key] ^ want)
+                    ok1 &= ~(one[key] ^ want)
+                ok0 &= mask
+                ok1 &= mask
+                if (ok0 | ok1) != mask:
+                    continue
+                care = ok0 ^ ok1
+                need = ok1 & ~ok0
+                found = None
+                for value, origin in pool:
+                    if (value ^ need) & care == 0:
+                        cost = 0
+                        if origin[0] == 'new' and value not in table:
+                            cost = realise(origin[1], table, {}, dry=True)[1]
+                        if found is None or cost < found[0]:
+                            found = (cost, value, origin)
+                        if cost == 0:
+                            break
+                if found is None:
+                    continue
+                score = (len(fixes), -found[0], -len(pins))
+                if best is None or score > best[1]:
+                    best = (fixes, score, net, pins, found)
+        if best is None:
+            break
+        fixes, score, net, pins, (cost, value, origin) = best
+        if origin[0] == 'old' or value in table:
+            source = table.get(value, origin[1])
+        else:
+            source = realise(origin[1], table, {})[0]
+        for instance, pin in pins:
+            master, connections = netlist.instances[instance]
+            connections[pin] = source
+        rewired.append((net, pins, source, len(fixes)))
+        log.append('rectified %d endpoints at %s (%d load pins) with %s (%d new cells)'
+                   % (len(fixes), net, len(pins), source, cost))
+        layout.refresh()
+
+    # 2. what is left: the synthesis' logic copied from each changed endpoint
+    table = layout_functions()
+    made = {}
+    for key in changed_ends():
+        source = realise(new_ends[key], table, made)[0]
+        instance, pin = key
+        if instance == 'port':
+            problems.append('output port %s changed; the ECO does not redrive ports' % pin)
+            continue
+        netlist.instances[instance][1][pin] = source
+        log.append('copied the logic of %s/%s' % key)
+    layout.refresh()
+
+    # 3. sweep: cells whose outputs drive nothing
+    removed = []
+    while True:
+        model = layout.model
+        dead = []
+        for name, (master, inputs, outputs) in layout.gates.items():
+            if not outputs:
+                continue
+            if all(not model.loads.get(net) and net not in netlist.outputs for net in outputs.values()):
+                dead.append(name)
+        dead = [name for name in dead if name in start or name in added]
+        if not dead:
+            break
+        for name in dead:
+            del netlist.instances[name]
+            if name in added:
+                added.remove(name)
+            else:
+                removed.append(name)
+        layout.refresh()
+
+    remaining = changed_ends()
+    for key in remaining:
+        problems.append('endpoint %s/%s still differs' % key)
+
+    # edits against the start netlist
+    edits = []
+    for name in added:
+        master, connections = netlist.instances[name]
+        edits.append('eco_add_cell {%s} %s {%s}' % (name, master, ' '.join('%s {%s}' % item for item in sorted(connections.items()))))
+    for name in sorted(start):
+        if name in netlist.instances:
+            before = start[name][1]
+            after = netlist.instances[name][1]
+            for pin in sorted(after):
+                if after[pin] != before.get(pin):
+                    edits.append('eco_rewire {%s} %s {%s}' % (name, pin, after[pin]))
+    for name in removed:
+        edits.append('eco_remove_cell {%s}' % name)
+
+    report = ['endpoints changed: %d' % len(target and [k for k in target if True]) if False else '']
+    report = []
+    report.append('cells added: %d' % len(added))
+    report.append('cells removed: %d' % len(removed))
+    report.append('load pins rewired: %d' % sum(1 for e in edits if e.startswith('eco_rewire')))
+    report.extend(log)
+    report.append('added:')
+    report.extend('  ' + e for e in edits if e.startswith('eco_add_cell'))
+    report.append('rewired:')
+    report.extend('  ' + e for e in edits if e.startswith('eco_rewire'))
+    report.append('removed:')
+    report.extend('  %s %s' % (name, start[name][0]) for name in removed)
+    report.append('problems: %d' % len(problems))
+    report.extend('  ' + p for p in problems)
+    open(args.report, 'w').write('\n'.join(report) + '\n')
+    with open(args.edits, 'w') as out:
+        out.write('# generated by flow/eco_netlist.py; not edited by hand\n')
+        out.write('\n'.join(edits) + '\n')
+    print('\n'.join(report[:3] + log + report[-1 - len(problems):]))
+    if problems:
+        sys.exit(1)
+
+
+if __name__ == '__main__':
+    main()
