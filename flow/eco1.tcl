@@ -95,9 +95,17 @@ proc eco_remove_cell {name} {
 # 1. the netlist difference: registers, clock gates, memories and ports by name, other nets by function
 set start_netlist $::env(BUILD)/eco1_start.v
 write_verilog -remove_cells $fill_cells $start_netlist
+set positions $::env(BUILD)/eco1_positions.txt
+set channel [open $positions w]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    puts $channel [format "%s %.2f %.2f" [string map {\\ {}} [$inst getName]] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $channel
 exec $::env(PYTHON_EXE) flow/eco_netlist.py --layout $start_netlist --synth $::env(ECO_SYNTH) \
-    --liberty [lindex $::env(SLOW_LIBS) 0] --prefix $eco_prefix \
-    --edits $::env(BUILD)/eco1_edits.tcl --report $reports/eco1_netlist.txt >@ stdout 2>@ stderr
+    --liberty [lindex $::env(SLOW_LIBS) 0] --prefix $eco_prefix --inserted-port {scan_out*} \
+    --positions $positions --edits $::env(BUILD)/eco1_edits.tcl --report $reports/eco1_netlist.txt >@ stdout 2>@ stderr
 
 global_route -start_incremental
 source $::env(BUILD)/eco1_edits.tcl
@@ -151,22 +159,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# fill cells that overlap a new cell's first place are taken out; those that the legal place leaves free
-# are put back as they were
-proc overlaps {a b} {
-    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
-}
+# fill cells near a new cell's first place are taken out; those that the legal place leaves free are put
+# back as they were
 set window [expr {20 * $dbu}]
 set taken_fill {}
 foreach name $new_cells {
     set box [[$block findInst $name] getBBox]
-    set area [odb::Rect_create [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
-                  [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    set x0 [expr {[$box xMin] - $window}]
+    set y0 [expr {[$box yMin] - $window}]
+    set x1 [expr {[$box xMax] + $window}]
+    set y1 [expr {[$box yMax] + $window}]
     foreach inst [$block getInsts] {
         if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
         set fill_box [$inst getBBox]
-        if {[$fill_box xMax] <= [$area xMin] || [$fill_box xMin] >= [$area xMax] ||
-            [$fill_box yMax] <= [$area yMin] || [$fill_box yMin] >= [$area yMax]} continue
+        if {[$fill_box xMax] <= $x0 || [$fill_box xMin] >= $x1 || [$fill_box yMax] <= $y0 || [$fill_box yMin] >= $y1} continue
         lappend taken_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         odb::dbInst_destroy $inst
     }

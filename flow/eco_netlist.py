@@ -12,6 +12,7 @@ The result is a Tcl file of edits for flow/eco1.tcl and a text report.
 """
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -464,10 +465,18 @@ def main():
     parser.add_argument('--fanout-limit', type=int, default=3000)
     parser.add_argument('--ignore-pin', action='append', default=['SCD', 'SCE'],
                         help='register pins that only the layout has (scan)')
+    parser.add_argument('--positions', help="the layout's cells, a line each: name x y (um)")
+    parser.add_argument('--inserted-port', action='append', default=[],
+                        help='output ports that the layout drives and the synthesis ties (scan outputs); glob')
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
     netlist = Netlist(args.layout)
+    positions = {}
+    if args.positions:
+        for line in open(args.positions):
+            name, x, y = line.split()
+            positions[name] = (float(x), float(y))
     start = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
     synth = Netlist(args.synth)
     mask = (1 << PATTERNS) - 1
@@ -518,6 +527,16 @@ def main():
                 problems.append('%s/%s is clocked from %s in the synthesis and from %s in the layout'
                                 % (name, pin, root_new, root_old))
 
+    def driving_nothing():
+        model = layout.model
+        result = []
+        for name, (master, inputs, outputs) in layout.gates.items():
+            if outputs and all(not model.loads.get(net) and net not in netlist.outputs for net in outputs.values()):
+                result.append(name)
+        return result
+
+    dead_at_start = set(driving_nothing())
+
     new_ends = endpoints(new)
     for key in sorted(new_ends):
         if key not in layout.ends:
@@ -525,6 +544,9 @@ def main():
     for key in sorted(set(layout.ends) - set(new_ends)):
         if key[1] not in args.ignore_pin:
             problems.append('endpoint %s/%s of the layout is not in the synthesis' % key)
+    inserted = [key for key in new_ends if key[0] == 'port' and any(fnmatch.fnmatchcase(key[1], p) for p in args.inserted_port)]
+    for key in inserted:
+        del new_ends[key]
     target = {key: new.evaluate(net) for key, net in new_ends.items() if key in layout.ends}
 
     def changed_ends():
@@ -536,8 +558,27 @@ def main():
         for net, value in layout.model.value.items():
             if value in (0, mask) or net.startswith("1'b"):
                 continue
-            table.setdefault(value, net)
+            table.setdefault(value, []).append(net)
         return table
+
+    # of the layout's nets with one function, the one with a pin nearest to where it is needed; ports count
+    # as far, so that a copy of a port's buffered net is taken where there is one
+    def pick(table, value, anchor):
+        nets = table[value]
+        if anchor is None or len(nets) == 1:
+            return nets[0]
+        model = layout.model
+        best = None
+        for net in nets:
+            cells = [load[0] for load in model.loads.get(net, [])]
+            if net in model.driver:
+                cells.append(model.driver[net][0])
+            distance = min((abs(positions[c][0] - anchor[0]) + abs(positions[c][1] - anchor[1])
+                            for c in cells if c in positions), default=float('inf'))
+            key = (distance, len(cells), net)
+            if best is None or key < best:
+                best = key
+        return best[2]
 
     counter = [0]
     added = []
@@ -554,11 +595,11 @@ def main():
         return '%sn%d' % (args.prefix, counter[0])
 
     # copy of a net of the synthesis into the layout, gate by gate, down to nets the layout has
-    def realise(net, table, made, dry=False):
+    def realise(net, table, made, anchor, dry=False):
         net = new.find(net)
         value = new.evaluate(net)
         if value in table:
-            return table[value], 0
+            return pick(table, value, anchor), 0
         if value in made:
             return made[value], 0
         complement = value ^ mask
@@ -572,7 +613,7 @@ def main():
                 made[value] = 'dry'
                 return 'dry', 1
             output = new_net()
-            add_cell('sg13g2_inv_1', {'A': table[complement], 'Y': output})
+            add_cell('sg13g2_inv_1', {'A': pick(table, complement, anchor), 'Y': output})
             made[value] = output
             return output, 1
         cost = 1
@@ -580,7 +621,7 @@ def main():
         for pin_name, pin_net in pins.items():
             if pin_name in cell['outputs']:
                 continue
-            connections[pin_name], extra = realise(pin_net, table, made, dry)
+            connections[pin_name], extra = realise(pin_net, table, made, anchor, dry)
             cost += extra
         output = 'dry' if dry else new_net()
         for pin_name, pin_net in pins.items():
@@ -590,6 +631,31 @@ def main():
         if not dry:
             add_cell(master, connections)
         return output, cost
+
+    # cells that a rewire of these load pins leaves driving nothing
+    def dead_after(pins):
+        model = layout.model
+        taken = defaultdict(int)
+        stack = []
+        for instance, pin in pins:
+            net = model.find(netlist.instances[instance][1][pin])
+            taken[net] += 1
+            stack.append(net)
+        dead = set()
+        while stack:
+            net = stack.pop()
+            if len(model.loads.get(net, [])) > taken[net] or net in netlist.outputs or net not in model.driver:
+                continue
+            instance = model.driver[net][0]
+            if instance not in layout.gates or instance in dead:
+                continue
+            if any(len(model.loads.get(o, [])) > taken[o] or o in netlist.outputs for o in layout.gates[instance][2].values()):
+                continue
+            dead.add(instance)
+            for input_net in layout.gates[instance][1].values():
+                taken[input_net] += 1
+                stack.append(input_net)
+        return len(dead)
 
     # 1. rectification points: a net of the layout, or one load pin of it, whose loads take another function
     #    so that changed endpoints become right and none other changes; taken greedily, most endpoints first
@@ -655,7 +721,7 @@ def main():
                     if (value ^ need) & care == 0:
                         cost = 0
                         if origin[0] == 'new' and value not in table:
-                            cost = realise(origin[1], table, {}, dry=True)[1]
+                            cost = realise(origin[1], table, {}, None, dry=True)[1]
                         if found is None or cost < found[0]:
                             found = (cost, value, origin)
                         if cost == 0:
@@ -663,15 +729,24 @@ def main():
                 if found is None:
                     continue
                 score = (len(fixes), -found[0], -len(pins))
+                if best is not None and score[:2] == best[1][:2]:
+                    score = score[:2] + (-dead_after(pins), -len(pins))
+                    if len(best[1]) == 3:
+                        best = (best[0], best[1][:2] + (-dead_after(best[3]), best[1][2]), best[2], best[3], best[4])
+                else:
+                    score = score[:2] + (-dead_after(pins), -len(pins))
                 if best is None or score > best[1]:
                     best = (fixes, score, net, pins, found)
         if best is None:
             break
         fixes, score, net, pins, (cost, value, origin) = best
-        if origin[0] == 'old' or value in table:
-            source = table.get(value, origin[1])
+        anchor = positions.get(pins[0][0])
+        if value in table:
+            source = pick(table, value, anchor)
+        elif origin[0] == 'old':
+            source = origin[1]
         else:
-            source = realise(origin[1], table, {})[0]
+            source = realise(origin[1], table, {}, anchor)[0]
         for instance, pin in pins:
             master, connections = netlist.instances[instance]
             connections[pin] = source
@@ -684,7 +759,7 @@ def main():
     table = layout_functions()
     made = {}
     for key in changed_ends():
-        source = realise(new_ends[key], table, made)[0]
+        source = realise(new_ends[key], table, made, positions.get(key[0]))[0]
         instance, pin = key
         if instance == 'port':
             problems.append('output port %s changed; the ECO does not redrive ports' % pin)
@@ -693,17 +768,11 @@ def main():
         log.append('copied the logic of %s/%s' % key)
     layout.refresh()
 
-    # 3. sweep: cells whose outputs drive nothing
+    # 3. sweep: cells whose outputs drive nothing; those that drove nothing in the start layout (buffers of
+    # unread inputs) are left as they are
     removed = []
     while True:
-        model = layout.model
-        dead = []
-        for name, (master, inputs, outputs) in layout.gates.items():
-            if not outputs:
-                continue
-            if all(not model.loads.get(net) and net not in netlist.outputs for net in outputs.values()):
-                dead.append(name)
-        dead = [name for name in dead if name in start or name in added]
+        dead = [name for name in driving_nothing() if (name in start or name in added) and name not in dead_at_start]
         if not dead:
             break
         for name in dead:
