@@ -532,32 +532,73 @@ Initial pass
 
 For k = 0 to 47 the initial pass does the following.
 
-1. If the pending bit of k is set, lmem word 64 + k is read, its staging half
-   is written into its active half by a masked write, and the pending bit is
-   cleared.
-2. If the step starts flat, vmem word k is written with V0 of k and a
+1. lmem word k and lmem word 64 + k are read, and the pending bit of k is
+   read with word 64 + k. The pending bit is then cleared, whether it was set
+   or not.
+2. If the pending bit of k was set, the staging half of word 64 + k is
+   written into its active half by a masked write.
+3. If the step starts flat, vmem word k is written with V0 of k and a
    saturation flag of 0.
-3. The load update of k runs with V from vmem word k (V0 when flat), Y from
+4. The load update of k runs with V from vmem word k (V0 when flat), Y from
    lmem word k and S from the active half of lmem word 64 + k, after the
    copy. The current is written into buffer A (``u_imem0``).
 
-The pass gives each bus-phase three cycles of the lmem port: a read of word
-k (Y and V0, together with a read of vmem word k when the step does not
-start flat), a read of word 64 + k, and a cycle for the copy, which is used
-only when the pending bit of k is set. It therefore takes 144 cycles
-whatever is pending. The pass begins in the third cycle after the start
-edge. In the two cycles before it the set-point input writes the beats (at
-most two) that it accepted before the start edge and still holds. These go to the staging
-half, and the pass copies them. Beats accepted at or after the start edge
-wait until the pass has ended, and ``sp_ready`` is low through the pass.
+Cycles are counted from the start edge, the first cycle after it being
+cycle 1. The pass begins in cycle 3 and gives each bus-phase a group of
+three cycles of the lmem port (``PHASE_PASS`` in ``rtl/zbs_seq.v``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Use of the lmem port in group k
+   * - 3k + 3
+     - Read of word k (Y and V0), together with a read of vmem word k when
+       the step does not start flat.
+   * - 3k + 4
+     - Read of word 64 + k (both halves of S) and of the pending bit of k.
+   * - 3k + 5
+     - Copy of k - 1, used only when the pending bit of k - 1 was set.
+
+The reads therefore take 144 cycles, cycles 3 to 146, whatever is pending.
+A 49th group of three cycles with no read, cycles 147 to 149, holds the
+result and the copy of k = 47. Cycles 147 and 148 leave the lmem port free,
+and cycle 149 holds the copy of k = 47 when its pending bit was set. The
+pass ends in cycle 149.
+
+The pending bit of k is cleared in the first cycle of group k + 1, at the
+end of cycle 3k + 6, two cycles after the pass read it. A set-point write
+of k in that cycle sets the bit, since a set wins over the clear.
+
+In the two cycles before the pass the set-point input writes the beats (at
+most two) that it accepted before the start edge and still holds. These go
+to the staging half, and the pass copies them. Beats accepted at or after
+the start edge are held, and ``sp_ready`` is held low, until the last read
+group has ended, at the end of cycle 146. The hold is decoded from the
+pass's state, the third cycle of group 47. ``sp_ready`` is therefore low
+from cycle 2 up to and including cycle 147 and high in cycle 148 in every
+step, whatever is pending, whether the step starts flat or not, and also
+when the input buffer is full at the start edge. The held beats are written
+into the staging half in the free lmem cycles from cycle 147, so a full
+buffer has room for a beat again in cycle 148.
+
+A held beat for k from 0 to 46 is written after the pass has read and
+cleared the pending bit of its k, and stays pending for the next step. A
+held beat for k = 47 written in cycle 147 or 148 keeps its pending bit
+through the copy of k = 47 in cycle 149. That copy writes only the active
+half (byte mask ``0F``), with the staging value read in cycle 145, and the
+load update of k = 47 uses the same value. The step therefore uses the
+value that was pending at the start edge, and the late beat stays staged
+and pending for the next step.
+
 Iteration 1 starts when the load update of k = 47 has delivered its
 current, about 161 cycles after the start edge.
 
-The design does not meet the 144 cycles: its pass runs a 49th group of three
-lmem cycles, for the result and the copy of k = 47, and so spans cycles 3 to
-149, and ``sp_ready`` rises in cycle 151 after the start edge, not 148. This
-is the open fault BN-1 of the design review; the bench's check of cycle 148
-fails on it.
+This schedule is that of release 1.5, made by the functional ECO eco1 (RTL
+freeze). The RTL of releases 1.0 to 1.4 ends the hold at the end of cycle
+149, so that ``sp_ready`` rises in cycle 151, and clears a pending bit only
+when it was set, at its copy, at the end of cycle 3k + 8.
 
 Iterations
 ----------
@@ -763,9 +804,10 @@ Ports and owners
 While a step runs (``step_busy`` high), the sequencer owns every memory
 port. The one exception is lmem, where set-point writes take the cycles that
 the sequencer leaves free. Only beats accepted before the start edge are
-written before the end of the initial pass, in the two cycles before the
-pass reads the pending bits. While no step runs, the lmem port serves a
-set-point write before an AHB access, and the other memories serve AHB only.
+written before the initial pass's last read group has ended (cycle 146 after
+the start edge), in the two cycles before the pass reads the pending bits.
+While no step runs, the lmem port serves a set-point write before an AHB
+access, and the other memories serve AHB only.
 AHB accesses to the memories during a step end in ERROR and change nothing.
 The outcome of an AHB access that meets a start edge is given in the
 interface description.
