@@ -1876,3 +1876,107 @@ them. The changes after the freeze, each with its reason:
 - Release 1.3 changes no RTL. It adds the layout level ``zbs_compact``,
   release 1.2's netlist in the outline that the freeze's rule gives for it
   (Derivative zbs_compact; design review, Review of the release 1.3 change).
+- Release 1.4 changes no RTL. It adds bench tests, one of which fails on
+  the design (design review, BN-1).
+- Release 1.5 corrects BN-1 by the functional ECO eco1 on the final
+  databases of release 1.3 (Functional ECO eco1).
+
+Functional ECO eco1
+-------------------
+
+Release 1.4's bench found that the design raises ``sp_ready`` in cycle 151
+after a step's start edge, where the interface (Step control) gives cycle
+148 (design review, BN-1). The design is made to meet the interface, whose
+cycle 148 stands, as does the schedule of Initial pass.
+
+The change ends the hold on ``sp_ready`` and on the writes of late set
+points with the initial pass's last read group, at the end of cycle 146,
+and clears the pending bit of each k two cycles after the pass reads it,
+whether it was set or not (Initial pass). It adds no register. The scan
+chains, pins, pin order, outline and clock tree are those of release 1.3.
+The clear is made in the first cycle of group k + 1 rather than at the
+read, in the second cycle of group k, because that keeps the clear's index
+k - 1, which the copy already uses, and decodes the condition from an
+existing signal, the first cycle of a group that has a previous k, with no
+register. ``flow/eco_netlist.py`` between the synthesis of the frozen RTL
+and that of each form gave a netlist difference of 5 cells added, 1 removed
+and 11 pins rewired for this form, against 115 added and 118 removed for
+the clear at the read. That comparison is not recorded in ``runs/``.
+
+``rtl/``, ``tb/``, ``tests/cases/`` and the flow's scripts and settings stay
+at their release 1.4 content, so that make still rebuilds the final
+databases and GDS of release 1.3 at both levels (GDS SHA-256 c8f48905586d...
+for ``zbs``, equal to release 1.2's, and 6bf170b4510d... for
+``zbs_compact``, in ``tests/digests/``). The change is one patch, ``eco/eco1.patch``, and the
+ECO is made in the following steps (``mk/eco.mk``), each in a build folder
+of its own. The frozen level's folder ``build/L`` is read and never
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Step
+     - Command
+     - What it does
+   * - Patched copy
+     - ``make ECO=eco1 eco-source``
+     - Copies ``rtl/``, ``tb/`` and ``tests/cases/`` to ``build/eco1/src``
+       and applies ``eco/eco1.patch`` to the copy.
+   * - Synthesis
+     - ``make ECO=eco1 eco-synth``
+     - Synthesises the copy with the frozen synthesis script and settings
+       into ``build/eco1/synth.v``, which both levels use.
+   * - Netlist difference
+     - part of the next step
+     - ``flow/eco_netlist.py`` compares the level's final netlist with that
+       synthesis. Registers, clock gates, memories and ports are matched
+       by name, and other nets by function, from a simulation of both
+       netlists on the same random states. An endpoint whose function
+       changed is mended at a layout net where one rewire suffices, and
+       otherwise by copying the synthesis's gates back to nets that the
+       layout has. Gates that then drive nothing are swept.
+   * - ECO layout
+     - ``make LEVEL=L ECO=eco1 eco-layout``
+     - ``flow/eco1.tcl`` applies the difference to ``build/L/final.odb``,
+       release 1.3's final database, which make rebuilds first. New cells
+       are placed near the cells that they connect to, with every start
+       cell locked, and the filler cells under them are taken out. The
+       wires of the changed nets are taken off and routed again
+       incrementally, antennas are repaired by metal bridges, and the gaps
+       are filled. The result is ``build/L_eco1/eco1.odb``.
+   * - Final layout and views
+     - ``make LEVEL=L ECO=eco1 finish``
+     - The GDS and every hand-off view are built from the ECO database in
+       ``build/L_eco1/``.
+
+Each level's ECO has its own sign-off configuration. The limits are those
+of the frozen level, unchanged. A ``[frozen]`` table starts the ECO at the
+level's release 1.3 final database and keeps its ports, pins, pin order,
+outline, placement and clock tree. The goals of the ECO are at most 100
+cells added and 100 removed, no start cell moved, and a power of at most
+24.8 mW. Both configurations carry the four faults of the frozen levels
+(``signoff/eco1.common.toml``), each rebuilt through the patch by ``make
+ECO=eco1 eco-source``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - Layout judged
+     - Start database
+   * - ``signoff/zbs_eco1.toml``
+     - ``build/zbs_eco1/final.gds``
+     - ``build/zbs/final.odb``
+   * - ``signoff/zbs_compact_eco1.toml``
+     - ``build/zbs_compact_eco1/final.gds``
+     - ``build/zbs_compact/final.odb``
+
+Release 1.5 is judged by these two configurations on the ECO layouts, after
+both frozen databases have been rebuilt and their GDS checked against the
+digests above. The frozen configurations ``signoff/zbs.toml`` and
+``signoff/zbs_compact.toml``, whose RTL keeps BN-1, do not judge it. The
+ECO run is to be recorded in ``runs/eco1.rst`` and the release's sign-off
+in ``runs/release-1.5.rst``. Neither record exists yet, so this section
+gives no figure of the ECO layouts.
