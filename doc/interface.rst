@@ -240,11 +240,22 @@ to is decided in the cycle in which the write is made.
 ``sp_ready`` is low while the compute domain is in reset or not yet ready,
 and while the input buffer is full. Around a step's initial pass it is low
 from the second cycle after the start edge up to and including the first
-cycle after the pass. Beats accepted before the start edge are written before
-the initial pass reads the pending bits. Beats accepted at the start edge or
-in the cycle after it wait in the input buffer until the pass has ended.
-During the rest of a step the buffer is written in the cycles that the
-sequencer leaves free on the lmem port.
+cycle after the pass's reads, cycle 147 after the start edge (cycles are
+counted from the start edge, the first cycle after it being cycle 1). Beats
+accepted before the start edge are written before the initial pass reads
+the pending bits. Beats accepted at the start edge or in the cycle after it
+wait in the input buffer until the pass's reads have ended, at the end of
+cycle 146. From cycle 147 to the end of the step the buffer is written in
+the cycles that the sequencer leaves free on the lmem port.
+
+The initial pass reads the pending bit of k in cycle 3k + 4 after the start
+edge and clears it at the end of cycle 3k + 6, whether it was set or not.
+When the bit was set, the pass copies the staging half into the active half
+in cycle 3k + 8. A write of k made in the cycle of the clear sets the bit,
+since a set wins over the clear. Only a late beat for k = 47 can meet the
+clear in this way, in cycle 147, and it is used by the next step, as the
+outcome below gives. Up to release 1.4 the pass cleared the bit at the end
+of cycle 3k + 8, and only when it was set.
 
 These rules give the following outcome, which is the one to verify.
 
@@ -314,8 +325,8 @@ that edge starts nothing.
        second cycle.
    * - Initial pass, iterations
      - ``step_busy`` high. ``sp_ready`` high again from the second cycle
-       after the initial pass, cycle 148 after the start edge (the design
-       raises it in cycle 151: design review, BN-1, open).
+       after the initial pass's reads, cycle 148 after the start edge, in
+       every step.
    * - Output
      - 48 beats on the voltage stream.
    * - After the edge at which the 48th beat is accepted
@@ -523,7 +534,13 @@ written at the edge at which ``step_busy`` falls. The other results of a
 step (``STATUS[2]``, ``STATUS[7:4]``, ``STEP_CYCLES``, ``ITER_CYCLES``,
 ``ITERATIONS`` and ``LOAD_CYCLES``) keep the previous step's values until
 ``step_busy`` falls and are written at that edge. ``PENDING0`` and
-``PENDING1`` show the pending bits at the time of the read.
+``PENDING1`` show the pending bits in the ``clk`` cycle in which the read's
+request reaches the register file. During the initial pass the pending bit
+of k reads cleared from cycle 3k + 7 after the start edge (Set-point stream),
+until a later write of k sets it again. A read whose request reaches the
+register file earlier shows the bit as it was. Which ``clk`` cycle a read's
+request reaches depends on the crossing (Transfers). Up to release 1.4 a
+pending bit read cleared from cycle 3k + 9.
 
 Memory words over AHB
 ---------------------
@@ -644,6 +661,12 @@ which outcomes can occur.
        start edge or later, used by the next step.
    * - Two set points for one k
      - The one accepted later is used.
+   * - Set-point write of k and the initial pass's clear of the pending bit
+       of k in the same cycle
+     - The bit is set. This occurs only for a beat for k = 47 accepted at
+       or after the start edge and written in cycle 147. The step uses the
+       value that was pending at the start edge, and the beat stays staged
+       and pending for the next step.
    * - Set-point write and AHB access to lmem while no step runs
      - The set-point write is made first and the AHB access waits. When both
        write the same half, the value written later stays. An AHB read of the
