@@ -708,8 +708,54 @@ Measured figures of the bench
      - 5,128 (42.7 us at 120 MHz; limit 6,000)
      - signoff-6 (bench check); sustained
 
-A known deviation from the interface (release 1.4's bench, design review BN-1, open): after a step's start
-edge ``sp_ready`` is high again from cycle 151, not from cycle 148 as doc/interface.rst (Step control) gives.
-Set points are not lost, since a beat waits with ``sp_valid`` high while ``sp_ready`` is low, but a host that
-counts cycles from the start edge to its next accepted beat must allow three cycles more. The hand-off views
-of release 1.3 are unchanged by release 1.4, which changes only the bench.
+Changes in release 1.5
+======================
+
+Release 1.4 changes only the bench and hands off release 1.3's views.
+Release 1.5 corrects the fault BN-1 that release 1.4's bench found (design
+review, BN-1) by the functional ECO eco1 on release 1.3's final databases of
+both levels (specification, RTL freeze, Functional ECO eco1).
+
+Behaviour. After a step's start edge ``sp_ready`` is low from cycle 2 up to
+and including cycle 147 and high again in cycle 148, in every step, as the
+interface description (Step control) has always given. The block of
+release 1.3, whose views release 1.4 hands off, raises it in cycle 151. A
+host that waits for ``sp_ready`` with ``sp_valid`` high needs no change, and
+a host that allowed three cycles more for that deviation may drop them.
+During the initial pass the pending bits of ``PENDING0`` and ``PENDING1``
+show their clear earlier. The bit of k reads cleared from cycle 3k + 7 after
+the start edge, where it read cleared from cycle 3k + 9 before (interface
+description, Set-point stream and Registers). Which step uses a set point
+is unchanged.
+
+Hand-off views. Every view is built again for the ECO, in
+``build/zbs_eco1/handoff/`` and ``build/zbs_compact_eco1/handoff/``: the
+GDS, the LEF abstract, the Liberty models, the netlist, the SPEF, the SDC,
+the pin-order file and the loop report from each level's ECO database, and
+the sustained-run figures from the bench on the patched RTL. They keep the
+file names, the cell names (``zbs_top`` and ``zbs_compact``), the pins, the
+pin order, the outline and the macros of release 1.3, since the ECO keeps
+the ports, pins, pin order, outline, placement and clock tree of each level
+and adds no register. The scan chains and the clock gates are those of
+release 1.3. The netlist differs from release 1.3's by the cells that the
+ECO adds and removes, and the GDS also by the filler cells around them and
+the routes of the changed nets.
+
+Integration. A block integrated from release 1.3 needs its views replaced
+by those of release 1.5, but no change to the chip's floorplan. Timing and
+power must be taken from the new views and from the release's record, not
+from release 1.3's.
+
+Figures. `Layout figures`_ gives the figures of release 1.2's layout of
+``zbs`` (signoff-6), which release 1.3 and 1.4 hand off unchanged, not those
+of the ECO layouts. The figures of the ECO layouts come from the ECO run
+(``runs/eco1.rst``) and the release's sign-off run
+(``runs/release-1.5.rst``), which are not yet recorded.
+
+TODO(figure) worst setup and hold slack of each ECO layout, ``func`` and ``shift``, slow / typical / fast, from runs/release-1.5.rst
+
+TODO(figure) power of each ECO layout at 120 MHz with the workload's activity, typical corner, from runs/release-1.5.rst
+
+TODO(figure) cells added and removed and start cells moved at each level, from runs/eco1.rst
+
+TODO(figure) SHA-256 of each level's ECO GDS and hand-off views, from runs/release-1.5.rst
