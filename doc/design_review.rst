@@ -622,4 +622,96 @@ changed in this release.
        each of its 33 steps and fails at its end (``BENCH FAIL 33 checks
        failed``); a copy of the bench with the pass set to 147 cycles passes
        all twelve runs, and one with 150 cycles fails at cycle 151
-     - open (``tb/pending``)
+     - answered by the functional ECO eco1 in release 1.5 (Review of the
+       ECO plan), whose rows EC-1 to EC-3 give the tests and runs that
+       cover it; open at the frozen levels, whose RTL keeps the fault
+       (``tb/pending``)
+
+Review of the ECO plan
+======================
+
+Release 1.5 corrects BN-1 by the functional ECO eco1 on release 1.3's final
+databases of both levels (specification, Initial pass and RTL freeze,
+Functional ECO eco1). The specification's schedule and the interface's
+cycle 148 stand, and the design is changed to meet them. The plan of the
+ECO was reviewed by working cases through it and reading the flow's
+scripts against it: EC-1 and EC-2 were serious findings, EC-3 a lesser
+one. The bench runs named here are those of the bench as ``eco/eco1.patch``
+changes it, run on the patched copy in ``build/eco1/src``. The ECO run is
+to be recorded in ``runs/eco1.rst`` and the release's sign-off in
+``runs/release-1.5.rst``. Neither run has been made, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - EC-1
+     - A plan that ended only the hold on ``sp_ready`` at the end of cycle
+       146, and kept the hold on the late beats' writes to the end of
+       cycle 149, still raises ``sp_ready`` in cycle 151 when the input
+       buffer is full. Beats accepted at the start edge and at the next
+       edge fill the buffer. The buffer's full state (``full_next`` in
+       ``rtl/zbs_sp_in.v``) keeps ``sp_ready`` low in cycle 148, and the
+       first held beat is written only in cycle 150.
+     - high
+     - Both holds end with the pass's last read group, at the end of cycle
+       146. That opens a hazard on the pending bits. A late beat for
+       k = 47 written in cycle 147 or 148 would have its pending bit
+       cleared by the copy of k = 47 in cycle 149, and the next step would
+       not use it. Each pending bit is therefore cleared two cycles after
+       the pass reads it, in the first cycle of group k + 1, whether it
+       was set or not, and a write in the same cycle sets it
+       (specification, Initial pass).
+     - the cycle-148 check (``tb/zbs_tb_pass_ready_mon.svh``) judged in
+       every step of every run; a case with the input buffer full at the
+       start edge; late beats for k = 47 and for another k written in
+       cycles 147 and 148, with ``PENDING0`` and ``PENDING1`` checked;
+       the bench check of both ECO configurations
+       (``runs/release-1.5.rst``)
+     - open: the tests are not yet in ``eco/eco1.patch``, whose content
+       at commit f539758 changes ``rtl/zbs_seq.v`` only, and the run has
+       not been made
+   * - EC-2
+     - The frozen flow's timing ECO (``flow/eco.tcl``) would run on the
+       frozen database and move start cells. It reads the frozen level's
+       sign-off parasitics, repairs the whole design with no cell locked,
+       and writes the frozen level's ``final.odb`` and ``final.gds`` again,
+       which are the ECO's start and the GDS that the digest check
+       compares.
+     - high
+     - The functional ECO has its own script, ``flow/eco1.tcl``, with its
+       own steps. Every start cell is locked around each legalisation,
+       parasitics come from the ECO layout's own extraction, and every
+       output goes to the ECO's build folder (``build/L_eco1``).
+       ``flow/eco.tcl`` stays with the frozen flow.
+     - the ECO run record (``runs/eco1.rst``: cells moved 0, the frozen
+       levels' GDS digests unchanged after the ECO); the ``[frozen]``
+       check and the goal on cells moved of both ECO configurations
+       (``runs/release-1.5.rst``)
+     - open: neither run has been made
+   * - EC-3
+     - The project's four faults (``slot_read_late``,
+       ``multiplier_phases_swapped``, ``entry_rule_broken``,
+       ``gate_enable_missing``) would drop out of the signed-off run. They
+       stand in the frozen configurations, which the release's sign-off
+       no longer runs. Carried unchanged into the ECO configurations, each
+       fault would be planted in ``rtl/`` while the ECO's bench compiles
+       the patched copy in ``build/eco1/src``, which nothing makes again,
+       so the bench would run without the fault.
+     - medium
+     - Both ECO configurations carry all four faults
+       (``signoff/eco1.common.toml``), each with the build command ``make
+       ECO=eco1 eco-source``, which makes the patched copy again from the
+       faulted ``rtl/`` and the ECO's patch. Each fault patch applies
+       beside the ECO's patch: each of the four, followed by
+       ``eco/eco1.patch``, applies with ``patch -p1`` to a copy of
+       ``rtl/``, ``tb/`` and ``tests/cases/`` of commit f539758.
+     - the ``faults`` check of both ECO configurations
+       (``runs/release-1.5.rst``)
+     - open: the run has not been made
