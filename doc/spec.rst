@@ -596,8 +596,8 @@ Iteration 1 starts when the load update of k = 47 has delivered its
 current, about 161 cycles after the start edge.
 
 This schedule is that of release 1.5, made by the functional ECO eco1 (RTL
-freeze). The RTL of releases 1.0 to 1.4 ends the hold at the end of cycle
-149, so that ``sp_ready`` rises in cycle 151, and clears a pending bit only
+freeze). The RTL up to release 1.4 ends the hold at the end of cycle 149,
+so that ``sp_ready`` rises in cycle 151, and clears a pending bit only
 when it was set, at its copy, at the end of cycle 3k + 8.
 
 Iterations
