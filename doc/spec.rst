@@ -532,32 +532,73 @@ Initial pass
 
 For k = 0 to 47 the initial pass does the following.
 
-1. If the pending bit of k is set, lmem word 64 + k is read, its staging half
-   is written into its active half by a masked write, and the pending bit is
-   cleared.
-2. If the step starts flat, vmem word k is written with V0 of k and a
+1. lmem word k and lmem word 64 + k are read, and the pending bit of k is
+   read with word 64 + k. The pending bit is then cleared, whether it was set
+   or not.
+2. If the pending bit of k was set, the staging half of word 64 + k is
+   written into its active half by a masked write.
+3. If the step starts flat, vmem word k is written with V0 of k and a
    saturation flag of 0.
-3. The load update of k runs with V from vmem word k (V0 when flat), Y from
+4. The load update of k runs with V from vmem word k (V0 when flat), Y from
    lmem word k and S from the active half of lmem word 64 + k, after the
    copy. The current is written into buffer A (``u_imem0``).
 
-The pass gives each bus-phase three cycles of the lmem port: a read of word
-k (Y and V0, together with a read of vmem word k when the step does not
-start flat), a read of word 64 + k, and a cycle for the copy, which is used
-only when the pending bit of k is set. It therefore takes 144 cycles
-whatever is pending. The pass begins in the third cycle after the start
-edge. In the two cycles before it the set-point input writes the beats (at
-most two) that it accepted before the start edge and still holds. These go to the staging
-half, and the pass copies them. Beats accepted at or after the start edge
-wait until the pass has ended, and ``sp_ready`` is low through the pass.
+Cycles are counted from the start edge, the first cycle after it being
+cycle 1. The pass begins in cycle 3 and gives each bus-phase a group of
+three cycles of the lmem port (``PHASE_PASS`` in ``rtl/zbs_seq.v``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Use of the lmem port in group k
+   * - 3k + 3
+     - Read of word k (Y and V0), together with a read of vmem word k when
+       the step does not start flat.
+   * - 3k + 4
+     - Read of word 64 + k (both halves of S) and of the pending bit of k.
+   * - 3k + 5
+     - Copy of k - 1, used only when the pending bit of k - 1 was set.
+
+The reads therefore take 144 cycles, cycles 3 to 146, whatever is pending.
+A 49th group of three cycles with no read, cycles 147 to 149, holds the
+result and the copy of k = 47. Cycles 147 and 148 leave the lmem port free,
+and cycle 149 holds the copy of k = 47 when its pending bit was set. The
+pass ends in cycle 149.
+
+The pending bit of k is cleared in the first cycle of group k + 1, at the
+end of cycle 3k + 6, two cycles after the pass read it. A set-point write
+of k in that cycle sets the bit, since a set wins over the clear.
+
+In the two cycles before the pass the set-point input writes the beats (at
+most two) that it accepted before the start edge and still holds. These go
+to the staging half, and the pass copies them. Beats accepted at or after
+the start edge are held, and ``sp_ready`` is held low, until the last read
+group has ended, at the end of cycle 146. The hold is decoded from the
+pass's state, the third cycle of group 47. ``sp_ready`` is therefore low
+from cycle 2 up to and including cycle 147 and high in cycle 148 in every
+step, whatever is pending, whether the step starts flat or not, and also
+when the input buffer is full at the start edge. The held beats are written
+into the staging half in the free lmem cycles from cycle 147, so a full
+buffer has room for a beat again in cycle 148.
+
+A held beat for k from 0 to 46 is written after the pass has read and
+cleared the pending bit of its k, and stays pending for the next step. A
+held beat for k = 47 written in cycle 147 or 148 keeps its pending bit
+through the copy of k = 47 in cycle 149. That copy writes only the active
+half (byte mask ``0F``), with the staging value read in cycle 145, and the
+load update of k = 47 uses the same value. The step therefore uses the
+value that was pending at the start edge, and the late beat stays staged
+and pending for the next step.
+
 Iteration 1 starts when the load update of k = 47 has delivered its
 current, about 161 cycles after the start edge.
 
-The design does not meet the 144 cycles: its pass runs a 49th group of three
-lmem cycles, for the result and the copy of k = 47, and so spans cycles 3 to
-149, and ``sp_ready`` rises in cycle 151 after the start edge, not 148. This
-is the open fault BN-1 of the design review; the bench's check of cycle 148
-fails on it.
+This schedule is that of release 1.5, made by the functional ECO eco1 (RTL
+freeze). The RTL up to release 1.4 ends the hold at the end of cycle 149,
+so that ``sp_ready`` rises in cycle 151, and clears a pending bit only
+when it was set, at its copy, at the end of cycle 3k + 8.
 
 Iterations
 ----------
@@ -763,9 +804,10 @@ Ports and owners
 While a step runs (``step_busy`` high), the sequencer owns every memory
 port. The one exception is lmem, where set-point writes take the cycles that
 the sequencer leaves free. Only beats accepted before the start edge are
-written before the end of the initial pass, in the two cycles before the
-pass reads the pending bits. While no step runs, the lmem port serves a
-set-point write before an AHB access, and the other memories serve AHB only.
+written before the initial pass's last read group has ended (cycle 146 after
+the start edge), in the two cycles before the pass reads the pending bits.
+While no step runs, the lmem port serves a set-point write before an AHB
+access, and the other memories serve AHB only.
 AHB accesses to the memories during a step end in ERROR and change nothing.
 The outcome of an AHB access that meets a start edge is given in the
 interface description.
@@ -1834,3 +1876,107 @@ them. The changes after the freeze, each with its reason:
 - Release 1.3 changes no RTL. It adds the layout level ``zbs_compact``,
   release 1.2's netlist in the outline that the freeze's rule gives for it
   (Derivative zbs_compact; design review, Review of the release 1.3 change).
+- Release 1.4 changes no RTL. It adds bench tests, one of which fails on
+  the design (design review, BN-1).
+- Release 1.5 corrects BN-1 by the functional ECO eco1 on the final
+  databases of release 1.3 (Functional ECO eco1).
+
+Functional ECO eco1
+-------------------
+
+Release 1.4's bench found that the design raises ``sp_ready`` in cycle 151
+after a step's start edge, where the interface (Step control) gives cycle
+148 (design review, BN-1). The design is made to meet the interface, whose
+cycle 148 stands, as does the schedule of Initial pass.
+
+The change ends the hold on ``sp_ready`` and on the writes of late set
+points with the initial pass's last read group, at the end of cycle 146,
+and clears the pending bit of each k two cycles after the pass reads it,
+whether it was set or not (Initial pass). It adds no register. The scan
+chains, pins, pin order, outline and clock tree are those of release 1.3.
+The clear is made in the first cycle of group k + 1 rather than at the
+read, in the second cycle of group k, because that keeps the clear's index
+k - 1, which the copy already uses, and decodes the condition from an
+existing signal, the first cycle of a group that has a previous k, with no
+register. ``flow/eco_netlist.py`` between the synthesis of the frozen RTL
+and that of each form gave a netlist difference of 5 cells added, 1 removed
+and 11 pins rewired for this form, against 115 added and 118 removed for
+the clear at the read. That comparison is not recorded in ``runs/``.
+
+``rtl/``, ``tb/``, ``tests/cases/`` and the flow's scripts and settings stay
+at their release 1.4 content, so that make still rebuilds the final
+databases and GDS of release 1.3 at both levels (GDS SHA-256 c8f48905586d...
+for ``zbs``, equal to release 1.2's, and 6bf170b4510d... for
+``zbs_compact``, in ``tests/digests/``). The change is one patch, ``eco/eco1.patch``, and the
+ECO is made in the following steps (``mk/eco.mk``), each in a build folder
+of its own. The frozen level's folder ``build/L`` is read and never
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Step
+     - Command
+     - What it does
+   * - Patched copy
+     - ``make ECO=eco1 eco-source``
+     - Copies ``rtl/``, ``tb/`` and ``tests/cases/`` to ``build/eco1/src``
+       and applies ``eco/eco1.patch`` to the copy.
+   * - Synthesis
+     - ``make ECO=eco1 eco-synth``
+     - Synthesises the copy with the frozen synthesis script and settings
+       into ``build/eco1/synth.v``, which both levels use.
+   * - Netlist difference
+     - part of the next step
+     - ``flow/eco_netlist.py`` compares the level's final netlist with that
+       synthesis. Registers, clock gates, memories and ports are matched
+       by name, and other nets by function, from a simulation of both
+       netlists on the same random states. An endpoint whose function
+       changed is mended at a layout net where one rewire suffices, and
+       otherwise by copying the synthesis's gates back to nets that the
+       layout has. Gates that then drive nothing are swept.
+   * - ECO layout
+     - ``make LEVEL=L ECO=eco1 eco-layout``
+     - ``flow/eco1.tcl`` applies the difference to ``build/L/final.odb``,
+       release 1.3's final database, which make rebuilds first. New cells
+       are placed near the cells that they connect to, with every start
+       cell locked, and the filler cells under them are taken out. The
+       wires of the changed nets are taken off and routed again
+       incrementally, antennas are repaired by metal bridges, and the gaps
+       are filled. The result is ``build/L_eco1/eco1.odb``.
+   * - Final layout and views
+     - ``make LEVEL=L ECO=eco1 finish``
+     - The GDS and every hand-off view are built from the ECO database in
+       ``build/L_eco1/``.
+
+Each level's ECO has its own sign-off configuration. The limits are those
+of the frozen level, unchanged. A ``[frozen]`` table starts the ECO at the
+level's release 1.3 final database and keeps its ports, pins, pin order,
+outline, placement and clock tree. The goals of the ECO are at most 100
+cells added and 100 removed, no start cell moved, and a power of at most
+24.8 mW. Both configurations carry the four faults of the frozen levels
+(``signoff/eco1.common.toml``), each rebuilt through the patch by ``make
+ECO=eco1 eco-source``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - Layout judged
+     - Start database
+   * - ``signoff/zbs_eco1.toml``
+     - ``build/zbs_eco1/final.gds``
+     - ``build/zbs/final.odb``
+   * - ``signoff/zbs_compact_eco1.toml``
+     - ``build/zbs_compact_eco1/final.gds``
+     - ``build/zbs_compact/final.odb``
+
+Release 1.5 is judged by these two configurations on the ECO layouts, after
+both frozen databases have been rebuilt and their GDS checked against the
+digests above. The frozen configurations ``signoff/zbs.toml`` and
+``signoff/zbs_compact.toml``, whose RTL keeps BN-1, do not judge it. The
+ECO run is to be recorded in ``runs/eco1.rst`` and the release's sign-off
+in ``runs/release-1.5.rst``. Neither record exists yet, so this section
+gives no figure of the ECO layouts.
