@@ -15,8 +15,9 @@ check-fourstate:
 	mkdir -p $(BUILD)/logs
 	FOURSTATE_RUN='$(FOURSTATE_RUN)' scripts/check_fourstate.sh $(BUILD)/logs/check_fourstate.log $(FOURSTATE_FILES)
 
-# memory port registers on the compute reset and ungated clk, in the synthesised netlist unless CHECK_NETLIST names another
-CHECK_NETLIST ?= $(BUILD)/synth.v
+# memory port registers on the compute reset and ungated clk, in the synthesised netlist (under ECO, the ECO's
+# synthesis) unless CHECK_NETLIST names another
+CHECK_NETLIST ?= $(if $(ECO),build/$(ECO)/synth.v,$(BUILD)/synth.v)
 
 check-macro-reset: $(CHECK_NETLIST)
 	mkdir -p $(BUILD)/logs

@@ -11,14 +11,21 @@ ci:
 
 .PHONY: signoff signoff-level
 
-# both levels, each through its whole sign-off run on its final layout, then the project's own checks that
-# sign-off does not make, the rest of the hand-off set (the bench's sustained-run figures) and the hand-off
-# views' cell names; and each level's final GDS against its last release's (zbs: 1.2, zbs_compact: 1.3) and its
-# hand-off views against release 1.3's
+# Release 1.5 onwards: both frozen levels rebuilt to their final GDS and checked against their releases'
+# digests (zbs: 1.2, zbs_compact: 1.3), then the functional ECO eco1 on each, each ECO layout through its whole
+# sign-off run and the project's own checks that sign-off does not make, the rest of the hand-off set and the
+# hand-off views' cell names. The frozen levels' configurations (signoff/zbs.toml, signoff/zbs_compact.toml)
+# are not run here: their RTL keeps the fault BN-1 that eco1 corrects.
 signoff:
-	$(MAKE) LEVEL=zbs signoff-level
-	$(MAKE) LEVEL=zbs_compact signoff-level
+	$(MAKE) LEVEL=zbs check-gds-digest
+	$(MAKE) LEVEL=zbs_compact check-gds-digest
+	$(MAKE) LEVEL=zbs ECO=eco1 signoff-level
+	$(MAKE) LEVEL=zbs_compact ECO=eco1 signoff-level
+
+# one configuration's run: the level's own (signoff/LEVEL.toml) or, under ECO, the ECO's (signoff/LEVEL_ECO.toml);
+# a frozen level's run also checks its GDS and hand-off views against its last release's
+SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
 
 signoff-level: finish
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) check-fourstate check-macro-reset scan-sim handoff check-handoff check-gds-digest check-handoff-digest
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-fourstate check-macro-reset scan-sim handoff check-handoff $(if $(ECO),,check-gds-digest check-handoff-digest)
