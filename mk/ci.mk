@@ -2,10 +2,11 @@ include mk/place_digest.mk
 
 .PHONY: ci
 
-# the landing checks: model, bench and mutants, flow through placement, the frozen level's placed DEF against its
-# recorded digest (and the digest check's bad inputs), early sign-off, equivalence, own checks (the scan-enable
-# check's probe among them; scan-sim-bad-gate needs the final layout and is not here), and the level zbs_compact
-# through placement, its floorplan check and its early sign-off; make place-digest-probe is not here
+# the landing checks: model; the ECO eco1's bench, coverage and mutants at both levels' configurations and their
+# early sign-off on its synthesised netlist; the frozen level through placement, its placed DEF against its recorded
+# digest (and the digest check's bad inputs), early sign-off, equivalence, own checks (the scan-enable check's
+# probe among them; scan-sim-bad-gate needs the final layout and is not here), and the level zbs_compact through
+# placement, its floorplan check and its early sign-off; make place-digest-probe is not here
 ci:
 	scripts/ci.sh
 

@@ -22,7 +22,15 @@ step() {
 }
 
 step model python3 -m pytest model -q
-step function signoff run signoff/zbs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# the functional ECO eco1: its patched copy of the sources, then the bench, coverage and mutants of both levels'
+# configurations on it, and their early runs on its synthesised netlist
+step eco-source make ECO=eco1 eco-source
+step function signoff run signoff/zbs_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step compact-function signoff run signoff/zbs_compact_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-compact
+step eco-synth make ECO=eco1 eco-synth
+step eco-early signoff run signoff/zbs_eco1.toml --early build/eco1/synth.v --out build/signoff/ci-early-eco
+step compact-eco-early signoff run signoff/zbs_compact_eco1.toml --early build/eco1/synth.v --out build/signoff/ci-early-compact-eco
+# the frozen levels through placement
 step place make place
 step place-digest make check-place-digest
 step place-digest-bad-inputs make place-digest-bad-inputs

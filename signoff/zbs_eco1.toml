@@ -31,7 +31,10 @@ max = 100
 figure = "cells_moved"
 max = 0
 
-# Release 1.3's final database of the level, which make rebuilds to its GDS digest before the ECO.
+# Release 1.3's final layout of the level (the DEF beside the database that the ECO starts from), which make
+# rebuilds to its GDS digest before the ECO; sign-off reads layouts as DEF.
 [frozen]
-start = "build/zbs/final.odb"
+start = "build/zbs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_seq._3900_"]
+reason = "the cells that the ECO swept, since after its rewires they drive nothing: u_seq._3900_ (a nor2 of the old sp_hold next state) (runs/eco1.rst)"
