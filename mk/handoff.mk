@@ -7,10 +7,12 @@
 
 .PHONY: handoff loop-report sustained-figures check-handoff check-handoff-probe
 
-handoff: finish sustained-figures
+handoff: finish sustained-figures loop-report
 loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
 sustained-figures: $(HANDOFF)/$(DESIGN)_sustained.txt
+ifeq ($(ECO),)
 finish: loop-report
+endif
 
 # the finish stage (or the ECO through it) writes the database and parasitics together with the GDS
 FINAL_FILES = $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
@@ -26,6 +28,7 @@ LOOP_CORNERS = slow fast
 LOOP_INPUTS = $(FINAL_FILES) scripts/loop_report.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS)
 $(eval $(call stamp,loop_report,$(LOOP_INPUTS),$(PNR_RUN) $(LOOP_GROUP) $(LOOP_CORNERS) $(HANDOFF_CELL)))
 
+ifeq ($(ECO),)
 $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	rm -f $@
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/views $(HANDOFF)
@@ -46,6 +49,20 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	$(VIEW_NAMES) loop $(BUILD)/views/$(@F) $@ > $(BUILD)/logs/handoff_names_loop.log 2>&1 \
 	    || { cat $(BUILD)/logs/handoff_names_loop.log; exit 1; }
 	grep -E '^corner|slack \(' $@
+else
+# Under ECO the report is the sign-off timer's, copied from the ECO configuration's last whole run, which must
+# have judged this final layout (scripts/loop_report_signoff.py); make signoff writes it after that run.
+LOOP_SIGNOFF_RUN = build/signoff/$(DESIGN)_$(ECO)
+LOOP_SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+$(HANDOFF)/$(DESIGN)_acc_loop.txt: $(LOOP_SIGNOFF_RUN)/report.json $(BUILD)/final.gds scripts/loop_report_signoff.py
+	rm -f $@
+	mkdir -p $(BUILD)/logs $(BUILD)/views $(HANDOFF)
+	$(PYTHON_EXE) scripts/loop_report_signoff.py --run $(LOOP_SIGNOFF_RUN) --group $(LOOP_GROUP) \
+	    --corners $(LOOP_SIGNOFF_CORNERS) --def $(BUILD)/final.def --gds $(BUILD)/final.gds --out $(BUILD)/views/$(@F)
+	$(VIEW_NAMES) loop $(BUILD)/views/$(@F) $@ > $(BUILD)/logs/handoff_names_loop.log 2>&1 \
+	    || { cat $(BUILD)/logs/handoff_names_loop.log; exit 1; }
+	grep -E '^corner|slack \(' $@
+endif
 
 # The sustained run: the bench's workload run of design.json in Poppy, on the RTL of the checkout with
 # the kit's memory and cell models; rerun at every call, since the file names the commit that made it.
