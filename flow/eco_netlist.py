@@ -465,6 +465,8 @@ def main():
     parser.add_argument('--fanout-limit', type=int, default=3000)
     parser.add_argument('--ignore-pin', action='append', default=['SCD', 'SCE'],
                         help='register pins that only the layout has (scan)')
+    parser.add_argument('--max-fanout', type=int, default=8, help="the library's fanout limit")
+    parser.add_argument('--buffer', default='sg13g2_buf_2', help='the buffer that takes loads past the limit')
     parser.add_argument('--positions', help="the layout's cells, a line each: name x y (um)")
     parser.add_argument('--inserted-port', action='append', default=[],
                         help='output ports that the layout drives and the synthesis ties (scan outputs); glob')
@@ -563,22 +565,31 @@ def main():
 
     # of the layout's nets with one function, the one with a pin nearest to where it is needed; ports count
     # as far, so that a copy of a port's buffered net is taken where there is one
-    def pick(table, value, anchor):
+    # A net whose loads would then pass the fanout limit comes last, and if it is the only one, a buffer of
+    # it drives the new loads.
+    def pick(table, value, anchor, loads=1, dry=False):
         nets = table[value]
-        if anchor is None or len(nets) == 1:
-            return nets[0]
         model = layout.model
         best = None
         for net in nets:
             cells = [load[0] for load in model.loads.get(net, [])]
+            over = len(cells) + loads > args.max_fanout
             if net in model.driver:
                 cells.append(model.driver[net][0])
-            distance = min((abs(positions[c][0] - anchor[0]) + abs(positions[c][1] - anchor[1])
-                            for c in cells if c in positions), default=float('inf'))
-            key = (distance, len(cells), net)
+            if anchor is None:
+                distance = 0
+            else:
+                distance = min((abs(positions[c][0] - anchor[0]) + abs(positions[c][1] - anchor[1])
+                                for c in cells if c in positions), default=float('inf'))
+            key = (over, distance, len(cells), net)
             if best is None or key < best:
                 best = key
-        return best[2]
+        if not best[0] or dry:
+            return best[3]
+        output = new_net()
+        add_cell(args.buffer, {'A': best[3], 'X': output})
+        table.setdefault(value, []).append(output)
+        return output
 
     counter = [0]
     added = []
@@ -599,7 +610,7 @@ def main():
         net = new.find(net)
         value = new.evaluate(net)
         if value in table:
-            return pick(table, value, anchor), 0
+            return pick(table, value, anchor, 1, dry), 0
         if value in made:
             return made[value], 0
         complement = value ^ mask
@@ -608,12 +619,12 @@ def main():
         cell = liberty.get(master)
         if cell is None or cell['sequential']:
             raise SystemExit('eco_netlist: %s of the synthesis (%s) has no match in the layout' % (net, instance))
-        if complement in table and len(cell['inputs']) > 1:
+        if complement in table:
             if dry:
                 made[value] = 'dry'
                 return 'dry', 1
             output = new_net()
-            add_cell('sg13g2_inv_1', {'A': pick(table, complement, anchor), 'Y': output})
+            add_cell('sg13g2_inv_1', {'A': pick(table, complement, anchor, 1, dry), 'Y': output})
             made[value] = output
             return output, 1
         cost = 1
@@ -684,7 +695,7 @@ def main():
                 cell = liberty.get(master)
                 if cell is not None and not cell['sequential']:
                     stack.extend(n for p, n in pins.items() if p in cell['inputs'])
-        for net in new_cone:
+        for net in sorted(new_cone):
             pool.setdefault(new.evaluate(net), ('new', net))
         for net in candidates:
             pool.setdefault(layout.model.value[net], ('old', net))
@@ -742,7 +753,7 @@ def main():
         fixes, score, net, pins, (cost, value, origin) = best
         anchor = positions.get(pins[0][0])
         if value in table:
-            source = pick(table, value, anchor)
+            source = pick(table, value, anchor, len(pins))
         elif origin[0] == 'old':
             source = origin[1]
         else:

@@ -55,4 +55,13 @@ $(BUILD)/scan_chains.txt: $(FROZEN_BUILD)/scan_chains.txt
 	cp $< $@
 scan-sim scan-sim-bad-gate: $(BUILD)/scan_chains.txt
 
+# a picture of the new cells and their surroundings in the final layout, for the run record
+.PHONY: eco-picture
+ECO_PICTURE = $(BUILD)/pictures/$(ECO)_cells.png
+eco-picture: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/pictures $(BUILD)/logs
+	ECO_PREFIX=$(ECO)_ ECO_PICTURE_MARGIN=25 ECO_PICTURE=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/eco_picture.log; exit 1; }
+
 endif
