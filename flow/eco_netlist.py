@@ -18,7 +18,9 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 16384
+PATTERNS = 32768
+BLOCKS = 4
+WEIGHTS = (0.0625, 0.125, 0.25, 0.5, 0.75, 0.875, 0.9375)
 
 
 # liberty: pin directions, combinational functions, sequential cells
@@ -465,6 +467,8 @@ def main():
     parser.add_argument('--fanout-limit', type=int, default=3000)
     parser.add_argument('--ignore-pin', action='append', default=['SCD', 'SCE'],
                         help='register pins that only the layout has (scan)')
+    parser.add_argument('--rounds', type=int, default=8, help='most rounds of patterns')
+    parser.add_argument('--rounds-min', type=int, default=3, help='fewest rounds of patterns')
     parser.add_argument('--max-fanout', type=int, default=8, help="the library's fanout limit")
     parser.add_argument('--buffer', default='sg13g2_buf_2', help='the buffer that takes loads past the limit')
     parser.add_argument('--positions', help="the layout's cells, a line each: name x y (um)")
@@ -485,11 +489,29 @@ def main():
     rng = random.Random(args.seed)
     drawn = {}
 
+    # Each source gets BLOCKS blocks of patterns: the first with ones and zeros alike, the others each with a
+    # weight of its own, so that conditions that need many inputs at one value are also met.
+    def weighted(bits, weight):
+        if weight == 0.5:
+            return rng.getrandbits(bits)
+        value = rng.getrandbits(bits)
+        for _ in range({0.25: 1, 0.125: 2, 0.0625: 3, 0.75: 1, 0.875: 2, 0.9375: 3}[weight]):
+            if weight < 0.5:
+                value &= rng.getrandbits(bits)
+            else:
+                value |= rng.getrandbits(bits)
+        return value
+
     def sources(key):
         if key[0] == 'undriven':
             return 0
         if key not in drawn:
-            drawn[key] = rng.getrandbits(PATTERNS)
+            size = PATTERNS // BLOCKS
+            value = 0
+            for block in range(BLOCKS):
+                weight = 0.5 if block == 0 else rng.choice(WEIGHTS)
+                value |= weighted(size, weight) << (block * size)
+            drawn[key] = value
         return drawn[key]
 
     new = Model(synth, liberty, sources, mask, False)
@@ -668,131 +690,147 @@ def main():
                 stack.append(input_net)
         return len(dead)
 
-    # 1. rectification points: a net of the layout, or one load pin of it, whose loads take another function
-    #    so that changed endpoints become right and none other changes; taken greedily, most endpoints first
-    rewired = []
-    for round_number in range(20):
-        changed = changed_ends()
-        if not changed:
-            break
-        table = layout_functions()
-        changed_set = set(changed)
-        candidates = layout.cone_back([layout.ends[key] for key in changed])
-        pool = {}
-        for key in changed:
-            for net in new.netlist.instances and []:
-                pass
-        new_cone = set()
-        stack = [new_ends[key] for key in changed]
-        while stack:
-            net = new.find(stack.pop())
-            if net in new_cone:
-                continue
-            new_cone.add(net)
-            driver = new.driver.get(net)
-            if driver and driver[0] in synth.instances:
-                master, pins = synth.instances[driver[0]]
-                cell = liberty.get(master)
-                if cell is not None and not cell['sequential']:
-                    stack.extend(n for p, n in pins.items() if p in cell['inputs'])
-        for net in sorted(new_cone):
-            pool.setdefault(new.evaluate(net), ('new', net))
-        for net in candidates:
-            pool.setdefault(layout.model.value[net], ('old', net))
-        pool = [(value, origin) for value, origin in pool.items() if value not in (0, mask)]
-        best = None
-        for net in sorted(candidates):
-            loads = layout.model.loads.get(net, [])
-            options = [tuple(loads)] + ([(load,) for load in loads] if len(loads) > 1 else [])
-            for pins in options:
-                gates, reached = layout.fanout(pins, args.fanout_limit)
-                if gates is None:
-                    continue
-                fixes = reached & changed_set
-                if not fixes:
-                    continue
-                if best and len(fixes) < len(best[0]):
-                    continue
-                zero = layout.simulate(gates, {pin: 0 for pin in pins}, reached)
-                one = layout.simulate(gates, {pin: mask for pin in pins}, reached)
-                ok0 = mask
-                ok1 = mask
-                for key in reached:
-                    want = target.get(key, layout.model.value[layout.ends[key]])
-                    ok0 &= ~(zero[key] ^ want)
-                    ok1 &= ~(one[key] ^ want)
-                ok0 &= mask
-                ok1 &= mask
-                if (ok0 | ok1) != mask:
-                    continue
-                care = ok0 ^ ok1
-                need = ok1 & ~ok0
-                found = None
-                for value, origin in pool:
-                    if (value ^ need) & care == 0:
-                        cost = 0
-                        if origin[0] == 'new' and value not in table:
-                            cost = realise(origin[1], table, {}, None, dry=True)[1]
-                        if found is None or cost < found[0]:
-                            found = (cost, value, origin)
-                        if cost == 0:
-                            break
-                if found is None:
-                    continue
-                score = (len(fixes), -found[0], -len(pins))
-                if best is not None and score[:2] == best[1][:2]:
-                    score = score[:2] + (-dead_after(pins), -len(pins))
-                    if len(best[1]) == 3:
-                        best = (best[0], best[1][:2] + (-dead_after(best[3]), best[1][2]), best[2], best[3], best[4])
-                else:
-                    score = score[:2] + (-dead_after(pins), -len(pins))
-                if best is None or score > best[1]:
-                    best = (fixes, score, net, pins, found)
-        if best is None:
-            break
-        fixes, score, net, pins, (cost, value, origin) = best
-        anchor = positions.get(pins[0][0])
-        if value in table:
-            source = pick(table, value, anchor, len(pins))
-        elif origin[0] == 'old':
-            source = origin[1]
-        else:
-            source = realise(origin[1], table, {}, anchor)[0]
-        for instance, pin in pins:
-            master, connections = netlist.instances[instance]
-            connections[pin] = source
-        rewired.append((net, pins, source, len(fixes)))
-        log.append('rectified %d endpoints at %s (%d load pins) with %s (%d new cells)'
-                   % (len(fixes), net, len(pins), source, cost))
-        layout.refresh()
-
-    # 2. what is left: the synthesis' logic copied from each changed endpoint
-    table = layout_functions()
-    made = {}
-    for key in changed_ends():
-        source = realise(new_ends[key], table, made, positions.get(key[0]))[0]
-        instance, pin = key
-        if instance == 'port':
-            problems.append('output port %s changed; the ECO does not redrive ports' % pin)
-            continue
-        netlist.instances[instance][1][pin] = source
-        log.append('copied the logic of %s/%s' % key)
-    layout.refresh()
-
-    # 3. sweep: cells whose outputs drive nothing; those that drove nothing in the start layout (buffers of
-    # unread inputs) are left as they are
+    # Steps 1 to 3 in rounds, each on patterns of its own: a later round finds what an earlier one's patterns
+    # missed. At least ROUNDS_MIN rounds, until one changes nothing.
     removed = []
-    while True:
-        dead = [name for name in driving_nothing() if (name in start or name in added) and name not in dead_at_start]
-        if not dead:
-            break
-        for name in dead:
-            del netlist.instances[name]
-            if name in added:
-                added.remove(name)
+    for pattern_round in range(args.rounds):
+        if pattern_round:
+            drawn.clear()
+            rng.seed(args.seed + pattern_round)
+            new = Model(synth, liberty, sources, mask, False)
+            new.netlist_inputs = set(synth.inputs)
+            layout.refresh()
+            for key in inserted:
+                new_ends.pop(key, None)
+            target = {key: new.evaluate(net) for key, net in new_ends.items() if key in layout.ends}
+        edits_before = (len(log), len(removed))
+        # 1. rectification points: a net of the layout, or one load pin of it, whose loads take another function
+        #    so that changed endpoints become right and none other changes; taken greedily, most endpoints first
+        rewired = []
+        for round_number in range(20):
+            changed = changed_ends()
+            if not changed:
+                break
+            table = layout_functions()
+            changed_set = set(changed)
+            candidates = layout.cone_back([layout.ends[key] for key in changed])
+            pool = {}
+            for key in changed:
+                for net in new.netlist.instances and []:
+                    pass
+            new_cone = set()
+            stack = [new_ends[key] for key in changed]
+            while stack:
+                net = new.find(stack.pop())
+                if net in new_cone:
+                    continue
+                new_cone.add(net)
+                driver = new.driver.get(net)
+                if driver and driver[0] in synth.instances:
+                    master, pins = synth.instances[driver[0]]
+                    cell = liberty.get(master)
+                    if cell is not None and not cell['sequential']:
+                        stack.extend(n for p, n in pins.items() if p in cell['inputs'])
+            for net in sorted(new_cone):
+                pool.setdefault(new.evaluate(net), ('new', net))
+            for net in candidates:
+                pool.setdefault(layout.model.value[net], ('old', net))
+            pool = [(value, origin) for value, origin in pool.items() if value not in (0, mask)]
+            best = None
+            for net in sorted(candidates):
+                loads = layout.model.loads.get(net, [])
+                options = [tuple(loads)] + ([(load,) for load in loads] if len(loads) > 1 else [])
+                for pins in options:
+                    gates, reached = layout.fanout(pins, args.fanout_limit)
+                    if gates is None:
+                        continue
+                    fixes = reached & changed_set
+                    if not fixes:
+                        continue
+                    if best and len(fixes) < len(best[0]):
+                        continue
+                    zero = layout.simulate(gates, {pin: 0 for pin in pins}, reached)
+                    one = layout.simulate(gates, {pin: mask for pin in pins}, reached)
+                    ok0 = mask
+                    ok1 = mask
+                    for key in reached:
+                        want = target.get(key, layout.model.value[layout.ends[key]])
+                        ok0 &= ~(zero[key] ^ want)
+                        ok1 &= ~(one[key] ^ want)
+                    ok0 &= mask
+                    ok1 &= mask
+                    if (ok0 | ok1) != mask:
+                        continue
+                    care = ok0 ^ ok1
+                    need = ok1 & ~ok0
+                    found = None
+                    for value, origin in pool:
+                        if (value ^ need) & care == 0:
+                            cost = 0
+                            if origin[0] == 'new' and value not in table:
+                                cost = realise(origin[1], table, {}, None, dry=True)[1]
+                            if found is None or cost < found[0]:
+                                found = (cost, value, origin)
+                            if cost == 0:
+                                break
+                    if found is None:
+                        continue
+                    score = (len(fixes), -found[0], -len(pins))
+                    if best is not None and score[:2] == best[1][:2]:
+                        score = score[:2] + (-dead_after(pins), -len(pins))
+                        if len(best[1]) == 3:
+                            best = (best[0], best[1][:2] + (-dead_after(best[3]), best[1][2]), best[2], best[3], best[4])
+                    else:
+                        score = score[:2] + (-dead_after(pins), -len(pins))
+                    if best is None or score > best[1]:
+                        best = (fixes, score, net, pins, found)
+            if best is None:
+                break
+            fixes, score, net, pins, (cost, value, origin) = best
+            anchor = positions.get(pins[0][0])
+            if value in table:
+                source = pick(table, value, anchor, len(pins))
+            elif origin[0] == 'old':
+                source = origin[1]
             else:
-                removed.append(name)
+                source = realise(origin[1], table, {}, anchor)[0]
+            for instance, pin in pins:
+                master, connections = netlist.instances[instance]
+                connections[pin] = source
+            rewired.append((net, pins, source, len(fixes)))
+            log.append('rectified %d endpoints at %s (%d load pins) with %s (%d new cells)'
+                       % (len(fixes), net, len(pins), source, cost))
+            layout.refresh()
+
+        # 2. what is left: the synthesis' logic copied from each changed endpoint
+        table = layout_functions()
+        made = {}
+        for key in changed_ends():
+            source = realise(new_ends[key], table, made, positions.get(key[0]))[0]
+            instance, pin = key
+            if instance == 'port':
+                problems.append('output port %s changed; the ECO does not redrive ports' % pin)
+                continue
+            netlist.instances[instance][1][pin] = source
+            log.append('copied the logic of %s/%s' % key)
         layout.refresh()
+
+        # 3. sweep: cells whose outputs drive nothing; those that drove nothing in the start layout (buffers of
+        # unread inputs) are left as they are
+        while True:
+            dead = [name for name in driving_nothing() if (name in start or name in added) and name not in dead_at_start]
+            if not dead:
+                break
+            for name in dead:
+                del netlist.instances[name]
+                if name in added:
+                    added.remove(name)
+                else:
+                    removed.append(name)
+            layout.refresh()
+        log.append('round %d of patterns: %d changes' % (pattern_round + 1, len(log) - edits_before[0] + len(removed) - edits_before[1]))
+        if pattern_round + 1 >= args.rounds_min and (len(log) - 1, len(removed)) == edits_before:
+            break
 
     remaining = changed_ends()
     for key in remaining:
