@@ -748,14 +748,34 @@ from release 1.3's.
 
 Figures. `Layout figures`_ gives the figures of release 1.2's layout of
 ``zbs`` (signoff-6), which release 1.3 and 1.4 hand off unchanged, not those
-of the ECO layouts. The figures of the ECO layouts come from the ECO run
-(``runs/eco1.rst``) and the release's sign-off run
-(``runs/release-1.5.rst``), which are not yet recorded.
+of the ECO layouts. The ECO layouts' figures below are the sign-off timer's
+and the sign-off power check's, from the ECO configurations' recorded runs
+(``runs/eco1.rst``); the release run (``runs/release-1.5.rst``) rebuilds the
+same layouts from a clean checkout. The hand-off loop report of each level
+gives the sign-off timer's worst ``acc_loop`` paths from its ECO
+configuration's run, where release 1.3's gave the layout tool's.
 
-TODO(figure) worst setup and hold slack of each ECO layout, ``func`` and ``shift``, slow / typical / fast, from runs/release-1.5.rst
+.. list-table::
+   :header-rows: 1
 
-TODO(figure) power of each ECO layout at 120 MHz with the workload's activity, typical corner, from runs/release-1.5.rst
-
-TODO(figure) cells added and removed and start cells moved at each level, from runs/eco1.rst
-
-TODO(figure) SHA-256 of each level's ECO GDS and hand-off views, from runs/release-1.5.rst
+   * - Figure
+     - ``zbs`` with eco1
+     - ``zbs_compact`` with eco1
+   * - worst setup slack, ``func``, slow / typical / fast
+     - +0.457 / +1.149 / +1.532 ns
+     - +0.598 / +1.239 / +1.605 ns
+   * - worst hold slack, ``func``, slow / typical / fast
+     - +0.311 / +0.183 / +0.090 ns
+     - +0.222 / +0.131 / +0.077 ns
+   * - worst setup slack, ``shift``, slow / typical / fast
+     - +21.293 / +22.295 / +22.858 ns
+     - +21.346 / +22.312 / +22.862 ns
+   * - worst hold slack, ``shift``, slow / typical / fast
+     - +0.311 / +0.182 / +0.090 ns
+     - +0.222 / +0.131 / +0.077 ns
+   * - power, workload run, typical corner
+     - 19.72 mW
+     - 19.99 mW
+   * - cells added / removed / start cells moved
+     - 3 / 1 / 0
+     - 4 / 2 / 0

@@ -1899,9 +1899,9 @@ read, in the second cycle of group k, because that keeps the clear's index
 k - 1, which the copy already uses, and decodes the condition from an
 existing signal, the first cycle of a group that has a previous k, with no
 register. ``flow/eco_netlist.py`` between the synthesis of the frozen RTL
-and that of each form gave a netlist difference of 5 cells added, 1 removed
-and 11 pins rewired for this form, against 115 added and 118 removed for
-the clear at the read. That comparison is not recorded in ``runs/``.
+and that of each form gave a netlist difference of 3 cells added, 1 removed
+and 11 pins rewired for this form, against 115 added, 118 removed and 50
+pins rewired for the clear at the read (``runs/eco1.rst``, Change).
 
 ``rtl/``, ``tb/``, ``tests/cases/`` and the flow's scripts and settings stay
 at their release 1.4 content, so that make still rebuilds the final
@@ -1951,9 +1951,10 @@ written.
        ``build/L_eco1/``.
 
 Each level's ECO has its own sign-off configuration. The limits are those
-of the frozen level, unchanged. A ``[frozen]`` table starts the ECO at the
-level's release 1.3 final database and keeps its ports, pins, pin order,
-outline, placement and clock tree. The goals of the ECO are at most 100
+of the frozen level, unchanged. A ``[frozen]`` table compares the ECO's
+final layout with the level's release 1.3 final layout (its DEF, which the
+sign-off reads) and keeps its ports, pins, pin order, outline, placement and
+clock tree; the cells that the ECO sweeps are listed under ``except``. The goals of the ECO are at most 100
 cells added and 100 removed, no start cell moved, and a power of at most
 24.8 mW. Both configurations carry the four faults of the frozen levels
 (``signoff/eco1.common.toml``), each rebuilt through the patch by ``make

@@ -608,19 +608,36 @@ def main():
                 best = key
         if not best[0] or dry:
             return best[3]
+        # the buffer's own input is a load too, so loads that this ECO put on the net move behind it
+        net = best[3]
         output = new_net()
-        add_cell(args.buffer, {'A': best[3], 'X': output})
+        add_cell(args.buffer, {'A': net, 'X': output})
+        excess = len(model.loads.get(net, [])) + 1 - args.max_fanout
+        for instance, pin in list(eco_loads[net]):
+            if excess <= 0:
+                break
+            netlist.instances[instance][1][pin] = output
+            eco_loads[net].remove((instance, pin))
+            eco_loads[output].append((instance, pin))
+            excess -= 1
+        if excess > 0:
+            raise SystemExit('eco_netlist: %s would pass the fanout limit, and too few of its loads are new' % net)
         table.setdefault(value, []).append(output)
         return output
 
     counter = [0]
     added = []
+    eco_loads = defaultdict(list)
 
     def add_cell(master, connections):
         counter[0] += 1
         name = '%sg%d' % (args.prefix, counter[0])
         netlist.instances[name] = (master, dict(connections))
         added.append(name)
+        cell = liberty[master]
+        for pin, net in connections.items():
+            if pin in cell['inputs']:
+                eco_loads[net].append((name, pin))
         return name
 
     def new_net():
@@ -797,6 +814,7 @@ def main():
             for instance, pin in pins:
                 master, connections = netlist.instances[instance]
                 connections[pin] = source
+                eco_loads[source].append((instance, pin))
             rewired.append((net, pins, source, len(fixes)))
             log.append('rectified %d endpoints at %s (%d load pins) with %s (%d new cells)'
                        % (len(fixes), net, len(pins), source, cost))
@@ -833,6 +851,17 @@ def main():
             break
 
     remaining = changed_ends()
+
+    # no net that the edits touch may pass the fanout limit
+    start_loads = defaultdict(int)
+    for name, (master, pins) in start.items():
+        cell = liberty.get(master)
+        for pin, net in pins.items():
+            if cell is None or pin not in cell['outputs']:
+                start_loads[net] += 1
+    for net, loads in layout.model.loads.items():
+        if len(loads) > args.max_fanout and len(loads) > start_loads[net]:
+            problems.append('net %s has %d loads, past the fanout limit of %d' % (net, len(loads), args.max_fanout))
     for key in remaining:
         problems.append('endpoint %s/%s still differs' % key)
 
