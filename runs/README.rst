@@ -232,6 +232,26 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0
      - 0 (590 rules) at both; the kit's whole deck on zbs_compact, 862 rules, no marker; LVS clean
      - zbs as release 1.2 (GDS c8f48905586d); zbs_compact 41,877 cells, power 19.99 mW
+   * - ECO eco1 of ``zbs``: ``make LEVEL=zbs ECO=eco1 finish``, first layouts (reset root net taken by a
+       new gate; ``eco1.rst``)
+     - f539758 with edits committed in f9452d9
+     - ECO layout
+     - -0.230 ns (layout tool)
+     - -0.230 ns
+     - +0.049 ns fast (layout tool)
+     - 0
+     - router 0 after two passes
+     - 3 cells added, 1 removed
+   * - ECO eco1 at both levels and the whole sign-off runs ``--record`` of ``zbs_eco1`` and
+       ``zbs_compact_eco1`` (``eco1.rst``)
+     - COMMIT_RECORD
+     - SIGNOFF PASS (both)
+     - zbs +0.457 ns; zbs_compact +0.598 ns
+     - 0.00 ns
+     - zbs +0.090 ns fast; zbs_compact +0.077 ns fast
+     - 0
+     - 0 at both; LVS clean
+     - zbs 3 added, 1 removed, 40,622 cells, 19.72 mW; zbs_compact 4 added, 2 removed, 41,879 cells, 19.99 mW
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and

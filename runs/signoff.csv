@@ -31,3 +31,35 @@ zbs_compact,setup_slack_ns,0.597578
 zbs_compact,synth_cells,30981
 zbs_compact,timed_endpoints,20459
 zbs_compact,wire_length_um,2.65102e+06
+zbs_compact_eco1,bench_cycles_per_iteration,825
+zbs_compact_eco1,bench_load_update_cycles,14
+zbs_compact_eco1,bench_step_cycles,5128
+zbs_compact_eco1,cell_area_um2,638484
+zbs_compact_eco1,core_area_um2,2.26464e+06
+zbs_compact_eco1,die_area_um2,2.31196e+06
+zbs_compact_eco1,excepted_endpoints,354
+zbs_compact_eco1,exceptions,16
+zbs_compact_eco1,hold_slack_ns,0.076677
+zbs_compact_eco1,max_delays_ns,48.333
+zbs_compact_eco1,period_ns,8.333
+zbs_compact_eco1,power_mw,19.9875
+zbs_compact_eco1,setup_slack_ns,0.597578
+zbs_compact_eco1,synth_cells,30939
+zbs_compact_eco1,timed_endpoints,20459
+zbs_compact_eco1,wire_length_um,2.65144e+06
+zbs_eco1,bench_cycles_per_iteration,825
+zbs_eco1,bench_load_update_cycles,14
+zbs_eco1,bench_step_cycles,5128
+zbs_eco1,cell_area_um2,629078
+zbs_eco1,core_area_um2,2.50039e+06
+zbs_eco1,die_area_um2,2.55009e+06
+zbs_eco1,excepted_endpoints,354
+zbs_eco1,exceptions,16
+zbs_eco1,hold_slack_ns,0.089968
+zbs_eco1,max_delays_ns,48.333
+zbs_eco1,period_ns,8.333
+zbs_eco1,power_mw,19.7222
+zbs_eco1,setup_slack_ns,0.457397
+zbs_eco1,synth_cells,30939
+zbs_eco1,timed_endpoints,20459
+zbs_eco1,wire_length_um,2.5841e+06
