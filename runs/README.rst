@@ -244,7 +244,7 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 3 cells added, 1 removed
    * - ECO eco1 at both levels and the whole sign-off runs ``--record`` of ``zbs_eco1`` and
        ``zbs_compact_eco1`` (``eco1.rst``)
-     - COMMIT_RECORD
+     - b6627fb
      - SIGNOFF PASS (both)
      - zbs +0.457 ns; zbs_compact +0.598 ns
      - 0.00 ns
