@@ -638,8 +638,8 @@ ECO was reviewed by working cases through it and reading the flow's
 scripts against it: EC-1 and EC-2 were serious findings, EC-3 a lesser
 one. The bench runs named here are those of the bench as ``eco/eco1.patch``
 changes it, run on the patched copy in ``build/eco1/src``. The ECO run is
-to be recorded in ``runs/eco1.rst`` and the release's sign-off in
-``runs/release-1.5.rst``. Neither run has been made, so every row is open.
+recorded in ``runs/eco1.rst`` and the release's sign-off in
+``runs/release-1.5.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +674,11 @@ to be recorded in ``runs/eco1.rst`` and the release's sign-off in
        cycles 147 and 148, with ``PENDING0`` and ``PENDING1`` checked;
        the bench check of both ECO configurations
        (``runs/release-1.5.rst``)
-     - open: the tests are not yet in ``eco/eco1.patch``, whose content
-       at commit f539758 changes ``rtl/zbs_seq.v`` only, and the run has
-       not been made
+     - closed: the tests are in ``eco/eco1.patch`` (``late_beats_at_pass_end``
+       in the run setpoints); the bench check passes 12 of 12 runs and
+       gatesim 24 of 24 at both ECO configurations (``runs/eco1.rst``), and
+       the unpatched RTL and the fix without the pending-bit protection
+       each fail it (``runs/mutants-1.5.rst``)
    * - EC-2
      - The frozen flow's timing ECO (``flow/eco.tcl``) would run on the
        frozen database and move start cells. It reads the frozen level's
@@ -694,7 +696,9 @@ to be recorded in ``runs/eco1.rst`` and the release's sign-off in
        levels' GDS digests unchanged after the ECO); the ``[frozen]``
        check and the goal on cells moved of both ECO configurations
        (``runs/release-1.5.rst``)
-     - open: neither run has been made
+     - closed: cells moved 0 at both levels, the frozen GDS digests
+       unchanged after the ECO, and the ``[frozen]`` check passes with
+       only the swept cells excepted (``runs/eco1.rst``)
    * - EC-3
      - The project's four faults (``slot_read_late``,
        ``multiplier_phases_swapped``, ``entry_rule_broken``,
@@ -714,4 +718,5 @@ to be recorded in ``runs/eco1.rst`` and the release's sign-off in
        ``rtl/``, ``tb/`` and ``tests/cases/`` of commit f539758.
      - the ``faults`` check of both ECO configurations
        (``runs/release-1.5.rst``)
-     - open: the run has not been made
+     - closed: 4 of 4 faults caught at both ECO configurations
+       (``runs/eco1.rst``)
