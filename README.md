@@ -25,10 +25,10 @@ their RTL keeps BN-1 (tb/pending lists it for them).
 
 ## Targets and measured results
 
-The figures come from the ECO configurations' whole sign-off runs (`signoff run signoff/LEVEL_eco1.toml
---record`, runs/eco1.rst, at the commit that recorded runs/signoff.csv's eco1 rows; the release run of
-runs/release-1.5.rst rebuilds the same layouts from a clean checkout), the group figures from the sign-off
-timer's reports, unless a row says otherwise.
+The figures come from the ECO configurations' whole sign-off runs `--record` at b6627fb (runs/eco1.rst); the
+release run of 1.5 in a clean checkout of cc52df7 (runs/release-1.5.rst: `make signoff`, then `--release` for both,
+each SIGNOFF PASS) rebuilt the same layouts byte for byte and gave the same figures. Group figures are the
+sign-off timer's.
 
 | target | limit | zbs with eco1 | zbs_compact with eco1 |
 |---|---|---|---|
@@ -110,7 +110,8 @@ Open:
 - Release 1.4: not tagged; record runs/release-1.4.rst; the release run at 89016c5 (the bench's answers to the
   surviving mutants, runs/mutants-1.4.rst; both layouts release 1.3's byte for byte; both levels SIGNOFF OPEN on
   BN-1, and the release runs fail on it).
-- Release 1.5: record runs/release-1.5.rst (the functional ECO eco1 on both levels, correcting BN-1; runs/eco1.rst).
+- Release 1.5: commit cc52df7 (tag `v1.5`); record runs/release-1.5.rst; the release run at cc52df7 (the functional
+  ECO eco1 on both levels, correcting BN-1, runs/eco1.rst; both ECO configurations SIGNOFF PASS, release).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
 doc/spec.rst, RTL freeze.
