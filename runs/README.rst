@@ -242,6 +242,15 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0
      - router 0 after two passes
      - 3 cells added, 1 removed
+   * - ECO eco1 of ``zbs_compact``, first layout, and its whole sign-off run ``--record`` (``eco1.rst``)
+     - 93e353b
+     - SIGNOFF FAIL: ``equiv``, ``rtl`` and ``gatesim`` on ``pending[31]``, fanout 9 on one net
+     - +0.598 ns
+     - 0.00 ns
+     - +0.077 ns fast
+     - 0
+     - 0; LVS clean
+     - 3 cells added, 2 removed; its rows of ``signoff.csv`` were not kept
    * - ECO eco1 at both levels and the whole sign-off runs ``--record`` of ``zbs_eco1`` and
        ``zbs_compact_eco1`` (``eco1.rst``)
      - b6627fb
