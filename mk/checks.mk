@@ -34,9 +34,12 @@ CELL_TABLE_zbs_compact = runs/cells-zbs_compact.rst
 CELL_TABLE = $(CELL_TABLE_$(DESIGN))
 CELL_TABLE_COMMAND = make cell-table$(if $(filter-out zbs,$(DESIGN)), LEVEL=$(DESIGN))$(if $(CELL_SIGNOFF_REPORT), CELL_SIGNOFF_REPORT=$(CELL_SIGNOFF_REPORT))
 
+CELL_TABLE_THREADS = 4
+
 cell-table:
 	mkdir -p $(BUILD)/logs
-	python3 scripts/cell_table.py --build $(BUILD) --out $(CELL_TABLE) --threads 4 \
+	python3 scripts/cell_table.py --build $(BUILD) --out $(CELL_TABLE) --threads $(CELL_TABLE_THREADS) \
+	    --session '$(call PNR_SESSION,$(CELL_TABLE_THREADS))' \
 	    $(if $(CELL_SIGNOFF_REPORT),--signoff-report $(CELL_SIGNOFF_REPORT)) --command '$(CELL_TABLE_COMMAND)' \
 	    2>&1 | tee $(BUILD)/logs/cell_table.log
 

@@ -18,7 +18,7 @@ endif
 FINAL_FILES = $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
 $(FINAL_FILES): $(BUILD)/final.gds ;
 
-# The loop report: one laypnr session a corner (scripts/loop_report.tcl), on the final database and that
+# The loop report: one layout tool session a corner (scripts/loop_report.tcl), on the final database and that
 # corner's extracted parasitics, with the functional constraints and the flow's timing hook as the stages
 # load them. LOOP_GROUP names the path group; a group with no path fails the session. The report goes to
 # $(BUILD)/views/, and its hand-off copy gets a first line 'cell HANDOFF_CELL' where the hand-off cell is
@@ -41,7 +41,7 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	        || { echo "loop-report: fail, $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt does not hold a setup and a hold path of $(LOOP_GROUP)"; exit 1; }; \
 	done
 	{ echo "Path group $(LOOP_GROUP) of mode func: worst setup and hold path at each corner, written by"; \
-	  echo "scripts/loop_report.tcl in laypnr (make loop-report), one session a corner; do not edit."; \
+	  echo "scripts/loop_report.tcl in $(PNR_NAME) (make loop-report), one session a corner; do not edit."; \
 	  echo "Timed by the layout tool with the flow's timing hook ($(PNR_TIMING_HOOK)), not by the sign-off timer."; \
 	  echo "Inputs:"; sha256sum $(FINAL_FILES) $(SDC_FUNC) | sed 's/^/  /'; echo; \
 	  for corner in $(LOOP_CORNERS); do cat $(BUILD)/reports/$(LOOP_GROUP)_$$corner.txt; echo; done; } > $(BUILD)/views/$(@F).new
@@ -64,12 +64,11 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(LOOP_SIGNOFF_RUN)/report.json $(BUILD)/fina
 	grep -E '^corner|slack \(' $@
 endif
 
-# The sustained run: the bench's workload run of design.json in Poppy, on the RTL of the checkout with
-# the kit's memory and cell models; rerun at every call, since the file names the commit that made it.
-# A failed run leaves no figures file behind.
+# The sustained run: the bench's workload run of design.json in the simulator (BENCH_RUN of tools/back.mk), on
+# the RTL of the checkout with the kit's memory and cell models; rerun at every call, since the file names the
+# commit that made it. A failed run leaves no figures file behind.
 BENCH_TEST ?= workload
 BENCH_FIGURES ?= cycles_per_iteration load_update_cycles step_cycles
-BENCH_RUN = poppy sim --seed 1 --threads 1 -DFUNCTIONAL -DUNIT_DELAY=
 
 $(HANDOFF)/$(DESIGN)_sustained.txt: FORCE
 	rm -f $@

@@ -1,4 +1,4 @@
-# Instance list of one netlist or layout database, for scripts/cell_table.py (laypnr script).
+# Instance list of one netlist or layout database, for scripts/cell_table.py (a layout tool script).
 #
 #   CELL_OUT       file to write (tab-separated)
 #   CELL_DB        a layout database (.odb); or

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Cell table of the block: the synthesised cells by unit, and the cells that the layout adds after synthesis.
 
-Reads the synthesised netlist and the databases of every layout stage through laypnr (scripts/cell_dump.tcl),
+Reads the synthesised netlist and the databases of every layout stage in the layout tool (scripts/cell_dump.tcl),
 classifies each cell of the final layout by its name and by the stage where its name first appears, and writes
 a reStructuredText file. Exits non-zero on a missing database, a failed dump, more unclassified cells than
 --max-unclassified, a table that does not add up to the placed cell count, or a placed count or cell area
 that differs from the sign-off report given with --signoff-report.
 
-    scripts/cell_table.py --build build/zbs --out runs/cells.rst [--signoff-report build/signoff/zbs/report.json]
+    scripts/cell_table.py --build build/zbs --out runs/cells.rst --session 'COMMAND' \
+        [--signoff-report build/signoff/zbs/report.json]
 
-The kit views and the constraints come from the environment, as the Makefile exports them.
+COMMAND opens one session of the layout tool with --threads threads and runs the script named after it
+(PNR_SESSION of tools/back.mk). The kit views and the constraints come from the environment, as the Makefile
+exports them.
 """
 
 import argparse
@@ -17,6 +20,7 @@ import collections
 import hashlib
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -47,15 +51,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def run_dump(out, env_extra, threads, log):
+def run_dump(out, env_extra, session, log):
     env = dict(os.environ)
     env.update(env_extra)
     env["CELL_OUT"] = out
-    command = ["laypnr", "-threads", str(threads), "-no_splash", "-exit", DUMP]
+    command = shlex.split(session) + [DUMP]
     with open(log, "w") as handle:
         result = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        fail(f"laypnr {DUMP} failed for {env_extra} (exit {result.returncode}), see {log}")
+        fail(f"{DUMP} failed in the layout tool for {env_extra} (exit {result.returncode}), see {log}")
 
 
 class Layout:
@@ -146,6 +150,8 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     parser.add_argument("--signoff-report", default="", help="sign-off report.json to compare the placed count with")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--session", required=True,
+                        help="the layout tool's command for one session with --threads threads, before the script")
     parser.add_argument("--max-unclassified", type=int, default=10,
                         help="most cells of the final layout that may stay unclassified (default 10)")
     parser.add_argument("--command", default="", help="the command that ran this, for the file's head")
@@ -169,16 +175,16 @@ def main():
     os.makedirs(work, exist_ok=True)
     dumps = {}
     dumps["synth"] = os.path.join(work, "synth.tsv")
-    run_dump(dumps["synth"], {"CELL_NETLIST": netlist, "CELL_DB": ""}, args.threads, os.path.join(work, "synth.log"))
+    run_dump(dumps["synth"], {"CELL_NETLIST": netlist, "CELL_DB": ""}, args.session, os.path.join(work, "synth.log"))
     for stage in STAGES[:-1]:
         dumps[stage] = os.path.join(work, f"{stage}.tsv")
-        run_dump(dumps[stage], {"CELL_DB": os.path.join(build, f"{stage}.odb"), "CELL_NETLIST": ""}, args.threads,
+        run_dump(dumps[stage], {"CELL_DB": os.path.join(build, f"{stage}.odb"), "CELL_NETLIST": ""}, args.session,
                  os.path.join(work, f"{stage}.log"))
     dumps["final"] = os.path.join(work, "final.tsv")
     run_dump(dumps["final"], {"CELL_DB": os.path.join(build, "final.odb"), "CELL_NETLIST": "", "CELL_NETS": "1",
                               "CELL_TIMING": "1", "CELL_SPEF_SLOW": spefs[0], "CELL_SPEF_FAST": spefs[1],
                               "BUILD": build, "THREADS": str(args.threads)},
-             args.threads, os.path.join(work, "final.log"))
+             args.session, os.path.join(work, "final.log"))
 
     layouts = {name: Layout(path) for name, path in dumps.items()}
     synth = layouts["synth"]

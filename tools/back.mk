@@ -1,2 +1,12 @@
 # scan shift simulation: Poppy with the kit's cell and memory models, without their (zero) delays
 SCAN_SIM_RUN = poppy sim -nospecify
+
+# the bench's simulation (sustained figures, enable duty, tests/probes/run_probe.sh): Poppy with the
+# functional models and unit delays, one thread, seed 1
+BENCH_RUN = poppy sim --seed 1 --threads 1 -DFUNCTIONAL -DUNIT_DELAY=
+
+# a laypnr session of one script outside the stages, its thread count the argument: $(call PNR_SESSION,4)
+PNR_SESSION = laypnr -threads $(1) -no_splash -exit
+
+# laypnr's name in the hand-off loop report's head
+PNR_NAME = laypnr
