@@ -6,6 +6,7 @@ set stage_input $::env(ECO_START)
 set stage_output $::env(BUILD)/eco1
 set ::clock_tree_built 1
 source flow/open_stage.tcl
+source $::env(PNR_ECO_HOOK)
 
 set eco_prefix eco1_
 set start_cells {}
@@ -210,7 +211,8 @@ check_placement
 write_db $::env(BUILD)/eco1_place.odb
 
 # 3. routing of the changed nets alone: their wires are taken off, the global route updates their guides,
-# and the detailed router routes them on from what is left; antennas by metal bridges, so that no cell is added
+# and the detailed router routes them on from what is left; antennas by metal bridges, so that no cell is
+# added (the layout tool's own option, from the ECO hook)
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -220,7 +222,7 @@ foreach name [dict keys $changed_nets] {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -bridge_antennas \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$eco_route_antenna_options \
     -output_drc $reports/eco1_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/eco1_antenna.rpt]
 

@@ -41,7 +41,7 @@ $(ECO_SYNTH): $(ECO_DIR)/source.sum FORCE
 $(ECO_START): FORCE
 	$(MAKE) --no-print-directory ECO= LEVEL=$(LEVEL) finish
 
-ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/$(ECO).tcl flow/eco_netlist.py $(STAGE_COMMON) $(RCX_RULES)
+ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/$(ECO).tcl flow/eco_netlist.py $(PNR_ECO_HOOK) $(STAGE_COMMON) $(RCX_RULES)
 $(eval $(call stamp,$(ECO),$(ECO_STAGE_INPUTS),$(PNR_RUN) $(DONT_USE)))
 
 $(BUILD)/$(ECO).odb: $(BUILD)/$(ECO).sum

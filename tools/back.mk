@@ -10,3 +10,6 @@ PNR_SESSION = laypnr -threads $(1) -no_splash -exit
 
 # laypnr's name in the hand-off loop report's head
 PNR_NAME = laypnr
+
+# laypnr's own options of the ECO stages, sourced by flow/eco1.tcl
+export PNR_ECO_HOOK = tools/laypnr_eco.tcl
