@@ -65,3 +65,12 @@ eco-picture: $(BUILD)/final.gds
 	    || { tail -20 $(BUILD)/logs/eco_picture.log; exit 1; }
 
 endif
+
+# The netlist difference's fanout check seen to fail: flow/eco_netlist.py on the small netlist pairs of
+# tests/eco/fanout/ must fail the one with nine loads on a new net and pass the one with eight
+# (tests/eco/fanout_probe.sh)
+.PHONY: eco-fanout-probe
+ECO_FANOUT_PROBE = build/eco_fanout_probe
+eco-fanout-probe:
+	mkdir -p $(ECO_FANOUT_PROBE)
+	tests/eco/fanout_probe.sh $(ECO_FANOUT_PROBE)/work $(firstword $(SLOW_LIBS)) 2>&1 | tee $(ECO_FANOUT_PROBE)/probe.log

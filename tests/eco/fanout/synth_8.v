@@ -1,0 +1,19 @@
+// changed synthesis: a and b, eight loads
+module fanout_top (clk, rst_n, a, b, c, q);
+  input clk;
+  input rst_n;
+  input a;
+  input b;
+  input c;
+  output [7:0] q;
+  wire ab;
+  sg13g2_and2_1 and_ab (.A(a), .B(b), .X(ab));
+  sg13g2_dfrbpq_1 \r_reg[0] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[0]));
+  sg13g2_dfrbpq_1 \r_reg[1] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[1]));
+  sg13g2_dfrbpq_1 \r_reg[2] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[2]));
+  sg13g2_dfrbpq_1 \r_reg[3] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[3]));
+  sg13g2_dfrbpq_1 \r_reg[4] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[4]));
+  sg13g2_dfrbpq_1 \r_reg[5] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[5]));
+  sg13g2_dfrbpq_1 \r_reg[6] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[6]));
+  sg13g2_dfrbpq_1 \r_reg[7] (.D(ab), .CLK(clk), .RESET_B(rst_n), .Q(q[7]));
+endmodule
