@@ -226,4 +226,33 @@ What failed on the way
   and ``rtl`` prove the final netlists of both levels; the difference's own simulation is not a proof.
 
 Not done: no timing repair step was written into ``flow/eco1.tcl``, since neither level's timing called for
-one; the fanout check of ``flow/eco_netlist.py`` was not seen to fail on a bad input.
+one.
+
+Fanout check on a bad input
+---------------------------
+
+``make eco-fanout-probe`` (``tests/eco/fanout_probe.sh``) runs ``flow/eco_netlist.py`` with the kit's slow
+Liberty on two small netlist pairs of ``tests/eco/fanout/``, each run with 2 GB of memory and 60 s at most. In
+both pairs the registers load the input ``c`` in the start layout and ``a`` AND ``b`` in the synthesis. With nine
+registers the difference rewires all nine data pins to the output of one new AND gate, and the fanout check must
+fail the run. With eight registers the run must pass. In a clone at commit 9643da4 it printed:
+
+.. code-block:: console
+
+   $ make eco-fanout-probe
+   mkdir -p build/eco_fanout_probe
+   tests/eco/fanout_probe.sh build/eco_fanout_probe/work /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib 2>&1 | tee build/eco_fanout_probe/probe.log
+   bad: exit 1, problems: 1
+     net eco1_n1 has 9 loads, past the fanout limit of 8
+   good: exit 0, problems: 0
+   eco-fanout-probe: pass, the check failed the bad input and passed the good one
+
+With the check's condition replaced by ``False`` in the clone's ``flow/eco_netlist.py``, the same command
+printed ``bad: exit 0, problems: 0`` and ``eco-fanout-probe: fail, a case went the wrong way``, and make exited
+with status 2. The script was then restored.
+
+Open: the bad input shows that the difference keeps a net within the fanout limit only where it picks a net
+that the layout already has. The output of a new gate that a rectification point's load pins move to gets no
+buffer, so nine such pins fail the run at the check instead of being buffered. The difference's reports of both
+levels (``reports/eco1_netlist.txt`` of the ECO runs at commit 2b85eee) list no problem, so neither level met
+this case.
