@@ -47,7 +47,7 @@ point to that table.
    * - sustained
      - ``make sustained-figures`` at commit bae6223, reached by ``make
        handoff`` after signoff-6 on the same build: the bench's workload
-       run in Poppy on the RTL of the checkout. Its file records the tree
+       run in the simulator on the RTL of the checkout. Its file records the tree
        as modified, in ``doc/spec.rst`` and ``runs/signoff.csv`` only,
        neither of which the run reads.
    * - finish-d6712b0, signoff-5
@@ -598,7 +598,7 @@ Each layout view below is built by ``make finish`` from the routed database
    * - Loop report
      - ``zbs_acc_loop.txt``
      - ``scripts/loop_report.tcl`` (``make loop-report``, reached by ``make
-       finish``) in laypnr, one session a corner, on ``final.odb`` with
+       finish``) in the layout tool, one session a corner, on ``final.odb`` with
        ``final_slow.spef`` or ``final_fast.spef``, the corner's libraries,
        the functional constraints and the flow's timing hook: the worst
        setup and the worst hold path of ``acc_loop`` at the slow and the
@@ -609,7 +609,7 @@ Each layout view below is built by ``make finish`` from the routed database
      - ``zbs_sustained.txt``
      - ``scripts/sustained_figures.py`` (``make sustained-figures``,
        reached by ``make handoff``): the bench's workload run as the
-       design file lists it, in Poppy on the RTL of the checkout with the
+       design file lists it, in the simulator on the RTL of the checkout with the
        kit's SRAM and cell models, rerun at every call. It holds cycles per
        iteration, load-update cycles and step cycles, the commit, whether
        the tree was clean, and the command. It fails, leaving no file, when
@@ -685,7 +685,7 @@ came from, and what no check judged.
    * - Sustained-run figures
      - signoff-6's bench check printed the same three figures from the same
        run in Verilator, with the sign-off command's SRAM models
-     - The Poppy run uses the kit's SRAM models; its figures (sustained)
+     - The simulator's run uses the kit's SRAM models; its figures (sustained)
        match signoff-6's (825, 14, 5,128).
 
 Measured figures of the bench

@@ -268,8 +268,8 @@ instead of 50 % (43 banks, 1,799 flip-flops) the estimate is 12.18 mW (``scripts
 Limits of these figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The duty comes from the RTL workload run in Poppy (seed 1, hclk phase 0.303 ns: 69,318 clk and 43,325 hclk
-  cycles); the power check's activity comes from the gate-level run of the sign-off (hclk phase 8.327 ns, 69,326
+- The duty comes from the RTL workload run in the simulator (seed 1, hclk phase 0.303 ns: 69,318 clk and 43,325
+  hclk cycles); the power check's activity comes from the gate-level run of the sign-off (hclk phase 8.327 ns, 69,326
   clk and 43,330 hclk cycles). Both run the same five steps; the clk counts differ by 8 cycles and the hclk
   banks' duty may differ a little between the two phases.
 - The duty counts the edges at which the enable is 1 before the sampling edge, as the clock gate's latch sees it

@@ -158,10 +158,11 @@ layouts (`signoff run signoff/LEVEL_eco1.toml` on build/LEVEL_eco1/). A
 ## Tools
 
 The installed sign-off command `signoff` (the project's sign-off; signoff/ holds each level's configuration and
-locked limits), the IHP SG13G2 kit in `$PDK_ROOT`, gatesyn (synthesis), laypnr (placement and routing), Poppy
-(simulation), eqcheck (equivalence), OpenROAD with its timer `sta` (pictures, floorplan and area reports, the
+locked limits), the IHP SG13G2 kit in `$PDK_ROOT`, the tools for synthesis, layout (placement and routing),
+simulation and equivalence, OpenROAD with its timer `sta` (pictures, floorplan and area reports, the
 macro-reset check), Verilator, KLayout and its Python module under `$PYTHON_EXE`, Python 3 with pytest, and
-ImageMagick for the layout picture only. tools/README.rst gives their versions and the steps each runs.
+ImageMagick for the layout picture only. tools/README.rst names each tool and gives its version and the steps it
+runs.
 
 The repository: rtl/ (Verilog, one module per file), tb/ and tests/cases/ (the bench and its cases),
 tests/ (the project's other test inputs), model/ (the bit-exact Python model), constraints/ (SDC of both modes),
