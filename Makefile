@@ -2,13 +2,20 @@ SHELL = bash
 .SHELLFLAGS = -o pipefail -ec
 
 # The level: zbs, the frozen outline (the default), or zbs_compact, the same netlist in the outline that the
-# freeze's rule gives for it. Each level has its own settings file and build folder, and reads no other's.
+# freeze's rule gives for it, or zbs_150, the speed grade at 150 MHz in the outline of zbs. Each level has its
+# own settings file and build folder, and reads no other's.
 LEVEL ?= zbs
-LEVELS = zbs zbs_compact
+LEVELS = zbs zbs_compact zbs_150
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)'; the levels are $(LEVELS))
 endif
 DESIGN = $(LEVEL)
+
+# The speed grade zbs_150 has release 1.5's function: the RTL and bench of the ECO eco1's patched copy
+# (make ECO=eco1 eco-source), its own constraints for clk at 6.667 ns and its own timing set-up of the layout
+# tool. It is a level of its own, not an ECO of a frozen layout.
+GRADES = zbs_150
+GRADE_SOURCE = eco1
 
 # A functional ECO on the level's frozen final database (ECO=eco1): the RTL and bench are the checkout's with
 # the ECO's patch applied, in a copy of their own (mk/eco.mk), and the level's ECO stages have a build folder
@@ -19,9 +26,16 @@ ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO is '$(ECO)'; the ECOs are $(ECOS))
 endif
+ifneq ($(filter $(LEVEL),$(GRADES)),)
+$(error ECO is '$(ECO)' on the speed grade $(LEVEL); ECOs apply to the frozen levels only)
+endif
 export BUILD = build/$(DESIGN)_$(ECO)
 export RTL_FILES = $(patsubst rtl/%,build/$(ECO)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
 DESIGN_JSON = eco/$(ECO)_design.json
+else ifneq ($(filter $(LEVEL),$(GRADES)),)
+export BUILD = build/$(DESIGN)
+export RTL_FILES = $(patsubst rtl/%,build/$(GRADE_SOURCE)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+DESIGN_JSON = eco/$(DESIGN)_design.json
 else
 export BUILD = build/$(DESIGN)
 export RTL_FILES = $(sort $(wildcard rtl/*.v))
@@ -34,10 +48,12 @@ export TOP = zbs_top
 # that both can sit in one library
 HANDOFF_CELL_zbs = zbs_top
 HANDOFF_CELL_zbs_compact = zbs_compact
+HANDOFF_CELL_zbs_150 = zbs_150
 export HANDOFF_CELL = $(HANDOFF_CELL_$(DESIGN))
 export THREADS ?= 8
 
-export SDC_FUNC = constraints/zbs_func.sdc
+# the speed grade's functional constraints carry its clock; shift mode runs at 25 MHz at every level
+export SDC_FUNC = $(if $(filter $(LEVEL),$(GRADES)),constraints/$(DESIGN)_func.sdc,constraints/zbs_func.sdc)
 export SDC_SHIFT = constraints/zbs_shift.sdc
 export PINS = flow/zbs.pins
 
@@ -61,6 +77,22 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13
 
 include tools/tools.mk
 include mk/checks.mk
+
+# the speed grade's timing set-up of the layout tool, read against the sign-off timer (runs/timer-correlation.rst);
+# the frozen levels keep theirs
+ifneq ($(filter $(LEVEL),$(GRADES)),)
+export PNR_TIMING_HOOK = tools/laypnr_timing_$(subst zbs_,,$(DESIGN)).tcl
+endif
+
+# the speed grade's sources are the ECO's patched copy, made again whenever the checkout or the patch changes
+ifneq ($(filter $(LEVEL),$(GRADES)),)
+ifeq ($(ECO),)
+.PHONY: grade-source
+grade-source:
+	$(MAKE) --no-print-directory ECO=$(GRADE_SOURCE) LEVEL=zbs eco-source
+$(RTL_FILES): grade-source ;
+endif
+endif
 
 .PHONY: synth floorplan place pictures doc-picture check-floorplan FORCE
 .DEFAULT_GOAL := place

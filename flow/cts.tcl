@@ -380,8 +380,9 @@ read_constraints
 # lead ahead of its group. A lead of 0.95 ns covers most of the macros' input hold (up to 1.05 ns) and adds to
 # their read path. Padding before the registers' trunk is shared by the other registers, so it adds no skew
 # among them. A capture gate's registers belong to their memory's group, which is padded as a whole; the
-# gates of hclk are balanced against hclk's free registers.
-set lead 0.95
+# gates of hclk are balanced against hclk's free registers. A level may plan a lead of its own
+# (level(memory_lead) in flow/levels/LEVEL.tcl).
+set lead [expr {[info exists level(memory_lead)] ? $level(memory_lead) : 0.95}]
 dict set pad_point trunk [input_pin $register_trunk]
 dict set pad_point ungated [input_pin $free_tap]
 dict set pad_point hclk [input_pin $fabric_tap]

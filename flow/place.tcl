@@ -8,6 +8,14 @@ foreach lib $::env(SLOW_LIBS) {
 read_sdc $::env(SDC_FUNC)
 source $::env(PNR_TIMING_HOOK)
 source $::env(RC_SCRIPT)
+
+# A level with a planned memory lead (flow/levels/LEVEL.tcl) times the memories' read paths with it before the
+# clock tree exists: each memory's clock pin stands that far ahead of the ideal clock, as the tree will build it.
+if {[info exists level(memory_lead)]} {
+    set memory_clocks [get_pins -hierarchical */A_CLK -filter "direction == input"]
+    set_clock_latency -$level(memory_lead) $memory_clocks
+    puts "place: [llength $memory_clocks] memory clock pins timed $level(memory_lead) ns ahead of the ideal clock"
+}
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal Metal2-Metal5
 

@@ -1,7 +1,7 @@
 # What both frozen levels' sign-off runs share: the design, as frozen, its faults, and the implementation
 # (signoff/implementation.toml); each level's NAME.common.toml includes this file with its locked limits, and
 # names its build.
-include = "signoff/implementation.toml"
+include = ["signoff/implementation.toml", "signoff/modes.toml"]
 design = "design.json"
 patience = 3
 

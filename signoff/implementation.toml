@@ -1,15 +1,8 @@
-# The implementation that every sign-off configuration of the design shares, the frozen levels' and the
-# ECOs': modes, macros, port budgets beyond the locked ones, crossings and inserted scan. signoff/common.toml
-# (the frozen RTL) and signoff/eco1.common.toml (the RTL with the ECO's patch) include it with their design
-# and faults.
-[[mode]]
-name = "func"
-sdc = ["constraints/zbs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zbs_shift.sdc"]
-
+# The implementation that every sign-off configuration of the design shares, the 120 MHz levels', their
+# ECOs' and the speed grade zbs_150's: macros, port budgets beyond the locked ones, crossings and inserted
+# scan. signoff/common.toml (the frozen RTL) and signoff/eco1.common.toml (the RTL with the ECO's patch)
+# include it with signoff/modes.toml, their design and faults; signoff/zbs_150.toml includes it with the
+# grade's own modes.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,9 @@
+# The modes of the 120 MHz levels and their ECOs, with their constraints; the speed grade zbs_150 has its own
+# (signoff/zbs_150.toml).
+[[mode]]
+name = "func"
+sdc = ["constraints/zbs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zbs_shift.sdc"]
