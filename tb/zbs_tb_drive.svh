@@ -244,8 +244,12 @@
   realtime hrst_assert_time = 0.0;
   int hrst_extra = 0;
 
-  // rst_n low for at least 4 clk and 3 hclk edges
+  // rst_n low for at least 4 clk and 3 hclk edges. A release on hclk comes RELEASE_NS after the edge, before the
+  // bus job that waits for it looks, or 0.5 ns before a clk edge that lies within 0.3 ns of that point, since at
+  // a 2:1 clock ratio the clk edges can stay that close to the hclk edges for hundreds of cycles.
   task automatic compute_reset_driver();
+    realtime clk_next;
+    realtime release_at;
     forever begin
       @(posedge clk);
       #(APPLY_NS);
@@ -258,10 +262,15 @@
           #(RELEASE_NS);
         end while (rst_low_clk < 4 + rst_extra || rst_low_hclk < 3);
         if (rst_release_on_hclk) begin
-          do begin
-            @(posedge hclk);
-            #(RELEASE_NS);
-          end while (near_clk_edge(0.3));
+          @(posedge hclk);
+          // a clk edge at this instant may not be in last_clk_edge yet
+          clk_next = last_clk_edge + clk_period_ns;
+          if (clk_next < $realtime + 0.1)
+            clk_next += clk_period_ns;
+          release_at = $realtime + RELEASE_NS;
+          if (clk_next - release_at < 0.3 && release_at - clk_next < 0.3)
+            release_at = clk_next - 0.5;
+          #(release_at - $realtime);
         end
         rst_n = 1'b1;
         rst_done++;
@@ -336,11 +345,6 @@
       since_hclk -= hclk_period_ns;
     return since_clk < margin_ns || clk_period_ns - since_clk < margin_ns ||
            since_hclk < margin_ns || hclk_period_ns - since_hclk < margin_ns;
-  endfunction
-
-  function automatic bit near_clk_edge(input real margin_ns);
-    realtime since = $realtime - last_clk_edge;
-    return since < margin_ns || clk_period_ns - since < margin_ns;
   endfunction
 
   // reset times seen at the ports
