@@ -10,7 +10,10 @@
 handoff: finish sustained-figures loop-report
 loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
 sustained-figures: $(HANDOFF)/$(DESIGN)_sustained.txt
-ifeq ($(ECO),)
+# the frozen levels' loop report is the layout tool's, written with the final layout; an ECO's and the speed
+# grade's is the sign-off timer's, written after the whole sign-off run
+LOOP_BY_SIGNOFF = $(if $(ECO)$(filter $(LEVEL),$(GRADES)),1,)
+ifeq ($(LOOP_BY_SIGNOFF),)
 finish: loop-report
 endif
 
@@ -28,7 +31,7 @@ LOOP_CORNERS = slow fast
 LOOP_INPUTS = $(FINAL_FILES) scripts/loop_report.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS)
 $(eval $(call stamp,loop_report,$(LOOP_INPUTS),$(PNR_RUN) $(LOOP_GROUP) $(LOOP_CORNERS) $(HANDOFF_CELL)))
 
-ifeq ($(ECO),)
+ifeq ($(LOOP_BY_SIGNOFF),)
 $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	rm -f $@
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/views $(HANDOFF)
@@ -50,9 +53,10 @@ $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(BUILD)/loop_report.sum
 	    || { cat $(BUILD)/logs/handoff_names_loop.log; exit 1; }
 	grep -E '^corner|slack \(' $@
 else
-# Under ECO the report is the sign-off timer's, copied from the ECO configuration's last whole run, which must
-# have judged this final layout (scripts/loop_report_signoff.py); make signoff writes it after that run.
-LOOP_SIGNOFF_RUN = build/signoff/$(DESIGN)_$(ECO)
+# Under ECO and for the speed grade the report is the sign-off timer's, copied from the configuration's last
+# whole run, which must have judged this final layout (scripts/loop_report_signoff.py); make signoff writes it
+# after that run.
+LOOP_SIGNOFF_RUN = build/signoff/$(DESIGN)$(if $(ECO),_$(ECO))
 LOOP_SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 $(HANDOFF)/$(DESIGN)_acc_loop.txt: $(LOOP_SIGNOFF_RUN)/report.json $(BUILD)/final.gds scripts/loop_report_signoff.py
 	rm -f $@
@@ -93,3 +97,30 @@ check-handoff-probe:
 	mkdir -p $(BUILD)/logs
 	$(PYTHON_EXE) scripts/check_handoff_probe.py --out $(BUILD)/handoff_probe $(CHECK_HANDOFF_ARGS) \
 	    2>&1 | tee $(BUILD)/logs/check_handoff_probe.log
+
+# The speed grade's footprint: its hand-off LEF has the outline, pins and supply straps of the frozen level zbs,
+# whose final layout make builds first (scripts/check_footprint.py). check-footprint-probe runs the check on a
+# copy of the LEF with the first pin's first shape moved one site (0.48 um) east, where it must fail on that
+# pin alone.
+FOOTPRINT_REFERENCE = build/zbs/handoff/zbs.lef
+.PHONY: check-footprint check-footprint-probe footprint-reference
+footprint-reference:
+	$(MAKE) --no-print-directory LEVEL=zbs ECO= finish
+
+check-footprint: $(BUILD)/final.gds footprint-reference
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/check_footprint.py --lef $(HANDOFF)/$(DESIGN).lef --reference $(FOOTPRINT_REFERENCE) \
+	    2>&1 | tee $(BUILD)/logs/check_footprint.log
+
+check-footprint-probe: $(BUILD)/final.gds footprint-reference
+	mkdir -p $(BUILD)/logs $(BUILD)/footprint_probe
+	awk '!moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 1; print "        " $$0; next } { print }' \
+	    $(HANDOFF)/$(DESIGN).lef > $(BUILD)/footprint_probe/moved_pin.lef
+	if $(PYTHON_EXE) scripts/check_footprint.py --lef $(BUILD)/footprint_probe/moved_pin.lef --reference $(FOOTPRINT_REFERENCE) \
+	    > $(BUILD)/logs/check_footprint_probe.log 2>&1; then \
+	    echo "footprint-probe: FAIL, the check passed a LEF with a moved pin"; exit 1; fi
+	cat $(BUILD)/logs/check_footprint_probe.log
+	test $$(grep -c '^footprint: FAIL' $(BUILD)/logs/check_footprint_probe.log) -eq 2 \
+	    && grep -q '^footprint: FAIL, .* signal pins .*, 1 differ' $(BUILD)/logs/check_footprint_probe.log \
+	    || { echo "footprint-probe: FAIL, the check did not fail on the moved pin alone"; exit 1; }
+	echo "footprint-probe: PASS, the check failed on the one moved pin"

@@ -46,6 +46,14 @@ step compact-place make LEVEL=zbs_compact place
 step compact-floorplan make LEVEL=zbs_compact check-floorplan
 step compact-early signoff run signoff/zbs_compact.toml --early build/zbs_compact/place.def --out build/signoff/ci-early-compact
 
+# the speed grade zbs_150 at 150 MHz: the bench with coverage at its period, its placement, floorplan check,
+# early sign-off on the placed DEF and the equivalence of the placed netlist
+step grade-function signoff run signoff/zbs_150.toml --only lock,design,bench,coverage --out build/signoff/ci-function-150
+step grade-place make LEVEL=zbs_150 place
+step grade-floorplan make LEVEL=zbs_150 check-floorplan
+step grade-early signoff run signoff/zbs_150.toml --early build/zbs_150/place.def --out build/signoff/ci-early-150
+step grade-equivalence make LEVEL=zbs_150 equivalence
+
 [ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
