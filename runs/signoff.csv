@@ -15,6 +15,22 @@ zbs,setup_slack_ns,0.457397
 zbs,synth_cells,30981
 zbs,timed_endpoints,20459
 zbs,wire_length_um,2.5836e+06
+zbs_150,bench_cycles_per_iteration,825
+zbs_150,bench_load_update_cycles,14
+zbs_150,bench_step_cycles,5128
+zbs_150,cell_area_um2,586969
+zbs_150,core_area_um2,2.50039e+06
+zbs_150,die_area_um2,2.55009e+06
+zbs_150,excepted_endpoints,355
+zbs_150,exceptions,17
+zbs_150,hold_slack_ns,0.048491
+zbs_150,max_delays_ns,60.001
+zbs_150,period_ns,6.667
+zbs_150,power_mw,22.9371
+zbs_150,setup_slack_ns,0.234957
+zbs_150,synth_cells,31439
+zbs_150,timed_endpoints,20459
+zbs_150,wire_length_um,2.5711e+06
 zbs_compact,bench_cycles_per_iteration,825
 zbs_compact,bench_load_update_cycles,14
 zbs_compact,bench_step_cycles,5128
