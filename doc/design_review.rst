@@ -720,3 +720,113 @@ recorded in ``runs/eco1.rst`` and the release's sign-off in
        (``runs/release-1.5.rst``)
      - closed: 4 of 4 faults caught at both ECO configurations
        (``runs/eco1.rst``)
+
+Review of the speed grade plan
+==============================
+
+Release 1.6 adds the speed grade ``zbs_150``, release 1.5's function at a
+compute clock of 150 MHz in the outline of ``zbs`` (specification, Speed
+grade zbs_150). SG-1 to SG-3 and SG-7 were serious findings, SG-4 to SG-6
+lesser ones. SG-7 was found by running the bench at the grade's period. The
+grade's layout and its figures are recorded in ``runs/zbs_150.rst``, and the
+release's sign-off in ``runs/release-1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - SG-1
+     - ``hresetn`` into its ``clk`` synchronizer cannot be closed by
+       placement. The AHB budget counts its 6.0 ns from ``hclk``'s arrival
+       at the fabric registers, so the port's change arrives about 7.4 ns
+       after the clock edge, beyond a one-period bound of 6.667 ns with no
+       wire at all.
+     - high
+     - The bound is derived from what the synchronizer needs: it passes a
+       level seen at two ``clk`` edges, and ``hresetn`` stays low for at
+       least four ``clk`` periods, so a path of two periods (13.334 ns)
+       still clears ``FAULT.LOST`` within the minimum low time
+       (``constraints/zbs_150_func.sdc``; specification, Bounds derived for
+       the grade's clock). The handshake keeps one period.
+     - the grade's whole sign-off run (``path delay`` group, slow corner);
+       the bench's reset_fabric and reset_both runs at 6.667 ns
+     - closed: +4.940 ns at sign-off; against one period the path reads
+       -0.403 ns placed and -1.772 ns routed (``runs/zbs_150.rst``). The
+       bench applies ``hresetn`` at its minimum length in RTL and zero-delay
+       gate simulation, which do not exercise the path's delay.
+   * - SG-2
+     - The flow's timer read up to 1.2 ns below the sign-off timer, so at
+       150 MHz the flow would repair violations that sign-off does not see,
+       or never meet its own pre-route gate.
+     - high
+     - Correlation of both timers on release 1.3's ``zbs``, group by group
+       and endpoint by endpoint at both corners. The layout tool's factor on
+       late data (1.15 with both corners loaded, on top of the derates) and
+       its crosstalk terms account for nearly all of it. The grade's set-up
+       (``tools/laypnr_timing_150.tcl``) reads plain timing; the remaining
+       offsets of extraction are stated per group.
+     - ``runs/timer-correlation.rst``; the grade's placed and routed figures
+       by both timers (``runs/zbs_150-tables.rst``)
+     - closed: on the grade's layout the flow reads within -0.074 to
+       +0.070 ns of sign-off's setup slack per group at the slow corner
+   * - SG-3
+     - With ideal clocks every Z memory read path fails at placement: the
+       512x64 read needs about 7.3 ns with the derate, the capture
+       register's setup and the uncertainty.
+     - high
+     - A memory lead of 1.10 ns is planned (``flow/levels/zbs_150.tcl``),
+       taken as clock latency on each memory's ``A_CLK`` by placement and
+       repair (``flow/place.tcl``), and built by the clock tree
+       (``flow/cts.tcl``).
+     - the memory leads and read slacks of the grade's whole sign-off run
+       (``runs/zbs_150.rst``)
+     - closed: without the lead 192 capture registers fail by up to
+       0.683 ns at placement; the tree builds leads of 1.109 to 1.162 ns
+       and the read paths keep +0.371 ns or more at sign-off
+   * - SG-4
+     - A power ceiling of 31.0 mW scaled release 1.2's goal, not its
+       measurement.
+     - medium
+     - The goal is at most 27.0 mW, in ``signoff/zbs_150.toml``.
+     - the ``goals`` check of the grade's sign-off run
+     - closed: 22.94 mW
+   * - SG-5
+     - "A 40 us step" did not follow from the 6,000-cycle goal.
+     - low
+     - The specification states the measured step, 5,128 cycles, 34.2 us
+       at 6.667 ns.
+     - the bench's step figure at 6.667 ns
+     - closed: 5,128 cycles in the grade's sign-off run
+   * - SG-6
+     - A bench fault left in the locked bench at 6.667 ns would fail the
+       run, and with it gate simulation, coverage and mutants.
+     - medium
+     - Such a fault is listed with its cause and the correction it needs,
+       and the grade is then released as not signed off. None besides SG-7
+       was found.
+     - the bench at 6.667 ns, first of the grade's runs
+       (``runs/bench-zbs_150.rst``)
+     - closed: 12 of 12 runs pass at 6.667 ns after SG-7's correction
+   * - SG-7
+     - The bench failed reset_both seeds 8 and 9 at 6.667 ns: its compute
+       reset driver waited for an ``hclk`` edge clear of the ``clk`` edges,
+       which at the exact 2:1 ratio of the bench's whole-picosecond periods
+       took up to 300 ``hclk`` cycles, so ``rst_n`` was still low when the
+       accesses began.
+     - high
+     - The driver releases ``rst_n`` in the same ``hclk`` cycle, moved
+       clear of both clocks' edges (``tb/zbs_tb_drive.svh``); no check
+       changed.
+     - the twelve runs before and after at 6.667 ns, whose
+       whole-picosecond periods of 6.668 and 13.334 ns are an exact 2:1
+       ratio, and at 8.333 ns, and the runs at 6.666 ns, where the phase
+       drifts the other way (``runs/bench-zbs_150.rst``)
+     - closed: 10 of 12 before and 12 of 12 after at 6.667 ns; 12 of 12 at
+       8.333 ns at both ECO configurations, with coverage and mutants
+       unchanged

@@ -1978,6 +1978,176 @@ Release 1.5 is judged by these two configurations on the ECO layouts, after
 both frozen databases have been rebuilt and their GDS checked against the
 digests above. The frozen configurations ``signoff/zbs.toml`` and
 ``signoff/zbs_compact.toml``, whose RTL keeps BN-1, do not judge it. The
-ECO run is to be recorded in ``runs/eco1.rst`` and the release's sign-off
-in ``runs/release-1.5.rst``. Neither record exists yet, so this section
-gives no figure of the ECO layouts.
+ECO run is recorded in ``runs/eco1.rst`` and the release's sign-off in
+``runs/release-1.5.rst``.
+
+Speed grade zbs_150
+===================
+
+Release 1.6 adds a faster speed grade of the block, the level ``zbs_150``,
+named by its clock. It has release 1.5's function, the frozen RTL with
+``eco/eco1.patch``, and is laid out anew for a compute clock of 150 MHz in
+the frozen outline of ``zbs``, with its ports, pin shapes, pin order and
+TopMetal1 supply straps, so that the chip can take either grade in the same
+place. No RTL changes. The grade is built from the ECO's patched copy in
+``build/eco1/src`` and judged by the same bench at its own period. ``zbs``,
+``zbs_compact`` and their ECO layouts stay as released in 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``zbs`` with eco1
+     - ``zbs_150``
+   * - ``clk``, mode ``func``
+     - 8.333 ns (120 MHz)
+     - 6.667 ns (150 MHz)
+   * - ``hclk``; shift mode
+     - 13.333 ns; both clocks at 40 ns
+     - the same
+   * - Uncertainty, derates, corners
+     - 250 ps setup on ``clk``, 400 ps on ``hclk``, 50 ps hold; 5% OCV
+     - the same
+   * - Port budgets
+     - as in Timing plan
+     - the same in nanoseconds, so the block's side of each ``clk`` port
+       path is 1.666 ns shorter
+   * - Sustained figures
+     - 825 cycles an iteration, 14 a load update, 5,128 a step (42.7 us)
+     - the same cycles; the step takes 34.2 us
+   * - Settings; build folder
+     - ``flow/levels/zbs.tcl``; ``build/zbs``
+     - ``flow/levels/zbs_150.tcl``; ``build/zbs_150``
+   * - Constraints
+     - ``constraints/zbs_func.sdc``
+     - ``constraints/zbs_150_func.sdc``; shift mode shares
+       ``constraints/zbs_shift.sdc``
+   * - Layout tool's timing set-up
+     - ``tools/laypnr_timing.tcl``
+     - ``tools/laypnr_timing_150.tcl``
+   * - Sign-off configuration
+     - ``signoff/zbs_eco1.toml``
+     - ``signoff/zbs_150.toml``
+   * - Hand-off cell name
+     - ``zbs_top``
+     - ``zbs_150``
+
+Bounds derived for the grade's clock
+------------------------------------
+
+Every bound that the functional constraints of ``zbs`` write as one ``clk``
+period is derived again from what the receiving logic needs. No multicycle
+path is added, and ``acc_loop`` stays a path group of its own with no
+exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Path
+     - Bound
+     - Reason
+   * - ``rst_n`` into its synchronizer
+     - 6.667 ns
+     - The interface (Resets) gives the compute reset's effect at the second
+       ``clk`` edge after ``rst_n`` changes, or one edge later. That holds
+       only while the change reaches the first stage within one period.
+   * - Handshake between ``clk`` and ``hclk``, both ways
+     - 6.667 ns
+     - One period of the faster clock. A strobe and the held data that it
+       qualifies then reach their first registers within one period, so the
+       data settle before the synchronised strobe loads them.
+   * - ``hresetn`` into its ``clk`` synchronizer
+     - 13.334 ns
+     - The synchronizer passes a level that it has seen at two ``clk``
+       edges, and the interface holds ``hresetn`` low for at least four
+       ``clk`` periods (Resets). A path of up to two periods still clears
+       ``FAULT.LOST`` before the minimum low time ends. The path's arrival
+       counts the AHB input budget of 6.0 ns from ``hclk``'s arrival at the
+       fabric registers, about 1.39 ns of tree, so against one period it
+       failed with no wire at all (-0.403 ns at placement,
+       ``runs/zbs_150-tables.rst``).
+
+All three bounds carry ``-ignore_clock_latency`` and have no hold relation,
+as at ``zbs``. Each reason is written beside its bound in the constraints.
+
+Timing set-up
+-------------
+
+The layout tool's timing with the frozen levels' set-up read up to 1.57 ns
+less setup slack than the sign-off timer on release 1.3's ``zbs``
+(``runs/timer-correlation.rst``). Almost all of it is the layout tool's
+own model, a factor of 1.15 on late data on top of the constraints' derates
+and crosstalk terms, neither of which the sign-off timer applies. The
+grade's set-up turns both off, so that the layout tool reads plain timing
+on its own extraction. On the grade's final layout the flow's reading per
+path group is within -0.074 to +0.070 ns of the sign-off timer's setup
+slack at the slow corner, and within -0.169 to +0.060 ns on hold
+(``runs/zbs_150-tables.rst``). These offsets are read as margins: a group
+whose flow reading exceeds the sign-off's by up to 0.07 ns needs that much
+in hand.
+
+Floorplan and clock tree
+------------------------
+
+The grade keeps ``zbs``'s macro columns, positions, halos, rows, grid, pin
+edges, pin layers and pin-order file; ``flow/levels/zbs_150.tcl`` differs
+from ``flow/levels/zbs.tcl`` only in the memory lead. No macro moved, and no
+placement region was added: with the derived ``hresetn`` bound, the first
+placement of the grade met every group by the flow's timing (``clk``
++0.417 ns), and at sign-off the port paths of the stream and step controls
+keep +0.358 ns (``vo_ready`` into the voltage queue), +0.484 ns
+(``step_start`` into the step gate's enable), +1.214 ns (``sp_valid``) and
++0.934 ns on the outputs, while the worst paths (+0.235 ns) lie inside the
+load-update unit, far from the pins. No report gave a reason to move the
+sequencer's cells towards the pins.
+
+The 512x64 memory's read takes 6.42 to 6.67 ns at the slow corner. With the
+derate, the capture register's setup and the uncertainty it needs about
+7.3 ns, more than the period, so each memory's clock must lead its capture
+registers. The grade plans a lead of 1.10 ns (``level(memory_lead)``).
+Placement and repair time the read paths with it as clock latency on each
+memory's ``A_CLK`` (``flow/place.tcl``), and the clock tree pads each
+memory's register group until its clock leads the group by that much
+(``flow/cts.tcl``). Without the lead the Z memories' 192 capture
+registers failed at placement by up to 0.683 ns; the tree built leads of
+1.109 to 1.162 ns, and the read paths keep 0.371 to 1.713 ns of setup slack
+at sign-off, the Z memories' the least (``runs/zbs_150-tables.rst``).
+The paths into the memories pay the lead and keep 2.401 ns or more.
+
+Figures
+-------
+
+The figures below are those of the grade's whole sign-off run
+(``runs/zbs_150.rst``). The plan expected 5 to 15% more cells than ``zbs``
+and 25 to 27 mW. The cell area came out 7% below ``zbs``'s: the frozen
+levels' flow repaired against the larger delays of its own timing set-up,
+and the grade's did not. The energy per cycle is 153 pJ, against 164 pJ at
+``zbs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``zbs`` with eco1
+     - ``zbs_150``
+   * - Worst setup slack, slow corner
+     - +0.457 ns
+     - +0.235 ns
+   * - ``acc_loop`` setup, slow corner
+     - +1.648 ns
+     - +0.293 ns
+   * - Worst hold slack, fast corner
+     - +0.090 ns
+     - +0.048 ns
+   * - Synthesised cells; standard-cell area
+     - 30,939; 629,078 um²
+     - 31,439; 586,970 um²
+   * - Wire length
+     - 2.584 m
+     - 2.571 m
+   * - Power, workload run, typical corner
+     - 19.72 mW
+     - 22.94 mW (goal at most 27.0 mW)
