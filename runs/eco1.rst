@@ -256,3 +256,24 @@ that the layout already has. The output of a new gate that a rectification point
 buffer, so nine such pins fail the run at the check instead of being buffered. The difference's reports of both
 levels (``reports/eco1_netlist.txt`` of the ECO runs at commit 2b85eee) list no problem, so neither level met
 this case.
+
+The kit's whole DRC deck
+------------------------
+
+The kit's extra DRC rules ran once on each ECO layout, in runs of their own at commit c0ab091, from the ECO
+layouts of the release run of 1.5 (GDS SHA-256 d8b45308c337... and b2c7029da827..., the record runs' digests):
+
+.. code-block:: sh
+
+   signoff run signoff/zbs_eco1_fulldeck.toml --only drc --out build/signoff/zbs_eco1-fulldeck
+   signoff run signoff/zbs_compact_eco1_fulldeck.toml --only drc --out build/signoff/zbs_compact_eco1-fulldeck
+
+================  ====================  =======  ========  ==============================================
+layout            GDS                   rules    time      result
+================  ====================  =======  ========  ==============================================
+zbs_eco1          d8b45308c337...       862      1,530 s   PASS, no marker; 0 shapes missing, 0 cells differ
+zbs_compact_eco1  b2c7029da827...       862      1,384 s   PASS, no marker; 0 shapes missing, 0 cells differ
+================  ====================  =======  ========  ==============================================
+
+Not run: the density rules (the block has no fill), and DRC inside the SRAM macros, which the deck treats as
+black boxes.
