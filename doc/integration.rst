@@ -779,3 +779,70 @@ configuration's run, where release 1.3's gave the layout tool's.
    * - cells added / removed / start cells moved
      - 3 / 1 / 0
      - 4 / 2 / 0
+
+Changes in release 1.6
+======================
+
+Release 1.6 adds the speed grade ``zbs_150`` (specification, Speed grade
+zbs_150): the function of release 1.5, laid out anew for a compute clock of
+150 MHz, in the footprint of ``zbs``. The views of ``zbs`` and
+``zbs_compact`` with eco1 are handed off unchanged from release 1.5.
+
+Footprint. The grade's die, core, 249 signal pins (shapes, layers, edges
+and order) and the ``VDD`` and ``VSS`` straps on TopMetal1 are those of
+``zbs``, so a chip takes either grade at the same place with the same
+routing to the pins and the same supply connection. The sign-off's
+``[frozen]`` check compares the ports, pins, pin order and outline with
+``zbs``'s final layout, and ``make LEVEL=zbs_150 check-footprint`` compares
+the hand-off LEF with ``zbs``'s: outline, every pin's direction, use and
+shapes, and the 53 supply shapes.
+
+Hand-off views. In ``build/zbs_150/handoff/``, with the cell name
+``zbs_150`` wherever a view names a cell: ``zbs_150.gds``, ``zbs_150.lef``,
+``zbs_150_slow.lib``, ``zbs_150_typ.lib``, ``zbs_150_fast.lib``,
+``zbs_150.v``, ``zbs_150_slow.spef``, ``zbs_150_typ.spef``,
+``zbs_150_fast.spef``, ``zbs_150_func.sdc``, ``zbs_150_shift.sdc``,
+``zbs_150.pins``, the loop report ``zbs_150_acc_loop.txt`` (the sign-off
+timer's worst ``acc_loop`` paths at the slow and fast corners) and the
+sustained figures ``zbs_150_sustained.txt``. The grade's views are its own:
+the chip must not time one grade with the other's Liberty or SPEF. Its
+netlist has the ports of ``zbs_top`` under the module name ``zbs_150``.
+
+Clocks and port timing. ``clk`` runs at up to 150 MHz (6.667 ns) and
+``hclk`` at 75 MHz, as before; scan shift stays at 25 MHz. The port budgets
+are unchanged in nanoseconds: the chip keeps its side of each port path as
+at 120 MHz (3.3 ns for the set-point stream, 3.8 ns for the voltage stream,
+4.2 ns for step control, 6.0 ns in and 6.7 ns out on AHB), and the block's
+side is 1.666 ns shorter at ``clk``. The minimum low times of the resets
+are the interface's, counted in cycles of each clock (interface description,
+Resets). The grade's constraints bound ``hresetn`` into its ``clk``
+synchronizer by two ``clk`` periods and the crossings of the handshake and
+``rst_n`` by one, each with its reason (``constraints/zbs_150_func.sdc``).
+
+Figures. From the grade's recorded sign-off run (``runs/zbs_150.rst``,
+record-150), by the sign-off timer and the sign-off power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``zbs_150``
+   * - worst setup slack, ``func``, slow / typical / fast
+     - +0.235 / +1.156 / +1.526 ns
+   * - worst hold slack, ``func``, slow / typical / fast
+     - +0.242 / +0.126 / +0.048 ns
+   * - worst setup slack, ``shift``, slow / typical / fast
+     - +21.421 / +22.372 / +22.907 ns
+   * - worst hold slack, ``shift``, slow / typical / fast
+     - +0.242 / +0.126 / +0.048 ns
+   * - ``clk`` mean arrival at the port registers, slow / typical / fast
+     - 2.802 / 1.778 / 1.212 ns
+   * - ``hclk`` mean arrival at the port registers, slow / typical / fast
+     - 1.339 / 0.850 / 0.579 ns
+   * - power, workload run at 150 MHz, typical corner
+     - 22.94 mW, of which the clock network 7.47 mW and the memories
+       1.45 mW
+   * - static drop, ``VDD`` / ``VSS``
+     - 0.105% / 0.096%
+   * - step of 5,128 cycles
+     - 34.2 us
