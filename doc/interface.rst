@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - 120 MHz
+     - 120 MHz; 150 MHz for the speed grade ``zbs_150``
      - compute clock
    * - ``hclk``
      - in
