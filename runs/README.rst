@@ -319,7 +319,8 @@ release run of 1.1 at 847733c on the GDS of d6712b0's layout (862 rules, no mark
 no marker, 876 s; ``release-1.2.rst``), and in the release run of 1.3 at db49c11 on the derivative's GDS
 (``signoff/zbs_compact_fulldeck.toml``; 862 rules, no marker, 1,094 s; ``release-1.3.rst``), and at c0ab091 on
 both ECO layouts of release 1.5 (``signoff/zbs_eco1_fulldeck.toml`` and ``signoff/zbs_compact_eco1_fulldeck.toml``;
-862 rules, no marker, 1,530 s and 1,384 s; ``eco1.rst``). Not run on any layout: the kit's density rules (the block has no
+862 rules, no marker, 1,530 s and 1,384 s; ``eco1.rst``) and on the speed grade's layout-2
+(``signoff/zbs_150_fulldeck.toml``; 862 rules, no marker, 1,215 s; ``zbs_150.rst``). Not run on any layout: the kit's density rules (the block has no
 fill), DRC and LVS inside the SRAM macros, which the decks treat as black boxes, and the timing ECO in
 ``build/zbs``. One trial of the
 ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change

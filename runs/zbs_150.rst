@@ -38,7 +38,8 @@ Runs
        layout-2 after signoff-150, and ``make LEVEL=zbs_150 check-footprint-probe``.
    * - fulldeck-150
      - ``signoff run signoff/zbs_150_fulldeck.toml --only drc --out build/signoff/zbs_150-fulldeck``
-       on layout-2's GDS.
+       at c0ab091 on layout-2's GDS (0aa05146e0b1...): 862 rules, no marker, 0 shapes missing from the
+       GDS, 0 cells differ, 1,215 s.
 
 Timer correlation
 -----------------
@@ -222,8 +223,8 @@ The paths into the memories, which pay the lead, keep 2.401 ns (``u_zmem2``) or 
      - clean
      - clean
    * - The kit's whole DRC deck (862 rules)
-     - no marker (fulldeck runs of this release, below)
-     - see fulldeck-150 below
+     - no marker (``eco1.rst``, The kit's whole DRC deck)
+     - no marker (fulldeck-150)
    * - Bench, gate simulation, coverage, mutants, faults
      - 12 of 12, 24 of 24, 100% and 100%, 29 of 30 and 17 of 20, 4 of 4
      - the same at 6.667 ns

@@ -54,6 +54,7 @@ timer's.
 | ECO: ports, pins, pin order, outline, placement, clock tree | unchanged (`[frozen]`) | unchanged, the swept cell excepted | unchanged, the two swept cells excepted | not an ECO |
 | static IR drop | 2% per rail | 0.085% | 0.084% | 0.105% |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
+| the kit's whole DRC deck, extra rules included (862 rules) | no marker | no marker (runs/eco1.rst, at c0ab091) | no marker (the same) | no marker (runs/zbs_150.rst, fulldeck-150) |
 | bench runs, with `sp_ready` judged in cycle 148 in every step | every run passes | 12 of 12 on the RTL, and on both netlists from random starts (24 of 24) | the same | the same at 6.667 ns |
 | coverage, mutants (default draw) | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30, 17 of 20 (runs/mutants-1.5.rst) | the same | the same |
 | faults of the project, rebuilt through the ECO's patch | each fails the bench | 4 of 4 caught | 4 of 4 caught | 4 of 4 caught |
@@ -77,7 +78,8 @@ grade's timing set-up (doc/design_review.rst, SG-1 to SG-7). The frozen levels r
 checked by `make check-gds-digest` in `make signoff`. The project's own checks pass on both ECO layouts and on the
 grade: four-state reset, the memory-input registers on the synchronised reset, every clock gate's test enable on
 the scan-enable tree, the shift of all eight chains, the sustained figures 825 / 14 / 5,128 and the hand-off
-names. The kit's whole DRC deck (862 rules) found no marker on either ECO layout (runs/eco1.rst), and the fanout
+names. The kit's whole DRC deck (862 rules) found no marker on either ECO layout (runs/eco1.rst) nor on the
+grade's (runs/zbs_150.rst), and the fanout
 check of flow/eco_netlist.py fails on a bad input (`make eco-fanout-probe`). CI runs the model tests, the bench
 with coverage and mutants of both ECO configurations, their early sign-off on the ECO's synthesis, both frozen
 levels' flows through placement with their floorplan checks and early sign-off, the placed-DEF digest, the
