@@ -90,7 +90,9 @@ path delay      -0.045      none       +0.003      none
 The flow's figures are read against these offsets. At placement the pre-route gate asked for the slow
 corner's placed timing within about 2% of the period (0.13 ns): layout-2's placement read +0.417 ns in
 ``clk`` and +0.499 ns in ``acc_loop``, with 7 tracks of overflow on 7 gcell edges, all with free tracks
-(``build/zbs_150/reports/place_timing.txt``, ``place_congestion.rpt``).
+(``build/zbs_150/reports/place_timing.txt``, ``place_congestion.rpt``). The route stage's global route,
+before detailed routing, put 4 gcell edges 4 tracks over the adjusted capacity, all with free tracks, so no
+edge over its real capacity (``build/zbs_150/logs/route.log``; ``zbs``'s route stage: 6 and 6).
 
 Paths that fail first
 ---------------------
