@@ -78,10 +78,10 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13
 include tools/tools.mk
 include mk/checks.mk
 
-# the speed grade's timing set-up of the layout tool, read against the sign-off timer (runs/timer-correlation.rst);
-# the frozen levels keep theirs
+# the speed grade's timing set-up of the layout tool (PNR_TIMING_HOOK_GRADE of tools/back.mk), read against the
+# sign-off timer (runs/timer-correlation.rst); the frozen levels keep theirs
 ifneq ($(filter $(LEVEL),$(GRADES)),)
-export PNR_TIMING_HOOK = tools/laypnr_timing_$(subst zbs_,,$(DESIGN)).tcl
+export PNR_TIMING_HOOK = $(PNR_TIMING_HOOK_GRADE)
 endif
 
 # the speed grade's sources are the ECO's patched copy, made again whenever the checkout or the patch changes
