@@ -1,5 +1,9 @@
 # Worst setup slack of each path group and the worst endpoints of the speed grade zbs_150 at the slow corner,
-# for one timing variant a session (runs/zbs_150-tables.rst).
+# for one timing variant a session (runs/zbs_150-tables.rst), tabulated by scripts/timer_correlation.py
+# --tables variants. Not run by make. Each run is a laypnr session of one thread, PNR_SESSION of
+# tools/back.mk:
+#   laypnr -threads 1 -no_splash -exit tools/grade_tables.tcl
+# with the environment below (runs/zbs_150-tables.rst, What was run).
 #
 # Environment: GT_VARIANT (a name below), GT_DB (the database), GT_SPEF (the slow corner's parasitics of a
 # routed database, or "placement" for estimate_parasitics -placement on a placed one with ideal clocks),

@@ -1,5 +1,9 @@
 # Slack of each path group and of every endpoint on the final layout, for one corner and one timing
 # set-up a session, to set beside the sign-off timer's sta.tsv (scripts/timer_correlation.py).
+# Not run by make. Each run is a laypnr session of one thread, PNR_SESSION of tools/back.mk:
+#   laypnr -threads 1 -no_splash -exit tools/timer_correlation.tcl
+# with the environment below (runs/timer-correlation.rst, What was run). The options of the set-ups are
+# explained in tools/timing-settings.rst.
 #
 # Environment: TC_CORNER (slow or fast), TC_SETUP (a name below), TC_OUT (the output), TC_DB (the
 # database, build/zbs/final.odb), TC_SPEF (the corner's parasitics), TC_SCAN (free, as the flow's stages
@@ -39,7 +43,7 @@ set setups {
     plain_noderate  {{set_signoff_aim -off} {set_signoff_parts -reset} {unset_timing_derate}}
 }
 
-# the speed grade's settings, beside the flow's hook
+# the speed grade's settings, in this folder beside the flow's hook
 set grade_hook [file join [file dirname [file dirname [file normalize [info script]]]] tools laypnr_timing_150.tcl]
 
 proc fail {message} {
