@@ -150,10 +150,11 @@ with the command lines of the sign-off's bench folder and only the period change
      - all 12
      - 12 of 12
 
-The twelve runs were also made in Poppy (``poppy sim --seed 1 --threads 1``, the kit's cell and memory
-models, as ``make`` runs the sustained figures). With the bench before the correction, 10 of 12 passed at
-6.667 ns and 11 of 12 at 8.333 ns. With the bench after it, 11 of 12 passed at both periods. The run that fails
-in every case is ``ahb +seed=4``, below.
+The twelve runs were also made in the simulator used for the sustained figures (``BENCH_RUN`` of
+``tools/back.mk``, one thread, seed 1, the kit's cell and memory models, as ``make`` runs the sustained
+figures). With the bench before the correction, 10 of 12 passed at 6.667 ns and 11 of 12 at 8.333 ns.
+With the bench after it, 11 of 12 passed at both periods. The run that fails in every case is
+``ahb +seed=4``, below.
 
 What was not run or not mended
 ------------------------------
@@ -162,9 +163,9 @@ What was not run or not mended
   in ``tb/zbs_tb_base.svh`` and reads no option for it, and that file is locked. With hclk at 13.334 ns, no clk
   period of whole picoseconds is exactly half of it, so the run at 6.666 ns, 2 ps a cycle off the other way,
   was made instead.
-- In Poppy the run ``ahb +seed=4`` stops on its watchdog after 1500 us, at 6.667 ns and at 8.333 ns, with the
-  bench before and after the correction. It prints nothing after its first line. It passes in Verilator at
-  both periods. Its cause was not traced. It fails at 8.333 ns as well, so the clock ratio is not its cause.
+- In that simulator the run ``ahb +seed=4`` stops on its watchdog after 1500 us, at 6.667 ns and at
+  8.333 ns, with the bench before and after the correction. It prints nothing after its first line. It
+  passes in Verilator at both periods. Its cause was not traced. It fails at 8.333 ns as well, so the clock ratio is not its cause.
 - No other run fails at 6.667 ns in Verilator, so no other correction for the faster clock was found to be
   needed.
 - Gate-level simulation, the other sign-off checks and whole sign-off runs were not made with the corrected

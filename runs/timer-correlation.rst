@@ -1,28 +1,27 @@
-Timer correlation of laypnr with the sign-off timer
-===================================================
+Timer correlation of the layout tool with the sign-off timer
+============================================================
 
-This record holds the correlation of laypnr's timer with the sign-off timer on release 1.3's ``zbs``
-(finding SG-2), for the timing set-up of the 150 MHz speed grade. Each figure below is laypnr's
-reading by ``scripts/timer_correlation.tcl`` or the sign-off timer's ``sta.tsv`` of the run named
-under "What was run".
+This record holds the correlation of the layout tool's timer with the sign-off timer on release 1.3's
+``zbs`` (finding SG-2), for the timing set-up of the 150 MHz speed grade. Each figure below is the
+layout tool's reading by ``tools/timer_correlation.tcl`` or the sign-off timer's ``sta.tsv`` of the
+run named under "What was run".
 
 Result
 ------
 
-The flow's hook (``tools/laypnr_timing.tcl``, ``set_signoff_aim`` with its defaults) reads up to
+The flow's hook (``tools/laypnr_timing.tcl``, the aim with its defaults) reads up to
 1.57 ns less setup slack than the sign-off timer at the slow corner. Almost all of it comes from the
 aim's own terms, which the sign-off timer does not apply. With the aim's factors set to 1 and its
-crosstalk terms off, laypnr reads the sign-off timer's slack to 0.002 ns in every group but the
-output ports, on the sign-off's own parasitics read in its order. On laypnr's own parasitics, as the
-flow uses them, the offsets below remain.
-``tools/laypnr_timing_150.tcl`` holds that set-up:
+crosstalk terms off, the layout tool reads the sign-off timer's slack to 0.002 ns in every group but
+the output ports, on the sign-off's own parasitics read in its order. On the layout tool's own
+parasitics, as the flow uses them, the offsets below remain.
+``tools/laypnr_timing_150.tcl`` holds that set-up. In one call it sets the aim's factors on late and
+on early data to 1.0 and leaves out its crosstalk terms and its stacked inputs. Its options are listed
+in ``tools/timing-settings.rst``.
 
-.. code-block:: tcl
-
-   set_signoff_aim -coupling 1 -share 1.0 -early 1.0 -stacks 0
-
-The residual offset is laypnr's worst slack less the sign-off's, per group, with this set-up on
-laypnr's extraction (set-up ``grade_150``). A positive offset means that laypnr reads more slack than
+The residual offset is the layout tool's worst slack less the sign-off's, per group, with this set-up
+on the layout tool's extraction (set-up ``grade_150``). A positive offset means that the layout tool
+reads more slack than
 the sign-off timer, so the grade's flow must keep that much in hand. The column for both corners in
 one session is that of the flow's stages (``flow/open_stage.tcl``, scan_en free). Where it is
 empty, its figure equals the one-corner figure.
@@ -51,7 +50,7 @@ and +0.008, 0.010 and +0.026 ns at the slow corner.
 What was run
 ------------
 
-The layout is release 1.3's ``zbs``: ``build/zbs/final.odb`` with laypnr's extractions
+The layout is release 1.3's ``zbs``: ``build/zbs/final.odb`` with the layout tool's extractions
 ``build/zbs/final_slow.spef`` and ``final_fast.spef``, whose ``build/zbs/final.gds`` has the SHA-256
 digest c8f48905586d (first 12 digits). The checkout was at 81b0a33 with uncommitted files when the
 runs began. The constraints are ``constraints/zbs_func.sdc`` and the libraries are the Makefile's
@@ -59,7 +58,10 @@ SLOW_LIBS and FAST_LIBS. The sign-off timer's readings are those of the sign-off
 ``/var/cache/zbs/so_frozen_slack_zbs`` on the same layout (``--only slack``): ``timing/func/<corner>/sta.tsv``
 and its own parasitics in ``parasitics/<corner>.spef``. No new sign-off run was made.
 
-Each laypnr run loads one set-up and is a session of its own:
+Each run of the layout tool loads one set-up and is a session of its own. ``$PNR_SESSION`` below
+stands for the layout-tool session of ``tools/back.mk`` with one thread (``$(call PNR_SESSION,1)``).
+The sessions ran the script as ``scripts/timer_correlation.tcl``. It has since moved to
+``tools/timer_correlation.tcl`` with no change but its comments.
 
 .. code-block:: sh
 
@@ -67,11 +69,12 @@ Each laypnr run loads one set-up and is a session of its own:
    TC_DB=build/zbs/final.odb TC_SPEF=build/zbs/final_slow.spef TC_SPEF_OTHER=build/zbs/final_fast.spef \
    TC_OUT=OUT/plain_flow_scan0_flow_one_slow.tsv \
    SLOW_LIBS=... FAST_LIBS=... SDC_FUNC=constraints/zbs_func.sdc PNR_TIMING_HOOK=tools/laypnr_timing.tcl \
-   laypnr -threads 1 -no_splash -exit scripts/timer_correlation.tcl
+   $PNR_SESSION tools/timer_correlation.tcl
 
-The set-ups are named in the script. They were run at both corners with these settings.
+The set-ups are named in the script, and their options are explained in
+``tools/timing-settings.rst``. They were run at both corners with these settings.
 
-* parasitics ``flow``: laypnr's extraction, or ``so``: the sign-off's.
+* parasitics ``flow``: the layout tool's extraction, or ``so``: the sign-off's.
 * scan_en ``free``: as the flow's stages leave it, or ``0``: as the sign-off's functional mode holds it.
 * order ``flow``: the constraints, then the parasitics, as the flow's stages read them, or
   ``signoff``: the parasitics before and after the constraints, as the sign-off's timing script reads them.
@@ -79,10 +82,10 @@ The set-ups are named in the script. They were run at both corners with these se
 
 The tables come from
 ``scripts/timer_correlation.py /var/cache/zbs/so_frozen_slack_zbs/timing/func OUT --only STEM ...``
-with the 16 stems of the rows below, and are pasted unchanged. Each cell is laypnr's worst slack,
-with laypnr's slack less the sign-off's in brackets. The sign-off's report names no group, so each
-of its endpoints takes the group that laypnr gives it. Outputs are the output setup and hold checks
-of each clock. The ``flow`` row with both corners is the flow's own reading. Its +0.030 ns on
+with the 16 stems of the rows below, and are pasted unchanged. Each cell is the layout tool's worst
+slack, with the layout tool's slack less the sign-off's in brackets. The sign-off's report names no
+group, so each of its endpoints takes the group that the layout tool gives it. Outputs are the output
+setup and hold checks of each clock. The ``flow`` row with both corners is the flow's own reading. Its +0.030 ns on
 ``clk`` is the setup figure of ``build/zbs/reports/final_timing.txt``. No set-up here reads
 +0.46 ns on acc_loop. The flow's loop report (``build/zbs/reports/acc_loop_slow.txt``, one corner,
 scan_en at 0) reads +0.859 ns, which is the ``aim`` row.
@@ -186,7 +189,7 @@ grade_150       flow        0        flow     one      0.126 (+0.005)  0.366 (-0
 grade_150       flow        free     flow     two      0.126 (+0.005)  0.366 (-0.023)  0.100 (+0.010)  0.153 (-0.056)  0.137 (-0.010)  0.232 (-0.050)
 ==============  ==========  =======  =======  =======  ==============  ==============  ==============  ==============  ==============  ==============
 
-Endpoints, slow corner, the sign-off's 200 worst setup ends: laypnr less sign-off (ns)
+Endpoints, slow corner, the sign-off's 200 worst setup ends: layout tool less sign-off (ns)
 
 ==============  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up          parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -209,7 +212,7 @@ grade_150       flow        0        flow     one      200   -0.039  0.034   -0.
 grade_150       flow        free     flow     two      200   -0.028  0.043   -0.102
 ==============  ==========  =======  =======  =======  ====  ======  ======  =======
 
-Endpoints, fast corner, the sign-off's 100 worst hold ends: laypnr less sign-off (ns)
+Endpoints, fast corner, the sign-off's 100 worst hold ends: layout tool less sign-off (ns)
 
 ==============  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up          parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -232,7 +235,7 @@ grade_150       flow        0        flow     one      100   +0.011  0.009   +0.
 grade_150       flow        free     flow     two      100   +0.011  0.009   +0.024
 ==============  ==========  =======  =======  =======  ====  ======  ======  =======
 
-Endpoints, slow corner, the sign-off's 100 worst hold ends: laypnr less sign-off (ns)
+Endpoints, slow corner, the sign-off's 100 worst hold ends: layout tool less sign-off (ns)
 
 ==============  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up          parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -260,15 +263,15 @@ The full tables of all 64 runs (32 set-ups and settings at two corners), with ``
 with scan_en at 0 and two corners, come from the same command without ``--only``. ``aim_early_1``,
 ``aim_pins_0`` and ``aim_no_follow`` read the same as ``aim`` in every group at both corners.
 ``aim_placed``, ``aim_tables`` and ``grade_150`` read the same as ``plain`` in every group at both
-corners, with one corner and with two. ``aim_plain`` (``-plain``, which adds ``-pins 1``) differs
-from ``plain`` by up to 0.015 ns.
+corners, with one corner and with two. ``aim_plain`` (the aim's plain mode, which also counts the
+resistance within cell pins) differs from ``plain`` by up to 0.015 ns.
 
 Causes
 ------
 
 Sizes are the change in the mean over the sign-off's 200 worst setup endpoints at the slow corner, and
 in the worst slack of clk and acc_loop there, between the two set-ups named. A positive size is slack
-that laypnr takes away and the sign-off timer does not.
+that the layout tool takes away and the sign-off timer does not.
 
 ================================================  ================================  ======  ======  ========
 cause                                             set-ups                           mean    clk     acc_loop
@@ -282,19 +285,21 @@ aim's stacks                                      aim, aim_stacks_0             
 all of the aim at share 1.04                      aim, plain                        +0.643  +0.586  +0.719
 scan_en free under the aim                        flow one, aim                     +0.041  +0.036  +0.053
 scan_en free under grade_150 (two corners)        grade_150 free two, 0 two         +0.000  +0.000  +0.000
-laypnr's parasitics, plain timing                 plain flow, plain so              +0.039  -0.008  +0.070
+layout tool's parasitics, plain timing            plain flow, plain so              +0.039  -0.008  +0.070
 ================================================  ================================  ======  ======  ========
 
 * The aim's share comes from the libraries of the session. With the slow corner alone
-  (1.08 V) laypnr takes 1.04. With both corners loaded, as in the flow's stages, or with the fast
-  corner alone (1.32 V), it takes 1.15 (messages LPN-0143 and LPN-0121 of the runs). The share is a
-  factor on late data on top of the constraints' derates of 1.05 and 0.95, which both timers already
-  apply, so the late derate counts twice. ``aim_share_115`` with one corner reads as ``aim`` with
-  two to 0.001 ns in clk and acc_loop, so the session's effect is the share alone.
+  (1.08 V) the layout tool takes 1.04. With both corners loaded, as in the flow's stages, or with the
+  fast corner alone (1.32 V), it takes 1.15, as the layout tool's messages in the runs' logs state
+  (``tools/timing-settings.rst``). The share is a factor on late data on top of the constraints'
+  derates of 1.05 and 0.95, which both timers already apply, so the late derate counts twice.
+  ``aim_share_115`` with one corner reads as ``aim`` with two to 0.001 ns in clk and acc_loop, so the
+  session's effect is the share alone.
 * The crosstalk terms also cost hold: at the fast corner the ``aim`` row reads 0.114 ns less on
   asynchronous and 0.057 ns less on clk than ``plain``, and ``aim_no_xtalk`` reads as ``plain``.
-* ``-early``, ``-pins`` and ``follow_tree`` change nothing here. ``-early`` and ``-pins`` are already
-  1 and 0 by default, and the design has no virtual clock, since its port delays refer to a register's
+* The aim's factor on early data, its weight of the resistance within cell pins and its part that
+  makes virtual clocks follow the clock tree change nothing here. The first two are already 1 and 0
+  by default, and the design has no virtual clock, since its port delays refer to a register's
   clock pin (``at_mean_arrival`` in the constraints).
 * Clock latency, clock propagation and reconvergence pessimism agree. Plain timing on the sign-off's
   parasitics, read in the sign-off's order, matches the sign-off timer on every register-to-register
@@ -305,25 +310,26 @@ laypnr's parasitics, plain timing                 plain flow, plain so          
   when the constraints are read. With both corners loaded it is chosen over both, which moves clk
   outputs by up to 0.134 ns.
 * The output ports differ by another amount with all else equal. On the sign-off's parasitics in its
-  order, laypnr reads the 112 output checks at the slow corner 0.029 to 0.144 ns lower, on setup and on
-  hold (means of -0.089 and -0.087 ns). Its cause was not traced.
-* laypnr's extraction against the sign-off's, both in plain timing, reads -0.070 ns on acc_loop,
-  +0.075 ns on asynchronous, +0.025 ns on path delay and +0.008 ns on clk at the slow corner, and
-  +0.011 ns on the mean of the 100 hold endpoints at the fast corner.
+  order, the layout tool reads the 112 output checks at the slow corner 0.029 to 0.144 ns lower, on
+  setup and on hold (means of -0.089 and -0.087 ns). Its cause was not traced.
+* The layout tool's extraction against the sign-off's, both in plain timing, reads -0.070 ns on
+  acc_loop, +0.075 ns on asynchronous, +0.025 ns on path delay and +0.008 ns on clk at the slow
+  corner, and +0.011 ns on the mean of the 100 hold endpoints at the fast corner.
 
 Checks seen to fail
 -------------------
 
-* ``set_signoff_aim -coupling 1`` alone lowers the default share to 0.94. The ``aim_coupling_1`` set-up
-  then reads 0.200 ns more slack than the sign-off timer on the mean of the 200 setup endpoints (up to
-  0.408 ns), so ``-share 1.0`` is given explicitly.
-* Each ``set_signoff_aim`` replaces the previous one as a whole. A first version of
-  ``tools/laypnr_timing_150.tcl`` with one option per call ended at ``-share 1.15 -coupling 2
-  -stacks 0`` (message LPN-0121) and read +0.152 ns on clk at the slow corner with two corners, in
-  a run whose output was not kept. The
-  file now gives all options in one call, and the ``grade_150`` runs show
-  ``-share 1 -early 1 -coupling 1 -stacks 0 -ports 1``.
-* ``scripts/timer_correlation.tcl`` exits with 1 on an unknown set-up, on missing parasitics and on a
+* Leaving out the aim's crosstalk terms alone lowers its default share to 0.94. The ``aim_coupling_1``
+  set-up then reads 0.200 ns more slack than the sign-off timer on the mean of the 200 setup endpoints
+  (up to 0.408 ns), so the share of 1.0 is given explicitly.
+* Each call of the aim replaces the previous one as a whole. A first version of
+  ``tools/laypnr_timing_150.tcl`` with one option per call ended with the share at 1.15, the
+  crosstalk terms on and no stacked inputs, as the layout tool's settings message stated, and read
+  +0.152 ns on clk at the slow corner with two corners, in a run whose output was not kept. The file
+  now gives all options in one call, and the ``grade_150`` runs show the share and the early factor
+  at 1, no crosstalk terms, no stacked inputs and full growth of port delays
+  (``tools/timing-settings.rst``).
+* ``tools/timer_correlation.tcl`` exits with 1 on an unknown set-up, on missing parasitics and on a
   failing command. ``scripts/timer_correlation.py`` exits with 1 on a line that it does not understand
   and on a stem that has no file.
 
@@ -335,8 +341,9 @@ Not run
 * The recommended set-up was only read on release 1.3's ``zbs`` at 120 MHz. It was not tried on a
   layout or on the constraints of the 150 MHz grade (``constraints/zbs_150_func.sdc``), and its effect
   on the repairs of the flow's steps was not measured. The aim's layout parts stay on with it.
-* ``-ports``, ``-cover``, ``set_joint_inputs`` and the aim's layout parts of ``set_signoff_parts`` were
-  not varied. They act on the layout steps or were left at the flow's values.
+* The aim's growth of port delays, its load on wires over blocks, its layout parts and the layout
+  tool's joint inputs were not varied (``tools/timing-settings.rst``). They act on the layout steps or
+  were left at the flow's values.
 * The cause of the residual offset on the output ports was not traced, and the sign-off timer's own
   extraction was not run inside the flow. The offsets above are therefore kept as stated offsets.
 * There is no endpoint set for setup at the fast corner. The group tables cover that check.

@@ -2,10 +2,10 @@ Timing tables of the speed grade zbs_150
 ========================================
 
 This record holds the sign-off timer's worst slack per path group of the speed grade ``zbs_150`` (clk at
-6.667 ns) beside that of ``zbs`` (clk at 8.333 ns), the correlation of the grade's timing set-up in laypnr
-with the sign-off timer on the grade's own layout, the memories' read and input paths, and the paths that
-fail first at placement when a part of the grade's set-up is taken away. Each figure names the run that made
-it under "What was run".
+6.667 ns) beside that of ``zbs`` (clk at 8.333 ns), the correlation of the grade's timing set-up in the
+layout tool with the sign-off timer on the grade's own layout, the memories' read and input paths, and
+the paths that fail first at placement when a part of the grade's set-up is taken away. Each figure
+names the run that made it under "What was run".
 
 Result
 ------
@@ -18,22 +18,23 @@ Result
   clock tree builds a lead of 1.109 to 1.143 ns on the Z memories' registers, and their read paths keep 0.371
   to 0.382 ns by the sign-off timer.
 * hresetn into its clk synchroniser fails against a bound of one clk period: -0.403 ns at placement and
-  -1.772 ns on the routed layout by laypnr. Its input delay of 6.0 ns counts from hclk's arrival at the
-  fabric registers, so the port's change arrives at 7.39 ns by the sign-off timer at the slow corner,
+  -1.772 ns on the routed layout by the layout tool. Its input delay of 6.0 ns counts from hclk's
+  arrival at the fabric registers, so the port's change arrives at 7.39 ns by the sign-off timer at the slow corner,
   beyond 6.667 ns before the path's own 0.58 ns. The grade's constraints bound it at two clk periods
   (13.334 ns), where the sign-off timer reads 4.940 ns of slack. On ``zbs`` the same path is the worst of its group at 0.457 ns
   against one period of 8.333 ns.
 * The frozen levels' timing hook (``tools/laypnr_timing.tcl``) reads -2.587 ns on clk at placement where
   the grade's set-up reads +0.417 ns, with 773 failing endpoints.
-* On the grade's own layout laypnr's reading with the grade's set-up is within -0.074 to +0.070 ns of the
-  sign-off's worst setup slack per group at the slow corner, and within -0.169 to +0.060 ns on hold. The
-  offsets by which laypnr reads more slack than the sign-off timer are listed under "Weaknesses".
+* On the grade's own layout the layout tool's reading with the grade's set-up is within -0.074 to
+  +0.070 ns of the sign-off's worst setup slack per group at the slow corner, and within -0.169 to
+  +0.060 ns on hold. The offsets by which the layout tool reads more slack than the sign-off timer are
+  listed under "Weaknesses".
 
 Tables
 ------
 
 In the first table the columns name the corner, the check and the level. Each sign-off endpoint takes
-the group that laypnr gives it with the grade's set-up, scan_en at 0 and one corner (set-up
+the group that the layout tool gives it with the grade's set-up, scan_en at 0 and one corner (set-up
 ``grade_150``, stem ``grade_150_flow_scan0_flow_one``).
 
 Worst slack by the sign-off timer per group (ns)
@@ -50,9 +51,9 @@ hclk (outputs)  4.634           4.497               0.730          0.753        
 path delay      0.457           4.940               none           none               1.532           6.207               none           none
 ==============  ==============  ==================  =============  =================  ==============  ==================  =============  =================
 
-Residual offset on the grade's layout. Each cell is laypnr's worst slack, with laypnr's slack less the
-sign-off's in brackets. ``grade_150`` with one corner and scan_en at 0 is the grade's set-up on laypnr's
-extraction. ``grade_150`` with two corners and scan_en free is the flow's own reading, as
+Residual offset on the grade's layout. Each cell is the layout tool's worst slack, with the layout
+tool's slack less the sign-off's in brackets. ``grade_150`` with one corner and scan_en at 0 is the
+grade's set-up on the layout tool's extraction. ``grade_150`` with two corners and scan_en free is the flow's own reading, as
 ``flow/open_stage.tcl`` loads the stages. Its figures equal ``build/zbs_150/reports/final_timing.txt``
 (setup 0.162 and 1.544 ns, hold 0.254 and 0.069 ns). ``plain`` on the sign-off's parasitics in the
 sign-off's reading order shows the timers' agreement apart from extraction.
@@ -101,7 +102,7 @@ grade_150  flow        free     flow     two      0.135 (+0.018)  0.403 (+0.021)
 plain      so          0        signoff  one      0.117 (-0.000)  0.382 (+0.000)  0.048 (-0.001)  0.117 (-0.081)  0.117 (+0.000)  0.233 (-0.033)
 =========  ==========  =======  =======  =======  ==============  ==============  ==============  ==============  ==============  ==============
 
-Endpoints, slow corner, the sign-off's 200 worst setup ends: laypnr less sign-off (ns)
+Endpoints, slow corner, the sign-off's 200 worst setup ends: layout tool less sign-off (ns)
 
 =========  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up     parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -111,7 +112,7 @@ grade_150  flow        free     flow     two      200   -0.018  0.029   -0.097
 plain      so          0        signoff  one      200   -0.000  0.000   +0.002
 =========  ==========  =======  =======  =======  ====  ======  ======  =======
 
-Endpoints, fast corner, the sign-off's 100 worst hold ends: laypnr less sign-off (ns)
+Endpoints, fast corner, the sign-off's 100 worst hold ends: layout tool less sign-off (ns)
 
 =========  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up     parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -121,7 +122,7 @@ grade_150  flow        free     flow     two      100   +0.015  0.012   +0.037
 plain      so          0        signoff  one      100   -0.000  0.000   -0.003
 =========  ==========  =======  =======  =======  ====  ======  ======  =======
 
-Endpoints, slow corner, the sign-off's 100 worst hold ends: laypnr less sign-off (ns)
+Endpoints, slow corner, the sign-off's 100 worst hold ends: layout tool less sign-off (ns)
 
 =========  ==========  =======  =======  =======  ====  ======  ======  =======
 set-up     parasitics  scan_en  order    session  ends  mean    spread  largest
@@ -135,8 +136,8 @@ Memory read and input paths by the sign-off timer, and the memory lead (ns). "re
 slack of an endpoint whose worst path starts at one of the memory's ``A_DOUT`` pins, "ends" the number of
 such endpoints, and "inputs" the worst setup slack into the memory's own pins. The sign-off's
 ``setup.rpt`` holds five paths a group and none from a memory, so the clock columns come from the flow's
-clock report ``build/<level>/reports/route_clock.txt`` (``scripts/clock_report.tcl``, laypnr on the
-route stage's extraction, slow corner). That of ``zbs`` was written with ``build/zbs/final.odb`` of the
+clock report ``build/<level>/reports/route_clock.txt`` (``scripts/clock_report.tcl``, the layout tool
+on the route stage's extraction, slow corner). That of ``zbs`` was written with ``build/zbs/final.odb`` of the
 layout that its sign-off run read. "clock slow" is the arrival at the memory's ``A_CLK``, "lead on
 registers" the mean arrival at the registers that drive its pins or capture its outputs less that, and
 "lead on group" the same for the registers of its clock group.
@@ -162,8 +163,8 @@ zbs_150  u_vmem.u_macro   1.692      64    u_seq.vmem_capture[13]$_DFF_PP0_/D   
 zbs_150  u_lmem.u_macro   1.699      64    u_seq.lmem_capture[31]$_DFF_PP0_/D     4.115        4.742      64    5.428        1.590       1.143              1.126
 =======  ===============  =========  ====  =====================================  ===========  =========  ====  ===========  ==========  =================  =============
 
-Paths that would fail first. Each variant is one laypnr session at the slow corner with
-``scripts/grade_tables.tcl``. On ``build/zbs_150/place.odb`` the clocks are ideal and the parasitics come
+Paths that would fail first. Each variant is one layout-tool session at the slow corner with
+``tools/grade_tables.tcl``. On ``build/zbs_150/place.odb`` the clocks are ideal and the parasitics come
 from ``estimate_parasitics -placement``. On ``build/zbs_150/final.odb`` the clocks are propagated and the
 parasitics are ``build/zbs_150/final_slow.spef``, and no lead is set, since the clock tree holds it.
 "lead" is the clock latency put on every macro ``A_CLK`` pin (``set_clock_latency -1.10``).
@@ -172,8 +173,9 @@ parasitics are ``build/zbs_150/final_slow.spef``, and no lead is set, since the 
 * b: a without the memory lead.
 * c: a with hresetn bounded at one clk period,
   ``set_max_delay 6.667 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]``.
-* d: a with the frozen levels' hook ``tools/laypnr_timing.tcl`` (``set_signoff_aim`` with its defaults,
-  which here take ``-share 1.04 -coupling 2 -stacks 1``, message LPN-0121) in place of the grade's.
+* d: a with the frozen levels' hook ``tools/laypnr_timing.tcl`` (the aim with its defaults, which here
+  are a share of 1.04 with the crosstalk terms and the stacked inputs on, as the layout tool's settings
+  message states, ``tools/timing-settings.rst``) in place of the grade's.
 
 scan_en 0 holds scan_en and test_mode at 0, as the constraints' functional mode does. scan_en free
 frees both, as ``flow/place.tcl`` does. The row ``a`` with scan_en free reads as
@@ -244,7 +246,7 @@ a place scan_en free  2        13.334  6.264   u_frst_sync.sync_meta$_DFF_P_/D
 c final scan_en 0     1        6.667   -1.772  u_frst_sync.sync_meta$_DFF_P_/D
 ====================  =======  ======  ======  ===============================
 
-The synthesis (``build/zbs_150/logs/synth.log``, gatesyn at ideal clocks with wires by fan-out, before any
+The synthesis (``build/zbs_150/logs/synth.log``, at ideal clocks with wires by fan-out, before any
 repair) reads a worst slack of -1.217 ns and a total negative slack of -341.416 ns. Its latest path runs
 from ``u_zmem0/u_macro/A_DOUT[0]`` to ``u_seq/zmem0_capture[0]$_DFF_PP0_/D`` (message FLOW-046). Its own
 estimate of the layout misses the clock by 0.02 ns (message FLOW-040). The synthesis sets no memory lead.
@@ -290,8 +292,11 @@ Those of ``zbs_150`` are the grade's whole sign-off run in ``build/signoff/zbs_1
 parasitics were copied to ``/var/cache/zbs/g150/so``, from which the tables were made. No sign-off run was
 started for this record.
 
-The libraries are the Makefile's SLOW_LIBS and FAST_LIBS with ``BUILD=build/zbs_150``. laypnr ran
-with one thread a session, at most four sessions at a time. The correlation runs, at both corners:
+The libraries are the Makefile's SLOW_LIBS and FAST_LIBS with ``BUILD=build/zbs_150``. The layout tool
+ran with one thread a session, at most four sessions at a time. ``$PNR_SESSION`` below stands for the
+layout-tool session of ``tools/back.mk`` with one thread (``$(call PNR_SESSION,1)``). The sessions ran
+the scripts as ``scripts/timer_correlation.tcl`` and ``scripts/grade_tables.tcl``. They have since
+moved to ``tools/`` with no change but their comments. The correlation runs, at both corners:
 
 .. code-block:: sh
 
@@ -300,7 +305,7 @@ with one thread a session, at most four sessions at a time. The correlation runs
    TC_SPEF_OTHER=build/zbs_150/final_fast.spef TC_OUT=OUT/grade_150_flow_scan0_flow_one_slow.tsv \
    SLOW_LIBS=... FAST_LIBS=... SDC_FUNC=constraints/zbs_150_func.sdc \
    PNR_TIMING_HOOK=tools/laypnr_timing_150.tcl \
-   laypnr -threads 1 -no_splash -exit scripts/timer_correlation.tcl
+   $PNR_SESSION tools/timer_correlation.tcl
 
 with ``TC_SCAN=free TC_SESSION=two`` for the flow's reading, and ``TC_SETUP=plain TC_ORDER=signoff`` with
 the sign-off's ``parasitics/<corner>.spef`` for the ``plain so`` row. The variants:
@@ -310,7 +315,7 @@ the sign-off's ``parasitics/<corner>.spef`` for the ``plain so`` row. The varian
    GT_VARIANT=a GT_SCAN=0 GT_DB=build/zbs_150/place.odb GT_SPEF=placement GT_OUT=GT/a_place_scan0.tsv \
    SLOW_LIBS=... SDC_FUNC=constraints/zbs_150_func.sdc PNR_TIMING_HOOK=tools/laypnr_timing_150.tcl \
    LEVEL_SETTINGS=flow/levels/zbs_150.tcl RC_SCRIPT=$PLATFORM_DIR/setRC.tcl \
-   laypnr -threads 1 -no_splash -exit scripts/grade_tables.tcl
+   $PNR_SESSION tools/grade_tables.tcl
 
 for a, b, c and d on ``place.odb`` with scan_en 0, a with ``GT_SCAN=free``, and c on ``final.odb`` with
 ``GT_SPEF=build/zbs_150/final_slow.spef``. The tables were pasted unchanged from:
@@ -328,15 +333,18 @@ for a, b, c and d on ``place.odb`` with scan_en 0, a with ``GT_SCAN=free``, and 
        --variants GT/a_place_scan0.tsv GT/b_place_scan0.tsv GT/c_place_scan0.tsv GT/d_place_scan0.tsv \
        GT/a_place_scanfree.tsv GT/c_final_scan0.tsv
 
-ZBS_OUT holds the laypnr files of runs/timer-correlation.rst on ``zbs``. The options ``--label``,
+ZBS_OUT holds the layout tool's files of runs/timer-correlation.rst on ``zbs``. The options ``--label``,
 ``--beside``, ``--clock-report``, ``--variants`` and ``--tables`` are new. Without ``--tables`` the script
 writes the same output as before: its output for the 16 stems of runs/timer-correlation.rst and for all
-of that record's files is byte for byte that of commit 0a1d2aa's script.
+of that record's files is byte for byte that of commit 0a1d2aa's script. The script's endpoint tables
+are now titled "layout tool less sign-off". On the raw files of both records, in
+``/var/cache/zbs/corr/out`` and ``/var/cache/zbs/g150``, its output differs from that of the previous
+script in these three titles alone, and the tables of both records hold the new titles.
 
 Checks seen to fail
 -------------------
 
-* ``scripts/grade_tables.tcl`` checks that the hresetn path is required within 1 ns under the bound that
+* ``tools/grade_tables.tcl`` checks that the hresetn path is required within 1 ns under the bound that
   the variant sets (two clk periods, or one with c). Run with ``SDC_FUNC=constraints/zbs_func.sdc``, which
   sets no bound from hresetn to clk, it exits with 1: "the hresetn path is required at 7.880 ns, not
   within 1 ns under 16.666 ns". It also exits with 1 on the unknown variant ``e``.
@@ -347,8 +355,8 @@ Checks seen to fail
 Weaknesses
 ----------
 
-* laypnr with the grade's set-up reads more slack than the sign-off timer in these groups: setup at the
-  slow corner on asynchronous (+0.014 ns) and hclk outputs (+0.070 ns), hold at the slow corner on
+* The layout tool with the grade's set-up reads more slack than the sign-off timer in these groups:
+  setup at the slow corner on asynchronous (+0.014 ns) and hclk outputs (+0.070 ns), hold at the slow corner on
   acc_loop (+0.021 ns), asynchronous (+0.060 ns) and clk (+0.013 ns), and hold at the fast corner on
   acc_loop (+0.018 ns), asynchronous (+0.021 ns), clk (+0.007 ns, +0.020 ns with two corners) and hclk
   (+0.001 ns). Setup at the fast corner reads up to +0.044 ns more (asynchronous). On the
@@ -360,7 +368,7 @@ Weaknesses
 * ``sta.tsv`` holds one path an endpoint. The memory read slack is that of endpoints whose worst path
   starts at the memory. A path from ``A_DOUT`` that is not its endpoint's worst path is not seen. Each
   memory has 64 such endpoints at both corners.
-* The memory lead is the flow's reading on laypnr's extraction, not the sign-off timer's.
+* The memory lead is the flow's reading on the layout tool's extraction, not the sign-off timer's.
 * The bound of two clk periods on hresetn rests on the minimum low time of hresetn in the interface
   (four clk periods, doc/interface.rst, Resets) and on the synchroniser's two stages. No testbench
   assertion or proof of that bound was run or read for this record. The sign-off slack of hresetn against

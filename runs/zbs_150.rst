@@ -58,13 +58,13 @@ causes, by their size on the mean of the sign-off's 200 worst setup endpoints at
    * - The aim's factor on late data, 1.15 with both corners loaded (1.04 with the slow corner alone),
        on top of the constraints' 5% derate, so that the late derate counts twice
      - 0.54 to 0.75 ns
-     - removed (``-share 1.0``)
+     - removed (the aim's share set to 1.0)
    * - The aim's crosstalk terms, which the sign-off timer does not model
      - 0.43 ns
-     - removed (``-coupling 1``)
+     - removed (no crosstalk terms)
    * - The aim's fitted terms and stacked inputs
      - 0.27 and 0.04 ns
-     - removed with the two above (``-stacks 0``; the fitted terms go with ``-coupling 1``)
+     - removed with the two above (no stacked inputs; the fitted terms go with the crosstalk terms)
    * - The layout tool's extraction against the sign-off's
      - -0.075 to +0.070 ns by group
      - kept as the stated offset below
@@ -97,8 +97,8 @@ edge over its real capacity (``build/zbs_150/logs/route.log``; ``zbs``'s route s
 Paths that fail first
 ---------------------
 
-Each line is a laypnr session on layout-2's placement at the slow corner with one part of the grade's
-set-up taken away (``scripts/grade_tables.tcl``, ``zbs_150-tables.rst``), or the synthesis log.
+Each line is a layout-tool session on layout-2's placement at the slow corner with one part of the
+grade's set-up taken away (``tools/grade_tables.tcl``, ``zbs_150-tables.rst``), or the synthesis log.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +139,9 @@ What failed on the way
 ----------------------
 
 - The timing set-up committed first in c0ab091 was a draft of the correlation, one option per call of
-  ``set_signoff_aim``. Each call replaces the last whole, so it ended as ``-share 1.15 -coupling 2
-  -stacks 0``. layout-1 had been made before the draft reached the file, with plain timing; 3d04e5b
-  replaced the draft by the single call.
+  the aim. Each call replaces the last whole, so it ended with the share at 1.15, the crosstalk terms
+  on and no stacked inputs (``tools/timing-settings.rst``). layout-1 had been made before the draft
+  reached the file, with plain timing; 3d04e5b replaced the draft by the single call.
 - A make call of the footprint check then made placement, clock tree, routing and finish again with
   the new set-up while a whole sign-off run read the layout. That run, at c0ab091, was stopped and
   its figures are not used. It had also failed the bench on reset_both seeds 8 and 9 before the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of laypnr's slacks (scripts/timer_correlation.tcl) beside the sign-off timer's (sta.tsv).
+"""Tables of the layout tool's slacks (tools/timer_correlation.tcl) beside the sign-off timer's (sta.tsv).
 
 Usage: timer_correlation.py SIGNOFF_TIMING_DIR OUT_DIR [--ends-setup N] [--ends-hold N] [--only STEM ...]
                             [--label NAME] [--beside NAME SIGNOFF_TIMING_DIR OUT_DIR]
@@ -7,11 +7,11 @@ Usage: timer_correlation.py SIGNOFF_TIMING_DIR OUT_DIR [--ends-setup N] [--ends-
                             [--tables groups memories variants]
 
 SIGNOFF_TIMING_DIR holds <corner>/sta.tsv of the sign-off run's functional mode. OUT_DIR holds the files
-that scripts/timer_correlation.tcl wrote, one for each set-up, parasitics, scan setting, reading order,
+that tools/timer_correlation.tcl wrote, one for each set-up, parasitics, scan setting, reading order,
 session and corner, named SETUP_PARASITICS_scanSCAN_ORDER_SESSION_CORNER.tsv; --only keeps those of the
 given stems (the name without _CORNER.tsv), in that order. The output is reStructuredText: per group and
 set-up the worst slack of each timer and their difference, and per endpoint set the mean, spread and
-largest of laypnr's slack less the sign-off's. Endpoint sets are the sign-off's N worst setup endpoints
+largest of the layout tool's slack less the sign-off's. Endpoint sets are the sign-off's N worst setup endpoints
 at the slow corner and its N worst hold endpoints at the fast and at the slow corner. Exits with 1 if a
 file is missing, a line is not understood, a stem has no file, or an endpoint of the sign-off has no
 slack in a set-up's file where scan_en is 0.
@@ -19,11 +19,11 @@ slack in a set-up's file where scan_en is 0.
 With --tables, only the tables named are written, for the pair given first (named by --label) and each
 pair given by --beside, whose OUT_DIR is filtered by the same --only. groups: each group's worst slack by
 the sign-off timer, setup and hold at both corners, one column a pair, each sign-off endpoint in the group
-that laypnr gives it. memories: for each memory (u_NAME.u_macro) the sign-off's worst setup slack of an
+that the layout tool gives it. memories: for each memory (u_NAME.u_macro) the sign-off's worst setup slack of an
 endpoint whose worst path starts at one of its A_DOUT pins, the endpoint of the worst one at the slow
 corner, and the worst setup slack of its own input pins, at both corners; with --clock-report, the lead of
 the memory's clock on its registers and on its group at the slow corner from the flow's clock report
-(scripts/clock_report.tcl). variants: the files of scripts/grade_tables.tcl given by --variants, each
+(scripts/clock_report.tcl). variants: the files of tools/grade_tables.tcl given by --variants, each
 group's worst setup slack a column, then each file's worst endpoints and its hresetn path; the two
 directories are not read for it. These tables exit with 1 as well if a memory has no such path or no row
 in the clock report, or a variants file lacks a line or has one that is not understood.
@@ -64,7 +64,7 @@ def read_signoff(path):
     return ends
 
 
-def read_laypnr(path):
+def read_flow_timer(path):
     ends, groups, header = {}, {}, None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split('\t')
@@ -145,7 +145,7 @@ def main():
         match = NAME.match(path.name)
         if not match:
             fail(f'{path.name} is not named SETUP_PARASITICS_scanSCAN_ORDER_SESSION_CORNER.tsv')
-        runs[(match['setup'], match['spef'], match['scan'], match['order'], match['session'], match['corner'])] = read_laypnr(path)
+        runs[(match['setup'], match['spef'], match['scan'], match['order'], match['session'], match['corner'])] = read_flow_timer(path)
     if not runs:
         fail(f'{args.out} has no set-up files')
     stem = lambda key: f'{key[0]}_{key[1]}_scan{key[2]}_{key[3]}_{key[4]}'
@@ -155,7 +155,7 @@ def main():
                 fail(f'no file of the stem {wanted}')
         runs = {key: runs[key] for wanted in args.only for key in sorted(runs) if stem(key) == wanted}
 
-    # The sign-off's report names no group; each of its endpoints takes the group that laypnr gives it
+    # The sign-off's report names no group; each of its endpoints takes the group that the layout tool gives it
     # under the same constraints with scan_en at 0, as the sign-off's functional mode holds it.
     groups_of = {}
     for corner in CORNERS:
@@ -190,7 +190,7 @@ def main():
 
     for (corner, side), keys in sets.items():
         print(f'Endpoints, {corner} corner, the sign-off\'s {len(keys)} worst {"setup" if side == "max" else "hold"} ends: '
-              f'laypnr less sign-off (ns)\n')
+              f'layout tool less sign-off (ns)\n')
         rows = []
         for (setup, spef, scan, order, session, c), ends in runs.items():
             if c != corner:
@@ -253,7 +253,7 @@ def read_clock_report(path):
 
 
 def pair_groups(signoff_dir, out_dir, only):
-    # the sign-off's worst slack per group and check, its endpoints grouped as laypnr groups them with scan_en at 0
+    # the sign-off's worst slack per group and check, its endpoints grouped as the layout tool groups them with scan_en at 0
     runs = {}
     for path in sorted(out_dir.glob('*.tsv')):
         match = NAME.match(path.name)
@@ -263,7 +263,7 @@ def pair_groups(signoff_dir, out_dir, only):
         if only and stem not in only:
             continue
         if match['scan'] == '0':
-            runs.setdefault(match['corner'], []).append(read_laypnr(path))
+            runs.setdefault(match['corner'], []).append(read_flow_timer(path))
     worst = {}
     for corner, name in CORNERS.items():
         path = signoff_dir / name / 'sta.tsv'
@@ -347,7 +347,7 @@ def tables(args):
 
 
 def read_variant(path):
-    # a file of scripts/grade_tables.tcl
+    # a file of tools/grade_tables.tcl
     if not path.exists():
         fail(f'{path} is missing')
     facts = {'group': {}, 'end': []}
