@@ -291,6 +291,17 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 7 at placement, all with free tracks
      - 0 (590 rules); LVS clean
      - 36,501 cells, 586,970 um² of cells, 22.94 mW
+   * - release run of 1.6: ``make signoff`` of both ECO configurations and the speed grade, ``signoff run
+       --release`` and ``--record`` of each in a clean checkout (``release-1.6.rst``; a first run of 74fb4ef
+       failed the grade's faults check, whose builds did not name their level)
+     - a3caa7f
+     - SIGNOFF PASS, release (all three)
+     - zbs +0.457 ns; zbs_compact +0.598 ns; zbs_150 +0.235 ns
+     - 0.00 ns
+     - +0.090, +0.077 and +0.048 ns fast
+     - as recorded
+     - 0 (590 rules); LVS clean
+     - the three layouts byte for byte those of their record runs
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and

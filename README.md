@@ -37,7 +37,9 @@ The 120 MHz figures come from the ECO configurations' whole sign-off runs `--rec
 release run of 1.5 in a clean checkout of cc52df7 (runs/release-1.5.rst: `make signoff`, then `--release` for both,
 each SIGNOFF PASS) rebuilt the same layouts byte for byte and gave the same figures. The `zbs_150` figures come
 from its whole sign-off run `--record` at 0a1d2aa on the layout made with the stage inputs of 3d04e5b
-(runs/zbs_150.rst, record-150), and its group figures from runs/zbs_150-tables.rst. Group figures are the sign-off
+(runs/zbs_150.rst, record-150), and its group figures from runs/zbs_150-tables.rst; the release run of 1.6 in a
+clean checkout of a3caa7f (runs/release-1.6.rst: `make signoff`, then `--release` for all three, each SIGNOFF PASS)
+rebuilt all three layouts byte for byte and recorded the same figures. Group figures are the sign-off
 timer's.
 
 | target | limit | zbs with eco1 | zbs_compact with eco1 | zbs_150 |
@@ -141,6 +143,8 @@ Open:
   BN-1, and the release runs fail on it).
 - Release 1.5: commit cc52df7 (tag `v1.5`); record runs/release-1.5.rst; the release run at cc52df7 (the functional
   ECO eco1 on both levels, correcting BN-1, runs/eco1.rst; both ECO configurations SIGNOFF PASS, release).
+- Release 1.6: commit a3caa7f (tag `v1.6`); record runs/release-1.6.rst; the release run at a3caa7f (the speed
+  grade `zbs_150` at 150 MHz beside both ECO configurations, runs/zbs_150.rst; all three SIGNOFF PASS, release).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it, with their reasons, are in
 doc/spec.rst, RTL freeze.
