@@ -1,6 +1,3 @@
-# Functional constraints of the speed grade zbs_150: those of the 120 MHz levels (constraints/zbs_func.sdc)
-# with clk at 6.667 ns and the bounds written as clk periods derived again for it; port budgets, uncertainties,
-# derates and path groups are unchanged.
 # clocks
 create_clock -name clk -period 6.667 [get_ports clk]
 create_clock -name hclk -period 13.333 [get_ports hclk]

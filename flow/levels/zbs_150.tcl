@@ -1,7 +1,3 @@
-# Settings of the speed grade zbs_150: release 1.5's function laid out anew for clk at 6.667 ns in the outline
-# of zbs, with its macro columns, halos, grid, pin edges and pin order. Only the grade's stages read this file
-# (make LEVEL=zbs_150); a figure that differs from zbs's (flow/levels/zbs.tcl) gives its reason here.
-
 # outline: whole rows of 3.78 um and sites of 0.48 um, margins of 16 sites and 2 rows round the core
 # (specification, Floorplan: 1.6:1 and 54 % with the macros for the netlist frozen at b12223d)
 set level(rows) 330
