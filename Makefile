@@ -17,21 +17,28 @@ DESIGN = $(LEVEL)
 GRADES = zbs_150
 GRADE_SOURCE = eco1
 
-# A functional ECO on the level's frozen final database (ECO=eco1): the RTL and bench are the checkout's with
-# the ECO's patch applied, in a copy of their own (mk/eco.mk), and the level's ECO stages have a build folder
-# of their own beside the frozen one, which they read but never write.
-ECOS = eco1
+# A functional ECO on a released final database (ECO=eco1 or eco2): the RTL and bench are the checkout's with
+# the ECO's patches applied in order, in a copy of their own (mk/eco.mk), and the ECO's stages have a build
+# folder of their own beside the start's, which they read but never write. eco1 starts from the frozen levels;
+# eco2 stacks on eco1 and starts from eco1's layouts and from the speed grade, whose function is eco1's.
+ECOS = eco1 eco2
+ECO_PATCHES_eco1 = eco/eco1.patch
+ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
+ECOS_zbs = eco1 eco2
+ECOS_zbs_compact = eco1 eco2
+ECOS_zbs_150 = eco2
+# the ECO whose layout an ECO starts from at a level (none: the level's own)
+ECO_BASE_eco1 =
+ECO_BASE_eco2 = $(if $(filter $(LEVEL),$(GRADES)),,eco1)
 ECO ?=
 ifneq ($(ECO),)
-ifeq ($(filter $(ECO),$(ECOS)),)
-$(error ECO is '$(ECO)'; the ECOs are $(ECOS))
-endif
-ifneq ($(filter $(LEVEL),$(GRADES)),)
-$(error ECO is '$(ECO)' on the speed grade $(LEVEL); ECOs apply to the frozen levels only)
+ifeq ($(filter $(ECO),$(ECOS_$(LEVEL))),)
+$(error ECO is '$(ECO)' at the level $(LEVEL), which takes $(ECOS_$(LEVEL)))
 endif
 export BUILD = build/$(DESIGN)_$(ECO)
 export RTL_FILES = $(patsubst rtl/%,build/$(ECO)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
-DESIGN_JSON = eco/$(ECO)_design.json
+# the speed grade's ECO has a design file of its own, with the grade's clock and constraints
+DESIGN_JSON = eco/$(if $(filter $(LEVEL),$(GRADES)),$(DESIGN)_)$(ECO)_design.json
 else ifneq ($(filter $(LEVEL),$(GRADES)),)
 export BUILD = build/$(DESIGN)
 export RTL_FILES = $(patsubst rtl/%,build/$(GRADE_SOURCE)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
@@ -42,6 +49,12 @@ export RTL_FILES = $(sort $(wildcard rtl/*.v))
 DESIGN_JSON = design.json
 endif
 FROZEN_BUILD = build/$(DESIGN)
+ECO_BASE = $(ECO_BASE_$(ECO))
+ECO_START_BUILD = build/$(DESIGN)$(if $(ECO_BASE),_$(ECO_BASE))
+# the ECO's synthesis: the frozen script and settings on its patched copy, for the speed grade at its own
+# constraints in a folder of its own
+ECO_SYNTH_DIR = $(if $(filter $(LEVEL),$(GRADES)),build/$(ECO)_$(LEVEL),build/$(ECO))
+ECO_SYNTH = $(ECO_SYNTH_DIR)/synth.v
 export LEVEL_SETTINGS = flow/levels/$(DESIGN).tcl
 export TOP = zbs_top
 # the cell name of the hand-off views: the RTL's top for zbs, the level's own name for the derivative, so
@@ -86,7 +99,7 @@ endif
 
 # the speed grade's sources are the ECO's patched copy, made again whenever the checkout or the patch changes
 ifneq ($(filter $(LEVEL),$(GRADES)),)
-ifeq ($(ECO),)
+ifeq ($(ECO)$(ECO_SYNTH_RUN),)
 .PHONY: grade-source
 grade-source:
 	$(MAKE) --no-print-directory ECO=$(GRADE_SOURCE) LEVEL=zbs eco-source

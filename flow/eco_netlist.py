@@ -19,6 +19,8 @@ import sys
 from collections import defaultdict
 
 PATTERNS = 32768
+# the fewest patterns at each value for a net that a strict copy matches by function
+STRICT_PATTERNS = 64
 BLOCKS = 4
 WEIGHTS = (0.0625, 0.125, 0.25, 0.5, 0.75, 0.875, 0.9375)
 
@@ -471,6 +473,11 @@ def main():
     parser.add_argument('--rounds-min', type=int, default=3, help='fewest rounds of patterns')
     parser.add_argument('--max-fanout', type=int, default=8, help="the library's fanout limit")
     parser.add_argument('--buffer', default='sg13g2_buf_2', help='the buffer that takes loads past the limit')
+    parser.add_argument('--copy-endpoint', action='append', default=[],
+                        help="endpoints (glob of INSTANCE/PIN) that take a copy of the synthesis' logic, for a change "
+                             "that the patterns cannot show")
+    parser.add_argument('--buffer-new-nets', action='store_true',
+                        help='give a net that an added cell drives buffers for its loads past the limit')
     parser.add_argument('--positions', help="the layout's cells, a line each: name x y (um)")
     parser.add_argument('--inserted-port', action='append', default=[],
                         help='output ports that the layout drives and the synthesis ties (scan outputs); glob')
@@ -585,6 +592,23 @@ def main():
             table.setdefault(value, []).append(net)
         return table
 
+    # the table without the given nets: a rectification may not take its source from its own fanout, which
+    # would close a loop
+    def table_without(table, nets):
+        result = table
+        for net in nets:
+            value = layout.model.value.get(net)
+            if value not in result or net not in result[value]:
+                continue
+            if result is table:
+                result = dict(table)
+            kept = [other for other in result[value] if other != net]
+            if kept:
+                result[value] = kept
+            else:
+                del result[value]
+        return result
+
     # of the layout's nets with one function, the one with a pin nearest to where it is needed; ports count
     # as far, so that a copy of a port's buffered net is taken where there is one
     # A net whose loads would then pass the fanout limit comes last, and if it is the only one, a buffer of
@@ -611,17 +635,30 @@ def main():
         # the buffer's own input is a load too, so loads that this ECO put on the net move behind it
         net = best[3]
         output = new_net()
-        add_cell(args.buffer, {'A': net, 'X': output})
+        buffer = add_cell(args.buffer, {'A': net, 'X': output})
         excess = len(model.loads.get(net, [])) + 1 - args.max_fanout
         for instance, pin in list(eco_loads[net]):
             if excess <= 0:
                 break
+            if instance == buffer:
+                continue
             netlist.instances[instance][1][pin] = output
             eco_loads[net].remove((instance, pin))
             eco_loads[output].append((instance, pin))
             excess -= 1
+        # where too few of its loads are new, start loads nearest to where the new one is needed follow them
         if excess > 0:
-            raise SystemExit('eco_netlist: %s would pass the fanout limit, and too few of its loads are new' % net)
+            def distance(load):
+                place = positions.get(load[0])
+                if anchor is None or place is None:
+                    return float('inf')
+                return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
+            start_loads = [load for load in model.loads.get(net, []) if load[0] != buffer and load[0] in start]
+            for instance, pin in sorted(start_loads, key=lambda load: (distance(load), load))[:excess]:
+                netlist.instances[instance][1][pin] = output
+                excess -= 1
+        if excess > 0:
+            raise SystemExit('eco_netlist: %s would pass the fanout limit, and too few of its loads can move' % net)
         table.setdefault(value, []).append(output)
         return output
 
@@ -645,20 +682,29 @@ def main():
         return '%sn%d' % (args.prefix, counter[0])
 
     # copy of a net of the synthesis into the layout, gate by gate, down to nets the layout has
-    def realise(net, table, made, anchor, dry=False):
+    # A copy of a named endpoint's logic is strict: a net that the patterns hold at one value in all but a few
+    # of them (a wide OR, say) is copied gate for gate, not matched by function, since many such nets look alike.
+    def trusted(value):
+        ones = value.bit_count()
+        return min(ones, PATTERNS - ones) >= STRICT_PATTERNS
+
+    def realise(net, table, made, anchor, dry=False, copy_top=False, strict=False):
         net = new.find(net)
         value = new.evaluate(net)
-        if value in table:
+        gate = net in new.driver and liberty.get(synth.instances[new.driver[net][0]][0]) is not None and \
+            not liberty[synth.instances[new.driver[net][0]][0]]['sequential']
+        match = not copy_top and (not strict or not gate or trusted(value))
+        if value in table and match:
             return pick(table, value, anchor, 1, dry), 0
-        if value in made:
+        if value in made and match:
             return made[value], 0
         complement = value ^ mask
+        if not gate:
+            raise SystemExit('eco_netlist: %s of the synthesis has no match in the layout' % net)
         instance, pin = new.driver[net]
         master, pins = synth.instances[instance]
         cell = liberty.get(master)
-        if cell is None or cell['sequential']:
-            raise SystemExit('eco_netlist: %s of the synthesis (%s) has no match in the layout' % (net, instance))
-        if complement in table:
+        if complement in table and match:
             if dry:
                 made[value] = 'dry'
                 return 'dry', 1
@@ -671,7 +717,7 @@ def main():
         for pin_name, pin_net in pins.items():
             if pin_name in cell['outputs']:
                 continue
-            connections[pin_name], extra = realise(pin_net, table, made, anchor, dry)
+            connections[pin_name], extra = realise(pin_net, table, made, anchor, dry, strict=strict)
             cost += extra
         output = 'dry' if dry else new_net()
         for pin_name, pin_net in pins.items():
@@ -753,7 +799,10 @@ def main():
             for net in candidates:
                 pool.setdefault(layout.model.value[net], ('old', net))
             pool = [(value, origin) for value, origin in pool.items() if value not in (0, mask)]
-            best = None
+            # every option with the changed endpoints it reaches, tried most reached first: an option can fix no
+            # more than it reaches, so the search ends at the first that reaches fewer than the best fixes; of
+            # options that score alike, the first in the order of the nets' names is taken
+            options_reaching = []
             for net in sorted(candidates):
                 loads = layout.model.loads.get(net, [])
                 options = [tuple(loads)] + ([(load,) for load in loads] if len(loads) > 1 else [])
@@ -761,56 +810,61 @@ def main():
                     gates, reached = layout.fanout(pins, args.fanout_limit)
                     if gates is None:
                         continue
-                    fixes = reached & changed_set
-                    if not fixes:
-                        continue
-                    if best and len(fixes) < len(best[0]):
-                        continue
-                    zero = layout.simulate(gates, {pin: 0 for pin in pins}, reached)
-                    one = layout.simulate(gates, {pin: mask for pin in pins}, reached)
-                    ok0 = mask
-                    ok1 = mask
-                    for key in reached:
-                        want = target.get(key, layout.model.value[layout.ends[key]])
-                        ok0 &= ~(zero[key] ^ want)
-                        ok1 &= ~(one[key] ^ want)
-                    ok0 &= mask
-                    ok1 &= mask
-                    if (ok0 | ok1) != mask:
-                        continue
-                    care = ok0 ^ ok1
-                    need = ok1 & ~ok0
-                    found = None
-                    for value, origin in pool:
-                        if (value ^ need) & care == 0:
-                            cost = 0
-                            if origin[0] == 'new' and value not in table:
-                                cost = realise(origin[1], table, {}, None, dry=True)[1]
-                            if found is None or cost < found[0]:
-                                found = (cost, value, origin)
-                            if cost == 0:
-                                break
-                    if found is None:
-                        continue
-                    score = (len(fixes), -found[0], -len(pins))
-                    if best is not None and score[:2] == best[1][:2]:
-                        score = score[:2] + (-dead_after(pins), -len(pins))
-                        if len(best[1]) == 3:
-                            best = (best[0], best[1][:2] + (-dead_after(best[3]), best[1][2]), best[2], best[3], best[4])
-                    else:
-                        score = score[:2] + (-dead_after(pins), -len(pins))
-                    if best is None or score > best[1]:
-                        best = (fixes, score, net, pins, found)
+                    count = len(reached & changed_set)
+                    if count:
+                        options_reaching.append((-count, len(options_reaching), net, pins))
+            options_reaching.sort()
+            best = None
+            best_order = None
+            for minus_count, order, net, pins in options_reaching:
+                if best and -minus_count < len(best[0]):
+                    break
+                gates, reached = layout.fanout(pins, args.fanout_limit)
+                fixes = reached & changed_set
+                zero = layout.simulate(gates, {pin: 0 for pin in pins}, reached)
+                one = layout.simulate(gates, {pin: mask for pin in pins}, reached)
+                ok0 = mask
+                ok1 = mask
+                for key in reached:
+                    want = target.get(key, layout.model.value[layout.ends[key]])
+                    ok0 &= ~(zero[key] ^ want)
+                    ok1 &= ~(one[key] ^ want)
+                ok0 &= mask
+                ok1 &= mask
+                if (ok0 | ok1) != mask:
+                    continue
+                care = ok0 ^ ok1
+                need = ok1 & ~ok0
+                downstream = {output for gate in gates for output in layout.gates[gate][2].values()}
+                source_table = table_without(table, downstream)
+                found = None
+                for value, origin in pool:
+                    if (value ^ need) & care == 0:
+                        if value not in source_table and origin[0] == 'old' and origin[1] in downstream:
+                            continue
+                        cost = 0
+                        if origin[0] == 'new' and value not in source_table:
+                            cost = realise(origin[1], source_table, {}, None, dry=True)[1]
+                        if found is None or cost < found[0]:
+                            found = (cost, value, origin)
+                        if cost == 0:
+                            break
+                if found is None:
+                    continue
+                score = (len(fixes), -found[0], -dead_after(pins), -len(pins))
+                if best is None or score > best[1] or (score == best[1] and order < best_order):
+                    best = (fixes, score, net, pins, found, source_table)
+                    best_order = order
             if best is None:
                 break
-            fixes, score, net, pins, (cost, value, origin) = best
+            fixes, score, net, pins, (cost, value, origin), source_table = best
             anchor = positions.get(pins[0][0])
-            if value in table:
-                source = pick(table, value, anchor, len(pins))
+            if value in source_table:
+                source = pick(source_table, value, anchor, len(pins))
             elif origin[0] == 'old':
                 source = origin[1]
             else:
-                source = realise(origin[1], table, {}, anchor)[0]
+                source = realise(origin[1], source_table, {}, anchor)[0]
             for instance, pin in pins:
                 master, connections = netlist.instances[instance]
                 connections[pin] = source
@@ -820,9 +874,26 @@ def main():
                        % (len(fixes), net, len(pins), source, cost))
             layout.refresh()
 
-        # 2. what is left: the synthesis' logic copied from each changed endpoint
+        # 2. what is left: the synthesis' logic copied from each changed endpoint, and in the first round from
+        #    each named endpoint, gate for gate from its last gate back to nets whose function the layout has
         table = layout_functions()
         made = {}
+        copied = False
+        copies = {}
+        if pattern_round == 0:
+            for key in sorted(new_ends):
+                instance, pin = key
+                if instance == 'port' or key not in layout.ends or pin in args.ignore_pin:
+                    continue
+                if not any(fnmatch.fnmatchcase('%s/%s' % key, pattern) for pattern in args.copy_endpoint):
+                    continue
+                source = realise(new_ends[key], table, copies, positions.get(instance), copy_top=True, strict=True)[0]
+                netlist.instances[instance][1][pin] = source
+                log.append('copied the logic of the named endpoint %s/%s' % key)
+                copied = True
+            if copied:
+                layout.refresh()
+                table = layout_functions()
         for key in changed_ends():
             source = realise(new_ends[key], table, made, positions.get(key[0]))[0]
             instance, pin = key
@@ -851,6 +922,29 @@ def main():
             break
 
     remaining = changed_ends()
+
+    # a net that an added cell drives takes buffers past the fanout limit: its loads in groups by place, each
+    # group behind a buffer of its own, the groups' buffers on the net
+    buffered = []
+    for net, loads in sorted(layout.model.loads.items()):
+        driver = layout.model.driver.get(net)
+        if not args.buffer_new_nets or driver is None or driver[0] not in added or len(loads) <= args.max_fanout:
+            continue
+        groups = -(-len(loads) // args.max_fanout)
+        if groups > args.max_fanout:
+            raise SystemExit('eco_netlist: %s has %d loads, more than one level of buffers takes' % (net, len(loads)))
+        ordered = sorted(loads, key=lambda load: positions.get(load[0], (0.0, 0.0)))
+        size = -(-len(ordered) // groups)
+        for index in range(groups):
+            output = new_net()
+            add_cell(args.buffer, {'A': net, 'X': output})
+            for instance, pin in ordered[index * size:(index + 1) * size]:
+                netlist.instances[instance][1][pin] = output
+        buffered.append(net)
+        log.append('buffered %d loads of %s in %d groups' % (len(loads), net, groups))
+    if buffered:
+        layout.refresh()
+        remaining = changed_ends()
 
     # no net that the edits touch may pass the fanout limit
     start_loads = defaultdict(int)

@@ -1,14 +1,15 @@
-# Functional ECO eco1 on the frozen level's final database: the netlist difference to the synthesis of the
-# patched RTL goes into the database, only the new cells are placed, with every start cell locked, and only
-# the changed nets are routed again. A database is written after each step, and nothing outside the ECO's
-# build folder.
+# A functional ECO (ECO, the ECO's name) on its start's final database: the netlist difference to the
+# synthesis of the patched RTL goes into the database, only the new cells are placed, with every start cell
+# locked, and only the changed nets are routed again. A database is written after each step, and nothing
+# outside the ECO's build folder.
+set eco $::env(ECO)
 set stage_input $::env(ECO_START)
-set stage_output $::env(BUILD)/eco1
+set stage_output $::env(BUILD)/$eco
 set ::clock_tree_built 1
 source flow/open_stage.tcl
 source $::env(PNR_ECO_HOOK)
 
-set eco_prefix eco1_
+set eco_prefix ${eco}_
 set start_cells {}
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [$inst getPlacementStatus]
@@ -26,7 +27,7 @@ proc find_inst {name} {
         set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
     }
     if {$inst eq "NULL"} {
-        error "eco1: no cell $name in the database"
+        error "$::eco: no cell $name in the database"
     }
     return $inst
 }
@@ -38,7 +39,7 @@ proc find_net {name} {
     }
     if {$net eq "NULL"} {
         if {![string match $::eco_prefix* $name]} {
-            error "eco1: no net $name in the database"
+            error "$::eco: no net $name in the database"
         }
         set net [odb::dbNet_create $::block $name]
         lappend ::new_nets $name
@@ -58,7 +59,7 @@ proc touch_net {net} {
 proc eco_add_cell {name master_name connections} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
-        error "eco1: no master $master_name"
+        error "$::eco: no master $master_name"
     }
     set inst [odb::dbInst_create $::block $master $name]
     foreach {pin net_name} $connections {
@@ -94,9 +95,9 @@ proc eco_remove_cell {name} {
 }
 
 # 1. the netlist difference: registers, clock gates, memories and ports by name, other nets by function
-set start_netlist $::env(BUILD)/eco1_start.v
+set start_netlist $::env(BUILD)/${eco}_start.v
 write_verilog -remove_cells $fill_cells $start_netlist
-set positions $::env(BUILD)/eco1_positions.txt
+set positions $::env(BUILD)/${eco}_positions.txt
 set channel [open $positions w]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -105,32 +106,45 @@ foreach inst [$block getInsts] {
 }
 close $channel
 exec $::env(PYTHON_EXE) flow/eco_netlist.py --layout $start_netlist --synth $::env(ECO_SYNTH) \
-    --liberty [lindex $::env(SLOW_LIBS) 0] --prefix $eco_prefix --inserted-port {scan_out*} \
-    --positions $positions --edits $::env(BUILD)/eco1_edits.tcl --report $reports/eco1_netlist.txt >@ stdout 2>@ stderr
+    --liberty [lindex $::env(SLOW_LIBS) 0] --prefix $eco_prefix --inserted-port {scan_out*} --buffer-new-nets \
+    {*}$::env(ECO_NETLIST_OPTIONS) \
+    --positions $positions --edits $::env(BUILD)/${eco}_edits.tcl --report $reports/${eco}_netlist.txt >@ stdout 2>@ stderr
 
 global_route -start_incremental
-source $::env(BUILD)/eco1_edits.tcl
+source $::env(BUILD)/${eco}_edits.tcl
 global_connect
-write_db $::env(BUILD)/eco1_netlist.odb
+write_db $::env(BUILD)/${eco}_netlist.odb
 
 # 2. placement of the new cells: each goes to the middle of the cells that it connects to, the fill
 # under it gives way, and the legaliser moves it alone, with every start cell locked
+# (start cells only; a new cell that connects to none takes the new cells already placed)
 proc neighbours_centre {inst} {
     set xs {}
     set ys {}
+    set new_xs {}
+    set new_ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell eq $inst || [lsearch -exact $::new_cells [$cell getName]] >= 0} continue
+            if {$cell eq $inst} continue
             set box [$cell getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[lsearch -exact $::new_cells [$cell getName]] < 0} {
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            } elseif {[dict exists $::placed [$cell getName]]} {
+                lappend new_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend new_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
         }
     }
     if {$xs eq ""} {
-        error "eco1: new cell [$inst getName] connects to no placed cell"
+        set xs $new_xs
+        set ys $new_ys
+    }
+    if {$xs eq ""} {
+        error "$::eco: new cell [$inst getName] connects to no placed cell"
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
@@ -151,6 +165,57 @@ for {set pass 0} {$pass < 4} {incr pass} {
         $inst setLocation {*}$centre
         $inst setPlacementStatus PLACED
         dict set placed $name 1
+    }
+}
+
+# a net that a new cell drives and whose pins span more than ECO_BUFFER_SPAN um (empty: none) gets a buffer
+# beside its driver, which drives the net's loads: a small new cell would drive the long wire slowly
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+set buffered_nets {}
+if {$::env(ECO_BUFFER_SPAN) ne ""} {
+    set span_limit [expr {$::env(ECO_BUFFER_SPAN) * $dbu}]
+    set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [net_span $net] <= $span_limit} continue
+            set index [expr {[llength $buffered_nets] + 1}]
+            set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}buffer$index]
+            set output [odb::dbNet_create $block ${eco_prefix}buffered$index]
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $inst} {
+                    lappend loads $load
+                }
+            }
+            foreach load $loads {
+                $load disconnect
+                $load connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            dict set placed [$buffer getName] 1
+            lappend new_cells [$buffer getName]
+            lappend new_nets [$output getName]
+            touch_net $net
+            touch_net $output
+            lappend buffered_nets [$net getName]
+        }
     }
 }
 
@@ -208,7 +273,7 @@ foreach fill $taken_fill {
 filler_placement -prefix ${eco_prefix}fill_ $fill_cells
 global_connect
 check_placement
-write_db $::env(BUILD)/eco1_place.odb
+write_db $::env(BUILD)/${eco}_place.odb
 
 # 3. routing of the changed nets alone: their wires are taken off, the global route updates their guides,
 # and the detailed router routes them on from what is left; antennas by metal bridges, so that no cell is
@@ -221,10 +286,10 @@ foreach name [dict keys $changed_nets] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco}_congestion.rpt
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 {*}$eco_route_antenna_options \
-    -output_drc $reports/eco1_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/eco1_antenna.rpt]
+    -output_drc $reports/${eco}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/${eco}_antenna.rpt]
 
 # start cells as they were
 foreach inst [$block getInsts] {
@@ -237,13 +302,14 @@ write_routed
 
 # 4. timing on the ECO's own extracted wires
 read_extraction $stage_output
-report_stage eco1
+report_stage $eco
 
-set summary [open $reports/eco1_summary.txt w]
+set summary [open $reports/${eco}_summary.txt w]
 puts $summary "cells added [llength $new_cells]: $new_cells"
 puts $summary "cells removed [llength $removed_cells]: $removed_cells"
 puts $summary "fill cells removed under new cells [llength $removed_fill]: $removed_fill"
 puts $summary "nets changed [dict size $changed_nets]: [dict keys $changed_nets]"
+puts $summary "long nets buffered [llength $buffered_nets]: $buffered_nets"
 puts $summary "router markers [detailed_route_num_drvs]"
 puts $summary "antenna violations $antennas"
 close $summary

@@ -16,8 +16,8 @@ check-fourstate:
 	FOURSTATE_RUN='$(FOURSTATE_RUN)' scripts/check_fourstate.sh $(BUILD)/logs/check_fourstate.log $(FOURSTATE_FILES)
 
 # memory port registers on the compute reset and ungated clk, in the synthesised netlist (under ECO, the ECO's
-# synthesis) unless CHECK_NETLIST names another
-CHECK_NETLIST ?= $(if $(ECO),build/$(ECO)/synth.v,$(BUILD)/synth.v)
+# synthesis for the level) unless CHECK_NETLIST names another
+CHECK_NETLIST ?= $(if $(ECO),$(ECO_SYNTH),$(BUILD)/synth.v)
 
 check-macro-reset: $(CHECK_NETLIST)
 	mkdir -p $(BUILD)/logs

@@ -1,19 +1,22 @@
-# Functional ECOs on the frozen levels (specification, RTL freeze). The frozen RTL, bench and scripts stay as
+# Functional ECOs on released layouts (specification, RTL freeze). The frozen RTL, bench and scripts stay as
 # they are, so that `make LEVEL=L` still rebuilds the level's frozen database. An ECO is
-#   eco/ECO.patch           the change to rtl/, tb/ and tests/cases/, for patch -p1
-#   build/ECO/src/          the checkout's rtl/, tb/ and tests/cases/ with the patch applied (make ECO=ECO eco-source)
-#   build/ECO/synth.v       the patched RTL synthesised by the frozen script and settings (make ECO=ECO eco-synth)
-#   build/L_ECO/ECO.odb     flow/ECO.tcl on build/L/final.odb: the netlist difference, placement of the new cells
-#                           with every start cell locked, routing of the changed nets (make LEVEL=L ECO=ECO eco-layout)
+#   eco/ECO.patch           the change to rtl/, tb/ and tests/cases/, for patch -p1, applied after the patches of
+#                           the ECOs before it (ECO_PATCHES_ECO of the Makefile)
+#   build/ECO/src/          the checkout's rtl/, tb/ and tests/cases/ with the patches applied (make ECO=ECO eco-source)
+#   build/ECO/synth.v       the patched RTL synthesised by the frozen script and settings (make ECO=ECO eco-synth);
+#                           for the speed grade, build/ECO_L/synth.v at the grade's constraints
+#   build/L_ECO/ECO.odb     flow/functional_eco.tcl on the start's final database (build/L/final.odb, or
+#                           build/L_BASE/final.odb where the ECO stacks on the ECO BASE): the netlist difference,
+#                           placement of the new cells with every start cell locked, routing of the changed nets
+#                           (make LEVEL=L ECO=ECO eco-layout)
 #   build/L_ECO/final.*     the final layout and the hand-off views from the ECO database (make LEVEL=L ECO=ECO finish)
-# The patched copy and its synthesis serve both levels.
+# The patched copy serves every level, and its 120 MHz synthesis both 120 MHz levels.
 ifneq ($(ECO),)
 
-ECO_PATCH = eco/$(ECO).patch
+ECO_PATCHES = $(ECO_PATCHES_$(ECO))
 ECO_DIR = build/$(ECO)
 ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard tests/cases/*))
-ECO_START = $(FROZEN_BUILD)/final.odb
-ECO_SYNTH = $(ECO_DIR)/synth.v
+ECO_START = $(ECO_START_BUILD)/final.odb
 
 .PHONY: eco-source eco-synth eco-layout
 
@@ -21,36 +24,55 @@ eco-source: $(ECO_DIR)/source.sum
 eco-synth: $(ECO_SYNTH)
 eco-layout: $(BUILD)/$(ECO).odb
 
-# the copy is made again whenever the content of the checkout's sources or of the patch changes
-$(ECO_DIR)/source.sum: $(ECO_SOURCE_FILES) $(ECO_PATCH) FORCE
+# the copy is made again whenever the content of the checkout's sources or of the patches changes
+$(ECO_DIR)/source.sum: $(ECO_SOURCE_FILES) $(ECO_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCE_FILES) $(ECO_PATCH) > $@.new
+	@sha256sum $(ECO_SOURCE_FILES) $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@ && test -d $(ECO_DIR)/src; then rm $@.new; else \
 	    rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src/tests && \
 	    cp -r rtl tb $(ECO_DIR)/src/ && cp -r tests/cases $(ECO_DIR)/src/tests/ && \
-	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/src < $(ECO_PATCH) && \
-	    mv $@.new $@ && echo "eco-source: $(ECO_DIR)/src is the checkout with $(ECO_PATCH) applied"; fi
+	    for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/src < $$patch || exit 1; done && \
+	    mv $@.new $@ && echo "eco-source: $(ECO_DIR)/src is the checkout with $(ECO_PATCHES) applied"; fi
 
 $(RTL_FILES): $(ECO_DIR)/source.sum ;
 
-# the frozen synthesis script and settings on the patched RTL, in the ECO's own folder
+# the frozen synthesis script and settings on the patched RTL, in the ECO's own folder; the speed grade's with
+# its own constraints (SDC_FUNC of its level), in a folder of its own
 $(ECO_SYNTH): $(ECO_DIR)/source.sum FORCE
-	$(MAKE) --no-print-directory ECO= BUILD=$(ECO_DIR) RTL_FILES="$(RTL_FILES)" synth
+	$(MAKE) --no-print-directory ECO= ECO_SYNTH_RUN=1 BUILD=$(ECO_SYNTH_DIR) RTL_FILES="$(RTL_FILES)" synth
 
-# the frozen level's final database, which the ECO starts from and never writes
+# the start's final database, which the ECO starts from and never writes
 $(ECO_START): FORCE
-	$(MAKE) --no-print-directory ECO= LEVEL=$(LEVEL) finish
+	$(MAKE) --no-print-directory ECO=$(ECO_BASE) LEVEL=$(LEVEL) finish
 
-ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/$(ECO).tcl flow/eco_netlist.py $(PNR_ECO_HOOK) $(STAGE_COMMON) $(RCX_RULES)
-$(eval $(call stamp,$(ECO),$(ECO_STAGE_INPUTS),$(PNR_RUN) $(DONT_USE)))
+# The ECO's own options of the netlist difference (flow/eco_netlist.py). eco2 names the data input of the
+# register behind FAULT.LOST for a copy of the synthesis' logic: its new term (a set point in the initial pass's
+# copy) changes its value only when all 48 pending bits and both input-buffer entries are clear, which random
+# patterns never make, so the difference by patterns alone misses it.
+ECO_NETLIST_OPTIONS_eco1 =
+ECO_NETLIST_OPTIONS_eco2 = --copy-endpoint u_regs.pending_seen*/D
+ECO_NETLIST_OPTIONS = $(ECO_NETLIST_OPTIONS_$(ECO))
+
+# The span in um past which a net that a new cell drives gets a buffer beside its driver (flow/functional_eco.tcl;
+# empty: none). eco2's host-wait term comes from the register file and goes to the set-point input, some 550 um
+# apart, and its first gate, a nor3_1 beside the register file, drove that wire in 2.3 ns at the slow corner.
+ECO_BUFFER_SPAN_eco1 =
+ECO_BUFFER_SPAN_eco2 = 200
+ECO_BUFFER_SPAN = $(ECO_BUFFER_SPAN_$(ECO))
+ECO_BUFFER_CELL = sg13g2_buf_4
+
+ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/functional_eco.tcl flow/eco_netlist.py $(PNR_ECO_HOOK) $(STAGE_COMMON) \
+                   $(RCX_RULES)
+$(eval $(call stamp,$(ECO),$(ECO_STAGE_INPUTS),$(PNR_RUN) $(DONT_USE) $(ECO_NETLIST_OPTIONS) $(ECO_BUFFER_SPAN) $(ECO_BUFFER_CELL)))
 
 $(BUILD)/$(ECO).odb: $(BUILD)/$(ECO).sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_SYNTH) $(PNR_RUN) flow/$(ECO).tcl > $(BUILD)/logs/$(ECO).log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/$(ECO).log; exit 1; }
+	ECO=$(ECO) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_SYNTH) ECO_NETLIST_OPTIONS='$(ECO_NETLIST_OPTIONS)' \
+	    ECO_BUFFER_SPAN=$(ECO_BUFFER_SPAN) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
+	    $(PNR_RUN) flow/functional_eco.tcl > $(BUILD)/logs/$(ECO).log 2>&1 || { tail -20 $(BUILD)/logs/$(ECO).log; exit 1; }
 
-# the scan chains are the frozen level's: the ECO adds no register
-$(BUILD)/scan_chains.txt: $(FROZEN_BUILD)/scan_chains.txt
+# the scan chains are the start's: no ECO adds a register
+$(BUILD)/scan_chains.txt: $(ECO_START_BUILD)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 scan-sim scan-sim-bad-gate: $(BUILD)/scan_chains.txt
@@ -67,7 +89,8 @@ eco-picture: $(BUILD)/final.gds
 endif
 
 # The netlist difference's fanout check seen to fail: flow/eco_netlist.py on the small netlist pairs of
-# tests/eco/fanout/ must fail the one with nine loads on a new net and pass the one with eight
+# tests/eco/fanout/ must fail the one with nine loads on a new net and pass the one with eight, and with the
+# buffering of new nets that flow/functional_eco.tcl asks for, pass the one with nine behind two buffers
 # (tests/eco/fanout_probe.sh)
 .PHONY: eco-fanout-probe
 ECO_FANOUT_PROBE = build/eco_fanout_probe
