@@ -22,20 +22,18 @@ place-digest-probe:
 place-digest-bad-inputs:
 	tests/place_digest/bad_inputs.sh $(PLACE_DIGEST) build/place_digest_bad
 
-# Each level's final GDS against its last release's: zbs against release 1.2's
-# (tests/digests/zbs_final_gds.sha256), zbs_compact against release 1.3's
-# (tests/digests/zbs_compact_final_gds.sha256); make signoff runs it on both levels. The digest file's line and
-# the GDS are read as the place digest's are, by the same script; a recorded digest is a figure of its release's
-# record, not the output of a generator.
+# A released final GDS against its release's (tests/digests/B_final_gds.sha256 for the build folder build/B):
+# zbs against release 1.2's, zbs_compact against release 1.3's, zbs_eco1 and zbs_compact_eco1 against release
+# 1.5's and zbs_150 against release 1.6's; make signoff runs it on all five, the starts of the ECO eco2. The
+# digest file's line and the GDS are read as the place digest's are, by the same script; a recorded digest is a
+# figure of its release's record, not the output of a generator.
 .PHONY: check-gds-digest
-GDS_DIGEST_zbs = tests/digests/zbs_final_gds.sha256
-GDS_DIGEST_zbs_compact = tests/digests/zbs_compact_final_gds.sha256
-GDS_DIGEST = $(GDS_DIGEST_$(DESIGN))
+GDS_DIGEST = tests/digests/$(notdir $(BUILD))_final_gds.sha256
 
 check-gds-digest:
 	@mkdir -p $(BUILD)/logs
 	status=0; $(MAKE) --no-print-directory finish || status=$$?; \
-	scripts/check_place_digest.sh $(BUILD)/final.gds $(GDS_DIGEST) $$status build/$(DESIGN)/final.gds 2>&1 | sed 's/^place-digest:/gds-digest:/' \
+	scripts/check_place_digest.sh $(BUILD)/final.gds $(GDS_DIGEST) $$status $(BUILD)/final.gds 2>&1 | sed 's/^place-digest:/gds-digest:/' \
 	    | tee $(BUILD)/logs/check_gds_digest.log; grep -q '^gds-digest: PASS' $(BUILD)/logs/check_gds_digest.log
 
 # Each level's hand-off views against release 1.3's (tests/digests/LEVEL_handoff.sha256, one line per file name),

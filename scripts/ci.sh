@@ -22,14 +22,18 @@ step() {
 }
 
 step model python3 -m pytest model -q
-# the functional ECO eco1: its patched copy of the sources, then the bench, coverage and mutants of both levels'
-# configurations on it, and their early runs on its synthesised netlist
-step eco-source make ECO=eco1 eco-source
-step function signoff run signoff/zbs_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step compact-function signoff run signoff/zbs_compact_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-compact
-step eco-synth make ECO=eco1 eco-synth
-step eco-early signoff run signoff/zbs_eco1.toml --early build/eco1/synth.v --out build/signoff/ci-early-eco
-step compact-eco-early signoff run signoff/zbs_compact_eco1.toml --early build/eco1/synth.v --out build/signoff/ci-early-compact-eco
+# the functional ECO eco2: its patched copy of the sources (both patches), then the bench, coverage and mutants of
+# the 120 MHz configurations on it, the speed grade's bench and coverage at 6.667 ns, and the early runs on the
+# ECO's syntheses (120 MHz, and the grade's at its own constraints)
+step eco-source make ECO=eco2 eco-source
+step function signoff run signoff/zbs_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step compact-function signoff run signoff/zbs_compact_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-compact
+step grade-function signoff run signoff/zbs_150_eco2.toml --only lock,design,bench,coverage --out build/signoff/ci-function-150
+step eco-synth make ECO=eco2 eco-synth
+step eco-early signoff run signoff/zbs_eco2.toml --early build/eco2/synth.v --out build/signoff/ci-early-eco
+step compact-eco-early signoff run signoff/zbs_compact_eco2.toml --early build/eco2/synth.v --out build/signoff/ci-early-compact-eco
+step grade-eco-synth make LEVEL=zbs_150 ECO=eco2 eco-synth
+step grade-eco-early signoff run signoff/zbs_150_eco2.toml --early build/eco2_zbs_150/synth.v --out build/signoff/ci-early-150-eco
 # the frozen levels through placement
 step place make place
 step place-digest make check-place-digest
@@ -46,9 +50,8 @@ step compact-place make LEVEL=zbs_compact place
 step compact-floorplan make LEVEL=zbs_compact check-floorplan
 step compact-early signoff run signoff/zbs_compact.toml --early build/zbs_compact/place.def --out build/signoff/ci-early-compact
 
-# the speed grade zbs_150 at 150 MHz: the bench with coverage at its period, its placement, floorplan check,
-# early sign-off on the placed DEF and the equivalence of the placed netlist
-step grade-function signoff run signoff/zbs_150.toml --only lock,design,bench,coverage --out build/signoff/ci-function-150
+# the speed grade zbs_150 at 150 MHz: its placement, floorplan check, early sign-off on the placed DEF and the
+# equivalence of the placed netlist
 step grade-place make LEVEL=zbs_150 place
 step grade-floorplan make LEVEL=zbs_150 check-floorplan
 step grade-early signoff run signoff/zbs_150.toml --early build/zbs_150/place.def --out build/signoff/ci-early-150

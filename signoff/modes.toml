@@ -1,5 +1,5 @@
-# The modes of the 120 MHz levels and their ECOs, with their constraints; the speed grade zbs_150 has its own
-# (signoff/zbs_150.toml).
+# The modes of the 120 MHz levels and their ECOs, with their constraints; the speed grade zbs_150 and its ECO have
+# their own (signoff/zbs_150.modes.toml).
 [[mode]]
 name = "func"
 sdc = ["constraints/zbs_func.sdc"]

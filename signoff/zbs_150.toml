@@ -2,18 +2,11 @@
 # Release 1.5's function (the frozen RTL with eco/eco1.patch, compiled from the patched copy in build/eco1/src)
 # laid out anew for a compute clock of 150 MHz in the frozen outline of zbs (make LEVEL=zbs_150 finish). Its
 # design file is eco1's with the clk period and the flow's constraints of the grade.
-include = ["signoff/zbs_150.limits.toml", "signoff/implementation.toml", "signoff/eco1.faults.toml"]
+include = ["signoff/zbs_150.limits.toml", "signoff/implementation.toml", "signoff/zbs_150.modes.toml",
+           "signoff/eco1.faults.toml"]
 name = "zbs_150"
 design = "eco/zbs_150_design.json"
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/zbs_150_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zbs_shift.sdc"]
 
 [files]
 synth = "build/zbs_150/synth.v"

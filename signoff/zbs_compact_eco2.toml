@@ -1,0 +1,38 @@
+# The whole sign-off run of the functional ECO eco2 on the level zbs_compact: signoff run signoff/zbs_compact_eco2.toml.
+# The layout is flow/functional_eco.tcl's on release 1.5's layout zbs_compact_eco1 (make LEVEL=zbs_compact ECO=eco2 finish).
+include = ["signoff/zbs_compact_eco2.limits.toml", "signoff/eco2.common.toml"]
+name = "zbs_compact_eco2"
+
+[files]
+synth = "build/eco2/synth.v"
+def = "build/zbs_compact_eco2/final.def"
+gds = "build/zbs_compact_eco2/final.gds"
+
+# the extra rules run on one core and take over an hour at this die size; signoff/zbs_compact_eco2_fulldeck.toml runs
+# them on the final layout
+[decks]
+extra_rules = false
+
+# the level's power target (specification, Clock gates); the locked limits hold no power target
+[[goal]]
+figure = "power_mw"
+max = 24.8
+
+# the ECO's own targets (specification, RTL freeze): a small change to a released layout
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the start: release 1.5's final layout of the level (the DEF beside the database that the ECO starts from),
+# which make rebuilds to its GDS digest before the ECO; sign-off reads layouts as DEF
+[frozen]
+start = "build/zbs_compact_eco1/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
