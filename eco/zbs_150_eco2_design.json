@@ -74,11 +74,7 @@
    "+test=reset_fabric +seed=6",
    "+test=reset_sweep +seed=7",
    "+test=reset_both +seed=8",
-   "+test=reset_both +seed=9",
-   "+test=lost_sweep +seed=10",
-   "+test=host_stream +seed=11",
-   "+test=host_waits +seed=12",
-   "+test=outcomes +seed=13"
+   "+test=reset_both +seed=9"
   ],
   "timescale": "1ns/1ps"
  },

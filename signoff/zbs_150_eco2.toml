@@ -42,3 +42,5 @@ max = 0
 [frozen]
 start = "build/zbs_150/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs._1754_", "u_regs._1744_", "u_regs._1749_", "u_regs._1752_", "u_regs._1743_", "u_regs._1751_", "u_regs._1750_"]
+reason = "the cells that the ECO swept, since after its rewires they drive nothing: the old OR tree of the pending bits and the input buffer into the D pin of the register behind FAULT.LOST, which eco2 replaces by a copy of the synthesis' tree with the copy in flight (runs/eco2.rst)"

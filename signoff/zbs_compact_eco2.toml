@@ -36,3 +36,5 @@ max = 0
 [frozen]
 start = "build/zbs_compact_eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["hold33188", "remap21864", "u_regs._1714_", "u_regs._1719_", "u_regs._1720_", "u_regs._1691_", "u_regs._1713_", "u_regs._1690_"]
+reason = "the cells that the ECO swept, since after its rewires they drive nothing: the old OR tree of the pending bits and the input buffer into the D pin of the register behind FAULT.LOST, which eco2 replaces by a copy of the synthesis' tree with the copy in flight, with the repair cells of that tree (hold33188, remap21864) (runs/eco2.rst)"
