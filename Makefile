@@ -162,7 +162,7 @@ pictures: $(BUILD)/place.odb
 # the README's picture: the final layout's cells and macros, 640 pixels wide
 doc-picture: $(BUILD)/final.gds
 	$(MAKE) pictures PICTURE_STAGE=final
-	convert $(BUILD)/pictures/final_layout.png -resize 640x412 -colors 256 PNG8:doc/pictures/$(DESIGN)_layout.png
+	convert $(BUILD)/pictures/final_layout.png -resize 640x412 -colors 256 PNG8:doc/pictures/$(notdir $(BUILD))_layout.png
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

@@ -31,6 +31,22 @@ zbs_150,setup_slack_ns,0.234957
 zbs_150,synth_cells,31439
 zbs_150,timed_endpoints,20459
 zbs_150,wire_length_um,2.5711e+06
+zbs_150_eco2,bench_cycles_per_iteration,825
+zbs_150_eco2,bench_load_update_cycles,14
+zbs_150_eco2,bench_step_cycles,5128
+zbs_150_eco2,cell_area_um2,587104
+zbs_150_eco2,core_area_um2,2.50039e+06
+zbs_150_eco2,die_area_um2,2.55009e+06
+zbs_150_eco2,excepted_endpoints,355
+zbs_150_eco2,exceptions,17
+zbs_150_eco2,hold_slack_ns,0.048566
+zbs_150_eco2,max_delays_ns,60.001
+zbs_150_eco2,period_ns,6.667
+zbs_150_eco2,power_mw,22.939
+zbs_150_eco2,setup_slack_ns,0.234893
+zbs_150_eco2,synth_cells,31349
+zbs_150_eco2,timed_endpoints,20459
+zbs_150_eco2,wire_length_um,2.5732e+06
 zbs_compact,bench_cycles_per_iteration,825
 zbs_compact,bench_load_update_cycles,14
 zbs_compact,bench_step_cycles,5128
@@ -63,6 +79,22 @@ zbs_compact_eco1,setup_slack_ns,0.597578
 zbs_compact_eco1,synth_cells,30939
 zbs_compact_eco1,timed_endpoints,20459
 zbs_compact_eco1,wire_length_um,2.65144e+06
+zbs_compact_eco2,bench_cycles_per_iteration,825
+zbs_compact_eco2,bench_load_update_cycles,14
+zbs_compact_eco2,bench_step_cycles,5128
+zbs_compact_eco2,cell_area_um2,638580
+zbs_compact_eco2,core_area_um2,2.26464e+06
+zbs_compact_eco2,die_area_um2,2.31196e+06
+zbs_compact_eco2,excepted_endpoints,354
+zbs_compact_eco2,exceptions,16
+zbs_compact_eco2,hold_slack_ns,0.076787
+zbs_compact_eco2,max_delays_ns,48.333
+zbs_compact_eco2,period_ns,8.333
+zbs_compact_eco2,power_mw,19.9889
+zbs_compact_eco2,setup_slack_ns,0.597578
+zbs_compact_eco2,synth_cells,30975
+zbs_compact_eco2,timed_endpoints,20459
+zbs_compact_eco2,wire_length_um,2.65274e+06
 zbs_eco1,bench_cycles_per_iteration,825
 zbs_eco1,bench_load_update_cycles,14
 zbs_eco1,bench_step_cycles,5128
@@ -79,3 +111,19 @@ zbs_eco1,setup_slack_ns,0.457397
 zbs_eco1,synth_cells,30939
 zbs_eco1,timed_endpoints,20459
 zbs_eco1,wire_length_um,2.5841e+06
+zbs_eco2,bench_cycles_per_iteration,825
+zbs_eco2,bench_load_update_cycles,14
+zbs_eco2,bench_step_cycles,5128
+zbs_eco2,cell_area_um2,629158
+zbs_eco2,core_area_um2,2.50039e+06
+zbs_eco2,die_area_um2,2.55009e+06
+zbs_eco2,excepted_endpoints,354
+zbs_eco2,exceptions,16
+zbs_eco2,hold_slack_ns,0.089968
+zbs_eco2,max_delays_ns,48.333
+zbs_eco2,period_ns,8.333
+zbs_eco2,power_mw,19.7232
+zbs_eco2,setup_slack_ns,0.457397
+zbs_eco2,synth_cells,30975
+zbs_eco2,timed_endpoints,20459
+zbs_eco2,wire_length_um,2.5858e+06
