@@ -4,7 +4,7 @@
 # constraints (build/eco2_zbs_150/synth.v); the design file, the modes and the layout tool's timing set-up are
 # the grade's, so that no part of it is read at 120 MHz.
 include = ["signoff/zbs_150_eco2.limits.toml", "signoff/implementation.toml", "signoff/zbs_150.modes.toml",
-           "signoff/eco2.faults.toml"]
+           "signoff/eco2.faults.toml", "signoff/eco2.coverage.toml"]
 name = "zbs_150_eco2"
 design = "eco/zbs_150_eco2_design.json"
 patience = 3

@@ -5,7 +5,7 @@
 # and sets [decks] alone. The density rules are left out: the block has no fill, which the chip adds
 # (doc/integration.rst).
 include = ["signoff/zbs_150_eco2.limits.toml", "signoff/implementation.toml", "signoff/zbs_150.modes.toml",
-           "signoff/eco2.faults.toml"]
+           "signoff/eco2.faults.toml", "signoff/eco2.coverage.toml"]
 name = "zbs_150_eco2"
 design = "eco/zbs_150_eco2_design.json"
 patience = 3
