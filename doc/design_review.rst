@@ -830,3 +830,295 @@ release's sign-off in ``runs/release-1.6.rst``.
      - closed: 10 of 12 before and 12 of 12 after at 6.667 ns; 12 of 12 at
        8.333 ns at both ECO configurations, with coverage and mutants
        unchanged
+
+Functional ECO eco2 and the bench of release 1.7
+================================================
+
+Release 1.7 corrects IF-1 and IF-2, two faults of release 1.5's function,
+by the functional ECO eco2 on the final databases of ``zbs`` and
+``zbs_compact`` with eco1 and of ``zbs_150`` (specification, Functional ECO
+eco2). IF-3 to IF-5 are outcomes that the interface gives and that no run
+checked. EF-1 to EF-3 are findings on the form of the ECO and of its bench.
+IF-1, IF-2 and EF-2 are serious findings, the others lesser ones. The bench
+runs named here are those of the bench as ``eco/eco1.patch`` and
+``eco/eco2.patch`` change it, run on the patched copy in
+``build/eco2/src``. The sign-off's bench takes at most twelve runs, so the
+four checks of this release are tasks, not runs of their own. Each runs
+after the test of the same subject in one of the twelve runs of release
+1.5: ``+test=setpoints +seed=2`` runs the task outcomes, ``+test=ahb
++seed=4`` runs host_waits and then host_stream, and ``+test=reset_sweep
++seed=7`` runs lost_sweep. Each task can also be run alone
+(``+test=outcomes``, ``+test=host_waits``, ``+test=host_stream``,
+``+test=lost_sweep``). All twelve runs pass on eco2 with ``clk`` at
+8.333 ns and at 6.667 ns. On release 1.5's function the runs ahb and
+reset_sweep fail on IF-2 and IF-1, and the other ten pass. The faults named
+"planted" are changes made in copies of the RTL outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - IF-1
+     - eco1 clears the initial pass's pending bit of k at the end of cycle
+       3k + 6 after the start edge, two cycles before the copy of the
+       staged S into the active half (cycle 3k + 8, written by the macro
+       at edge 3k + 9). A compute reset that takes effect at edge 3k + 7
+       or 3k + 8, with that bit the only one set and no beat held, finds
+       no pending bit and no held beat. It loses the staged S without
+       setting ``FAULT.LOST``, which the interface (Registers) sets for
+       every set point accepted and not yet in the active half.
+     - high
+     - The copy in flight counts for ``LOST`` at edges 3k + 7 and 3k + 8
+       and not at 3k + 9 or later (``sp_copy_in_flight``; specification,
+       Functional ECO eco2). The clear at the end of cycle 3k + 6 stays,
+       since it keeps a late beat for k = 47 pending (EC-1). The
+       interface's definition of ``LOST`` names the staged value that the
+       pass has read and not yet written.
+     - lost_sweep, in the run reset_sweep (seed 7): k = 0, one k from 1
+       to 46 and k = 47, a compute reset taking effect at each edge from
+       3k + 5 to 3k + 10, ``LOST`` and both halves of S read after each
+     - closed: reset_sweep fails on release 1.5's function in lost_sweep
+       with ``compute reset at edge 3k + 7 = 7 after the start edge,
+       k = 0: FAULT.LOST reads 0, expected 1 (at 1027892.268 ns)`` at
+       8.333 ns, and at 952568.502 ns at 6.667 ns. Run alone, lost_sweep
+       fails there at edges 3k + 7 and 3k + 8 for all three k. Both pass
+       on eco2. The monitor keeps a k whose bit was set at the start edge
+       pending for ``LOST`` until its copy edge (start edge + 3k + 9), and
+       restores the old active S in its model when a reset comes before.
+       lost_sweep checks the monitor's expectation against its own. The
+       sign-off's bench check passes on the three eco2 configurations.
+   * - IF-2
+     - While no step runs, lmem gives its port to a waiting set-point
+       write before the host, so a back-to-back set-point stream holds an
+       AHB access to lmem, with ``ahb_hreadyout`` low, for as long as the
+       stream runs. The interface (Transfers) gives every crossing access
+       6 to 13 wait states.
+     - high
+     - A waiting host access to lmem holds the set-point write off in the
+       cycle in which it is granted (``sp_host_wait``), so the host is
+       granted in the first cycle of its request in the compute domain, as
+       on every other memory. The beat waits in the input buffer, and
+       ``sp_ready`` falls when it is full. The interface's row for a host
+       lmem access meeting a set-point write while no step runs changes to
+       the host going first, and Transfers gives the bound in ``clk``
+       cycles.
+     - host_stream, in the run ahb (seed 4): four streams of 336 beats
+       with ``sp_valid`` high throughout, host reads and writes of lmem
+       words 0 to 47 during them, each access within 13 wait states,
+       ``sp_ready`` low one cycle for each host access, S of each k and
+       the host's words read back
+     - closed: ahb fails on release 1.5's function in host_stream with
+       ``host stream 0: lmem read 0x60fc, address phase 1 clk cycles into
+       the stream: 215 wait states, bound 13 (at 1556371.333 ns)`` at
+       8.333 ns, and with 173 wait states at 6.667 ns. It passes on eco2.
+       Runs of host_stream alone (seeds 11 to 22) give at most 11 wait
+       states at 8.333 ns and 10 at 6.667 ns over 96 streams. The
+       sign-off's bench check passes on the three eco2 configurations.
+   * - IF-3
+     - The interface (Requests that meet) gives the outcome of a ``CTRL``
+       or ``TOL`` write that takes effect at a start edge: the step uses
+       the value held before the edge, and the written value holds after
+       it. No run of release 1.6's bench aimed a write at a start edge.
+     - low
+     - None in the design. The task outcomes aims each write at the start
+       edge and at one edge before and one after it, through the
+       crossing's latency measured at ``step_fault``, and judges the
+       step's voltage beats against reference steps and the register
+       after the edge.
+     - outcomes, in the run setpoints (seed 2)
+     - closed: passes on release 1.5's function and on eco2. Two planted
+       faults fail it, the start edge's clear of ``FLAT`` winning over the
+       write (``register 0x004 reads 0x00000000, expected 0x00000001``)
+       and ``TOL`` passed to the step at the edge of its write.
+   * - IF-4
+     - The bench's monitor accepted either value of ``FAULT.OVERRUN``
+       after one ``clk`` edge with ``step_start`` and ``vo_valid`` high and
+       ``vo_ready`` low, and required 1 only after two such edges in a
+       row. The interface sets the bit at one such edge, so a design that
+       needed two passed every run.
+     - low
+     - The monitor (``tb/zbs_tb_monitor.svh`` as ``eco/eco2.patch``
+       changes it) requires ``OVERRUN`` after one such edge, except the
+       edge at which a compute reset takes effect. The task outcomes makes
+       exactly one such edge after ``FAULT`` is cleared and reads the bit.
+     - outcomes; the monitor in every run
+     - closed: with the monitor's rule, the tests of all twelve runs and
+       the task outcomes pass on release 1.5's function, where ahb and
+       reset_sweep then fail in host_stream and lost_sweep on IF-2 and
+       IF-1. All twelve runs pass on eco2.
+       A planted fault that sets the bit only after two edges fails
+       outcomes (``FAULT = 0x00 (error 0) after one edge with step_start
+       high and the beat waiting, OVERRUN expected``).
+   * - IF-5
+     - The interface (Requests that meet) gives that a setting event wins
+       over a write of 1 in the same cycle. No run of release 1.6's bench
+       aimed a write of 1 to ``FAULT.BADIDX`` at the edge at which a bad
+       beat sets it.
+     - low
+     - None in the design. The task outcomes sweeps the edge of the write
+       from two edges before to six after the accepting edge A of a bad
+       beat and reads the bit after each. The interface gives the setting
+       edge, A + 2.
+     - outcomes
+     - closed: the bit reads 1 for every write up to edge A + 2 and 0 for
+       every later one, on release 1.5's function and on eco2. A planted
+       fault in which the write wins fails it at A + 2.
+   * - EF-1
+     - Three layouts are made under the one ECO name eco2. A view under
+       another cell name than its start's would not replace the start's
+       view in a chip's library, and two views under ``zbs_top`` would
+       clash as in CR-4.
+     - medium
+     - The eco2 views keep their starts' cell names, ``zbs_top``,
+       ``zbs_compact`` and ``zbs_150``, and ``make signoff`` runs ``make
+       check-handoff`` on each eco2 build.
+     - ``make check-handoff`` on the three eco2 builds in ``make
+       signoff``
+     - closed: the project's own checks pass on the three eco2 layouts,
+       with the hand-off names ``zbs_top``, ``zbs_compact`` and
+       ``zbs_150``
+   * - EF-2
+     - Made with the settings of the 120 MHz ECOs, the speed grade's ECO
+       would take its new gates from the synthesis at 120 MHz, be judged
+       with the 120 MHz design file and modes and the frozen levels'
+       timing set-up, and run its bench at 8.333 ns. Nothing would then
+       read the new gates at the grade's period.
+     - high
+     - ``zbs_150_eco2`` takes its new gates from a synthesis of the eco2
+       copy at the grade's constraints (``build/eco2_zbs_150/synth.v``,
+       ``constraints/zbs_150_func.sdc``). It is judged with its own design
+       file ``eco/zbs_150_eco2_design.json``, the grade's modes
+       ``signoff/zbs_150.modes.toml`` and the grade's timing set-up of the
+       layout flow, and its bench runs at 6.667 ns.
+     - the whole sign-off run of ``signoff/zbs_150_eco2.toml``
+     - closed: the run with ``--record`` at commit 133940a ends with
+       SIGNOFF PASS, 31 checks passed, the bench at 6.667 ns and a worst
+       setup slack of +0.235 ns at ``clk`` 6.667 ns
+   * - EF-3
+     - A stream check that read back S of each k without fixing which
+       value each half holds, and let host writes fall on any lmem word,
+       would judge outcomes that the interface does not fix. A host write
+       of an S word meets set-point writes of the same half in the order
+       that the phase of the clocks gives (Requests that meet), and a beat
+       written while no step runs goes to the active half only.
+     - medium
+     - host_stream takes each k's last beat for the active half and the
+       value before the stream for the staging half, ends each stream
+       with two beats for every k, and makes its host writes to lmem words
+       0 to 47 (Y and V0) only.
+     - host_stream
+     - closed: passes on eco2 at 8.333 ns and 6.667 ns
+
+Open items of earlier releases
+==============================
+
+The rows below are the points that the records of releases 1.4 to 1.6 left
+unchecked or unstated, with the run or task of release 1.7 that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - OP-1
+     - The interface's 6 to 13 wait states of a crossing access (Transfers)
+       rested on a unit simulation that is not part of the repository. No
+       bench run measured or checked them.
+     - low
+     - None in the design. host_waits checks every access against the
+       range and prints the range of each kind, and host_stream checks
+       lmem accesses during a set-point stream against 13. The interface
+       gives the measured figures with their runs.
+     - runs of host_waits alone, seeds 12 to 21, and of host_stream
+       alone, seeds 11 to 22, at 8.333 ns and 6.667 ns. Within the twelve
+       runs both tasks run in ahb, seed 4.
+     - closed: every access within 6 to 13
+   * - OP-2
+     - The first crossing access after ``hresetn`` was said to wait two
+       ``hclk`` cycles more, which no run checked (``runs/mutants-1.4.rst``,
+       Open).
+     - low
+     - The statement was wrong. The interface now gives the measured
+       figure: only an access with its address phase in the first
+       ``hclk`` cycle after the release waits longer, exactly one cycle
+       more than the same access made at the phase of the next ``hclk``
+       edge, and 0 to 2 more than the same access made later at the same
+       phase of ``clk``.
+     - runs of host_waits alone, seeds 12 to 21, at 8.333 ns and
+       6.667 ns
+     - closed: statement corrected. The figure is printed by the task and
+       not checked, since the host must not rely on wait states.
+   * - OP-3
+     - The order in which ``FAULT.BADIDX`` is set against valid beats
+       waiting in the input buffer during the initial pass, and an index
+       above 47 among the held late beats, were not checked
+       (``runs/mutants-1.4.rst``, Open; ``runs/mutants-1.5.rst``).
+     - low
+     - None in the design. The interface states that such a beat is not
+       held, is dropped when it reaches the head of the input buffer and
+       sets ``BADIDX`` then, and that valid beats keep their order.
+     - outcomes: a bad beat behind and ahead of a held valid beat, and
+       beside held late beats for k = 47, with ``PENDING0``,
+       ``PENDING1``, ``BADIDX``, the staging halves and the next step's
+       currents checked
+     - closed: passes on release 1.5's function and on eco2, and two
+       planted faults fail it. ``BADIDX`` during the pass is judged only
+       where the bad beat waits behind a held valid beat (0). With the bad
+       beat at the head the task prints the bit (1 in a run of outcomes
+       alone with seed 12) and does not judge it.
+   * - OP-4
+     - The outcome of an AHB write of the staging half of S of a pending k
+       was not stated (``runs/mutants-1.4.rst``, Open).
+     - low
+     - None in the design. The interface states it (Requests that meet).
+       The bytes written replace those of the staged value, the bit stays
+       set, and the next pass copies the staging half. A set point for k
+       written while no step runs after the write clears the bit.
+     - outcomes: a word and a half-word write of the staging half, a
+       write of the active half of k = 47, and a set point after a
+       staging write, with ``PENDING0``, ``PENDING1`` and both halves read
+       before and after the next step
+     - closed: passes on release 1.5's function and on eco2. A planted
+       fault in which the AHB write clears the bit fails it (``PENDING
+       0x800000000000 after the host's writes, expected
+       0x804008000000``).
+   * - OP-5
+     - Step D of the task ``late_beats_at_pass_end`` (run setpoints) failed
+       on none of the faults planted for eco1 on its own, and no fault was
+       found that only step D catches (``runs/mutants-1.5.rst``).
+     - low
+     - None needed. A planted fault that only step D catches exists: the
+       initial pass drops its copy of k when a set point for the same k
+       was written in the cycle just before the copy. Only step D writes a
+       beat for k = 47 in cycle 148, right before the copy in cycle 149.
+     - setpoints (``+test=setpoints +seed=2``)
+     - closed: setpoints fails on that fault (``read 0xc1db61ac at
+       0x6378, expected 0xc20e617b``, the active half of k = 47), and the
+       tests of the other eleven runs and the task outcomes pass on it.
+       The fault was planted in release 1.5's function.
+   * - OP-6
+     - In the simulator used for the sustained figures the run ahb
+       (``+test=ahb +seed=4``) stopped on its watchdog at 1500 us, at
+       6.667 ns and at 8.333 ns, and its cause was not traced
+       (``runs/bench-zbs_150.rst``).
+     - low
+     - A bench fault, not a fault of that simulator. The run started a step
+       on memory words that it never wrote. That simulator is four-state
+       and read them as unknown, which froze the step at the end of its
+       first iteration. The run now loads the workload case before its
+       step.
+     - the tests of the twelve runs in that simulator at 6.667 ns and
+       8.333 ns, on release 1.5's function and on eco2
+     - closed: the twelve pass in each of the four cases. The tasks of
+       release 1.7 were not run in that simulator.

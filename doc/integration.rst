@@ -846,3 +846,118 @@ record-150), by the sign-off timer and the sign-off power check.
      - 0.105% / 0.096%
    * - step of 5,128 cycles
      - 34.2 us
+
+Changes in release 1.7
+======================
+
+Release 1.7 corrects two faults of release 1.5's function, IF-1 and IF-2
+(design review, Functional ECO eco2 and the bench of release 1.7), by the
+functional ECO eco2 on the final databases of ``zbs`` and ``zbs_compact``
+with eco1 and of ``zbs_150`` (specification, Functional ECO eco2).
+
+Behaviour. A compute reset that takes effect at edge 3k + 7 or 3k + 8
+after a start edge, while the initial pass copies the staged S of k into
+the active half, now sets ``FAULT.LOST``. Release 1.5's function lost that
+S without setting the bit. A reset that takes effect at edge 3k + 9 or
+later loses nothing and does not set ``LOST`` for it. While no step runs,
+an AHB access to lmem is now served before a set-point write and is
+granted in the ``clk`` cycle after its request reaches the register file,
+as on every other memory. A set-point stream with ``sp_valid`` high in
+every cycle then loses one lmem cycle for each such access, and
+``sp_ready`` is low for one cycle when the input buffer fills. In release
+1.5's function the access waited until the stream ended, with
+``ahb_hreadyout`` low, which held the AHB bus (215 wait states in the
+bench's run ahb, seed 4, at 8.333 ns). Which step uses a set point, and every
+other port and register behaviour, is unchanged. A host that kept lmem
+accesses away from set-point streams needs no change.
+
+Interface statements. The interface description now also states the wait
+states measured by the bench's tasks host_waits and host_stream run alone
+(Transfers), the
+measured wait states of the first crossing access after ``hresetn`` in
+place of the former two ``hclk`` cycles, the outcome of an AHB write of
+the staging half of S of a pending k, and when a beat with k above 47 is
+dropped during the initial pass (Requests that meet). These statements
+describe release 1.5's function as well, except the wait states of lmem
+accesses during a set-point stream. The host must still not rely on wait
+states.
+
+Hand-off views. Every view is built again for each ECO layout, in
+``build/zbs_eco2/handoff/``, ``build/zbs_compact_eco2/handoff/`` and
+``build/zbs_150_eco2/handoff/``. They keep the file names and the cell
+names of their starts (``zbs_top``, ``zbs_compact`` and ``zbs_150``), and
+``make check-handoff`` checks the cell names on each eco2 build in ``make
+signoff``. They also keep the pins, the pin order, the outline, the macros,
+the scan chains and the clock gates of their starts, since the ECO adds no
+register. The netlist differs from the start's by the cells that the ECO
+adds and removes, and the GDS also by the filler cells around them and the
+routes of the changed nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Views with IF-1 and IF-2 corrected
+     - Views that keep IF-1 and IF-2
+   * - ``zbs`` (cell ``zbs_top``)
+     - ``zbs`` with eco2, release 1.7
+     - ``zbs`` with eco1, release 1.5
+   * - ``zbs_compact``
+     - ``zbs_compact`` with eco2, release 1.7
+     - ``zbs_compact`` with eco1, release 1.5
+   * - ``zbs_150``
+     - ``zbs_150`` with eco2, release 1.7
+     - ``zbs_150``, release 1.6
+
+Integration. A block integrated from release 1.5 or 1.6 needs its views
+replaced by those of release 1.7, but no change to the chip's floorplan.
+The eco2 views carry the correction under their starts' cell names, so
+they take the place of the starts' views in the chip's library. The views
+of ``zbs`` and ``zbs_compact`` with eco1 and of ``zbs_150`` keep IF-1 and
+IF-2. Release 1.7's ``make signoff`` rebuilds those layouts and checks
+their GDS digests as the starts of eco2, but no longer signs them off.
+Timing and power must be taken from the new views and from the release's
+record.
+
+Figures. From the three configurations' sign-off runs with ``--record`` at
+commit 133940a (specification, Functional ECO eco2, Figures), by the
+sign-off timer and the sign-off power check. The layouts are unchanged at
+the release commit f96f7ec, whose sign-off is recorded in
+``runs/release-1.7.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``zbs`` with eco2
+     - ``zbs_compact`` with eco2
+     - ``zbs_150`` with eco2
+   * - worst setup slack, ``func``, slow / typical / fast
+     - +0.457 / +1.149 / +1.532 ns
+     - +0.598 / +1.239 / +1.605 ns
+     - +0.235 / +1.152 / +1.524 ns
+   * - worst hold slack, ``func``, slow / typical / fast
+     - +0.310 / +0.183 / +0.090 ns
+     - +0.223 / +0.131 / +0.077 ns
+     - +0.242 / +0.126 / +0.049 ns
+   * - worst setup slack, ``shift``, slow / typical / fast
+     - +21.293 / +22.295 / +22.858 ns
+     - +21.346 / +22.312 / +22.862 ns
+     - +21.421 / +22.372 / +22.907 ns
+   * - worst hold slack, ``shift``, slow / typical / fast
+     - +0.310 / +0.182 / +0.090 ns
+     - +0.223 / +0.131 / +0.077 ns
+     - +0.242 / +0.126 / +0.049 ns
+   * - power, workload run, typical corner
+     - 19.723 mW
+     - 19.989 mW
+     - 22.939 mW (at 150 MHz)
+   * - static drop, worse of ``VDD`` and ``VSS``
+     - 0.085%
+     - 0.084%
+     - 0.105%
+   * - cells added / removed / start cells moved
+     - 16 / 7 / 0
+     - 18 / 8 / 0
+     - 20 / 7 / 0

@@ -238,8 +238,12 @@ to is decided in the cycle in which the write is made.
   the active half and clears the bit.
 
 ``sp_ready`` is low while the compute domain is in reset or not yet ready,
-and while the input buffer is full. Around a step's initial pass it is low
-from the second cycle after the start edge up to and including the first
+and while the input buffer is full. While no step runs, an AHB access to
+lmem holds the set-point write off for one cycle (Requests that meet), so
+a stream with ``sp_valid`` high in every cycle fills the buffer, and
+``sp_ready`` is low for one cycle for each such access. Around a step's
+initial pass it is low from the second cycle after the start edge up to
+and including the first
 cycle after the pass's reads, cycle 147 after the start edge (cycles are
 counted from the start edge, the first cycle after it being cycle 1). Beats
 accepted before the start edge are written before the initial pass reads
@@ -251,11 +255,16 @@ the cycles that the sequencer leaves free on the lmem port.
 The initial pass reads the pending bit of k in cycle 3k + 4 after the start
 edge and clears it at the end of cycle 3k + 6, whether it was set or not.
 When the bit was set, the pass copies the staging half into the active half
-in cycle 3k + 8. A write of k made in the cycle of the clear sets the bit,
-since a set wins over the clear. Only a late beat for k = 47 can meet the
-clear in this way, in cycle 147, and it is used by the next step, as the
-outcome below gives. Up to release 1.4 the pass cleared the bit at the end
-of cycle 3k + 8, and only when it was set.
+in cycle 3k + 8, and lmem takes the copy at edge 3k + 9 after the start
+edge. A compute reset that takes effect at edge 3k + 7 or 3k + 8 therefore
+finds the staged value neither pending nor in the active half, and sets
+``FAULT.LOST`` for it (Registers). A write of k made in the cycle of the
+clear sets the bit, since a set wins over the clear. Only a late beat for
+k = 47 can meet the clear in this way, in cycle 147, and it is used by the
+next step, as the outcome below gives. Up to release 1.4 the pass cleared
+the bit at the end of cycle 3k + 8, and only when it was set. Up to
+release 1.6 a compute reset at edge 3k + 7 or 3k + 8 lost the staged value
+without setting ``LOST``.
 
 These rules give the following outcome, which is the one to verify.
 
@@ -265,8 +274,17 @@ These rules give the following outcome, which is the one to verify.
   while no step runs replaces a staged value of the same k, because it clears
   the pending bit.
 - A beat with k from 48 to 255 is accepted and dropped, and sets
-  ``FAULT.BADIDX``. The bit is set when the beat is taken from the input
-  buffer, in order with the other beats.
+  ``FAULT.BADIDX``. It is dropped when it reaches the head of the input
+  buffer, in order with the other beats, and changes no pending bit and no
+  half of lmem. It leaves the buffer at the edge after it reaches the head,
+  and the bit is set at the next edge. A beat accepted at edge A into an
+  empty buffer therefore sets the bit at edge A + 2.
+- Such a beat is not held with the beats accepted at or after a start
+  edge. During the initial pass it is dropped as soon as it reaches the
+  head of the buffer, and the valid beats behind it keep their order and
+  wait as before. Behind a held valid beat it waits until that beat has
+  been written, from cycle 147. Among the held late beats, those for
+  k = 47 included, it is dropped in the same way and sets no pending bit.
 
 The pending bits can be read in ``PENDING0`` and ``PENDING1``.
 
@@ -362,14 +380,73 @@ cycle of an OKAY read.
 
 The number of wait states of a crossing access depends on the phase of the
 two clocks and on the time the compute side takes to answer, and the host
-must not rely on it. In the register file a register access is answered in
-the ``clk`` cycle after its request arrives, and a memory access a few
-cycles later, after it has been given the memory's port. A unit simulation
-of the front end and the handshake, with jittered clocks of 120 MHz and
-75 MHz and answers 0 to 8 ``clk`` cycles after the request, gave 6 to 13
-wait states (``hclk`` cycles with ``ahb_hreadyout`` low before the OKAY
-cycle). That simulation is not part of the repository. The first crossing
-access after ``hresetn`` rises waits two ``hclk`` cycles more.
+must not rely on it. Its bound is given in ``clk`` cycles from the cycle R
+in which the request reaches the register file. A register access is
+answered in cycle R + 1. While no step runs, a memory access is given the
+memory's port in cycle R + 1, on lmem as on every other memory, and is
+answered in cycle R + 2 for a write and in cycle R + 5 for a read. While a
+step runs, a memory access is answered ERROR in cycle R + 2.
+
+A crossing access has 6 to 13 wait states (``hclk`` cycles with
+``ahb_hreadyout`` low before the OKAY cycle) with ``clk`` at 120 MHz or
+150 MHz and ``hclk`` at 75 MHz. The range comes from a unit simulation of
+the front end and the handshake, with jittered clocks and answers 0 to 8
+``clk`` cycles after the request, which is not part of the repository. The
+bench's task host_waits checks every access that it makes against it, and
+the task host_stream checks every lmem access made during a set-point
+stream against its upper end. Both run after the test of the run ahb
+(``+test=ahb +seed=4``), and each can be run alone (``+test=host_waits``,
+``+test=host_stream``). The table gives the wait states that runs of each
+task alone measured with ``hclk`` at 13.333 ns. They are measurements, not
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Access
+     - ``clk`` 8.333 ns
+     - ``clk`` 6.667 ns
+     - Runs of the task alone
+   * - Register read or write, no step running
+     - 7 to 9
+     - 7 to 8
+     - host_waits, seeds 12 to 21
+   * - Memory read, no step running
+     - 10 to 11
+     - 9 to 10
+     - host_waits, seeds 12 to 21
+   * - Memory write, no step running
+     - 8 to 9
+     - 7 to 9
+     - host_waits, seeds 12 to 21
+   * - lmem read or write during a set-point stream
+     - at most 11
+     - at most 10
+     - host_stream, seeds 11 to 22
+
+The task host_waits makes 300 accesses of each kind, a read and a write
+of each memory and of the registers, with random idle gaps of 0 to 12
+``hclk`` cycles between them, so its runs alone with seeds 12 to 21 give
+3,000 of each kind at each period. The task host_stream makes four streams
+of 336 beats with ``sp_valid`` high throughout, and host reads and writes
+of lmem words 0 to 47 during them, so its runs alone with seeds 11 to 22
+give 48 streams at each period.
+
+An access whose address phase is in the first ``hclk`` cycle after
+``hresetn`` rises may wait one ``hclk`` cycle more than the same access
+made later. The fabric reset clears the handshake's valid flag and the
+synchronizer of the compute domain's ready flag, so the access's request
+to the compute domain rises one ``hclk`` edge later. In the runs of the
+task host_waits alone (seeds 12 to 21, ``clk`` at 8.333 ns and 6.667 ns)
+160 such accesses each
+waited exactly one cycle more than the same access made at the phase of the
+next ``hclk`` edge. Against the same access made later at the same phase of
+``clk`` they waited 0 to 2 cycles more, 1 in 143 of them. Of 320 accesses
+with their address phase in the second or third ``hclk`` cycle after the
+release, 319 waited as long as the same access made later at the same
+phase of ``clk``, and one waited one cycle more. The task prints these
+figures and does not check them.
 
 ``ahb_hsize`` of 0, 1 and 2 selects a byte, a half-word and a word. An access
 must be aligned to its size. Byte lanes are little-endian. The byte at
@@ -501,16 +578,22 @@ follows.
 
 - A checksum fault bit is set when the lane's checksum compare fails in any
   iteration.
-- ``BADIDX`` is set by a set-point beat with an index above 47.
+- ``BADIDX`` is set by a set-point beat with an index above 47, at the
+  edge that Set-point stream gives.
 - ``LOST`` is set by a compute reset that finds a set point accepted but
-  not yet in the active half of lmem: a pending bit that is set, or a beat
-  still held in the input buffer, whatever its index. The state of the
-  cycle before the reset takes effect counts. A beat accepted at the edge
-  at which the compute reset takes effect is lost without setting ``LOST``
-  by itself.
+  not yet in the active half of lmem: a pending bit that is set, a beat
+  still held in the input buffer, whatever its index, or a staged value
+  that the initial pass has read and not yet written into the active half.
+  The last is the case for a reset that takes effect at edge 3k + 7 or
+  3k + 8 after the start edge, for a k whose pending bit was set at the
+  pass's read (Set-point stream). A reset that takes effect at edge
+  3k + 9 or later does not lose that value and does not set ``LOST`` for
+  it. The state of the cycle before the reset takes effect counts. A beat
+  accepted at the edge at which the compute reset takes effect is lost
+  without setting ``LOST`` by itself.
 - ``OVERRUN`` is set when ``step_start`` and ``vo_valid`` are high and
-  ``vo_ready`` is low at a ``clk`` edge. The bit reads 1 from the second
-  cycle after that edge.
+  ``vo_ready`` is low at a ``clk`` edge. One such edge sets it. The bit
+  reads 1 from the second cycle after that edge.
 
 ``ITER_CYCLES`` counts an iteration from the cycle in which its first column
 is issued up to and including the cycle of its checksum compare. The next
@@ -655,7 +738,10 @@ which outcomes can occur.
        holds after the edge. A ``FLAT`` written there applies to the next
        step.
    * - Write of 1 to a ``FAULT`` bit and a setting event in the same cycle
-     - The bit is set.
+     - The bit is set. For ``BADIDX`` and a beat with k above 47 accepted
+       at edge A into an empty input buffer, a write of 1 that takes
+       effect at edge A + 2 or earlier leaves the bit set, and a later one
+       clears it.
    * - Set point and a step
      - Accepted before the start edge, used by that step. Accepted at the
        start edge or later, used by the next step.
@@ -668,15 +754,35 @@ which outcomes can occur.
        value that was pending at the start edge, and the beat stays staged
        and pending for the next step.
    * - Set-point write and AHB access to lmem while no step runs
-     - The set-point write is made first and the AHB access waits. When both
-       write the same half, the value written later stays. An AHB read of the
-       half that a set point writes returns the old or the new value. Which
-       of the two is later depends on the phase of the clocks unless the host
-       orders them.
-   * - AHB write of lmem word 64 + k and the pending bit of k
-     - AHB writes leave the pending bits unchanged. A pending staged value
-       replaces the active half at the next initial pass, whatever AHB wrote
-       into the active half.
+     - The AHB access goes first. It is given the port in the ``clk`` cycle
+       after its request reaches the register file, as on every other
+       memory, and the set-point write waits one cycle with its beat at the
+       head of the input buffer, which drops ``sp_ready`` when it is full.
+       A set-point stream loses one lmem cycle for each such access. When
+       both write the same half, the value written later stays. An AHB read
+       of the half that a set point writes returns the old or the new value.
+       Which of the two is later depends on the phase of the clocks unless
+       the host orders them. Up to release 1.6 the set-point write went
+       first, and a stream with ``sp_valid`` high in every cycle held the
+       AHB access for as long as it ran.
+   * - AHB write of the active half of S of k (``0x6200 + 8k``) while the
+       pending bit of k is set
+     - AHB writes leave the pending bits unchanged. The staged value
+       replaces the active half at the next initial pass, whatever AHB
+       wrote into the active half.
+   * - AHB write of the staging half of S of k (``0x6204 + 8k``) while the
+       pending bit of k is set
+     - The bytes written replace those of the staged value, and the pending
+       bit stays set. No flag is set. The next initial pass copies what the
+       staging half holds then into the active half, so a byte or half-word
+       write merges with the staged beat. A set point for k written while no
+       step runs after the AHB write clears the bit, and the pass then does
+       not copy the staging half of k.
+   * - Set point with k above 47 and the initial pass's hold of the beats
+       accepted at or after the start edge
+     - The beat is not held. It is dropped when it reaches the head of the
+       input buffer and sets ``BADIDX`` then (Set-point stream). Valid beats
+       behind it keep their order and wait for the end of the hold.
    * - ``step_start`` while ``step_busy`` is high
      - The request waits. If it is still high when ``step_busy`` falls, the
        next step starts at the end of the ``step_done`` cycle.
@@ -747,7 +853,7 @@ is cleared with the input buffer, as described under ``FAULT``.
 - While ``hresetn`` is low the slave takes no transfer, and
   ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. An address phase in the
   first ``hclk`` cycle after ``hresetn`` rises is taken and answered like
-  any later one.
+  any later one, with the wait states that Transfers gives for it.
 
 Memory writes are never corrupted by a reset. A write already presented to a
 memory when the compute reset takes effect completes, and no other word

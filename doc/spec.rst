@@ -571,6 +571,14 @@ The pending bit of k is cleared in the first cycle of group k + 1, at the
 end of cycle 3k + 6, two cycles after the pass read it. A set-point write
 of k in that cycle sets the bit, since a set wins over the clear.
 
+The copy of k is presented to lmem at edge 3k + 8 and written by the macro
+at edge 3k + 9. In cycles 3k + 7 and 3k + 8 the pending bit of a k whose
+bit was set is already clear and its copy is not yet written, so the staged
+value is neither pending nor in the active half. The sequencer reports
+these two cycles to the register file (``sp_copy_in_flight``, added by
+eco2), and a compute reset that takes effect at edge 3k + 7 or 3k + 8 sets
+``FAULT.LOST`` (Compute reset).
+
 In the two cycles before the pass the set-point input writes the beats (at
 most two) that it accepted before the start edge and still holds. These go
 to the staging half, and the pass copies them. Beats accepted at or after
@@ -598,7 +606,11 @@ current, about 161 cycles after the start edge.
 This schedule is that of release 1.5, made by the functional ECO eco1 (RTL
 freeze). The RTL up to release 1.4 ends the hold at the end of cycle 149,
 so that ``sp_ready`` rises in cycle 151, and clears a pending bit only
-when it was set, at its copy, at the end of cycle 3k + 8.
+when it was set, at its copy, at the end of cycle 3k + 8. Release 1.7's
+functional ECO eco2 keeps the schedule and adds the report of the copies
+in cycles 3k + 7 and 3k + 8 (Functional ECO eco2). Up to release 1.6 a
+compute reset in those two cycles lost the staged value without setting
+``LOST``.
 
 Iterations
 ----------
@@ -806,8 +818,14 @@ port. The one exception is lmem, where set-point writes take the cycles that
 the sequencer leaves free. Only beats accepted before the start edge are
 written before the initial pass's last read group has ended (cycle 146 after
 the start edge), in the two cycles before the pass reads the pending bits.
-While no step runs, the lmem port serves a set-point write before an AHB
-access, and the other memories serve AHB only.
+While no step runs, the lmem port serves a waiting AHB access before a
+set-point write: the sequencer raises ``sp_host_wait`` (added by eco2)
+while an AHB request for lmem waits, and the set-point input holds its
+write off in that cycle.
+An AHB access to any memory is therefore granted in the ``clk`` cycle
+after its request reaches the register file. The other memories serve AHB
+only. Up to release 1.6 the lmem port served a waiting set-point write
+first (Functional ECO eco2).
 AHB accesses to the memories during a step end in ERROR and change nothing.
 The outcome of an AHB access that meets a start edge is given in the
 interface description.
@@ -886,7 +904,11 @@ The compute reset alone resets every ``clk`` flop that has a reset, except
 ``FAULT.LOST``. The data registers of the lane and load-update datapaths and
 the handshake's answer registers have no reset and are written before they
 are used again. A step in progress is abandoned, the output queue and the
-set-point input are emptied, and the pending bits are cleared. ``CTRL.FLAT`` is set, so the next
+set-point input are emptied, and the pending bits are cleared. ``FAULT.LOST``
+is set when, in the cycle before the reset takes effect, a pending bit is
+set, the input buffer holds a beat, or the initial pass holds a copy that
+it has read and not yet written (``pending_seen`` in ``zbs_regs``;
+interface description, Registers). ``CTRL.FLAT`` is set, so the next
 step starts flat and rewrites vmem and buffer A before they are used. In the
 fabric domain it stops AHB access to the compute domain for as long as
 ``cready`` is seen low there. An access waiting for its acknowledge then ends
@@ -1880,6 +1902,11 @@ them. The changes after the freeze, each with its reason:
   the design (design review, BN-1).
 - Release 1.5 corrects BN-1 by the functional ECO eco1 on the final
   databases of release 1.3 (Functional ECO eco1).
+- Release 1.6 changes no RTL. It adds the speed grade ``zbs_150`` with
+  release 1.5's function (Speed grade zbs_150).
+- Release 1.7 corrects IF-1 and IF-2 by the functional ECO eco2 on the
+  final databases of release 1.5 and of the speed grade (Functional ECO
+  eco2).
 
 Functional ECO eco1
 -------------------
@@ -1938,7 +1965,8 @@ written.
        layout has. Gates that then drive nothing are swept.
    * - ECO layout
      - ``make LEVEL=L ECO=eco1 eco-layout``
-     - ``flow/eco1.tcl`` applies the difference to ``build/L/final.odb``,
+     - ``flow/functional_eco.tcl`` (named ``flow/eco1.tcl`` in release
+       1.5) applies the difference to ``build/L/final.odb``,
        release 1.3's final database, which make rebuilds first. New cells
        are placed near the cells that they connect to, with every start
        cell locked, and the filler cells under them are taken out. The
@@ -2151,3 +2179,377 @@ and the grade's did not. The energy per cycle is 153 pJ, against 164 pJ at
    * - Power, workload run, typical corner
      - 19.72 mW
      - 22.94 mW (goal at most 27.0 mW)
+
+Functional ECO eco2
+===================
+
+Release 1.7 corrects two faults of release 1.5's function (design review,
+IF-1 and IF-2) by the functional ECO eco2. It is made on the final
+databases of release 1.5's layouts ``zbs`` and ``zbs_compact`` with eco1
+and of release 1.6's speed grade ``zbs_150``. The interface description
+gives the corrected behaviour (Set-point stream, Transfers, Registers and
+Requests that meet). The schedule of Initial pass stands, and so does the
+clear of eco1.
+
+Faults and changes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Fault
+     - Release 1.5's function
+     - Change in ``eco/eco2.patch``
+   * - IF-1
+     - The initial pass clears the pending bit of k at the end of cycle
+       3k + 6, two cycles before it copies the staged S into the active
+       half in cycle 3k + 8. A compute reset that takes effect at edge
+       3k + 7 or 3k + 8, with that bit the only one set and no beat held,
+       loses the staged S and leaves ``FAULT.LOST`` clear.
+     - ``zbs_seq.v`` drives ``sp_copy_in_flight = (pass_result &
+       pending_current) | pass_copy``, which is high in cycles 3k + 7 and
+       3k + 8 for a k whose pending bit was set when the pass read it.
+       ``zbs_regs.v`` counts it for ``LOST`` with the pending bits and
+       the held beats (``pending_seen <= pending_any | sp_held |
+       sp_copy_in_flight``).
+   * - IF-2
+     - While no step runs, lmem serves a waiting set-point write before
+       the host. A back-to-back set-point stream holds an AHB access to
+       lmem, with ``ahb_hreadyout`` low, for as long as the stream runs.
+     - ``zbs_seq.v`` drives ``sp_host_wait = mem_req & !step_busy &
+       (mem_sel == SEL_LMEM)``, and ``zbs_sp_in.v`` holds its write
+       request off while it is high. The existing lmem arbitration (the
+       sequencer, then a set-point write, then the host) then grants the
+       host.
+
+The copy of k is presented to lmem at edge 3k + 8 and written by the macro
+at edge 3k + 9 (Initial pass). A compute reset that takes effect at edge
+3k + 7 or 3k + 8 loses it and now sets ``LOST``. A reset that takes effect
+at edge 3k + 9 or later loses nothing and does not set ``LOST`` for it. The
+clear at the end of cycle 3k + 6 stays, because a clear at the copy would
+again let the copy of k = 47 in cycle 149 clear the pending bit of a late
+beat for k = 47 written in cycle 147 or 148 (design review, EC-1).
+
+A crossing request that rises in ``hclk`` reaches the register file three
+``clk`` edges later, in a cycle R. While no step runs, every memory, lmem
+included, is now granted in cycle R + 1. The answer comes in cycle R + 1 for
+a register, R + 2 for a memory write and R + 5 for a memory read, and the
+OKAY cycle follows four ``hclk`` edges after the acknowledge sets. The
+set-point write that a host access to lmem holds off waits one cycle with
+its beat at the head of the input buffer, which drops ``sp_ready`` when it
+is full, so a stream loses one lmem cycle for each host access. While a
+step runs nothing changes: memory accesses over AHB are answered ERROR, and
+set-point writes take the cycles that the sequencer leaves free.
+
+Neither change adds a register or a clock gate, so the scan chains, the
+clock gates and the clock tree are those of the starts. The ECO is not
+metal-only. None of the starts holds spare cells, so the new cells are
+placed in the rows, as in eco1, with every start cell locked.
+
+Form
+----
+
+``rtl/``, ``tb/``, ``tests/cases/`` and ``eco/eco1.patch`` stay as
+released, so that make still rebuilds every released layout. The change is
+one patch, ``eco/eco2.patch``, which applies after ``eco/eco1.patch``. The
+ECO's steps are those of eco1 (``mk/eco.mk``), with
+``flow/functional_eco.tcl``, the former ``flow/eco1.tcl``, which now serves
+any ECO by name. Each start's folder is read and never written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Command
+     - What it does
+   * - Patched copy
+     - ``make ECO=eco2 eco-source``
+     - Copies ``rtl/``, ``tb/`` and ``tests/cases/`` to ``build/eco2/src``
+       and applies ``eco/eco1.patch`` and then ``eco/eco2.patch`` to the
+       copy.
+   * - Synthesis
+     - ``make ECO=eco2 eco-synth``; ``make LEVEL=zbs_150 ECO=eco2
+       eco-synth``
+     - Synthesises the copy with the frozen synthesis script and settings
+       into ``build/eco2/synth.v`` for ``zbs`` and ``zbs_compact``, and at
+       the grade's constraints (``constraints/zbs_150_func.sdc``) into
+       ``build/eco2_zbs_150/synth.v`` for ``zbs_150``.
+   * - ECO layout
+     - ``make LEVEL=L ECO=eco2 eco-layout``
+     - ``flow/functional_eco.tcl`` applies the netlist difference to the
+       start's final database and writes ``build/L_eco2/eco2.odb``.
+   * - Final layout and views
+     - ``make LEVEL=L ECO=eco2 finish``
+     - The GDS and every hand-off view are built from the ECO database in
+       ``build/L_eco2/``, for L in ``zbs``, ``zbs_compact`` and
+       ``zbs_150``.
+
+The netlist difference compares endpoints by function on random patterns,
+as for eco1. It cannot see the new ``LOST`` term, because that term changes
+the input of the register behind ``FAULT.LOST`` only when all 48 pending
+bits and both entries of the input buffer are clear, which no random
+pattern gives. eco2 therefore names that register's data input for a strict
+copy of the synthesis' logic (``ECO_NETLIST_OPTIONS_eco2 = --copy-endpoint
+u_regs.pending_seen*/D`` in ``mk/eco.mk``). In the logic of a named
+endpoint, nets that hold one value in all but fewer than 64 of the 32,768
+patterns are copied gate for gate and not matched by function. The old OR tree of that
+input then drives nothing and is swept. The IF-2 change is one
+rectification at one net, the set-point input's write request, with 3 load
+pins at ``zbs`` and ``zbs_compact`` and 1 at ``zbs_150``. Random patterns
+are not a proof, so the sign-off's ``equiv`` and ``rtl`` checks prove each
+of the three ECO netlists.
+
+A net that a new cell drives and whose pins span more than 200 um gets a
+``sg13g2_buf_4`` beside its driver (``ECO_BUFFER_SPAN_eco2`` and
+``ECO_BUFFER_CELL`` in ``mk/eco.mk``). The host-wait term runs from the
+register file to the set-point input, about 550 um. Without the buffer its
+first new gate, a ``nor3_1``, drove that wire in 2.3 ns at the slow corner
+by the flow's own timing. The buffers are 1 at ``zbs``, 2 at
+``zbs_compact`` and 4 at ``zbs_150``.
+
+The netlist step has four corrections in this release. Rectification
+options are tried most-reached first, which gives the same choice as
+before in less time. A source is no longer taken from a rectified pin's own
+fanout, which closed a loop. A fanout buffer's own input is no longer moved
+behind it, which made a self-loop. Where too few of a net's loads are new,
+start loads are moved behind such a buffer. With the changed scripts,
+eco1's layouts rebuild to their released GDS (SHA-256 d8b45308c337... for
+``zbs`` and b2c7029da827... for ``zbs_compact``, in ``tests/digests/``).
+
+Each layout has its own sign-off configuration, whose locked limits are
+those of its start. The goals are at most 100 cells added and 100 removed,
+no start cell moved, and the start's power goal. A ``[frozen]`` table
+compares the final layout with the start's and keeps its ports, pins, pin
+order, outline, placement and clock tree. The cells that the ECO sweeps
+are listed under ``except``. All three configurations carry
+the project's four faults (``signoff/eco2.faults.toml``), each rebuilt
+through both patches by ``make LEVEL=zbs ECO=eco2 eco-source``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Configuration
+     - Layout judged
+     - Start database
+     - Synthesis
+   * - ``signoff/zbs_eco2.toml``
+     - ``build/zbs_eco2/final.gds``
+     - ``build/zbs_eco1/final.odb``
+     - ``build/eco2/synth.v``
+   * - ``signoff/zbs_compact_eco2.toml``
+     - ``build/zbs_compact_eco2/final.gds``
+     - ``build/zbs_compact_eco1/final.odb``
+     - ``build/eco2/synth.v``
+   * - ``signoff/zbs_150_eco2.toml``
+     - ``build/zbs_150_eco2/final.gds``
+     - ``build/zbs_150/final.odb``
+     - ``build/eco2_zbs_150/synth.v``
+
+``zbs_150_eco2`` is judged with its own design file,
+``eco/zbs_150_eco2_design.json``, the grade's modes
+(``signoff/zbs_150.modes.toml``) and the grade's timing set-up of the
+layout flow, so that no part of it is read at 120 MHz. Its bench runs at
+6.667 ns. The two 120 MHz configurations share ``signoff/eco2.common.toml``
+and ``eco/eco2_design.json``.
+
+``make signoff`` rebuilds the five released layouts (``zbs``,
+``zbs_compact``, both with eco1, and ``zbs_150``) and checks their GDS
+against their releases' digests, and then makes and signs off the three
+eco2 layouts with the project's own checks. The configurations of eco1 and
+of ``zbs_150`` judge RTL that keeps IF-1 and IF-2 and are not run by
+``make signoff``.
+
+Bench
+-----
+
+``eco/eco2.patch`` adds four tasks to the bench. The sign-off's bench takes
+at most twelve runs, so the tasks are not runs of their own. Each runs after
+the test of the same subject in one of the twelve runs of release 1.5
+(``tb/zbs_tb.sv`` in ``build/eco2/src``), and the design files
+``eco/eco2_design.json`` and ``eco/zbs_150_eco2_design.json`` list the same
+twelve runs as release 1.5's. Each task can still be run alone, as
+``+test=outcomes``, ``+test=host_waits``, ``+test=host_stream`` and
+``+test=lost_sweep``. The watchdog of the run ahb is 3000 us, and that of
+the run setpoints 4000 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Task
+     - Run that makes it
+     - What it checks
+   * - outcomes
+     - ``+test=setpoints +seed=2``, after ``test_setpoints``
+     - ``CTRL.FLAT`` and ``TOL`` written at, one edge before and one edge
+       after a start edge, a write of 1 to ``BADIDX`` swept from two edges
+       before to six after the accepting edge of a bad beat, one edge that
+       sets ``OVERRUN``, AHB writes of S of pending k, and beats with k
+       above 47 among the beats held through the initial pass.
+   * - host_waits
+     - ``+test=ahb +seed=4``, after ``test_ahb``
+     - Reads and writes of every memory and of the registers while no step
+       runs, each against the 6 to 13 wait states of the interface, and
+       the first crossing access after ``hresetn`` against the same access
+       made later (printed, not checked).
+   * - host_stream
+     - ``+test=ahb +seed=4``, after host_waits
+     - Four streams of 336 beats with ``sp_valid`` high throughout while
+       no step runs, with host reads and writes of lmem words 0 to 47
+       during them. Every access must end within 13 wait states,
+       ``sp_ready`` must be low for one cycle for each host access given
+       the port, and after each stream the active half of S of each k must
+       read as its last beat and the host's words as written.
+   * - lost_sweep
+     - ``+test=reset_sweep +seed=7``, after ``test_reset_sweep``
+     - One pending k (k = 0, one k between 1 and 46, and 47) and no beat
+       held, with a compute reset taking effect at each edge from 3k + 5 to
+       3k + 10 after the start edge. ``LOST`` must read 1 and the active
+       half the old S up to edge 3k + 8, and ``LOST`` 0 and the new S from
+       edge 3k + 9.
+
+The monitor (``tb/zbs_tb_monitor.svh`` as the patch changes it) keeps a k
+whose pending bit was set at the start edge pending for ``LOST`` until its
+copy edge, the start edge + 3k + 9. When a compute reset takes effect
+before that edge, the monitor restores the old active S of k in its model
+of lmem. lost_sweep checks the monitor's expectation of ``LOST`` and of the
+active S against its own in every trial. The patch also makes the monitor
+require ``OVERRUN`` after a single edge with ``step_start`` and
+``vo_valid`` high and ``vo_ready`` low, except at the edge at which a
+compute reset takes effect, and makes the run ahb load the workload case
+before its step (design review, Open items of earlier releases).
+
+The twelve runs with the bench of eco2 give the following results on
+release 1.5's function (the RTL of eco1) and on eco2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 33 30 18
+
+   * - Run
+     - Release 1.5's function, ``clk`` 8.333 ns
+     - Release 1.5's function, ``clk`` 6.667 ns
+     - eco2, 8.333 ns and 6.667 ns
+   * - ``+test=ahb +seed=4``
+     - fails in host_stream with ``host stream 0: lmem read 0x60fc,
+       address phase 1 clk cycles into the stream: 215 wait states, bound
+       13 (at 1556371.333 ns)``
+     - fails at the same check with 173 wait states
+     - passes
+   * - ``+test=reset_sweep +seed=7``
+     - fails in lost_sweep with ``compute reset at edge 3k + 7 = 7 after
+       the start edge, k = 0: FAULT.LOST reads 0, expected 1 (at
+       1027892.268 ns)``
+     - fails at the same check (at 952568.502 ns)
+     - passes
+   * - the other ten runs
+     - pass
+     - pass
+     - pass
+
+eco2 makes one branch of the register file unreachable, the ``else`` of
+``else if (mem_grant)`` in ``zbs_regs.v``, which a memory request takes
+while it waits for its grant and no step runs. Since the set-point write is
+held off while a host request for lmem waits, no memory request waits while
+no step runs. ``signoff/eco2.coverage.toml``, which the three
+configurations share, leaves that line out of the coverage with this
+reason. The exclusion takes both branch points of the line and three lines
+out of the counts. Without it the branch
+coverage of each of the three configurations was 99.8 % (493 of 494) in the
+record runs below. With it, the coverage check of ``zbs_eco2`` run alone
+gives 100 % of lines (1011 of 1011) and of branches (492 of 492).
+
+Figures
+-------
+
+The figures below come from the three configurations' whole sign-off runs
+with ``--record`` (``signoff run signoff/NAME.toml --record``) at commit
+133940a, on the layouts that make builds from that commit. The layouts are
+unchanged at f96f7ec, the release commit, whose sign-off is recorded in
+``runs/release-1.7.rst``. Each run ends with SIGNOFF PASS and 31 checks
+passed. The checks rebuilt and levels are N/A, and so is record on the
+first ``--record`` run. The ``[frozen]`` check finds the ports, pins, pin
+order, outline, placement (the swept cells excepted) and clock tree of each
+start unchanged. The project's own checks pass on all three layouts: the
+four-state simulation, the macro reset (306 registers), the scan enable
+(57 gates), the scan shift (8 chains), the sustained figures, the hand-off
+names (``zbs_top``, ``zbs_compact`` and ``zbs_150``) and the grade's
+footprint against ``zbs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 37 21 21 21
+
+   * - Figure
+     - ``zbs`` with eco2
+     - ``zbs_compact`` with eco2
+     - ``zbs_150`` with eco2
+   * - Cells added (netlist difference and buffers)
+     - 16 (15 and 1)
+     - 18 (16 and 2)
+     - 20 (16 and 4)
+   * - Cells removed / resized / start cells moved
+     - 7 / 0 / 0
+     - 8 / 0 / 0 (the old tree and two repair cells, ``hold33188`` and
+       ``remap21864``)
+     - 7 / 0 / 0
+   * - Nets rerouted
+     - 64
+     - 73
+     - 76
+   * - Worst setup slack, ``func``, slow corner (start)
+     - +0.457 ns (+0.457 ns)
+     - +0.598 ns (+0.598 ns)
+     - +0.235 ns (+0.235 ns), ``clk`` 6.667 ns
+   * - ``acc_loop`` setup, slow corner
+     - +1.648 ns
+     - +1.660 ns
+     - +0.293 ns
+   * - Worst hold slack, ``func``, fast corner (start)
+     - +0.090 ns (+0.090 ns)
+     - +0.077 ns (+0.077 ns)
+     - +0.049 ns (+0.048 ns)
+   * - Power, workload run, typical corner (start)
+     - 19.723 mW (19.72 mW), goal at most 24.8 mW
+     - 19.989 mW (19.99 mW), goal at most 24.8 mW
+     - 22.939 mW (22.94 mW), goal at most 27.0 mW
+   * - Static drop, worse of ``VDD`` and ``VSS``
+     - 0.085 %
+     - 0.084 %
+     - 0.105 %
+   * - Placed cells (synthesised cells)
+     - 40,631 (30,975)
+     - 41,889 (30,975)
+     - 36,514 (31,349, at the grade's constraints)
+   * - Wire length
+     - 2.586 m
+     - 2.653 m
+     - 2.573 m
+   * - DRC violations
+     - 0
+     - 0
+     - 0
+   * - Mutants caught, all / control logic
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+   * - Faults caught
+     - 4 of 4
+     - 4 of 4
+     - 4 of 4
+   * - Sustained figures, cycles an iteration / a load update / a step
+     - 825 / 14 / 5,128
+     - 825 / 14 / 5,128
+     - 825 / 14 / 5,128
+
+No timing repair step was needed beyond the long-net buffers. The sign-off
+timer's worst setup and hold slacks of each layout are those of its start
+within 0.001 ns. The flow's own timing, with its margins for the sign-off's
+factors, is more pessimistic than the sign-off on these paths. It reads
+-1.194 ns of setup slack at ``zbs`` with eco2 and -0.247 ns at
+``zbs_compact`` with eco2 on the new lmem-port path, from the register
+file through the set-point input to the lmem port registers. On the same
+layouts the sign-off timer finds no path below the start's worst slack.
