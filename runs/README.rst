@@ -353,7 +353,9 @@ no marker, 876 s; ``release-1.2.rst``), and in the release run of 1.3 at db49c11
 (``signoff/zbs_compact_fulldeck.toml``; 862 rules, no marker, 1,094 s; ``release-1.3.rst``), and at c0ab091 on
 both ECO layouts of release 1.5 (``signoff/zbs_eco1_fulldeck.toml`` and ``signoff/zbs_compact_eco1_fulldeck.toml``;
 862 rules, no marker, 1,530 s and 1,384 s; ``eco1.rst``) and on the speed grade's layout-2
-(``signoff/zbs_150_fulldeck.toml``; 862 rules, no marker, 1,215 s; ``zbs_150.rst``). Not run on any layout: the kit's density rules (the block has no
+(``signoff/zbs_150_fulldeck.toml``; 862 rules, no marker, 1,215 s; ``zbs_150.rst``), and on the three eco2 layouts
+of 133940a (``signoff/NAME_fulldeck.toml`` for ``zbs_eco2``, ``zbs_compact_eco2`` and ``zbs_150_eco2``; 862 rules,
+no marker, 1,274 s, 1,158 s and 1,270 s; ``eco2.rst``). Not run on any layout: the kit's density rules (the block has no
 fill), DRC and LVS inside the SRAM macros, which the decks treat as black boxes, and the timing ECO in
 ``build/zbs``. One trial of the
 ECO stage in a separate build folder, from the parasitics of the sign-off slack check, made no change

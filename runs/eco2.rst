@@ -350,6 +350,14 @@ margins for the sign-off's factors, reads -1.194 ns setup at ``zbs_eco2`` and -0
 ``zbs_compact_eco2`` on the new path, where the sign-off finds +1.350 and +1.885 ns; no repair step beyond the
 long-net buffers was written, since the sign-off timing of every layout equals its start's.
 
+Whole DRC deck
+--------------
+
+The kit's whole DRC deck, its extra rules included, on the three final layouts of the record commit
+(``signoff run signoff/NAME_fulldeck.toml --only drc --out build/signoff/NAME-fulldeck``): 862 rules, no marker,
+at ``zbs_eco2`` (1,274 s), ``zbs_compact_eco2`` (1,158 s) and ``zbs_150_eco2`` (1,270 s). The density rules are
+left out, since the chip adds the fill.
+
 Power
 -----
 

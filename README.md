@@ -49,6 +49,7 @@ Closed:
 - IF-3 to IF-5 and the outcomes open since release 1.4 are checked by the bench (doc/design_review.rst).
 - The bench's `ahb +seed=4` time-out in the four-state simulator was a bench fault, mended in eco/eco2.patch (runs/eco2.rst).
 - The five released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest).
+- The kit's whole DRC deck finds no marker on the three eco2 layouts (runs/eco2.rst, Whole DRC deck).
 - The grade's footprint equals that of `zbs` (runs/zbs_150.rst; make check-footprint on zbs_150_eco2).
 - BN-1, corrected by eco1 and kept by eco2 (doc/design_review.rst; runs/eco1.rst).
 
@@ -56,7 +57,6 @@ Open:
 - The frozen configurations keep BN-1, and the eco1 configurations and `zbs_150` keep IF-1 and IF-2: make signoff signs off none of them (doc/spec.rst, RTL freeze).
 - The ECO's netlist difference matches nets by random patterns; the LOST change had to be named for a copy, and only the sign-off's equiv and rtl checks prove the result (runs/eco2.rst).
 - The flow's own timing reads -1.194 ns on the new lmem-port path of zbs_eco2 where the sign-off reads +1.350 ns (runs/eco2.rst, Timing).
-- The kit's whole DRC deck on the eco2 layouts: see runs/eco2.rst, Whole DRC deck.
 - The grade's flow reads up to 0.070 ns more setup and 0.060 ns more hold than sign-off in some groups (runs/zbs_150.rst).
 - The two-period bound of `hresetn` rests on its minimum low time, with no delay simulation (runs/zbs_150.rst).
 - The monitor's branches for a pending bit that may be set at the start edge run in no run (runs/eco2.rst, Not checked).
