@@ -71,8 +71,9 @@ $(BUILD)/$(ECO).odb: $(BUILD)/$(ECO).sum
 	    ECO_BUFFER_SPAN=$(ECO_BUFFER_SPAN) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	    $(PNR_RUN) flow/functional_eco.tcl > $(BUILD)/logs/$(ECO).log 2>&1 || { tail -20 $(BUILD)/logs/$(ECO).log; exit 1; }
 
-# the scan chains are the start's: no ECO adds a register
-$(BUILD)/scan_chains.txt: $(ECO_START_BUILD)/scan_chains.txt
+# the scan chains are the level's own, which every ECO on it keeps: no ECO adds a register (a stacked ECO's start
+# has no rule for its copy of them under another ECO)
+$(BUILD)/scan_chains.txt: $(FROZEN_BUILD)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 scan-sim scan-sim-bad-gate: $(BUILD)/scan_chains.txt
