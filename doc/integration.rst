@@ -923,7 +923,7 @@ record.
 Figures. From the three configurations' sign-off runs with ``--record`` at
 commit 133940a (specification, Functional ECO eco2, Figures), by the
 sign-off timer and the sign-off power check. The layouts are unchanged at
-the release commit f96f7ec, whose sign-off is recorded in
+the release commit d9614d2, whose sign-off is recorded in
 ``runs/release-1.7.rst``.
 
 .. list-table::

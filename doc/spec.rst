@@ -2468,7 +2468,7 @@ Figures
 The figures below come from the three configurations' whole sign-off runs
 with ``--record`` (``signoff run signoff/NAME.toml --record``) at commit
 133940a, on the layouts that make builds from that commit. The layouts are
-unchanged at f96f7ec, the release commit, whose sign-off is recorded in
+unchanged at d9614d2, the release commit, whose sign-off is recorded in
 ``runs/release-1.7.rst``. Each run ends with SIGNOFF PASS and 31 checks
 passed. The checks rebuilt and levels are N/A, and so is record on the
 first ``--record`` run. The ``[frozen]`` check finds the ports, pins, pin

@@ -17,7 +17,7 @@ Release 1.7 applies the functional ECO eco2 (eco/eco2.patch, after eco/eco1.patc
 ## Targets and measured results
 
 Every figure comes from the `--record` run of its configuration at commit 133940a (runs/eco2.rst), whose layouts
-the release commit f96f7ec rebuilds byte for byte (runs/release-1.7.rst). Limits are the locked limits and goals
+the release commit d9614d2 rebuilds byte for byte (runs/release-1.7.rst). Limits are the locked limits and goals
 in signoff/.
 
 | target | limit | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
@@ -79,7 +79,7 @@ Open:
 - 1.4: not tagged, runs/release-1.4.rst (the bench's answers to surviving mutants; SIGNOFF OPEN on BN-1).
 - 1.5: commit cc52df7 (tag `v1.5`), runs/release-1.5.rst (the functional ECO eco1, correcting BN-1).
 - 1.6: commit a3caa7f (tag `v1.6`), runs/release-1.6.rst (the speed grade `zbs_150`).
-- 1.7: commit f96f7ec (tag `v1.7`), runs/release-1.7.rst (the functional ECO eco2, correcting IF-1 and IF-2).
+- 1.7: commit d9614d2 (tag `v1.7`), runs/release-1.7.rst (the functional ECO eco2, correcting IF-1 and IF-2).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it are in doc/spec.rst, RTL
 freeze.
