@@ -323,6 +323,17 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - not used
      - 0 (590 rules); LVS clean
      - 16/18/20 cells added, 7/8/7 removed, none moved; 19.72, 19.99 and 22.94 mW
+   * - release run of 1.7: ``make signoff`` (the five starts' digests, eco2 on each with its whole sign-off run
+       and own checks), ``signoff run --release`` and ``--record`` of the three in a clean checkout
+       (``release-1.7.rst``; a first run of f96f7ec stopped at ``zbs_eco2``'s scan shift check)
+     - d9614d2
+     - SIGNOFF PASS, release (all three)
+     - sign-off +0.457, +0.598 and +0.235 ns
+     - 0.00 ns
+     - +0.090, +0.077 and +0.049 ns fast
+     - as recorded
+     - 0 (590 rules); LVS clean
+     - the three layouts byte for byte those of their record runs
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and

@@ -17,7 +17,8 @@ Release 1.7 applies the functional ECO eco2 (eco/eco2.patch, after eco/eco1.patc
 ## Targets and measured results
 
 Every figure comes from the `--record` run of its configuration at commit 133940a (runs/eco2.rst), whose layouts
-the release commit d9614d2 rebuilds byte for byte (runs/release-1.7.rst). Limits are the locked limits and goals
+the release run of commit d9614d2 rebuilt byte for byte and signed off again (runs/release-1.7.rst); coverage
+comes from that release run, with signoff/eco2.coverage.toml. Limits are the locked limits and goals
 in signoff/.
 
 | target | limit | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
