@@ -14,4 +14,4 @@ PNR_NAME = laypnr
 # laypnr's own options of the ECO stages, sourced by flow/functional_eco.tcl
 export PNR_ECO_HOOK = tools/laypnr_eco.tcl
 # the speed grade zbs_150's timing settings of the layout tool, sourced in place of PNR_TIMING_HOOK
-PNR_TIMING_HOOK_GRADE = tools/laypnr_timing_150.tcl
+PNR_TIMING_HOOK_GRADE = tools/timing_matched.tcl

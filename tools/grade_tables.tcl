@@ -23,7 +23,7 @@
 
 # The variants: lead puts the level's memory lead on every macro clock pin as clock latency, as flow/place.tcl
 # does before the clock tree (placed databases alone, since the routed tree builds the lead); hook is the grade's timing hook (PNR_TIMING_HOOK),
-# hook_frozen the frozen levels' (tools/laypnr_timing.tcl, set_signoff_aim with its defaults); bound_1 bounds
+# hook_frozen the frozen levels' (tools/timing_aim.tcl, set_signoff_aim with its defaults); bound_1 bounds
 # hresetn into the clk domain to one clk period.
 set variants {
     a {hook lead}
@@ -32,7 +32,7 @@ set variants {
     d {hook_frozen lead}
 }
 
-set frozen_hook [file join [file dirname [file dirname [file normalize [info script]]]] tools laypnr_timing.tcl]
+set frozen_hook [file join [file dirname [file dirname [file normalize [info script]]]] tools timing_aim.tcl]
 
 proc fail {message} {
     puts stderr "grade-tables: fail, $message"

@@ -44,7 +44,7 @@ set setups {
 }
 
 # the speed grade's settings, in this folder beside the flow's hook
-set grade_hook [file join [file dirname [file dirname [file normalize [info script]]]] tools laypnr_timing_150.tcl]
+set grade_hook [file join [file dirname [file dirname [file normalize [info script]]]] tools timing_matched.tcl]
 
 proc fail {message} {
     puts stderr "timer-correlation: fail, $message"

@@ -5,4 +5,4 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
 # laypnr's own timing settings, sourced by the flow after the constraints
-export PNR_TIMING_HOOK = tools/laypnr_timing.tcl
+export PNR_TIMING_HOOK = tools/timing_aim.tcl

@@ -1,5 +1,5 @@
 # laypnr's timing settings for the 150 MHz speed grade, sourced after the constraints in place of
-# tools/laypnr_timing.tcl, so that its slacks read as the sign-off timer's (runs/timer-correlation.rst).
+# tools/timing_aim.tcl, so that its slacks read as the sign-off timer's (runs/timer-correlation.rst).
 # Each set_signoff_aim replaces the last one whole, so all options go in one call.
 #   -coupling 1  no crosstalk terms, which the sign-off timer does not model
 #   -share 1.0   no factor on late data over the constraints' derates; -coupling 1 alone sets 0.94
