@@ -769,7 +769,7 @@ release's sign-off in ``runs/release-1.6.rst``.
        and endpoint by endpoint at both corners. The layout tool's factor on
        late data (1.15 with both corners loaded, on top of the derates) and
        its crosstalk terms account for nearly all of it. The grade's set-up
-       (``tools/laypnr_timing_150.tcl``) reads plain timing; the remaining
+       (``tools/timing_matched.tcl``) reads plain timing; the remaining
        offsets of extraction are stated per group.
      - ``runs/timer-correlation.rst``; the grade's placed and routed figures
        by both timers (``runs/zbs_150-tables.rst``)

@@ -2052,8 +2052,8 @@ place. No RTL changes. The grade is built from the ECO's patched copy in
      - ``constraints/zbs_150_func.sdc``; shift mode shares
        ``constraints/zbs_shift.sdc``
    * - Layout tool's timing set-up
-     - ``tools/laypnr_timing.tcl``
-     - ``tools/laypnr_timing_150.tcl``
+     - ``tools/timing_aim.tcl``
+     - ``tools/timing_matched.tcl``
    * - Sign-off configuration
      - ``signoff/zbs_eco1.toml``
      - ``signoff/zbs_150.toml``

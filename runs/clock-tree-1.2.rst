@@ -6,7 +6,7 @@ Release 1.2's RTL (commit 72ac74d) adds 45 register-bank clock gates (``zbs_icg`
 gates, more than a buffer may drive". This record describes the clock tree of ``flow/cts.tcl`` that takes
 the new gates, and the runs that judged it. Every run is ``make place``, ``make cts`` or ``make finish``
 with ``THREADS=8`` in one build folder, on the RTL of 72ac74d; the figures are the layout tool's own timing
-with the flow's margins (``tools/laypnr_timing.tcl``), except where a sign-off check is named. Release
+with the flow's margins (``tools/timing_aim.tcl``), except where a sign-off check is named. Release
 1.1's figures are those of its build's reports (``cts_clock.txt``, ``cts_*.txt`` and ``final_*.txt`` of
 the release 1.1 build at d6712b0's flow).
 

@@ -9,7 +9,7 @@ the placed design, the congestion map, the layout picture, the cell area of the 
 ``scripts/area_report.tcl``) and the placed timing at the slow corner.
 
 The placed timing (``build/zbs_compact/reports/place_timing.txt``) is the layout tool's at the slow corner with
-the functional constraints and the flow's timing hook (``tools/laypnr_timing.tcl``): every flip-flop is its scan
+the functional constraints and the flow's timing hook (``tools/timing_aim.tcl``): every flip-flop is its scan
 flip-flop (swapped at the floorplan, chains stitched), the 57 clock gates are in, the constraints' OCV derates
 (0.95 early, 1.05 late) and clock uncertainty (0.25 ns setup on clk, 0.40 ns on hclk, 0.05 ns hold) apply, and the
 clocks are ideal (no tree yet). The overflow is the last line ``GRT-9038`` of ``build/LEVEL/logs/place.log`` (tracks

@@ -6,7 +6,7 @@ puts an operand select and one multiply-add in each stage that has a product, an
 Yeff add, its rounding and saturation and a multiply in series. Its tightest stages are therefore
 the multiplier stages, and among them M1's (Vi² in stage 1, the Newton products in stages 5 and 6),
 whose select has three ways. The unit was synthesised with the block and laid out, and its stages
-were timed at the slow corner with the flow's margins (the timing hook ``tools/laypnr_timing.tcl``,
+were timed at the slow corner with the flow's margins (the timing hook ``tools/timing_aim.tcl``,
 which aims at the sign-off timer's factors) before the schedule was accepted.
 
 First layout: commit 37c61b9

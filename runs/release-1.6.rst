@@ -10,7 +10,7 @@ What changed from release 1.5 (commits 54b89eb to a3caa7f):
 - the level ``zbs_150`` (``make LEVEL=zbs_150``): its settings ``flow/levels/zbs_150.tcl`` (``zbs``'s outline,
   macros, pins and a planned memory lead of 1.10 ns), its functional constraints
   ``constraints/zbs_150_func.sdc`` with the bounds derived for its clock, its timing settings of the layout tool
-  (``tools/laypnr_timing_150.tcl``, from the timer correlation in runs/timer-correlation.rst), its design file
+  (``tools/timing_matched.tcl``, from the timer correlation in runs/timer-correlation.rst), its design file
   ``eco/zbs_150_design.json`` and its sign-off configuration ``signoff/zbs_150.toml`` (power goal 27.0 mW, the
   four faults, ``zbs``'s ports, pins, pin order and outline under ``[frozen]``);
 - ``flow/place.tcl`` and ``flow/cts.tcl`` take a level's planned memory lead; levels that plan none are

@@ -9,13 +9,13 @@ run named under "What was run".
 Result
 ------
 
-The flow's hook (``tools/laypnr_timing.tcl``, the aim with its defaults) reads up to
+The flow's hook (``tools/timing_aim.tcl``, the aim with its defaults) reads up to
 1.57 ns less setup slack than the sign-off timer at the slow corner. Almost all of it comes from the
 aim's own terms, which the sign-off timer does not apply. With the aim's factors set to 1 and its
 crosstalk terms off, the layout tool reads the sign-off timer's slack to 0.002 ns in every group but
 the output ports, on the sign-off's own parasitics read in its order. On the layout tool's own
 parasitics, as the flow uses them, the offsets below remain.
-``tools/laypnr_timing_150.tcl`` holds that set-up. In one call it sets the aim's factors on late and
+``tools/timing_matched.tcl`` holds that set-up. In one call it sets the aim's factors on late and
 on early data to 1.0 and leaves out its crosstalk terms and its stacked inputs. Its options are listed
 in ``tools/timing-settings.rst``.
 
@@ -68,7 +68,7 @@ The sessions ran the script as ``scripts/timer_correlation.tcl``. It has since m
    TC_CORNER=slow TC_SETUP=plain TC_SCAN=0 TC_ORDER=flow TC_SESSION=one \
    TC_DB=build/zbs/final.odb TC_SPEF=build/zbs/final_slow.spef TC_SPEF_OTHER=build/zbs/final_fast.spef \
    TC_OUT=OUT/plain_flow_scan0_flow_one_slow.tsv \
-   SLOW_LIBS=... FAST_LIBS=... SDC_FUNC=constraints/zbs_func.sdc PNR_TIMING_HOOK=tools/laypnr_timing.tcl \
+   SLOW_LIBS=... FAST_LIBS=... SDC_FUNC=constraints/zbs_func.sdc PNR_TIMING_HOOK=tools/timing_aim.tcl \
    $PNR_SESSION tools/timer_correlation.tcl
 
 The set-ups are named in the script, and their options are explained in
@@ -323,7 +323,7 @@ Checks seen to fail
   set-up then reads 0.200 ns more slack than the sign-off timer on the mean of the 200 setup endpoints
   (up to 0.408 ns), so the share of 1.0 is given explicitly.
 * Each call of the aim replaces the previous one as a whole. A first version of
-  ``tools/laypnr_timing_150.tcl`` with one option per call ended with the share at 1.15, the
+  ``tools/timing_matched.tcl`` with one option per call ended with the share at 1.15, the
   crosstalk terms on and no stacked inputs, as the layout tool's settings message stated, and read
   +0.152 ns on clk at the slow corner with two corners, in a run whose output was not kept. The file
   now gives all options in one call, and the ``grade_150`` runs show the share and the early factor

@@ -23,7 +23,7 @@ Result
   beyond 6.667 ns before the path's own 0.58 ns. The grade's constraints bound it at two clk periods
   (13.334 ns), where the sign-off timer reads 4.940 ns of slack. On ``zbs`` the same path is the worst of its group at 0.457 ns
   against one period of 8.333 ns.
-* The frozen levels' timing hook (``tools/laypnr_timing.tcl``) reads -2.587 ns on clk at placement where
+* The frozen levels' timing hook (``tools/timing_aim.tcl``) reads -2.587 ns on clk at placement where
   the grade's set-up reads +0.417 ns, with 773 failing endpoints.
 * On the grade's own layout the layout tool's reading with the grade's set-up is within -0.074 to
   +0.070 ns of the sign-off's worst setup slack per group at the slow corner, and within -0.169 to
@@ -173,7 +173,7 @@ parasitics are ``build/zbs_150/final_slow.spef``, and no lead is set, since the 
 * b: a without the memory lead.
 * c: a with hresetn bounded at one clk period,
   ``set_max_delay 6.667 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]``.
-* d: a with the frozen levels' hook ``tools/laypnr_timing.tcl`` (the aim with its defaults, which here
+* d: a with the frozen levels' hook ``tools/timing_aim.tcl`` (the aim with its defaults, which here
   are a share of 1.04 with the crosstalk terms and the stacked inputs on, as the layout tool's settings
   message states, ``tools/timing-settings.rst``) in place of the grade's.
 
@@ -304,7 +304,7 @@ moved to ``tools/`` with no change but their comments. The correlation runs, at 
    TC_DB=build/zbs_150/final.odb TC_SPEF=build/zbs_150/final_slow.spef \
    TC_SPEF_OTHER=build/zbs_150/final_fast.spef TC_OUT=OUT/grade_150_flow_scan0_flow_one_slow.tsv \
    SLOW_LIBS=... FAST_LIBS=... SDC_FUNC=constraints/zbs_150_func.sdc \
-   PNR_TIMING_HOOK=tools/laypnr_timing_150.tcl \
+   PNR_TIMING_HOOK=tools/timing_matched.tcl \
    $PNR_SESSION tools/timer_correlation.tcl
 
 with ``TC_SCAN=free TC_SESSION=two`` for the flow's reading, and ``TC_SETUP=plain TC_ORDER=signoff`` with
@@ -313,7 +313,7 @@ the sign-off's ``parasitics/<corner>.spef`` for the ``plain so`` row. The varian
 .. code-block:: sh
 
    GT_VARIANT=a GT_SCAN=0 GT_DB=build/zbs_150/place.odb GT_SPEF=placement GT_OUT=GT/a_place_scan0.tsv \
-   SLOW_LIBS=... SDC_FUNC=constraints/zbs_150_func.sdc PNR_TIMING_HOOK=tools/laypnr_timing_150.tcl \
+   SLOW_LIBS=... SDC_FUNC=constraints/zbs_150_func.sdc PNR_TIMING_HOOK=tools/timing_matched.tcl \
    LEVEL_SETTINGS=flow/levels/zbs_150.tcl RC_SCRIPT=$PLATFORM_DIR/setRC.tcl \
    $PNR_SESSION tools/grade_tables.tcl
 

@@ -23,7 +23,7 @@ Runs
        --only slack,electrical``: setup +0.243 ns, hold +0.078 ns. Not kept: the stages were made again
        with the set-up of 3d04e5b.
    * - layout-2
-     - ``make LEVEL=zbs_150 finish`` with the stage inputs of 3d04e5b (``tools/laypnr_timing_150.tcl``
+     - ``make LEVEL=zbs_150 finish`` with the stage inputs of 3d04e5b (``tools/timing_matched.tcl``
        as committed there; placement, clock tree, routing and finish made again from layout-1's
        floorplan). GDS SHA-256 0aa05146e0b1..., DEF 00ef0ff20763.... Flow: slow setup +0.162 ns, fast
        hold +0.069 ns; router markers 0, antenna violations 0, no repair round on extracted wires.
@@ -44,7 +44,7 @@ Runs
 Timer correlation
 -----------------
 
-The frozen levels' timing set-up of the layout tool (``tools/laypnr_timing.tcl``) read up to 1.57 ns
+The frozen levels' timing set-up of the layout tool (``tools/timing_aim.tcl``) read up to 1.57 ns
 less setup slack than the sign-off timer on release 1.3's ``zbs`` (``timer-correlation.rst``). The
 causes, by their size on the mean of the sign-off's 200 worst setup endpoints at the slow corner:
 
