@@ -91,11 +91,16 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13
 include tools/tools.mk
 include mk/checks.mk
 
-# the speed grade's timing set-up of the layout tool (PNR_TIMING_HOOK_GRADE of tools/back.mk), read against the
-# sign-off timer (runs/timer-correlation.rst); the frozen levels keep theirs
+# The timing set-up of the layout tool that reads as the sign-off timer (PNR_TIMING_HOOK_MATCHED of tools/back.mk,
+# runs/timer-correlation.rst) is the speed grade's; the frozen levels keep theirs, the aim with its defaults.
 ifneq ($(filter $(LEVEL),$(GRADES)),)
-export PNR_TIMING_HOOK = $(PNR_TIMING_HOOK_GRADE)
+export PNR_TIMING_HOOK = $(PNR_TIMING_HOOK_MATCHED)
 endif
+# The set-up of the timing reports that close the ECO stage and the finish of an ECO build: the matched one, so
+# that an ECO is judged and repaired against the sign-off timer's slack (runs/eco-timer.rst). The stages' layout
+# steps keep their level's set-up, since the router's result depends on it; elsewhere the report takes the
+# stages' set-up.
+export PNR_REPORT_HOOK = $(if $(ECO),$(PNR_TIMING_HOOK_MATCHED),$(PNR_TIMING_HOOK))
 
 # the speed grade's sources are the ECO's patched copy, made again whenever the checkout or the patch changes
 ifneq ($(filter $(LEVEL),$(GRADES)),)

@@ -80,7 +80,7 @@ endef
 FINISH_FROM = $(if $(ECO),$(BUILD)/$(ECO).odb,$(BUILD)/route.odb)
 
 # the hand-off cell name is a setting of the stage: a change redoes it
-FINISH_INPUTS = $(FINISH_FROM) flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py $(STAGE_COMMON) \
+FINISH_INPUTS = $(FINISH_FROM) $(PNR_REPORT_HOOK) flow/finish.tcl flow/views.tcl flow/stream.py scripts/handoff_names.py $(STAGE_COMMON) \
                 $(RCX_RULES) $(SDC_SHIFT) $(TYP_LIBS) $(PINS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) \
                 $(KLAYOUT_TECH) $(KLAYOUT_MAP)
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(PNR_RUN) $(DONT_USE) $(VIEWS) $(HANDOFF_CELL)))

@@ -20,4 +20,8 @@ write_abstract_lef -bloat_occupied_layers $views/$name.lef
 # parasitics at the typical, slow and fast corners: final.spef, final_slow.spef and final_fast.spef
 read_extraction $::env(BUILD)/final
 
+# the report's timing set-up, where it is not the stages' (an ECO build's; the database is written)
+if {$::env(PNR_REPORT_HOOK) ne $::env(PNR_TIMING_HOOK)} {
+    source $::env(PNR_REPORT_HOOK)
+}
 report_stage final

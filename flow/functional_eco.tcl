@@ -300,9 +300,13 @@ foreach inst [$block getInsts] {
 }
 write_routed
 
-# 4. timing on the ECO's own extracted wires
+# 4. timing on the ECO's own extracted wires, in the set-up that reads as the sign-off timer (PNR_REPORT_HOOK),
+# with the endpoints that the changed nets reach; the database is written, so the set-up changes no layout
+source $::env(PNR_REPORT_HOOK)
 read_extraction $stage_output
 report_stage $eco
+source flow/changed_endpoints.tcl
+write_changed_endpoints [dict keys $changed_nets] $reports/${eco}_endpoints.tsv
 
 set summary [open $reports/${eco}_summary.txt w]
 puts $summary "cells added [llength $new_cells]: $new_cells"

@@ -61,7 +61,7 @@ ECO_BUFFER_SPAN_eco2 = 200
 ECO_BUFFER_SPAN = $(ECO_BUFFER_SPAN_$(ECO))
 ECO_BUFFER_CELL = sg13g2_buf_4
 
-ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/functional_eco.tcl flow/eco_netlist.py $(PNR_ECO_HOOK) $(STAGE_COMMON) \
+ECO_STAGE_INPUTS = $(ECO_START) $(ECO_SYNTH) flow/functional_eco.tcl flow/changed_endpoints.tcl flow/eco_netlist.py $(PNR_ECO_HOOK) $(PNR_REPORT_HOOK) $(STAGE_COMMON) \
                    $(RCX_RULES)
 $(eval $(call stamp,$(ECO),$(ECO_STAGE_INPUTS),$(PNR_RUN) $(DONT_USE) $(ECO_NETLIST_OPTIONS) $(ECO_BUFFER_SPAN) $(ECO_BUFFER_CELL)))
 
@@ -93,6 +93,29 @@ endif
 # tests/eco/fanout/ must fail the one with nine loads on a new net and pass the one with eight, and with the
 # buffering of new nets that flow/functional_eco.tcl asks for, pass the one with nine behind two buffers
 # (tests/eco/fanout_probe.sh)
+# The ECO stage's slacks on the endpoints that its changed nets reach against the sign-off timer's, from the
+# configuration's last whole sign-off run, which must have judged this final layout: each offset within those
+# recorded for the matched set-up (scripts/eco_timer_table.py, runs/eco-timer.rst). make signoff runs it after
+# the sign-off run; the probe shifts every stage slack by 0.1 ns and must fail.
+.PHONY: check-eco-timer check-eco-timer-probe
+ECO_ENDPOINTS = $(BUILD)/reports/$(ECO)_endpoints.tsv
+ECO_SIGNOFF_RUN = build/signoff/$(DESIGN)_$(ECO)
+
+check-eco-timer: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/eco_timer_table.py --endpoints $(ECO_ENDPOINTS) --signoff $(ECO_SIGNOFF_RUN) \
+	    --layout $(BUILD)/final.def $(BUILD)/final.gds --name $(DESIGN)_$(ECO) 2>&1 | tee $(BUILD)/logs/check_eco_timer.log
+	grep -q '^eco-timer: PASS' $(BUILD)/logs/check_eco_timer.log
+
+check-eco-timer-probe: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
+	awk -F'\t' 'BEGIN { OFS = "\t" } { $$3 = sprintf("%.4f", $$3 + 0.1); print }' $(ECO_ENDPOINTS) > $(BUILD)/logs/eco_endpoints_shifted.tsv
+	status=0; $(PYTHON_EXE) scripts/eco_timer_table.py --endpoints $(BUILD)/logs/eco_endpoints_shifted.tsv \
+	    --signoff $(ECO_SIGNOFF_RUN) --name $(DESIGN)_$(ECO)_shifted > $(BUILD)/logs/check_eco_timer_probe.log 2>&1 || status=$$?; \
+	cat $(BUILD)/logs/check_eco_timer_probe.log; \
+	if [ $$status -ne 0 ] && grep -q '^eco-timer: FAIL, .* outside the recorded ones' $(BUILD)/logs/check_eco_timer_probe.log; then \
+	    echo "eco-timer-probe: PASS, the shifted slacks fail"; else echo "eco-timer-probe: FAIL, the shifted slacks pass"; exit 1; fi
+
 .PHONY: eco-fanout-probe
 ECO_FANOUT_PROBE = build/eco_fanout_probe
 eco-fanout-probe:

@@ -13,5 +13,6 @@ PNR_NAME = laypnr
 
 # laypnr's own options of the ECO stages, sourced by flow/functional_eco.tcl
 export PNR_ECO_HOOK = tools/laypnr_eco.tcl
-# the speed grade zbs_150's timing settings of the layout tool, sourced in place of PNR_TIMING_HOOK
-PNR_TIMING_HOOK_GRADE = tools/timing_matched.tcl
+# the layout tool's timing settings that read as the sign-off timer (runs/timer-correlation.rst), sourced in place
+# of PNR_TIMING_HOOK by the speed grade zbs_150 and by every ECO build
+PNR_TIMING_HOOK_MATCHED = tools/timing_matched.tcl
