@@ -374,9 +374,15 @@ transfer, so ``ahb_htrans[0]`` is not used. An access that is not answered
 in the ``hclk`` domain (see ERROR responses) crosses to ``clk`` through a
 four-phase handshake, one access at a time, and ``ahb_hreadyout`` is low
 until it completes. ERROR is the two-cycle AHB-Lite response. An access
-answered in the ``hclk`` domain gets it at once, so its first data-phase
-cycle is the first ERROR cycle. ``ahb_hrdata`` is defined only in the last
-cycle of an OKAY read.
+with a format error (the first four rows of ERROR responses) gets it at
+once, so its first data-phase cycle is the first ERROR cycle. A well-formed
+access made while the fabric side sees the compute domain in reset or not
+yet ready is refused in its first data-phase cycle, which is an OKAY wait
+state, and its second and third data-phase cycles are the two ERROR cycles.
+When its address phase is in the first ``hclk`` cycle after ``hresetn``
+rises, the refusal comes one cycle later, so it has two OKAY wait states
+before ERROR. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
+read.
 
 The number of wait states of a crossing access depends on the phase of the
 two clocks and on the time the compute side takes to answer, and the host
@@ -387,14 +393,39 @@ memory's port in cycle R + 1, on lmem as on every other memory, and is
 answered in cycle R + 2 for a write and in cycle R + 5 for a read. While a
 step runs, a memory access is answered ERROR in cycle R + 2.
 
-A crossing access has 6 to 13 wait states (``hclk`` cycles with
-``ahb_hreadyout`` low before the OKAY cycle) with ``clk`` at 120 MHz or
-150 MHz and ``hclk`` at 75 MHz. The range comes from a unit simulation of
-the front end and the handshake, with jittered clocks and answers 0 to 8
-``clk`` cycles after the request, which is not part of the repository. The
-bench's task host_waits checks every access that it makes against it, and
-the task host_stream checks every lmem access made during a set-point
-stream against its upper end. Both run after the test of the run ahb
+With ``hclk`` at 75 MHz, these answer times and every clock period within
+0.2 ns of its nominal value, a crossing access has the wait states
+(``hclk`` cycles with ``ahb_hreadyout`` low before the OKAY cycle) that the
+table gives. A memory access answered ERROR while a step runs has as many
+OKAY wait states before its two ERROR cycles as a memory write. The upper
+ends include one wait state more for an access whose address phase is in
+the OKAY cycle of the crossing access before it, or in the first ``hclk``
+cycle after ``hresetn`` rises. The bound is derived in the specification
+(Wait states of a crossing access) and checked by the unit simulation
+``tests/handshake/zbs_hs_unit_tb.sv`` (``make check-handshake``), whose
+runs reached both ends of every range (``runs/handshake-unit.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Access
+     - ``clk`` 120 MHz (8.333 ns)
+     - ``clk`` 150 MHz (6.667 ns)
+   * - Register read or write
+     - 7 to 9
+     - 6 to 8
+   * - Memory write, or ERROR while a step runs
+     - 8 to 9
+     - 7 to 9
+   * - Memory read
+     - 9 to 11
+     - 8 to 10
+
+The bench checks a looser range. Its task host_waits checks every access
+that it makes against 6 to 13 wait states, and the task host_stream checks
+every lmem access made during a set-point stream against 13. Both run
+after the test of the run ahb
 (``+test=ahb +seed=4``), and each can be run alone (``+test=host_waits``,
 ``+test=host_stream``). The table gives the wait states that runs of each
 task alone measured with ``hclk`` at 13.333 ns. They are measurements, not
@@ -434,10 +465,10 @@ of lmem words 0 to 47 during them, so its runs alone with seeds 11 to 22
 give 48 streams at each period.
 
 An access whose address phase is in the first ``hclk`` cycle after
-``hresetn`` rises may wait one ``hclk`` cycle more than the same access
-made later. The fabric reset clears the handshake's valid flag and the
-synchronizer of the compute domain's ready flag, so the access's request
-to the compute domain rises one ``hclk`` edge later. In the runs of the
+``hresetn`` rises waits one ``hclk`` cycle more than the same access made
+one cycle later would. The fabric reset clears the handshake's valid flag
+and the synchronizer of the compute domain's ready flag, so the access's
+request to the compute domain rises one ``hclk`` edge later. In the runs of the
 task host_waits alone (seeds 12 to 21, ``clk`` at 8.333 ns and 6.667 ns)
 160 such accesses each
 waited exactly one cycle more than the same access made at the phase of the
@@ -687,19 +718,22 @@ ERROR responses
      - Response
      - Decided in
    * - ``ahb_hsize`` above 2
-     - ERROR
+     - ERROR from the first data-phase cycle
      - ``hclk`` domain
    * - Address not aligned to the size
-     - ERROR
+     - ERROR from the first data-phase cycle
      - ``hclk`` domain
    * - Byte or half-word access to the register region
-     - ERROR
+     - ERROR from the first data-phase cycle
      - ``hclk`` domain
    * - Unmapped address
-     - ERROR
+     - ERROR from the first data-phase cycle
      - ``hclk`` domain
-   * - Any access while the compute domain is in reset or not yet ready
-     - ERROR
+   * - Any other access while the fabric side sees the compute domain in
+       reset or not yet ready
+     - ERROR from the second data-phase cycle, or from the third when the
+       address phase is in the first ``hclk`` cycle after ``hresetn``
+       rises
      - ``hclk`` domain
    * - Memory region while a step runs
      - ERROR, memory unchanged
@@ -848,12 +882,19 @@ is cleared with the input buffer, as described under ``FAULT``.
   through the reset starts a step at the first edge at which the domain is
   ready.
 - The fabric side sees the compute domain ready at the second ``hclk`` edge
-  after it becomes ready, or one edge later. Every AHB access ends in ERROR
-  until then. The host can read ``ID`` until it is answered OKAY.
+  after it becomes ready, or one edge later. An access whose first
+  data-phase cycle begins before that edge ends in ERROR, a well-formed one
+  after one OKAY wait state (Transfers). A well-formed access whose address
+  phase is in the cycle that ends at that edge, or later, crosses to the
+  compute domain. The host can read ``ID`` until it is answered OKAY.
 - While ``hresetn`` is low the slave takes no transfer, and
   ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. An address phase in the
-  first ``hclk`` cycle after ``hresetn`` rises is taken and answered like
-  any later one, with the wait states that Transfers gives for it.
+  first ``hclk`` cycle after ``hresetn`` rises is taken. The handshake's
+  valid flag restarts with the fabric reset, so a crossing access made
+  there waits one ``hclk`` cycle more than the same access made one cycle
+  later, and a refusal made there has two OKAY wait states before ERROR. A
+  format error made there is answered ERROR from its first data-phase
+  cycle.
 
 Memory writes are never corrupted by a reset. A write already presented to a
 memory when the compute reset takes effect completes, and no other word

@@ -865,6 +865,149 @@ ready flag seen in ``hclk``, and the fabric reset seen in ``clk``. They are
 constrained by a maximum delay of one ``clk`` period without clock latency,
 and have no hold check.
 
+Wait states of a crossing access
+--------------------------------
+
+A crossing access holds ``ahb_hreadyout`` low from the edge that takes its
+address phase until the handshake has completed. Its wait states are the
+``hclk`` cycles with ``ahb_hreadyout`` low before its OKAY cycle, or before
+its first ERROR cycle when the compute side answers ERROR. R is the ``clk``
+cycle in which ``c_req`` is high, and the compute side raises ``c_done`` in
+cycle R + 1 + x. x is 0 for a register access, 1 for a memory write and for
+the ERROR while a step runs, and 4 for a memory read (interface
+description, Transfers). The table gives the stages in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 16 16
+
+   * - Stage
+     - Domain
+     - Least cycles
+     - Most cycles
+   * - Address phase taken, ``cross_go`` (``h_start``) in the first
+       data-phase cycle, ``h_req`` high from the next edge
+     - ``hclk``
+     - 1
+     - 1
+   * - ``h_idle`` low while the access before returns to idle, or in the
+       first cycle after ``hresetn`` rises (d)
+     - ``hclk``
+     - 0
+     - 1
+   * - Wait for the next ``clk`` edge, first stage of ``u_req_sync``
+     - ``clk``
+     - above 0
+     - 1
+   * - Second stage of ``u_req_sync`` (``c_req_s``)
+     - ``clk``
+     - 1
+     - 1
+   * - ``c_start``, ``c_req`` high in cycle R
+     - ``clk``
+     - 1
+     - 1
+   * - Answer, ``c_done`` high in cycle R + 1 + x
+     - ``clk``
+     - 1 + x
+     - 1 + x
+   * - ``c_answer``, ``c_ack`` high from the next edge
+     - ``clk``
+     - 1
+     - 1
+   * - Wait for the next ``hclk`` edge, first stage of ``u_ack_sync``
+     - ``hclk``
+     - above 0
+     - 1
+   * - Second stage of ``u_ack_sync`` (``h_ack_s``)
+     - ``hclk``
+     - 1
+     - 1
+   * - ``h_ack_seen``, ``h_done`` and the read data from the next edge,
+       ``h_req`` low
+     - ``hclk``
+     - 1
+     - 1
+   * - ``okay_end``, ``ahb_hreadyout`` high from the next edge
+     - ``hclk``
+     - 1
+     - 1
+
+``c_ack`` rises p + (4 + x) T after the edge at which ``h_req`` rises,
+where T is the ``clk`` period and the first wait p is above 0 and at most
+T. Let n be the number of the first ``hclk`` edge after that time, counted
+from the edge at which ``h_req`` rises. The access then has 4 + d + n wait
+states. With H the ``hclk`` period and every period within J of its nominal
+value, n lies between floor((4 + x)(T - J) / (H + J)) + 1 and
+floor((5 + x)(T + J) / (H - J)) + 1.
+
+d is 1 for an access whose address phase is in the first ``hclk`` cycle
+after ``hresetn`` rises, since ``h_idle`` needs ``h_sync_valid[1]``. For an
+access whose address phase is in the OKAY cycle of the crossing access
+before it, ``h_idle`` waits for ``h_ack_s`` to fall. ``c_ack`` falls
+p' + 2 T after ``h_req`` falls (two stages of ``u_req_sync``, then
+``c_req_low``), and ``h_ack_s`` falls one ``hclk`` edge after the first
+``hclk`` edge that follows. That first edge is the m-th after the fall of
+``h_req``, with m between floor(2 (T - J) / (H + J)) + 1 and
+floor(3 (T + J) / (H - J)) + 1. The access's first data-phase cycle begins
+at the second edge, so d is m - 1, which is 1 with ``clk`` at 8.333 ns and
+0 or 1 at 6.667 ns. After an ERROR answer, or with an idle cycle between the
+two accesses, d is 0.
+
+With ``hclk`` at 13.333 ns and J at 0.2 ns, within the setup uncertainty
+that the constraints give each clock, the wait states are those of the
+table. The columns for any d include the cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 15 15 15 15
+
+   * - Answer
+     - x
+     - ``clk`` 8.333 ns, d = 0
+     - ``clk`` 8.333 ns, any d
+     - ``clk`` 6.667 ns, d = 0
+     - ``clk`` 6.667 ns, any d
+   * - R + 1, register
+     - 0
+     - 7 to 8
+     - 7 to 9
+     - 6 to 7
+     - 6 to 8
+   * - R + 2, memory write, ERROR while a step runs
+     - 1
+     - 8
+     - 8 to 9
+     - 7 to 8
+     - 7 to 9
+   * - R + 3
+     - 2
+     - 8 to 9
+     - 8 to 10
+     - 7 to 8
+     - 7 to 9
+   * - R + 4
+     - 3
+     - 9 to 10
+     - 9 to 11
+     - 8 to 9
+     - 8 to 10
+   * - R + 5, memory read
+     - 4
+     - 9 to 10
+     - 9 to 11
+     - 8 to 9
+     - 8 to 10
+
+Some ends are reached only through the jitter. With exact periods the
+d = 0 ranges of R + 1, R + 3 and R + 5 start one higher at 6.667 ns, that of
+R + 5 starts one higher at 8.333 ns, and that of R + 4 ends one lower at
+8.333 ns. The largest figures, 11 with
+``clk`` at 8.333 ns and 10 at 6.667 ns, are below the 13 that the bench
+checks. The unit simulation ``tests/handshake/zbs_hs_unit_tb.sv`` (``make
+check-handshake``) checks every crossing access against its range for its x
+and d (``runs/handshake-unit.rst``).
+
 Resets
 ======
 
@@ -912,8 +1055,21 @@ interface description, Registers). ``CTRL.FLAT`` is set, so the next
 step starts flat and rewrites vmem and buffer A before they are used. In the
 fabric domain it stops AHB access to the compute domain for as long as
 ``cready`` is seen low there. An access waiting for its acknowledge then ends
-in ERROR, and the fabric side withdraws its request before the compute side
-leaves reset.
+in ERROR. ``cready`` falls with the internal compute reset, the fabric side
+sees it low from the second ``hclk`` edge after (``u_ready_sync``), and
+``h_ready_lost`` takes ``h_req`` low at the third edge, 26.7 ns to 40.0 ns
+after the internal compute reset falls. At the minimum length of ``rst_n``
+(40 ns) the internal compute reset is low for four or five ``clk`` periods
+at 120 MHz (33.3 ns or 41.7 ns) and for five or six at 150 MHz (33.3 ns or
+40.0 ns). The request can therefore still be high for up to 6.7 ns after
+the compute side leaves reset. At 120 MHz it is low before the first
+``clk`` edge after the release, which comes 8.3 ns later. At 150 MHz that
+edge can come at the time of the latest withdrawal, and clock jitter can put
+the withdrawal after it. The compute side does not start the request again
+in either case. ``u_req_sync`` and ``c_sync_valid`` restart from zero,
+``c_armed`` is set only by ``c_req_low``, which needs ``c_sync_valid[1]``
+and the request seen low through ``u_req_sync``, and ``c_start`` needs
+``c_armed``.
 
 Fabric reset
 ------------
@@ -934,8 +1090,10 @@ Minimum lengths
 ---------------
 
 The compute reset must be low long enough for its synchronizer to take it in
-two ``clk`` stages, and for the fabric side to see ``cready`` low through its
-own two stages and withdraw a waiting request. The fabric reset must be low
+two ``clk`` stages, and for ``cready`` to be low at an ``hclk`` edge, so that
+the fabric side sees it low through its own two stages and withdraws a
+waiting request. The withdrawal can come after the compute reset has ended
+(Compute reset). The fabric reset must be low
 long enough for the ``hclk`` logic to clear, for its copy in ``clk`` to clear
 ``LOST``, and for the compute side of the handshake to see the request low.
 Each minimum is therefore stated in cycles of both clocks.

@@ -1,4 +1,5 @@
 include tools/fourstate.mk
+include tools/handshake.mk
 
 .PHONY: check-fourstate check-macro-reset
 
@@ -14,6 +15,29 @@ FOURSTATE_FILES = $(RTL_FILES) \
 check-fourstate:
 	mkdir -p $(BUILD)/logs
 	FOURSTATE_RUN='$(FOURSTATE_RUN)' scripts/check_fourstate.sh $(BUILD)/logs/check_fourstate.log $(FOURSTATE_FILES)
+
+# the AHB front end and the handshake alone, with the kit's clock-gate model and a model of the compute side:
+# 16 seeds at each clock pair, four runs at a time of one thread each (tests/handshake/zbs_hs_unit_tb.sv,
+# scripts/check_handshake.sh); check-handshake-probe runs its two bad inputs, each of which must fail
+.PHONY: check-handshake check-handshake-probe
+HANDSHAKE_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+HANDSHAKE_JOBS = 4
+HANDSHAKE_FILES = $(filter %/zbs_rst_sync.v %/zbs_ahb_fe.v %/zbs_cdc_hs.v %/zbs_sync2.v %/zbs_icg.v,$(RTL_FILES)) \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  tests/handshake/zbs_hs_unit_tb.sv
+
+check-handshake:
+	mkdir -p $(BUILD)/logs/handshake
+	HANDSHAKE_RUN='$(HANDSHAKE_RUN)' HANDSHAKE_SEEDS='$(HANDSHAKE_SEEDS)' HANDSHAKE_JOBS=$(HANDSHAKE_JOBS) \
+	    scripts/check_handshake.sh check $(BUILD)/logs/handshake $(HANDSHAKE_FILES) 2>&1 | tee $(BUILD)/logs/check_handshake.log
+	tail -n 1 $(BUILD)/logs/check_handshake.log | grep -q '^handshake: pass'
+
+check-handshake-probe:
+	mkdir -p $(BUILD)/logs/handshake
+	HANDSHAKE_RUN='$(HANDSHAKE_RUN)' scripts/check_handshake.sh probe $(BUILD)/logs/handshake $(HANDSHAKE_FILES) \
+	    2>&1 | tee $(BUILD)/logs/check_handshake_probe.log
+	tail -n 1 $(BUILD)/logs/check_handshake_probe.log | grep -q '^handshake-probe: pass'
 
 # memory port registers on the compute reset and ungated clk, in the synthesised netlist (under ECO, the ECO's
 # synthesis for the level) unless CHECK_NETLIST names another

@@ -347,7 +347,8 @@ on release 1.2's layout in ``signoff-6.rst`` and its power before and after in `
 ``cells-zbs_compact.rst`` (``make cell-table LEVEL=zbs_compact``). The speed grade ``zbs_150`` is described in ``zbs_150.rst``, with its timing tables in ``zbs_150-tables.rst``,
 and the functional ECO eco2 on the three released layouts in ``eco2.rst``;
 the timer correlation that set up its timing in ``timer-correlation.rst`` and the bench at its period in
-``bench-zbs_150.rst``. The bench of release 1.4 and the three
+``bench-zbs_150.rst``. The unit simulation of the AHB front end and the handshake (``make check-handshake``)
+is recorded in ``handshake-unit.rst``. The bench of release 1.4 and the three
 mutant draws that it was judged on are described in ``mutants-1.4.rst``, and release 1.4's run, on release 1.3's
 layouts, in ``release-1.4.rst``. Before that run the sign-off command's routing, antenna, clock and placement
 checks (``signoff run --only routing,antenna,clocks,placement``) and its slack and electrical checks
