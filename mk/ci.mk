@@ -5,8 +5,8 @@ include mk/place_digest.mk
 # the landing checks: model; the ECO eco2's bench, coverage and mutants at the 120 MHz configurations, its bench
 # and coverage at the speed grade's 6.667 ns, and the early sign-off on its syntheses; the frozen level through
 # placement, its placed DEF against its recorded digest (and the digest check's bad inputs), early sign-off,
-# equivalence, own checks (the scan-enable check's probe among them; scan-sim-bad-gate needs the final layout and
-# is not here), the level zbs_compact through placement, its floorplan check and its early sign-off, and the
+# equivalence, own checks (the scan-enable check's probe and the handshake's unit simulation with its probe among
+# them; scan-sim-bad-gate needs the final layout and is not here), the level zbs_compact through placement, its floorplan check and its early sign-off, and the
 # speed grade zbs_150's placement, floorplan check, early sign-off and equivalence; make place-digest-probe is
 # not here
 ci:
@@ -14,27 +14,32 @@ ci:
 
 .PHONY: signoff signoff-level
 
-# Release 1.7: the five released layouts rebuilt to their final GDS and checked against their releases' digests
-# (zbs: 1.2, zbs_compact: 1.3, zbs_eco1 and zbs_compact_eco1: 1.5, zbs_150: 1.6), then the functional ECO eco2 on
-# zbs_eco1, zbs_compact_eco1 and zbs_150, each ECO layout through its whole sign-off run and the project's own
-# checks that sign-off does not make, the rest of the hand-off set, the hand-off views' cell names and, for the
-# grade, its footprint against zbs's. The configurations of the frozen levels, of eco1 and of zbs_150 are not
-# run here: their RTL keeps the faults that the ECOs correct (BN-1; IF-1 and IF-2).
+# Release 1.8: the five released layouts rebuilt to their final GDS and checked against their releases' digests
+# (zbs: 1.2, zbs_compact: 1.3, zbs_eco1 and zbs_compact_eco1: 1.5, zbs_150: 1.6), the unit simulation of the AHB
+# front end and the handshake with its two bad inputs, then the functional ECO eco2 on zbs_eco1, zbs_compact_eco1
+# and zbs_150, each ECO layout through its whole sign-off run and the project's own checks that sign-off does not
+# make, its GDS against release 1.7's digest and the ECO stage's timing against the sign-off timer's (the probe of
+# that check once, on zbs_eco2), the rest of the hand-off set, the hand-off views' cell names and, for the grade,
+# its footprint against zbs's: eight GDS digests in all. The configurations of the frozen levels, of eco1 and of
+# zbs_150 are not run here: their RTL keeps the faults that the ECOs correct (BN-1; IF-1 and IF-2).
 signoff:
 	$(MAKE) LEVEL=zbs check-gds-digest
 	$(MAKE) LEVEL=zbs_compact check-gds-digest
 	$(MAKE) LEVEL=zbs ECO=eco1 check-gds-digest
 	$(MAKE) LEVEL=zbs_compact ECO=eco1 check-gds-digest
 	$(MAKE) LEVEL=zbs_150 check-gds-digest
+	$(MAKE) check-handshake check-handshake-probe
 	$(MAKE) LEVEL=zbs ECO=eco2 signoff-level
+	$(MAKE) LEVEL=zbs ECO=eco2 check-eco-timer-probe
 	$(MAKE) LEVEL=zbs_compact ECO=eco2 signoff-level
 	$(MAKE) LEVEL=zbs_150 ECO=eco2 signoff-level
 
 # one configuration's run: the level's own (signoff/LEVEL.toml) or, under ECO, the ECO's (signoff/LEVEL_ECO.toml);
-# a frozen level's run also checks its GDS and hand-off views against its last release's, and the speed grade's
-# its footprint against zbs's
+# a frozen level's run also checks its GDS and hand-off views against its last release's, an ECO's its GDS against
+# its last release's and the ECO stage's timing against the run's, and the speed grade's its footprint against zbs's
 SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
-SIGNOFF_LEVEL_CHECKS = $(if $(filter $(LEVEL),$(GRADES)),check-footprint,$(if $(ECO),,check-gds-digest check-handoff-digest))
+SIGNOFF_LEVEL_CHECKS = $(if $(filter $(LEVEL),$(GRADES)),check-footprint) \
+                       $(if $(ECO),check-gds-digest check-eco-timer,$(if $(filter $(LEVEL),$(GRADES)),,check-gds-digest check-handoff-digest))
 
 signoff-level: finish
 	signoff run $(SIGNOFF_CONFIG)

@@ -42,6 +42,8 @@ step floorplan make check-floorplan
 step early signoff run signoff/zbs.toml --early build/zbs/place.def --out build/signoff/ci-early
 step equivalence make equivalence
 step fourstate make check-fourstate
+step handshake make check-handshake
+step handshake-probe make check-handshake-probe
 step macro-reset make check-macro-reset
 step scan-enable-probe make scan-enable-probe
 # the derivative zbs_compact: its placement, floorplan check and early sign-off (an overflow at its placement is
