@@ -1122,3 +1122,104 @@ unchecked or unstated, with the run or task of release 1.7 that covers each.
        8.333 ns, on release 1.5's function and on eco2
      - closed: the twelve pass in each of the four cases. The tasks of
        release 1.7 were not run in that simulator.
+
+Review of the released function after release 1.7
+=================================================
+
+The released function of release 1.7, both ECO patches applied, was worked
+through by reading the RTL with concrete cases: the AHB-Lite slave, the
+crossing, the register file and the resets, and step control, the
+iteration loop, convergence, the checksum row, the arithmetic against the
+model and the voltage stream out. No serious fault was found. The review of
+the release's records added R7-3 to R7-5. None of the five items changes
+the function or a layout. Release 1.8 answers them with the rows below, and
+the three eco2 layouts rebuild to release 1.7's GDS digests
+(``runs/release-1.8.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R7-1
+     - ``hresetn`` high, the compute domain in reset or not yet ready, a
+       word read of 0x0000 with no access in flight. The front end takes it
+       as a crossing access, refuses it in the first data-phase cycle and
+       raises ``ahb_hresp`` at the next edge, so the first data-phase
+       cycle is an OKAY wait state and ERROR runs in the second and third.
+       In the first ``hclk`` cycle after ``hresetn`` rises one more OKAY
+       wait state comes first. The interface said that the first
+       data-phase cycle is the first ERROR cycle.
+     - low
+     - The RTL is frozen. The interface (Transfers, ERROR responses,
+       Resets) states the refusal's timing as the RTL gives it, in both
+       cases, and the format errors' ERROR from the first data-phase cycle.
+     - ``make check-handshake`` (``runs/handshake-unit.rst``): every
+       refusal and format error of 32 runs checked cycle by cycle;
+       ``make check-handshake-probe`` fails on the old timing
+     - closed
+   * - R7-2
+     - At the minimum ``rst_n`` length the internal compute reset can end
+       before the ``hclk`` side has dropped ``h_req``. The specification
+       (Compute reset, Minimum lengths) said that the request is withdrawn
+       before the compute side leaves reset and gave that as a reason for
+       the minimum length.
+     - low
+     - Both passages say what the handshake does: ``h_req`` falls at the
+       third ``hclk`` edge after the internal reset falls, up to 6.7 ns
+       after the compute side leaves reset at 40 ns of ``rst_n``, and
+       ``c_armed`` is set only once the request is seen low, so no request
+       is started again.
+     - the unit simulation's withdrawal rounds: up to 6.68 ns late in 12 of
+       128 resets at 8.333 ns and 6.48 ns in 5 of 128 at 6.667 ns, none
+       started again
+     - closed
+   * - R7-3
+     - The interface's range of 6 to 13 wait states rested on a unit
+       simulation that was not in the repository.
+     - low
+     - The specification derives the range from the handshake's stages
+       (Wait states of a crossing access): 7 to 9, 8 to 9 and 9 to 11 wait
+       states for a register access, a memory write and a memory read at
+       8.333 ns, 6 to 8, 7 to 9 and 8 to 10 at 6.667 ns. The interface
+       states it and names the unit simulation. 13 stays the bench's check
+       figure, since the bench is locked.
+     - ``make check-handshake``: every crossing access within its derived
+       range, both ends of every range reached; ``make
+       check-handshake-probe`` fails on a bound of 10
+     - closed
+   * - R7-4
+     - On ``zbs_eco2`` the flow's own timing after the ECO read -1.194 ns
+       setup on the new lmem-port path (-0.247 ns on ``zbs_compact_eco2``)
+       where the sign-off timer reads +1.350 ns and +1.885 ns, beyond the
+       recorded offsets, with no cause given.
+     - medium
+     - The cause was the flow's: the ECO stage timed its result with the
+       frozen levels' set-up, the aim with its share of 1.15, crosstalk
+       terms and stacked inputs, which the sign-off timer does not apply
+       (2.505 ns on that path, in its cell delays). The ECO stage and an
+       ECO build's finish now report with the matched set-up after their
+       database is written, and the stage writes its changed endpoints'
+       slacks. The layout steps keep their set-up, since the router
+       depends on it.
+     - ``runs/eco-timer.rst``; ``make check-eco-timer`` in make signoff
+       on each eco2 layout (offsets -0.085 to +0.068 ns setup and -0.022
+       to +0.041 ns hold), with its probe
+     - closed
+   * - R7-5
+     - doc/spec.rst, doc/design_review.rst and several run records cited
+       files in tools/ whose names named the layout tool.
+     - low
+     - ``tools/timing_aim.tcl`` and ``tools/timing_matched.tcl``, renamed
+       in a commit of tools/ alone (8b4e94d); the citations follow. No
+       other file in tools/ is cited from outside it by a name that names a
+       tool.
+     - the eight GDS digests of make signoff; the frozen hand-off digests,
+       whose loop report names the hook's path, with release 1.3's digest
+       for the old path
+     - closed

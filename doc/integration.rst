@@ -961,3 +961,35 @@ the release commit d9614d2, whose sign-off is recorded in
      - 16 / 7 / 0
      - 18 / 8 / 0
      - 20 / 7 / 0
+
+Changes in release 1.8
+======================
+
+Release 1.8 changes no function and no layout. The three eco2 layouts and
+their hand-off views are those of release 1.7, and ``make signoff`` checks
+their GDS against release 1.7's digests.
+
+Interface statements. A well-formed AHB access made while the fabric side
+sees the compute domain in reset or not yet ready has one OKAY wait state
+before its two ERROR cycles, and two when its address phase is in the
+first ``hclk`` cycle after ``hresetn`` rises; format errors are answered
+ERROR from the first data-phase cycle (interface description, Transfers
+and ERROR responses). Release 1.7's description gave ERROR from the first
+data-phase cycle for both, which the RTL never did. The wait states of a
+crossing access are now stated as derived from the handshake's stages and
+checked by a unit simulation: 7 to 9 for a register access, 8 to 9 for a
+memory write and 9 to 11 for a memory read with ``clk`` at 8.333 ns, and
+6 to 8, 7 to 9 and 8 to 10 at 6.667 ns, with ``hclk`` at 13.333 ns. The
+former statement was 6 to 13. The host must still not rely on wait
+states.
+
+Compute reset. At the minimum ``rst_n`` length the fabric side can
+withdraw a waiting request up to 6.7 ns after the compute side leaves
+reset (specification, Compute reset). Nothing is lost at the ports, and
+the minimum lengths are unchanged.
+
+Timing reports. The ECO stage and the finish of an ECO build now report
+their timing in the layout tool's set-up that reads as the sign-off timer.
+Their figures on the changed endpoints lie within 0.085 ns of the sign-off
+timer's (``runs/eco-timer.rst``). The hand-off timing figures are the
+sign-off's, as before.

@@ -334,6 +334,27 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - as recorded
      - 0 (590 rules); LVS clean
      - the three layouts byte for byte those of their record runs
+   * - ECO builds with the matched timing set-up in all their steps (``PNR_TIMING_HOOK``; ``eco-timer.rst``),
+       ``make LEVEL=L ECO=eco1 check-gds-digest``
+     - uncommitted, after 8b4e94d
+     - final layout
+     - not read
+     - not read
+     - not read
+     - not used
+     - not run
+     - ``zbs_eco1`` GDS d873c08032d8 against d8b45308c337, 563 DEF lines of routing changed: not kept
+   * - ECO builds with the matched set-up for their closing reports alone, all eight layouts rebuilt (``make
+       check-gds-digest``), changed endpoints against release 1.7's sign-off runs (``make check-eco-timer``;
+       ``eco-timer.rst``)
+     - files of 0cd3acf
+     - final layout
+     - ECO stage +0.518, +0.663 and +0.162 ns; sign-off +0.457, +0.598 and +0.235 ns
+     - 0.00 ns
+     - ECO stage +0.098, +0.063 and +0.069 ns fast; sign-off +0.090, +0.077 and +0.049 ns
+     - not used
+     - not run
+     - eight GDS digests equal; changed-endpoint offsets -0.085 to +0.068 ns setup, -0.022 to +0.041 ns hold
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
@@ -348,7 +369,8 @@ on release 1.2's layout in ``signoff-6.rst`` and its power before and after in `
 and the functional ECO eco2 on the three released layouts in ``eco2.rst``;
 the timer correlation that set up its timing in ``timer-correlation.rst`` and the bench at its period in
 ``bench-zbs_150.rst``. The unit simulation of the AHB front end and the handshake (``make check-handshake``)
-is recorded in ``handshake-unit.rst``. The bench of release 1.4 and the three
+is recorded in ``handshake-unit.rst``, and the ECO stage's timing against the sign-off timer in
+``eco-timer.rst``. The bench of release 1.4 and the three
 mutant draws that it was judged on are described in ``mutants-1.4.rst``, and release 1.4's run, on release 1.3's
 layouts, in ``release-1.4.rst``. Before that run the sign-off command's routing, antenna, clock and placement
 checks (``signoff run --only routing,antenna,clocks,placement``) and its slack and electrical checks

@@ -348,7 +348,8 @@ grade, where the lmem port's registers keep +0.277 ns; no hold slack of them fal
 layout is its start's (the grade's hold reads +0.049 against +0.048 ns, a difference in the third decimal). The flow's own timing, with its
 margins for the sign-off's factors, reads -1.194 ns setup at ``zbs_eco2`` and -0.247 ns at
 ``zbs_compact_eco2`` on the new path, where the sign-off finds +1.350 and +1.885 ns; no repair step beyond the
-long-net buffers was written, since the sign-off timing of every layout equals its start's.
+long-net buffers was written, since the sign-off timing of every layout equals its start's. Release 1.8 traced that
+difference to the flow's timing set-up and mended the ECO stage's report (``runs/eco-timer.rst``).
 
 Whole DRC deck
 --------------

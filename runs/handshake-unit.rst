@@ -13,7 +13,8 @@ touches these five files, so the released function has the same front end and ha
 The runs
 --------
 
-At commit COMMIT, in a working tree, with ``BUILD`` set on the command line to a folder outside the checkout.
+With the files of commit 2def90c, in the checkout with its build folder, before that commit was made; the same
+targets gave the same lines after it (the release run of 1.8, runs/release-1.8.rst).
 
 .. code-block:: console
 
