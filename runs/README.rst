@@ -355,6 +355,17 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - not used
      - not run
      - eight GDS digests equal; changed-endpoint offsets -0.085 to +0.068 ns setup, -0.022 to +0.041 ns hold
+   * - release run of 1.8: ``make signoff`` (eight digests, the handshake's unit simulation, eco2's whole sign-off
+       runs, own checks and ECO timing check), ``signoff run --release`` of the three in a clean checkout
+       (``release-1.8.rst``)
+     - df1eb5f
+     - SIGNOFF PASS, release (all three)
+     - sign-off +0.457, +0.598 and +0.235 ns
+     - 0.00 ns
+     - +0.090, +0.077 and +0.049 ns fast
+     - as recorded
+     - 0 (590 rules); LVS clean
+     - the three layouts byte for byte those of release 1.7
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and

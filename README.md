@@ -11,14 +11,17 @@ The block has two layout levels of the same RTL, `zbs` (the frozen outline) and 
 Release 1.7 applies the functional ECO eco2 (eco/eco2.patch, after eco/eco1.patch) to release 1.5's layouts
 `zbs_eco1` and `zbs_compact_eco1` and to release 1.6's `zbs_150`. It gives the configurations `zbs_eco2`,
 `zbs_compact_eco2` and `zbs_150_eco2` and corrects the design faults IF-1 and IF-2 (doc/design_review.rst).
+Release 1.8 changes no function and no layout: it states the AHB refusal timing and the crossing's wait states
+from a unit simulation of the front end and the handshake (make check-handshake), corrects the compute reset's
+description, and makes the ECO stage report its timing as the sign-off timer reads it (R7-1 to R7-5).
 
 ![final layout of zbs_eco2: the seven SRAM macros in two columns, the standard cells between them](doc/pictures/zbs_eco2_layout.png)
 
 ## Targets and measured results
 
 Every figure comes from the `--record` run of its configuration at commit 133940a (runs/eco2.rst), whose layouts
-the release run of commit d9614d2 rebuilt byte for byte and signed off again (runs/release-1.7.rst); coverage
-comes from that release run, with signoff/eco2.coverage.toml. Limits are the locked limits and goals
+the release runs of commits d9614d2 and df1eb5f rebuilt byte for byte and signed off again (runs/release-1.7.rst,
+runs/release-1.8.rst); coverage comes from release 1.7's run, with signoff/eco2.coverage.toml. Limits are the locked limits and goals
 in signoff/.
 
 | target | limit | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
@@ -53,11 +56,16 @@ Closed:
 - The kit's whole DRC deck finds no marker on the three eco2 layouts (runs/eco2.rst, Whole DRC deck).
 - The grade's footprint equals that of `zbs` (runs/zbs_150.rst; make check-footprint on zbs_150_eco2).
 - BN-1, corrected by eco1 and kept by eco2 (doc/design_review.rst; runs/eco1.rst).
+- R7-1 and R7-3: the refusal timing and the wait states of a crossing access (7 to 11 at 120 MHz, 6 to 10 at 150 MHz) are derived in doc/spec.rst and checked by make check-handshake, which fails on the old statements (runs/handshake-unit.rst).
+- R7-2: the compute reset's description gives the request's withdrawal up to 6.7 ns after the reset ends (doc/spec.rst, Compute reset).
+- R7-4: the ECO stage's timing reads within -0.085 to +0.068 ns of the sign-off's on every changed endpoint; the -1.194 ns of release 1.7 came from the frozen levels' timing set-up (runs/eco-timer.rst; make check-eco-timer).
+- R7-5: no file in tools/ cited from outside it names a tool; the eight GDS digests hold (tests/digests/).
 
 Open:
 - The frozen configurations keep BN-1, and the eco1 configurations and `zbs_150` keep IF-1 and IF-2: make signoff signs off none of them (doc/spec.rst, RTL freeze).
 - The ECO's netlist difference matches nets by random patterns; the LOST change had to be named for a copy, and only the sign-off's equiv and rtl checks prove the result (runs/eco2.rst).
-- The flow's own timing reads -1.194 ns on the new lmem-port path of zbs_eco2 where the sign-off reads +1.350 ns (runs/eco2.rst, Timing).
+- The frozen levels' flows keep the timing set-up whose reports read up to 2.5 ns below the sign-off on long paths; only their reports are affected (runs/eco-timer.rst).
+- The handshake's unit simulation models the compute side, has no metastability, and catches two planted faults only in part (runs/handshake-unit.rst).
 - The grade's flow reads up to 0.070 ns more setup and 0.060 ns more hold than sign-off in some groups (runs/zbs_150.rst).
 - The two-period bound of `hresetn` rests on its minimum low time, with no delay simulation (runs/zbs_150.rst).
 - The monitor's branches for a pending bit that may be set at the start edge run in no run (runs/eco2.rst, Not checked).
@@ -81,6 +89,7 @@ Open:
 - 1.5: commit cc52df7 (tag `v1.5`), runs/release-1.5.rst (the functional ECO eco1, correcting BN-1).
 - 1.6: commit a3caa7f (tag `v1.6`), runs/release-1.6.rst (the speed grade `zbs_150`).
 - 1.7: commit d9614d2 (tag `v1.7`), runs/release-1.7.rst (the functional ECO eco2, correcting IF-1 and IF-2).
+- 1.8: commit df1eb5f (tag `v1.8`), runs/release-1.8.rst (R7-1 to R7-5; no layout change).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it are in doc/spec.rst, RTL
 freeze.
@@ -90,7 +99,8 @@ freeze.
 `LEVEL` chooses `zbs` (the default), `zbs_compact` or `zbs_150`, and `ECO` chooses `eco1` or `eco2` (`zbs_150`
 takes `eco2` alone). An ECO's patched sources go to build/ECO/src and a level's ECO layout to build/LEVEL_ECO/.
 
-    make signoff                         # the five released layouts checked against their digests, then eco2 on each start with its whole sign-off run, the own checks and the hand-off set
+    make signoff                         # the five starts against their digests, the handshake's unit simulation, then eco2 on each start with its whole sign-off run, the own checks, its GDS digest and the ECO timing check
+    make check-handshake                 # the unit simulation of the AHB front end and the handshake (5 s)
     make LEVEL=zbs ECO=eco2 finish       # eco1's layout of zbs, eco2 on it, the GDS and hand-off views
     make LEVEL=zbs_150 ECO=eco2 finish   # the same on the speed grade
     signoff run signoff/zbs_eco2.toml    # one configuration's whole sign-off run, after its finish
