@@ -52,7 +52,7 @@ Closed:
 - IF-1 and IF-2, corrected by eco2 on all three starts, each SIGNOFF PASS (runs/eco2.rst, runs/release-1.7.rst).
 - IF-3 to IF-5 and the outcomes open since release 1.4 are checked by the bench (doc/design_review.rst).
 - The bench's `ahb +seed=4` time-out in the four-state simulator was a bench fault, mended in eco/eco2.patch (runs/eco2.rst).
-- The five released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest).
+- The eight released layouts, the five starts and the three eco2 layouts, rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest).
 - The kit's whole DRC deck finds no marker on the three eco2 layouts (runs/eco2.rst, Whole DRC deck).
 - The grade's footprint equals that of `zbs` (runs/zbs_150.rst; make check-footprint on zbs_150_eco2).
 - BN-1, corrected by eco1 and kept by eco2 (doc/design_review.rst; runs/eco1.rst).
@@ -64,7 +64,7 @@ Closed:
 Open:
 - The frozen configurations keep BN-1, and the eco1 configurations and `zbs_150` keep IF-1 and IF-2: make signoff signs off none of them (doc/spec.rst, RTL freeze).
 - The ECO's netlist difference matches nets by random patterns; the LOST change had to be named for a copy, and only the sign-off's equiv and rtl checks prove the result (runs/eco2.rst).
-- The frozen levels' flows keep the timing set-up whose reports read up to 2.5 ns below the sign-off on long paths; only their reports are affected (runs/eco-timer.rst).
+- The frozen levels' flows keep the timing set-up whose reports read below the sign-off (1.57 ns on release 1.3's zbs, 2.5 ns on an eco2 path); their layouts are frozen, so only their reports are affected (runs/eco-timer.rst).
 - The handshake's unit simulation models the compute side, has no metastability, and catches two planted faults only in part (runs/handshake-unit.rst).
 - The grade's flow reads up to 0.070 ns more setup and 0.060 ns more hold than sign-off in some groups (runs/zbs_150.rst).
 - The two-period bound of `hresetn` rests on its minimum low time, with no delay simulation (runs/zbs_150.rst).
