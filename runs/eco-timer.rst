@@ -18,16 +18,18 @@ the sign-off timer's by the extraction alone (0.037 ns at launch, 0.047 ns at ca
 set-up (``tools/timing_aim.tcl``), which the ECO stage had used, the data path's cell delays grow from 6.244 ns to
 8.624 ns and its wire delays from 0.042 ns to 0.163 ns, which gives -1.194 ns.
 
-That set-up is the layout tool's aim with its defaults. The layout tool chooses a share of 1.15 for this design
-(message LPN-0143, a clock gate in the design), adds its crosstalk terms (coupling 2) and its term for stacked
-inputs, and prints ``-share 1.15 -early 1 -coupling 2 -stacks 1 -ports 1`` (LPN-0121). The sign-off timer applies
-none of them. On this path the crosstalk terms alone take 1.341 ns, the stacked inputs 0.017 ns and the share
-alone 0.943 ns; together, with the share acting on the crosstalk terms, 2.505 ns. The terms are largest where
-slews are slow and loads large: the path runs through a buf_1 driving 0.051 pF, an inv_1 driving 0.066 pF with a
-0.43 ns slew and a nand2b_1 driving 0.061 pF with a 0.58 ns slew, whose delays the aim makes 1.76, 1.84 and 1.30
-times the matched ones. The 1.57 ns recorded on release 1.3's ``zbs`` (runs/timer-correlation.rst) was read on its
-worst paths, which have fewer such stages. The difference is therefore not one of the ECO's new nets, their
-parasitics or the clock's propagation after the ECO. It is the set-up with which the ECO stage timed its result.
+That set-up is the layout tool's aim with its defaults. Since the design has a clock gate, the layout tool chooses
+a share factor on late data of 1.15 by itself, and it adds its crosstalk terms and its term for stacked inputs. The
+sign-off timer applies none of them. The early data factor and the port factor stay at 1.
+``tools/timing-settings.rst`` (section Set-ups of the ECO timing record) gives the layout tool's command and
+options for each set-up named here and the messages in which the tool reports them. On this path the crosstalk
+terms alone take 1.341 ns, the stacked inputs 0.017 ns and the share alone 0.943 ns; together, with the share
+acting on the crosstalk terms, 2.505 ns. The terms are largest where slews are slow and loads large: the path runs
+through a buf_1 driving 0.051 pF, an inv_1 driving 0.066 pF with a 0.43 ns slew and a nand2b_1 driving 0.061 pF
+with a 0.58 ns slew, whose delays the aim makes 1.76, 1.84 and 1.30 times the matched ones. The 1.57 ns recorded on
+release 1.3's ``zbs`` (runs/timer-correlation.rst) was read on its worst paths, which have fewer such stages. The
+difference is therefore not one of the ECO's new nets, their parasitics or the clock's propagation after the ECO.
+It is the set-up with which the ECO stage timed its result.
 
 The mend (commit 0cd3acf): the ECO stage and the finish of an ECO build source the matched set-up
 (``PNR_REPORT_HOOK`` of the Makefile) after their database is written and before their closing timing report,
@@ -375,28 +377,31 @@ On ``zbs_compact_eco2`` (``u_seq.issue_col[0]`` to ``u_seq.lmem_data[0]``, 23 st
 ``zbs_150_eco2`` (``u_seq.phase[0]`` to ``u_seq.lmem_data[0]``, 19 stages) the sign-off timer reads +0.277 ns and
 the grade's matched set-up +0.285 ns.
 
-The parts of the aim on the ``zbs_eco2`` path, each read with ``tools/eco_path.tcl`` and a set-up file of one
-line in place of the hook:
+The parts of the aim on the ``zbs_eco2`` path were each read with ``tools/eco_path.tcl`` and a set-up file of one
+line in place of the hook. ``tools/timing-settings.rst`` (section Set-ups of the ECO timing record) gives the line
+of each set-up.
 
 .. list-table::
    :header-rows: 1
 
-   * - Set-up line
+   * - Set-up
      - Slack
      - Against the matched set-up
-   * - ``tools/timing_matched.tcl`` (share 1.0, coupling 1, stacks 0)
+   * - the matched set-up (``tools/timing_matched.tcl``), share 1.0 without crosstalk terms or the term for
+       stacked inputs
      - +1.311 ns
      -
-   * - ``set_signoff_aim -share 1.0 -early 1.0 -stacks 0`` (crosstalk terms)
+   * - matched with crosstalk terms
      - -0.030 ns
      - -1.341 ns
-   * - ``set_signoff_aim -share 1.0 -early 1.0`` (crosstalk terms and stacked inputs)
+   * - matched with crosstalk terms and stacked inputs
      - -0.047 ns
      - -1.358 ns
-   * - ``set_signoff_aim -share 1.15 -early 1.0 -coupling 1 -stacks 0`` (share)
+   * - matched with the share 1.15
      - +0.368 ns
      - -0.943 ns
-   * - ``tools/timing_aim.tcl`` (share 1.15 chosen, coupling 2, stacks 1)
+   * - the aim (``tools/timing_aim.tcl``), share 1.15 chosen by the layout tool, with crosstalk terms and the
+       term for stacked inputs
      - -1.194 ns
      - -2.505 ns
 
