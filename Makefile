@@ -2,10 +2,11 @@ SHELL = bash
 .SHELLFLAGS = -o pipefail -ec
 
 # The level: zbs, the frozen outline (the default), or zbs_compact, the same netlist in the outline that the
-# freeze's rule gives for it, or zbs_150, the speed grade at 150 MHz in the outline of zbs. Each level has its
-# own settings file and build folder, and reads no other's.
+# freeze's rule gives for it, or zbs_150, the speed grade at 150 MHz in the outline of zbs, or zbs_120, the
+# released function laid out anew at 120 MHz in the outline of zbs. Each level has its own settings file and
+# build folder, and reads no other's.
 LEVEL ?= zbs
-LEVELS = zbs zbs_compact zbs_150
+LEVELS = zbs zbs_compact zbs_150 zbs_120
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)'; the levels are $(LEVELS))
 endif
@@ -15,7 +16,15 @@ DESIGN = $(LEVEL)
 # (make ECO=eco1 eco-source), its own constraints for clk at 6.667 ns and its own timing set-up of the layout
 # tool. It is a level of its own, not an ECO of a frozen layout.
 GRADES = zbs_150
-GRADE_SOURCE = eco1
+
+# The levels laid out afresh from an ECO's patched copy (make ECO=E eco-source), each with its design file: the
+# speed grade from eco1's, zbs_120 from eco2's at the functional constraints of zbs (clk 8.333 ns).
+SOURCE_LEVELS = zbs_150 zbs_120
+LEVEL_SOURCE_zbs_150 = eco1
+LEVEL_SOURCE_zbs_120 = eco2
+LEVEL_DESIGN_JSON_zbs_150 = eco/zbs_150_design.json
+LEVEL_DESIGN_JSON_zbs_120 = eco/eco2_design.json
+LEVEL_SOURCE = $(LEVEL_SOURCE_$(LEVEL))
 
 # A functional ECO on a released final database (ECO=eco1 or eco2): the RTL and bench are the checkout's with
 # the ECO's patches applied in order, in a copy of their own (mk/eco.mk), and the ECO's stages have a build
@@ -39,10 +48,10 @@ export BUILD = build/$(DESIGN)_$(ECO)
 export RTL_FILES = $(patsubst rtl/%,build/$(ECO)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
 # the speed grade's ECO has a design file of its own, with the grade's clock and constraints
 DESIGN_JSON = eco/$(if $(filter $(LEVEL),$(GRADES)),$(DESIGN)_)$(ECO)_design.json
-else ifneq ($(filter $(LEVEL),$(GRADES)),)
+else ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
 export BUILD = build/$(DESIGN)
-export RTL_FILES = $(patsubst rtl/%,build/$(GRADE_SOURCE)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
-DESIGN_JSON = eco/$(DESIGN)_design.json
+export RTL_FILES = $(patsubst rtl/%,build/$(LEVEL_SOURCE)/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+DESIGN_JSON = $(LEVEL_DESIGN_JSON_$(LEVEL))
 else
 export BUILD = build/$(DESIGN)
 export RTL_FILES = $(sort $(wildcard rtl/*.v))
@@ -58,10 +67,11 @@ ECO_SYNTH = $(ECO_SYNTH_DIR)/synth.v
 export LEVEL_SETTINGS = flow/levels/$(DESIGN).tcl
 export TOP = zbs_top
 # the cell name of the hand-off views: the RTL's top for zbs, the level's own name for the derivative, so
-# that both can sit in one library
+# that both can sit in one library; zbs_120 takes the place of zbs_eco2 (the chip's zbs_top) and keeps its name
 HANDOFF_CELL_zbs = zbs_top
 HANDOFF_CELL_zbs_compact = zbs_compact
 HANDOFF_CELL_zbs_150 = zbs_150
+HANDOFF_CELL_zbs_120 = zbs_top
 export HANDOFF_CELL = $(HANDOFF_CELL_$(DESIGN))
 export THREADS ?= 8
 
@@ -92,8 +102,9 @@ include tools/tools.mk
 include mk/checks.mk
 
 # The timing set-up of the layout tool that reads as the sign-off timer (PNR_TIMING_HOOK_MATCHED of tools/back.mk,
-# runs/timer-correlation.rst) is the speed grade's; the frozen levels keep theirs, the aim with its defaults.
-ifneq ($(filter $(LEVEL),$(GRADES)),)
+# runs/timer-correlation.rst) is that of the levels laid out from a patched copy; the frozen levels keep theirs,
+# the aim with its defaults.
+ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
 export PNR_TIMING_HOOK = $(PNR_TIMING_HOOK_MATCHED)
 endif
 # The set-up of the timing reports that close the ECO stage and the finish of an ECO build: the matched one, so
@@ -102,13 +113,13 @@ endif
 # stages' set-up.
 export PNR_REPORT_HOOK = $(if $(ECO),$(PNR_TIMING_HOOK_MATCHED),$(PNR_TIMING_HOOK))
 
-# the speed grade's sources are the ECO's patched copy, made again whenever the checkout or the patch changes
-ifneq ($(filter $(LEVEL),$(GRADES)),)
+# such a level's sources are the ECO's patched copy, made again whenever the checkout or the patches change
+ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
 ifeq ($(ECO)$(ECO_SYNTH_RUN),)
-.PHONY: grade-source
-grade-source:
-	$(MAKE) --no-print-directory ECO=$(GRADE_SOURCE) LEVEL=zbs eco-source
-$(RTL_FILES): grade-source ;
+.PHONY: level-source
+level-source:
+	$(MAKE) --no-print-directory ECO=$(LEVEL_SOURCE) LEVEL=zbs eco-source
+$(RTL_FILES): level-source ;
 endif
 endif
 
@@ -151,7 +162,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
 
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk \
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl $(SDC_FUNC) $(PNR_TIMING_HOOK) tools/tools.mk \
                $(SLOW_LIBS) $(RC_SCRIPT)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR_RUN) $(DONT_USE)))
 

@@ -569,10 +569,13 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 }
 set_dont_touch $port_buffers
 
-# repair at both corners with the tree in place
+# repair at both corners with the tree in place; a level that repairs hold only on routes
+# (level(hold_repair_stages)) leaves it to the route stage
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+if {![info exists level(hold_repair_stages)] || "cts" in $level(hold_repair_stages)} {
+    repair_timing -hold -hold_margin 0.03
+}
 detailed_placement
 check_placement
 

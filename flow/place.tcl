@@ -86,6 +86,14 @@ foreach {name units box} $level(regions) {
 # a first placement, from which the synchronisers' stages are paired below
 global_placement -skip_io -density $level(place_density)
 
+# A level may build the reset nets and the scan-enable net once, as trees to the fanout limit, before the repairs
+# would buffer them piecewise (flow/fanout_trees.tcl): the reset trees here, so that the timed placement sees
+# them; the scan-enable tree, which no functional path uses, by the timed placement's locations.
+if {[info exists level(fanout_trees)]} {
+    source flow/fanout_trees.tcl
+    set scan_enable_root [fanout_trees_before_placement $level(fanout_trees)]
+}
+
 # A macro's read data leave room for little more than a register at its pins, so each register that
 # captures an output pin, directly or through a few gates, goes next to that pin beyond the halo. It is held
 # there through the timed placement and then left to legalisation.
@@ -211,6 +219,9 @@ foreach inst [$block getInsts] {
 
 
 global_placement -timing_driven -density $level(place_density)
+if {[info exists level(fanout_trees)]} {
+    puts "place: [scan_enable_tree $level(fanout_trees) $scan_enable_root] buffers in the scan-enable tree"
+}
 foreach register $held {
     $register setPlacementStatus PLACED
 }
@@ -305,6 +316,90 @@ proc share_macro_ties {fanout} {
 }
 set shared_ties [share_macro_ties 8]
 puts "place: $shared_ties tie cells of memory pins merged into their neighbours'"
+
+# A level may merge the other tie cells too (level(tie_share_span)): the repair leaves ties of one value with a
+# few loads each beside one another. Taking the ties with fewest loads first, each goes into the nearest tie of
+# its value within the span whose loads then stay within the fanout limit; the merged nets are kept from the
+# later repairs, which would split them again.
+proc tie_loads {inst} {
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    return $net
+}
+
+proc share_ties {fanout span} {
+    set block [ord::get_db_block]
+    set span [expr {$span * [$block getDbUnitsPerMicron]}]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [tie_loads $inst]
+        if {$net eq "" || [$net isDoNotTouch]} {
+            continue
+        }
+        set count [expr {[llength [$net getITerms]] - 1}]
+        lassign [$inst getLocation] x y
+        dict set ties [$inst getName] [list $count $x $y [[$inst getMaster] getName]]
+    }
+    set removed 0
+    set merged {}
+    foreach name [lsort -command {apply {{a b} {
+        upvar 1 ties ties
+        expr {[lindex [dict get $ties $a] 0] - [lindex [dict get $ties $b] 0]}
+    }}} [dict keys $ties]] {
+        if {![dict exists $ties $name]} {
+            continue
+        }
+        lassign [dict get $ties $name] count x y kind
+        if {$count >= $fanout} {
+            continue
+        }
+        set best ""
+        dict for {other entry} $ties {
+            lassign $entry other_count ox oy other_kind
+            if {$other eq $name || $other_kind ne $kind || $count + $other_count > $fanout} {
+                continue
+            }
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance <= $span && ($best eq "" || $distance < [lindex $best 1])} {
+                set best [list $other $distance]
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set other [lindex $best 0]
+        set inst [$block findInst $name]
+        set net [tie_loads $inst]
+        set kept [tie_loads [$block findInst $other]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $kept
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend merged $other
+        dict set ties $other [lreplace [dict get $ties $other] 0 0 [expr {[lindex [dict get $ties $other] 0] + $count}]]
+        dict unset ties $name
+        incr removed
+    }
+    foreach name [lsort -unique $merged] {
+        if {[dict exists $ties $name]} {
+            [tie_loads [$block findInst $name]] setDoNotTouch 1
+        }
+    }
+    return $removed
+}
+if {[info exists level(tie_share_span)]} {
+    set merged_ties [share_ties 8 $level(tie_share_span)]
+    puts "place: $merged_ties tie cells merged into a neighbour within $level(tie_share_span) um"
+}
 check_placement
 
 # slow corner timing at placement, worst slack of each path group

@@ -23,10 +23,23 @@ route_globally
 estimate_parasitics -global_routing
 report_stage global_route
 
+# The level's margins (level(margins), specification): setup at the slow corner, hold at the slow and at the fast
+# corner. A level without them repairs to 0.03 ns of setup and 0.02 ns of hold, and on the extracted wires only
+# where a slack is negative.
+if {[info exists level(margins)]} {
+    set setup_margin [dict get $level(margins) setup]
+    set hold_margin [dict get $level(margins) hold_fast]
+} else {
+    set setup_margin 0.03
+    set hold_margin 0.02
+}
+
 # repair on the global routes, then route the changed nets again
 repair_design
-repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin $setup_margin
+if {![info exists level(hold_repair_stages)] || "global_route" in $level(hold_repair_stages)} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 route_globally
@@ -42,12 +55,25 @@ check_placement
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/route_drc.rpt -verbose 1
 write_routed
 
-# repair on the extracted wires, at most two rounds
+# Repair on the extracted wires, at most two rounds; with the level's margins, at most three, whenever a slack
+# is below its margin (hold to the slow corner's margin where the slow corner is short of it).
+proc margins_short {} {
+    if {![info exists ::level(margins)]} {
+        return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
+    }
+    expr {[worst_slack -max -corner slow] < [dict get $::level(margins) setup]
+          || [worst_slack -min -corner slow] < [dict get $::level(margins) hold_slow]
+          || [worst_slack -min -corner fast] < [dict get $::level(margins) hold_fast]}
+}
 read_extraction $stage_output
 report_stage route_first
-for {set round 1} {$round <= 2} {incr round} {
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
-    repair_routed 0.03 0.02
+set rounds [expr {[info exists level(margins)] ? 3 : 2}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {![margins_short]} break
+    if {[info exists level(margins)] && [worst_slack -min -corner slow] < [dict get $level(margins) hold_slow]} {
+        set hold_margin [dict get $level(margins) hold_slow]
+    }
+    repair_routed $setup_margin $hold_margin
     read_extraction $stage_output
 }
 set markers [detailed_route_num_drvs]

@@ -10,9 +10,9 @@
 handoff: finish sustained-figures loop-report
 loop-report: $(HANDOFF)/$(DESIGN)_acc_loop.txt
 sustained-figures: $(HANDOFF)/$(DESIGN)_sustained.txt
-# the frozen levels' loop report is the layout tool's, written with the final layout; an ECO's and the speed
-# grade's is the sign-off timer's, written after the whole sign-off run
-LOOP_BY_SIGNOFF = $(if $(ECO)$(filter $(LEVEL),$(GRADES)),1,)
+# the frozen levels' loop report is the layout tool's, written with the final layout; an ECO's and that of a level
+# laid out from a patched copy (the speed grade, zbs_120) is the sign-off timer's, written after the whole sign-off run
+LOOP_BY_SIGNOFF = $(if $(ECO)$(filter $(LEVEL),$(SOURCE_LEVELS)),1,)
 ifeq ($(LOOP_BY_SIGNOFF),)
 finish: loop-report
 endif
