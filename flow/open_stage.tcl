@@ -29,11 +29,44 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+# The resistance of each cut layer as the kit's tech LEF states it (RESISTANCE, ohms a cut).
+proc tech_lef_cut_resistances {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach {match layer body} [regexp -all -inline -line {^LAYER (\S+)\n((?:(?!^END ).*\n)*?)END \1} $text] {
+        if {[regexp -line {^\s*TYPE\s+CUT\s*;} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    if {![dict size $found]} {
+        error "$path states no cut layer's resistance"
+    }
+    return $found
+}
+
 # Extracted parasitics at both corners. The kit's rules are nominal; slow and fast take the capacitance
-# 12 % up and down, the spread of the kit's maximum and minimum rule sets.
+# 12 % up and down, the spread of the kit's maximum and minimum rule sets. A level that extracts as the sign-off
+# does (level(extraction) tech_lef) gives the cut layers the resistance that the tech LEF states, in place of the
+# values that RC_SCRIPT sets for its estimates (a tenth of them and less); the estimates' values are put back
+# afterwards.
 # A trial route past overflow can leave shorts, which extraction refuses; it is then timed on its global routes.
 proc read_extraction {stem} {
-    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    set matched [expr {[info exists ::level(extraction)] && $::level(extraction) eq "tech_lef"}]
+    set restore {}
+    if {$matched} {
+        dict for {name ohms} [tech_lef_cut_resistances $::env(TECH_LEF)] {
+            set layer [[ord::get_db_tech] findLayer $name]
+            lappend restore $layer [$layer getResistance]
+            $layer setResistance $ohms
+        }
+    }
+    set refused [catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]
+    foreach {layer ohms} $restore {
+        $layer setResistance $ohms
+    }
+    if {$refused} {
         if {![info exists ::allowance] || $::allowance eq ""} {
             error $message
         }

@@ -59,11 +59,14 @@ set level(utilisation) {floorplan {46.0 56.0} place {46.0 60.0}}
 # otherwise meets with hold cells; the paths into the memories pay it. The lead of zbs is kept.
 set level(memory_lead) 0.95
 
+# Extraction as the sign-off extracts (flow/open_stage.tcl): the cut layers take the resistance of the tech LEF.
+set level(extraction) tech_lef
+
 # Margins of the flow's reading on its own extraction of the routed layout (specification, Level zbs_120): the
-# largest offsets of the matched set-up over every endpoint, flow slack less sign-off slack, on the speed grade's
-# final layout and on a trial layout of this level, are +0.127 ns (setup, slow corner), +0.072 ns (hold, slow
-# corner) and +0.042 ns (hold, fast corner), each rounded up to 10 ps (runs/zbs_120.rst, Endpoint offsets).
-set level(margins) {setup 0.13 hold_slow 0.08 hold_fast 0.05}
+# largest offsets recorded for the matched set-up, flow slack less sign-off slack, are +0.074 ns (setup, slow
+# corner), +0.072 ns (hold, slow corner, over every endpoint of the speed grade) and +0.037 ns (hold, fast corner,
+# by endpoint), each rounded up to 10 ps.
+set level(margins) {setup 0.08 hold_slow 0.08 hold_fast 0.04}
 
 # Hold is repaired only on the extracted wires of the route stage, not on the placement estimates of the
 # clock-tree stage nor on the global routes.
