@@ -55,6 +55,7 @@ check-macro-reset: $(CHECK_NETLIST)
 CELL_SIGNOFF_REPORT ?= $(wildcard build/signoff/$(DESIGN)/report.json)
 CELL_TABLE_zbs = runs/cells.rst
 CELL_TABLE_zbs_compact = runs/cells-zbs_compact.rst
+CELL_TABLE_zbs_120 = runs/cells-zbs_120.rst
 CELL_TABLE = $(CELL_TABLE_$(DESIGN))
 CELL_TABLE_COMMAND = make cell-table$(if $(filter-out zbs,$(DESIGN)), LEVEL=$(DESIGN))$(if $(CELL_SIGNOFF_REPORT), CELL_SIGNOFF_REPORT=$(CELL_SIGNOFF_REPORT))
 
@@ -95,3 +96,35 @@ area-report: $(BUILD)/$(AREA_STAGE).def
 	AREA_STAGE=$(AREA_STAGE) AREA_OUT=$(BUILD)/reports/area_$(AREA_STAGE).txt openroad -no_splash -exit scripts/area_report.tcl \
 	    > $(BUILD)/logs/area_$(AREA_STAGE).log 2>&1 || { tail -20 $(BUILD)/logs/area_$(AREA_STAGE).log; exit 1; }
 	cat $(BUILD)/reports/area_$(AREA_STAGE).txt
+
+# Every endpoint's slack in the flow's last reading of the final layout against the sign-off timer's, from the
+# level's last whole sign-off run, which must have judged this final layout: no offset above the recorded maximum
+# of the matched set-up (tools/endpoint_slacks.tcl, scripts/endpoint_offsets.py). Only a level timed with the
+# matched set-up can be compared. The probe shifts every flow slack by 0.1 ns and must fail.
+.PHONY: check-endpoints check-endpoints-probe
+ENDPOINT_SLACKS = $(BUILD)/reports/endpoint_slacks.tsv
+ENDPOINT_SIGNOFF_RUN = build/signoff/$(DESIGN)
+ENDPOINT_THREADS = 4
+
+check-endpoints: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	test '$(PNR_TIMING_HOOK)' = '$(PNR_TIMING_HOOK_MATCHED)' \
+	    || { echo "endpoints: FAIL, $(DESIGN) is timed with $(PNR_TIMING_HOOK), not $(PNR_TIMING_HOOK_MATCHED)"; exit 1; }
+	ES_DB=$(BUILD)/final.odb ES_SPEF_SLOW=$(BUILD)/final_slow.spef ES_SPEF_FAST=$(BUILD)/final_fast.spef \
+	    ES_HOOK=$(PNR_TIMING_HOOK) ES_OUT=$(ENDPOINT_SLACKS) \
+	    $(call PNR_SESSION,$(ENDPOINT_THREADS)) tools/endpoint_slacks.tcl > $(BUILD)/logs/endpoint_slacks.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/endpoint_slacks.log; exit 1; }
+	$(PYTHON_EXE) scripts/endpoint_offsets.py --endpoints $(ENDPOINT_SLACKS) --signoff $(ENDPOINT_SIGNOFF_RUN) \
+	    --layout $(BUILD)/final.def $(BUILD)/final.gds --name $(DESIGN) 2>&1 | tee $(BUILD)/logs/check_endpoints.log
+	grep -q '^endpoints: PASS' $(BUILD)/logs/check_endpoints.log
+
+check-endpoints-probe: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/logs
+	awk -F'\t' 'BEGIN { OFS = "\t" } { $$3 = sprintf("%.4f", $$3 + 0.1); print }' $(ENDPOINT_SLACKS) \
+	    > $(BUILD)/logs/endpoint_slacks_shifted.tsv
+	status=0; $(PYTHON_EXE) scripts/endpoint_offsets.py --endpoints $(BUILD)/logs/endpoint_slacks_shifted.tsv \
+	    --signoff $(ENDPOINT_SIGNOFF_RUN) --layout $(BUILD)/final.def $(BUILD)/final.gds --name $(DESIGN)_shifted \
+	    > $(BUILD)/logs/check_endpoints_probe.log 2>&1 || status=$$?; \
+	cat $(BUILD)/logs/check_endpoints_probe.log; \
+	if [ $$status -ne 0 ] && grep -q '^endpoints: FAIL, .*above the recorded maximum' $(BUILD)/logs/check_endpoints_probe.log; then \
+	    echo "endpoints-probe: PASS, the shifted slacks fail"; else echo "endpoints-probe: FAIL, the shifted slacks pass"; exit 1; fi

@@ -7,8 +7,8 @@ include mk/place_digest.mk
 # placement, its placed DEF against its recorded digest (and the digest check's bad inputs), early sign-off,
 # equivalence, own checks (the scan-enable check's probe and the handshake's unit simulation with its probe among
 # them; scan-sim-bad-gate needs the final layout and is not here), the level zbs_compact through placement, its floorplan check and its early sign-off, and the
-# speed grade zbs_150's placement, floorplan check, early sign-off and equivalence; make place-digest-probe is
-# not here
+# speed grade zbs_150's and the level zbs_120's placement, floorplan check, early sign-off and equivalence; make
+# place-digest-probe is not here
 ci:
 	scripts/ci.sh
 
@@ -33,13 +33,19 @@ signoff:
 	$(MAKE) LEVEL=zbs ECO=eco2 check-eco-timer-probe
 	$(MAKE) LEVEL=zbs_compact ECO=eco2 signoff-level
 	$(MAKE) LEVEL=zbs_150 ECO=eco2 signoff-level
+	$(MAKE) LEVEL=zbs_120 signoff-level
+	$(MAKE) LEVEL=zbs_120 check-endpoints-probe
 
 # one configuration's run: the level's own (signoff/LEVEL.toml) or, under ECO, the ECO's (signoff/LEVEL_ECO.toml);
 # a frozen level's run also checks its GDS and hand-off views against its last release's, an ECO's its GDS against
 # its last release's and the ECO stage's timing against the run's, and the speed grade's its footprint against zbs's
 SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
-SIGNOFF_LEVEL_CHECKS = $(if $(filter $(LEVEL),$(GRADES)),check-footprint) \
-                       $(if $(ECO),check-gds-digest check-eco-timer,$(if $(filter $(LEVEL),$(GRADES)),,check-gds-digest check-handoff-digest))
+# and zbs_120's its footprint against zbs's, its GDS against its release's and every endpoint's slack in the flow
+# against the run's
+FOOTPRINT_LEVELS = zbs_150 zbs_120
+SIGNOFF_LEVEL_CHECKS_zbs_120 = check-gds-digest check-endpoints
+SIGNOFF_LEVEL_CHECKS = $(if $(filter $(LEVEL),$(FOOTPRINT_LEVELS)),check-footprint) \
+                       $(if $(ECO),check-gds-digest check-eco-timer,$(if $(filter $(LEVEL),$(SOURCE_LEVELS)),$(SIGNOFF_LEVEL_CHECKS_$(LEVEL)),check-gds-digest check-handoff-digest))
 
 signoff-level: finish
 	signoff run $(SIGNOFF_CONFIG)

@@ -59,6 +59,13 @@ step grade-floorplan make LEVEL=zbs_150 check-floorplan
 step grade-early signoff run signoff/zbs_150.toml --early build/zbs_150/place.def --out build/signoff/ci-early-150
 step grade-equivalence make LEVEL=zbs_150 equivalence
 
+# the level zbs_120, the released function at 120 MHz: its placement, floorplan check, early sign-off on the placed
+# DEF and the equivalence of the placed netlist
+step z120-place make LEVEL=zbs_120 place
+step z120-floorplan make LEVEL=zbs_120 check-floorplan
+step z120-early signoff run signoff/zbs_120.toml --early build/zbs_120/place.def --out build/signoff/ci-early-120
+step z120-equivalence make LEVEL=zbs_120 equivalence
+
 [ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
