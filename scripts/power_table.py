@@ -77,7 +77,12 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}: line {number} has a power that is not a number: '{line.strip()[:80]}'")
-            if not name or not cell or any(value < 0 for value in values):
+            # The kit's antenna diode has internal power tables a little below zero: a negative internal power of
+            # at most 1 nW on such a cell, with a positive total, is read as it stands; any other negative power
+            # fails.
+            small_negative = (cell.startswith("sg13g2_antenna") and values[0] < 0 and values[0] >= -1e-9
+                              and all(value >= 0 for value in values[1:]))
+            if not name or not cell or (any(value < 0 for value in values) and not small_negative):
                 fail(f"{path}: line {number} has an empty name or cell or a negative power")
             if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
                 fail(f"{path}: line {number}: internal + switching + leakage is not the total")
@@ -336,6 +341,11 @@ def main():
             branch_ends[gates[name]]["clock gates"] += 1
     parts_total = sum(entry[4] for entry in part_sum.values())
 
+    # the layout that the run signed off: of the final DEFs that report.json lists (a configuration with a
+    # [frozen] start lists the start's too), the one in the build folder named after the run's configuration
+    defs = [key for key in report.get("inputs", {}) if key.endswith("final.def")]
+    own = [key for key in defs if key == f"build/{report.get('name', '')}/final.def"]
+    signed_def = own[0] if own else (defs[0] if defs else "final.def")
     command = args.command or "scripts/power_table.py " + " ".join(sys.argv[1:])
     run_name = args.run_name or f"the sign-off run in {run}"
     title = f"Power by part and unit, {run_name}"
@@ -347,8 +357,7 @@ def main():
         f"the same as at {commit}. The folder's files (SHA-256, first 12 digits):",
         "",
         f"- ``report.json`` {sha256(report_path)[:12]}, verdict {report.get('verdict', 'none')}; the layout it "
-        f"signed off, ``{next((k for k in report.get('inputs', {}) if k.endswith('final.def')), 'final.def')}``, "
-        f"{next((v for k, v in report.get('inputs', {}).items() if k.endswith('final.def')), 'not listed')[:12]}",
+        f"signed off, ``{signed_def}``, {report.get('inputs', {}).get(signed_def, 'not listed')[:12]}",
         f"- ``power/instances.tsv`` {sha256(tsv)[:12]}, {len(rows):,} instances; ``layout/final.v`` "
         f"{sha256(verilog)[:12]}, {len(netlist):,} instances",
         f"- sum of the instances: {total * 1e3:.3f} mW; report.json ``figures.power_mw``: {figure:.3f} mW "
