@@ -1223,3 +1223,98 @@ the three eco2 layouts rebuild to release 1.7's GDS digests
        whose loop report names the hook's path, with release 1.3's digest
        for the old path
      - closed
+
+Review of the release 1.9 change and of release 1.8
+===================================================
+
+The plan of release 1.9, the level ``zbs_120`` (specification, Level
+zbs_120), was reviewed against the requirements, the project as released,
+the Makefile, the route stage and the sign-off configurations, with the
+margins, the power and area goals, the memory paths at 8.333 ns, the
+utilisation and the CI time recomputed. It found three serious and two
+lesser items (RC-1 to RC-5), and a reading of release 1.8 found one more
+(R8-1). Release 1.9 answers them with the rows below
+(``runs/zbs_120.rst``, ``runs/release-1.9.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RC-1
+     - The plan named the views ``zbs_120`` and said that the level takes
+       ``zbs_eco2``'s place with no change at the chip level, but the chip
+       instantiates ``zbs_top``. The footprint check compares pins and
+       supply shapes only and would have passed.
+     - high
+     - The views carry the cell name ``zbs_top`` (``HANDOFF_CELL_zbs_120``),
+       in the level's own folder ``build/zbs_120/handoff``.
+     - ``make LEVEL=zbs_120 check-handoff`` in make signoff
+     - closed
+   * - RC-2
+     - The plan compared the grade's 153 pJ a cycle with ``zbs_eco2``'s
+       164 pJ, but the workload run's length is set by the AHB loading on
+       ``hclk``, so the grade's run has more ``clk`` cycles, most of them
+       idle.
+     - high
+     - The grade's final layout was measured on the 120 MHz workload first
+       (``signoff/zbs_150_eco2_at_120.toml``, power check alone): 19.24 mW
+       against ``zbs_eco2``'s 19.72 mW. The goal is 19.4 mW.
+     - that power check, and ``zbs_120``'s whole sign-off run: 18.99 mW
+     - closed
+   * - RC-3
+     - The offsets describe the flow's extraction of a finished layout, but
+       the route stage repaired on the extracted wires only while a slack
+       was negative, so a margin met on global routes could be lost after
+       routing.
+     - high
+     - The margins apply to the flow's reading on its extraction of the
+       routed layout, and the route stage repairs on the extracted wires
+       whenever a slack is below its margin (``flow/route.tcl``). The
+       level's extraction found a further cause: the flow gave each cut
+       2 ohms where the sign-off gives 20, and read up to 0.225 ns more
+       setup slack than the sign-off on long nets. ``zbs_120`` extracts
+       with the tech LEF's cut resistance.
+     - the route and final reports of ``zbs_120`` beside its sign-off run:
+       setup +0.234 against +0.264 ns, hold at the fast corner +0.060
+       against +0.056 ns
+     - closed
+   * - RC-4
+     - The hold offsets quoted were the slow corner's; a fast-corner margin
+       set from them would pad hold cells that the recovery means to
+       remove.
+     - low
+     - Each corner has its own margin: setup 0.08 ns, hold 0.08 ns at the
+       slow corner (every endpoint of the speed grade's layout read up to
+       +0.072 ns there, beyond the +0.060 ns of the group record) and
+       0.04 ns at the fast corner.
+     - ``make LEVEL=zbs_120 check-endpoints``: hold offsets at most
+       +0.070 ns (slow) and +0.025 ns (fast) over every endpoint
+     - closed
+   * - RC-5
+     - Release 1.8's ECO timing check fails on any setup offset below
+       -0.102 ns, but the matched set-up reads ``clk`` output checks up to
+       0.135 ns below the sign-off, which is pessimism and costs no margin.
+     - low
+     - ``make check-endpoints`` fails only on an offset above the recorded
+       maximum and lists those below the recorded minimum by kind of
+       endpoint with their cause (output ports: the reference pin of the
+       port delays is derated and chosen differently by the two timers).
+     - ``make LEVEL=zbs_120 check-endpoints`` and its probe, which fails on
+       the flow's slacks shifted by 0.1 ns
+     - closed
+   * - R8-1
+     - ``runs/eco-timer.rst`` quoted the layout tool's message numbers, the
+       option string it prints and its timing command with options.
+     - low
+     - The record names the set-ups and their terms in the project's words
+       and cites ``tools/timing-settings.rst`` (Set-ups of the ECO timing
+       record), which holds the tool's command, options and messages; no
+       figure changed.
+     - commits 8930c3b (tools/ alone) and 5441010
+     - closed

@@ -993,3 +993,65 @@ their timing in the layout tool's set-up that reads as the sign-off timer.
 Their figures on the changed endpoints lie within 0.085 ns of the sign-off
 timer's (``runs/eco-timer.rst``). The hand-off timing figures are the
 sign-off's, as before.
+
+Changes in release 1.9
+======================
+
+Release 1.9 adds the level ``zbs_120`` (specification, Level zbs_120): the
+function of release 1.7, laid out anew at 120 MHz in the footprint of
+``zbs``, with the cell name ``zbs_top``. It is the 120 MHz hand-off from
+this release on, in the place of ``zbs_eco2``; ``zbs_eco2``,
+``zbs_compact_eco2`` and ``zbs_150_eco2`` stay as released and are checked
+against their digests by ``make signoff``.
+
+Footprint and cell. The die, core, 249 signal pins (shapes, layers, edges
+and order) and the ``VDD`` and ``VSS`` straps on TopMetal1 are those of
+``zbs``, and the cell name in every view is ``zbs_top``, as in
+``zbs_eco2``'s views. A chip that instantiates ``zbs_eco2``'s ``zbs_top``
+takes ``zbs_120``'s at the same place with the same routing to the pins and
+the same supply connection; only the view files are taken from the other
+folder. The sign-off's ``[frozen]`` check compares the ports, pins, pin
+order and outline with ``zbs``'s final layout, ``make LEVEL=zbs_120
+check-footprint`` compares the hand-off LEF with ``zbs``'s, and ``make
+LEVEL=zbs_120 check-handoff`` checks the cell name in every view.
+
+Hand-off views. In ``build/zbs_120/handoff/``: ``zbs_120.gds``,
+``zbs_120.lef``, ``zbs_120_slow.lib``, ``zbs_120_typ.lib``,
+``zbs_120_fast.lib``, ``zbs_120.v``, ``zbs_120_slow.spef``,
+``zbs_120_typ.spef``, ``zbs_120_fast.spef``, ``zbs_120_func.sdc``,
+``zbs_120_shift.sdc``, ``zbs_120.pins``, the loop report
+``zbs_120_acc_loop.txt`` (the sign-off timer's) and the sustained figures
+``zbs_120_sustained.txt``, each naming the cell ``zbs_top``. The views are
+the level's own: a chip must not time ``zbs_120`` with ``zbs_eco2``'s
+Liberty or SPEF.
+
+Function, clocks and ports. The function, the interface, the clocks
+(``clk`` at 120 MHz, ``hclk`` at 75 MHz, scan shift at 25 MHz), the port
+budgets and the reset lengths are ``zbs_eco2``'s. The netlist differs: it is
+a synthesis of the released function, proved equal to its RTL by the
+sign-off's equivalence check, not release 1.5's netlist with eco2's
+change. The scan chains are the level's own (8 chains, listed in
+``build/zbs_120/scan_chains.txt``), so a chip's test program takes the
+chain order from ``zbs_120``'s build, not from ``zbs_eco2``'s.
+
+Figures. From the level's recorded sign-off run (``runs/zbs_120.rst``), by
+the sign-off timer and the sign-off power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``zbs_eco2``
+     - ``zbs_120``
+   * - Placed cells; standard-cell area
+     - 40,631; 629,158 um²
+     - 35,617; 577,932 um²
+   * - Power, workload run, typical corner
+     - 19.72 mW
+     - 18.99 mW
+   * - Worst setup slack, ``func``, slow corner
+     - +0.457 ns
+     - +0.264 ns
+   * - Worst hold slack, ``func``, fast corner
+     - +0.090 ns
+     - +0.056 ns

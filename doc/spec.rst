@@ -2711,3 +2711,192 @@ factors, is more pessimistic than the sign-off on these paths. It reads
 ``zbs_compact`` with eco2 on the new lmem-port path, from the register
 file through the set-point input to the lmem port registers. On the same
 layouts the sign-off timer finds no path below the start's worst slack.
+
+Level zbs_120
+=============
+
+Release 1.9 lays the released function out anew at 120 MHz as the level
+``zbs_120``. Its netlist is a synthesis of the RTL with ``eco/eco1.patch``
+and ``eco/eco2.patch``, the patched copy in ``build/eco2/src``, at the
+functional constraints of ``zbs`` with the frozen synthesis script; no ECO
+runs on it. The level keeps the outline of ``zbs``, its macro places and
+orientations, pin sides, pin order and TopMetal1 supply straps, and its
+hand-off views carry the cell name ``zbs_top``, so that it can take the place
+of ``zbs_eco2`` in the chip with no change at the chip level. ``zbs``,
+``zbs_compact``, the speed grade and their ECO layouts stay as released.
+
+The layouts of ``zbs`` and its ECOs were placed, repaired and routed with the
+frozen levels' timing set-up, which reads 1.57 ns (worst paths) to 2.5 ns
+(the lmem-port path of eco2) less slack than the sign-off timer
+(``runs/timer-correlation.rst``, ``runs/eco-timer.rst``), so they carry more
+repair than the clock needs. ``zbs_120`` is timed at every stage as the
+sign-off times it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``zbs_eco2``
+     - ``zbs_120``
+   * - Function
+     - release 1.7's (eco2), as an ECO on release 1.5's layout
+     - the same, laid out from its synthesis
+   * - ``clk``; ``hclk``; shift mode
+     - 8.333 ns; 13.333 ns; both clocks at 40 ns
+     - the same
+   * - Outline, macros, pins, supply straps
+     - those of ``zbs``
+     - the same (``make LEVEL=zbs_120 check-footprint``)
+   * - Settings; build folder
+     - ``flow/levels/zbs.tcl`` and ``flow/functional_eco.tcl``; ``build/zbs_eco2``
+     - ``flow/levels/zbs_120.tcl``; ``build/zbs_120``
+   * - Constraints
+     - ``constraints/zbs_func.sdc``, ``constraints/zbs_shift.sdc``
+     - the same
+   * - Layout tool's timing set-up
+     - ``tools/timing_aim.tcl`` (reports of the ECO stage: ``tools/timing_matched.tcl``)
+     - ``tools/timing_matched.tcl``
+   * - Extraction in the flow
+     - the kit's rules; the cut layers' resistance of the estimates
+     - the kit's rules; the cut layers' resistance of the tech LEF, as the
+       sign-off extracts
+   * - Sign-off configuration
+     - ``signoff/zbs_eco2.toml``
+     - ``signoff/zbs_120.toml``
+   * - Hand-off cell name; folder
+     - ``zbs_top``; ``build/zbs_eco2/handoff``
+     - ``zbs_top``; ``build/zbs_120/handoff``
+
+Extraction and margins
+----------------------
+
+The flow's extraction had given each cut (Via1 to Via4) 2 ohms, the value
+that the kit's estimate script sets for the placement estimates, where the
+tech LEF and the sign-off's extraction give 20 ohms (4 and 2.2 ohms on the
+top vias). On long nets the flow then read about a quarter of the sign-off's
+resistance. With the flow's extraction as it was, the offsets over every
+endpoint of the level's first layouts reached +0.225 ns for setup at the
+slow corner, on the Z memories' write data (``runs/zbs_120.rst``, Endpoint
+offsets). ``zbs_120`` sets the cut layers to the tech LEF's resistance for
+its extraction (``level(extraction)``, ``flow/open_stage.tcl``) and sets the
+estimates' values back afterwards. Both extractions scale the capacitance by
+1.12 at the slow corner and 0.88 at the fast corner.
+
+The margins come from the offsets recorded for the matched set-up, flow slack
+less sign-off slack on the flow's extraction of a finished layout. A flow
+slack of S gives a sign-off slack of at least S less the largest offset, so
+each margin is that offset rounded up to 10 ps, at each corner on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Check, corner
+     - Largest offset recorded
+     - Margin
+     - Source
+   * - Setup, slow
+     - +0.074 ns
+     - 0.08 ns
+     - ``runs/timer-correlation.rst``, asynchronous group
+   * - Hold, slow
+     - +0.072 ns
+     - 0.08 ns
+     - every endpoint of the speed grade's final layout (``runs/zbs_120.rst``);
+       its group worst slacks gave +0.060 ns
+   * - Hold, fast
+     - +0.037 ns
+     - 0.04 ns
+     - ``runs/zbs_150-tables.rst``, the 100 worst hold endpoints
+
+Setup at the fast corner keeps more than 1.4 ns at every stage and has no
+margin of its own. The margins apply to the flow's reading on its own
+extraction of the routed layout, not to global routes, whose clock latencies
+differed from the routed ones by up to 0.095 ns (``runs/clock-tree-1.2.rst``).
+The route stage repairs on the extracted wires, in up to three rounds,
+whenever a slack is below its margin, not only when it is negative; a round
+pads hold to the slow corner's margin where the slow corner is short of it,
+else to the fast corner's. The repair on global routes aims at the setup
+margin. The cts stage repairs setup to 0.05 ns and no hold. The endpoint
+check (``make LEVEL=zbs_120 check-endpoints``) compares every endpoint's slack
+in the flow's last reading with the sign-off's at both corners, fails on an
+offset above the largest recorded and lists those below the least recorded
+with their cause.
+
+Memory lead
+-----------
+
+At 8.333 ns the 512x64 read with its 5 % derate (6.74 ns), the capture
+register's setup (0.33 ns) and the uncertainty (0.25 ns) take 7.32 ns, so
+the read needs no lead with no wire. The lead serves the memories' input
+hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner on the
+address pins, which the registers' clock would otherwise meet with hold
+cells, and the paths into the memories pay it. ``zbs_120`` keeps the lead
+of ``zbs``, 0.95 ns (``level(memory_lead)``), which placement takes as the
+memories' clock latency and the clock tree builds.
+
+Repair by class
+---------------
+
+Each class of the cell table (``make cell-table``) was taken at its cause.
+The changes are the level's settings and are read by no other level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Class
+     - Change in ``zbs_120``
+   * - Rebuffering, rebuilt logic, chains
+     - Every stage times with the matched set-up, so the repairs see the
+       sign-off's slack and not the aim's 1.15 share and crosstalk terms.
+   * - Hold cells
+     - Hold is repaired only on the extracted wires of the route stage
+       (``level(hold_repair_stages)``): not on the cts stage's placement
+       estimates nor on global routes, which read up to 0.1 ns less hold
+       slack at the fast corner than the extracted layout.
+   * - Scan-enable net
+     - Built once as a tree of fanout 8 by location after the timed
+       placement, its own nets kept from the later repairs
+       (``flow/fanout_trees.tcl``). Its buffers from synthesis go, and the
+       timed placement leaves the net alone.
+   * - Reset nets
+     - Each net that reaches more than 64 reset pins gets a tree of fanout 8
+       over its reset pins before the timed placement, which then times the
+       recovery paths through it; a synchronizer's data input keeps its
+       direct path. In ``zbs`` the compute reset reached its pins through
+       chains of up to 37 repair cells.
+   * - Tie cells
+     - After the placement's repair, tie cells of one value with loads to
+       spare are merged into the nearest such cell within 150 um, up to 8
+       loads (``level(tie_share_span)``).
+
+Figures
+-------
+
+The figures below are those of the whole sign-off run of the level's final
+layout (``runs/zbs_120.rst``), beside ``zbs_eco2``'s of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``zbs_eco2``
+     - ``zbs_120``
+   * - Placed cells; standard-cell area
+     - 40,631; 629,158 um²
+     - 35,617; 577,932 um² (goal at most 600,000 um²)
+   * - Power, workload run, typical corner
+     - 19.72 mW
+     - 18.99 mW (goal at most 19.4 mW)
+   * - Worst setup slack, slow corner
+     - +0.457 ns
+     - +0.264 ns
+   * - Worst hold slack, fast corner
+     - +0.090 ns
+     - +0.056 ns
+   * - Wire length
+     - 2.586 m
+     - 2.572 m

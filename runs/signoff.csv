@@ -15,6 +15,22 @@ zbs,setup_slack_ns,0.457397
 zbs,synth_cells,30981
 zbs,timed_endpoints,20459
 zbs,wire_length_um,2.5836e+06
+zbs_120,bench_cycles_per_iteration,825
+zbs_120,bench_load_update_cycles,14
+zbs_120,bench_step_cycles,5128
+zbs_120,cell_area_um2,577932
+zbs_120,core_area_um2,2.50039e+06
+zbs_120,die_area_um2,2.55009e+06
+zbs_120,excepted_endpoints,354
+zbs_120,exceptions,16
+zbs_120,hold_slack_ns,0.055962
+zbs_120,max_delays_ns,48.333
+zbs_120,period_ns,8.333
+zbs_120,power_mw,18.9901
+zbs_120,setup_slack_ns,0.263507
+zbs_120,synth_cells,30975
+zbs_120,timed_endpoints,20459
+zbs_120,wire_length_um,2.57207e+06
 zbs_150,bench_cycles_per_iteration,825
 zbs_150,bench_load_update_cycles,14
 zbs_150,bench_step_cycles,5128
