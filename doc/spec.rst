@@ -2834,7 +2834,10 @@ hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner on the
 address pins, which the registers' clock would otherwise meet with hold
 cells, and the paths into the memories pay it. ``zbs_120`` keeps the lead
 of ``zbs``, 0.95 ns (``level(memory_lead)``), which placement takes as the
-memories' clock latency and the clock tree builds.
+memories' clock latency and the clock tree builds. At sign-off
+(``runs/zbs_120.rst``, record-120) the read paths keep +1.846 ns of setup
+slack at the slow corner, the paths into the memories +4.378 ns, and their
+hold keeps +0.085 ns at the fast corner with no hold cell on them.
 
 Repair by class
 ---------------
