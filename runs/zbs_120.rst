@@ -116,9 +116,20 @@ Cells
 
 The cell table of the final layout (``cells-zbs_120.rst``) beside that of ``zbs`` (``cells.rst``, release
 1.2's layout, from which ``zbs_eco2`` differs by the ECOs' 16 added and 7 removed cells). ``zbs_120`` has
-5,003 placed cells and 51,130 um2 fewer. The rebuilt logic (980 cells) comes from the cts stage's setup
-repair, which met -0.05 ns on placement estimates with the tree in place; no class grew without a cause
-above: the reset trees are new, and they replace the repair cells that the compute reset's net had.
+5,003 placed cells and 51,130 um2 fewer. The classes that grew, and why:
+
+- Reset trees (292): new; they take the place of the repair cells that the compute reset's net had.
+- Rebuilt logic (493 to 980): the cts stage's setup repair, which aims at 0.05 ns on placement estimates
+  with the tree in place, started from one failing endpoint, the path from ``hresetn`` into its
+  synchronizer at -0.650 ns, whose tree root the placement no longer buffers, and rebuilt 444 cones while
+  it closed that path and raised the others to its margin (cts log, RSZ-9903: 1,022 buffers removed, 3,513
+  cells resized, 999 inserted, -0.650 to +0.060 ns). In ``zbs`` the rebuilding ran at placement. Layout-3,
+  whose ``hresetn`` tree held the synchronizer's input, had 141 rebuilt cells; whether a bound for that
+  path at the cts stage would keep the cones as synthesised was not tried.
+- Latency padding (121 to 133), hand-built clock buffers (43 to 44): the clock tree balances the level's own
+  placement.
+- Design repair for fanout (347 to 351), antenna diodes (0 to 3), unclassified (6 to 8, of which two
+  ``max_cap`` buffers of the placement's repair): the repairs of this placement and routing.
 
 .. include:: cells-zbs_120-compare.rst
 
