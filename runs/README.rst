@@ -443,6 +443,17 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0
      - 0 (862 rules); LVS clean
      - the same GDS; endpoint offsets within the records; 35,617 cells, 577,932 um2, 18.99 mW
+   * - release run of 1.9: ``make signoff`` (nine digests, the unit simulation, eco2's and ``zbs_120``'s whole
+       sign-off runs with the own checks, ECO timing and endpoint checks), ``signoff run --release`` of the four
+       in a clean checkout (``release-1.9.rst``)
+     - 4a063a4
+     - SIGNOFF PASS, release (all four)
+     - sign-off +0.457, +0.598, +0.235 and +0.264 ns
+     - 0.00 ns
+     - +0.090, +0.077, +0.049 and +0.056 ns fast
+     - as recorded
+     - 0; LVS clean
+     - nine GDS digests equal; ``zbs_120`` 35,617 cells, 577,932 um2, 18.99 mW
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and
