@@ -80,6 +80,7 @@ Open:
 - The frozen levels' scan-enable tree is larger than a plain fanout-8 tree (runs/scan-enable-tree.rst).
 - The free registers' clock subtree of `zbs` spreads by 0.084 ns (runs/clock-tree-1.2.rst).
 - The place digest compares the bytes of one stage only (runs/place-digest-check.rst).
+- make power-table-bad-inputs passes where no run folder of `zbs` exists, since each bad input then fails for its missing files, not for its planted fault (mk/power.mk).
 
 ## Releases
 
