@@ -82,4 +82,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 270215a with an empty ``HOME``: 32 passed, 0 failed, 16 min 51 s, beside the
-sign-off runs of layout-6x.
+sign-off runs of layout-6x; on a clean clone of 4051970 (the commits after it change records and documents
+only), after the release run: 32 passed, 0 failed, 14 min 16 s.
