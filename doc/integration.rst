@@ -299,7 +299,8 @@ Clocks and resets
 ``clk`` runs at 120 MHz and ``hclk`` at 75 MHz, with no phase or frequency
 relation between them; in scan shift both run at 25 MHz. Both clocks must
 run while either reset is low, since both resets act through clocked
-synchronisers.
+synchronisers; when either clock may stop is given in the interface
+description, Resets.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +329,7 @@ synchronisers.
        only ``FAULT.LOST``.
    * - both
      - the longer of the two
-     - When both are applied together, ``LOST`` is 0 afterwards.
+     - ``LOST`` after both: interface description, Resets.
 
 The minimum lengths and the behaviour at the ports in and after each reset
 are those of the interface description, section Resets. After power-up the

@@ -250,7 +250,12 @@ accepted before the start edge are written before the initial pass reads
 the pending bits. Beats accepted at the start edge or in the cycle after it
 wait in the input buffer until the pass's reads have ended, at the end of
 cycle 146. From cycle 147 to the end of the step the buffer is written in
-the cycles that the sequencer leaves free on the lmem port.
+the cycles that the sequencer leaves free on the lmem port. A beat with k
+from 0 to 47 leaves the buffer at the first edge after it reaches the head
+at which the lmem port is free, and its write is made in the cycle that
+ends at that edge. While no step runs only an AHB access to lmem takes the
+port, for one cycle each, and from cycle 147 of a step the sequencer never
+takes it in two cycles in a row.
 
 The initial pass reads the pending bit of k in cycle 3k + 4 after the start
 edge and clears it at the end of cycle 3k + 6, whether it was set or not.
@@ -310,8 +315,8 @@ cycle.
    * - [46:43]
      - iterations of the step, 1 to 6
    * - [42]
-     - fault, the value of ``step_fault`` at the end of the step's last
-       iteration
+     - fault, the value of ``step_fault`` after the last iteration's
+       checksum compare
    * - [41]
      - converged, 1 when the step's last iteration converged
    * - [40]
@@ -326,11 +331,10 @@ cycle.
 Step control
 ============
 
-``step_start`` is a level request. The host holds it high until
-``step_busy`` rises. A step starts at the first ``clk`` edge (the start edge)
-at which ``step_start`` is high, ``step_busy`` is low and the compute domain
-is ready. ``step_start`` is not remembered, and a request withdrawn before
-that edge starts nothing.
+``step_start`` is a level request. A request may be withdrawn before its
+start edge, and then starts nothing. A step starts at the first ``clk`` edge
+(the start edge) at which ``step_start`` is high, ``step_busy`` is low and
+the compute domain is ready. ``step_start`` is not remembered.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +392,8 @@ The number of wait states of a crossing access depends on the phase of the
 two clocks and on the time the compute side takes to answer, and the host
 must not rely on it. Its bound is given in ``clk`` cycles from the cycle R
 in which the request reaches the register file. A register access is
-answered in cycle R + 1. While no step runs, a memory access is given the
+answered in cycle R + 1. A register write takes effect at the ``clk`` edge
+that ends cycle R. While no step runs, a memory access is given the
 memory's port in cycle R + 1, on lmem as on every other memory, and is
 answered in cycle R + 2 for a write and in cycle R + 5 for a read. While a
 step runs, a memory access is answered ERROR in cycle R + 2.
@@ -530,7 +535,8 @@ Registers are 32 bits wide and take word accesses only. Bits not listed read
 0 and ignore writes. Writes to read-only registers are ignored and answered
 OKAY. Addresses in the register region that hold no register read 0, ignore
 writes and are answered OKAY. The registers are on ``clk`` and are reset by
-the compute reset, except ``FAULT.LOST``, which only the fabric reset clears.
+the compute reset, except ``FAULT.LOST``, which the fabric reset clears
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -835,7 +841,9 @@ Resets
 
 Both resets are active low and may be asserted at any time. ``rst_n`` may
 also be released at any time. ``hresetn`` must be released synchronously to
-``hclk``, within the AHB input budget.
+``hclk``, within the AHB input budget. Both clocks must run while either
+reset is low. Either clock may stop in ``func`` mode while both resets are
+high and no AHB access is in flight.
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +871,8 @@ also be released at any time. ``hresetn`` must be released synchronously to
      - ``FAULT.LOST`` is cleared. Steps, streams and all other registers go
        on unchanged.
 
-When both resets are applied together, ``LOST`` is 0 afterwards.
+When ``hresetn`` is low at the fall of ``rst_n``, or falls after it,
+``LOST`` is 0 once both resets have ended.
 
 The minimum low times are durations: ``rst_n`` stays low for at least four
 ``clk`` periods and three ``hclk`` periods, and ``hresetn`` for at least two
@@ -876,11 +885,12 @@ is cleared with the input buffer, as described under ``FAULT``.
 - The compute reset takes effect at the second ``clk`` edge after ``rst_n``
   falls and ends at the second ``clk`` edge after ``rst_n`` rises, or one
   edge later when ``rst_n`` changes close to a ``clk`` edge. The compute
-  domain is ready two cycles after the reset ends. Until then ``sp_ready``,
-  ``vo_valid``, ``step_busy``, ``step_done``, ``step_converged`` and
-  ``step_fault`` are low, and no step starts. A ``step_start`` held high
-  through the reset starts a step at the first edge at which the domain is
-  ready.
+  domain is ready from the second ``clk`` edge after the reset ends: a
+  ``step_start`` held high through the reset starts a step at the third
+  edge after the reset ends, and ``sp_ready`` is high from that edge. Until
+  the domain is ready ``sp_ready``, ``vo_valid``, ``step_busy``,
+  ``step_done``, ``step_converged`` and ``step_fault`` are low, and no step
+  starts.
 - The fabric side sees the compute domain ready at the second ``hclk`` edge
   after it becomes ready, or one edge later. An access whose first
   data-phase cycle begins before that edge ends in ERROR, a well-formed one

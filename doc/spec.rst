@@ -601,7 +601,7 @@ value that was pending at the start edge, and the late beat stays staged
 and pending for the next step.
 
 Iteration 1 starts when the load update of k = 47 has delivered its
-current, about 161 cycles after the start edge.
+current, in cycle 161 after the start edge (Iterations).
 
 This schedule is that of release 1.5, made by the functional ECO eco1 (RTL
 freeze). The RTL up to release 1.4 ends the hold at the end of cycle 149,
@@ -640,7 +640,10 @@ apart. The checksum row leaves the lanes 8 cycles after its last column is
 issued, and its compare is made in the cycle after that, while the next
 iteration runs. The step goes on to the output stream when the iteration
 converged or when it was the sixth, and the output begins in the cycle
-after the last iteration's checksum compare.
+after the last iteration's checksum compare. Iteration n issues its first
+column in cycle 161 + 816 (n - 1) after the start edge and makes its
+checksum compare in cycle 985 + 816 (n - 1). In a step of N iterations the
+first voltage beat is valid from cycle 990 + 816 (N - 1).
 
 Output
 ------
@@ -679,7 +682,7 @@ step count leaves after the scheduled parts.
        writes, initial pass, last load update)
      - about 170
      -
-     - about 161 (schedule)
+     - 161 (schedule)
    * - One iteration as ``ITER_CYCLES`` counts it, from its first column to
        its checksum compare
      - about 826
@@ -1037,9 +1040,9 @@ at which the reset takes effect, and the port is idle from then on. Memories
 are clocked ahead of their port registers (see Clock tree), which keeps the
 macro's hold on its inputs when the registers are reset.
 
-The flag ``cready`` is 0 in reset and rises two cycles after the internal
-compute reset is released. ``sp_ready`` and ``vo_valid`` stay low and no step
-starts until it is 1. The handshake brings it into ``hclk`` through a
+The flag ``cready`` is 0 in reset and until the compute domain is ready
+(interface description, Resets). ``sp_ready`` and ``vo_valid`` stay low and
+no step starts until it is 1. The handshake brings it into ``hclk`` through a
 two-flop synchronizer, and the AHB front end answers ERROR while it sees it
 low.
 
