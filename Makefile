@@ -26,19 +26,23 @@ LEVEL_DESIGN_JSON_zbs_150 = eco/zbs_150_design.json
 LEVEL_DESIGN_JSON_zbs_120 = eco/eco2_design.json
 LEVEL_SOURCE = $(LEVEL_SOURCE_$(LEVEL))
 
-# A functional ECO on a released final database (ECO=eco1 or eco2): the RTL and bench are the checkout's with
-# the ECO's patches applied in order, in a copy of their own (mk/eco.mk), and the ECO's stages have a build
+# A functional ECO on a released final database (ECO=eco1, eco2 or eco3): the RTL and bench are the checkout's
+# with the ECO's patches applied in order, in a copy of their own (mk/eco.mk), and the ECO's stages have a build
 # folder of their own beside the start's, which they read but never write. eco1 starts from the frozen levels;
-# eco2 stacks on eco1 and starts from eco1's layouts and from the speed grade, whose function is eco1's.
-ECOS = eco1 eco2
+# eco2 stacks on eco1 and starts from eco1's layouts and from the speed grade, whose function is eco1's; eco3
+# starts from the level zbs_120, whose function is eco2's.
+ECOS = eco1 eco2 eco3
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
+ECO_PATCHES_eco3 = eco/eco1.patch eco/eco2.patch eco/eco3.patch
 ECOS_zbs = eco1 eco2
 ECOS_zbs_compact = eco1 eco2
 ECOS_zbs_150 = eco2
+ECOS_zbs_120 = eco3
 # the ECO whose layout an ECO starts from at a level (none: the level's own)
 ECO_BASE_eco1 =
 ECO_BASE_eco2 = $(if $(filter $(LEVEL),$(GRADES)),,eco1)
+ECO_BASE_eco3 =
 ECO ?=
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS_$(LEVEL))),)

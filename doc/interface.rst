@@ -625,9 +625,10 @@ follows.
   3k + 8 after the start edge, for a k whose pending bit was set at the
   pass's read (Set-point stream). A reset that takes effect at edge
   3k + 9 or later does not lose that value and does not set ``LOST`` for
-  it. The state of the cycle before the reset takes effect counts. A beat
-  accepted at the edge at which the compute reset takes effect is lost
-  without setting ``LOST`` by itself.
+  it. The state of the cycle before the reset takes effect counts, and so
+  does a beat that the set-point port accepts at the edge at which the
+  reset takes effect: the reset clears it with the input buffer, and it
+  sets ``LOST``, whatever its index.
 - ``OVERRUN`` is set when ``step_start`` and ``vo_valid`` are high and
   ``vo_ready`` is low at a ``clk`` edge. One such edge sets it. The bit
   reads 1 from the second cycle after that edge.
@@ -880,7 +881,7 @@ The minimum low times are durations: ``rst_n`` stays low for at least four
 
 No port accepts a transfer while the logic behind it is in reset. A
 set-point beat accepted at the edge at which the compute reset takes effect
-is cleared with the input buffer, as described under ``FAULT``.
+is cleared with the input buffer and sets ``LOST`` (Registers, ``FAULT``).
 
 - The compute reset takes effect at the second ``clk`` edge after ``rst_n``
   falls and ends at the second ``clk`` edge after ``rst_n`` rises, or one

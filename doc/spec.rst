@@ -1052,8 +1052,9 @@ the handshake's answer registers have no reset and are written before they
 are used again. A step in progress is abandoned, the output queue and the
 set-point input are emptied, and the pending bits are cleared. ``FAULT.LOST``
 is set when, in the cycle before the reset takes effect, a pending bit is
-set, the input buffer holds a beat, or the initial pass holds a copy that
-it has read and not yet written (``pending_seen`` in ``zbs_regs``;
+set, the input buffer holds a beat, the set-point port accepts a beat (at
+the edge at which the reset takes effect) or the initial pass holds a copy
+that it has read and not yet written (``pending_seen`` in ``zbs_regs``;
 interface description, Registers). ``CTRL.FLAT`` is set, so the next
 step starts flat and rewrites vmem and buffer A before they are used. In the
 fabric domain it stops AHB access to the compute domain for as long as

@@ -49,8 +49,11 @@ $(ECO_START): FORCE
 # register behind FAULT.LOST for a copy of the synthesis' logic: its new term (a set point in the initial pass's
 # copy) changes its value only when all 48 pending bits and both input-buffer entries are clear, which random
 # patterns never make, so the difference by patterns alone misses it.
+# eco3 adds the beat accepted at the edge to the same input, a term that changes its value under the same
+# condition, so it names the same input.
 ECO_NETLIST_OPTIONS_eco1 =
 ECO_NETLIST_OPTIONS_eco2 = --copy-endpoint u_regs.pending_seen*/D
+ECO_NETLIST_OPTIONS_eco3 = --copy-endpoint u_regs.pending_seen*/D
 ECO_NETLIST_OPTIONS = $(ECO_NETLIST_OPTIONS_$(ECO))
 
 # The span in um past which a net that a new cell drives gets a buffer beside its driver (flow/functional_eco.tcl;
@@ -58,6 +61,7 @@ ECO_NETLIST_OPTIONS = $(ECO_NETLIST_OPTIONS_$(ECO))
 # apart, and its first gate, a nor3_1 beside the register file, drove that wire in 2.3 ns at the slow corner.
 ECO_BUFFER_SPAN_eco1 =
 ECO_BUFFER_SPAN_eco2 = 200
+ECO_BUFFER_SPAN_eco3 = 200
 ECO_BUFFER_SPAN = $(ECO_BUFFER_SPAN_$(ECO))
 ECO_BUFFER_CELL = sg13g2_buf_4
 
@@ -121,3 +125,13 @@ ECO_FANOUT_PROBE = build/eco_fanout_probe
 eco-fanout-probe:
 	mkdir -p $(ECO_FANOUT_PROBE)
 	tests/eco/fanout_probe.sh $(ECO_FANOUT_PROBE)/work $(firstword $(SLOW_LIBS)) 2>&1 | tee $(ECO_FANOUT_PROBE)/probe.log
+
+# eco3's bench test seen to pass on eco3's copy and to fail on the function before it: reset_accept on build/eco3/src
+# and on its bench with build/eco2/src/rtl (tests/eco/eco3_bench_probe.sh)
+.PHONY: eco3-bench-probe
+ECO3_BENCH_PROBE = build/eco3_bench_probe
+eco3-bench-probe:
+	$(MAKE) --no-print-directory LEVEL=zbs ECO=eco2 eco-source
+	$(MAKE) --no-print-directory LEVEL=zbs_120 ECO=eco3 eco-source
+	mkdir -p $(ECO3_BENCH_PROBE)
+	tests/eco/eco3_bench_probe.sh $(ECO3_BENCH_PROBE)/work "$(BENCH_RUN)" $(KIT_MODELS) 2>&1 | tee $(ECO3_BENCH_PROBE)/probe.log
