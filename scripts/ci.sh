@@ -66,6 +66,14 @@ step z120-floorplan make LEVEL=zbs_120 check-floorplan
 step z120-early signoff run signoff/zbs_120.toml --early build/zbs_120/place.def --out build/signoff/ci-early-120
 step z120-equivalence make LEVEL=zbs_120 equivalence
 
+# the functional ECO eco3 on zbs_120: its patched copy (three patches), the bench, coverage and mutants on it, its
+# bench test seen to fail on eco2's RTL, and the early run on its synthesis
+step eco3-source make LEVEL=zbs_120 ECO=eco3 eco-source
+step eco3-function signoff run signoff/zbs_120_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco3
+step eco3-bench-probe make eco3-bench-probe
+step eco3-synth make LEVEL=zbs_120 ECO=eco3 eco-synth
+step eco3-early signoff run signoff/zbs_120_eco3.toml --early build/eco3/synth.v --out build/signoff/ci-early-eco3
+
 [ $failed -eq 0 ] || echo "ci: failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
