@@ -1318,3 +1318,49 @@ lesser items (RC-1 to RC-5), and a reading of release 1.8 found one more
        figure changed.
      - commits 8930c3b (tools/ alone) and 5441010
      - closed
+
+Functional ECO eco3 and the bench of release 1.10
+=================================================
+
+A reading of the released function against the requirements' rule that no
+port accepts a transfer while the logic behind it is in reset, and against
+the interface's ``FAULT.LOST``, found one serious fault (IF-6). Release
+1.10 corrects it by the functional ECO eco3 on the final database of
+release 1.9's ``zbs_120`` (specification, Functional ECO eco3). The bench
+named here is the bench as the three patches change it, run on the patched
+copy in ``build/eco3/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - IF-6
+     - No step runs, the input buffer is empty and no pending bit is set.
+       A set-point beat accepted at the edge X at which the compute reset
+       takes effect is loaded into the input buffer at X, and the reset
+       clears it just after X. ``pending_seen`` samples at X the state of
+       the cycle before, in which the beat is not yet held, so ``LOST``
+       stays 0 and the beat is lost (any k, one above 47 included, which
+       sets no ``BADIDX`` either). A host that reads ``LOST`` = 0 keeps
+       the old S of that k.
+     - high
+     - eco3: ``zbs_sp_in`` drives ``accepting`` (``sp_valid &
+       sp_ready``) and ``zbs_regs`` samples ``pending_seen <= pending_any
+       | sp_held | sp_accepting | sp_copy_in_flight``. The interface
+       states that such a beat sets ``LOST`` (Registers, Resets).
+     - bench test reset_accept in the run reset_sweep (seed 7): beats
+       at X with k = 40 and S = 0xF7CE0902, with a k above 47 and with a
+       random k, and at X - 1 for contrast; ``FAULT``, ``PENDING0``,
+       ``PENDING1`` and both halves of S read after the reset. It fails on
+       release 1.9's function in the four trials at X (``FAULT`` reads 0,
+       0x20 expected), and ``make eco3-bench-probe`` requires that outcome
+       and a pass on eco3.
+     - closed on ``zbs_120_eco3``; open on ``zbs_120``, ``zbs_eco2``,
+       ``zbs_compact_eco2`` and ``zbs_150_eco2``, which stay as released
+       (README)

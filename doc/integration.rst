@@ -1056,3 +1056,35 @@ the sign-off timer and the sign-off power check.
    * - Worst hold slack, ``func``, fast corner
      - +0.090 ns
      - +0.056 ns
+
+Changes in release 1.10
+=======================
+
+Release 1.10 applies the functional ECO eco3 to ``zbs_120`` (specification,
+Functional ECO eco3), giving ``zbs_120_eco3``. It is the 120 MHz hand-off
+from this release on, in the place of ``zbs_120``, with the same cell name
+``zbs_top``, footprint, pins, scan chains and clock tree. Its views are in
+``build/zbs_120_eco3/handoff/``, with the file names of ``zbs_120``'s
+(``zbs_120.gds``, ``zbs_120.lef``, ``zbs_120_slow.lib`` and so on); a chip
+takes them in place of ``zbs_120``'s and must not mix the two sets.
+
+Function. A set-point beat accepted at the edge at which the compute reset
+takes effect sets ``FAULT.LOST`` (interface description, Registers and
+Resets). Up to release 1.9 such a beat was lost with ``LOST`` clear. The
+released hand-offs ``zbs_120``, ``zbs_eco2``, ``zbs_compact_eco2`` and
+``zbs_150_eco2`` keep that behaviour; a host that uses one of them cannot
+tell from ``LOST`` whether a beat sent in the last cycle before a compute
+reset was taken, and sends it again after the reset.
+
+Figures. From ``zbs_120_eco3``'s recorded sign-off run
+(``runs/zbs_120_eco3.rst``): 9 cells added and 4 removed, none moved;
+power 18.99 mW; setup slack +0.264 ns at the slow corner and hold slack
++0.054 ns at the fast corner.
+
+Interface statements. Nine points of the interface description and the
+specification now state the function as it behaves, with no change of
+function: the voltage beat's fault bit, the readiness after a compute
+reset, the edge at which a set-point beat leaves the input buffer, the
+clearing of ``LOST`` by a write of 1, the withdrawal of ``step_start``,
+``LOST`` after both resets, the edge at which a register write takes
+effect, stopping a clock, and the schedule's cycle figures.

@@ -2069,6 +2069,11 @@ them. The changes after the freeze, each with its reason:
 - Release 1.7 corrects IF-1 and IF-2 by the functional ECO eco2 on the
   final databases of release 1.5 and of the speed grade (Functional ECO
   eco2).
+- Release 1.8 changes no RTL.
+- Release 1.9 changes no RTL. It lays release 1.7's function out anew at
+  120 MHz as the level ``zbs_120`` (Level zbs_120).
+- Release 1.10 corrects IF-6 by the functional ECO eco3 on the final
+  database of ``zbs_120`` (Functional ECO eco3).
 
 Functional ECO eco1
 -------------------
@@ -2907,3 +2912,134 @@ layout (``runs/zbs_120.rst``), beside ``zbs_eco2``'s of release 1.7.
    * - Wire length
      - 2.586 m
      - 2.572 m
+
+Functional ECO eco3
+===================
+
+Release 1.10 corrects a fault of the released function (design review,
+IF-6) by the functional ECO eco3 on the final database of release 1.9's
+level ``zbs_120``, the 120 MHz hand-off. The interface description gives
+the corrected behaviour (Registers, ``FAULT``; Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Fault
+     - Release 1.9's function
+     - Change in ``eco/eco3.patch``
+   * - IF-6
+     - A set-point beat accepted at the edge X at which the compute reset
+       takes effect is loaded into the input buffer at X and cleared with
+       it just after X. ``pending_seen`` samples at X the state of the cycle
+       before, in which the beat is not yet held, so a reset that finds no
+       other set point leaves ``FAULT.LOST`` clear. A beat with k above 47
+       is lost in the same way and sets no ``BADIDX``.
+     - ``zbs_sp_in.v`` drives ``accepting = accept`` (``sp_valid &
+       sp_ready``), and ``zbs_regs.v`` counts it with the pending bits,
+       the held beats and the copy in flight (``pending_seen <=
+       pending_any | sp_held | sp_accepting | sp_copy_in_flight``).
+       ``LOST`` is set at edge X + 1, as for a held beat.
+
+A beat accepted at X - 1 is held in the cycle before X and sets ``LOST`` as
+before. When it reaches the head of an empty buffer while no step runs, it
+leaves at X and its lmem write is registered at X for the macro's edge
+X + 1, which the reset clears, so the active half keeps its old value.
+
+The change adds no register and no clock gate, so the scan chains, the
+clock gates and the clock tree are those of ``zbs_120``. The ECO is not
+metal-only: ``zbs_120`` holds no spare cells, so the new cells are placed
+in the rows with every start cell locked, as in eco1 and eco2.
+
+Form
+----
+
+``rtl/``, ``tb/``, ``tests/cases/`` and the patches of eco1 and eco2 stay
+as released. The change is one patch, ``eco/eco3.patch``, which applies
+after ``eco/eco2.patch`` (``ECO_PATCHES_eco3``); it holds the RTL change
+and the bench's test of it. eco3 is an ECO of the level ``zbs_120`` alone
+(``ECOS_zbs_120``), with the steps of eco1 and eco2 (``mk/eco.mk``,
+``flow/functional_eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``zbs_120_eco3``
+   * - Patched copy; synthesis
+     - ``build/eco3/src``; ``build/eco3/synth.v``, the frozen script at
+       ``constraints/zbs_func.sdc``
+   * - Start; build folder
+     - ``build/zbs_120/final.odb`` (release 1.9's GDS digest);
+       ``build/zbs_120_eco3``
+   * - Netlist difference
+     - the input of the register behind ``LOST`` named for a copy of the
+       synthesis' logic (``ECO_NETLIST_OPTIONS_eco3``), since its new term
+       changes its value only when no pending bit, held beat or copy is
+       present, which random patterns never make
+   * - New nets longer than 200 um
+     - a ``sg13g2_buf_4`` beside the driver (``ECO_BUFFER_SPAN_eco3``)
+   * - Sign-off configuration
+     - ``signoff/zbs_120_eco3.toml`` (locked limits
+       ``signoff/zbs_120_eco3.limits.toml``, the goals of ``zbs_120``, the
+       ECO's cell goals, ``[frozen]`` against ``zbs_120``'s final layout)
+   * - Hand-off views; cell name
+     - ``build/zbs_120_eco3/handoff``, files named ``zbs_120.*``;
+       ``zbs_top``
+
+``zbs_120``, ``zbs_eco2``, ``zbs_compact_eco2`` and ``zbs_150_eco2`` keep
+IF-6: they stay as released, and make signoff checks them against their
+digests and signs them off as before.
+
+Bench
+-----
+
+The test reset_accept runs after lost_sweep in the run reset_sweep (seed
+7), or alone with ``+test=reset_accept``. Each trial starts while no step
+runs, with the input buffer empty, no pending bit and ``FAULT`` read as 0
+after a write of 0x20; ``rst_n`` falls inside the ``clk`` cycle that ends
+at edge X - 1, and one beat is offered in the cycle that ends at X, or at
+X - 1. The trials are a beat at X with k = 40 and S = 0xF7CE0902, a beat
+at X with a k from 48 to 255, a beat at X - 1 with k = 40, and the same
+three with a k drawn from 0 to 47. After the reset each reads ``FAULT``
+(0x20 expected), ``PENDING0`` and ``PENDING1`` (0) and both halves of S of
+the k watched (their values before the trial), and checks that the
+monitor expects ``LOST`` set. The monitor expects ``LOST`` set and no
+``BADIDX`` or lmem write for every beat accepted at the edge at which a
+compute reset takes effect.
+
+Figures
+-------
+
+From the whole sign-off run of ``zbs_120_eco3`` at commit 53c16b1
+(``runs/zbs_120_eco3.rst``), beside ``zbs_120``'s record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``zbs_120``
+     - ``zbs_120_eco3``
+   * - Cells added, removed, moved; nets rerouted
+     -
+     - 9 (5 logic, 4 buffers), 4, 0; 41
+   * - Standard-cell area
+     - 577,932 um²
+     - 577,995 um²
+   * - Power, workload run, typical corner
+     - 18.99 mW
+     - 18.99 mW
+   * - Worst setup slack, slow corner
+     - +0.264 ns
+     - +0.264 ns
+   * - Worst hold slack, fast corner
+     - +0.056 ns
+     - +0.054 ns
+   * - Setup slack of the register behind ``LOST``, slow corner
+     -
+     - +2.449 ns
+   * - Wire length
+     - 2.572 m
+     - 2.573 m

@@ -31,6 +31,22 @@ zbs_120,setup_slack_ns,0.263507
 zbs_120,synth_cells,30975
 zbs_120,timed_endpoints,20459
 zbs_120,wire_length_um,2.57207e+06
+zbs_120_eco3,bench_cycles_per_iteration,825
+zbs_120_eco3,bench_load_update_cycles,14
+zbs_120_eco3,bench_step_cycles,5128
+zbs_120_eco3,cell_area_um2,577995
+zbs_120_eco3,core_area_um2,2.50039e+06
+zbs_120_eco3,die_area_um2,2.55009e+06
+zbs_120_eco3,excepted_endpoints,354
+zbs_120_eco3,exceptions,16
+zbs_120_eco3,hold_slack_ns,0.053936
+zbs_120_eco3,max_delays_ns,48.333
+zbs_120_eco3,period_ns,8.333
+zbs_120_eco3,power_mw,18.9911
+zbs_120_eco3,setup_slack_ns,0.263516
+zbs_120_eco3,synth_cells,30965
+zbs_120_eco3,timed_endpoints,20459
+zbs_120_eco3,wire_length_um,2.57285e+06
 zbs_150,bench_cycles_per_iteration,825
 zbs_150,bench_load_update_cycles,14
 zbs_150,bench_step_cycles,5128

@@ -10,34 +10,38 @@ The block has two layout levels of the same RTL, `zbs` (the frozen outline) and 
 `zbs_150` at 150 MHz in the outline of `zbs` (doc/spec.rst). Release 1.7 applied the functional ECO eco2 to the
 released layouts, giving `zbs_eco2`, `zbs_compact_eco2` and `zbs_150_eco2`. Release 1.9 lays the released function
 out anew at 120 MHz as the level `zbs_120`, timed at every stage as the sign-off times it, in the footprint of `zbs`
-and with the cell name `zbs_top`: it is the 120 MHz hand-off in the place of `zbs_eco2`, with 12 % fewer cells, 8 %
-less cell area and 0.73 mW less power (doc/spec.rst, Level zbs_120; doc/integration.rst, Changes in release 1.9).
+and with the cell name `zbs_top`, with 12 % fewer cells, 8 % less cell area and 0.73 mW less power than `zbs_eco2`
+(doc/spec.rst, Level zbs_120). Release 1.10 applies the functional ECO eco3 to `zbs_120`, giving `zbs_120_eco3`: a
+set-point beat accepted at the edge at which the compute reset takes effect now sets `FAULT.LOST` (IF-6). It is the
+120 MHz hand-off (doc/spec.rst, Functional ECO eco3; doc/integration.rst, Changes in release 1.10).
 
-![final layout of zbs_120: the seven SRAM macros in two columns, the standard cells between them](doc/pictures/zbs_120_layout.png)
+![final layout of zbs_120_eco3: the seven SRAM macros in two columns, the standard cells between them](doc/pictures/zbs_120_eco3_layout.png)
 
 ## Targets and measured results
 
-The `zbs_120` figures come from its `--record` run at commit 270215a (runs/zbs_120.rst, record-120); the others
-from the `--record` runs of commit 133940a (runs/eco2.rst). The release run of commit 4a063a4 rebuilt all four
-layouts byte for byte and signed them off again (runs/release-1.9.rst). Limits are the locked limits and goals in
-signoff/.
+The `zbs_120_eco3` figures come from its `--record` run at commit 53c16b1 (runs/zbs_120_eco3.rst, eco3-record), the
+`zbs_120` figures from its `--record` run at commit 270215a (runs/zbs_120.rst, record-120), the others from the
+`--record` runs of commit 133940a (runs/eco2.rst). The release run of commit 4a063a4 rebuilt the four layouts of
+release 1.9 byte for byte and signed them off again (runs/release-1.9.rst). Limits are the locked limits and goals
+in signoff/.
 
-| target | limit | zbs_120 | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
-|---|---|---|---|---|---|
-| `clk` period | 8.333 ns (grade 6.667 ns) | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns |
-| setup slack, slow corner | >= 0 | +0.264 ns | +0.457 ns | +0.598 ns | +0.235 ns |
-| hold slack, fast corner | >= 0 | +0.056 ns | +0.090 ns | +0.077 ns | +0.049 ns |
-| power, workload run, typical | <= 24.8 mW (zbs_120 19.4 mW, grade 27.0 mW) | 18.99 mW | 19.72 mW | 19.99 mW | 22.94 mW |
-| placed cells (synthesised) | ceiling 66,000 | 35,617 (30,975) | 40,631 (30,975) | 41,889 (30,975) | 36,514 (31,349) |
-| cell area | zbs_120 <= 600,000 um2 | 577,932 um2 | 629,158 um2 | 638,580 um2 | 587,104 um2 |
-| die area | the outline of `zbs` or its start | 2,550,088 um2 | 2,550,088 um2 | 2,311,956 um2 | 2,550,088 um2 |
-| static IR drop | <= 2 % | 0.081 % | 0.085 % | 0.084 % | 0.105 % |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| bench runs, line and branch coverage | all pass, >= 90 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % |
-| mutants caught, all and control | >= 85 %, >= 70 % | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| project faults, through both patches | each caught | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
-| iteration, load update, step (cycles) | <= 900, 22, 6,000 | 825, 14, 5,128 | 825, 14, 5,128 | 825, 14, 5,128 | 825, 14, 5,128 |
-| sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
+| target | limit | zbs_120_eco3 | zbs_120 | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
+|---|---|---|---|---|---|---|
+| function | the requirements | eco3 | eco2 (keeps IF-6) | eco2 (keeps IF-6) | eco2 (keeps IF-6) | eco2 (keeps IF-6) |
+| `clk` period | 8.333 ns (grade 6.667 ns) | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns |
+| setup slack, slow corner | >= 0 | +0.264 ns | +0.264 ns | +0.457 ns | +0.598 ns | +0.235 ns |
+| hold slack, fast corner | >= 0 | +0.054 ns | +0.056 ns | +0.090 ns | +0.077 ns | +0.049 ns |
+| power, workload run, typical | <= 24.8 mW (zbs_120 19.4 mW, grade 27.0 mW) | 18.99 mW | 18.99 mW | 19.72 mW | 19.99 mW | 22.94 mW |
+| placed cells (synthesised) | ceiling 66,000 | 35,622 (30,965) | 35,617 (30,975) | 40,631 (30,975) | 41,889 (30,975) | 36,514 (31,349) |
+| cell area | zbs_120 <= 600,000 um2 | 577,995 um2 | 577,932 um2 | 629,158 um2 | 638,580 um2 | 587,104 um2 |
+| die area | the outline of `zbs` or its start | 2,550,088 um2 | 2,550,088 um2 | 2,550,088 um2 | 2,311,956 um2 | 2,550,088 um2 |
+| static IR drop | <= 2 % | 0.081 % | 0.081 % | 0.085 % | 0.084 % | 0.105 % |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
+| bench runs, line and branch coverage | all pass, >= 90 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % | 12 of 12, 100 %, 100 % |
+| mutants caught, all and control | >= 85 %, >= 70 % | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| project faults, through the patches | each caught | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
+| iteration, load update, step (cycles) | <= 900, 22, 6,000 | 825, 14, 5,128 | 825, 14, 5,128 | 825, 14, 5,128 | 825, 14, 5,128 | 825, 14, 5,128 |
+| sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
 
 `acc_loop` keeps +0.940 ns of setup (slow) and +0.114 ns of hold (fast) at `zbs_120`. The flow's final reading of
 `zbs_120` lies within -0.142 to +0.071 ns of the sign-off on every setup endpoint and -0.223 to +0.070 ns on every
@@ -47,6 +51,11 @@ makes unreachable (signoff/eco2.coverage.toml).
 ## What is closed and what is open
 
 Closed:
+- IF-6 on `zbs_120_eco3`: a set-point beat accepted at the edge at which the compute reset takes effect sets
+  `FAULT.LOST`; SIGNOFF PASS with the own checks, 9 cells added and 4 removed, none moved; the bench test
+  reset_accept fails on release 1.9's function and passes on eco3 (make eco3-bench-probe; runs/zbs_120_eco3.rst).
+- The interface and specification state nine points as the function behaves (doc/integration.rst, Changes in
+  release 1.10).
 - `zbs_120`: SIGNOFF PASS with the own checks, the footprint of `zbs`, the cell name `zbs_top` (RC-1) and the goals of
   19.4 mW and 600,000 um2; the kit's whole DRC deck finds no marker (runs/zbs_120.rst).
 - RC-2: the speed grade's layout draws 19.24 mW on the 120 MHz workload (runs/zbs_120.rst, power-150-at-120).
@@ -54,11 +63,16 @@ Closed:
   route stage repairs below them, and make check-endpoints compares every endpoint with the sign-off and fails on
   its shifted input (doc/spec.rst, Level zbs_120).
 - R8-1: the layout tool's commands, options and messages of the ECO timing record are in tools/timing-settings.rst.
-- The nine released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest).
+- The ten released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest): the
+  release run of release 1.10 checks them (runs/release-1.10.rst).
 - Earlier: IF-1 to IF-5, BN-1, R7-1 to R7-5, the grade's footprint, the whole DRC deck on the eco2 layouts
   (doc/design_review.rst, runs/eco2.rst, runs/release-1.8.rst).
 
 Open:
+- IF-6 stays in `zbs_120`, `zbs_eco2`, `zbs_compact_eco2` and `zbs_150_eco2`, which keep release 1.9's function
+  and are signed off as released: eco3 is made on `zbs_120` alone (doc/design_review.rst, IF-6).
+- `zbs_120_eco3`'s worst hold path (`sp_data[31]` into the input buffer, none of whose cells or nets the ECO
+  changed) lost 0.002 ns against `zbs_120`; the cause was not traced (runs/zbs_120_eco3.rst).
 - The clock network's power differs by up to 0.26 mW between layouts of the one `zbs_120` flow (runs/zbs_120.rst).
 - `zbs_120`'s scan-enable tree has 656 cells where 608 suffice; its global-route repair added 2 hold cells; its
   placement and clock-tree estimates keep the estimate script's cut resistance (runs/zbs_120.rst).
@@ -94,17 +108,20 @@ Open:
 - 1.7: commit d9614d2 (tag `v1.7`), runs/release-1.7.rst (the functional ECO eco2, correcting IF-1 and IF-2).
 - 1.8: commit df1eb5f (tag `v1.8`), runs/release-1.8.rst (R7-1 to R7-5; no layout change).
 - 1.9: commit 4a063a4 (tag `v1.9`), runs/release-1.9.rst (the level `zbs_120`, the 120 MHz hand-off).
+- 1.10: runs/release-1.10.rst (the functional ECO eco3 on `zbs_120`, correcting IF-6).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it are in doc/spec.rst, RTL
 freeze.
 
 ## Use
 
-`LEVEL` chooses `zbs` (the default), `zbs_compact`, `zbs_150` or `zbs_120`, and `ECO` chooses `eco1` or `eco2`
-(`zbs_150` takes `eco2` alone, `zbs_120` none). An ECO's patched sources go to build/ECO/src and a level's ECO layout
+`LEVEL` chooses `zbs` (the default), `zbs_compact`, `zbs_150` or `zbs_120`, and `ECO` chooses `eco1`, `eco2` or
+`eco3` (`zbs_150` takes `eco2` alone, `zbs_120` `eco3` alone). An ECO's patched sources go to build/ECO/src and a level's ECO layout
 to build/LEVEL_ECO/.
 
-    make signoff                         # the starts against their digests, the handshake's unit simulation, eco2 on each start and zbs_120, each with its whole sign-off run and own checks
+    make signoff                         # the starts against their digests, the handshake's unit simulation, eco2 on each start, zbs_120 and eco3 on it, each with its whole sign-off run and own checks
+    make LEVEL=zbs_120 ECO=eco3 finish   # zbs_120, eco3 on it, the GDS and hand-off views of zbs_120_eco3
+    make eco3-bench-probe                # eco3's bench test on eco3's copy (must pass) and on eco2's RTL (must fail)
     make LEVEL=zbs_120 finish            # zbs_120 from synthesis to the GDS and hand-off views (about 7 minutes)
     make LEVEL=zbs_120 check-endpoints   # every endpoint's slack in the flow against the last sign-off run
     make LEVEL=zbs ECO=eco2 finish       # eco1's layout of zbs, eco2 on it, the GDS and hand-off views
