@@ -465,6 +465,17 @@ not timed. Overflow is in tracks of a global route with the route stage's layer 
      - 0 (862 rules); LVS clean
      - 9 cells added, 4 removed, 0 moved; 35,622 cells, 577,995 um2, 18.99 mW; GDS ce45dd1757ca, the same in a
        second build
+   * - release run of 1.10: ``make signoff`` (ten digests, the unit simulation, eco3's bench probe, the whole
+       sign-off runs of the eco2 layouts, ``zbs_120`` and ``zbs_120_eco3`` with the own checks, ECO timing and
+       endpoint checks), ``signoff run --release`` of the five in a clean checkout (``release-1.10.rst``)
+     - 46702bd
+     - SIGNOFF PASS, release (all five)
+     - sign-off +0.457, +0.598, +0.235, +0.264 and +0.264 ns
+     - 0.00 ns
+     - +0.090, +0.077, +0.049, +0.056 and +0.054 ns fast
+     - as recorded
+     - 0; LVS clean
+     - ten GDS digests equal; ``zbs_120_eco3`` 35,622 cells, 577,995 um2, 18.99 mW
 
 The placements of the first four rows and the thirteen placement trials between them, which ran in
 build folders of their own, are described in ``place-congestion.rst``. The first routed layout and

@@ -21,9 +21,9 @@ set-point beat accepted at the edge at which the compute reset takes effect now 
 
 The `zbs_120_eco3` figures come from its `--record` run at commit 53c16b1 (runs/zbs_120_eco3.rst, eco3-record), the
 `zbs_120` figures from its `--record` run at commit 270215a (runs/zbs_120.rst, record-120), the others from the
-`--record` runs of commit 133940a (runs/eco2.rst). The release run of commit 4a063a4 rebuilt the four layouts of
-release 1.9 byte for byte and signed them off again (runs/release-1.9.rst). Limits are the locked limits and goals
-in signoff/.
+`--record` runs of commit 133940a (runs/eco2.rst). The release run of commit 46702bd rebuilt the ten released
+layouts byte for byte and signed off these five again, each SIGNOFF PASS with the release bars
+(runs/release-1.10.rst). Limits are the locked limits and goals in signoff/.
 
 | target | limit | zbs_120_eco3 | zbs_120 | zbs_eco2 | zbs_compact_eco2 | zbs_150_eco2 |
 |---|---|---|---|---|---|---|
@@ -63,8 +63,8 @@ Closed:
   route stage repairs below them, and make check-endpoints compares every endpoint with the sign-off and fails on
   its shifted input (doc/spec.rst, Level zbs_120).
 - R8-1: the layout tool's commands, options and messages of the ECO timing record are in tools/timing-settings.rst.
-- The ten released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest): the
-  release run of release 1.10 checks them (runs/release-1.10.rst).
+- The ten released layouts rebuild to their releases' GDS digests (tests/digests/, make check-gds-digest), as
+  the release run of release 1.10 shows (runs/release-1.10.rst).
 - Earlier: IF-1 to IF-5, BN-1, R7-1 to R7-5, the grade's footprint, the whole DRC deck on the eco2 layouts
   (doc/design_review.rst, runs/eco2.rst, runs/release-1.8.rst).
 
@@ -108,7 +108,7 @@ Open:
 - 1.7: commit d9614d2 (tag `v1.7`), runs/release-1.7.rst (the functional ECO eco2, correcting IF-1 and IF-2).
 - 1.8: commit df1eb5f (tag `v1.8`), runs/release-1.8.rst (R7-1 to R7-5; no layout change).
 - 1.9: commit 4a063a4 (tag `v1.9`), runs/release-1.9.rst (the level `zbs_120`, the 120 MHz hand-off).
-- 1.10: runs/release-1.10.rst (the functional ECO eco3 on `zbs_120`, correcting IF-6).
+- 1.10: commit 46702bd (tag `v1.10`), runs/release-1.10.rst (the functional ECO eco3 on `zbs_120`, correcting IF-6).
 
 Each release stays buildable from its commit. The RTL freeze and the changes after it are in doc/spec.rst, RTL
 freeze.
