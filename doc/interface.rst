@@ -897,7 +897,9 @@ is cleared with the input buffer and sets ``LOST`` (Registers, ``FAULT``).
   data-phase cycle begins before that edge ends in ERROR, a well-formed one
   after one OKAY wait state (Transfers). A well-formed access whose address
   phase is in the cycle that ends at that edge, or later, crosses to the
-  compute domain. The host can read ``ID`` until it is answered OKAY.
+  compute domain. An access whose address phase is in the first ``hclk``
+  cycle after ``hresetn`` rises is judged as one made a cycle later. The
+  host can read ``ID`` until it is answered OKAY.
 - While ``hresetn`` is low the slave takes no transfer, and
   ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY. An address phase in the
   first ``hclk`` cycle after ``hresetn`` rises is taken. The handshake's
